@@ -121,7 +121,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
      - in
      - 1
      - async
-     - VDD_MSAA is up; synchronized in both clock domains
+     - VDD_MSAA is up. Synchronized in both clock domains
    * - ``scan_en``
      - in
      - 1
@@ -141,7 +141,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
      - out
      - 16
      -
-     - Scan chain outputs; driven low in the RTL, stitched after placement
+     - Scan chain outputs, driven low in the RTL and stitched after placement
 
 Both ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
 
@@ -207,11 +207,11 @@ Same pixel and same resource
    * - Two or more quads of one tile on one pixel, at any spacing
      - Merged in acceptance order, exactly as the merge rule applied to each in turn
    * - A quad of tile N+1 on a pixel that tile N's flush has not read yet
-     - The quad waits in the input stage; tile N is written out with its own state
+     - The quad waits in the input stage. Tile N is written out with its own state
    * - The flush and a merge on one bank in one cycle
-     - Order is free; both complete, and neither changes the other's data
+     - Order is free. Both complete, and neither changes the other's data
    * - Two pixels of a quad that need the same extension macro in one cycle
-     - Order is free; the lanes hold for two cycles and the data is as the merge rule gives
+     - Order is free. The lanes hold for two cycles and the data is as the merge rule gives
    * - ``frag_tile_end`` while the previous tile is still flushing
      - The tile end waits at the head of the input queue until that flush has read its last row
 
@@ -233,7 +233,7 @@ so a closed tile is written with its own set while the next tile merges with
 the next set. Every tile therefore needs one ``APPLY``.
 
 ``CONTROL.APPLY_BUSY`` is 1 from the ``APPLY`` write until the set is in the
-queue. While the queue holds two sets, a further ``APPLY`` stays busy until a
+queue and the handshake has returned to idle, a few cycles later. While the queue holds two sets, a further ``APPLY`` stays busy until a
 tile end frees a slot. An ``APPLY`` written while ``APPLY_BUSY`` is 1 is ignored.
 
 Write-out
@@ -290,7 +290,7 @@ flush has not yet read wait in the input stage.
 Registers
 ---------
 
-The registers are on ``hclk``. Accesses are 32-bit, at word addresses;
+The registers are on ``hclk``. Accesses are 32-bit, at word addresses, and
 ``haddr[1:0]`` and ``hsize`` are ignored. Every transfer completes with no wait
 state and an OKAY response. Addresses not listed read as zero and ignore
 writes.
@@ -344,8 +344,10 @@ writes.
      -
      - bits 2:0 ``RESOLVE_LANES``, the number of resolve lanes (2 to 4)
 
-``STATUS`` and ``OVERFLOW_COUNT`` are copies from the core clock and lag it by
-up to three ``hclk`` cycles. ``OVERFLOW`` is 1 when ``OVERFLOW_COUNT`` is not
+``STATUS`` and ``OVERFLOW_COUNT`` are copies from the core clock. Single-bit
+fields and ``OVERFLOW_COUNT`` lag the core by up to three ``hclk`` cycles.
+``POWER_STATE`` and ``SETS_QUEUED`` are taken only when two successive samples
+agree, so they lag by up to five and never show a mixed code. ``OVERFLOW`` is 1 when ``OVERFLOW_COUNT`` is not
 zero.
 
 Power states
@@ -367,7 +369,7 @@ Power states
    * - 1
      - UP
      - closed
-     - in reset; clock runs once good is seen
+     - in reset, clock runs once good is seen
      - 1
    * - 2
      - ON
@@ -398,11 +400,17 @@ during SAFE is acted on from OFF.
 
 If ``msaa_power_good`` falls while the state is ON or DOWN, or in UP after it
 was seen high, the clamps close and the domain reset is asserted at once,
-``POWER_FAULT`` is set, and the state becomes SAFE. ``POWER_FAULT`` is cleared
-when the next power-up starts, and by ``grst_n``.
+``POWER_FAULT`` is set, and the state becomes SAFE. After a fault, SAFE also
+waits until ``REQUEST`` has been seen at 0, so you must clear ``REQUEST`` and set
+it again to power up. ``POWER_FAULT`` is cleared when that power-up starts, and
+by ``grst_n``.
 
 A tile with MSAA on waits at its first transfer until the state is ON. If you
 leave ``REQUEST`` at 0 such a tile never starts.
+
+After a power fault, the tiles with MSAA on that were merging or flushing are
+lost. Their remaining quads are still written out, one beat a quad with
+``out_kind`` 0 and undefined data, so that the write-out never hangs.
 
 While ``scan_mode`` is 1, ``msaa_power_request`` is held at 1 and the clamps
 are open.
@@ -416,11 +424,11 @@ Resets
    * - Event
      - Outcome
    * - ``grst_n`` asserted
-     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared; the tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, and ``APPLY_BUSY`` clears.
+     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, and ``APPLY_BUSY`` clears.
    * - ``grst_n`` released
      - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high.
    * - ``hresetn`` asserted
-     - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts; ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken; ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free; ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing.
+     - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts. ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken, ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free. ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing.
    * - ``hresetn`` released
      - A transfer in the first ``hclk`` cycle after the release is served.
 
@@ -445,8 +453,20 @@ The benchmark figures are measured by the testbench:
    * - Figure
      - Definition
    * - ``quad_interval``
-     - (cycle of the last acceptance - cycle of the first) / (quads - 1), over 1,024 quads sent back to back with no flush pending: each quad address four times in raster order, random non-zero coverage, and two colors a pixel position
+     - (cycle of the last acceptance - cycle of the first) / (quads - 1), over 1,024 quads sent back to back with no flush pending: each quad address four times in raster order, with the shading mix below
    * - ``flush_cycles``
      - cycles from the first to the last beat of a resolved tile flush with no quads, plus one, with ``out_ready`` held at 1
    * - ``resolve_lanes``
      - ``CONFIG.RESOLVE_LANES``
+
+The shading mix of ``quad_interval`` stands for a scene of triangles over a
+cleared tile. Each pixel position has two colors. In each pass a pixel is fully
+covered by one of them with probability 3/4, and otherwise covered by one of
+them with a random mask that is neither empty nor full. Pixels that end up with
+three colors still occur, at edges where the clear color survives.
+
+Two pixels of one quad that both need an extension access in one slot share the
+two extension macros, and when more of them meet on one macro the lanes hold
+for two cycles. A stream in which most pixels keep three or four colors is
+therefore slower than one quad every two cycles. The testbench prints its
+interval as ``quad_interval_extension`` for the record.

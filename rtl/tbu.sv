@@ -1,0 +1,859 @@
+// Afton-TBU tile buffer
+
+module tbu #(
+    parameter int RESOLVE_LANES = 4
+) (
+    input  logic         gclk,
+    input  logic         grst_n,
+
+    input  logic         frag_valid,
+    output logic         frag_ready,
+    input  logic [7:0]   frag_quad,
+    input  logic [127:0] frag_color,
+    input  logic [15:0]  frag_coverage,
+    input  logic         frag_tile_end,
+
+    output logic         out_valid,
+    input  logic         out_ready,
+    output logic [127:0] out_data,
+    output logic [31:0]  out_address,
+    output logic [2:0]   out_kind,
+    output logic         out_last,
+
+    input  logic         hclk,
+    input  logic         hresetn,
+    input  logic         hsel,
+    input  logic [11:0]  haddr,
+    input  logic [1:0]   htrans,
+    input  logic         hwrite,
+    input  logic [2:0]   hsize,
+    input  logic [2:0]   hburst,
+    input  logic [3:0]   hprot,
+    input  logic [31:0]  hwdata,
+    input  logic         hready,
+    output logic         hreadyout,
+    output logic         hresp,
+    output logic [31:0]  hrdata,
+
+    output logic         msaa_power_request,
+    input  logic         msaa_power_good,
+
+    input  logic         scan_en,
+    input  logic         scan_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [15:0]  scan_out
+);
+
+
+    // Core reset
+    logic core_reset_n;
+
+    tbu_reset_sync u_reset_sync (
+        .clock       (gclk),
+        .reset_n_in  (grst_n),
+        .scan_mode   (scan_mode),
+        .reset_n_out (core_reset_n)
+    );
+
+    // Root clock gates
+    logic merge_clock_enable;
+    logic flush_clock_enable;
+    logic domain_clock_enable;
+    logic merge_clock;
+    logic flush_clock;
+    logic msaa_clock;
+
+    tbu_clock_gate u_gate_merge (
+        .clock       (gclk),
+        .enable      (merge_clock_enable),
+        .test_enable (scan_en),
+        .gated_clock (merge_clock)
+    );
+
+    tbu_clock_gate u_gate_flush (
+        .clock       (gclk),
+        .enable      (flush_clock_enable),
+        .test_enable (scan_en),
+        .gated_clock (flush_clock)
+    );
+
+    tbu_clock_gate u_gate_msaa (
+        .clock       (gclk),
+        .enable      (domain_clock_enable),
+        .test_enable (scan_en),
+        .gated_clock (msaa_clock)
+    );
+
+    // Register file and tile sets
+    logic        apply;
+    logic        apply_busy;
+    logic        register_msaa;
+    logic        register_compressed;
+    logic [31:4] register_base;
+    logic [31:0] register_clear;
+    logic        power_request;
+    logic [2:0]  power_state;
+    logic        power_fault;
+    logic        keep_power;
+    logic        power_safe;
+    logic [15:0] overflow_count_gray;
+
+    logic        set_valid;
+    logic        set_msaa;
+    logic        set_compressed;
+    logic [31:4] set_base;
+    logic [31:0] set_clear;
+    logic [1:0]  set_count;
+    logic        set_msaa_queued;
+    logic        tile_end_taken;
+
+    tbu_registers #(
+        .RESOLVE_LANES (RESOLVE_LANES)
+    ) u_registers (
+        .hclk                (hclk),
+        .hresetn             (hresetn),
+        .hsel                (hsel),
+        .haddr               (haddr),
+        .htrans              (htrans),
+        .hwrite              (hwrite),
+        .hsize               (hsize),
+        .hburst              (hburst),
+        .hprot               (hprot),
+        .hwdata              (hwdata),
+        .hready              (hready),
+        .hreadyout           (hreadyout),
+        .hresp               (hresp),
+        .hrdata              (hrdata),
+        .apply               (apply),
+        .set_msaa            (register_msaa),
+        .set_compressed      (register_compressed),
+        .set_base            (register_base),
+        .set_clear           (register_clear),
+        .apply_busy          (apply_busy),
+        .power_request       (power_request),
+        .power_state         (power_state),
+        .power_fault         (power_fault),
+        .power_good          (msaa_power_good),
+        .sets_queued         (set_count),
+        .overflow_count_gray (overflow_count_gray),
+        .keep_power          (keep_power),
+        .safe                (power_safe),
+        .scan_mode           (scan_mode),
+        .msaa_power_request  (msaa_power_request)
+    );
+
+    tbu_apply_sync u_apply_sync (
+        .hclk              (hclk),
+        .hresetn           (hresetn),
+        .apply             (apply),
+        .set_msaa_in       (register_msaa),
+        .set_compressed_in (register_compressed),
+        .set_base_in       (register_base),
+        .set_clear_in      (register_clear),
+        .busy              (apply_busy),
+        .gclk              (gclk),
+        .grst_sync_n       (core_reset_n),
+        .set_valid         (set_valid),
+        .set_msaa          (set_msaa),
+        .set_compressed    (set_compressed),
+        .set_base          (set_base),
+        .set_clear         (set_clear),
+        .set_count         (set_count),
+        .set_msaa_queued   (set_msaa_queued),
+        .set_pop           (tile_end_taken)
+    );
+
+    // Power sequencer
+    logic clamp_enable;
+    logic domain_reset_n;
+    logic power_on;
+    logic msaa_busy;
+    logic flush_msaa_busy;
+    logic domain_busy;
+
+    assign msaa_busy = set_msaa_queued | flush_msaa_busy | domain_busy;
+
+    tbu_power_sequencer u_power_sequencer (
+        .gclk                (gclk),
+        .reset_n             (core_reset_n),
+        .request             (power_request),
+        .power_good          (msaa_power_good),
+        .msaa_busy           (msaa_busy),
+        .scan_mode           (scan_mode),
+        .clamp_enable        (clamp_enable),
+        .domain_reset_n      (domain_reset_n),
+        .domain_clock_enable (domain_clock_enable),
+        .power_on            (power_on),
+        .state               (power_state),
+        .fault               (power_fault),
+        .keep_power          (keep_power),
+        .safe                (power_safe)
+    );
+
+    // Input queue
+    logic [7:0]   head_address;
+    logic [127:0] head_color;
+    logic [15:0]  head_coverage;
+    logic         head_load;
+    logic         i1_ready;
+    logic         pipeline_empty;
+    logic         flush_reading;
+    logic         merge_busy;
+    logic         flush_busy;
+    logic         stream_busy;
+    logic         writeout_busy;
+
+    assign flush_busy = stream_busy | writeout_busy | domain_busy;
+
+    tbu_input u_input (
+        .clock              (gclk),
+        .reset_n            (core_reset_n),
+        .frag_valid         (frag_valid),
+        .frag_ready         (frag_ready),
+        .frag_quad          (frag_quad),
+        .frag_color         (frag_color),
+        .frag_coverage      (frag_coverage),
+        .frag_tile_end      (frag_tile_end),
+        .head_address       (head_address),
+        .head_color         (head_color),
+        .head_coverage      (head_coverage),
+        .head_load          (head_load),
+        .i1_ready           (i1_ready),
+        .set_valid          (set_valid),
+        .set_msaa           (set_msaa),
+        .power_on           (power_on),
+        .pipeline_empty     (pipeline_empty),
+        .flush_reading      (flush_reading),
+        .tile_end_taken     (tile_end_taken),
+        .merge_busy         (merge_busy),
+        .flush_busy         (flush_busy),
+        .merge_clock_enable (merge_clock_enable),
+        .flush_clock_enable (flush_clock_enable)
+    );
+
+    // Merge pipeline control
+    logic [3:0]       i1_written;
+    logic [3:0]       flush_written;
+    logic [7:0]       i1_address;
+    logic [3:0]       valid_set;
+    logic             flush_want;
+    logic [4:0]       flushed_rows;
+    logic             flush_go;
+    logic [3:0]       merge_read_next;
+    logic [3:0]       write_next;
+    logic [3:0]       flush_read_next;
+    logic [7:0]       m1_address;
+    logic [7:0]       m6_address;
+    logic             m1_load;
+    logic             m3_capture;
+    logic             m3_restore;
+    logic             m5_load;
+    logic             m6_load;
+    logic [3:0]       m1_read;
+    logic             m3_msaa;
+    logic             m5_msaa;
+    logic [3:0]       m2_forward;
+    logic [3:0]       m4_forward;
+    logic [3:0]       m4_extension_served;
+    logic [3:0]       extension_read_need;
+    logic [3:0]       extension_read_skip;
+    logic [3:0]       m5_known;
+    logic [3:0]       m6_known;
+    logic [3:0][7:0]  extension_read_pointer;
+    logic [3:0]       extension_read_macro;
+    logic [1:0][3:0]  extension_read_select;
+    logic [3:0]       extension_write_want;
+    logic [3:0]       extension_write_macro;
+    logic [1:0][3:0]  extension_write_select;
+    logic             allocation_ready;
+    logic             allocation_hold;
+    logic [3:0]       overflow;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            extension_read_macro[lane] = extension_read_pointer[lane][7];
+        end
+    end
+
+    tbu_merge_control u_merge_control (
+        .clock                  (merge_clock),
+        .reset_n                (core_reset_n),
+        .head_load              (head_load),
+        .head_address           (head_address),
+        .head_coverage          (head_coverage),
+        .head_msaa              (set_msaa),
+        .i1_ready               (i1_ready),
+        .i1_written             (i1_written),
+        .flush_written          (flush_written),
+        .i1_address             (i1_address),
+        .valid_set              (valid_set),
+        .flush_want             (flush_want),
+        .flushed_rows           (flushed_rows),
+        .flush_go               (flush_go),
+        .merge_read_next        (merge_read_next),
+        .write_next             (write_next),
+        .flush_read_next        (flush_read_next),
+        .m1_address             (m1_address),
+        .m6_address             (m6_address),
+        .m1_load                (m1_load),
+        .m3_capture             (m3_capture),
+        .m3_restore             (m3_restore),
+        .m5_load                (m5_load),
+        .m6_load                (m6_load),
+        .m1_read                (m1_read),
+        .m3_msaa                (m3_msaa),
+        .m5_msaa                (m5_msaa),
+        .m2_forward             (m2_forward),
+        .m4_forward             (m4_forward),
+        .m4_extension_served    (m4_extension_served),
+        .extension_read_need    (extension_read_need),
+        .extension_read_skip    (extension_read_skip),
+        .m5_known               (m5_known),
+        .m6_known               (m6_known),
+        .extension_read_macro   (extension_read_macro),
+        .extension_read_select  (extension_read_select),
+        .extension_write_want   (extension_write_want),
+        .extension_write_macro  (extension_write_macro),
+        .extension_write_select (extension_write_select),
+        .allocation_ready       (allocation_ready),
+        .allocation_hold        (allocation_hold),
+        .overflow               (overflow),
+        .pipeline_empty         (pipeline_empty),
+        .busy                   (merge_busy),
+        .overflow_count_gray    (overflow_count_gray)
+    );
+
+    // Banks
+    logic [3:0][63:0] bank_color;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0][31:0] bank_meta;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0][18:0] bank_state;
+    logic [3:0][63:0] write_color;
+    logic [3:0][31:0] write_meta;
+    logic [3:0]       macro_enable;
+    logic [3:0]       macro_write_enable;
+    logic [3:0][7:0]  macro_address;
+    logic [7:0]       flush_address;
+    logic [7:0]       flush_read_address;
+
+    logic [1:0][63:0] extension_data;
+    logic [3:0]       allocation_want;
+    logic [3:0]       entry_kept;
+    logic [3:0]       entry_macro;
+    logic [3:0]       entry_free;
+    logic [3:0][7:0]  entry_pointer;
+    logic [3:0]       allocation_grant;
+    logic [3:0][7:0]  allocation_pointer;
+    logic [3:0][7:0]  extension_write_pointer;
+    logic [3:0][63:0] extension_write_data;
+
+    tbu_merge_lane u_merge_lane0 (
+        .clock                   (merge_clock),
+        .i1_load                 (head_load),
+        .quad_color              (head_color[31:0]),
+        .quad_mask               (head_coverage[3:0]),
+        .clear_color             (set_clear),
+        .m1_load                 (m1_load),
+        .m3_capture              (m3_capture),
+        .m3_restore              (m3_restore),
+        .m5_load                 (m5_load),
+        .m6_load                 (m6_load),
+        .m1_read                 (m1_read[0]),
+        .m3_msaa                 (m3_msaa),
+        .m5_msaa                 (m5_msaa),
+        .m2_forward              (m2_forward[0]),
+        .m4_forward              (m4_forward[0]),
+        .m4_extension_served     (m4_extension_served[0]),
+        .bank_color              (bank_color[0]),
+        .bank_meta               (bank_state[0]),
+        .extension_data          (extension_data),
+        .extension_read_need     (extension_read_need[0]),
+        .extension_read_skip     (extension_read_skip[0]),
+        .m5_known                (m5_known[0]),
+        .m6_known                (m6_known[0]),
+        .extension_read_pointer  (extension_read_pointer[0]),
+        .allocation_want         (allocation_want[0]),
+        .entry_kept              (entry_kept[0]),
+        .entry_macro             (entry_macro[0]),
+        .entry_free              (entry_free[0]),
+        .entry_pointer           (entry_pointer[0]),
+        .allocation_grant        (allocation_grant[0]),
+        .allocation_pointer      (allocation_pointer[0]),
+        .overflow                (overflow[0]),
+        .extension_write_want    (extension_write_want[0]),
+        .extension_write_macro   (extension_write_macro[0]),
+        .write_color             (write_color[0]),
+        .write_meta              (write_meta[0]),
+        .extension_write_pointer (extension_write_pointer[0]),
+        .extension_write_data    (extension_write_data[0])
+    );
+
+    tbu_merge_lane u_merge_lane1 (
+        .clock                   (merge_clock),
+        .i1_load                 (head_load),
+        .quad_color              (head_color[63:32]),
+        .quad_mask               (head_coverage[7:4]),
+        .clear_color             (set_clear),
+        .m1_load                 (m1_load),
+        .m3_capture              (m3_capture),
+        .m3_restore              (m3_restore),
+        .m5_load                 (m5_load),
+        .m6_load                 (m6_load),
+        .m1_read                 (m1_read[1]),
+        .m3_msaa                 (m3_msaa),
+        .m5_msaa                 (m5_msaa),
+        .m2_forward              (m2_forward[1]),
+        .m4_forward              (m4_forward[1]),
+        .m4_extension_served     (m4_extension_served[1]),
+        .bank_color              (bank_color[1]),
+        .bank_meta               (bank_state[1]),
+        .extension_data          (extension_data),
+        .extension_read_need     (extension_read_need[1]),
+        .extension_read_skip     (extension_read_skip[1]),
+        .m5_known                (m5_known[1]),
+        .m6_known                (m6_known[1]),
+        .extension_read_pointer  (extension_read_pointer[1]),
+        .allocation_want         (allocation_want[1]),
+        .entry_kept              (entry_kept[1]),
+        .entry_macro             (entry_macro[1]),
+        .entry_free              (entry_free[1]),
+        .entry_pointer           (entry_pointer[1]),
+        .allocation_grant        (allocation_grant[1]),
+        .allocation_pointer      (allocation_pointer[1]),
+        .overflow                (overflow[1]),
+        .extension_write_want    (extension_write_want[1]),
+        .extension_write_macro   (extension_write_macro[1]),
+        .write_color             (write_color[1]),
+        .write_meta              (write_meta[1]),
+        .extension_write_pointer (extension_write_pointer[1]),
+        .extension_write_data    (extension_write_data[1])
+    );
+
+    tbu_merge_lane u_merge_lane2 (
+        .clock                   (merge_clock),
+        .i1_load                 (head_load),
+        .quad_color              (head_color[95:64]),
+        .quad_mask               (head_coverage[11:8]),
+        .clear_color             (set_clear),
+        .m1_load                 (m1_load),
+        .m3_capture              (m3_capture),
+        .m3_restore              (m3_restore),
+        .m5_load                 (m5_load),
+        .m6_load                 (m6_load),
+        .m1_read                 (m1_read[2]),
+        .m3_msaa                 (m3_msaa),
+        .m5_msaa                 (m5_msaa),
+        .m2_forward              (m2_forward[2]),
+        .m4_forward              (m4_forward[2]),
+        .m4_extension_served     (m4_extension_served[2]),
+        .bank_color              (bank_color[2]),
+        .bank_meta               (bank_state[2]),
+        .extension_data          (extension_data),
+        .extension_read_need     (extension_read_need[2]),
+        .extension_read_skip     (extension_read_skip[2]),
+        .m5_known                (m5_known[2]),
+        .m6_known                (m6_known[2]),
+        .extension_read_pointer  (extension_read_pointer[2]),
+        .allocation_want         (allocation_want[2]),
+        .entry_kept              (entry_kept[2]),
+        .entry_macro             (entry_macro[2]),
+        .entry_free              (entry_free[2]),
+        .entry_pointer           (entry_pointer[2]),
+        .allocation_grant        (allocation_grant[2]),
+        .allocation_pointer      (allocation_pointer[2]),
+        .overflow                (overflow[2]),
+        .extension_write_want    (extension_write_want[2]),
+        .extension_write_macro   (extension_write_macro[2]),
+        .write_color             (write_color[2]),
+        .write_meta              (write_meta[2]),
+        .extension_write_pointer (extension_write_pointer[2]),
+        .extension_write_data    (extension_write_data[2])
+    );
+
+    tbu_merge_lane u_merge_lane3 (
+        .clock                   (merge_clock),
+        .i1_load                 (head_load),
+        .quad_color              (head_color[127:96]),
+        .quad_mask               (head_coverage[15:12]),
+        .clear_color             (set_clear),
+        .m1_load                 (m1_load),
+        .m3_capture              (m3_capture),
+        .m3_restore              (m3_restore),
+        .m5_load                 (m5_load),
+        .m6_load                 (m6_load),
+        .m1_read                 (m1_read[3]),
+        .m3_msaa                 (m3_msaa),
+        .m5_msaa                 (m5_msaa),
+        .m2_forward              (m2_forward[3]),
+        .m4_forward              (m4_forward[3]),
+        .m4_extension_served     (m4_extension_served[3]),
+        .bank_color              (bank_color[3]),
+        .bank_meta               (bank_state[3]),
+        .extension_data          (extension_data),
+        .extension_read_need     (extension_read_need[3]),
+        .extension_read_skip     (extension_read_skip[3]),
+        .m5_known                (m5_known[3]),
+        .m6_known                (m6_known[3]),
+        .extension_read_pointer  (extension_read_pointer[3]),
+        .allocation_want         (allocation_want[3]),
+        .entry_kept              (entry_kept[3]),
+        .entry_macro             (entry_macro[3]),
+        .entry_free              (entry_free[3]),
+        .entry_pointer           (entry_pointer[3]),
+        .allocation_grant        (allocation_grant[3]),
+        .allocation_pointer      (allocation_pointer[3]),
+        .overflow                (overflow[3]),
+        .extension_write_want    (extension_write_want[3]),
+        .extension_write_macro   (extension_write_macro[3]),
+        .write_color             (write_color[3]),
+        .write_meta              (write_meta[3]),
+        .extension_write_pointer (extension_write_pointer[3]),
+        .extension_write_data    (extension_write_data[3])
+    );
+
+    // Valid maps, arbiters and bank macros
+    // The upper 13 bits of every meta word are written as zero and never read.
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            bank_state[bank] = bank_meta[bank][18:0];
+        end
+    end
+
+    tbu_valid_map u_valid_map0 (
+        .clock         (merge_clock),
+        .reset_n       (core_reset_n),
+        .set_enable    (valid_set[0]),
+        .set_address   (i1_address),
+        .clear_enable  (flush_go),
+        .clear_address (flush_address),
+        .merge_address (i1_address),
+        .merge_written (i1_written[0]),
+        .flush_address (flush_address),
+        .flush_written (flush_written[0])
+    );
+
+    tbu_bank_arbiter u_bank_arbiter0 (
+        .clock              (merge_clock),
+        .reset_n            (core_reset_n),
+        .merge_read_next    (merge_read_next[0]),
+        .write_next         (write_next[0]),
+        .flush_read_next    (flush_read_next[0]),
+        .merge_read_address (m1_address),
+        .write_address      (m6_address),
+        .flush_read_address (flush_read_address),
+        .macro_enable       (macro_enable[0]),
+        .macro_write_enable (macro_write_enable[0]),
+        .macro_address      (macro_address[0])
+    );
+
+    tbu_sram_256x64 u_color_ram0 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[0]),
+        .write_enable (macro_write_enable[0]),
+        .address      (macro_address[0]),
+        .write_data   (write_color[0]),
+        .read_data    (bank_color[0])
+    );
+
+    tbu_sram_256x32 u_meta_ram0 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[0]),
+        .write_enable (macro_write_enable[0]),
+        .address      (macro_address[0]),
+        .write_data   (write_meta[0]),
+        .read_data    (bank_meta[0])
+    );
+
+    tbu_valid_map u_valid_map1 (
+        .clock         (merge_clock),
+        .reset_n       (core_reset_n),
+        .set_enable    (valid_set[1]),
+        .set_address   (i1_address),
+        .clear_enable  (flush_go),
+        .clear_address (flush_address),
+        .merge_address (i1_address),
+        .merge_written (i1_written[1]),
+        .flush_address (flush_address),
+        .flush_written (flush_written[1])
+    );
+
+    tbu_bank_arbiter u_bank_arbiter1 (
+        .clock              (merge_clock),
+        .reset_n            (core_reset_n),
+        .merge_read_next    (merge_read_next[1]),
+        .write_next         (write_next[1]),
+        .flush_read_next    (flush_read_next[1]),
+        .merge_read_address (m1_address),
+        .write_address      (m6_address),
+        .flush_read_address (flush_read_address),
+        .macro_enable       (macro_enable[1]),
+        .macro_write_enable (macro_write_enable[1]),
+        .macro_address      (macro_address[1])
+    );
+
+    tbu_sram_256x64 u_color_ram1 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[1]),
+        .write_enable (macro_write_enable[1]),
+        .address      (macro_address[1]),
+        .write_data   (write_color[1]),
+        .read_data    (bank_color[1])
+    );
+
+    tbu_sram_256x32 u_meta_ram1 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[1]),
+        .write_enable (macro_write_enable[1]),
+        .address      (macro_address[1]),
+        .write_data   (write_meta[1]),
+        .read_data    (bank_meta[1])
+    );
+
+    tbu_valid_map u_valid_map2 (
+        .clock         (merge_clock),
+        .reset_n       (core_reset_n),
+        .set_enable    (valid_set[2]),
+        .set_address   (i1_address),
+        .clear_enable  (flush_go),
+        .clear_address (flush_address),
+        .merge_address (i1_address),
+        .merge_written (i1_written[2]),
+        .flush_address (flush_address),
+        .flush_written (flush_written[2])
+    );
+
+    tbu_bank_arbiter u_bank_arbiter2 (
+        .clock              (merge_clock),
+        .reset_n            (core_reset_n),
+        .merge_read_next    (merge_read_next[2]),
+        .write_next         (write_next[2]),
+        .flush_read_next    (flush_read_next[2]),
+        .merge_read_address (m1_address),
+        .write_address      (m6_address),
+        .flush_read_address (flush_read_address),
+        .macro_enable       (macro_enable[2]),
+        .macro_write_enable (macro_write_enable[2]),
+        .macro_address      (macro_address[2])
+    );
+
+    tbu_sram_256x64 u_color_ram2 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[2]),
+        .write_enable (macro_write_enable[2]),
+        .address      (macro_address[2]),
+        .write_data   (write_color[2]),
+        .read_data    (bank_color[2])
+    );
+
+    tbu_sram_256x32 u_meta_ram2 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[2]),
+        .write_enable (macro_write_enable[2]),
+        .address      (macro_address[2]),
+        .write_data   (write_meta[2]),
+        .read_data    (bank_meta[2])
+    );
+
+    tbu_valid_map u_valid_map3 (
+        .clock         (merge_clock),
+        .reset_n       (core_reset_n),
+        .set_enable    (valid_set[3]),
+        .set_address   (i1_address),
+        .clear_enable  (flush_go),
+        .clear_address (flush_address),
+        .merge_address (i1_address),
+        .merge_written (i1_written[3]),
+        .flush_address (flush_address),
+        .flush_written (flush_written[3])
+    );
+
+    tbu_bank_arbiter u_bank_arbiter3 (
+        .clock              (merge_clock),
+        .reset_n            (core_reset_n),
+        .merge_read_next    (merge_read_next[3]),
+        .write_next         (write_next[3]),
+        .flush_read_next    (flush_read_next[3]),
+        .merge_read_address (m1_address),
+        .write_address      (m6_address),
+        .flush_read_address (flush_read_address),
+        .macro_enable       (macro_enable[3]),
+        .macro_write_enable (macro_write_enable[3]),
+        .macro_address      (macro_address[3])
+    );
+
+    tbu_sram_256x64 u_color_ram3 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[3]),
+        .write_enable (macro_write_enable[3]),
+        .address      (macro_address[3]),
+        .write_data   (write_color[3]),
+        .read_data    (bank_color[3])
+    );
+
+    tbu_sram_256x32 u_meta_ram3 (
+        .clock        (merge_clock),
+        .enable       (macro_enable[3]),
+        .write_enable (macro_write_enable[3]),
+        .address      (macro_address[3]),
+        .write_data   (write_meta[3]),
+        .read_data    (bank_meta[3])
+    );
+
+    // Flush
+    logic             staged_valid;
+    logic [3:0][82:0] staged_quad;
+    logic             staged_msaa;
+    logic             staged_compressed;
+    logic             staged_last;
+    logic             staged_take;
+
+    tbu_flush u_flush (
+        .clock             (flush_clock),
+        .reset_n           (core_reset_n),
+        .tile_start        (tile_end_taken),
+        .tile_msaa         (set_msaa),
+        .tile_compressed   (set_compressed),
+        .tile_clear        (set_clear),
+        .want              (flush_want),
+        .address           (flush_address),
+        .go                (flush_go),
+        .written           (flush_written),
+        .read_address      (flush_read_address),
+        .reading           (flush_reading),
+        .flushed_rows      (flushed_rows),
+        .bank_color        (bank_color),
+        .bank_meta         (bank_state),
+        .staged_valid      (staged_valid),
+        .staged_quad       (staged_quad),
+        .staged_msaa       (staged_msaa),
+        .staged_compressed (staged_compressed),
+        .staged_last       (staged_last),
+        .staged_take       (staged_take),
+        .busy              (stream_busy),
+        .msaa_busy         (flush_msaa_busy)
+    );
+
+    // Switched domain
+    logic [1:0][63:0] domain_extension_data;
+    logic             domain_allocation_hold;
+    logic [3:0]       domain_allocation_grant;
+    logic [3:0][7:0]  domain_allocation_pointer;
+    logic             domain_staged_ready;
+    logic             domain_beat_valid;
+    logic [127:0]     domain_beat_data;
+    logic [2:0]       domain_beat_kind;
+    logic             domain_beat_last;
+    logic             domain_busy_raw;
+    logic             beat_ready;
+
+    tbu_msaa #(
+        .RESOLVE_LANES (RESOLVE_LANES)
+    ) u_msaa (
+        .clock              (msaa_clock),
+        .reset_n            (domain_reset_n),
+        .lane_read_select   (extension_read_select),
+        .lane_read_pointer  (extension_read_pointer),
+        .lane_write_select  (extension_write_select),
+        .lane_write_pointer (extension_write_pointer),
+        .lane_write_data    (extension_write_data),
+        .extension_data     (domain_extension_data),
+        .allocation_ready   (allocation_ready),
+        .allocation_want    (allocation_want),
+        .entry_kept         (entry_kept),
+        .entry_macro        (entry_macro),
+        .entry_free         (entry_free),
+        .entry_pointer      (entry_pointer),
+        .allocation_hold    (domain_allocation_hold),
+        .allocation_grant   (domain_allocation_grant),
+        .allocation_pointer (domain_allocation_pointer),
+        .staged_valid       (staged_valid & staged_msaa),
+        .staged_quad        (staged_quad),
+        .staged_compressed  (staged_compressed),
+        .staged_last        (staged_last),
+        .staged_ready       (domain_staged_ready),
+        .beat_valid         (domain_beat_valid),
+        .beat_data          (domain_beat_data),
+        .beat_kind          (domain_beat_kind),
+        .beat_last          (domain_beat_last),
+        .beat_ready         (beat_ready),
+        .busy               (domain_busy_raw)
+    );
+
+    // Clamp every output of the switched domain
+    // Every bit clamps to 0, so valid, ready, busy, hold and grant all read as idle while the domain is off.
+    logic             staged_ready;
+    logic             msaa_beat_valid;
+    logic [127:0]     msaa_beat_data;
+    logic [2:0]       msaa_beat_kind;
+    logic             msaa_beat_last;
+
+    tbu_clamp #(
+        .WIDTH (128)
+    ) u_clamp_extension (
+        .clamp_enable (clamp_enable),
+        .data_in      (domain_extension_data),
+        .data_out     (extension_data)
+    );
+
+    tbu_clamp #(
+        .WIDTH (37)
+    ) u_clamp_allocation (
+        .clamp_enable (clamp_enable),
+        .data_in      ({domain_allocation_hold, domain_allocation_grant, domain_allocation_pointer}),
+        .data_out     ({allocation_hold, allocation_grant, allocation_pointer})
+    );
+
+    tbu_clamp #(
+        .WIDTH (135)
+    ) u_clamp_stream (
+        .clamp_enable (clamp_enable),
+        .data_in      ({domain_staged_ready, domain_busy_raw, domain_beat_valid, domain_beat_last, domain_beat_kind, domain_beat_data}),
+        .data_out     ({staged_ready, domain_busy, msaa_beat_valid, msaa_beat_last, msaa_beat_kind, msaa_beat_data})
+    );
+
+    // Route staged quads with MSAA off past the domain
+    // A quad with MSAA on also takes the bypass while the clamps are closed, which happens only after a power fault, so that the flush cannot hang.
+    logic         bypass_valid;
+    logic [127:0] bypass_data;
+
+    assign bypass_valid = staged_valid & (~staged_msaa | clamp_enable) & ~domain_busy;
+    assign staged_take = (staged_valid & staged_msaa & staged_ready) | (bypass_valid & beat_ready);
+
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            bypass_data[32*pixel +: 32] = staged_quad[pixel][31:0];
+        end
+    end
+
+    // Write-out
+    tbu_writeout u_writeout (
+        .clock        (gclk),
+        .flush_clock  (flush_clock),
+        .reset_n      (core_reset_n),
+        .tile_start   (tile_end_taken),
+        .tile_base    (set_base),
+        .msaa_valid   (msaa_beat_valid),
+        .msaa_data    (msaa_beat_data),
+        .msaa_kind    (msaa_beat_kind),
+        .msaa_last    (msaa_beat_last),
+        .bypass_valid (bypass_valid),
+        .bypass_data  (bypass_data),
+        .bypass_kind  ({2'b0, ~staged_msaa}),
+        .bypass_last  (staged_last),
+        .beat_ready   (beat_ready),
+        .out_valid    (out_valid),
+        .out_ready    (out_ready),
+        .out_data     (out_data),
+        .out_address  (out_address),
+        .out_kind     (out_kind),
+        .out_last     (out_last),
+        .busy         (writeout_busy)
+    );
+
+    // Scan chains are stitched after placement
+    assign scan_out = 16'b0;
+
+endmodule

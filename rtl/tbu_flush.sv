@@ -1,0 +1,198 @@
+// Flush sequencer
+
+module tbu_flush (
+    input  logic             clock,
+    input  logic             reset_n,
+
+    // tile end
+    input  logic             tile_start,
+    input  logic             tile_msaa,
+    input  logic             tile_compressed,
+    input  logic [31:0]      tile_clear,
+
+    // read order
+    output logic             want,
+    output logic [7:0]       address,
+    input  logic             go,
+    input  logic [3:0]       written,
+    output logic [7:0]       read_address,
+    output logic             reading,
+    output logic [4:0]       flushed_rows,
+
+    // bank read data
+    input  logic [3:0][63:0] bank_color,
+    input  logic [3:0][18:0] bank_meta,
+
+    // staged quad at the switched region
+    output logic             staged_valid,
+    output logic [3:0][82:0] staged_quad,
+    output logic             staged_msaa,
+    output logic             staged_compressed,
+    output logic             staged_last,
+    input  logic             staged_take,
+
+    output logic             busy,
+    output logic             msaa_busy
+);
+
+    localparam int DEPTH = 4;
+
+    logic        active;
+    logic        flush_msaa;
+    logic        flush_compressed;
+    logic [31:0] flush_clear;
+    logic [2:0]  credit;
+
+    // Step through the quad addresses
+    // The scoreboard counts rows whose reads are issued. A quad of the next tile on row r may go once it exceeds r.
+    assign want = active & (credit != 3'd0);
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            active <= 1'b0;
+            address <= 8'd0;
+            flushed_rows <= 5'd16;
+        end else if (tile_start) begin
+            active <= 1'b1;
+            address <= 8'd0;
+            flushed_rows <= 5'd0;
+        end else if (go) begin
+            address <= address + 8'd1;
+            if (address == 8'd255) begin
+                active <= 1'b0;
+            end
+            if (address[3:0] == 4'd15) begin
+                flushed_rows <= {1'b0, address[7:4]} + 5'd1;
+            end
+        end
+    end
+
+    // Keep the tile's set
+    always_ff @(posedge clock) begin
+        if (tile_start) begin
+            flush_msaa <= tile_msaa;
+            flush_compressed <= tile_compressed;
+            flush_clear <= tile_clear;
+        end
+    end
+
+    // Track the reads in flight
+    logic       read_valid;
+    logic [3:0] read_written;
+    logic       read_last;
+    logic       capture_valid;
+    logic [3:0] capture_written;
+    logic       capture_last;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            read_valid <= 1'b0;
+            capture_valid <= 1'b0;
+        end else begin
+            read_valid <= go;
+            capture_valid <= read_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (go) begin
+            read_address <= address;
+            read_written <= written;
+            read_last <= (address == 8'd255);
+        end
+        if (read_valid) begin
+            capture_written <= read_written;
+            capture_last <= read_last;
+        end
+    end
+
+    assign reading = active | read_valid | capture_valid;
+
+    // Capture the bank data in the cycle after the read
+    // Pixels that were not written take the clear color, with one color and all samples on it.
+    logic [3:0][82:0] captured_quad;
+
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            if (capture_written[pixel]) begin
+                captured_quad[pixel] = {bank_meta[pixel], bank_color[pixel]};
+            end else begin
+                captured_quad[pixel] = {8'd0, 3'd1, 8'd0, 32'd0, flush_clear};
+            end
+        end
+    end
+
+    // Queue the captured quads
+    logic [DEPTH-1:0]           entry_valid;
+    logic [DEPTH-1:0][3:0][82:0] entry_quad;
+    logic [DEPTH-1:0]           entry_msaa;
+    logic [DEPTH-1:0]           entry_compressed;
+    logic [DEPTH-1:0]           entry_last;
+    logic [1:0]                 write_pointer;
+    logic [1:0]                 read_pointer;
+    logic                       pop;
+
+    assign pop = entry_valid[read_pointer] & (~staged_valid | staged_take);
+
+    always_ff @(posedge clock) begin
+        if (capture_valid) begin
+            entry_quad[write_pointer] <= captured_quad;
+            entry_msaa[write_pointer] <= flush_msaa;
+            entry_compressed[write_pointer] <= flush_compressed;
+            entry_last[write_pointer] <= capture_last;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            entry_valid <= '0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+        end else begin
+            for (int entry = 0; entry < DEPTH; entry++) begin
+                if (capture_valid && (write_pointer == 2'(entry))) begin
+                    entry_valid[entry] <= 1'b1;
+                end else if (pop && (read_pointer == 2'(entry))) begin
+                    entry_valid[entry] <= 1'b0;
+                end
+            end
+            write_pointer <= write_pointer + 2'(capture_valid);
+            read_pointer <= read_pointer + 2'(pop);
+        end
+    end
+
+    // Reserve a queue entry for each read
+    // A read cannot wait for space once issued, so the flush goes only with a free entry in hand. An entry stays reserved for four cycles from the decision to its move to the staging register, so four entries keep one read a cycle.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            credit <= 3'(DEPTH);
+        end else begin
+            credit <= credit - 3'(go) + 3'(pop);
+        end
+    end
+
+    // Stage the quad at the switched region
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            staged_valid <= 1'b0;
+        end else if (pop) begin
+            staged_valid <= 1'b1;
+        end else if (staged_take) begin
+            staged_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (pop) begin
+            staged_quad <= entry_quad[read_pointer];
+            staged_msaa <= entry_msaa[read_pointer];
+            staged_compressed <= entry_compressed[read_pointer];
+            staged_last <= entry_last[read_pointer];
+        end
+    end
+
+    // Report activity
+    assign busy = reading | (|entry_valid) | staged_valid;
+    assign msaa_busy = (reading & flush_msaa) | (|(entry_valid & entry_msaa)) | (staged_valid & staged_msaa);
+
+endmodule

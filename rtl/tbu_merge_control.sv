@@ -1,0 +1,347 @@
+// Merge pipeline control
+
+module tbu_merge_control (
+    input  logic             clock,
+    input  logic             reset_n,
+
+    // head of the input queue
+    input  logic             head_load,
+    input  logic [7:0]       head_address,
+    input  logic [15:0]      head_coverage,
+    input  logic             head_msaa,
+    output logic             i1_ready,
+
+    // pixel valid bits
+    input  logic [3:0]       i1_written,
+    input  logic [3:0]       flush_written,
+    output logic [7:0]       i1_address,
+    output logic [3:0]       valid_set,
+
+    // flush
+    input  logic             flush_want,
+    input  logic [4:0]       flushed_rows,
+    output logic             flush_go,
+
+    // next values of the bank requests
+    output logic [3:0]       merge_read_next,
+    output logic [3:0]       write_next,
+    output logic [3:0]       flush_read_next,
+    output logic [7:0]       m1_address,
+    output logic [7:0]       m6_address,
+
+    // lane stage moves
+    output logic             m1_load,
+    output logic             m3_capture,
+    output logic             m3_restore,
+    output logic             m5_load,
+    output logic             m6_load,
+    output logic [3:0]       m1_read,
+    output logic             m3_msaa,
+    output logic             m5_msaa,
+    output logic [3:0]       m2_forward,
+    output logic [3:0]       m4_forward,
+    output logic [3:0]       m4_extension_served,
+
+    // extension macro slots
+    input  logic [3:0]       extension_read_need,
+    input  logic [3:0]       extension_read_skip,
+    input  logic [3:0]       extension_read_macro,
+    input  logic [3:0]       m5_known,
+    input  logic [3:0]       m6_known,
+    output logic [1:0][3:0]  extension_read_select,
+    input  logic [3:0]       extension_write_want,
+    input  logic [3:0]       extension_write_macro,
+    output logic [1:0][3:0]  extension_write_select,
+
+    // entry allocation at M5
+    output logic             allocation_ready,
+    input  logic             allocation_hold,
+    input  logic [3:0]       overflow,
+
+    // status
+    output logic             pipeline_empty,
+    output logic             busy,
+    output logic [15:0]      overflow_count_gray
+);
+
+    logic       read_slot;
+    logic       flush_turn;
+
+    logic       i1_valid;
+    logic       i1_msaa;
+    logic [3:0] i1_touch;
+
+    logic       m1_valid;
+    logic       m1_msaa;
+    logic [3:0] m1_touch;
+
+    logic       m3_valid;
+    logic [7:0] m3_address;
+    logic [3:0] m3_touch;
+    logic [3:0] m3_served;
+    logic       m3_retry;
+
+    logic       m5_valid;
+    logic [7:0] m5_address;
+    logic [3:0] m5_touch;
+
+    logic       m6_valid;
+    logic [3:0] m6_touch;
+    logic [3:0] m6_pending;
+    logic [3:0] m6_macro;
+
+    // Mark the pixels that a quad changes
+    logic [3:0] head_touch;
+
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            if (head_msaa) begin
+                head_touch[pixel] = |head_coverage[4*pixel +: 4];
+            end else begin
+                head_touch[pixel] = head_coverage[4*pixel];
+            end
+        end
+    end
+
+    // Decide the moves at the end of a write slot
+    // M1 and M3 hold a quad only in read slots. A quad that finds the next stage taken at the end of M2 or M4 steps back and repeats its read slot.
+    logic       m3_advance;
+    logic       m3_free;
+    logic       m1_advance;
+    logic       repeat_read;
+    logic [3:0] i1_need;
+    logic       row_flushed;
+    logic       i1_can_go;
+    logic [3:0] merge_read_need;
+    logic       read_overlap;
+    logic       i1_go;
+
+    assign m3_advance = m3_valid & ~m5_valid & ~m3_retry;
+    assign m3_free = ~m3_valid | m3_advance;
+    assign m1_advance = m1_valid & m3_free;
+    assign repeat_read = m1_valid & ~m3_free;
+
+    assign i1_need = i1_touch & i1_written & {4{i1_msaa}};
+    assign row_flushed = ({1'b0, i1_address[7:4]} < flushed_rows);
+    assign i1_can_go = i1_valid & row_flushed & ~repeat_read;
+    assign merge_read_need = repeat_read ? m1_read : (i1_can_go ? i1_need : 4'b0);
+    assign read_overlap = flush_want & (|(merge_read_need & flush_written));
+
+    // Alternate a competing flush read and merge read
+    // A repeated read always wins, so a quad that has stepped back never waits twice.
+    assign i1_go = ~read_slot & i1_can_go & ~(read_overlap & flush_turn);
+    assign i1_ready = ~i1_valid | i1_go;
+
+    // Commit M5 at the end of a read slot
+    logic       m5_ready;
+    logic       commit;
+    logic [3:0] write_need;
+
+    assign m5_ready = read_slot & m5_valid & ~m6_valid;
+    assign commit = m5_ready & ~allocation_hold;
+    assign write_need = m5_ready ? m5_touch : 4'b0;
+    assign allocation_ready = m5_ready;
+
+    // Give the flush the banks that the merge leaves
+    // A write slot is offered to the flush only where the M5 quad cannot write, even when the allocator later holds that quad.
+    always_comb begin
+        if (read_slot) begin
+            flush_go = flush_want & ~(|(write_need & flush_written));
+        end else begin
+            flush_go = flush_want & ~(read_overlap & (repeat_read | ~flush_turn));
+        end
+    end
+
+    // Set the bank requests for the next cycle
+    always_comb begin
+        merge_read_next = 4'b0;
+        if (!read_slot && repeat_read) begin
+            merge_read_next = m1_read;
+        end else if (i1_go) begin
+            merge_read_next = i1_need;
+        end
+    end
+
+    assign write_next = commit ? m5_touch : 4'b0;
+    assign flush_read_next = flush_go ? flush_written : 4'b0;
+    assign valid_set = i1_go ? i1_touch : 4'b0;
+
+    // Forward the M6 result to younger quads on the same pixel
+    logic m6_same_m1;
+    logic m6_same_m3;
+    logic m5_same_m3;
+
+    assign m6_same_m1 = m6_valid & (m6_address == m1_address);
+    assign m6_same_m3 = m6_valid & (m6_address == m3_address);
+    assign m5_same_m3 = m5_valid & (m5_address == m3_address);
+    assign m2_forward = m6_same_m1 ? m6_touch : 4'b0;
+    assign m4_forward = m6_same_m3 ? m6_touch : 4'b0;
+    assign m4_extension_served = m3_served;
+
+    // Pick one lane per extension macro at M3
+    // An older quad on the same pixel in M5 or M6 is forwarded at M4. When it holds colors 2 and 3 the younger quad skips the read. When it does not, the younger quad reads the entry even if its own colors 0 and 1 match, because the forwarded colors 0 and 1 may not.
+    logic [3:0] read_want;
+    logic [3:0] read_served;
+    logic [3:0] older_match;
+    logic [3:0] older_known;
+    logic [3:0] older_unknown;
+
+    assign older_known = (m5_same_m3 ? (m5_touch & m5_known) : 4'b0) | (m6_same_m3 ? (m6_touch & m6_known) : 4'b0);
+    assign older_match = (m5_same_m3 ? m5_touch : 4'b0) | (m6_same_m3 ? m6_touch : 4'b0);
+    assign older_unknown = older_match & ~older_known;
+    assign read_want = (read_slot & m3_valid)
+                     ? (extension_read_need & ~older_known & (~extension_read_skip | older_unknown))
+                     : 4'b0;
+
+    always_comb begin
+        extension_read_select = '0;
+        for (int macro = 0; macro < 2; macro++) begin
+            for (int lane = 3; lane >= 0; lane--) begin
+                if (read_want[lane] && (extension_read_macro[lane] == macro[0])) begin
+                    extension_read_select[macro] = 4'b1 << lane;
+                end
+            end
+        end
+    end
+
+    assign read_served = extension_read_select[0] | extension_read_select[1];
+
+    // Pick one lane per extension macro at M6
+    logic [3:0] write_want;
+    logic [3:0] write_remaining;
+
+    assign write_want = (~read_slot & m6_valid) ? m6_pending : 4'b0;
+
+    always_comb begin
+        extension_write_select = '0;
+        for (int macro = 0; macro < 2; macro++) begin
+            for (int lane = 3; lane >= 0; lane--) begin
+                if (write_want[lane] && (m6_macro[lane] == macro[0])) begin
+                    extension_write_select[macro] = 4'b1 << lane;
+                end
+            end
+        end
+    end
+
+    assign write_remaining = m6_pending & ~(extension_write_select[0] | extension_write_select[1]);
+
+    // Drive the lane stage moves
+    assign m1_load = i1_go;
+    assign m3_capture = ~read_slot & m1_advance;
+    assign m3_restore = ~read_slot & m3_valid & ~m3_advance;
+    assign m5_load = ~read_slot & m3_advance;
+    assign m6_load = m5_ready;
+
+    // Advance the stage registers
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            read_slot <= 1'b0;
+            flush_turn <= 1'b0;
+            i1_valid <= 1'b0;
+            m1_valid <= 1'b0;
+            m3_valid <= 1'b0;
+            m5_valid <= 1'b0;
+            m6_valid <= 1'b0;
+        end else begin
+            read_slot <= ~read_slot;
+
+            if (!read_slot && read_overlap && !repeat_read) begin
+                flush_turn <= ~flush_turn;
+            end
+
+            if (head_load) begin
+                i1_valid <= 1'b1;
+            end else if (i1_go) begin
+                i1_valid <= 1'b0;
+            end
+
+            if (i1_go) begin
+                m1_valid <= 1'b1;
+            end else if (m3_capture) begin
+                m1_valid <= 1'b0;
+            end
+
+            if (m3_capture) begin
+                m3_valid <= 1'b1;
+            end else if (m5_load) begin
+                m3_valid <= 1'b0;
+            end
+
+            if (m5_load) begin
+                m5_valid <= 1'b1;
+            end else if (commit) begin
+                m5_valid <= 1'b0;
+            end
+
+            if (commit) begin
+                m6_valid <= 1'b1;
+            end else if (!read_slot && m6_valid) begin
+                m6_valid <= |write_remaining;
+            end
+        end
+    end
+
+    // Copy the quad tags along the stages
+    always_ff @(posedge clock) begin
+        if (head_load) begin
+            i1_address <= head_address;
+            i1_msaa <= head_msaa;
+            i1_touch <= head_touch;
+        end
+        if (i1_go) begin
+            m1_address <= i1_address;
+            m1_msaa <= i1_msaa;
+            m1_touch <= i1_touch;
+            m1_read <= i1_need;
+        end
+        if (m3_capture) begin
+            m3_address <= m1_address;
+            m3_msaa <= m1_msaa;
+            m3_touch <= m1_touch;
+        end
+        if (read_slot) begin
+            m3_served <= read_served;
+            m3_retry <= |(read_want & ~read_served);
+        end
+        if (m5_load) begin
+            m5_address <= m3_address;
+            m5_msaa <= m3_msaa;
+            m5_touch <= m3_touch;
+        end
+        if (m5_ready) begin
+            m6_address <= m5_address;
+            m6_touch <= m5_touch;
+            m6_macro <= extension_write_macro;
+        end
+        if (commit) begin
+            m6_pending <= extension_write_want;
+        end else if (!read_slot) begin
+            m6_pending <= write_remaining;
+        end
+    end
+
+    // Count quads with an overflowed pixel
+    // The count is kept in Gray code for the hclk side. A quad commits at most once every two cycles, so the code changes no faster.
+    logic [15:0] overflow_count;
+    logic [15:0] overflow_count_next;
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            overflow_count[bit_index] = ^(overflow_count_gray >> bit_index);
+        end
+        overflow_count_next = overflow_count + 16'd1;
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            overflow_count_gray <= 16'b0;
+        end else if (commit && (|overflow) && !(&overflow_count)) begin
+            overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
+        end
+    end
+
+    // Report activity
+    assign pipeline_empty = ~(i1_valid | m1_valid | m3_valid | m5_valid | m6_valid);
+    assign busy = head_load | flush_go | ~pipeline_empty;
+
+endmodule

@@ -1,0 +1,127 @@
+// MSAA power sequencer
+
+module tbu_power_sequencer (
+    input  logic       gclk,
+    input  logic       reset_n,
+    input  logic       request,
+    input  logic       power_good,
+    input  logic       msaa_busy,
+    input  logic       scan_mode,
+    output logic       clamp_enable,
+    output logic       domain_reset_n,
+    output logic       domain_clock_enable,
+    output logic       power_on,
+    output logic [2:0] state,
+    output logic       fault,
+    output logic       keep_power,
+    output logic       safe
+);
+
+    localparam logic [2:0] OFF = 3'd0;
+    localparam logic [2:0] UP = 3'd1;
+    localparam logic [2:0] ON = 3'd2;
+    localparam logic [2:0] DOWN = 3'd3;
+    localparam logic [2:0] SAFE = 3'd4;
+
+    logic       request_synced;
+    logic       good_synced;
+    logic       clamp_enable_register;
+    logic [1:0] reset_count;
+
+    // Synchronize request and power good
+    tbu_sync u_request_sync (
+        .clock    (gclk),
+        .reset_n  (1'b1),
+        .data_in  (request),
+        .data_out (request_synced)
+    );
+
+    tbu_sync u_good_sync (
+        .clock    (gclk),
+        .reset_n  (1'b1),
+        .data_in  (power_good),
+        .data_out (good_synced)
+    );
+
+    // Step through the power states
+    // The domain clock runs only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            state <= OFF;
+            keep_power <= 1'b0;
+            clamp_enable_register <= 1'b1;
+            domain_reset_n <= 1'b0;
+            domain_clock_enable <= 1'b0;
+            fault <= 1'b0;
+        end else if (domain_clock_enable && !good_synced) begin
+            state <= SAFE;
+            keep_power <= 1'b0;
+            clamp_enable_register <= 1'b1;
+            domain_reset_n <= 1'b0;
+            domain_clock_enable <= 1'b0;
+            fault <= 1'b1;
+        end else begin
+            case (state)
+                OFF: begin
+                    if (request_synced) begin
+                        state <= UP;
+                        keep_power <= 1'b1;
+                        fault <= 1'b0;
+                    end
+                end
+                UP: begin
+                    if (!domain_clock_enable) begin
+                        domain_clock_enable <= good_synced;
+                    end else if (!domain_reset_n) begin
+                        domain_reset_n <= (reset_count == 2'd3);
+                    end else begin
+                        clamp_enable_register <= 1'b0;
+                        state <= ON;
+                    end
+                end
+                ON: begin
+                    if (!request_synced) begin
+                        state <= DOWN;
+                    end
+                end
+                DOWN: begin
+                    if (request_synced) begin
+                        state <= ON;
+                    end else if (!msaa_busy) begin
+                        state <= SAFE;
+                        keep_power <= 1'b0;
+                        clamp_enable_register <= 1'b1;
+                        domain_reset_n <= 1'b0;
+                        domain_clock_enable <= 1'b0;
+                    end
+                end
+                // SAFE, and any unused code
+                // After a fault, SAFE also waits for REQUEST to fall. Otherwise the next power-up would start at once and clear the fault before software can read it.
+                default: begin
+                    if (!good_synced && !(fault && request_synced)) begin
+                        state <= OFF;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Count domain clock cycles in reset
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            reset_count <= 2'd0;
+        end else if (domain_clock_enable && !domain_reset_n) begin
+            reset_count <= reset_count + 2'd1;
+        end else begin
+            reset_count <= 2'd0;
+        end
+    end
+
+    // Decode outputs
+    assign power_on = (state == ON);
+    assign safe = state[2];
+
+    // Open the clamps in test mode
+    assign clamp_enable = clamp_enable_register & ~scan_mode;
+
+endmodule

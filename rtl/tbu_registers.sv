@@ -1,0 +1,216 @@
+// AHB-Lite register file
+
+module tbu_registers #(
+    parameter int RESOLVE_LANES = 4
+) (
+    input  logic        hclk,
+    input  logic        hresetn,
+    input  logic        hsel,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [11:0] haddr,
+    input  logic [1:0]  htrans,
+    input  logic        hwrite,
+    input  logic [2:0]  hsize,
+    input  logic [2:0]  hburst,
+    input  logic [3:0]  hprot,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [31:0] hwdata,
+    input  logic        hready,
+    output logic        hreadyout,
+    output logic        hresp,
+    output logic [31:0] hrdata,
+
+    output logic        apply,
+    output logic        set_msaa,
+    output logic        set_compressed,
+    output logic [31:4] set_base,
+    output logic [31:0] set_clear,
+    input  logic        apply_busy,
+
+    output logic        power_request,
+    input  logic [2:0]  power_state,
+    input  logic        power_fault,
+    input  logic        power_good,
+    input  logic [1:0]  sets_queued,
+    input  logic [15:0] overflow_count_gray,
+    input  logic        keep_power,
+    input  logic        safe,
+    input  logic        scan_mode,
+    output logic        msaa_power_request
+);
+
+    localparam logic [2:0] CONTROL = 3'd0;
+    localparam logic [2:0] MODE = 3'd1;
+    localparam logic [2:0] BASE = 3'd2;
+    localparam logic [2:0] CLEAR = 3'd3;
+    localparam logic [2:0] POWER = 3'd4;
+    localparam logic [2:0] STATUS = 3'd5;
+    localparam logic [2:0] OVERFLOW_COUNT = 3'd6;
+    localparam logic [2:0] CONFIG = 3'd7;
+
+    logic        selected;
+    logic        write_phase;
+    logic        read_phase;
+    logic [2:0]  word;
+    logic [2:0]  state_synced;
+    logic [2:0]  state_previous;
+    logic [2:0]  power_state_copy;
+    logic [1:0]  queued_synced;
+    logic [1:0]  queued_previous;
+    logic [1:0]  sets_queued_copy;
+    logic [15:0] overflow_gray_synced;
+    logic [15:0] overflow_count;
+    logic        fault_synced;
+    logic        good_synced;
+    logic        keep_power_synced;
+    logic        safe_synced;
+    logic        request_register;
+
+    // Answer every transfer at once
+    assign hreadyout = 1'b1;
+    assign hresp = 1'b0;
+
+    // Register the address phase
+    // Offsets above 0x01C are left out here, so that they read as zero and ignore writes.
+    assign selected = hsel & hready & htrans[1] & (haddr[11:5] == 7'd0);
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn) begin
+            write_phase <= 1'b0;
+            read_phase <= 1'b0;
+            word <= CONTROL;
+        end else begin
+            write_phase <= selected & hwrite;
+            read_phase <= selected & ~hwrite;
+            word <= haddr[4:2];
+        end
+    end
+
+    // Write in the data phase
+    always_ff @(posedge hclk) begin
+        if (!hresetn) begin
+            set_msaa <= 1'b0;
+            set_compressed <= 1'b0;
+            set_base <= '0;
+            set_clear <= '0;
+            power_request <= 1'b0;
+        end else if (write_phase) begin
+            case (word)
+                MODE: begin
+                    set_msaa <= hwdata[0];
+                    set_compressed <= hwdata[1];
+                end
+                BASE: set_base <= hwdata[31:4];
+                CLEAR: set_clear <= hwdata;
+                POWER: power_request <= hwdata[0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Queue the set on APPLY
+    assign apply = write_phase & (word == CONTROL) & hwdata[0] & ~apply_busy;
+
+    // Copy multi-bit status when two samples agree
+    // The synchronizers and copies have no reset, so that STATUS is correct in the first read after hresetn.
+    tbu_sync #(.WIDTH(3)) u_state_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (power_state),
+        .data_out (state_synced)
+    );
+
+    tbu_sync #(.WIDTH(2)) u_queued_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (sets_queued),
+        .data_out (queued_synced)
+    );
+
+    always_ff @(posedge hclk) begin
+        state_previous <= state_synced;
+        queued_previous <= queued_synced;
+        if (state_synced == state_previous) begin
+            power_state_copy <= state_synced;
+        end
+        if (queued_synced == queued_previous) begin
+            sets_queued_copy <= queued_synced;
+        end
+    end
+
+    // Synchronize the overflow count as Gray code
+    tbu_sync #(.WIDTH(16)) u_overflow_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (overflow_count_gray),
+        .data_out (overflow_gray_synced)
+    );
+
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            overflow_count[index] = ^(overflow_gray_synced >> index);
+        end
+    end
+
+    // Synchronize single status bits
+    tbu_sync u_fault_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (power_fault),
+        .data_out (fault_synced)
+    );
+
+    tbu_sync u_good_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (power_good),
+        .data_out (good_synced)
+    );
+
+    // Read in the data phase
+    always_comb begin
+        hrdata = '0;
+        if (read_phase) begin
+            case (word)
+                CONTROL: hrdata[0] = apply_busy;
+                MODE: hrdata[1:0] = {set_compressed, set_msaa};
+                BASE: hrdata[31:4] = set_base;
+                CLEAR: hrdata = set_clear;
+                POWER: hrdata[0] = power_request;
+                STATUS: hrdata[9:0] = {sets_queued_copy, 2'b00, fault_synced, |overflow_gray_synced, good_synced, power_state_copy};
+                OVERFLOW_COUNT: hrdata[15:0] = overflow_count;
+                CONFIG: hrdata[2:0] = 3'(RESOLVE_LANES);
+            endcase
+        end
+    end
+
+    // Drive the power request pin
+    // The state copies have no reset, because hresetn must not drop the request while the domain is up.
+    tbu_sync u_keep_power_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (keep_power),
+        .data_out (keep_power_synced)
+    );
+
+    tbu_sync u_safe_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (safe),
+        .data_out (safe_synced)
+    );
+
+    always_ff @(posedge hclk) begin
+        if (keep_power_synced) begin
+            request_register <= 1'b1;
+        end else if (safe_synced) begin
+            request_register <= 1'b0;
+        end else begin
+            request_register <= power_request;
+        end
+    end
+
+    // Hold the request high in test mode
+    assign msaa_power_request = request_register | scan_mode;
+
+endmodule
