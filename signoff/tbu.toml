@@ -1,0 +1,91 @@
+include = "signoff/tbu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/tbu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/tbu/base/6_final.odb"
+gds = "build/flow/results/asap7/tbu/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["memory/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["memory/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["memory/fakeram7_128x64.v"]
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/tbu.sdc"]
+
+[[mode]]
+name = "msaa_off"
+sdc = ["constraints/tbu.sdc", "constraints/msaa_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["grst_n"]
+modes = ["func", "msaa_off"]
+reason = "grst_n asserts without a clock and reaches only the two stages of the reset synchronizer, which release it on gclk"
+
+[[crossing]]
+scheme = "other"
+from = ["grst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so the tester drives the core reset directly and holds it steady while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["msaa_power_good"]
+reason = "the PMIC drives power good without a clock, and a two-flop synchronizer takes it in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apply_sync.request", "u_apply_sync.acknowledge", "u_apply_sync.u_request_sync.second_stage"]
+reason = "the apply handshake is four-phase, so the request enters gclk and the acknowledge and the synchronized request return to hclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apply_sync.held_set"]
+reason = "the held set does not change from APPLY until the acknowledge returns, and gclk copies it into the set queue only on a push, which follows the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.power_request"]
+reason = "POWER.REQUEST is a level, which the power sequencer samples through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_sequencer.state", "u_apply_sync.set_count"]
+reason = "POWER_STATE and SETS_QUEUED are synchronized bit by bit, and hclk copies them only when two successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_sequencer.fault", "u_power_sequencer.keep_power"]
+reason = "single status levels for STATUS and for the power request pin, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_merge_control.overflow_count_gray"]
+reason = "OVERFLOW_COUNT crosses in Gray code, so only one bit changes at a time, and each bit has a two-flop synchronizer"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and both test controls are 0 in functional operation"
+
+# Power from the peak-load run
+[power]
+workload = "+test=peak"
