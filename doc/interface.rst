@@ -233,8 +233,9 @@ so a closed tile is written with its own set while the next tile merges with
 the next set. Every tile therefore needs one ``APPLY``.
 
 ``CONTROL.APPLY_BUSY`` is 1 from the ``APPLY`` write until the set is in the
-queue and the handshake has returned to idle, a few cycles later. While the queue holds two sets, a further ``APPLY`` stays busy until a
-tile end frees a slot. An ``APPLY`` written while ``APPLY_BUSY`` is 1 is ignored.
+queue and the handshake has returned to idle, a few cycles later. While the
+queue holds two sets, a further ``APPLY`` stays busy until a tile end frees a
+slot. An ``APPLY`` written while ``APPLY_BUSY`` is 1 is ignored.
 
 Write-out
 ---------
@@ -347,8 +348,8 @@ writes.
 ``STATUS`` and ``OVERFLOW_COUNT`` are copies from the core clock. Single-bit
 fields and ``OVERFLOW_COUNT`` lag the core by up to three ``hclk`` cycles.
 ``POWER_STATE`` and ``SETS_QUEUED`` are taken only when two successive samples
-agree, so they lag by up to five and never show a mixed code. ``OVERFLOW`` is 1 when ``OVERFLOW_COUNT`` is not
-zero.
+agree, so they lag by up to five and never show a mixed code. ``OVERFLOW`` is 1
+when ``OVERFLOW_COUNT`` is not zero.
 
 Power states
 ~~~~~~~~~~~~
@@ -468,5 +469,5 @@ three colors still occur, at edges where the clear color survives.
 Two pixels of one quad that both need an extension access in one slot share the
 two extension macros, and when more of them meet on one macro the lanes hold
 for two cycles. A stream in which most pixels keep three or four colors is
-therefore slower than one quad every two cycles. The testbench prints its
-interval as ``quad_interval_extension`` for the record.
+therefore slower than one quad every two cycles. The testbench's same-pixel
+and concurrent-flush runs print their own intervals for the record.

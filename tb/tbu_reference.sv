@@ -1,0 +1,480 @@
+// Tile buffer reference model
+
+package tbu_reference_pkg;
+
+  localparam int QUADS = 256;
+  localparam int PIXELS = 4 * QUADS;
+  localparam int EXTENSION_ENTRIES = 256;
+
+  // Beat kinds
+  localparam bit [2:0] KIND_RESOLVED = 3'd0;
+  localparam bit [2:0] KIND_SINGLE = 3'd1;
+  localparam bit [2:0] KIND_COLOR0 = 3'd2;
+  localparam bit [2:0] KIND_COLOR1 = 3'd3;
+  localparam bit [2:0] KIND_META = 3'd4;
+  localparam bit [2:0] KIND_EXTENSION = 3'd5;
+
+  // Register offsets
+  localparam bit [11:0] REG_CONTROL = 12'h000;
+  localparam bit [11:0] REG_MODE = 12'h004;
+  localparam bit [11:0] REG_BASE = 12'h008;
+  localparam bit [11:0] REG_CLEAR = 12'h00C;
+  localparam bit [11:0] REG_POWER = 12'h010;
+  localparam bit [11:0] REG_STATUS = 12'h014;
+  localparam bit [11:0] REG_OVERFLOW_COUNT = 12'h018;
+  localparam bit [11:0] REG_CONFIG = 12'h01C;
+
+  // Power states
+  localparam bit [2:0] POWER_OFF = 3'd0;
+  localparam bit [2:0] POWER_UP = 3'd1;
+  localparam bit [2:0] POWER_ON = 3'd2;
+  localparam bit [2:0] POWER_DOWN = 3'd3;
+  localparam bit [2:0] POWER_SAFE = 3'd4;
+
+  typedef struct packed {
+    bit msaa;
+    bit compressed;
+    bit [31:0] base;
+    bit [31:0] clear;
+  } tile_set_t;
+
+  typedef struct packed {
+    bit [2:0] count;
+    bit [3:0][31:0] color;
+    bit [3:0][1:0] index;
+  } pixel_t;
+
+  typedef struct packed {
+    bit [127:0] data;
+    bit [31:0] address;
+    bit [2:0] kind;
+    bit last;
+    bit first;
+    bit msaa;
+    bit [15:0] tile;
+    bit [7:0] quad;
+    bit [11:0] index;
+  } beat_t;
+
+  function automatic string power_state_name(bit [2:0] state);
+    case (state)
+      POWER_OFF: return "OFF";
+      POWER_UP: return "UP";
+      POWER_ON: return "ON";
+      POWER_DOWN: return "DOWN";
+      POWER_SAFE: return "SAFE";
+      default: return "invalid";
+    endcase
+  endfunction
+
+  class tbu_reference;
+
+    // Open tile
+    pixel_t pixel[PIXELS];
+    tile_set_t tile_set;
+    bit tile_open;
+    int tile_number;
+    int own_entries;
+
+    // Closed tiles not yet written out
+    int closed_entries[$];
+    beat_t expected[$];
+    int beats_generated;
+
+    // Merge statistics
+    int unsigned overflow_count;
+    int overflowed_pixels;
+    int extension_allocations;
+    int guarded_pixels;
+    int ambiguous_merges;
+
+    // Configuration sets applied and not yet ended
+    int sets_applied;
+
+    // Registers
+    bit [1:0] mode_register;
+    bit [31:0] base_register;
+    bit [31:0] clear_register;
+    bit request_register;
+    bit [2:0] resolve_lanes;
+
+    // Power sequencer
+    bit [2:0] power_state;
+    bit power_fault;
+    bit request_seen_low;
+
+    function new();
+      tile_number = 0;
+      beats_generated = 0;
+      guarded_pixels = 0;
+      ambiguous_merges = 0;
+      resolve_lanes = 3'd0;
+      fabric_reset();
+      core_reset();
+    endfunction
+
+    // Return every core-clock state to its reset value
+    function void core_reset();
+      tile_open = 1'b0;
+      own_entries = 0;
+      closed_entries.delete();
+      expected.delete();
+      overflow_count = 0;
+      overflowed_pixels = 0;
+      extension_allocations = 0;
+      sets_applied = 0;
+      power_state = POWER_OFF;
+      power_fault = 1'b0;
+      request_seen_low = 1'b1;
+      tile_set = '0;
+      foreach (pixel[i]) pixel[i] = '0;
+    endfunction
+
+    // Return the hclk registers to their reset values
+    function void fabric_reset();
+      mode_register = 2'b00;
+      base_register = 32'h0;
+      clear_register = 32'h0;
+      request_register = 1'b0;
+    endfunction
+
+    function pixel_t single_color(bit [31:0] color);
+      pixel_t state = '0;
+      state.count = 3'd1;
+      state.color[0] = color;
+      return state;
+    endfunction
+
+    function int match_slot(pixel_t state, bit [31:0] color);
+      for (int j = 0; j < int'(state.count); j++)
+        if (state.color[j] == color)
+          return j;
+      return -1;
+    endfunction
+
+    function int free_slot(pixel_t state, bit [3:0] mask);
+      for (int j = 0; j < int'(state.count); j++) begin
+        bit used = 1'b0;
+        for (int i = 0; i < 4; i++)
+          if (!mask[i] && state.index[i] == j[1:0])
+            used = 1'b1;
+        if (!used)
+          return j;
+      end
+      return -1;
+    endfunction
+
+    function int keepers(pixel_t state, bit [3:0] mask, int slot);
+      int total = 0;
+      for (int i = 0; i < 4; i++)
+        if (!mask[i] && state.index[i] == slot[1:0])
+          total++;
+      return total;
+    endfunction
+
+    function bit needs_entry(pixel_t state, bit [31:0] color, bit [3:0] mask);
+      if (!tile_set.msaa || mask == 4'h0 || mask == 4'hF)
+        return 1'b0;
+      if (match_slot(state, color) >= 0 || free_slot(state, mask) >= 0)
+        return 1'b0;
+      return state.count == 3'd2;
+    endfunction
+
+    function int held_by_closed_tiles();
+      int total = 0;
+      foreach (closed_entries[i])
+        total += closed_entries[i];
+      return total;
+    endfunction
+
+    // Start a tile with its own set
+    function void open_tile(tile_set_t set);
+      tile_set = set;
+      tile_set.base[3:0] = 4'h0;
+      tile_open = 1'b1;
+      tile_number++;
+      own_entries = 0;
+      foreach (pixel[i]) pixel[i] = single_color(set.clear);
+    endfunction
+
+    // Drop the coverage of pixels whose entry outcome is free: pixels of one quad that
+    // compete for the last entries, or entries that a flushing tile may not have returned.
+    function bit [15:0] guard_coverage(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
+      int demand = 0;
+      int frees = 0;
+      int held = held_by_closed_tiles();
+      bit [3:0] demanding = 4'h0;
+      for (int p = 0; p < 4; p++) begin
+        pixel_t state = pixel[4 * quad + p];
+        bit [3:0] mask = coverage[4 * p +: 4];
+        if (needs_entry(state, colors[32 * p +: 32], mask)) begin
+          demand++;
+          demanding[p] = 1'b1;
+        end
+        if (tile_set.msaa && mask == 4'hF && state.count >= 3'd3)
+          frees++;
+      end
+      if (demand == 0 || own_entries + held + demand <= EXTENSION_ENTRIES)
+        return coverage;
+      if (own_entries >= EXTENSION_ENTRIES && frees == 0)
+        return coverage;
+      for (int p = 0; p < 4; p++)
+        if (demanding[p])
+          coverage[4 * p +: 4] = 4'h0;
+      guarded_pixels += demand;
+      return coverage;
+    endfunction
+
+    // Merge one pixel and report an overflow
+    function bit merge_pixel(int address, bit [31:0] color, bit [3:0] mask);
+      pixel_t state = pixel[address];
+      int slot;
+      bit overflowed = 1'b0;
+
+      // MSAA off keeps sample 0 only
+      if (!tile_set.msaa) begin
+        if (mask[0])
+          pixel[address] = single_color(color);
+        return 1'b0;
+      end
+
+      if (mask == 4'h0)
+        return 1'b0;
+
+      // Full coverage leaves one color and frees the entry
+      if (mask == 4'hF) begin
+        if (state.count >= 3'd3)
+          own_entries--;
+        pixel[address] = single_color(color);
+        return 1'b0;
+      end
+
+      // Match, reuse a free slot, or grow
+      slot = match_slot(state, color);
+      if (slot < 0)
+        slot = free_slot(state, mask);
+      if (slot < 0) begin
+        if (state.count == 3'd2 && own_entries >= EXTENSION_ENTRIES) begin
+          slot = keepers(state, mask, 1) < keepers(state, mask, 0) ? 1 : 0;
+          overflowed = 1'b1;
+        end else begin
+          if (state.count == 3'd2) begin
+            if (own_entries + held_by_closed_tiles() >= EXTENSION_ENTRIES)
+              ambiguous_merges++;
+            own_entries++;
+            extension_allocations++;
+          end
+          slot = state.count;
+          state.count++;
+        end
+      end
+      state.color[slot] = color;
+      for (int i = 0; i < 4; i++)
+        if (mask[i])
+          state.index[i] = slot[1:0];
+      pixel[address] = state;
+      return overflowed;
+    endfunction
+
+    // Merge a quad in acceptance order
+    function void merge(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
+      bit overflowed = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (merge_pixel(4 * quad + p, colors[32 * p +: 32], coverage[4 * p +: 4])) begin
+          overflowed = 1'b1;
+          overflowed_pixels++;
+        end
+      if (overflowed && overflow_count != 32'hFFFF)
+        overflow_count++;
+    endfunction
+
+    function bit [31:0] resolve(pixel_t state);
+      bit [31:0] result;
+      for (int k = 0; k < 4; k++) begin
+        int sum = 2;
+        for (int i = 0; i < 4; i++)
+          sum += int'(state.color[state.index[i]][8 * k +: 8]);
+        result[8 * k +: 8] = sum[9:2];
+      end
+      return result;
+    endfunction
+
+    function bit [31:0] meta_word(pixel_t state);
+      return {21'b0, state.count, state.index[3], state.index[2], state.index[1], state.index[0]};
+    endfunction
+
+    function void add_beat(bit [127:0] data, bit [2:0] kind, bit [7:0] quad, int index);
+      beat_t beat;
+      beat.data = data;
+      beat.address = tile_set.base + 32'(16 * index);
+      beat.kind = kind;
+      beat.last = 1'b0;
+      beat.first = index == 0;
+      beat.msaa = tile_set.msaa;
+      beat.tile = 16'(tile_number);
+      beat.quad = quad;
+      beat.index = 12'(index);
+      expected.push_back(beat);
+    endfunction
+
+    // Close the tile and queue its beats
+    // Keep the count in a local variable, because Verilator 5.046 can return a stale
+    // member value after a method called in between has changed it.
+    function int close_tile();
+      int beats = 0;
+      for (int q = 0; q < QUADS; q++) begin
+        pixel_t state[4];
+        bit [127:0] data;
+        int extended[$];
+        extended.delete();
+        for (int p = 0; p < 4; p++)
+          state[p] = pixel[4 * q + p];
+
+        if (!tile_set.msaa) begin
+          for (int p = 0; p < 4; p++)
+            data[32 * p +: 32] = state[p].color[0];
+          add_beat(data, KIND_SINGLE, 8'(q), beats);
+          beats++;
+        end else if (!tile_set.compressed) begin
+          for (int p = 0; p < 4; p++)
+            data[32 * p +: 32] = resolve(state[p]);
+          add_beat(data, KIND_RESOLVED, 8'(q), beats);
+          beats++;
+        end else begin
+          for (int p = 0; p < 4; p++)
+            data[32 * p +: 32] = state[p].color[0];
+          add_beat(data, KIND_COLOR0, 8'(q), beats);
+          beats++;
+          for (int p = 0; p < 4; p++)
+            data[32 * p +: 32] = state[p].color[1];
+          add_beat(data, KIND_COLOR1, 8'(q), beats);
+          beats++;
+          for (int p = 0; p < 4; p++)
+            data[32 * p +: 32] = meta_word(state[p]);
+          add_beat(data, KIND_META, 8'(q), beats);
+          beats++;
+          for (int p = 0; p < 4; p++)
+            if (state[p].count >= 3'd3)
+              extended.push_back(p);
+          for (int e = 0; e < extended.size(); e += 2) begin
+            data = '0;
+            data[63:0] = {state[extended[e]].color[3], state[extended[e]].color[2]};
+            if (e + 1 < extended.size())
+              data[127:64] = {state[extended[e + 1]].color[3], state[extended[e + 1]].color[2]};
+            add_beat(data, KIND_EXTENSION, 8'(q), beats);
+            beats++;
+          end
+        end
+      end
+      expected[expected.size() - 1].last = 1'b1;
+      beats_generated += beats;
+      closed_entries.push_back(tile_set.msaa ? own_entries : 0);
+      own_entries = 0;
+      tile_open = 1'b0;
+      if (sets_applied > 0)
+        sets_applied--;
+      return beats;
+    endfunction
+
+    // Free the entries of the oldest closed tile once its last beat is taken
+    function void tile_written();
+      if (closed_entries.size() > 0)
+        void'(closed_entries.pop_front());
+    endfunction
+
+    function void apply();
+      sets_applied++;
+    endfunction
+
+    function bit [1:0] sets_queued();
+      return sets_applied >= 2 ? 2'd2 : 2'(sets_applied);
+    endfunction
+
+    function bit apply_busy();
+      return sets_applied > 2;
+    endfunction
+
+    // Register writes
+    function void write_register(bit [11:0] address, bit [31:0] data);
+      case ({address[11:2], 2'b00})
+        REG_MODE: mode_register = data[1:0];
+        REG_BASE: base_register = {data[31:4], 4'h0};
+        REG_CLEAR: clear_register = data;
+        REG_POWER: request_register = data[0];
+        default: ;
+      endcase
+    endfunction
+
+    function bit [31:0] status_word(bit good);
+      return {22'b0, sets_queued(), 2'b00, power_fault, overflow_count != 0, good, power_state};
+    endfunction
+
+    // Register reads at a quiet point
+    function bit [31:0] read_register(bit [11:0] address, bit good);
+      case ({address[11:2], 2'b00})
+        REG_CONTROL: return {31'b0, apply_busy()};
+        REG_MODE: return {30'b0, mode_register};
+        REG_BASE: return base_register;
+        REG_CLEAR: return clear_register;
+        REG_POWER: return {31'b0, request_register};
+        REG_STATUS: return status_word(good);
+        REG_OVERFLOW_COUNT: return overflow_count;
+        REG_CONFIG: return {29'b0, resolve_lanes};
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    // Settle the power sequencer on steady inputs
+    // Take good as high in ON and DOWN unless a supply fault is modeled, because a
+    // normal power-down lets it fall only after SAFE.
+    function void power_settle(bit request, bit good, bit msaa_busy, bit fault_allowed = 1'b0);
+      for (int step = 0; step < 8; step++)
+        case (power_state)
+          POWER_OFF:
+            if (request) begin
+              power_state = POWER_UP;
+              power_fault = 1'b0;
+            end
+          POWER_UP:
+            if (good)
+              power_state = POWER_ON;
+          POWER_ON:
+            if (!good && fault_allowed) begin
+              power_state = POWER_SAFE;
+              power_fault = 1'b1;
+              request_seen_low = 1'b0;
+            end else if (!request) begin
+              power_state = POWER_DOWN;
+            end
+          POWER_DOWN:
+            if (!good && fault_allowed) begin
+              power_state = POWER_SAFE;
+              power_fault = 1'b1;
+              request_seen_low = 1'b0;
+            end else if (request) begin
+              power_state = POWER_ON;
+            end else if (!msaa_busy) begin
+              power_state = POWER_SAFE;
+            end
+          POWER_SAFE: begin
+            // After a fault, SAFE also waits for REQUEST to be seen at 0
+            if (!request)
+              request_seen_low = 1'b1;
+            if (!good && request_seen_low)
+              power_state = POWER_OFF;
+          end
+          default: ;
+        endcase
+    endfunction
+
+    function bit power_request_output(bit request);
+      if (power_state == POWER_SAFE)
+        return 1'b0;
+      if (power_state == POWER_OFF)
+        return request;
+      return 1'b1;
+    endfunction
+
+  endclass
+
+endpackage

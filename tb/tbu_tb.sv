@@ -1,0 +1,1886 @@
+// Tile buffer testbench
+
+module tbu_tb;
+  import tbu_reference_pkg::*;
+  import tbu_stimulus_pkg::*;
+
+  // Clocks and resets
+  logic gclk;
+  logic hclk;
+  logic grst_n;
+  logic hresetn;
+  real gclk_period;
+  real gclk_high;
+  longint gclk_cycle;
+
+  // Fragment port
+  logic frag_valid;
+  logic frag_ready;
+  logic [7:0] frag_quad;
+  logic [127:0] frag_color;
+  logic [15:0] frag_coverage;
+  logic frag_tile_end;
+
+  // Write-out port
+  logic out_valid;
+  logic out_ready;
+  logic [127:0] out_data;
+  logic [31:0] out_address;
+  logic [2:0] out_kind;
+  logic out_last;
+
+  // AHB-Lite
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+
+  // Power and test
+  logic msaa_power_request;
+  logic msaa_power_good;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // Supply model controls
+  int unsigned pmic_rise_ps;
+  int unsigned pmic_fall_ps;
+  logic pmic_dropout;
+  logic pmic_force_good;
+
+  tbu dut (
+      .gclk(gclk),
+      .grst_n(grst_n),
+      .frag_valid(frag_valid),
+      .frag_ready(frag_ready),
+      .frag_quad(frag_quad),
+      .frag_color(frag_color),
+      .frag_coverage(frag_coverage),
+      .frag_tile_end(frag_tile_end),
+      .out_valid(out_valid),
+      .out_ready(out_ready),
+      .out_data(out_data),
+      .out_address(out_address),
+      .out_kind(out_kind),
+      .out_last(out_last),
+      .hclk(hclk),
+      .hresetn(hresetn),
+      .hsel(hsel),
+      .haddr(haddr),
+      .htrans(htrans),
+      .hwrite(hwrite),
+      .hsize(hsize),
+      .hburst(hburst),
+      .hprot(hprot),
+      .hwdata(hwdata),
+      .hready(hready),
+      .hreadyout(hreadyout),
+      .hresp(hresp),
+      .hrdata(hrdata),
+      .msaa_power_request(msaa_power_request),
+      .msaa_power_good(msaa_power_good),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .scan_in(scan_in),
+      .scan_out(scan_out)
+  );
+
+  tbu_pmic pmic (
+      .request(msaa_power_request),
+      .rise_delay_ps(pmic_rise_ps),
+      .fall_delay_ps(pmic_fall_ps),
+      .dropout(pmic_dropout),
+      .force_good(pmic_force_good),
+      .good(msaa_power_good)
+  );
+
+  typedef struct packed {
+    bit tile_end;
+    bit [7:0] quad;
+    bit [127:0] color;
+    bit [15:0] coverage;
+    bit [15:0] tag;
+  } transfer_t;
+
+  typedef struct packed {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [2:0] burst;
+    bit [1:0] waits;
+    bit [31:0] data;
+  } ahb_op_t;
+
+  localparam bit [1:0] TRANS_IDLE = 2'b00;
+  localparam bit [1:0] TRANS_NONSEQ = 2'b10;
+  localparam bit [1:0] TRANS_SEQ = 2'b11;
+
+  tbu_reference model;
+  tbu_stimulus stimulus;
+  string test_name;
+  int errors;
+  longint watchdog_ns;
+
+  // Check enables
+  bit core_checks;
+  bit fabric_checks;
+  bit power_checks;
+  bit power_hold_expected;
+  bit awaiting_good_low;
+
+  // Sender and fragment driver
+  bit sender_active;
+  int sender_epoch;
+  transfer_t pending[$];
+  transfer_t offered;
+  bit offering;
+  int gap_percent;
+  int transfers_accepted;
+  int quads_accepted;
+  int quads_sent;
+  int progress;
+  int release_edges;
+  longint tag_first[int];
+  longint tag_last[int];
+  int tag_count[int];
+
+  // Write-out monitor
+  int ready_percent;
+  bit ready_low;
+  bit ready_shuffle;
+  bit beats_blocked;
+  int beats_checked;
+  int beats_discarded;
+  int tiles_written;
+  int stall_cycles;
+  longint first_beat_cycle;
+  longint last_flush_first;
+  longint last_flush_last;
+
+  // AHB-Lite master
+  ahb_op_t ahb_ops[$];
+  bit [31:0] ahb_read_data[$];
+  bit ahb_lock;
+  bit ahb_go;
+  bit release_fabric_reset;
+  bit assert_fabric_reset;
+  tile_set_t apply_backlog[$];
+  bit apply_worker_busy;
+
+  // Reporting
+
+  function automatic void note(string message);
+    $display("[%s] %0.1f ns: %s", test_name, $realtime, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR [%s] %0.3f ns: %s", test_name, $realtime, message);
+    if (errors >= 5) begin
+      $display("[%s] stopping after %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void abort(string message);
+    errors++;
+    $display("ERROR [%s] %0.3f ns: %s", test_name, $realtime, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Clocks
+
+  // Count edges before the edge itself, so that every process reads the same count
+  task automatic run_gclk();
+    forever begin
+      #(gclk_period - gclk_high);
+      gclk_cycle++;
+      if (grst_n !== 1'b1)
+        release_edges = 0;
+      else if (release_edges < 1000)
+        release_edges++;
+      gclk = 1'b1;
+      #(gclk_high);
+      gclk = 1'b0;
+    end
+  endtask
+
+  // Start hclk off the gclk grid so that the edges drift against each other
+  task automatic run_hclk();
+    #1.37;
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    #(watchdog_ns * 1.0);
+    abort($sformatf("watchdog expired after %0d ns", watchdog_ns));
+  endtask
+
+  // Fragment port
+
+  function automatic bit core_in_reset();
+    return grst_n !== 1'b1 || release_edges <= 2;
+  endfunction
+
+  task automatic run_fragment_port();
+    forever begin
+      @(posedge gclk);
+
+      // Check ready around a core reset
+      if (core_checks) begin
+        if (core_in_reset()) begin
+          if (frag_ready !== 1'b0)
+            fail("frag_ready is high while the core is in reset");
+        end else if ($isunknown(frag_ready)) begin
+          fail("frag_ready is unknown");
+        end else if (release_edges == 4 && frag_ready !== 1'b1) begin
+          fail("frag_ready has not risen in the cycle after the core left reset");
+        end
+      end
+
+      // Retire the accepted transfer
+      if (offering && frag_ready === 1'b1 && !core_in_reset()) begin
+        offering = 1'b0;
+        transfers_accepted++;
+        progress++;
+        if (!offered.tile_end) begin
+          quads_accepted++;
+          if (offered.tag != 0) begin
+            if (!tag_count.exists(int'(offered.tag))) begin
+              tag_count[int'(offered.tag)] = 0;
+              tag_first[int'(offered.tag)] = gclk_cycle;
+            end
+            tag_count[int'(offered.tag)]++;
+            tag_last[int'(offered.tag)] = gclk_cycle;
+          end
+        end
+      end
+
+      // Offer the next transfer or random data
+      #0.1;
+      if (!offering && pending.size() > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
+        offered = pending.pop_front();
+        offering = 1'b1;
+      end
+      frag_valid = offering;
+      if (offering) begin
+        frag_tile_end = offered.tile_end;
+        frag_quad = offered.quad;
+        frag_color = offered.color;
+        frag_coverage = offered.coverage;
+      end else begin
+        frag_tile_end = 1'($urandom_range(1));
+        frag_quad = 8'($urandom);
+        frag_color = {$urandom, $urandom, $urandom, $urandom};
+        frag_coverage = 16'($urandom);
+      end
+    end
+  endtask
+
+  // Merge each request into the model just before it is offered, so that the
+  // extension guard sees how far the previous flush has gone.
+  task automatic run_sender();
+    request_t request;
+    transfer_t transfer;
+    int epoch;
+    forever begin
+      while (stimulus.requests.size() == 0)
+        @(posedge gclk);
+      request = stimulus.requests.pop_front();
+      sender_active = 1'b1;
+      epoch = sender_epoch;
+      while (pending.size() >= 3)
+        @(posedge gclk);
+
+      // Drop the request after a core reset
+      if (epoch == sender_epoch)
+        case (request.kind)
+          REQUEST_OPEN: begin
+            model.open_tile(request.set);
+            note($sformatf("tile %0d opened: %s", model.tile_number, stimulus.set_name(request.set)));
+          end
+          REQUEST_QUAD: begin
+            transfer.tile_end = 1'b0;
+            transfer.quad = request.quad;
+            transfer.color = request.color;
+            transfer.coverage = model.guard_coverage(request.quad, request.color, request.coverage);
+            transfer.tag = request.tag;
+            model.merge(transfer.quad, transfer.color, transfer.coverage);
+            pending.push_back(transfer);
+            quads_sent++;
+          end
+          default: begin
+            transfer.tile_end = 1'b1;
+            transfer.quad = 8'($urandom);
+            transfer.color = {$urandom, $urandom, $urandom, $urandom};
+            transfer.coverage = 16'($urandom);
+            transfer.tag = 16'h0;
+            note($sformatf("tile %0d closed, %0d beats expected", model.tile_number, model.close_tile()));
+            pending.push_back(transfer);
+          end
+        endcase
+      sender_active = 1'b0;
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (stimulus.requests.size() > 0 || sender_active)
+      @(posedge gclk);
+  endtask
+
+  // Write-out port
+
+  function automatic bit next_ready();
+    if (ready_shuffle && gclk_cycle % 64 == 0)
+      case ($urandom_range(4))
+        0: ready_percent = 100;
+        1: ready_percent = 90;
+        2: ready_percent = 50;
+        3: ready_percent = 15;
+        default: ready_percent = 0;
+      endcase
+    if (ready_low)
+      return 1'b0;
+    if (ready_percent >= 100)
+      return 1'b1;
+    return $urandom_range(99) < ready_percent;
+  endfunction
+
+  // Compare a taken beat
+  function automatic void check_beat(beat_t want);
+    string where;
+    where = $sformatf("tile %0d beat %0d (quad %0d, kind %0d)", want.tile, want.index, want.quad, want.kind);
+    if (out_address !== want.address)
+      fail($sformatf("%s: out_address 0x%08h, expected 0x%08h", where, out_address, want.address));
+    if (out_kind !== want.kind)
+      fail($sformatf("%s: out_kind %0d, expected %0d", where, out_kind, want.kind));
+    if (out_last !== want.last)
+      fail($sformatf("%s: out_last %0b, expected %0b", where, out_last, want.last));
+    for (int p = 0; p < 4; p++)
+      if (out_data[32 * p +: 32] !== want.data[32 * p +: 32])
+        fail($sformatf("%s: word %0d is 0x%08h, expected 0x%08h", where, p, out_data[32 * p +: 32], want.data[32 * p +: 32]));
+  endfunction
+
+  task automatic run_writeout_monitor();
+    bit stalled;
+    logic [163:0] stalled_beat;
+    beat_t want;
+    stalled = 1'b0;
+    stalled_beat = '0;
+    forever begin
+      @(posedge gclk);
+      if (core_checks) begin
+        if (core_in_reset()) begin
+          if (out_valid !== 1'b0)
+            fail("out_valid is high while the core is in reset");
+          stalled = 1'b0;
+        end else begin
+          if ($isunknown(out_valid))
+            fail("out_valid is unknown");
+
+          // Hold a stalled beat until taken
+          if (stalled && (out_valid !== 1'b1 || {out_data, out_address, out_kind, out_last} !== stalled_beat))
+            fail("the offered beat changed or was withdrawn before it was taken");
+
+          if (out_valid === 1'b1 && model.expected.size() == 0) begin
+            fail($sformatf("beat offered at 0x%08h with no beat expected", out_address));
+          end else if (out_valid === 1'b1 && out_ready === 1'b1) begin
+            if (beats_blocked)
+              fail("beat taken from a tile that must not have started");
+            want = model.expected.pop_front();
+            check_beat(want);
+            beats_checked++;
+            progress++;
+            if (want.first)
+              first_beat_cycle = gclk_cycle;
+            if (want.last) begin
+              model.tile_written();
+              tiles_written++;
+              last_flush_first = first_beat_cycle;
+              last_flush_last = gclk_cycle;
+            end
+          end
+          if (out_valid === 1'b1 && out_ready !== 1'b1)
+            stall_cycles++;
+          stalled = out_valid === 1'b1 && out_ready !== 1'b1;
+          stalled_beat = {out_data, out_address, out_kind, out_last};
+        end
+      end
+      #0.1;
+      out_ready = next_ready();
+    end
+  endtask
+
+  // AHB-Lite slave outputs
+
+  task automatic run_fabric_monitor();
+    int reset_edges;
+    reset_edges = 0;
+    forever begin
+      @(posedge hclk);
+      if (hresetn !== 1'b1)
+        reset_edges++;
+      else
+        reset_edges = 0;
+      if (fabric_checks) begin
+        if (hresetn !== 1'b1) begin
+          if (reset_edges >= 2 && (hreadyout !== 1'b1 || hrdata !== 32'h0))
+            fail($sformatf("during hresetn hreadyout is %b and hrdata 0x%08h", hreadyout, hrdata));
+        end else begin
+          if (hreadyout !== 1'b1)
+            fail("hreadyout is not 1");
+          if (hresp !== 1'b0)
+            fail("hresp is not OKAY");
+        end
+      end
+    end
+  endtask
+
+  // Power request rules
+
+  task automatic run_power_monitor();
+    logic last_request;
+    last_request = 1'b0;
+    forever begin
+      @(posedge gclk);
+      if (grst_n !== 1'b1)
+        awaiting_good_low = 1'b0;
+      if (power_checks) begin
+        if ($isunknown(msaa_power_request))
+          fail("msaa_power_request is unknown");
+        if (last_request === 1'b1 && msaa_power_request === 1'b0) begin
+          if (power_hold_expected)
+            fail("msaa_power_request fell while POWER.REQUEST was held at 1");
+          if (msaa_power_good === 1'b1)
+            awaiting_good_low = 1'b1;
+        end
+        if (msaa_power_good !== 1'b1)
+          awaiting_good_low = 1'b0;
+        if (awaiting_good_low && msaa_power_request === 1'b1 && scan_mode === 1'b0)
+          fail("msaa_power_request rose again before msaa_power_good fell");
+      end
+      last_request = msaa_power_request;
+    end
+  endtask
+
+  // AHB-Lite master
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+    haddr = 12'($urandom);
+    hsize = 3'd2;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    hwdata = $urandom;
+  endtask
+
+  function automatic ahb_op_t ahb_op(bit write, bit [11:0] address, bit [31:0] data);
+    ahb_op_t op;
+    op.select = 1'b1;
+    op.trans = TRANS_NONSEQ;
+    op.write = write;
+    op.address = address;
+    op.size = 3'd2;
+    op.burst = 3'd0;
+    op.waits = 2'd0;
+    op.data = data;
+    return op;
+  endfunction
+
+  // Run each batch of transfers back to back
+  task automatic run_ahb_master();
+    ahb_op_t previous;
+    ahb_op_t current;
+    bit previous_valid;
+    bit current_valid;
+    forever begin
+      @(posedge hclk);
+      if (ahb_go) begin
+        ahb_read_data.delete();
+        previous = '0;
+        previous_valid = 1'b0;
+        #0.2;
+        if (release_fabric_reset) begin
+          hresetn = 1'b1;
+          release_fabric_reset = 1'b0;
+        end
+        while (ahb_ops.size() > 0 || previous_valid) begin
+          current_valid = ahb_ops.size() > 0;
+          current = current_valid ? ahb_ops.pop_front() : '0;
+
+          // Drive this address phase and the previous data phase
+          hsel = current.select;
+          htrans = current.trans;
+          hwrite = current.write;
+          haddr = current.address;
+          hsize = current.size;
+          hburst = current.burst;
+          hwdata = previous_valid && previous.write ? previous.data : $urandom;
+
+          // Hold the address phase through wait states
+          if (previous_valid && previous.waits != 0) begin
+            hready = 1'b0;
+            repeat (previous.waits) begin
+              @(posedge hclk);
+              #0.2;
+            end
+            hready = 1'b1;
+          end
+          @(posedge hclk);
+          if (previous_valid && !previous.write && previous.select && previous.trans[1])
+            ahb_read_data.push_back(hrdata);
+          previous = current;
+          previous_valid = current_valid;
+          #0.2;
+        end
+        ahb_idle();
+        if (assert_fabric_reset) begin
+          hresetn = 1'b0;
+          assert_fabric_reset = 1'b0;
+        end
+        ahb_go = 1'b0;
+      end
+    end
+  endtask
+
+  // Take the bus before queueing transfers
+  task automatic ahb_acquire();
+    while (ahb_lock)
+      @(posedge hclk);
+    ahb_lock = 1'b1;
+  endtask
+
+  task automatic ahb_run();
+    ahb_go = 1'b1;
+    while (ahb_go)
+      #0.1;
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data);
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, address, data));
+    ahb_run();
+    if (hresetn === 1'b1)
+      model.write_register(address, data);
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b0, address, 32'h0));
+    ahb_run();
+    data = ahb_read_data.size() > 0 ? ahb_read_data[0] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] want, string what);
+    bit [31:0] got;
+    ahb_read(address, got);
+    if (got !== want)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, got, want));
+  endtask
+
+  function automatic bit msaa_busy();
+    return model.tile_open && model.tile_set.msaa;
+  endfunction
+
+  // Compare every register at a quiet point
+  task automatic check_registers(string what);
+    bit [11:0] address;
+    model.power_settle(model.request_register, msaa_power_good, msaa_busy());
+    for (int r = 0; r < 8; r++) begin
+      address = 12'(4 * r);
+      expect_register(address, model.read_register(address, msaa_power_good), what);
+    end
+    if (msaa_power_request !== model.power_request_output(model.request_register))
+      fail($sformatf("%s: msaa_power_request is %b in state %s", what, msaa_power_request, power_state_name(model.power_state)));
+    note($sformatf("%s: registers match, power %s, %0d sets queued, %0d overflow quads", what,
+                   power_state_name(model.power_state), model.sets_queued(), model.overflow_count));
+  endtask
+
+  task automatic check_status(string what);
+    model.power_settle(model.request_register, msaa_power_good, msaa_busy());
+    expect_register(REG_STATUS, model.status_word(msaa_power_good), what);
+    note($sformatf("%s: STATUS 0x%08h as expected, power %s", what, model.status_word(msaa_power_good),
+                   power_state_name(model.power_state)));
+  endtask
+
+  // Poll STATUS for a power state
+  task automatic wait_power_state(bit [2:0] state, string what);
+    bit [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      ahb_read(REG_STATUS, status);
+      if (status[2:0] == state)
+        break;
+      if ($realtime - start > 3000)
+        abort($sformatf("%s: power state %s not reached in 3 us, STATUS 0x%08h", what, power_state_name(state), status));
+      repeat (4) @(posedge hclk);
+    end
+    model.power_settle(model.request_register, msaa_power_good, msaa_busy());
+    if (model.power_state != state)
+      fail($sformatf("%s: power state %s reached where the model settles in %s", what,
+                     power_state_name(state), power_state_name(model.power_state)));
+    note($sformatf("%s: power state %s", what, power_state_name(state)));
+  endtask
+
+  task automatic power_up();
+    ahb_write(REG_POWER, 32'h1);
+    wait_power_state(POWER_ON, "power-up");
+    check_status("after power-up");
+  endtask
+
+  task automatic power_down();
+    ahb_write(REG_POWER, 32'h0);
+    wait_power_state(POWER_OFF, "power-down");
+    check_status("after power-down");
+  endtask
+
+  // Configuration sets
+
+  // Apply sets beside the traffic
+  task automatic run_apply_worker();
+    tile_set_t set;
+    bit [31:0] control;
+    realtime start;
+    forever begin
+      @(posedge hclk);
+      if (apply_backlog.size() > 0) begin
+        apply_worker_busy = 1'b1;
+        set = apply_backlog[0];
+        ahb_acquire();
+        ahb_ops.push_back(ahb_op(1'b1, REG_MODE, {30'b0, set.compressed, set.msaa}));
+        ahb_ops.push_back(ahb_op(1'b1, REG_BASE, set.base));
+        ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, set.clear));
+        ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+        ahb_ops.push_back(ahb_op(1'b0, REG_CONTROL, 32'h0));
+        ahb_run();
+        model.write_register(REG_MODE, {30'b0, set.compressed, set.msaa});
+        model.write_register(REG_BASE, set.base);
+        model.write_register(REG_CLEAR, set.clear);
+        model.apply();
+        if (ahb_read_data[0] !== 32'h1)
+          fail($sformatf("CONTROL reads 0x%08h right after APPLY, expected APPLY_BUSY", ahb_read_data[0]));
+
+        // Wait until the set is queued, which takes a tile end when two sets are waiting
+        start = $realtime;
+        forever begin
+          repeat (3) @(posedge hclk);
+          ahb_read(REG_CONTROL, control);
+          if (control == 32'h0)
+            break;
+          if (control != 32'h1)
+            fail($sformatf("CONTROL reads 0x%08h while the set is applied", control));
+          if ($realtime - start > 40000)
+            abort("APPLY_BUSY did not clear in 40 us");
+        end
+        void'(apply_backlog.pop_front());
+        apply_worker_busy = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_applied();
+    while (apply_backlog.size() > 0 || apply_worker_busy)
+      @(posedge hclk);
+  endtask
+
+  task automatic apply_set(tile_set_t set);
+    apply_backlog.push_back(set);
+    wait_applied();
+  endtask
+
+  // Waiting
+
+  // Wait for every transfer and beat
+  task automatic wait_idle(string what);
+    int seen;
+    longint last_change;
+    seen = progress;
+    last_change = gclk_cycle;
+    while (stimulus.requests.size() > 0 || sender_active || pending.size() > 0 || offering || model.expected.size() > 0) begin
+      @(posedge gclk);
+      if (progress != seen) begin
+        seen = progress;
+        last_change = gclk_cycle;
+      end else if (gclk_cycle - last_change > 4000) begin
+        abort($sformatf("%s: no progress for 4000 cycles, %0d transfers and %0d beats outstanding",
+                        what, pending.size() + int'(offering), model.expected.size()));
+      end
+    end
+    repeat (40) @(posedge gclk);
+    repeat (8) @(posedge hclk);
+    note($sformatf("%s: idle, %0d quads accepted, %0d beats checked", what, quads_accepted, beats_checked));
+  endtask
+
+  task automatic wait_accepted(int count, string what);
+    longint start;
+    start = gclk_cycle;
+    while (quads_accepted < count) begin
+      @(posedge gclk);
+      if (gclk_cycle - start > 4000)
+        abort($sformatf("%s: only %0d of %0d quads accepted", what, quads_accepted, count));
+    end
+  endtask
+
+  // Let a write cross and STATUS return
+  task automatic settle_wait();
+    repeat (12) @(posedge hclk);
+  endtask
+
+  function automatic real tag_interval(int tag);
+    if (!tag_count.exists(tag) || tag_count[tag] < 2)
+      return 0.0;
+    return real'(tag_last[tag] - tag_first[tag]) / real'(tag_count[tag] - 1);
+  endfunction
+
+  function automatic longint last_flush_cycles();
+    return last_flush_last - last_flush_first + 1;
+  endfunction
+
+  // Resets
+
+  task automatic start_run();
+    grst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (3) @(posedge gclk);
+    core_checks = 1'b1;
+    repeat (2) @(posedge hclk);
+    fabric_checks = 1'b1;
+    repeat (6) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    repeat (4) @(posedge gclk);
+    #0.45;
+    grst_n = 1'b1;
+    repeat (8) @(posedge gclk);
+    power_checks = 1'b1;
+    read_config();
+  endtask
+
+  task automatic read_config();
+    bit [31:0] config_word;
+    ahb_read(REG_CONFIG, config_word);
+    if (config_word[31:3] != 0 || config_word[2:0] < 3'd2 || config_word[2:0] > 3'd4)
+      fail($sformatf("CONFIG reads 0x%08h, expected RESOLVE_LANES from 2 to 4", config_word));
+    model.resolve_lanes = config_word[2:0];
+    note($sformatf("CONFIG gives %0d resolve lanes", model.resolve_lanes));
+  endtask
+
+  // Assert grst_n between edges and check the ports at once
+  task automatic assert_core_reset();
+    grst_n = 1'b0;
+    #0.05;
+    if (frag_ready !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("frag_ready %b and out_valid %b did not fall with grst_n", frag_ready, out_valid));
+    beats_discarded += model.expected.size();
+    model.core_reset();
+    stimulus.requests.delete();
+    sender_epoch++;
+    pending.delete();
+    offering = 1'b0;
+    note("grst_n asserted, frag_ready and out_valid fell at once");
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge gclk);
+    #0.3;
+    grst_n = 1'b1;
+    note("grst_n released");
+  endtask
+
+  // Runs
+
+  task automatic test_merge();
+    tile_set_t set;
+    power_up();
+    for (int t = 0; t < 6; t++) begin
+      set = stimulus.random_set(t != 2 && t != 5, t % 2 == 1);
+      apply_backlog.push_back(set);
+      stimulus.open(set);
+      case (t)
+        0: stimulus.raster(1, 4, 10, 10);
+        1: stimulus.random_quads(220, 24, 4, 10, 10);
+        2: stimulus.random_quads(180, 48, 5, 10, 10);
+        3: stimulus.random_quads(220, 32, 5, 5, 5);
+        4: stimulus.random_quads(200, 16, 3, 10, 15);
+        default: stimulus.random_quads(160, 64, 6, 10, 10);
+      endcase
+      stimulus.close();
+    end
+
+    // Leave random gaps on the fragment port
+    note("phase: six tiles with random coverage and small palettes");
+    gap_percent = 25;
+    wait_sent();
+    gap_percent = 0;
+    wait_idle("merge tiles");
+    note($sformatf("%0d pixels took an extension entry, %0d overflowed", model.extension_allocations, model.overflowed_pixels));
+    wait_applied();
+    check_registers("after merge tiles");
+  endtask
+
+  task automatic test_same_pixel();
+    tile_set_t sets[4];
+    int target;
+    power_up();
+    sets[0] = stimulus.random_set(1'b1, 1'b0);
+    sets[1] = stimulus.random_set(1'b1, 1'b1);
+    sets[2] = stimulus.random_set(1'b0, 1'b0);
+    sets[3] = stimulus.random_set(1'b1, 1'b1);
+    foreach (sets[i])
+      apply_backlog.push_back(sets[i]);
+
+    // Send quads k and k+d to one pixel, first unwritten and then written
+    note("phase: spacing 1 to 6 on unwritten and written pixels");
+    stimulus.open(sets[0]);
+    for (int round = 0; round < 2; round++)
+      for (int d = 1; d <= 6; d++) begin
+        target = 16 * d;
+        stimulus.quad(8'(target), stimulus.layer_colors(target, 2 * round), {4{4'b0011}});
+        for (int f = 1; f < d; f++)
+          stimulus.quad(8'(target + f), stimulus.layer_colors(target + f, 2 * round), stimulus.random_coverage(0, 20));
+        stimulus.quad(8'(target), stimulus.layer_colors(target, 2 * round + 1), {4'b1100, 4'b0100, 4'b1000, 4'b0110});
+      end
+
+    // Burst on one address
+    for (int n = 0; n < 64; n++)
+      stimulus.quad(8'hA5, stimulus.palette_colors(4), stimulus.random_coverage(5, 5), 1);
+    stimulus.close();
+
+    // Reuse the addresses in the next tile
+    stimulus.open(sets[1]);
+    for (int d = 1; d <= 6; d++) begin
+      target = 16 * d;
+      stimulus.quad(8'(target), stimulus.palette_colors(3), {4{4'b0001}});
+      stimulus.quad(8'(target), stimulus.palette_colors(3), {4{4'b0010}});
+      stimulus.quad(8'(target), stimulus.palette_colors(3), {4{4'b0100}});
+    end
+    for (int n = 0; n < 40; n++)
+      stimulus.quad(8'hA5, stimulus.palette_colors(5), stimulus.random_coverage(5, 5));
+    stimulus.close();
+
+    // Merge single samples on the same pixels
+    stimulus.open(sets[2]);
+    for (int n = 0; n < 40; n++)
+      stimulus.quad(8'hA5 + 8'(n % 2), stimulus.palette_colors(5), stimulus.random_coverage(20, 10));
+    stimulus.close();
+
+    // Rotate over 2, 3 and 4 addresses
+    stimulus.open(sets[3]);
+    for (int spacing = 2; spacing <= 4; spacing++)
+      for (int n = 0; n < 24; n++)
+        stimulus.quad(8'(8'h40 + n % spacing), stimulus.palette_colors(4), stimulus.random_coverage(5, 5));
+    stimulus.close();
+
+    wait_idle("same-pixel tiles");
+    $display("FIGURE same_pixel_quad_interval %0.3f", tag_interval(1));
+    wait_applied();
+    check_registers("after same-pixel tiles");
+  endtask
+
+  task automatic test_overflow();
+    tile_set_t set;
+    int overflow_before;
+    power_up();
+
+    // Give 96 quads a third color, with entries for only 64 of them
+    note("phase: 384 pixels ask for 256 entries");
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.layer(0, 96, 1, {4{4'b0001}}, 1);
+    stimulus.layer(0, 96, 2, {4{4'b0010}}, 1);
+    wait_sent();
+    note($sformatf("after the second pass: %0d entries held, %0d overflow quads", model.own_entries, model.overflow_count));
+
+    // Add fourth colors and overflow again
+    stimulus.layer(0, 32, 3, {4{4'b0100}});
+    stimulus.layer(64, 16, 3, {4{4'b0100}});
+
+    // Free entries and take them again
+    stimulus.layer(0, 16, 4, {4{4'b1111}});
+    stimulus.layer(64, 16, 5, {4{4'b1000}});
+    stimulus.layer(80, 4, 5, {4{4'b0100}});
+    wait_sent();
+    note($sformatf("compressed tile: %0d entries held, %0d overflow quads, %0d pixels guarded",
+                   model.own_entries, model.overflow_count, model.guarded_pixels));
+    stimulus.close();
+    wait_idle("compressed overflow tile");
+    note($sformatf("quad interval on the extension-heavy passes %0.3f", tag_interval(1)));
+    $display("FIGURE compressed_flush_cycles %0d", last_flush_cycles());
+    check_registers("after the compressed overflow tile");
+
+    // Check that the flush returned every entry
+    note("phase: resolved tile after the flush");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    overflow_before = model.overflow_count;
+    stimulus.layer(100, 96, 6, {4{4'b1000}});
+    stimulus.layer(100, 96, 7, {4{4'b0100}});
+    wait_sent();
+    note($sformatf("resolved tile: %0d entries held, %0d new overflow quads", model.own_entries, model.overflow_count - overflow_before));
+    stimulus.close();
+    wait_idle("resolved overflow tile");
+    $display("FIGURE extension_flush_cycles %0d", last_flush_cycles());
+    check_registers("after the resolved overflow tile");
+
+    note("phase: single-sample tile uses no entry");
+    set = stimulus.random_set(1'b0, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.layer(0, 96, 1, {4{4'b0011}});
+    stimulus.layer(0, 96, 2, {4{4'b0110}});
+    stimulus.layer(0, 96, 3, {4{4'b1110}});
+    stimulus.close();
+    wait_idle("single-sample tile");
+    note($sformatf("single-sample flush took %0d cycles", last_flush_cycles()));
+    if (last_flush_cycles() > 256)
+      fail($sformatf("single-sample flush takes %0d cycles, above 256", last_flush_cycles()));
+    check_registers("after the single-sample tile");
+  endtask
+
+  task automatic test_concurrent_flush();
+    tile_set_t set;
+    tile_set_t stalled_sets[3];
+    power_up();
+
+    // Write each quad once, tiles back to back
+    note("phase: four back-to-back tiles, each quad written once");
+    for (int t = 0; t < 4; t++) begin
+      set = stimulus.random_set(t % 2 == 0, 1'b0);
+      apply_backlog.push_back(set);
+      stimulus.open(set);
+      stimulus.raster(1, 3, 0, 20, t == 0 ? 0 : 2);
+      stimulus.close();
+    end
+    wait_idle("back-to-back tiles");
+    $display("FIGURE concurrent_quad_interval %0.3f", tag_interval(2));
+
+    // Stall tile A while B and C wait on row 0
+    note("phase: tile A stalled, B and C on the same address");
+    stalled_sets[0] = stimulus.random_set(1'b1, 1'b0);
+    stalled_sets[1] = stimulus.random_set(1'b1, 1'b1);
+    stalled_sets[2] = stimulus.random_set(1'b0, 1'b0);
+    foreach (stalled_sets[i])
+      apply_backlog.push_back(stalled_sets[i]);
+    stimulus.open(stalled_sets[0]);
+    stimulus.raster(1, 4, 0, 50);
+    wait_sent();
+    ready_low = 1'b1;
+    stimulus.close();
+    stimulus.open(stalled_sets[1]);
+    stimulus.quad(8'h00, stimulus.layer_colors(0, 1), {4'b0011, 4'b1111, 4'b0001, 4'b1110});
+    stimulus.close();
+    stimulus.open(stalled_sets[2]);
+    stimulus.quad(8'h00, stimulus.layer_colors(0, 2), {4'b1111, 4'b0001, 4'b0001, 4'b1111});
+    stimulus.quad(8'h01, stimulus.layer_colors(1, 2), {4'b0001, 4'b0001, 4'b1111, 4'b0001});
+    repeat (600) @(posedge gclk);
+    note($sformatf("out_ready released after 600 cycles, %0d transfers still queued", pending.size() + int'(offering)));
+    ready_low = 1'b0;
+    stimulus.close();
+    wait_idle("stalled flush");
+    wait_applied();
+    check_registers("after the stalled flush");
+  endtask
+
+  task automatic test_backpressure();
+    tile_set_t set;
+    power_up();
+    ready_shuffle = 1'b1;
+    note("phase: five tiles under random out_ready");
+    for (int t = 0; t < 5; t++) begin
+      set = stimulus.random_set(t != 2, t == 1 || t == 3);
+      apply_backlog.push_back(set);
+      stimulus.open(set);
+      case (t)
+        0: stimulus.raster(1, 3, 10, 20);
+        1: stimulus.random_quads(200, 48, 4, 10, 10);
+        2: stimulus.raster(1, 4, 10, 20);
+        3: stimulus.random_quads(160, 32, 5, 5, 10);
+        default: stimulus.random_quads(200, 64, 4, 10, 10);
+      endcase
+      stimulus.close();
+    end
+    wait_idle("back-pressure tiles");
+    ready_shuffle = 1'b0;
+    ready_percent = 100;
+    note($sformatf("%0d cycles with a beat stalled", stall_cycles));
+    wait_applied();
+    check_registers("after back-pressure tiles");
+  endtask
+
+  task automatic test_modes();
+    bit [1:0] modes[8];
+    tile_set_t set;
+    modes = '{2'b01, 2'b00, 2'b11, 2'b10, 2'b01, 2'b10, 2'b11, 2'b00};
+    power_up();
+    power_hold_expected = 1'b1;
+
+    // Apply each set while earlier tiles run
+    note("phase: mode, format, base and clear change at every tile");
+    for (int t = 0; t < 8; t++) begin
+      set = stimulus.random_set(modes[t][0], modes[t][1]);
+      apply_backlog.push_back(set);
+      stimulus.open(set);
+      stimulus.random_quads(64, 64, 4, 10, 10);
+      stimulus.close();
+    end
+    wait_idle("mode tiles");
+    wait_applied();
+    check_registers("after mode tiles");
+    power_hold_expected = 1'b0;
+  endtask
+
+  task automatic test_power();
+    tile_set_t set;
+    realtime start;
+    pmic_rise_ps = 150000;
+    pmic_fall_ps = 120000;
+
+    // Power up with good delayed
+    note("phase: power-up with good delayed");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("while good is delayed");
+    if (msaa_power_request !== 1'b1)
+      fail("msaa_power_request is low in UP");
+    wait_power_state(POWER_ON, "power-up");
+    check_status("after power-up");
+    power_down();
+
+    // Hold an MSAA tile while REQUEST is 0
+    note("phase: MSAA tile held while REQUEST is 0");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(16, 16, 3, 0, 10);
+    stimulus.close();
+    beats_blocked = 1'b1;
+    repeat (1000) @(posedge gclk);
+    beats_blocked = 1'b0;
+    model.power_settle(1'b0, msaa_power_good, 1'b0);
+    expect_register(REG_STATUS, model.status_word(msaa_power_good) | 32'h100, "with an MSAA tile waiting");
+    ahb_write(REG_POWER, 32'h1);
+    wait_idle("held MSAA tile");
+    check_registers("after the held tile");
+    power_down();
+
+    // Change power in mid-traffic
+    note("phase: power changes in mid-traffic");
+    set = stimulus.random_set(1'b0, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(40, 64, 4, 10, 10);
+    wait_sent();
+    ahb_write(REG_POWER, 32'h1);
+    stimulus.random_quads(60, 64, 4, 10, 10);
+    stimulus.close();
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_backlog.push_back(set);
+    stimulus.open(set);
+    stimulus.random_quads(40, 64, 4, 10, 10);
+    wait_power_state(POWER_ON, "power-up in mid-traffic");
+    wait_sent();
+    wait_accepted(quads_sent - 2, "MSAA quads before the power-down");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("power-down requested while an MSAA tile merges");
+    stimulus.random_quads(40, 64, 4, 10, 10);
+    stimulus.close();
+    set = stimulus.random_set(1'b0, 1'b0);
+    apply_backlog.push_back(set);
+    stimulus.open(set);
+    stimulus.random_quads(80, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("mid-traffic power changes");
+    wait_applied();
+    wait_power_state(POWER_OFF, "power-down after the MSAA tile");
+    check_registers("after mid-traffic power changes");
+
+    // Set REQUEST again in DOWN
+    note("phase: request cleared and set again in DOWN");
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(24, 32, 3, 10, 10);
+    wait_sent();
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("in DOWN with a merging MSAA tile");
+    if (msaa_power_request !== 1'b1)
+      fail("msaa_power_request is low in DOWN");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("request set again in DOWN");
+
+    // Clear and set REQUEST in consecutive writes, which the sequencer may or may not see
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h1));
+    ahb_run();
+    stimulus.random_quads(24, 32, 3, 10, 10);
+    stimulus.close();
+    wait_idle("DOWN and back");
+    wait_power_state(POWER_ON, "after a short clear");
+    check_registers("after DOWN and back");
+
+    // Set REQUEST again in SAFE
+    note("phase: request set again in SAFE");
+    pmic_fall_ps = 400000;
+    ahb_write(REG_POWER, 32'h0);
+    start = $realtime;
+    while (msaa_power_request !== 1'b0) begin
+      @(posedge hclk);
+      if ($realtime - start > 300)
+        abort("msaa_power_request did not fall after REQUEST was cleared");
+    end
+    settle_wait();
+    check_status("in SAFE");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("request set again in SAFE");
+    if (msaa_power_request !== 1'b0)
+      fail("msaa_power_request is high in SAFE before good fell");
+    while (msaa_power_good !== 1'b0)
+      @(posedge hclk);
+    model.power_settle(1'b1, 1'b0, 1'b0);
+    wait_power_state(POWER_ON, "power-up after SAFE");
+    check_status("after power-up from SAFE");
+    pmic_fall_ps = 120000;
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after SAFE");
+
+    // Drop good while ON
+    note("phase: good drops while ON");
+    pmic_dropout = 1'b1;
+    repeat (40) @(posedge hclk);
+    model.power_settle(1'b1, 1'b0, 1'b0, 1'b1);
+    check_status("during the dropout with REQUEST at 1");
+    pmic_dropout = 1'b0;
+    repeat (80) @(posedge hclk);
+    check_status("after the dropout with REQUEST still at 1");
+    if (msaa_power_request !== 1'b0)
+      fail("msaa_power_request is high in SAFE after a fault");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("fault kept in OFF");
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the dropout");
+
+    // Drop good in DOWN
+    note("phase: good drops in DOWN");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    for (int n = 0; n < 12; n++)
+      stimulus.quad(8'(3 * n), stimulus.palette_colors(4), {4{4'hF}});
+    wait_idle("one-color quads");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("in DOWN before the dropout");
+    pmic_dropout = 1'b1;
+    repeat (40) @(posedge hclk);
+    pmic_dropout = 1'b0;
+    settle_wait();
+    model.power_settle(1'b0, 1'b0, 1'b1, 1'b1);
+    check_status("after the dropout in DOWN");
+    power_up();
+    for (int n = 12; n < 24; n++)
+      stimulus.quad(8'(3 * n), stimulus.palette_colors(4), {4{4'hF}});
+    stimulus.close();
+    wait_idle("tile across the fault");
+    check_registers("after the fault");
+
+    // Hold the request with scan_mode
+    note("phase: scan_mode holds msaa_power_request");
+    pmic_fall_ps = 40000;
+    power_down();
+    repeat (10) @(posedge hclk);
+    if (msaa_power_request !== 1'b0)
+      fail("msaa_power_request is high in OFF with REQUEST at 0");
+    #0.2;
+    scan_mode = 1'b1;
+    repeat (2) @(posedge hclk);
+    for (int n = 0; n < 30; n++) begin
+      @(posedge hclk);
+      if (msaa_power_request !== 1'b1)
+        fail("msaa_power_request is low while scan_mode is 1");
+    end
+    #0.2;
+    scan_mode = 1'b0;
+    repeat (2) @(posedge hclk);
+    for (int n = 0; n < 10; n++) begin
+      @(posedge hclk);
+      if (msaa_power_request !== 1'b0)
+        fail("msaa_power_request stays high after scan_mode fell");
+    end
+    while (msaa_power_good !== 1'b0)
+      @(posedge hclk);
+    settle_wait();
+    check_registers("after scan_mode");
+  endtask
+
+  task automatic test_reset_core();
+    tile_set_t set;
+    tile_set_t next;
+    bit [31:0] control;
+    bit apply_done;
+    int waited;
+    int accepted_before;
+    longint released_at;
+    power_up();
+
+    // Build up an overflow count
+    note("phase: overflow tile ahead of the reset");
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.layer(0, 72, 1, {4{4'b0001}});
+    stimulus.layer(0, 72, 2, {4{4'b0010}});
+    stimulus.close();
+    wait_idle("overflow tile");
+    check_registers("before the reset");
+
+    // Flush one tile and merge the next
+    note("phase: traffic up to the reset");
+    ready_percent = 50;
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(60, 64, 4, 10, 10);
+    stimulus.close();
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+
+    // Drop grst_n with an APPLY crossing and a beat and a quad offered
+    next = stimulus.random_set(1'b1, 1'b0);
+    apply_done = 1'b0;
+    fork
+      begin
+        ahb_acquire();
+        ahb_ops.push_back(ahb_op(1'b1, REG_MODE, {30'b0, next.compressed, next.msaa}));
+        ahb_ops.push_back(ahb_op(1'b1, REG_BASE, next.base));
+        ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, next.clear));
+        ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+        ahb_run();
+        apply_done = 1'b1;
+      end
+    join_none
+    waited = 0;
+    forever begin
+      @(posedge gclk);
+      #0.4;
+      if (apply_done && out_valid === 1'b1 && offering)
+        break;
+      if (stimulus.requests.size() < 2)
+        stimulus.quad(8'($urandom), stimulus.palette_colors(4), stimulus.random_coverage(10, 10));
+      waited++;
+      if (waited > 5000)
+        abort("no beat offered before the core reset");
+    end
+    model.write_register(REG_MODE, {30'b0, next.compressed, next.msaa});
+    model.write_register(REG_BASE, next.base);
+    model.write_register(REG_CLEAR, next.clear);
+    assert_core_reset();
+
+    // Check the hclk side during the reset
+    note("phase: core in reset");
+    stimulus.open(next);
+    model.apply();
+    stimulus.quad(8'h37, stimulus.palette_colors(4), stimulus.random_coverage(0, 10), 3);
+    repeat (8) @(posedge hclk);
+    ahb_read(REG_CONTROL, control);
+    if (control !== 32'h0)
+      fail($sformatf("CONTROL reads 0x%08h with the core in reset, expected APPLY_BUSY clear", control));
+    for (int n = 0; n < 6; n++) begin
+      @(posedge hclk);
+      if (msaa_power_request !== 1'b1)
+        fail("msaa_power_request fell during grst_n with REQUEST at 1");
+    end
+    if (!offering)
+      fail("no quad is offered when grst_n is released");
+    accepted_before = quads_accepted;
+    release_core_reset();
+    released_at = gclk_cycle;
+
+    // Apply the set for the waiting quad
+    note("phase: quad in the first cycle after release");
+    repeat (6) @(posedge gclk);
+    ahb_write(REG_CONTROL, 32'h1);
+    wait_accepted(accepted_before + 1, "quad offered at the release");
+    note($sformatf("quad offered at the release taken at gclk edge %0d after it", tag_first[3] - released_at));
+    stimulus.random_quads(40, 64, 4, 10, 10);
+    stimulus.close();
+    ready_percent = 100;
+    wait_idle("tile after the core reset");
+    wait_power_state(POWER_ON, "after the core reset");
+    check_registers("after the core reset");
+  endtask
+
+  task automatic test_reset_fabric();
+    tile_set_t first;
+    tile_set_t second;
+    tile_set_t last;
+    tile_set_t waiting[3];
+    bit [31:0] status;
+    bit [31:0] new_base;
+    int queued_before;
+    first = stimulus.random_set(1'b1, 1'b0);
+    second = stimulus.random_set(1'b0, 1'b0);
+    last = stimulus.random_set(1'b1, 1'b1);
+    power_up();
+
+    // Reset the fabric with an APPLY in flight
+    note("phase: traffic up to the fabric reset");
+    apply_set(first);
+    stimulus.open(first);
+    ready_percent = 70;
+    for (int n = 0; n < 60; n++)
+      stimulus.quad(8'(n), stimulus.palette_colors(4), stimulus.random_coverage(5, 10));
+    wait_sent();
+    queued_before = model.sets_queued();
+    for (int n = 0; n < 200; n++)
+      stimulus.quad(8'(n + 60), stimulus.palette_colors(4), stimulus.random_coverage(5, 10));
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_MODE, {30'b0, second.compressed, second.msaa}));
+    ahb_ops.push_back(ahb_op(1'b1, REG_BASE, second.base));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, second.clear));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+    assert_fabric_reset = 1'b1;
+    ahb_run();
+    model.fabric_reset();
+    note("hresetn asserted with APPLY in flight");
+
+    // Try transfers during the reset
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b1, REG_MODE, 32'h3));
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_run();
+    repeat (10) @(posedge hclk);
+
+    // Release with a transfer in the first cycle
+    new_base = $urandom;
+    ahb_acquire();
+    release_fabric_reset = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b1, REG_BASE, new_base));
+    ahb_ops.push_back(ahb_op(1'b0, REG_BASE, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_POWER, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CONTROL, 32'h0));
+    ahb_run();
+    model.write_register(REG_BASE, new_base);
+    if (ahb_read_data[0] !== {new_base[31:4], 4'h0})
+      fail($sformatf("BASE reads 0x%08h after a write in the first cycle after hresetn, expected 0x%08h",
+                     ahb_read_data[0], {new_base[31:4], 4'h0}));
+    if (ahb_read_data[1] !== 32'h0 || ahb_read_data[2] !== 32'h0 || ahb_read_data[3] !== 32'h0)
+      fail($sformatf("MODE 0x%08h, POWER 0x%08h, CONTROL 0x%08h after hresetn, expected reset values",
+                     ahb_read_data[1], ahb_read_data[2], ahb_read_data[3]));
+    note("hresetn released, first-cycle write served");
+    repeat (6) @(posedge hclk);
+
+    // Find out whether the set was queued
+    ahb_read(REG_STATUS, status);
+    if (status[9:8] == 2'(queued_before + 1)) begin
+      model.apply();
+      note("the set in flight was queued");
+    end else if (status[9:8] == 2'(queued_before)) begin
+      note("the set in flight was dropped");
+      apply_set(second);
+    end else begin
+      fail($sformatf("SETS_QUEUED is %0d after hresetn, expected %0d or %0d", status[9:8], queued_before, queued_before + 1));
+    end
+    stimulus.close();
+    stimulus.open(second);
+    stimulus.random_quads(60, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tiles across the fabric reset");
+    ready_percent = 100;
+    wait_power_state(POWER_OFF, "power-down after hresetn");
+    check_registers("after the fabric reset");
+
+    // Reset the fabric while an APPLY waits for a free slot
+    note("phase: fabric reset with the set queue full");
+    power_up();
+    waiting[0] = stimulus.random_set(1'b1, 1'b0);
+    waiting[1] = stimulus.random_set(1'b0, 1'b0);
+    waiting[2] = stimulus.random_set(1'b1, 1'b1);
+    apply_set(waiting[0]);
+    apply_set(waiting[1]);
+    stimulus.open(waiting[0]);
+    stimulus.random_quads(20, 32, 4, 10, 10);
+    wait_sent();
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_MODE, {30'b0, waiting[2].compressed, waiting[2].msaa}));
+    ahb_ops.push_back(ahb_op(1'b1, REG_BASE, waiting[2].base));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, waiting[2].clear));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CONTROL, 32'h0));
+    ahb_run();
+    if (ahb_read_data[0] !== 32'h1)
+      fail("APPLY_BUSY is clear with two sets queued");
+    repeat (20) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b0;
+    model.fabric_reset();
+    repeat (10) @(posedge hclk);
+    ahb_acquire();
+    release_fabric_reset = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_CONTROL, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CONTROL, 32'h0));
+    ahb_run();
+    if (ahb_read_data[0] !== 32'h0 || ahb_read_data[1] !== 32'h0)
+      fail($sformatf("CONTROL reads 0x%08h and 0x%08h after hresetn, expected its reset value", ahb_read_data[0], ahb_read_data[1]));
+    settle_wait();
+    ahb_read(REG_STATUS, status);
+    if (status[9:8] != 2'd2)
+      fail($sformatf("SETS_QUEUED is %0d after hresetn with the queue full, expected 2", status[9:8]));
+
+    // The dropped set must not take the slot that the next tile end frees
+    stimulus.close();
+    wait_idle("tile ending after the fabric reset");
+    ahb_read(REG_STATUS, status);
+    if (status[9:8] != model.sets_queued())
+      fail($sformatf("SETS_QUEUED is %0d after the tile end, expected %0d", status[9:8], model.sets_queued()));
+    else
+      note($sformatf("the waiting APPLY was dropped, %0d set queued", status[9:8]));
+    stimulus.open(waiting[1]);
+    stimulus.random_quads(20, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("single-sample tile after the fabric reset");
+    wait_power_state(POWER_OFF, "power-down after the second hresetn");
+    check_registers("after the second fabric reset");
+
+    // Run a tile afterwards
+    note("phase: MSAA tile after the fabric reset");
+    power_up();
+    apply_set(last);
+    stimulus.open(last);
+    stimulus.random_quads(60, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the fabric reset");
+    check_registers("at the end");
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] patterns[4];
+    bit [11:0] unlisted[7];
+    tile_set_t sets[5];
+    ahb_op_t op;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    unlisted = '{12'h020, 12'h024, 12'h040, 12'h100, 12'h404, 12'h808, 12'hFFC};
+    pmic_rise_ps = 200000;
+
+    note("phase: reset values");
+    check_registers("reset values");
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 32'h0, "unlisted address after reset");
+
+    // Read back writable fields
+    note("phase: read and write");
+    foreach (patterns[i]) begin
+      ahb_write(REG_MODE, patterns[i]);
+      ahb_write(REG_BASE, patterns[i]);
+      ahb_write(REG_CLEAR, patterns[i]);
+      check_registers($sformatf("pattern 0x%08h", patterns[i]));
+    end
+    ahb_write(REG_POWER, 32'hFFFF_FFFE);
+    ahb_write(REG_CONTROL, 32'hFFFF_FFFE);
+    check_registers("after writes with bit 0 clear");
+
+    // Write read-only and unlisted addresses
+    note("phase: read-only and unlisted addresses");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_OVERFLOW_COUNT, 32'hFFFF_FFFF);
+    ahb_write(REG_CONFIG, 32'hFFFF_FFF8);
+    foreach (unlisted[i])
+      ahb_write(unlisted[i], 32'hFFFF_FFFF);
+    check_registers("after writes to read-only and unlisted addresses");
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 32'h0, "unlisted address after a write");
+
+    // Use byte addresses and narrow sizes
+    note("phase: byte address and size ignored");
+    ahb_acquire();
+    op = ahb_op(1'b1, REG_CLEAR + 12'h1, 32'h1234_5678);
+    op.size = 3'd0;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b0, REG_CLEAR + 12'h2, 32'h0);
+    op.size = 3'd1;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b1, REG_BASE + 12'h3, 32'hCAFE_F00D);
+    op.size = 3'd0;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b0, REG_BASE + 12'h1, 32'h0));
+    ahb_run();
+    model.write_register(REG_CLEAR, 32'h1234_5678);
+    model.write_register(REG_BASE, 32'hCAFE_F00D);
+    if (ahb_read_data[0] !== 32'h1234_5678 || ahb_read_data[1] !== 32'hCAFE_F000)
+      fail($sformatf("narrow accesses read 0x%08h and 0x%08h", ahb_read_data[0], ahb_read_data[1]));
+
+    // Send unselected and idle transfers
+    note("phase: unselected and idle transfers");
+    ahb_acquire();
+    op = ahb_op(1'b1, REG_MODE, 32'h3);
+    op.select = 1'b0;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b1, REG_CLEAR, 32'h0BAD_0BAD);
+    op.trans = TRANS_IDLE;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b0, REG_MODE, 32'h0);
+    op.select = 1'b0;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CLEAR, 32'h0));
+    ahb_run();
+    if (ahb_read_data.size() != 2 || ahb_read_data[0] !== {30'b0, model.mode_register} || ahb_read_data[1] !== model.clear_register)
+      fail("an unselected or idle transfer was taken");
+
+    // Hold writes of 0 behind another slave's writes of 1 in wait states, so that
+    // a slave that ignores hready takes the wrong data.
+    note("phase: address phase held by another slave's wait states");
+    ahb_acquire();
+    op = ahb_op(1'b1, REG_CONTROL, 32'h1);
+    op.select = 1'b0;
+    op.waits = 2'd2;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h0));
+    op = ahb_op(1'b1, REG_POWER, 32'h1);
+    op.select = 1'b0;
+    op.waits = 2'd3;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h0));
+    op = ahb_op(1'b1, REG_MODE, 32'h3);
+    op.select = 1'b0;
+    op.waits = 2'd1;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_run();
+    if (ahb_read_data[0] !== {30'b0, model.mode_register})
+      fail($sformatf("MODE reads 0x%08h after another slave's wait states", ahb_read_data[0]));
+    settle_wait();
+    check_registers("after another slave's wait states");
+
+    // Pipeline writes and reads
+    note("phase: pipelined accesses and an incrementing burst");
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_MODE, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_MODE, 32'h2));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, 32'h8899_AABB));
+    ahb_ops.push_back(ahb_op(1'b0, REG_MODE, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_CLEAR, 32'h0));
+    ahb_run();
+    model.write_register(REG_MODE, 32'h2);
+    model.write_register(REG_CLEAR, 32'h8899_AABB);
+    if (ahb_read_data[0] !== 32'h1 || ahb_read_data[1] !== 32'h2 || ahb_read_data[2] !== 32'h8899_AABB)
+      fail($sformatf("pipelined reads give 0x%08h 0x%08h 0x%08h", ahb_read_data[0], ahb_read_data[1], ahb_read_data[2]));
+    ahb_acquire();
+    for (int i = 0; i < 6; i++) begin
+      op = ahb_op(i < 3, REG_MODE + 12'(4 * (i % 3)), 32'h1357_9BDF + 32'(i));
+      op.trans = i % 3 == 0 ? TRANS_NONSEQ : TRANS_SEQ;
+      op.burst = 3'd1;
+      ahb_ops.push_back(op);
+    end
+    ahb_run();
+    for (int i = 0; i < 3; i++)
+      model.write_register(REG_MODE + 12'(4 * i), 32'h1357_9BDF + 32'(i));
+    for (int i = 0; i < 3; i++)
+      if (ahb_read_data[i] !== model.read_register(REG_MODE + 12'(4 * i), 1'b0))
+        fail($sformatf("burst read %0d gives 0x%08h", i, ahb_read_data[i]));
+
+    // Follow power-up and GOOD in STATUS
+    note("phase: STATUS during power-up and GOOD");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("in UP");
+    wait_power_state(POWER_ON, "power-up");
+    check_status("in ON");
+    pmic_rise_ps = 40000;
+    power_down();
+    pmic_force_good = 1'b1;
+    settle_wait();
+    check_status("good forced high in OFF");
+    pmic_force_good = 1'b0;
+    settle_wait();
+    check_status("good low again in OFF");
+
+    // Fill the set queue and apply while busy
+    note("phase: APPLY queue and APPLY_BUSY");
+    power_up();
+    foreach (sets[i])
+      sets[i] = stimulus.random_set(i != 1, i == 2);
+    apply_set(sets[0]);
+    check_status("one set queued");
+    apply_set(sets[1]);
+    check_status("two sets queued");
+    ahb_acquire();
+    for (int i = 2; i <= 3; i++) begin
+      ahb_ops.push_back(ahb_op(1'b1, REG_MODE, {30'b0, sets[i].compressed, sets[i].msaa}));
+      ahb_ops.push_back(ahb_op(1'b1, REG_BASE, sets[i].base));
+      ahb_ops.push_back(ahb_op(1'b1, REG_CLEAR, sets[i].clear));
+      ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+    end
+    ahb_run();
+    model.apply();
+    model.write_register(REG_MODE, {30'b0, sets[3].compressed, sets[3].msaa});
+    model.write_register(REG_BASE, sets[3].base);
+    model.write_register(REG_CLEAR, sets[3].clear);
+    repeat (40) @(posedge hclk);
+    check_registers("third set waiting, fourth ignored");
+
+    // Let each tile end admit a set
+    for (int t = 0; t < 3; t++) begin
+      stimulus.open(sets[t]);
+      stimulus.random_quads(16, 32, 4, 10, 10);
+      stimulus.close();
+      wait_idle($sformatf("register tile %0d", t));
+      check_status($sformatf("after register tile %0d", t));
+    end
+    check_registers("queue drained");
+
+    // Apply twice in consecutive cycles
+    note("phase: APPLY twice in consecutive cycles");
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b1, REG_CONTROL, 32'h1));
+    ahb_run();
+    model.apply();
+    repeat (20) @(posedge hclk);
+    check_registers("after a repeated APPLY");
+    sets[4] = stimulus.make_set(model.mode_register[0], model.mode_register[1], model.base_register, model.clear_register);
+    stimulus.open(sets[4]);
+    stimulus.random_quads(16, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("last register tile");
+    check_registers("at the end");
+  endtask
+
+  task automatic test_workload();
+    tile_set_t set;
+    bit [127:0] colors;
+    bit [15:0] coverage;
+    longint flush;
+    set = stimulus.make_set(1'b1, 1'b0, 32'h8000_0000, stimulus.palette[2]);
+    power_up();
+    apply_set(set);
+    stimulus.open(set);
+
+    // Send four raster passes of the shading mix: two colors a pixel, full coverage three times in four
+    note("phase: 1,024 quads back to back");
+    for (int pass = 0; pass < 4; pass++)
+      for (int q = 0; q < QUADS; q++) begin
+        for (int p = 0; p < 4; p++) begin
+          colors[32 * p +: 32] = stimulus.pixel_color(q, p, $urandom_range(1));
+          coverage[4 * p +: 4] = $urandom_range(3) != 0 ? 4'hF : 4'($urandom_range(14, 1));
+        end
+        stimulus.quad(8'(q), colors, coverage, 1);
+      end
+    stimulus.close();
+
+    // Flush with no quads behind
+    note("phase: resolved flush with no quads");
+    wait_idle("workload tile");
+    flush = last_flush_cycles();
+    read_config();
+    $display("FIGURE quad_interval %0.3f", tag_interval(1));
+    $display("FIGURE flush_cycles %0d", flush);
+    $display("FIGURE resolve_lanes %0d", model.resolve_lanes);
+
+    // Hold the stated rates: one quad every two cycles, and 1,024/R cycles a resolved flush
+    if (tag_interval(1) > 2.0)
+      fail($sformatf("quad interval %0.3f is above 2 cycles", tag_interval(1)));
+    if (flush > 1024 / int'(model.resolve_lanes))
+      fail($sformatf("resolved flush takes %0d cycles, above %0d", flush, 1024 / int'(model.resolve_lanes)));
+    check_registers("after the workload");
+  endtask
+
+  task automatic test_peak();
+    tile_set_t set;
+    bit [127:0] colors;
+    realtime start;
+    power_up();
+    start = $realtime;
+
+    // Overdraw three colors a pixel
+    note("phase: sustained quads with concurrent flushes");
+    for (int t = 0; t < 3; t++) begin
+      set = stimulus.random_set(1'b1, t == 1);
+      apply_backlog.push_back(set);
+      stimulus.open(set);
+      for (int pass = 0; pass < 2; pass++)
+        for (int q = 0; q < QUADS; q++) begin
+          for (int p = 0; p < 4; p++)
+            colors[32 * p +: 32] = stimulus.pixel_color(q, p, $urandom_range(2));
+          stimulus.quad(8'(q), colors, stimulus.random_coverage(0, 5));
+        end
+      stimulus.close();
+    end
+    wait_idle("peak tiles");
+    $display("FIGURE peak_start_ns %0.1f", start);
+    $display("FIGURE peak_end_ns %0.1f", $realtime);
+    note($sformatf("%0d pixels took an entry, %0d pixels guarded", model.extension_allocations, model.guarded_pixels));
+    wait_applied();
+    check_registers("after peak tiles");
+  endtask
+
+  // Main sequence
+
+  initial begin
+    // Clear bench state
+    gclk = 1'b0;
+    hclk = 1'b0;
+    grst_n = 1'b0;
+    hresetn = 1'b0;
+    gclk_cycle = 0;
+    errors = 0;
+    core_checks = 1'b0;
+    fabric_checks = 1'b0;
+    power_checks = 1'b0;
+    power_hold_expected = 1'b0;
+    awaiting_good_low = 1'b0;
+    sender_active = 1'b0;
+    sender_epoch = 0;
+    pending.delete();
+    offered = '0;
+    offering = 1'b0;
+    gap_percent = 0;
+    transfers_accepted = 0;
+    quads_accepted = 0;
+    quads_sent = 0;
+    progress = 0;
+    release_edges = 0;
+    ready_percent = 100;
+    ready_low = 1'b0;
+    ready_shuffle = 1'b0;
+    beats_blocked = 1'b0;
+    beats_checked = 0;
+    beats_discarded = 0;
+    tiles_written = 0;
+    stall_cycles = 0;
+    first_beat_cycle = 0;
+    last_flush_first = 0;
+    last_flush_last = 0;
+    ahb_ops.delete();
+    ahb_read_data.delete();
+    ahb_lock = 1'b0;
+    ahb_go = 1'b0;
+    release_fabric_reset = 1'b0;
+    assert_fabric_reset = 1'b0;
+    apply_backlog.delete();
+    apply_worker_busy = 1'b0;
+
+    // Rest the inputs
+    frag_valid = 1'b0;
+    frag_quad = 8'h0;
+    frag_color = '0;
+    frag_coverage = 16'h0;
+    frag_tile_end = 1'b0;
+    out_ready = 1'b1;
+    hready = 1'b1;
+    ahb_idle();
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 16'h0;
+    pmic_rise_ps = 40000;
+    pmic_fall_ps = 40000;
+    pmic_dropout = 1'b0;
+    pmic_force_good = 1'b0;
+
+    // Read options
+    gclk_period = 0.909;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("period_ns=%f", gclk_period));
+    gclk_high = $floor(gclk_period * 500.0) / 1000.0;
+    model = new();
+    stimulus = new();
+    case (test_name)
+      "power", "backpressure": watchdog_ns = 30000;
+      default: watchdog_ns = 20000;
+    endcase
+    $display("[%s] gclk %0.3f ns, hclk 2.500 ns", test_name, gclk_period);
+
+    fork
+      run_gclk();
+      run_hclk();
+      run_watchdog();
+      run_fragment_port();
+      run_sender();
+      run_writeout_monitor();
+      run_fabric_monitor();
+      run_power_monitor();
+      run_ahb_master();
+      run_apply_worker();
+    join_none
+
+    start_run();
+    case (test_name)
+      "merge": test_merge();
+      "same_pixel": test_same_pixel();
+      "overflow": test_overflow();
+      "concurrent_flush": test_concurrent_flush();
+      "backpressure": test_backpressure();
+      "modes": test_modes();
+      "power": test_power();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "registers": test_registers();
+      "workload": test_workload();
+      "peak": test_peak();
+      default: abort($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    // Check the totals
+    repeat (100) @(posedge gclk);
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d beats never came", model.expected.size()));
+    if (beats_checked + beats_discarded != model.beats_generated)
+      fail($sformatf("%0d beats checked and %0d discarded, %0d generated", beats_checked, beats_discarded, model.beats_generated));
+    if (model.ambiguous_merges != 0)
+      fail($sformatf("%0d merges needed an entry whose outcome is free", model.ambiguous_merges));
+    note($sformatf("%0d quads and %0d transfers accepted, %0d beats checked in %0d tiles, %0d gclk cycles",
+                   quads_accepted, transfers_accepted, beats_checked, tiles_written, gclk_cycle));
+    if (beats_checked == 0)
+      fail("no beat was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
