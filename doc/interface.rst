@@ -181,7 +181,9 @@ each pixel of a quad, with color C and sample mask M:
 Because a pixel has four samples, step 4 always finds a slot when n is 4. A
 color that no sample uses any longer keeps its slot, and n never falls except
 at step 2. The extension entry of a pixel is freed when step 2 brings it back
-to one color, and when the pixel is flushed.
+to one color, and when the pixel is flushed. An entry that a pixel frees
+serves later quads only, so another pixel of the same quad that needs an entry
+at that moment may overflow.
 
 There are 256 extension entries. Whether a pixel overflows depends only on the
 number of pixels that hold an entry, in acceptance order, as long as no earlier

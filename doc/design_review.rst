@@ -1,0 +1,103 @@
+Design review
+=============
+
+Afton-TBU merges quads by a read-modify-write of single-port banks, shares
+those banks with the flush of the previous tile, keeps a configuration for each
+tile across a clock crossing, and powers its resolve logic from a switched rail
+under a request and good handshake. Most of the faults below come from those
+features.
+
+Each row gives a case that failed on the plan as first written, its severity,
+the fix that the specification now holds, and the test or run that covers it.
+High severity means that the fault loses data, hangs the block or drops a rail
+in normal operation. Medium means that it misses a target, or fails only in
+test or in a narrow case.
+Rows DR-12 to DR-15 were found in a later reading of the plan. Testbench runs
+are named by their plusargs. For DR-4, DR-12, DR-13 and DR-15, ``make model``
+also checks each Murphi model with the fix switched off and expects the fault to
+come back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the write in M5, four cycles after the read, quad k+2 reads in the cycle in which quad k writes the single-port bank. Reads slip to 2.5 cycles a quad, and a slipped read misses the forwarding window.
+     - High
+     - The write moves to M6, five cycles after the read, so reads and writes fall in alternate slots. Each quad forwards from both older quads in flight, and a quad is written eight cycles after it is accepted.
+     - ``model/bank_pipeline.m``, ``+test=same_pixel``, ``+test=workload`` (``quad_interval``)
+   * - DR-2
+     - Software applies MSAA off and the next tile's base while tile N merges. Tile N's settings are copied as its flush starts, so it is flushed through the bypass and written at tile N+1's base.
+     - High
+     - The configuration belongs to a tile. ``APPLY`` queues a set (two entries), a tile's first transfer waits for its set, and the set goes with the tile to the flush and the write-out.
+     - ``+test=modes``
+   * - DR-3
+     - Software sets the power request and MSAA on during an MSAA-off tile. Power-up reaches ON, the applied mode is still off, so power-down starts again, and this repeats until the tile ends.
+     - High
+     - Power follows ``POWER.REQUEST`` alone. A tile with MSAA on waits at its first transfer for ON, and power-down waits until no queued, merging or flushing tile has MSAA on.
+     - ``model/control.m``, ``+test=power``
+   * - DR-4
+     - The request falls in SAFE, and software sets it again before the PMIC lowers good. Read as a level, good is still high, so the clamps open four cycles later and the rail then falls under open clamps.
+     - High
+     - Request and good form a four-phase handshake. A power-up needs good to rise after it was seen low since the last power-down. Good falling outside SAFE and OFF closes the clamps, resets the domain at once and sets ``POWER_FAULT``.
+     - ``model/control.m``, ``+test=power``
+   * - DR-5
+     - ASAP7's scan flop has no reset, and its only reset flop has no scan input. With the second synchronizer stage replaced, ``frag_ready`` falls one gclk edge after ``grst_n``, so a quad can be taken as the logic enters reset, and with gclk stopped nothing resets.
+     - Medium
+     - Both stages stay DFFASRHQNx1 cells outside the chains, with a ``scan_mode`` bypass. ``frag_ready`` and ``out_valid`` are gated by the synchronizer output. Every other flop resets synchronously.
+     - ``+test=reset_core`` on the RTL and on both netlists, and the CI floorplan check (``scripts/check_floorplan.tcl``), which counts the flops left out of scan
+   * - DR-6
+     - The kit's models of the 256x64 and 256x32 macros store the new word ORed into the old, and contents start unknown, so the second merge of a pixel reads X. The 128x64 macro has only an empty stub.
+     - High
+     - The project's own models of all three sizes have plain writes, unknown contents at start and read data only in the cycle after a read. Every simulation uses them.
+     - ``scripts/test_memory.sh``, seen to fail on an OR-write model, ``+test=merge`` and ``+test=same_pixel``
+   * - DR-7
+     - Back-to-back tiles that write each pixel once give each bank 256 merge reads, 256 merge writes and 256 flush reads a tile. Quads slow to three cycles or more, and the flush also outranked merge reads.
+     - High
+     - A pixel's first merge in a tile needs no read, and the flush reads only written pixels. A merge read and a flush read that compete take turns. ``quad_interval`` is measured with no flush pending.
+     - ``model/bank_pipeline.m``, ``+test=concurrent_flush``
+   * - DR-8
+     - Pixels 0 and 2 of a quad both hold three colors and want extension macro 0 in the same cycle, so one lane gets its colors after the match. At flush such a quad needs two reads of one macro, and the flush grows to about 320 cycles.
+     - Medium
+     - Extension reads use read slots and writes use write slots, by stage. Any lane can use either macro, and the allocator keeps two pixels of a quad off one macro. A remaining conflict holds the lanes one cadence and adds one flush cycle.
+     - ``model/bank_pipeline.m`` with two lanes, ``+test=overflow``
+   * - DR-9
+     - At two resolve lanes a resolved quad took two half-empty beats, so the tile image doubled to 8 KB. At three lanes the number of beats was not whole.
+     - Medium
+     - A resolved quad is always one beat, made in one step at R = 4 and in two at R = 2, so a flush takes 256 or 512 cycles. R = 3 also needs two steps and misses the flush target, so it is not used.
+     - ``+test=workload`` (``flush_cycles``, ``resolve_lanes``), and the RTL run at R = 2 and R = 4
+   * - DR-10
+     - Port registers must arrive within 45 ps of their mean. Ungated input flops at the west root and output flops behind a root gate 110 um east differ by more.
+     - Medium
+     - Every port register is ungated, on branches of equal depth.
+     - Sign-off clocks check (port skew) at both corners
+   * - DR-11
+     - A 117 x 186 um block holds about 12 bump sites, so each VDD bump carries about 20 mA at 1.25 times peak load, more than a stock grid holds within 3%. With two VDD_MSAA bumps, one end of the region lies 68 um from a bump.
+     - Medium
+     - The bump assignment, the strap pitch on M8 and M9 at their 2 um maximum width and the feed points are set from an IR analysis of the first floorplan, for VDD, VDD_MSAA and VSS.
+     - ``scripts/ir_drop.tcl`` at 1.25 times peak load on the first floorplan, then the sign-off ir check on the routed block
+   * - DR-12
+     - With the valid bit set by the merge write, a quad three places behind on the same pixel checks the bit in the cycle of that write and finds it clear. It skips its read, has no forwarding from that quad, starts from the clear color and erases the stored samples.
+     - High
+     - The valid bit is set when a covering quad takes its M1 slot, so the later quad reads the bank after the write.
+     - ``model/bank_pipeline.m``, ``+test=same_pixel``
+   * - DR-13
+     - With the request following ``POWER.REQUEST`` in SAFE, a request set again during power-down raises it before the PMIC has lowered good. The PMIC keeps good high, and the sequencer waits in SAFE for a fall that never comes.
+     - High
+     - SAFE holds ``msaa_power_request`` low until good is seen low, whatever ``REQUEST`` says.
+     - ``model/control.m``, ``+test=power``
+   * - DR-14
+     - During scan shift the register behind ``msaa_power_request`` takes shifted values, so the request can fall and the PMIC can switch off VDD_MSAA under the four chains of the switched domain.
+     - Medium
+     - ``scan_mode`` forces ``msaa_power_request`` high through an OR gate after the register.
+     - The scan shift simulation, which checks the port during shift, and ``+test=power``
+   * - DR-15
+     - A second tile end arrives while the previous tile still flushes. Nothing holds it, so the scoreboard restarts for the new tile while the old flush runs, and quads of the following tile can change rows that the old flush has not read.
+     - High
+     - The tile end waits at the head of the input queue until the previous flush has read its last row, and the scoreboard restarts when the tile end is taken.
+     - ``model/bank_pipeline.m``, ``+test=concurrent_flush``

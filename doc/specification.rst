@@ -1,0 +1,1125 @@
+Specification
+=============
+
+Afton-TBU is the 4x MSAA tile buffer of one shader core. It holds one tile of
+32 x 32 pixels, merges the shaded quads that the core sends into it, and writes
+each finished tile to memory, resolved to one color a pixel, as single samples,
+or as its compressed samples. The GPU carries one block for each shader core.
+The block is hardened flat in ASAP7 and runs on gclk at 1.1 GHz (909 ps), with
+an AHB-Lite slave on hclk (400 MHz) for its control registers. The resolve
+arithmetic, the extension allocator and the extension memories are powered from
+a switched rail, VDD_MSAA, which the PMIC turns off while the GPU renders
+without MSAA.
+
+The ports, the registers, the merge rule and the output formats are defined on
+the Interface page. This page describes how the block implements them, and
+derives its floorplan and budgets.
+
+Data flow
+---------
+
+Quads enter at the west edge into a four-entry input queue. Each quad is split
+into its four pixels, one for each bank, and four merge lanes work on them in
+lockstep. A lane reads the stored state of its pixel from the bank macros,
+merges the new color and coverage into it, and writes the result back. After
+the tile ends, the flush sequencer reads the tile back in quad order. With MSAA
+on, the data goes through the resolve lanes or the compressed stream in the
+switched domain. With MSAA off, a bypass in the always-on domain carries it.
+The write-out sends the beats from the east edge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 10 40
+
+   * - Unit
+     - Module
+     - Domain
+     - Job
+   * - Input stage
+     - ``tbu_input``
+     - VDD
+     - Four-entry input queue, split of each quad into lanes, tile-end order
+   * - Merge lane (one a bank)
+     - ``tbu_merge_lane``
+     - VDD
+     - Read-modify-write of one pixel a quad, color match, sample indices, spill to the extension, same-pixel forwarding
+   * - Pixel valid map (one a bank)
+     - ``tbu_valid_map``
+     - VDD
+     - One written-in-this-tile bit for each of the bank's 256 pixels
+   * - Merge control
+     - ``tbu_merge_control``
+     - VDD
+     - Read and write slots, stage moves and holds, bank requests one cycle ahead, forwarding selects, extension slot grants, overflow count
+   * - Bank arbiter (one a bank)
+     - ``tbu_bank_arbiter``
+     - VDD
+     - Address and enables of the bank's two macros from the registered requests
+   * - Flush sequencer
+     - ``tbu_flush``
+     - VDD
+     - Quad order of the flush, flushed-row scoreboard, staging of 332 bits a quad
+   * - Write-out
+     - ``tbu_writeout``
+     - VDD
+     - MSAA-off bypass, beat order, address, output queue
+   * - Registers
+     - ``tbu_registers``, ``tbu_apply_sync``
+     - VDD
+     - AHB-Lite slave and register file on hclk, apply handshake, status copies
+   * - Power sequencer and clamps
+     - ``tbu_power_sequencer``, ``tbu_clamp``
+     - VDD
+     - Clamp enable, domain reset, domain clock enable, power request
+   * - Extension allocator
+     - ``tbu_extension_allocator``
+     - VDD_MSAA
+     - Free map of the 256 extension entries, free-entry queues
+   * - Extension port
+     - ``tbu_extension_port``
+     - VDD_MSAA
+     - Time slots on the two extension macros
+   * - Resolve lane (R of them)
+     - ``tbu_resolve_lane``
+     - VDD_MSAA
+     - Average of one pixel's four samples a cycle
+   * - Compressed stream
+     - ``tbu_compress``
+     - VDD_MSAA
+     - The stored words of each quad in beat order
+
+Everything on VDD_MSAA, and nothing else, is inside instance ``u_msaa`` of
+module ``tbu_msaa``. SRAMs, clock gates and synchronizers are instantiated only
+through the wrappers ``tbu_sram_256x64``, ``tbu_sram_256x32``,
+``tbu_sram_128x64``, ``tbu_clock_gate``, ``tbu_sync`` and ``tbu_reset_sync``.
+
+The number of resolve lanes R (parameter ``RESOLVE_LANES``) is the sizing
+parameter. It is planned at 4 and is set between 2 and 4 after the first
+synthesis, to the value whose placed cell count comes nearest 48,000.
+``CONFIG.RESOLVE_LANES`` reports the value. R = 3 is not usable (see Flush,
+Staging and write-out).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 10 28
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Domain
+     - Contents
+   * - ``u_color_ram0`` to ``u_color_ram3``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - VDD
+     - Colors 0 and 1 of the bank's 256 pixels
+   * - ``u_meta_ram0`` to ``u_meta_ram3``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - VDD
+     - Four 2-bit sample indices, the color count (0 to 4) and an 8-bit extension pointer
+   * - ``u_msaa.u_extension_ram0`` and ``u_msaa.u_extension_ram1``
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - VDD_MSAA
+     - Colors 2 and 3 of 128 extension entries each
+
+Bank b holds pixel b of every quad at the quad address. The color and meta
+macros of a bank share their address and enables. Each macro has a single
+port, so a cycle is either a read or a write. Read data is valid only in the
+cycle after a read and is unknown at every other time, so every consumer
+captures it in that one cycle. The contents are unknown at
+power-up, and those of the extension macros again whenever VDD_MSAA returns.
+
+The kit's simulation models of fakeram_256x64 and fakeram7_256x32 OR each
+write into the old word, and fakeram7_128x64 has only an empty stub. The
+project uses its own models of all three sizes in every simulation. They write
+the new word alone, start with unknown contents, and give read data only in the
+cycle after a read, with X after an idle or a write cycle. A write with X on
+``ce_in`` or ``we_in``, and the other not 0, makes the addressed word X. When
+Yosys reads a model, the X after an idle or a write cycle becomes any value,
+and the array is read in every cycle. The data in the cycle after a read is the
+same in both readings.
+
+``scripts/test_memory.sh`` runs a memory test in Icarus against the three
+models, which must pass. It also runs the kit's fakeram_256x64 model, read at
+run time from the flow's platform with its specify block removed, which must
+fail on the plain-write check.
+
+Merge pipeline
+--------------
+
+Cycles alternate between read slots and write slots, on a phase bit in
+``tbu_merge_control``. A lane reads its bank for a new quad in a read slot and
+writes an older quad's merged state in a write slot, so each lane takes one
+quad every two cycles. The four lanes move in lockstep. The phase bit toggles
+only while the merge clock runs, which does no harm because nothing outside the
+merge clock uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 72
+
+   * - Stage
+     - Cycle
+     - Slot
+     - Work
+   * - I0
+     - c-2
+     -
+     - Quad at the head of the input queue, next to the west pins
+   * - I1
+     - c-1
+     - write
+     - Quad registered at the lanes, flushed-row scoreboard and valid bits checked. The quad moves to M1 only at the end of a write slot
+   * - M1
+     - c
+     - read
+     - Bank read for each pixel whose valid bit is set, with address and enable at both bank macros in this cycle
+   * - M2
+     - c+1
+     - write
+     - Macro data captured
+   * - M3
+     - c+2
+     - read
+     - Extension read when the stored color count is above 2 and the merge needs colors 2 and 3
+   * - M4
+     - c+3
+     - write
+     - First half of the merge: color match against up to four stored colors
+   * - M5
+     - c+4
+     - read
+     - Second half of the merge: sample indices, spill or free, entry allocation, overflow count
+   * - M6
+     - c+5
+     - write
+     - Color, meta and, on a spill, extension writes
+
+M1 and M2 share one register set in each lane, and M3 and M4 another. The
+write comes five cycles after the read, an odd number, so a bank's reads and
+writes never fall in the same slot.
+
+A quad that reaches I1 in a read slot waits there one cycle. With nothing
+competing for the banks, a quad is therefore written eight or nine cycles
+after the edge that accepts it, by the phase of that edge.
+
+Bank requests
+~~~~~~~~~~~~~
+
+The merge control resolves every conflict one cycle ahead and hands each bank
+arbiter registered one-hot requests (merge read, merge write, flush read). The
+arbiter only selects the address and the enables, two or three gate levels
+after the request flops, so the grant reaches the macro pins within the cycle.
+
+A pixel whose valid bit is clear is not read, and with MSAA off no merge reads
+a bank, because the new color replaces the pixel's state.
+
+Holds
+~~~~~
+
+A quad that cannot move on at the end of M2 or M4 steps back and repeats its
+read slot. From M2 it returns to M1 and reads the bank again. From M4 it
+returns to M3 and keeps its state, taking in any result forwarded in the
+meantime. A quad in M5 waits in place, and one in M6 stays for another cadence
+while it still has extension writes to make. Three things cause a hold:
+
+* two lanes in M3 that need one extension macro, where the lowest lane reads
+  and the others retry in the next read slot,
+* two lanes in M6 that write one extension macro, where the lowest lane writes
+  first and the quad stays in M6, holding the quad in M5,
+* a free-entry queue that cannot yet supply a granted entry at M5. This is
+  only the refill lag, never a true lack of entries.
+
+Same-pixel forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+Two quads on one lane are at least two cycles apart, so quads k+1 and k+2 read
+the bank before quad k writes it. In every write slot the quad in M6 forwards
+its new state to the quad in M2, into the captured macro data, and to the quad
+in M4, into the state that M5 uses (or back into the M3 state if that quad
+steps back). Only pixels that the M6 quad touched are forwarded. A younger quad
+thus receives the result of each older quad in order, and the newest one is
+applied last. The table shows the cycles when four quads in a row go to one
+pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quad
+     - I1
+     - M1 read
+     - M6 write
+     - Older state
+   * - k
+     - c-1
+     - c
+     - c+5
+     - the bank, or the clear color
+   * - k+1
+     - c+1
+     - c+2
+     - c+7
+     - k, forwarded into M4 at c+5
+   * - k+2
+     - c+3
+     - c+4
+     - c+9
+     - k into M2 at c+5, then k+1 into M4 at c+7
+   * - k+3
+     - c+5
+     - c+6
+     - c+11
+     - the bank after k's write, then k+1 into M2 at c+7 and k+2 into M4 at c+9
+
+The loop from one quad's merge result to the next quad's merge spans two
+cycles, the lane's cadence, so it needs no further pipelining.
+
+A forwarded state carries a flag that tells whether colors 2 and 3 are in it.
+They are absent when the older quad skipped its extension read.
+
+Valid bit
+~~~~~~~~~
+
+A pixel whose valid bit is clear has the clear-color state of the tile and is
+not read. The bit of a pixel is set as a quad that touches the pixel moves from
+I1 to M1, not by that quad's write. A quad touches a pixel when its mask for
+the pixel is non-zero with MSAA on, or has bit 0 set with MSAA off.
+
+The write would be too late for quad k+3 in the table above. That quad checks
+the bit at I1 in cycle c+5, the cycle of quad k's write, and its forwarding
+covers only quads k+1 and k+2. With a bit set by the write, quad k+3 would find
+it clear, skip its read, start from the clear color and erase the samples of
+quad k. Set at M1, the bit is seen from cycle c on, and quad k+3 reads the bank
+in cycle c+6, after quad k's write.
+
+The flush clears the bits of a quad address on all four banks when it
+schedules the read of that address.
+
+Stored words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word
+   * - Color
+     - ``{c[1], c[0]}``
+   * - Meta
+     - ``{13'b0, pointer[7:0], n[2:0], s[3], s[2], s[1], s[0]}``
+   * - Extension
+     - ``{c[3], c[2]}``
+
+Colors at or beyond n are stored as zero, so ``c[1]`` is 0 when n is 1, and a
+new extension entry is written as ``{32'b0, C}``.
+
+Extension entries
+-----------------
+
+A pixel with three or four colors keeps colors 2 and 3 in an extension entry.
+Bit 7 of the pointer selects the macro (``u_extension_ram0`` or
+``u_extension_ram1``) and bits 6:0 the address. The allocator keeps an exact
+free map of all 256 entries. An entry is taken when a merge makes the color
+count grow from 2 to 3. It is returned when a merge brings the pixel back to
+one color, and when the flush reads the pixel, in the cycle of that read. With
+no free entry the pixel overflows as the merge rule on the Interface page
+states, and the quad is counted at M5. The lane does not stall. With MSAA off
+no entry is used.
+
+Allocation
+~~~~~~~~~~
+
+Within one quad, entries go to the pixels that need one in pixel order (0 to
+3), from the entries that were free before the quad. An entry that the same
+quad frees serves only later quads. A quad that finds F free entries therefore
+gives entries to the first F pixels that grow to three colors, and the others
+overflow. While no earlier tile is flushing, the outcome is exact.
+
+Each macro has a free-entry queue four deep, refilled with the lowest free
+entry of that macro, one a cycle. The first pixel of a quad to get an entry
+takes the macro on which fewer of the quad's kept entries lie (macro 0 on a
+tie), and later grants in the quad alternate. A macro whose queue is empty is
+replaced by the other.
+
+Extension slots
+~~~~~~~~~~~~~~~
+
+The extension macros are allotted by stage, not by lane. Lane reads (M3) use read
+slots and lane writes (M6) use write slots, and each macro serves one access a
+cycle. Lanes go before the flush, and among lanes the lowest wins. The flush
+reads its entries on any macro that no lane uses in that cycle, in either slot,
+lowest pixel first.
+
+A lane skips its M3 read when the new color equals color 0 or 1, since the
+result then never uses colors 2 and 3. It also skips it when an older quad on
+the same pixel in M5 or M6 will forward colors 2 and 3. When that quad lacks
+them, the lane reads.
+
+Each remaining conflict holds the lanes for one cadence, so a stream in which
+many pixels hold three or four colors runs slower than one quad every two
+cycles.
+
+Flush
+-----
+
+``frag_tile_end`` closes the tile. The flush then schedules quad addresses 0 to
+255 in order. For each address it reads every bank whose pixel is written, all
+at the same address, and sends the tile's clear color for the others. An
+unwritten pixel becomes n = 1, every ``s[i]`` = 0, pointer 0, ``c[1]`` = 0 and
+``c[0]`` = the clear color. A quad with no written pixel needs no bank and
+passes in any cycle. Pixels with three or four colors also read their
+extension entry, which is freed.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+A merge write has first choice. In a read slot, while deciding the write slot
+that follows, the merge control lets the flush read only if none of the banks
+it needs is written by the quad in M5. That test does not wait for a possible
+allocator hold, so the flush may give up a write slot that the merge then does
+not use.
+
+In a read slot, when the banks of a flush read and of a merge read overlap, one
+``flush_turn`` bit for the whole block decides. It toggles on every such
+conflict, so the two strictly alternate and both advance. A repeated read, from
+a quad stepping back out of M2, always goes before the flush and leaves the bit
+as it is.
+
+With no quads the flush schedules one quad address every cycle. A pixel's first
+merge in a tile needs no read, and the flush reads only written pixels. A tile
+that writes each pixel once therefore costs each bank two accesses a pixel, the
+merge write and the flush read, and the lanes can keep one quad every two
+cycles while the previous tile flushes. Every repeated pixel adds a merge read,
+which the flush shares.
+
+Flushed-row scoreboard
+~~~~~~~~~~~~~~~~~~~~~~
+
+A quad row is 16 quad addresses. While a tile is flushing, a quad of the next
+tile may use its bank only after the flush has scheduled the quad's row. The
+scoreboard is a counter ``flushed_rows`` from 0 to 16, and a quad on row r may
+move from I1 to M1 once ``flushed_rows`` is greater than r. The counter resets
+to 16, is set to 0 when a tile end is taken, and becomes r + 1 when the last
+quad of row r is scheduled. A quad that waits holds the quads behind it in the
+input queue.
+
+A tile end waits at the head of the input queue until three things hold:
+
+* the flush of the previous tile has read its last row, which is two cycles
+  after its last read was scheduled, when that read has been captured,
+* every merge stage from I1 to M6 is empty, pending extension writes included,
+* the flush clock runs, which the tile end at the head requests.
+
+At most one tile is therefore flushing at a time. Since the tile's last quad has
+already been written when its tile end is taken, the tile's flush starts at
+once. Waiting for the merge stages to drain costs a few cycles at each tile
+change.
+
+``out_ready`` low stalls the flush and, through the scoreboard, the next tile's
+quads on rows that are not yet read.
+
+Staging and write-out
+~~~~~~~~~~~~~~~~~~~~~
+
+A flushed pixel carries 83 bits (pointer, n, sample indices, ``c[1]`` and
+``c[0]``), and a quad 332 bits, since the 13 zero bits of the meta word are
+dropped. The data is captured in a four-entry queue next to the banks in the
+cycle after the read, and registered again at the edge of the switched region.
+The flush schedules a read only when it holds a free entry of that queue. Four
+credits sustain one quad a cycle.
+
+With MSAA on, quads go to ``u_msaa``, to the resolve lanes or the compressed
+stream. With MSAA off they take the bypass in the VDD domain, which sends
+``c[0]`` of each pixel as a beat of kind 1. A quad takes the bypass only when
+``u_msaa`` holds no quad or beat, so that the tile order is kept. The beat
+layouts of all three formats are given on the Interface page (Write-out).
+
+The write-out holds the output port registers on the ungated gclk and one skid
+register behind them on the flush clock, and gives its sources a registered
+ready. The address of a beat is the tile's base plus 16 bytes for each beat. The
+base comes from a two-entry queue that is filled at each tile end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Beats a quad
+     - Tile flush with no quads
+   * - Resolved, R = 4
+     - 1, one quad a cycle
+     - 256 cycles
+   * - Resolved, R = 2 or 3
+     - 1, in two steps
+     - 512 cycles (``flush_cycles`` reads 511)
+   * - Single sample (MSAA off)
+     - 1
+     - 256 cycles
+   * - Compressed
+     - 3 to 5
+     - 768 to 1,280 cycles
+
+At R = 3 the lanes take three pixels and then one, so a quad takes two steps as
+at R = 2. Lanes that take pixels across quad boundaries are not built, so R = 3
+misses the flush target and only R = 2 and R = 4 are usable. A flushed quad
+whose extended pixels share one macro, or meet a lane access, costs one more
+cycle for each extra entry read.
+
+Loss of power during a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quad of an MSAA tile that reaches the staging register at the region while
+the clamps are closed, which happens only after a power fault, takes the bypass
+as one beat of kind 0 carrying ``c[0]`` of each pixel. The flush and the tile
+order therefore never hang, but the beat's data is not defined by the merge
+rule. A compressed tile flushed this way has one beat a quad. An MSAA quad still
+merging when the clamps close is granted no entry by the clamped allocator, and its
+pixels overflow rather than hold the lanes.
+
+Configuration sets
+------------------
+
+The mode, output format, base and clear color belong to a tile. Software writes
+them and then ``CONTROL.APPLY``, as the Interface page describes. The set
+crosses to gclk in ``tbu_apply_sync`` by a four-phase handshake.
+
+On hclk, an ``APPLY`` copies ``MODE``, ``BASE`` and ``CLEAR`` into
+``held_set`` at the edge that ends its data phase and raises ``request``. A
+write to ``MODE`` just before the ``APPLY`` is therefore in the set and one
+just after is not. ``request`` falls when the synchronized acknowledge is seen.
+On gclk the set is pushed into the queue when the synchronized request is high,
+the acknowledge is low and fewer than two sets are queued. The core then raises
+its acknowledge and drops it once it sees the request low. With two sets queued
+the acknowledge waits until a tile end frees a slot. ``held_set`` changes only
+on an ``APPLY``, which needs the handshake idle, so the core never samples it
+while it changes.
+
+``CONTROL.APPLY_BUSY`` is the OR of ``request``, the synchronized acknowledge
+and the core's synchronized request brought back to hclk. It therefore stays 1
+until the whole handshake is idle again, a few hclk cycles after the set has
+joined the queue. An ``APPLY`` written while it is 1 is ignored.
+
+The queue has a head and a tail entry. A tile takes the set at the head. The
+input stage lets the first transfer of a tile (a quad or a tile end) pass only
+when a set is queued and, for a set with MSAA on, when the power state is ON.
+When the tile end is taken, the head set leaves the queue and travels with the
+tile to the flush and the write-out, so a closed tile is written with its own
+mode, format, base and clear color while the next tile merges with its own. A
+push and a pop never fall in the same cycle while two sets are queued.
+
+The handshake assumes that gclk is faster than hclk, so that the core sees a
+request that is high or low for a single hclk cycle.
+
+Registers
+---------
+
+The AHB-Lite slave in ``tbu_registers`` takes an address phase when ``hsel``,
+``hready`` and ``htrans[1]`` are 1 and ``haddr[11:5]`` is zero, so offsets
+0x020 to 0xFFF read zero and ignore writes, with no aliasing. ``haddr[1:0]``,
+``hsize``, ``hburst``, ``hprot`` and ``htrans[0]`` are ignored. Write data is
+taken at the edge that ends the data phase. ``hready`` is not checked in the
+data phase, because the slave inserts no wait states. ``hrdata`` is driven from
+the registered address phase through the read multiplexer and is zero outside a
+read data phase. A read right after a write to the same register returns the
+new value. ``hreadyout`` is always 1 and ``hresp`` always 0.
+
+Status crossings
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Field
+     - Crossing
+     - Latest hclk edge at which a read sees it
+   * - ``GOOD``, ``POWER_FAULT``
+     - Synchronizer
+     - k+1
+   * - ``OVERFLOW_COUNT``
+     - 16-bit Gray code through a synchronizer, converted to binary in the read path
+     - k+1
+   * - ``OVERFLOW``
+     - OR of the synchronized Gray bits
+     - k+1
+   * - ``POWER_STATE``, ``SETS_QUEUED``
+     - Synchronizer, then a copy register that loads only a value seen at two successive edges
+     - k+3
+
+Edge k is the hclk edge at which the first synchronizer stage takes the new
+value, which is the first or the second edge after the change. From the gclk
+edge that changes a value, a single bit therefore shows within three hclk
+cycles and ``POWER_STATE`` or ``SETS_QUEUED`` within five. A mixed code of the
+multi-bit fields is never read. The Gray count is safe because it changes at
+most once every two gclk cycles (1,818 ps), while the crossing is bounded to
+909 ps, so at most one bit is in flight at a sample.
+
+The overflow count is kept only in Gray code, in 16 flops on gclk. It counts
+a quad with at least one overflowed pixel at M5, saturates at 0xFFFF and is
+cleared by ``grst_n``.
+
+The status synchronizers and copies are not reset by ``hresetn``, so the first
+read after an ``hresetn`` is correct. After power-on they are unknown for about
+four hclk cycles, until the core has been reset and the values have crossed.
+
+Power sequencer
+---------------
+
+Power follows ``POWER.REQUEST`` alone, and the mode follows the tile. The
+sequencer in ``tbu_power_sequencer`` runs on gclk. Its register ``state`` holds
+the ``STATUS.POWER_STATE`` code of the Interface page (Power states) directly,
+and codes 5 to 7, which cannot be reached, act as SAFE. It drives three
+controls: ``clamp_enable_register``, ``domain_reset_n`` and
+``domain_clock_enable``, the enable of the domain's root clock gate.
+
+Power-up
+~~~~~~~~
+
+From OFF, a synchronized ``REQUEST`` of 1 moves the state to UP, sets
+``keep_power`` and clears ``POWER_FAULT``. UP takes the synchronized
+``msaa_power_good`` as soon as it is high. It needs no flag of its own for good
+having been low, because SAFE is left only once good has been seen low. The
+only power-up that can start with good already high is the first one after
+``grst_n``, when the domain has just been reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gclk edge
+     - Event
+   * - e0
+     - In UP with good high, ``domain_clock_enable`` rises
+   * - e1 to e4
+     - Four domain clock edges with ``domain_reset_n`` low
+   * - e4
+     - ``domain_reset_n`` rises, so e5 is the domain's first edge out of reset
+   * - e5
+     - The clamps open and the state is ON
+
+Power-down
+~~~~~~~~~~
+
+ON moves to DOWN when ``REQUEST`` is seen at 0. DOWN returns to ON when
+``REQUEST`` is seen at 1, which takes priority, and otherwise moves to SAFE once
+no queued, merging or flushing tile has MSAA on. The condition is
+``msaa_busy`` low, where ``msaa_busy`` is 1 while a queued set has MSAA on,
+while the flushing tile has MSAA on (reading, staged or queued in the flush),
+or while ``u_msaa`` holds data. A merging tile is covered by the first term,
+because its set stays queued until its tile end is taken. On the edge that
+enters SAFE the clamps close, the domain reset is asserted and the domain clock
+stops together, so the domain gets no clock edge in reset at power-down.
+
+SAFE holds ``msaa_power_request`` low, whatever ``REQUEST`` says, until the
+synchronized ``msaa_power_good`` is seen low, and then moves to OFF, where a
+pending request starts the next power-up. A request that simply followed
+``REQUEST`` in SAFE could rise again before the PMIC had dropped the rail. The
+PMIC would then keep good high, and the sequencer would wait in SAFE for good to
+fall and never leave.
+
+A set with MSAA on that is already queued keeps DOWN waiting, while its tile
+waits for ON. Setting ``REQUEST`` again ends the wait.
+
+Loss of power
+~~~~~~~~~~~~~
+
+If the synchronized ``msaa_power_good`` is low while ``domain_clock_enable``
+is 1 (in ON, in DOWN, or in UP after good was seen), the clamps close, the
+domain reset is asserted and the domain clock stops on the same edge.
+``POWER_FAULT`` is set and the state becomes SAFE. This takes priority over
+every other transition.
+
+After a fault, SAFE also waits for ``REQUEST`` to be seen at 0 before it moves
+to OFF. Without that wait a fault with ``REQUEST`` still at 1 would lead
+straight through OFF into UP, and the power-up would clear ``POWER_FAULT``
+within a few gclk cycles, before software could read it. After a fault you
+clear ``REQUEST`` and set it again. ``POWER_FAULT`` stays 1 until that
+power-up starts, or until ``grst_n``.
+
+Power request pin
+~~~~~~~~~~~~~~~~~
+
+``msaa_power_request`` comes from ``request_register`` on hclk in
+``tbu_registers``. Its next value is 1 when the synchronized ``keep_power`` is
+1, else 0 when the synchronized ``safe`` is 1, else ``POWER.REQUEST``.
+``keep_power`` is a register of its own, set on the move from OFF to UP and
+cleared on entering SAFE, so that it crosses without glitches, and ``safe`` is
+``state[2]``. In OFF the pin follows ``REQUEST`` one hclk cycle late. The
+register has no reset, because its next value under ``hresetn`` is already
+right. ``REQUEST`` resets to 0, and ``keep_power`` holds the pin high until
+SAFE.
+
+The pin is ``request_register | scan_mode``. The register is on a scan chain
+and takes arbitrary values during shift. Without the OR gate after it, a shift
+could drop the request and switch off the rail of the domain's own scan chains.
+
+Resets
+------
+
+Each clock domain can be reset while the other runs. The outcome at the ports
+is given on the Interface page (Resets). This section gives the mechanisms.
+
+Core reset
+~~~~~~~~~~
+
+``grst_n`` is asserted asynchronously and released through ``tbu_reset_sync``,
+two DFFASRHQNx1 cells. The first stage has D at 0 and its set input on
+``grst_n``, and the second takes the first stage's output with its reset input
+on ``grst_n``. The synchronized reset falls at once and rises after the second
+gclk edge of the release. Both stages are kept out of scan replacement, because
+ASAP7's scan flop has no reset, and ``scan_mode`` selects ``grst_n`` directly.
+``frag_ready`` and ``out_valid`` are gated by the synchronizer output, so they
+fall as soon as ``grst_n`` falls and stay low until the gclk logic has left
+reset. No port therefore takes a transfer while the logic behind it is in
+reset. Every other gclk flop is reset synchronously from the synchronizer
+output.
+
+Note that the kit's Verilog model of DFFASRHQNx1 lets both stages change on one
+edge under Verilator, so a Verilator run shows the release one edge early.
+Icarus with the same models, and the cell's Liberty function, give two edges.
+
+The sequencer restarts in OFF with the clamps closed, the domain in reset, its
+clock stopped and ``POWER_FAULT`` clear. With ``REQUEST`` still 1 it goes to UP
+and takes good that is already high. After the release ``msaa_power_request``
+follows ``REQUEST`` again once ``keep_power`` and ``safe`` have crossed, about
+three hclk cycles later.
+
+While the core is in reset, its acknowledge follows the synchronized apply
+request and nothing is pushed. An ``APPLY`` in flight is therefore acknowledged
+and dropped, and ``APPLY_BUSY`` clears even while ``grst_n`` is held low. The
+queue is empty after the reset. An ``APPLY`` written after ``grst_n`` rises is
+always queued. One written while ``grst_n`` is low is dropped, except in about
+the last two gclk cycles of the reset, where it may be queued.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is released synchronously to hclk, as AMBA requires, and is used
+directly as a synchronous reset. The registers and ``hrdata`` take their reset
+values at the first hclk edge with ``hresetn`` low. A data phase already under
+way in the cycle in which ``hresetn`` falls still returns its data. A transfer
+in the first hclk cycle after the release is served.
+
+``hresetn`` clears ``request``, so a set in flight is queued if the core has
+already seen the request, and is lost otherwise. ``APPLY_BUSY`` can stay 1 for
+a few cycles after the release, until the acknowledge and the echo of the cut
+handshake have returned. One narrow case remains. If ``hresetn`` cuts a request
+within about two hclk cycles of its ``APPLY``, and a new ``APPLY`` follows
+within about five hclk cycles of the release, the late acknowledge of the first
+can clear the second request. The second set is still queued if a slot is free,
+and lost if the first set filled the queue. ``STATUS.SETS_QUEUED`` tells which.
+
+The synchronizers of the handshake and the status fields have no reset, so that
+``hresetn`` cannot hide a handshake in flight.
+
+Switched domain
+~~~~~~~~~~~~~~~
+
+The sequencer holds ``u_msaa`` in reset from power-on until step e4 of a
+power-up, and again from SAFE.
+
+Clocks
+------
+
+gclk enters at the middle of the west edge. Three root clock gates with a test
+enable stand within about 10 um of the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Clocks
+     - Enabled while
+   * - ``u_gate_merge``
+     - Merge control, merge lanes, bank arbiters, valid maps, and the flush's scheduling and bank requests
+     - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading
+   * - ``u_gate_flush``
+     - Flush staging and the write-out's skid register
+     - the flush or its staging is busy, the skid register is full, ``u_msaa`` is busy, or a tile end is at the head of the input queue
+   * - ``u_gate_msaa``
+     - Everything in ``u_msaa``. The tree below the gate lies inside the region
+     - ``domain_clock_enable`` of the sequencer
+
+The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
+``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
+source, so that it has a full cycle to cross the block to the root. Synthesis adds fine clock gates on
+register banks with enables. The input queue, the sequencer, the synchronizers
+and the port registers stay ungated. The port registers are the input queue's
+capture flops, the output flops of the write-out and the AHB flops. They sit on
+branches of equal depth, because sign-off holds each within 45 ps (5% of
+909 ps) of their mean clock arrival at every corner.
+
+hclk enters on the south edge and clocks the AHB-Lite slave, the register file
+and the power request register.
+
+Crossings
+~~~~~~~~~
+
+gclk and hclk are asynchronous. Every signal that crosses between them, and
+``msaa_power_good`` into either, passes a two-flop synchronizer or is held
+stable under a synchronized handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signal
+     - Direction
+     - Synchronizers
+   * - Apply request
+     - hclk to gclk
+     - ``tbu_apply_sync.u_request_sync``. The held set is sampled only under the handshake
+   * - Apply acknowledge, and its echo of the request
+     - gclk to hclk
+     - ``tbu_apply_sync.u_acknowledge_sync``, ``u_echo_sync``
+   * - ``POWER.REQUEST``
+     - hclk to gclk
+     - ``tbu_power_sequencer.u_request_sync``
+   * - ``keep_power``, ``safe``
+     - gclk to hclk
+     - ``tbu_registers.u_keep_power_sync``, ``u_safe_sync``
+   * - Status fields
+     - gclk to hclk
+     - ``tbu_registers.u_state_sync``, ``u_queued_sync``, ``u_overflow_sync``, ``u_fault_sync``
+   * - ``msaa_power_good``
+     - to both
+     - ``tbu_power_sequencer.u_good_sync``, ``tbu_registers.u_good_sync``
+
+Every crossing is bounded by ``set_max_delay 909 -ignore_clock_latency`` with
+``set_false_path -hold``.
+
+Power domains
+-------------
+
+VDD_MSAA powers ``u_msaa`` alone: the resolve lanes, the compressed stream,
+the extension allocator, the extension port and the two extension macros.
+Everything else is on VDD, the clamps and the domain's root clock gate
+included. VSS is common to both and joined in metal. The UPF file describes
+the two domains, their supply ports and nets, the power states ON and MSAA_OFF,
+and the clamps as the isolation of ``u_msaa``.
+
+Every output of ``u_msaa`` passes a clamp gate of ``tbu_clamp`` in the VDD
+domain at the boundary of the region, and every one clamps to 0. These are the
+extension read data (128 bits), the allocator's hold, grants and pointers (37),
+the staging ready and busy, and the beat's valid, last, kind and data (135).
+Each bit is an AND2x2_ASAP7_75t_R (instance ``clamp_bit[i].low.u_gate``), fed by
+one inverter of ``clamp_enable`` that the gates share. The module can also
+clamp a bit to 1 with an OR2x2_ASAP7_75t_R (``clamp_bit[i].high.u_gate``), which
+no output uses. With the clamps closed, hold and grant read 0, so the lanes
+never wait on the switched domain. Inputs of the domain need no clamp.
+
+``clamp_enable`` is ``clamp_enable_register & ~scan_mode``, so ``scan_mode``
+opens the clamps and the domain's chains shift out. The register resets to the
+clamped value. The ``msaa_off`` mode sets its case analysis on the output pin of
+``u_power_sequencer.clamp_enable_register``.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - gclk 909 ps, hclk 2,500 ps
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``msaa_off``
+     - as ``func``
+     - as ``func``, and the output pin of ``clamp_enable_register`` at its clamped value (0 on the QN pin of an ASAP7 flop)
+   * - ``shift``
+     - gclk and hclk at 10 ns
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+The SDC is in ps and fF. It applies 5% derates, early and late, on cells and
+nets, and 10% on the macros, whose views are typical only.
+
+Scan
+----
+
+Every flop except the two stages of the reset synchronizer and the stages of
+the crossing synchronizers is replaced by an SDFH cell. The replacement is done by script,
+because the flow's own scan replacement fails on ASAP7. SDFH has only an
+inverted output, so each chain inverts. The 16 chains each stay within one
+clock and one power domain. From the estimated flop counts, about 11 chains
+are on gclk in VDD, 4 in VDD_MSAA and 1 on hclk.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 times as tall as it is wide, with its long west
+side against the shader core, at 54% starting utilization. The outline is
+derived in the flow from the first synthesis, from the area of the synthesized
+cells and of the macros.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.54}, \qquad
+   W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
+
+The width is then rounded up to whole placement sites and the height to an
+even number of rows, so that the north and south rails are on the same net. The
+die adds a margin of 1.08 um on each side. The macros are fixed at
+4,936 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Area (um\ :sup:`2`)
+   * - 4 x fakeram_256x64, 16.72 x 42.0
+     - 2,809
+   * - 4 x fakeram7_256x32, 8.36 x 42.0
+     - 1,404
+   * - 2 x fakeram7_128x64, 16.72 x 21.6
+     - 722
+   * - Total
+     - 4,936
+
+The units are estimated at about 40,000 cells in 6,800 um\ :sup:`2` at
+synthesis. As an estimate, this gives a core of
+(6,800 + 4,936) / 0.54 = 21,700 um\ :sup:`2`, or 117 um from west to east by
+186 um from south to north.
+
+::
+
+    north
+    +-------+---------+------------+--------+--------+----------------+
+    |       | color 0 |  lane 0    | meta 0 |        |  u_msaa        |
+    |       |  (MY)   |  arbiter 0 |  (R0)  |        |  resolve lanes |
+    | frag  +---------+------------+--------+ flush  |  extension     |
+    | input | color 1 |  lane 1    | meta 1 | stage  |  macro 0       |
+    | queue +---------+------------+--------+        |  allocator     |
+    |       | color 2 |  lane 2    | meta 2 |        |  extension     |
+    | gclk  +---------+------------+--------+        |  macro 1       |
+    | root  | color 3 |  lane 3    | meta 3 |        +---- clamps ----+
+    |       |         |            |        | regs,  |  write-out     | out_*
+    |       |         |            |        | seq.   |                |
+    +-------+---------+------------+--------+--------+----------------+
+      AHB-Lite, hclk, power control and scan pins on the south edge
+
+Bank bands
+~~~~~~~~~~
+
+The four bank bands fill the core from the north edge with a pitch of 46 um,
+or H/4 if the core is shorter. That leaves 4 um between the 42 um macros of
+neighboring bands, which the macros' halos of 2 um take. The color macro faces east (MY)
+and the meta macro faces west (R0). The macros have all their pins on one edge,
+so both pin edges open onto the lane, its arbiter and its valid map between
+them. This keeps the grant wire under 20 um and the read data wire under 30 um.
+
+The west to east budget, as an estimate, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - Basis
+   * - West strip
+     - 14
+     - At least 14 um so that its rows get taps. The input queue needs only about 3 um
+   * - Color macros
+     - 16.7
+     - Macro width
+   * - Lanes, arbiters, valid maps
+     - 34
+     - About 5,100 cells a bank at 54%, over a 46 um band
+   * - Meta macros
+     - 8.4
+     - Macro width
+   * - Flush stage, registers, sequencer
+     - 10
+     - What remains
+   * - Switched region
+     - 33
+     - See below
+
+Switched region
+~~~~~~~~~~~~~~~
+
+The region is one rectangle at the east edge over the north three quarters of
+the rows (about 140 um). Its area is the synthesized cells of ``u_msaa`` at the
+starting utilization plus the two extension macros with their 2 um halos.
+
+.. math::
+
+   A_{region} = \frac{A_{msaa\,cells}}{0.54} + 2 \times (16.72 + 4)(21.6 + 4)
+
+The estimate puts about 29% of the cells in ``u_msaa`` (11,700 of 41,000 in
+the units' estimates at R = 4), or 1,940 um\ :sup:`2`. That gives
+1,940 / 0.54 + 1,061 = 4,650 um\ :sup:`2`, and over 140 um a width of about
+33 um. The region is an exclusive fence for the instances of ``u_msaa``. The
+extension macros stand flush with the east core edge and face west. The
+write-out sits in the south-east corner below the region, so that no VDD cell
+lies inside it. The flush stage between the meta macros and the region
+registers the 332 bits of a flushed quad that converge there.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Spacing
+   * - West
+     - 155 fragment pins, ``gclk`` and ``grst_n`` at the middle
+     - 186
+     - about 1.2 um
+   * - East, below the region
+     - 166 write-out pins
+     - 46
+     - about 0.28 um, or 5 M4 tracks
+   * - South
+     - 94 AHB-Lite pins, ``hclk``, 2 power control pins, 34 scan pins
+     - 117
+     - about 0.9 um
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+VDD and VSS use the kit's rails, straps on M5 to M7 that reach every macro, and
+straps on M8 and M9 at their maximum width of 2 um. VDD_MSAA has its own rails
+and straps inside the region, up to M9. Bumps sit on a 50 um grid and appear as
+M9 pins of the block, each a group of straps under the bump.
+
+A block of 117 x 186 um holds 3 x 4 = 12 bump sites. The region is about
+140 um tall, so a column of sites that lies over it holds at least two sites
+whatever its vertical offset. The block's offset to the bump grid is chosen so
+that one column lies over the region. Those sites carry VDD_MSAA (at least
+two) or VSS, and VDD and VSS alternate over the rest.
+
+Peak load is sustained quads with a concurrent flush and every macro active
+every cycle. The macros take 4 x 5 + 6 x 3 = 38 mW, of which 6 mW is on
+VDD_MSAA. The cells are estimated at 30 to 40 mW, about 29% of it on VDD_MSAA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power at 1.25 x peak
+     - Current at 0.7 V
+     - Limit (3%)
+   * - VDD
+     - 67 to 76 mW
+     - 95 to 108 mA
+     - 21 mV
+   * - VDD_MSAA
+     - 18 to 22 mW
+     - 26 to 31 mA
+     - 21 mV
+
+With 5 VDD sites, each VDD bump carries about 20 mA, and with 2 VDD_MSAA sites
+each carries about 15 mA. The grid carries about 4 W/mm\ :sup:`2`. The site
+assignment, the strap pitch on M8 and M9 and the feed points are set from an IR
+analysis of the first floorplan, for VDD, VDD_MSAA and VSS.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+numbers below use the clock periods and uncertainties of the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Fragment inputs to the queue's capture flops
+     - 909 - 410 - 27 = 472 ps, less setup and the 5% derate
+     - about 420 ps, so the flops sit at the pins
+   * - ``frag_ready`` from its flop
+     - 909 - 410 - 27 = 472 ps, less clock-to-output and derate
+     - about 400 ps
+   * - Write-out flops to ``out_*``
+     - 909 - 455 - 27 = 427 ps, less clock-to-output and derate
+     - about 370 ps, so the flops sit at the pins
+   * - ``out_ready`` to the output queue
+     - 909 - 455 - 27 = 427 ps, less setup and derate
+     - about 380 ps, including its fan-out to the held beat
+   * - AHB-Lite inputs and outputs
+     - 2,500 - 1,250 - 75 = 1,175 ps, less setup or clock-to-output and derate
+     - about 1,150 ps
+   * - Crossings, ``msaa_power_good`` and ``grst_n``
+     - ``set_max_delay``, no hold check
+     - 909 ps
+   * - Bank grant to macro pins
+     - 909 - 27 - 55 (setup 50 ps plus 10%) = 827 ps, less clock-to-output
+     - registered one-hot requests, two or three gate levels, under 20 um of wire
+   * - Macro read to the lane register
+     - 909 - 27 - 240 (218 ps plus 10%) = 642 ps, less setup
+     - under 30 um of wire and no logic
+   * - Hold at macro inputs
+     - 50 ps plus 10%, plus 8 ps uncertainty
+     - 63 ps of minimum delay at every macro input
+   * - Merge recurrence, M5 result to M4
+     - two cycles
+     - 2 x 909 - 27 = 1,791 ps
+   * - Port registers
+     - 5% of 909 ps
+     - within 45 ps of their mean arrival
+
+Paths that leave ``u_msaa`` pass one clamp gate. The budget assumes that the
+domain's outputs leave from registers, so that the gate fits within the cycle.
+
+Model checking
+--------------
+
+The bank pipeline and the control messages are checked by two Murphi models,
+which the Protocol models page describes with their sizes, the rules that their
+writer had to fix, what they leave out, their results and the directed test
+that each counterexample became. Both pass with every fix in place. With a fix
+switched off, each brings its fault back: the valid bit set at the write, a
+tile end that is not held, power good read as a level, SAFE passing
+``REQUEST`` to the PMIC, a stale ``APPLY`` queued after ``grst_n``, ``hresetn``
+clearing the apply handshake, and an acknowledge without release.
+
+The RTL was written beside the models and does not follow them everywhere. In
+the rows below the model's result does not cover the RTL's rule, and only the
+testbench checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Subject
+     - Model
+     - RTL
+   * - Forwarding
+     - One address compare in M2 against the quads in M3 to M6. The newest result ends in one forwarding register for each lane.
+     - In every write slot the quad in M6 forwards into the quads in M2 and M4.
+   * - Holds
+     - The quad and every younger quad stay where they are for one cadence. Compare and capture are not repeated.
+     - A quad steps back from M2 to M1 and reads the bank again, or from M4 to M3.
+   * - Flush entry reads
+     - Read slots only. The flush and an M3 read on one macro take turns, and no flush request waits more than three cycles in a row.
+     - Any slot in which no lane uses the macro. Lanes always go first, so the three-cycle bound is not proved for this rule.
+   * - Arbiter turn
+     - Restarts at the end of each flush.
+     - Toggles on every conflict and never restarts.
+   * - Flush rows in flight
+     - The next row is read only after the staged row's extension reads.
+     - Up to four quads are in the staging queue.
+   * - ``hresetn`` and the apply handshake
+     - ``hresetn`` keeps the request, the held set and the sending state, so an ``APPLY`` in flight is always queued. The variant that clears them reports a fault.
+     - ``hresetn`` clears ``request``. An ``APPLY`` in flight may be lost, and one written soon after the release can be lost too (see Resets, Fabric reset).
+   * - Power request path
+     - A gclk register, carried to the pin by two hclk flops, which changes only after the pin has shown its last change.
+     - ``request_register`` on hclk, fed by ``keep_power``, ``safe`` and ``REQUEST`` (see Power sequencer).
+   * - Power-up after ``grst_n``
+     - A request that is still high is reused only when ``REQUEST`` is set and power good is high. Otherwise the request is held low until the pin and power good are both seen low.
+     - The sequencer restarts in OFF and powers up on ``REQUEST`` with whatever power good it sees. A ``REQUEST`` set while the rail still falls after a ``grst_n`` opens the clamps on a falling rail, until the loss of power is detected.

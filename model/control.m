@@ -1,0 +1,618 @@
+-- Control message model
+
+const
+  QUEUE: 2;
+  RESET_CYCLES: 4;
+
+  -- Longest settle found is 12 steps
+  SETTLE_LIMIT: 12;
+  SETTLE_CHECK: true;
+
+  -- Switches for the fixes, so that run.sh can check the faults return
+  GOOD_HANDSHAKE: true;
+  SAFE_HOLDS_REQUEST_LOW: true;
+  DROP_STALE_APPLY: true;
+  HANDSHAKE_KEEPS_HRESETN: true;
+  ACK_WAITS_FOR_RELEASE: true;
+
+  -- Set false to keep the PMIC from dropping power good, or the resets off
+  PMIC_DROPS: true;
+  RESETS: true;
+
+type
+  slot_t: 0..QUEUE-1;
+  power_t: enum { OFF, UP, ON, DOWN, SAFE };
+  pmic_t: enum { RAIL_OFF, RAMP_UP, RAIL_ON, RAMP_DOWN, RAIL_FAULT };
+  send_t: enum { SEND_IDLE, SEND_REQUEST, SEND_RELEASE };
+  take_t: enum { TAKE_IDLE, TAKE_ACK, TAKE_STALE };
+  software_t: enum { NOTHING, APPLY_OFF, APPLY_ON, REQUEST_SET, REQUEST_CLEAR };
+  tile_event_t: enum { NO_TILE, TILE_START, TILE_END, FLUSH_DONE };
+  outcome_t: enum { MUST_QUEUE, MUST_DROP, EITHER };
+
+var
+  -- hclk domain
+  hreset: boolean;
+  request_bit: boolean;
+  send: send_t;
+  held_msaa: boolean;
+  req: boolean;
+  ack_sync: array [0..1] of boolean;
+  power_request: array [0..1] of boolean;
+
+  -- gclk domain: reset synchronizer and input synchronizers
+  greset: boolean;
+  release_count: 0..2;
+  req_sync: array [0..1] of boolean;
+  request_sync: array [0..1] of boolean;
+  good_sync: array [0..1] of boolean;
+  pin_sync: array [0..1] of boolean;
+
+  -- gclk domain: apply handshake, set queue and tiles
+  take: take_t;
+  ack: boolean;
+  queue_msaa: array [slot_t] of boolean;
+  queued: 0..QUEUE;
+  merging: boolean;
+  flushing: boolean;
+  flushing_msaa: boolean;
+
+  -- gclk domain: power sequencer
+  state: power_t;
+  clamps_open: boolean;
+  domain_reset: boolean;
+  domain_clock: boolean;
+  count: 0..RESET_CYCLES;
+  seen_low: boolean;
+  power_fault: boolean;
+  request_out: boolean;
+
+  -- PMIC
+  pmic: pmic_t;
+  good: boolean;
+  dropped: boolean;
+
+  -- Reference state
+  outcome: outcome_t;
+  pushed: boolean;
+  drop_undetected: boolean;
+  tile_at_fault: boolean;
+
+function in_reset(): boolean;
+begin
+  return greset | release_count > 0;
+end;
+
+function msaa_in_use(): boolean;
+begin
+  return (flushing & flushing_msaa)
+    | exists slot: slot_t do slot < queued & queue_msaa[slot] endexists;
+end;
+
+function msaa_running(): boolean;
+begin
+  return (merging & queue_msaa[0]) | (flushing & flushing_msaa);
+end;
+
+procedure close_domain();
+begin
+  clamps_open := false;
+  drop_undetected := false;
+  domain_reset := true;
+  domain_clock := false;
+  undefine count;
+end;
+
+-- Lower msaa_power_request, which starts a power-down of the rail
+procedure drop_request();
+begin
+  request_out := false;
+  seen_low := false;
+end;
+
+-- The acknowledge keeps its level through grst_n, so the receiving state
+-- restarts from it: a set raised before the reset is acknowledged but dropped
+procedure clear_core();
+begin
+  if ack then
+    take := TAKE_ACK;
+  elsif req_sync[1] & DROP_STALE_APPLY then
+    take := TAKE_STALE;
+  else
+    take := TAKE_IDLE;
+  endif;
+  undefine queue_msaa;
+  queued := 0;
+  merging := false;
+  flushing := false;
+  flushing_msaa := false;
+  state := OFF;
+  close_domain();
+  power_fault := false;
+end;
+
+-- hclk edge: register writes, the sending half of the handshake, synchronizers
+procedure hclk_edge(action: software_t);
+var
+  ack_seen: boolean;
+  ack_before: boolean;
+begin
+  ack_before := ack_sync[1];
+  ack_seen := ack_sync[0];
+  ack_sync[1] := ack_sync[0];
+  ack_sync[0] := ack;
+  power_request[1] := power_request[0];
+  power_request[0] := request_out;
+
+  -- The PMIC registers a low request at its pin, which clears a latched drop
+  if pmic = RAIL_FAULT & !power_request[1] then
+    pmic := RAIL_OFF;
+  endif;
+
+  -- Reject acknowledge edges that the sending state does not expect
+  if ack_seen != ack_before then
+    if ack_seen & send != SEND_REQUEST then
+      error "acknowledge rises without a request";
+    endif;
+    if !ack_seen & send != SEND_RELEASE then
+      error "acknowledge falls without a release";
+    endif;
+  endif;
+
+  switch send
+  case SEND_IDLE:
+    if !hreset & (action = APPLY_OFF | action = APPLY_ON) then
+      held_msaa := action = APPLY_ON;
+      req := true;
+      send := SEND_REQUEST;
+      pushed := false;
+      if in_reset() then
+        outcome := EITHER;
+      else
+        outcome := MUST_QUEUE;
+      endif;
+    endif;
+  case SEND_REQUEST:
+    if ack_seen then
+      req := false;
+      send := SEND_RELEASE;
+    endif;
+  case SEND_RELEASE:
+    if !ack_seen then
+      if outcome = MUST_QUEUE & !pushed then
+        error "APPLY lost";
+      endif;
+      send := SEND_IDLE;
+      undefine held_msaa;
+      undefine outcome;
+      pushed := false;
+    endif;
+  endswitch;
+
+  if hreset then
+    request_bit := false;
+  elsif action = REQUEST_SET then
+    request_bit := true;
+  elsif action = REQUEST_CLEAR then
+    request_bit := false;
+  endif;
+end;
+
+-- gclk edge: receiving half of the handshake, queue, tiles, sequencer
+procedure gclk_edge(event: tile_event_t);
+var
+  req_seen: boolean;
+  req_before: boolean;
+  request_seen: boolean;
+  good_seen: boolean;
+  good_before: boolean;
+  pin_seen: boolean;
+  pin_followed: boolean;
+begin
+  req_before := req_sync[1];
+  req_seen := req_sync[0];
+  req_sync[1] := req_sync[0];
+  req_sync[0] := req;
+  request_seen := request_sync[0];
+  request_sync[1] := request_sync[0];
+  request_sync[0] := request_bit;
+  good_before := good_sync[1];
+  good_seen := good_sync[0];
+  good_sync[1] := good_sync[0];
+  good_sync[0] := good;
+  pin_seen := pin_sync[0];
+  pin_sync[1] := pin_sync[0];
+  pin_sync[0] := power_request[1];
+
+  -- Hold the core in reset until two edges after grst_n is released
+  if in_reset() then
+    if !greset then
+      release_count := release_count - 1;
+    endif;
+    if !DROP_STALE_APPLY then
+      req_sync[0] := false;
+      req_sync[1] := false;
+    endif;
+    clear_core();
+    return;
+  endif;
+
+  -- Take a set, or drop the one that was raised before the reset
+  switch take
+  case TAKE_IDLE:
+    if req_before & !req_seen then
+      error "request falls while idle";
+    endif;
+    if req_seen & queued < QUEUE then
+      if pushed then
+        error "APPLY duplicated";
+      endif;
+      if send != SEND_REQUEST then
+        error "set taken while it may change";
+      endif;
+      if outcome = MUST_DROP then
+        error "APPLY in flight at grst_n queued after the reset";
+      endif;
+      queue_msaa[queued] := held_msaa;
+      queued := queued + 1;
+      pushed := true;
+      ack := true;
+      if ACK_WAITS_FOR_RELEASE then
+        take := TAKE_ACK;
+      endif;
+    endif;
+  case TAKE_ACK:
+    if !req_before & req_seen then
+      error "request rises before the acknowledge falls";
+    endif;
+    if !req_seen then
+      ack := false;
+      take := TAKE_IDLE;
+    endif;
+  case TAKE_STALE:
+    if !req_before & req_seen then
+      error "request rises before the acknowledge falls";
+    endif;
+    ack := req_seen;
+    if !req_seen then
+      take := TAKE_IDLE;
+    endif;
+  endswitch;
+
+  -- Start, end and flush tiles
+  switch event
+  case TILE_START:
+    if queued > 0 & !merging & (!queue_msaa[0] | state = ON) then
+      merging := true;
+    endif;
+  case TILE_END:
+    if merging & !flushing then
+      flushing := true;
+      flushing_msaa := queue_msaa[0];
+      for slot: slot_t do
+        if slot + 1 < queued then
+          queue_msaa[slot] := queue_msaa[slot + 1];
+        endif;
+      endfor;
+      undefine queue_msaa[queued - 1];
+      queued := queued - 1;
+      merging := false;
+    endif;
+  case FLUSH_DONE:
+    if flushing then
+      flushing := false;
+      flushing_msaa := false;
+    endif;
+  else
+  endswitch;
+
+  -- Reject power-good edges that the power state does not expect
+  if !good_before & good_seen & (state = ON | state = DOWN | state = SAFE) then
+    error "power good rises outside a power-up";
+  endif;
+
+  -- Change msaa_power_request only after the pin has followed its last change
+  pin_followed := pin_seen = request_out;
+
+  -- A power-down is complete once the low request and power good are both seen
+  if !request_out & !pin_seen & !good_seen then
+    seen_low := true;
+  endif;
+
+  -- Close the clamps at once when power good falls while the domain is up
+  if !good_seen & (state = ON | state = DOWN | (state = UP & domain_clock)) then
+    if msaa_running() then
+      tile_at_fault := true;
+    endif;
+    close_domain();
+    power_fault := true;
+    state := SAFE;
+    return;
+  endif;
+
+  switch state
+  case OFF:
+    -- A request kept high through grst_n is used only while REQUEST is set
+    -- and power good is high, and is dropped otherwise
+    if request_out then
+      if request_seen & good_seen then
+        power_fault := false;
+        state := UP;
+      elsif pin_followed then
+        drop_request();
+      endif;
+    elsif (seen_low | !GOOD_HANDSHAKE) & request_seen & pin_followed then
+      request_out := true;
+      power_fault := false;
+      state := UP;
+    endif;
+  case UP:
+    if !domain_clock then
+      if good_seen & (seen_low | !GOOD_HANDSHAKE) then
+        domain_clock := true;
+        count := RESET_CYCLES;
+      endif;
+    elsif domain_reset then
+      if count > 0 then
+        count := count - 1;
+      else
+        domain_reset := false;
+        undefine count;
+      endif;
+    else
+      clamps_open := true;
+      state := ON;
+    endif;
+  case ON:
+    if !request_seen then
+      state := DOWN;
+    endif;
+  case DOWN:
+    if request_seen then
+      state := ON;
+    elsif !msaa_in_use() then
+      close_domain();
+      state := SAFE;
+    endif;
+  case SAFE:
+    if pin_followed then
+      if request_out & (SAFE_HOLDS_REQUEST_LOW | !request_seen) then
+        drop_request();
+      elsif !request_out & !SAFE_HOLDS_REQUEST_LOW & request_seen then
+        request_out := true;
+      endif;
+    endif;
+    if !request_out & (seen_low | !GOOD_HANDSHAKE) then
+      state := OFF;
+    endif;
+  endswitch;
+end;
+
+-- PMIC: follows msaa_power_request after any delay
+procedure pmic_follow();
+begin
+  switch pmic
+  case RAIL_OFF:
+    if power_request[1] then
+      pmic := RAMP_UP;
+    endif;
+  case RAMP_UP:
+    if power_request[1] then
+      pmic := RAIL_ON;
+      good := true;
+    else
+      pmic := RAIL_OFF;
+    endif;
+  case RAIL_ON:
+    if !power_request[1] then
+      pmic := RAMP_DOWN;
+    endif;
+  case RAMP_DOWN:
+    pmic := RAIL_OFF;
+    good := false;
+  else
+  endswitch;
+end;
+
+function pmic_can_follow(): boolean;
+begin
+  switch pmic
+  case RAIL_OFF:
+    return power_request[1];
+  case RAIL_ON:
+    return !power_request[1];
+  case RAIL_FAULT:
+    return false;
+  else
+    return true;
+  endswitch;
+end;
+
+startstate "power on"
+begin
+  hreset := false;
+  request_bit := false;
+  send := SEND_IDLE;
+  undefine held_msaa;
+  req := false;
+  for stage: 0..1 do
+    ack_sync[stage] := false;
+    power_request[stage] := false;
+    req_sync[stage] := false;
+  endfor;
+  ack := false;
+  greset := false;
+  release_count := 0;
+  for stage: 0..1 do
+    request_sync[stage] := false;
+    good_sync[stage] := false;
+    pin_sync[stage] := false;
+  endfor;
+  request_out := false;
+  seen_low := true;
+  clear_core();
+  pmic := RAIL_OFF;
+  good := false;
+  dropped := false;
+  undefine outcome;
+  pushed := false;
+  drop_undetected := false;
+  tile_at_fault := false;
+end;
+
+ruleset action: software_t do
+  rule "hclk edge"
+    !hreset | action = NOTHING
+  ==>
+  begin
+    hclk_edge(action);
+  end;
+end;
+
+ruleset event: tile_event_t do
+  rule "gclk edge"
+  begin
+    gclk_edge(event);
+    if !msaa_running() then
+      tile_at_fault := false;
+    endif;
+  end;
+end;
+
+rule "PMIC follows the request"
+  pmic_can_follow()
+==>
+begin
+  pmic_follow();
+end;
+
+-- After a drop the rail stays off until the request falls
+rule "PMIC drops the rail"
+  PMIC_DROPS & pmic = RAIL_ON & power_request[1] & !dropped & state = ON & !in_reset()
+==>
+begin
+  pmic := RAIL_FAULT;
+  good := false;
+  dropped := true;
+  drop_undetected := clamps_open;
+end;
+
+-- Either reset alone, at any time
+rule "grst_n asserted"
+  RESETS & !greset & !hreset
+==>
+begin
+  greset := true;
+  release_count := 2;
+  clear_core();
+  if send = SEND_REQUEST | send = SEND_RELEASE then
+    outcome := MUST_DROP;
+    pushed := false;
+  endif;
+end;
+
+rule "grst_n released"
+  greset
+==>
+begin
+  greset := false;
+end;
+
+rule "hresetn asserted"
+  RESETS & !hreset & !greset
+==>
+begin
+  hreset := true;
+  request_bit := false;
+  if !HANDSHAKE_KEEPS_HRESETN then
+    send := SEND_IDLE;
+    req := false;
+    undefine held_msaa;
+    undefine outcome;
+    pushed := false;
+    for stage: 0..1 do
+      ack_sync[stage] := false;
+    endfor;
+  endif;
+end;
+
+rule "hresetn released"
+  hreset
+==>
+begin
+  hreset := false;
+end;
+
+function settled(): boolean;
+var
+  blocked: boolean;
+  quiet: boolean;
+begin
+  if in_reset() | hreset then
+    return false;
+  endif;
+
+  -- A queued set with MSAA on waits for ON, and an APPLY behind it for a slot
+  blocked := queued > 0 & !merging;
+  if blocked then
+    blocked := queue_msaa[0] & state != ON;
+  endif;
+  quiet := (send = SEND_IDLE & take = TAKE_IDLE & !ack)
+    | (blocked & queued = QUEUE & send = SEND_REQUEST & take = TAKE_IDLE & !ack);
+
+  if request_bit then
+    return quiet & state = ON & pmic = RAIL_ON & clamps_open;
+  endif;
+  return quiet & ((state = OFF & pmic = RAIL_OFF & !good) | (state = DOWN & blocked));
+end;
+
+-- Settle with REQUEST held, resets released, a prompt PMIC and tiles that
+-- start, end and flush as soon as they may. Checking from states where no
+-- reset is asserted is enough, because every run leaves its reset.
+rule "settle"
+  SETTLE_CHECK & !greset & !hreset & !settled()
+==>
+var steps: 0..SETTLE_LIMIT;
+begin
+  steps := 0;
+  while !settled() & steps < SETTLE_LIMIT do
+    gclk_edge(TILE_START);
+    gclk_edge(TILE_END);
+    gclk_edge(FLUSH_DONE);
+    hclk_edge(NOTHING);
+    if pmic_can_follow() then
+      pmic_follow();
+    endif;
+    steps := steps + 1;
+  endwhile;
+  assert settled() "power sequencer or apply handshake does not settle";
+end;
+
+invariant "clamps closed while the rail may be off"
+  pmic = RAIL_ON | !clamps_open | drop_undetected;
+
+invariant "domain held in reset while the rail may be off"
+  pmic = RAIL_ON | domain_reset | drop_undetected;
+
+invariant "MSAA tile runs only with the domain up"
+  !msaa_running() | state = ON | state = DOWN | tile_at_fault;
+
+cover "REQUEST set again in SAFE with good high"
+  state = SAFE & good & request_bit & !in_reset();
+
+cover "REQUEST set again in DOWN"
+  state = DOWN & request_sync[0];
+
+cover "power good dropped while ON and detected"
+  power_fault & dropped & state = SAFE;
+
+cover "stale APPLY dropped after grst_n"
+  take = TAKE_STALE & send = SEND_REQUEST & outcome = MUST_DROP;
+
+cover "APPLY in flight across hresetn is queued"
+  hreset & send != SEND_IDLE & pushed;
+
+cover "APPLY waits for a free slot"
+  req_sync[1] & take = TAKE_IDLE & queued = QUEUE;
+
+cover "power-down waits for an MSAA tile"
+  state = DOWN & !request_sync[1] & msaa_in_use();
