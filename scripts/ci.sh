@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Afton-TBU continuous integration
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+: "${NUM_CORES:=8}"
+export NUM_CORES
+
+passed=0
+failed=0
+results=()
+
+# Record one step's outcome
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        results+=("PASS $name")
+    else
+        failed=$((failed + 1))
+        results+=("FAIL $name (exit $status, log build/ci/$name.log)")
+    fi
+    echo "ci: ${results[-1]}"
+}
+
+# Check a signoff verdict line
+verdict() {
+    local log=$1
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# Start the function checks beside the flow
+echo "ci: function checks (lock, design, bench, mutants) started"
+( signoff run signoff/tbu.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
+    > build/ci/function.log 2>&1 && verdict build/ci/function.log ) &
+function_pid=$!
+
+# Run the flow through global placement
+echo "ci: flow through global placement started ($NUM_CORES threads)"
+make --no-print-directory global-place > build/ci/flow.log 2>&1
+record flow $?
+
+# Hold the placed design to the floorplan targets
+echo "ci: floorplan targets"
+make --no-print-directory check-floorplan > build/ci/floorplan.log 2>&1
+record floorplan $?
+
+# Check the constraints on the placed database
+echo "ci: early sign-off on the placed database"
+make --no-print-directory early > build/ci/early.log 2>&1
+record early $?
+
+wait "$function_pid"
+record function $?
+
+for log in function flow floorplan early; do
+    echo "---- tail of build/ci/$log.log"
+    tail -n 25 "build/ci/$log.log" || true
+done
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
