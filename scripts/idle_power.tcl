@@ -1,0 +1,157 @@
+# Standard-cell power from an activity table
+
+set_thread_count 4
+set root [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+proc fail {message} {
+  puts "idle_power: FAIL $message"
+  exit 1
+}
+
+# Read the placed design
+set database [setting POWER_DB]
+set activity [setting POWER_ACTIVITY]
+set label [setting POWER_LABEL]
+foreach file [list $database $activity] {
+  if {![file exists $file]} {
+    fail "no file $file"
+  }
+}
+puts "idle_power: $label: reading $database"
+read_db $database
+if {[ord::get_db_block] == "NULL"} {
+  fail "$database holds no block"
+}
+
+# Read the typical corner
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavor}_TT_nldm_2*.lib*]
+    if {[llength $files] != 1} {
+      fail "expected one typical $group $flavor library, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+  read_liberty $library_dir/$macro.lib
+}
+set unlinked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    if {[get_lib_cells -quiet */[$master getName]] == ""} {
+      incr unlinked
+    }
+  }
+}
+if {$unlinked > 0} {
+  fail "$unlinked standard cells have no typical Liberty view"
+}
+
+# Read the functional constraints
+# Before the clock tree the clocks are ideal, so the tree's own buffers are
+# missing from both figures.
+set sdc [file join $root constraints tbu.sdc]
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
+
+# Estimate wires from placement
+# There is no routing yet, so wire loads come from the platform's layer
+# resistance and capacitance over placement distances.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# Annotate the activity
+# Each net of the window gets its toggles per gclk period and its time high.
+# The table comes from SAIF files, whose plain names with slashes the SAIF
+# reader cannot take, so the activity is set net by net.
+puts "idle_power: $label: activity from $activity"
+set handle [open $activity]
+if {[gets $handle header] < 0 || ![regexp {^duration_ps (\d+)$} $header -> duration_ps]} {
+  fail "$activity does not start with its duration"
+}
+set period_ps [expr {[get_property [get_clocks gclk] period] * 1.0}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set listed 0
+set missing 0
+set annotated_pins 0
+while {[gets $handle line] >= 0} {
+  if {[llength $line] != 3} {
+    fail "cannot read '$line' in $activity"
+  }
+  lassign $line name toggles high_ps
+  incr listed
+  set net [get_nets -quiet $name]
+  if {$net == ""} {
+    incr missing
+    continue
+  }
+  set toggles_per_cycle [expr {$toggles * $period_ps / $duration_ps}]
+  set duty [expr {double($high_ps) / $duration_ps}]
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] > 0} {
+    set_power_activity -pins $pins -activity $toggles_per_cycle -duty $duty -clock [get_clocks gclk]
+    incr annotated_pins [llength $pins]
+  }
+  set port [get_ports -quiet $name]
+  if {$port != "" && [get_property $port direction] == "input" && [lsearch -exact $clock_ports $name] < 0} {
+    set_power_activity -input_ports $port -activity $toggles_per_cycle -duty $duty -clock [get_clocks gclk]
+  }
+}
+close $handle
+
+# Hold the annotation to most pins
+set all_pins 0
+foreach inst [get_cells *] {
+  incr all_pins [llength [get_pins -quiet -of_objects $inst]]
+}
+set coverage [expr {100.0 * $annotated_pins / $all_pins}]
+puts [format "idle_power: %s: %d of %d nets found, %d of %d pins annotated (%.1f%%)" \
+  $label [expr {$listed - $missing}] $listed $annotated_pins $all_pins $coverage]
+if {$coverage < 95.0} {
+  fail "only $coverage% of the pins have activity"
+}
+
+# Sum the standard cells
+# Macros are left out, because the target is standard-cell power.
+set scene [sta::cmd_scene]
+set totals [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+set macro_total 0.0
+set cells 0
+foreach inst [get_cells *] {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
+  if {[$master isBlock]} {
+    set macro_total [expr {$macro_total + $total}]
+    continue
+  }
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr cells
+  }
+  dict set totals internal [expr {[dict get $totals internal] + $internal}]
+  dict set totals switching [expr {[dict get $totals switching] + $switching}]
+  dict set totals leakage [expr {[dict get $totals leakage] + $leakage}]
+  dict set totals total [expr {[dict get $totals total] + $total}]
+}
+if {$cells == 0} {
+  fail "no standard cell found"
+}
+report_power
+puts [format "idle_power: %s: %d standard cells, internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+  $label $cells [expr {[dict get $totals internal] * 1e3}] [expr {[dict get $totals switching] * 1e3}] \
+  [expr {[dict get $totals leakage] * 1e3}]]
+puts [format "idle_power: %s: macros %.4f mW left out" $label [expr {$macro_total * 1e3}]]
+puts [format "POWER %s %.6f" $label [expr {[dict get $totals total] * 1e3}]]
