@@ -11,11 +11,12 @@ Each row gives a case that failed on the plan as first written, its severity,
 the fix that the specification now holds, and the test or run that covers it.
 High severity means that the fault loses data, hangs the block or drops a rail
 in normal operation. Medium means that it misses a target, or fails only in
-test or in a narrow case.
-Rows DR-12 to DR-15 were found in a later reading of the plan. Testbench runs
-are named by their plusargs. For DR-4, DR-12, DR-13 and DR-15, ``make model``
-also checks each Murphi model with the fix switched off and expects the fault to
-come back.
+test or in a narrow case. Rows DR-12 to DR-15 were found in a later reading of
+the plan. Rows DR-16 to DR-19 were found by later work on the RTL, the
+testbench and the flow, and a row without a fix gives the reason instead.
+Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13 and DR-15,
+``make model`` also checks each Murphi model with the fix switched off and
+expects the fault to come back.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ come back.
    * - DR-1
      - With the write in M5, four cycles after the read, quad k+2 reads in the cycle in which quad k writes the single-port bank. Reads slip to 2.5 cycles a quad, and a slipped read misses the forwarding window.
      - High
-     - The write moves to M6, five cycles after the read, so reads and writes fall in alternate slots. Each quad forwards from both older quads in flight, and a quad is written eight cycles after it is accepted.
+     - The write moves to M6, five cycles after the read, so reads and writes fall in alternate slots. Each quad forwards from both older quads in flight, and a quad is written eight cycles after it is accepted, or nine in the case of DR-17.
      - ``model/bank_pipeline.m``, ``+test=same_pixel``, ``+test=workload`` (``quad_interval``)
    * - DR-2
      - Software applies MSAA off and the next tile's base while tile N merges. Tile N's settings are copied as its flush starts, so it is flushed through the bypass and written at tile N+1's base.
@@ -101,3 +102,23 @@ come back.
      - High
      - The tile end waits at the head of the input queue until the previous flush has read its last row, and the scoreboard restarts when the tile end is taken.
      - ``model/bank_pipeline.m``, ``+test=concurrent_flush``
+   * - DR-16
+     - Two or more pixels of a quad need an extension access in one slot on one macro, so the lanes hold for two cycles. A stream in which most pixels keep three or four colors runs slower than one quad every two cycles. The testbench prints 2.222 cycles a quad in ``+test=same_pixel``, 2.091 in ``+test=concurrent_flush`` and 1.993 on the workload's shading mix.
+     - Medium
+     - None in this design. Four lanes share two single-port extension macros, and the allocator already alternates a quad's new entries between them. The Interface page states the slower rate under Throughput.
+     - ``+test=workload`` (``quad_interval``), ``+test=same_pixel``
+   * - DR-17
+     - A quad that reaches I1 in a read slot cannot take M1 in the following write slot and waits one cycle, so its merged state is written nine cycles after acceptance, against the eight of the requirements.
+     - Medium
+     - Open. The read and write slots must alternate, and moving the read would break that rule.
+     - No test measures it. Listed as a miss in ``signoff/pending`` under ``accept_to_write``
+   * - DR-18
+     - ``out_kind`` and ``out_last`` are unknown after reset, because the write-out's beat kind and last registers have no reset. The project's four-state reset simulation finds them.
+     - Medium
+     - The kind and last registers of both write-out slots are reset.
+     - ``scripts/reset_xsim.sh``
+   * - DR-19
+     - One clamp enable register drives about 300 clamp gates and, through the clamped beat valid, the select of all 128 data bits of the write-out. The deep buffer tree in front of the write-out's output flops costs setup slack.
+     - Medium
+     - Each data word of the write-out selects by its own clamped copy of the beat valid (``u_clamp_select``).
+     - Setup timing of the placed block (the Runs page)

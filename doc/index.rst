@@ -10,7 +10,8 @@ Start with the specification for the design, and use the interface page for
 anything that you can see at the ports or in the registers. The protocol models
 page gives the Murphi models of the bank pipeline and the control messages. The
 integration notes are for placing the block in the GPU top, and the design
-review lists the faults found in the plan with the tests that cover them.
+review lists the faults found in the plan and in later work, with the tests
+that cover them.
 
 .. toctree::
    :maxdepth: 2

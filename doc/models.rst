@@ -6,8 +6,9 @@ one resource or cross a clock boundary. The bank pipeline model follows one
 bank's merge and flush traffic cycle by cycle. The control model follows the
 apply handshake and the power sequencer as messages between hclk, gclk and the
 PMIC. Both are checked with Rumur, and every choice that the architecture
-left open is listed here so that the RTL and the testbench can make the same
-one.
+left open is listed here. The RTL does not make the same choice everywhere,
+and the specification (Model checking) lists the places where it departs, which
+only the testbench checks.
 
 You run them with ``make model``, which calls ``model/run.sh``. The script
 generates each verifier with Rumur, compiles it with ``cc -O2 -mcx16

@@ -53,7 +53,7 @@ Units
    * - Merge control
      - ``tbu_merge_control``
      - VDD
-     - Read and write slots, stage moves and holds, bank requests one cycle ahead, forwarding selects, extension slot grants, overflow count
+     - Read and write slots, stage moves and holds, bank requests one cycle ahead, forwarding selects, extension read picks, overflow count
    * - Bank arbiter (one a bank)
      - ``tbu_bank_arbiter``
      - VDD
@@ -65,7 +65,7 @@ Units
    * - Write-out
      - ``tbu_writeout``
      - VDD
-     - MSAA-off bypass, beat order, address, output queue
+     - Choice between the region's beat and the MSAA-off bypass, beat address, two output slots at the pins
    * - Registers
      - ``tbu_registers``, ``tbu_apply_sync``
      - VDD
@@ -81,7 +81,7 @@ Units
    * - Extension port
      - ``tbu_extension_port``
      - VDD_MSAA
-     - Time slots on the two extension macros
+     - Extension write picks and the order of lane, flush and read-ahead accesses on the two extension macros
    * - Resolve lane (R of them)
      - ``tbu_resolve_lane``
      - VDD_MSAA
@@ -89,7 +89,7 @@ Units
    * - Compressed stream
      - ``tbu_compress``
      - VDD_MSAA
-     - The stored words of each quad in beat order
+     - The stream of flushed quads into the resolve lanes, or their stored words in beat order, with the extension reads of the flush
 
 Everything on VDD_MSAA, and nothing else, is inside instance ``u_msaa`` of
 module ``tbu_msaa``. SRAMs, clock gates and synchronizers are instantiated only
@@ -173,15 +173,15 @@ merge clock uses it.
    * - I0
      - c-2
      -
-     - Quad at the head of the input queue, next to the west pins
+     - Quad at the head of the input queue, next to the west pins. Valid bits and flushed-row check looked up
    * - I1
      - c-1
      - write
-     - Quad registered at the lanes, flushed-row scoreboard and valid bits checked. The quad moves to M1 only at the end of a write slot
+     - Quad, valid bits and row check registered at the lanes. The quad moves to M1 only at the end of a write slot
    * - M1
      - c
      - read
-     - Bank read for each pixel whose valid bit is set, with address and enable at both bank macros in this cycle
+     - Bank read for each pixel whose valid bit is set, with address and enable at both bank macros in this cycle. Valid bits set at the end of the cycle
    * - M2
      - c+1
      - write
@@ -189,7 +189,7 @@ merge clock uses it.
    * - M3
      - c+2
      - read
-     - Extension read when the stored color count is above 2 and the merge needs colors 2 and 3
+     - Extension read when the stored color count is above 2, the mask is partial and no older quad supplies colors 2 and 3
    * - M4
      - c+3
      - write
@@ -197,11 +197,11 @@ merge clock uses it.
    * - M5
      - c+4
      - read
-     - Second half of the merge: sample indices, spill or free, entry allocation, overflow count
+     - Second half of the merge: sample indices, spill or free, entry grant or hold
    * - M6
      - c+5
      - write
-     - Color, meta and, on a spill, extension writes
+     - Color, meta and, on a spill, extension writes at the granted pointer. Overflow counted at the end of the cycle
 
 M1 and M2 share one register set in each lane, and M3 and M4 another. The
 write comes five cycles after the read, an odd number, so a bank's reads and
@@ -209,7 +209,9 @@ writes never fall in the same slot.
 
 A quad that reaches I1 in a read slot waits there one cycle. With nothing
 competing for the banks, a quad is therefore written eight or nine cycles
-after the edge that accepts it, by the phase of that edge.
+after the edge that accepts it, by the phase of that edge. The nine-cycle case
+misses the eight cycles that the Interface page states, and the design review
+lists it as open.
 
 Bank requests
 ~~~~~~~~~~~~~
@@ -218,6 +220,10 @@ The merge control resolves every conflict one cycle ahead and hands each bank
 arbiter registered one-hot requests (merge read, merge write, flush read). The
 arbiter only selects the address and the enables, two or three gate levels
 after the request flops, so the grant reaches the macro pins within the cycle.
+
+The decision to move the quad in I1 to M1 starts from registers only. They are
+the quad's valid bits and row check, registered at I0, the stage valid bits,
+and the flush's want, turn and registered valid bits of its next address.
 
 A pixel whose valid bit is clear is not read, and with MSAA off no merge reads
 a bank, because the new color replaces the pixel's state.
@@ -229,14 +235,16 @@ A quad that cannot move on at the end of M2 or M4 steps back and repeats its
 read slot. From M2 it returns to M1 and reads the bank again. From M4 it
 returns to M3 and keeps its state, taking in any result forwarded in the
 meantime. A quad in M5 waits in place, and one in M6 stays for another cadence
-while it still has extension writes to make. Three things cause a hold:
+while it still has extension writes to make. Each hold costs one cadence of two
+cycles. Three things cause a hold:
 
-* two lanes in M3 that need one extension macro, where the lowest lane reads
-  and the others retry in the next read slot,
-* two lanes in M6 that write one extension macro, where the lowest lane writes
-  first and the quad stays in M6, holding the quad in M5,
-* a free-entry queue that cannot yet supply a granted entry at M5. This is
-  only the refill lag, never a true lack of entries.
+* two lanes in M3 that read one extension macro (see Extension slots),
+* two lanes in M6 that write one extension macro, where the quad stays in M6
+  and holds the quad in M5,
+* an allocator whose two free-entry queues together hold fewer entries than
+  the quad in M5 is granted. This is only the refill lag, never a true lack of
+  entries.
+
 
 Same-pixel forwarding
 ~~~~~~~~~~~~~~~~~~~~~
@@ -245,10 +253,10 @@ Two quads on one lane are at least two cycles apart, so quads k+1 and k+2 read
 the bank before quad k writes it. In every write slot the quad in M6 forwards
 its new state to the quad in M2, into the captured macro data, and to the quad
 in M4, into the state that M5 uses (or back into the M3 state if that quad
-steps back). Only pixels that the M6 quad touched are forwarded. A younger quad
-thus receives the result of each older quad in order, and the newest one is
-applied last. The table shows the cycles when four quads in a row go to one
-pixel.
+steps back). Only pixels that the M6 quad touched are forwarded, with the
+extension pointer that the allocator granted at M5. A younger quad thus
+receives the result of each older quad in order, and the newest one is applied
+last. The table shows the cycles when four quads in a row go to one pixel.
 
 .. list-table::
    :header-rows: 1
@@ -289,19 +297,27 @@ Valid bit
 ~~~~~~~~~
 
 A pixel whose valid bit is clear has the clear-color state of the tile and is
-not read. The bit of a pixel is set as a quad that touches the pixel moves from
-I1 to M1, not by that quad's write. A quad touches a pixel when its mask for
-the pixel is non-zero with MSAA on, or has bit 0 set with MSAA off.
+not read. A quad touches a pixel when its mask for the pixel is non-zero with
+MSAA on, or has bit 0 set with MSAA off. The bit of each touched pixel is set
+when the quad takes its M1 slot, not by the quad's write. The set is registered
+and reaches the map at the end of M1. The flush clears the bits of an address
+on all four banks at the end of its read cycle, one cycle after it scheduled
+the read. Both wide map updates therefore start from registers.
 
-The write would be too late for quad k+3 in the table above. That quad checks
-the bit at I1 in cycle c+5, the cycle of quad k's write, and its forwarding
-covers only quads k+1 and k+2. With a bit set by the write, quad k+3 would find
-it clear, skip its read, start from the clear color and erase the samples of
-quad k. Set at M1, the bit is seen from cycle c on, and quad k+3 reads the bank
-in cycle c+6, after quad k's write.
+A quad looks up its bits at I0, in the cycle in which it moves to I1, from the
+input queue's head-address register, and registers them into I1. Bits that the
+quad in M1 or a quad leaving I1 is about to set are ORed in, and a flush clear
+landing in that cycle is applied. While the quad waits in I1, a clear of its
+address clears its bits as it lands. A set and a clear never meet on one
+address, because merges touch only rows that the flush has passed, and a tile
+end waits for an empty pipeline.
 
-The flush clears the bits of a quad address on all four banks when it
-schedules the read of that address.
+The write would be too late for quad k+3 in the table above. That quad looks up
+the bit in cycle c+4, before quad k's write, and its forwarding covers only
+quads k+1 and k+2. With a bit set by the write, quad k+3 would find it clear,
+skip its read, start from the clear color and erase the samples of quad k. Set
+at M1, the bit is seen by every later quad, and quad k+3 reads the bank in
+cycle c+6, after quad k's write.
 
 Stored words
 ~~~~~~~~~~~~
@@ -329,10 +345,10 @@ Bit 7 of the pointer selects the macro (``u_extension_ram0`` or
 ``u_extension_ram1``) and bits 6:0 the address. The allocator keeps an exact
 free map of all 256 entries. An entry is taken when a merge makes the color
 count grow from 2 to 3. It is returned when a merge brings the pixel back to
-one color, and when the flush reads the pixel, in the cycle of that read. With
-no free entry the pixel overflows as the merge rule on the Interface page
-states, and the quad is counted at M5. The lane does not stall. With MSAA off
-no entry is used.
+one color, and during the flush when ``tbu_compress`` captures the entry's
+data. With no free entry the pixel overflows as the merge rule on the Interface
+page states, and the quad is counted one cycle after it commits at M5. The lane
+does not stall. With MSAA off no entry is used.
 
 Allocation
 ~~~~~~~~~~
@@ -349,23 +365,48 @@ takes the macro on which fewer of the quad's kept entries lie (macro 0 on a
 tie), and later grants in the quad alternate. A macro whose queue is empty is
 replaced by the other.
 
+The grant and the hold at M5 are decoded from registers only. The quad is held
+exactly when it is entitled to more entries than the two queues hold together,
+since one queue stands in for the other. The granted pointers are registered at
+the commit and held while the quad is in M6, where the lane and the extension
+port take them. In the lane the grant only chooses between two finished
+results, and without it the pixel overflows and makes no extension write.
+
+The queues, the free map and the free count are updated in the cycle after the
+commit. The next quad reaches M5 two cycles after a commit at the earliest, so
+the outcome stays exact. A flush free also reaches the map a cycle late, which
+matters only while a tile is flushing, where the Interface page leaves the
+outcome free.
+
 Extension slots
 ~~~~~~~~~~~~~~~
 
-The extension macros are allotted by stage, not by lane. Lane reads (M3) use read
-slots and lane writes (M6) use write slots, and each macro serves one access a
-cycle. Lanes go before the flush, and among lanes the lowest wins. The flush
-reads its entries on any macro that no lane uses in that cycle, in either slot,
-lowest pixel first.
+The extension macros are allotted by stage, not by lane. Lane reads (M3) use
+read slots and lane writes (M6) use write slots, and each macro serves one
+access a cycle. On each macro a lane goes first, then a read for the quad in
+the stream or the staged quad, then a read ahead for the next staged quad (see
+Extension reads of the flush). Among lanes the lowest wins, and among flushed
+pixels the lowest pixel.
 
-A lane skips its M3 read when the new color equals color 0 or 1, since the
-result then never uses colors 2 and 3. It also skips it when an older quad on
-the same pixel in M5 or M6 will forward colors 2 and 3. When that quad lacks
-them, the lane reads.
+At M3 the merge control picks one lane for each macro from the lanes whose
+captured state has more than two colors but lacks colors 2 and 3, whose mask is
+partial, and for which no older quad in M5 or M6 will forward colors 2 and 3.
+The address compares with M5 and M6 are registered a cycle ahead, so the pick
+starts from registers, and the extension port is told which macros a lane takes
+ahead of the pick. A lane whose new color equals color 0 or 1 never uses colors
+2 and 3, but it still takes part, so that the pick does not wait for the color
+compare. It does not retry when it loses, unless its older quad forwards a
+state without colors 2 and 3. Any other lane that loses retries in the next
+read slot, and the quad holds.
 
-Each remaining conflict holds the lanes for one cadence, so a stream in which
-many pixels hold three or four colors runs slower than one quad every two
-cycles.
+At M6 ``u_msaa`` lets the lowest lane on each macro write, at the allocator's
+pointer for a new entry, and reports the other lanes as blocked. They write in
+the next write slot. The report passes the clamps, so while the domain is off
+no lane is blocked.
+
+Each hold costs one cadence, so while many pixels hold three or four colors the
+lanes take fewer than one quad every two cycles, as the Interface page states
+under Throughput.
 
 Flush
 -----
@@ -376,7 +417,13 @@ at the same address, and sends the tile's clear color for the others. An
 unwritten pixel becomes n = 1, every ``s[i]`` = 0, pointer 0, ``c[1]`` = 0 and
 ``c[0]`` = the clear color. A quad with no written pixel needs no bank and
 passes in any cycle. Pixels with three or four colors also read their
-extension entry, which is freed.
+extension entry, which is freed once the stream has captured its data.
+
+The flush keeps the valid bits of the address that it schedules next in a
+register, looked up at the following address as it schedules a read, and at
+address 0 while idle. Those bits cannot change in the meantime, because the
+pipeline is empty when a flush starts and the next tile touches only rows that
+the flush has finished scheduling.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -408,8 +455,10 @@ tile may use its bank only after the flush has scheduled the quad's row. The
 scoreboard is a counter ``flushed_rows`` from 0 to 16, and a quad on row r may
 move from I1 to M1 once ``flushed_rows`` is greater than r. The counter resets
 to 16, is set to 0 when a tile end is taken, and becomes r + 1 when the last
-quad of row r is scheduled. A quad that waits holds the quads behind it in the
-input queue.
+quad of row r is scheduled. The compare is registered into I1 and made again
+every cycle while the quad waits, so a quad that waits for its row goes one
+cycle after ``flushed_rows`` passes it. A quad that waits holds the quads
+behind it in the input queue.
 
 A tile end waits at the head of the input queue until three things hold:
 
@@ -436,16 +485,28 @@ cycle after the read, and registered again at the edge of the switched region.
 The flush schedules a read only when it holds a free entry of that queue. Four
 credits sustain one quad a cycle.
 
-With MSAA on, quads go to ``u_msaa``, to the resolve lanes or the compressed
-stream. With MSAA off they take the bypass in the VDD domain, which sends
-``c[0]`` of each pixel as a beat of kind 1. A quad takes the bypass only when
-``u_msaa`` holds no quad or beat, so that the tile order is kept. The beat
-layouts of all three formats are given on the Interface page (Write-out).
+With MSAA on, quads go to the stream in ``u_msaa``, which feeds the resolve
+lanes or sends the compressed beats. With MSAA off they take the bypass in the
+VDD domain, which sends ``c[0]`` of each pixel as a beat of kind 1. A quad
+takes the bypass only when ``u_msaa`` holds no quad or beat, so that the tile
+order is kept. The beat layouts of all three formats are given on the Interface
+page (Write-out).
 
-The write-out holds the output port registers on the ungated gclk and one skid
-register behind them on the flush clock, and gives its sources a registered
-ready. The address of a beat is the tile's base plus 16 bytes for each beat. The
-base comes from a two-entry queue that is filled at each tile end.
+The write-out holds two beat slots at the east pins, on the ungated gclk. The
+port shows the head slot through a 2:1 multiplexer, and a new beat goes to the
+other slot or to an empty one. ``out_ready`` moves only the slot flags, the
+head and the ready to the sources, and a beat stays unchanged until it is
+taken. The head is kept in five copies that toggle together, one for each data
+word and one for the other outputs, to keep the clock-to-output path short. The
+kind and last registers are reset, so ``out_kind`` and ``out_last`` are known
+before the first beat.
+
+The ready to ``u_msaa`` and the bypass is registered. It is 1 when fewer than
+two beats will be held after the cycle, which sustains one beat a cycle while
+``out_ready`` is 1. Each data word chooses between the region and the bypass by
+its own clamped copy of the region's beat valid (``u_clamp_select``). The
+address of a beat is the tile's base plus 16 bytes for each beat, and the base
+comes from a two-entry queue that is filled at each tile end.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +519,7 @@ base comes from a two-entry queue that is filled at each tile end.
      - 256 cycles
    * - Resolved, R = 2 or 3
      - 1, in two steps
-     - 512 cycles (``flush_cycles`` reads 511)
+     - 512 cycles (``flush_cycles`` reads 512 at R = 2)
    * - Single sample (MSAA off)
      - 1
      - 256 cycles
@@ -468,9 +529,28 @@ base comes from a two-entry queue that is filled at each tile end.
 
 At R = 3 the lanes take three pixels and then one, so a quad takes two steps as
 at R = 2. Lanes that take pixels across quad boundaries are not built, so R = 3
-misses the flush target and only R = 2 and R = 4 are usable. A flushed quad
-whose extended pixels share one macro, or meet a lane access, costs one more
-cycle for each extra entry read.
+misses the flush target and only R = 2 and R = 4 are usable. A resolved quad
+whose entries were all read ahead still takes one cycle. A flushed quad whose
+extended pixels share one macro, or meet a lane access, costs one more cycle
+for each extra entry read.
+
+Extension reads of the flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream (``tbu_compress``) takes one flushed quad at a time from the staging
+register and feeds the resolve lanes or the compressed beats. A resolved quad
+needs colors 2 and 3 in its first cycle there, so ``u_msaa`` reads its entries
+ahead as it enters the staging register, and while it waits there, on any macro
+that neither a lane nor the stream uses. That data is kept only if the quad is
+taken in the cycle in which it arrives, and is read again otherwise. Entries
+still missing when the quad is taken are read then, and the quad waits a cycle
+for them. At R = 2 a quad waits while the quad ahead takes its second step, so
+its data can be read twice, which can add a cycle. A compressed quad reads its
+entries after it is taken and sends colors 0, colors 1 and meta meanwhile.
+
+The extension macros' outputs go only to a register in the stream. An entry is
+freed when its data is captured there, so a read whose data is dropped frees
+nothing.
 
 Loss of power during a flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,8 +560,9 @@ the clamps are closed, which happens only after a power fault, takes the bypass
 as one beat of kind 0 carrying ``c[0]`` of each pixel. The flush and the tile
 order therefore never hang, but the beat's data is not defined by the merge
 rule. A compressed tile flushed this way has one beat a quad. An MSAA quad still
-merging when the clamps close is granted no entry by the clamped allocator, and its
-pixels overflow rather than hold the lanes.
+merging when the clamps close reads no hold, no grant and no blocked write
+through the clamps, so its pixels that need an entry overflow and the quad
+finishes rather than hold the lanes.
 
 Configuration sets
 ------------------
@@ -562,8 +643,9 @@ most once every two gclk cycles (1,818 ps), while the crossing is bounded to
 909 ps, so at most one bit is in flight at a sample.
 
 The overflow count is kept only in Gray code, in 16 flops on gclk. It counts
-a quad with at least one overflowed pixel at M5, saturates at 0xFFFF and is
-cleared by ``grst_n``.
+a quad with at least one overflowed pixel one cycle after the quad commits at
+M5, which keeps the allocator's grant off the counter's path. It saturates at
+0xFFFF and is cleared by ``grst_n``.
 
 The status synchronizers and copies are not reset by ``hresetn``, so the first
 read after an ``hresetn`` is correct. After power-on they are unknown for about
@@ -740,20 +822,21 @@ enable stand within about 10 um of the root.
      - Merge control, merge lanes, bank arbiters, valid maps, and the flush's scheduling and bank requests
      - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading
    * - ``u_gate_flush``
-     - Flush staging and the write-out's skid register
-     - the flush or its staging is busy, the skid register is full, ``u_msaa`` is busy, or a tile end is at the head of the input queue
+     - Flush sequencer and staging, and the write-out's base queue and beat count
+     - the flush or its staging is busy, ``u_msaa`` is busy, or a tile end is at the head of the input queue
    * - ``u_gate_msaa``
      - Everything in ``u_msaa``. The tree below the gate lies inside the region
      - ``domain_clock_enable`` of the sequencer
 
 The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
 ``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
-source, so that it has a full cycle to cross the block to the root. Synthesis adds fine clock gates on
-register banks with enables. The input queue, the sequencer, the synchronizers
-and the port registers stay ungated. The port registers are the input queue's
-capture flops, the output flops of the write-out and the AHB flops. They sit on
-branches of equal depth, because sign-off holds each within 45 ps (5% of
-909 ps) of their mean clock arrival at every corner.
+source, so that it has a full cycle to cross the block to the root. Synthesis
+adds fine clock gates on register banks with enables. The input queue, the
+sequencer, the synchronizers and the port registers stay ungated. The port
+registers are the input queue's capture flops, the write-out's two beat slots
+with their head copies, and the AHB flops. They sit on branches of equal depth,
+because sign-off holds each within 45 ps (5% of 909 ps) of their mean clock
+arrival at every corner.
 
 hclk enters on the south edge and clocks the AHB-Lite slave, the register file
 and the power request register.
@@ -805,14 +888,34 @@ the two domains, their supply ports and nets, the power states ON and MSAA_OFF,
 and the clamps as the isolation of ``u_msaa``.
 
 Every output of ``u_msaa`` passes a clamp gate of ``tbu_clamp`` in the VDD
-domain at the boundary of the region, and every one clamps to 0. These are the
-extension read data (128 bits), the allocator's hold, grants and pointers (37),
-the staging ready and busy, and the beat's valid, last, kind and data (135).
-Each bit is an AND2x2_ASAP7_75t_R (instance ``clamp_bit[i].low.u_gate``), fed by
-one inverter of ``clamp_enable`` that the gates share. The module can also
-clamp a bit to 1 with an OR2x2_ASAP7_75t_R (``clamp_bit[i].high.u_gate``), which
-no output uses. With the clamps closed, hold and grant read 0, so the lanes
-never wait on the switched domain. Inputs of the domain need no clamp.
+domain at the boundary of the region, and every one clamps to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Instance
+     - Bits
+     - Outputs
+   * - ``u_clamp_extension``
+     - 128
+     - Read data of the two extension macros
+   * - ``u_clamp_allocation``
+     - 41
+     - Blocked lane writes, the allocator's hold, grants and granted pointers
+   * - ``u_clamp_stream``
+     - 135
+     - Staging ready, busy, and the beat's valid, last, kind and data
+   * - ``u_clamp_select``
+     - 4
+     - Copies of the beat valid, one for each data word of the write-out
+
+Each bit is an AND2x2_ASAP7_75t_R (instance ``clamp_bit[i].low.u_gate``), fed
+by an inverter of ``clamp_enable`` that the gates of its instance share. The
+module can also clamp a bit to 1 with an OR2x2_ASAP7_75t_R
+(``clamp_bit[i].high.u_gate``), which no output uses. With the clamps closed,
+hold, grants and blocked writes read 0, so the lanes never wait on the
+switched domain. Inputs of the domain need no clamp.
 
 ``clamp_enable`` is ``clamp_enable_register & ~scan_mode``, so ``scan_mode``
 opens the clamps and the domain's chains shift out. The register resets to the
@@ -962,6 +1065,12 @@ write-out sits in the south-east corner below the region, so that no VDD cell
 lies inside it. The flush stage between the meta macros and the region
 registers the 332 bits of a flushed quad that converge there.
 
+Buffers and tie cells that the flow adds after the floorplan are in no group,
+so before and after global placement the flow adds to the region each new cell
+that serves only the region. After global placement a cell on the wrong side of
+the region edge is moved across it, and detailed placement legalizes it. Global
+placement is not run again, so the rest of the placement keeps its timing.
+
 Pins
 ~~~~
 
@@ -1045,12 +1154,12 @@ numbers below use the clock periods and uncertainties of the sign-off limits.
    * - ``frag_ready`` from its flop
      - 909 - 410 - 27 = 472 ps, less clock-to-output and derate
      - about 400 ps
-   * - Write-out flops to ``out_*``
+   * - Write-out slots to ``out_*``
      - 909 - 455 - 27 = 427 ps, less clock-to-output and derate
-     - about 370 ps, so the flops sit at the pins
-   * - ``out_ready`` to the output queue
+     - about 370 ps, so the slots sit at the pins, with one 2:1 multiplexer after them
+   * - ``out_ready`` to the write-out
      - 909 - 455 - 27 = 427 ps, less setup and derate
-     - about 380 ps, including its fan-out to the held beat
+     - about 380 ps, to the slot flags, the head copies and the ready register only
    * - AHB-Lite inputs and outputs
      - 2,500 - 1,250 - 75 = 1,175 ps, less setup or clock-to-output and derate
      - about 1,150 ps
@@ -1073,8 +1182,10 @@ numbers below use the clock periods and uncertainties of the sign-off limits.
      - 5% of 909 ps
      - within 45 ps of their mean arrival
 
-Paths that leave ``u_msaa`` pass one clamp gate. The budget assumes that the
-domain's outputs leave from registers, so that the gate fits within the cycle.
+Paths that leave ``u_msaa`` pass one clamp gate. The beat and the busy flag
+leave registers, and the extension read data leaves the macros. The staging
+ready, the hold, the grants and the blocked writes also depend on registers in
+the VDD domain, so these paths cross the boundary twice within the cycle.
 
 Model checking
 --------------
@@ -1105,15 +1216,27 @@ testbench checks it.
    * - Holds
      - The quad and every younger quad stay where they are for one cadence. Compare and capture are not repeated.
      - A quad steps back from M2 to M1 and reads the bank again, or from M4 to M3.
+   * - Valid bits and row check
+     - Read in every cycle that the quad is in I1. Set in the cycle of the M1 read, and cleared in the cycle in which the flush decides and reads.
+     - Looked up at I0 with bypasses for the sets and clears still in flight. Set at the end of M1 and cleared a cycle after the flush decides. The row check is a cycle late.
+   * - Extension reads
+     - Every covered pixel gets a new color, so a lane whose state lacks colors 2 and 3 always reads them.
+     - A lane whose new color equals color 0 or 1 takes part in the pick but does not hold the lanes when it loses.
+   * - Extension writes
+     - Every merge that leaves three or four colors writes its entry at M6.
+     - Only a merge that stores its color in slot 2 or 3 writes the entry. ``u_msaa`` picks the lanes.
    * - Flush entry reads
      - Read slots only. The flush and an M3 read on one macro take turns, and no flush request waits more than three cycles in a row.
-     - Any slot in which no lane uses the macro. Lanes always go first, so the three-cycle bound is not proved for this rule.
+     - Any slot in which no lane uses the macro, also ahead for the next staged quad. Lanes always go first, so the three-cycle bound is not proved for this rule.
+   * - Freeing entries
+     - The flush frees an entry when its read is granted, and a freed entry can be allocated from the next cycle.
+     - Freed when the stream captures the data. Every free reaches the free map a cycle late, and entries leave through a queue for each macro.
    * - Arbiter turn
      - Restarts at the end of each flush.
      - Toggles on every conflict and never restarts.
    * - Flush rows in flight
      - The next row is read only after the staged row's extension reads.
-     - Up to four quads are in the staging queue.
+     - Up to six quads, in the staging queue, the staging register and the stream.
    * - ``hresetn`` and the apply handshake
      - ``hresetn`` keeps the request, the held set and the sending state, so an ``APPLY`` in flight is always queued. The variant that clears them reports a fault.
      - ``hresetn`` clears ``request``. An ``APPLY`` in flight may be lost, and one written soon after the release can be lost too (see Resets, Fabric reset).

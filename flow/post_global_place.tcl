@@ -1,8 +1,9 @@
 # Afton-TBU checks after global placement
 
 # Fence the cells that timing-driven placement added
-# Its buffers join no group, so they are assigned and placed again here
-# before the timing is measured.
+# Its buffers join no group, so they are assigned here, and cells on the
+# wrong side of the region edge are moved across it before the timing is
+# measured.
 source $::env(TBU_HOME)/flow/region_cells.tcl
 estimate_parasitics -placement
 

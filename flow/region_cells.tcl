@@ -69,35 +69,11 @@ while { $added > 0 } {
 }
 puts "region cells: $joined cells joined group MSAA"
 
-# Place again the cells on the wrong side of the region edge
-set misplaced {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] != "PLACED" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set within [expr { $x >= [$region_box xMin] && $x <= [$region_box xMax]
-    && $y >= [$region_box yMin] && $y <= [$region_box yMax] }]
-  if { $within != ([$inst getGroup] == $group) } {
-    lappend misplaced $inst
-  }
-}
-puts "region cells: [llength $misplaced] cells on the wrong side of the region edge"
-if { [llength $misplaced] > 0 } {
-  foreach inst $misplaced {
-    $inst setPlacementStatus NONE
-  }
-  global_placement -incremental -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
-# Move the cells that incremental placement left on the wrong side
-# It moves every cell and does not keep other cells out of the region, so
-# each one found inside goes just west of the channel or south of the
-# region, whichever is nearer.
+# Move the cells on the wrong side of the region edge
+# Only these cells move, so the rest of the placement keeps its timing. An
+# outside cell found inside goes just west of the channel or south of the
+# region, whichever is nearer, and a member found outside goes to the nearest
+# point of the region. Detailed placement then legalizes them.
 set channel [expr { round($::env(REGION_CHANNEL) * [$block getDbUnitsPerMicron]) }]
 set moved 0
 foreach inst [$block getInsts] {

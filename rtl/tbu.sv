@@ -200,12 +200,10 @@ module tbu #(
     logic         i1_ready;
     logic         pipeline_empty;
     logic         flush_reading;
-    logic         merge_busy;
     logic         flush_busy;
     logic         stream_busy;
-    logic         writeout_busy;
 
-    assign flush_busy = stream_busy | writeout_busy | domain_busy;
+    assign flush_busy = stream_busy | domain_busy;
 
     tbu_input u_input (
         .clock              (gclk),
@@ -227,16 +225,17 @@ module tbu #(
         .pipeline_empty     (pipeline_empty),
         .flush_reading      (flush_reading),
         .tile_end_taken     (tile_end_taken),
-        .merge_busy         (merge_busy),
         .flush_busy         (flush_busy),
         .merge_clock_enable (merge_clock_enable),
         .flush_clock_enable (flush_clock_enable)
     );
 
     // Merge pipeline control
-    logic [3:0]       i1_written;
+    logic [3:0]       head_written;
     logic [3:0]       flush_written;
-    logic [7:0]       i1_address;
+    logic [3:0]       flush_lookup_written;
+    logic [7:0]       flush_lookup_address;
+    logic             flush_clear;
     logic [3:0]       valid_set;
     logic             flush_want;
     logic [4:0]       flushed_rows;
@@ -252,6 +251,7 @@ module tbu #(
     logic             m5_load;
     logic             m6_load;
     logic [3:0]       m1_read;
+    logic             m1_msaa;
     logic             m3_msaa;
     logic             m5_msaa;
     logic [3:0]       m2_forward;
@@ -264,9 +264,10 @@ module tbu #(
     logic [3:0][7:0]  extension_read_pointer;
     logic [3:0]       extension_read_macro;
     logic [1:0][3:0]  extension_read_select;
+    logic [1:0]       extension_read_busy;
     logic [3:0]       extension_write_want;
-    logic [3:0]       extension_write_macro;
-    logic [1:0][3:0]  extension_write_select;
+    logic [3:0]       extension_write_request;
+    logic [3:0]       extension_write_blocked;
     logic             allocation_ready;
     logic             allocation_hold;
     logic [3:0]       overflow;
@@ -278,51 +279,53 @@ module tbu #(
     end
 
     tbu_merge_control u_merge_control (
-        .clock                  (merge_clock),
-        .reset_n                (core_reset_n),
-        .head_load              (head_load),
-        .head_address           (head_address),
-        .head_coverage          (head_coverage),
-        .head_msaa              (set_msaa),
-        .i1_ready               (i1_ready),
-        .i1_written             (i1_written),
-        .flush_written          (flush_written),
-        .i1_address             (i1_address),
-        .valid_set              (valid_set),
-        .flush_want             (flush_want),
-        .flushed_rows           (flushed_rows),
-        .flush_go               (flush_go),
-        .merge_read_next        (merge_read_next),
-        .write_next             (write_next),
-        .flush_read_next        (flush_read_next),
-        .m1_address             (m1_address),
-        .m6_address             (m6_address),
-        .m1_load                (m1_load),
-        .m3_capture             (m3_capture),
-        .m3_restore             (m3_restore),
-        .m5_load                (m5_load),
-        .m6_load                (m6_load),
-        .m1_read                (m1_read),
-        .m3_msaa                (m3_msaa),
-        .m5_msaa                (m5_msaa),
-        .m2_forward             (m2_forward),
-        .m4_forward             (m4_forward),
-        .m4_extension_served    (m4_extension_served),
-        .extension_read_need    (extension_read_need),
-        .extension_read_skip    (extension_read_skip),
-        .m5_known               (m5_known),
-        .m6_known               (m6_known),
-        .extension_read_macro   (extension_read_macro),
-        .extension_read_select  (extension_read_select),
-        .extension_write_want   (extension_write_want),
-        .extension_write_macro  (extension_write_macro),
-        .extension_write_select (extension_write_select),
-        .allocation_ready       (allocation_ready),
-        .allocation_hold        (allocation_hold),
-        .overflow               (overflow),
-        .pipeline_empty         (pipeline_empty),
-        .busy                   (merge_busy),
-        .overflow_count_gray    (overflow_count_gray)
+        .clock                   (merge_clock),
+        .reset_n                 (core_reset_n),
+        .head_load               (head_load),
+        .head_address            (head_address),
+        .head_coverage           (head_coverage),
+        .head_msaa               (set_msaa),
+        .i1_ready                (i1_ready),
+        .head_written            (head_written),
+        .flush_written           (flush_written),
+        .clear_enable            (flush_clear),
+        .clear_address           (flush_read_address),
+        .valid_set               (valid_set),
+        .flush_want              (flush_want),
+        .flushed_rows            (flushed_rows),
+        .flush_go                (flush_go),
+        .merge_read_next         (merge_read_next),
+        .write_next              (write_next),
+        .flush_read_next         (flush_read_next),
+        .m1_address              (m1_address),
+        .m6_address              (m6_address),
+        .m1_load                 (m1_load),
+        .m3_capture              (m3_capture),
+        .m3_restore              (m3_restore),
+        .m5_load                 (m5_load),
+        .m6_load                 (m6_load),
+        .m1_read                 (m1_read),
+        .m1_msaa                 (m1_msaa),
+        .m3_msaa                 (m3_msaa),
+        .m5_msaa                 (m5_msaa),
+        .m2_forward              (m2_forward),
+        .m4_forward              (m4_forward),
+        .m4_extension_served     (m4_extension_served),
+        .extension_read_need     (extension_read_need),
+        .extension_read_skip     (extension_read_skip),
+        .m5_known                (m5_known),
+        .m6_known                (m6_known),
+        .extension_read_macro    (extension_read_macro),
+        .extension_read_select   (extension_read_select),
+        .extension_read_busy     (extension_read_busy),
+        .extension_write_want    (extension_write_want),
+        .extension_write_request (extension_write_request),
+        .extension_write_blocked (extension_write_blocked),
+        .allocation_ready        (allocation_ready),
+        .allocation_hold         (allocation_hold),
+        .overflow                (overflow),
+        .pipeline_empty          (pipeline_empty),
+        .overflow_count_gray     (overflow_count_gray)
     );
 
     // Banks
@@ -336,7 +339,6 @@ module tbu #(
     logic [3:0]       macro_enable;
     logic [3:0]       macro_write_enable;
     logic [3:0][7:0]  macro_address;
-    logic [7:0]       flush_address;
     logic [7:0]       flush_read_address;
 
     logic [1:0][63:0] extension_data;
@@ -362,6 +364,7 @@ module tbu #(
         .m5_load                 (m5_load),
         .m6_load                 (m6_load),
         .m1_read                 (m1_read[0]),
+        .m1_msaa                 (m1_msaa),
         .m3_msaa                 (m3_msaa),
         .m5_msaa                 (m5_msaa),
         .m2_forward              (m2_forward[0]),
@@ -384,7 +387,6 @@ module tbu #(
         .allocation_pointer      (allocation_pointer[0]),
         .overflow                (overflow[0]),
         .extension_write_want    (extension_write_want[0]),
-        .extension_write_macro   (extension_write_macro[0]),
         .write_color             (write_color[0]),
         .write_meta              (write_meta[0]),
         .extension_write_pointer (extension_write_pointer[0]),
@@ -403,6 +405,7 @@ module tbu #(
         .m5_load                 (m5_load),
         .m6_load                 (m6_load),
         .m1_read                 (m1_read[1]),
+        .m1_msaa                 (m1_msaa),
         .m3_msaa                 (m3_msaa),
         .m5_msaa                 (m5_msaa),
         .m2_forward              (m2_forward[1]),
@@ -425,7 +428,6 @@ module tbu #(
         .allocation_pointer      (allocation_pointer[1]),
         .overflow                (overflow[1]),
         .extension_write_want    (extension_write_want[1]),
-        .extension_write_macro   (extension_write_macro[1]),
         .write_color             (write_color[1]),
         .write_meta              (write_meta[1]),
         .extension_write_pointer (extension_write_pointer[1]),
@@ -444,6 +446,7 @@ module tbu #(
         .m5_load                 (m5_load),
         .m6_load                 (m6_load),
         .m1_read                 (m1_read[2]),
+        .m1_msaa                 (m1_msaa),
         .m3_msaa                 (m3_msaa),
         .m5_msaa                 (m5_msaa),
         .m2_forward              (m2_forward[2]),
@@ -466,7 +469,6 @@ module tbu #(
         .allocation_pointer      (allocation_pointer[2]),
         .overflow                (overflow[2]),
         .extension_write_want    (extension_write_want[2]),
-        .extension_write_macro   (extension_write_macro[2]),
         .write_color             (write_color[2]),
         .write_meta              (write_meta[2]),
         .extension_write_pointer (extension_write_pointer[2]),
@@ -485,6 +487,7 @@ module tbu #(
         .m5_load                 (m5_load),
         .m6_load                 (m6_load),
         .m1_read                 (m1_read[3]),
+        .m1_msaa                 (m1_msaa),
         .m3_msaa                 (m3_msaa),
         .m5_msaa                 (m5_msaa),
         .m2_forward              (m2_forward[3]),
@@ -507,7 +510,6 @@ module tbu #(
         .allocation_pointer      (allocation_pointer[3]),
         .overflow                (overflow[3]),
         .extension_write_want    (extension_write_want[3]),
-        .extension_write_macro   (extension_write_macro[3]),
         .write_color             (write_color[3]),
         .write_meta              (write_meta[3]),
         .extension_write_pointer (extension_write_pointer[3]),
@@ -526,13 +528,13 @@ module tbu #(
         .clock         (merge_clock),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[0]),
-        .set_address   (i1_address),
-        .clear_enable  (flush_go),
-        .clear_address (flush_address),
-        .merge_address (i1_address),
-        .merge_written (i1_written[0]),
-        .flush_address (flush_address),
-        .flush_written (flush_written[0])
+        .set_address   (m1_address),
+        .clear_enable  (flush_clear),
+        .clear_address (flush_read_address),
+        .merge_address (head_address),
+        .merge_written (head_written[0]),
+        .flush_address (flush_lookup_address),
+        .flush_written (flush_lookup_written[0])
     );
 
     tbu_bank_arbiter u_bank_arbiter0 (
@@ -571,13 +573,13 @@ module tbu #(
         .clock         (merge_clock),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[1]),
-        .set_address   (i1_address),
-        .clear_enable  (flush_go),
-        .clear_address (flush_address),
-        .merge_address (i1_address),
-        .merge_written (i1_written[1]),
-        .flush_address (flush_address),
-        .flush_written (flush_written[1])
+        .set_address   (m1_address),
+        .clear_enable  (flush_clear),
+        .clear_address (flush_read_address),
+        .merge_address (head_address),
+        .merge_written (head_written[1]),
+        .flush_address (flush_lookup_address),
+        .flush_written (flush_lookup_written[1])
     );
 
     tbu_bank_arbiter u_bank_arbiter1 (
@@ -616,13 +618,13 @@ module tbu #(
         .clock         (merge_clock),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[2]),
-        .set_address   (i1_address),
-        .clear_enable  (flush_go),
-        .clear_address (flush_address),
-        .merge_address (i1_address),
-        .merge_written (i1_written[2]),
-        .flush_address (flush_address),
-        .flush_written (flush_written[2])
+        .set_address   (m1_address),
+        .clear_enable  (flush_clear),
+        .clear_address (flush_read_address),
+        .merge_address (head_address),
+        .merge_written (head_written[2]),
+        .flush_address (flush_lookup_address),
+        .flush_written (flush_lookup_written[2])
     );
 
     tbu_bank_arbiter u_bank_arbiter2 (
@@ -661,13 +663,13 @@ module tbu #(
         .clock         (merge_clock),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[3]),
-        .set_address   (i1_address),
-        .clear_enable  (flush_go),
-        .clear_address (flush_address),
-        .merge_address (i1_address),
-        .merge_written (i1_written[3]),
-        .flush_address (flush_address),
-        .flush_written (flush_written[3])
+        .set_address   (m1_address),
+        .clear_enable  (flush_clear),
+        .clear_address (flush_read_address),
+        .merge_address (head_address),
+        .merge_written (head_written[3]),
+        .flush_address (flush_lookup_address),
+        .flush_written (flush_lookup_written[3])
     );
 
     tbu_bank_arbiter u_bank_arbiter3 (
@@ -709,6 +711,8 @@ module tbu #(
     logic             staged_compressed;
     logic             staged_last;
     logic             staged_take;
+    logic [3:0]       prefetch_request;
+    logic [3:0][7:0]  prefetch_pointer;
 
     tbu_flush u_flush (
         .clock             (flush_clock),
@@ -718,9 +722,11 @@ module tbu #(
         .tile_compressed   (set_compressed),
         .tile_clear        (set_clear),
         .want              (flush_want),
-        .address           (flush_address),
         .go                (flush_go),
+        .lookup_address    (flush_lookup_address),
+        .lookup_written    (flush_lookup_written),
         .written           (flush_written),
+        .clear             (flush_clear),
         .read_address      (flush_read_address),
         .reading           (flush_reading),
         .flushed_rows      (flushed_rows),
@@ -732,12 +738,15 @@ module tbu #(
         .staged_compressed (staged_compressed),
         .staged_last       (staged_last),
         .staged_take       (staged_take),
+        .prefetch_request  (prefetch_request),
+        .prefetch_pointer  (prefetch_pointer),
         .busy              (stream_busy),
         .msaa_busy         (flush_msaa_busy)
     );
 
     // Switched domain
     logic [1:0][63:0] domain_extension_data;
+    logic [3:0]       domain_write_blocked;
     logic             domain_allocation_hold;
     logic [3:0]       domain_allocation_grant;
     logic [3:0][7:0]  domain_allocation_pointer;
@@ -755,10 +764,12 @@ module tbu #(
         .clock              (msaa_clock),
         .reset_n            (domain_reset_n),
         .lane_read_select   (extension_read_select),
+        .lane_read_busy     (extension_read_busy),
         .lane_read_pointer  (extension_read_pointer),
-        .lane_write_select  (extension_write_select),
+        .lane_write_request (extension_write_request),
         .lane_write_pointer (extension_write_pointer),
         .lane_write_data    (extension_write_data),
+        .lane_write_blocked (domain_write_blocked),
         .extension_data     (domain_extension_data),
         .allocation_ready   (allocation_ready),
         .allocation_want    (allocation_want),
@@ -774,6 +785,8 @@ module tbu #(
         .staged_compressed  (staged_compressed),
         .staged_last        (staged_last),
         .staged_ready       (domain_staged_ready),
+        .prefetch_request   (prefetch_request),
+        .prefetch_pointer   (prefetch_pointer),
         .beat_valid         (domain_beat_valid),
         .beat_data          (domain_beat_data),
         .beat_kind          (domain_beat_kind),
@@ -783,7 +796,7 @@ module tbu #(
     );
 
     // Clamp every output of the switched domain
-    // Every bit clamps to 0, so valid, ready, busy, hold and grant all read as idle while the domain is off.
+    // Every bit clamps to 0, so valid, ready, busy, hold, grant and a blocked write all read as idle while the domain is off.
     logic             staged_ready;
     logic             msaa_beat_valid;
     logic [127:0]     msaa_beat_data;
@@ -799,11 +812,11 @@ module tbu #(
     );
 
     tbu_clamp #(
-        .WIDTH (37)
+        .WIDTH (41)
     ) u_clamp_allocation (
         .clamp_enable (clamp_enable),
-        .data_in      ({domain_allocation_hold, domain_allocation_grant, domain_allocation_pointer}),
-        .data_out     ({allocation_hold, allocation_grant, allocation_pointer})
+        .data_in      ({domain_write_blocked, domain_allocation_hold, domain_allocation_grant, domain_allocation_pointer}),
+        .data_out     ({extension_write_blocked, allocation_hold, allocation_grant, allocation_pointer})
     );
 
     tbu_clamp #(
@@ -812,6 +825,17 @@ module tbu #(
         .clamp_enable (clamp_enable),
         .data_in      ({domain_staged_ready, domain_busy_raw, domain_beat_valid, domain_beat_last, domain_beat_kind, domain_beat_data}),
         .data_out     ({staged_ready, domain_busy, msaa_beat_valid, msaa_beat_last, msaa_beat_kind, msaa_beat_data})
+    );
+
+    // Clamp copies of the beat valid for the write-out words
+    logic [3:0] msaa_word_valid;
+
+    tbu_clamp #(
+        .WIDTH (4)
+    ) u_clamp_select (
+        .clamp_enable (clamp_enable),
+        .data_in      ({4{domain_beat_valid}}),
+        .data_out     (msaa_word_valid)
     );
 
     // Route staged quads with MSAA off past the domain
@@ -830,27 +854,27 @@ module tbu #(
 
     // Write-out
     tbu_writeout u_writeout (
-        .clock        (gclk),
-        .flush_clock  (flush_clock),
-        .reset_n      (core_reset_n),
-        .tile_start   (tile_end_taken),
-        .tile_base    (set_base),
-        .msaa_valid   (msaa_beat_valid),
-        .msaa_data    (msaa_beat_data),
-        .msaa_kind    (msaa_beat_kind),
-        .msaa_last    (msaa_beat_last),
-        .bypass_valid (bypass_valid),
-        .bypass_data  (bypass_data),
-        .bypass_kind  ({2'b0, ~staged_msaa}),
-        .bypass_last  (staged_last),
-        .beat_ready   (beat_ready),
-        .out_valid    (out_valid),
-        .out_ready    (out_ready),
-        .out_data     (out_data),
-        .out_address  (out_address),
-        .out_kind     (out_kind),
-        .out_last     (out_last),
-        .busy         (writeout_busy)
+        .clock           (gclk),
+        .flush_clock     (flush_clock),
+        .reset_n         (core_reset_n),
+        .tile_start      (tile_end_taken),
+        .tile_base       (set_base),
+        .msaa_valid      (msaa_beat_valid),
+        .msaa_word_valid (msaa_word_valid),
+        .msaa_data       (msaa_beat_data),
+        .msaa_kind       (msaa_beat_kind),
+        .msaa_last       (msaa_beat_last),
+        .bypass_valid    (bypass_valid),
+        .bypass_data     (bypass_data),
+        .bypass_kind     ({2'b0, ~staged_msaa}),
+        .bypass_last     (staged_last),
+        .beat_ready      (beat_ready),
+        .out_valid       (out_valid),
+        .out_ready       (out_ready),
+        .out_data        (out_data),
+        .out_address     (out_address),
+        .out_kind        (out_kind),
+        .out_last        (out_last)
     );
 
     // Scan chains are stitched after placement

@@ -14,10 +14,13 @@ module tbu_compress #(
     output logic                                 staged_ready,
 
     // extension reads of flushed pixels
+    input  logic [3:0]                           prefetch_grant,
     output logic [3:0]                           flush_request,
     output logic [3:0][7:0]                      flush_pointer,
     input  logic [3:0]                           flush_grant,
     input  logic [1:0][63:0]                     extension_data,
+    output logic [3:0]                           free_valid,
+    output logic [3:0][7:0]                      free_pointer,
 
     // resolve lanes
     output logic [RESOLVE_LANES-1:0][3:0][31:0]  lane_colors,
@@ -62,49 +65,64 @@ module tbu_compress #(
         end
     end
 
-    // Read the entries of the quad being taken, or those still pending
-    logic finishing;
-    logic take;
+    // Read the entries of the staged quad, or those still pending
+    // A resolved quad reads its entries while it waits in the staging register, and the first of them as it enters it. A compressed quad sends them last and reads them once taken.
+    logic       finishing;
+    logic       take;
+    logic       serve_staged;
+    logic [3:0] ahead;
 
     assign staged_ready = ~quad_valid | finishing;
     assign take = staged_valid & staged_ready;
+    assign serve_staged = ~(quad_valid & (|pending));
 
     always_comb begin
-        if (quad_valid && (|pending)) begin
+        if (!serve_staged) begin
             flush_request = pending;
             for (int pixel = 0; pixel < 4; pixel++) begin
                 flush_pointer[pixel] = quad[pixel][82:75];
             end
         end else begin
-            flush_request = take ? staged_extended : 4'b0;
+            flush_request = (staged_valid & ~staged_compressed) ? (staged_extended & ~ahead) : 4'b0;
             for (int pixel = 0; pixel < 4; pixel++) begin
                 flush_pointer[pixel] = staged_quad[pixel][82:75];
             end
         end
     end
 
-    // Use entry data on the macro outputs in the cycle after the read, and the captured copy later
-    logic [3:0][63:0] upper_colors;
+    // Capture entry data in the cycle after the read
+    // Every step uses the captured copy, so the macro outputs only reach a register. Data read for the staged quad is kept only if the quad is taken in the cycle it arrives, and is read again otherwise. Pixels with fewer than three colors never select colors 2 and 3, so a stale copy does no harm.
+    logic loading;
 
-    always_comb begin
-        for (int pixel = 0; pixel < 4; pixel++) begin
-            if (!quad_extended[pixel]) begin
-                upper_colors[pixel] = 64'b0;
-            end else if (fresh[pixel]) begin
-                upper_colors[pixel] = extension_data[quad[pixel][82]];
-            end else begin
-                upper_colors[pixel] = extension_word[pixel];
-            end
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            ahead <= 4'b0;
+        end else if (!staged_valid || take) begin
+            ahead <= prefetch_grant;
+        end else begin
+            ahead <= serve_staged ? flush_grant : 4'b0;
         end
     end
 
     always_ff @(posedge clock) begin
         for (int pixel = 0; pixel < 4; pixel++) begin
-            if (fresh[pixel]) begin
+            if (take && ahead[pixel]) begin
+                extension_word[pixel] <= extension_data[staged_quad[pixel][82]];
+            end else if (fresh[pixel]) begin
                 extension_word[pixel] <= extension_data[quad[pixel][82]];
             end
         end
     end
+
+    // Free each entry as its data is captured
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            free_valid[pixel] = (take & ahead[pixel]) | fresh[pixel];
+            free_pointer[pixel] = fresh[pixel] ? quad[pixel][82:75] : staged_quad[pixel][82:75];
+        end
+    end
+
+    assign loading = (|pending) | (|fresh);
 
     // Feed the resolve lanes
     always_comb begin
@@ -113,7 +131,7 @@ module tbu_compress #(
             lane_samples[lane] = '0;
             for (int pixel = 0; pixel < 4; pixel++) begin
                 if (int'(step) * RESOLVE_LANES + lane == pixel) begin
-                    lane_colors[lane] = {upper_colors[pixel], quad[pixel][63:0]};
+                    lane_colors[lane] = {extension_word[pixel], quad[pixel][63:0]};
                     lane_samples[lane] = quad[pixel][71:64];
                 end
             end
@@ -131,7 +149,7 @@ module tbu_compress #(
         extended_count = 3'd0;
         for (int pixel = 0; pixel < 4; pixel++) begin
             if (quad_extended[pixel]) begin
-                extension_order[extended_count[1:0]] = upper_colors[pixel];
+                extension_order[extended_count[1:0]] = extension_word[pixel];
                 extended_count = extended_count + 3'd1;
             end
         end
@@ -198,7 +216,8 @@ module tbu_compress #(
     logic advance;
     logic emit;
 
-    assign advance = quad_valid & ~(|pending) & (~beat_valid | beat_ready);
+    // A compressed quad sends its colors and meta while its entries are still being read.
+    assign advance = quad_valid & (~loading | (quad_compressed & (step < 3'd3))) & (~beat_valid | beat_ready);
     assign finishing = advance & (step == last_step);
     assign emit = advance & (quad_compressed | finishing);
 
@@ -209,10 +228,10 @@ module tbu_compress #(
             fresh <= 4'b0;
             step <= 3'd0;
         end else begin
-            fresh <= flush_grant;
+            fresh <= (serve_staged & ~take) ? 4'b0 : flush_grant;
             if (take) begin
                 quad_valid <= 1'b1;
-                pending <= staged_extended & ~flush_grant;
+                pending <= staged_extended & ~ahead & ~flush_grant;
                 step <= 3'd0;
             end else begin
                 pending <= pending & ~flush_grant;

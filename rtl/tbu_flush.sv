@@ -12,9 +12,11 @@ module tbu_flush (
 
     // read order
     output logic             want,
-    output logic [7:0]       address,
     input  logic             go,
-    input  logic [3:0]       written,
+    output logic [7:0]       lookup_address,
+    input  logic [3:0]       lookup_written,
+    output logic [3:0]       written,
+    output logic             clear,
     output logic [7:0]       read_address,
     output logic             reading,
     output logic [4:0]       flushed_rows,
@@ -31,6 +33,10 @@ module tbu_flush (
     output logic             staged_last,
     input  logic             staged_take,
 
+    // entries of the next quad to stage
+    output logic [3:0]       prefetch_request,
+    output logic [3:0][7:0]  prefetch_pointer,
+
     output logic             busy,
     output logic             msaa_busy
 );
@@ -38,6 +44,7 @@ module tbu_flush (
     localparam int DEPTH = 4;
 
     logic        active;
+    logic [7:0]  address;
     logic        flush_msaa;
     logic        flush_compressed;
     logic [31:0] flush_clear;
@@ -64,6 +71,16 @@ module tbu_flush (
             if (address[3:0] == 4'd15) begin
                 flushed_rows <= {1'b0, address[7:4]} + 5'd1;
             end
+        end
+    end
+
+    // Look up the valid bits of the next address a cycle ahead
+    // The register holds the bits of the address that the flush schedules next. No quad is in flight when the tile end starts the flush, so the bits of address 0 loaded while idle are final.
+    assign lookup_address = active ? address + 8'd1 : 8'd0;
+
+    always_ff @(posedge clock) begin
+        if (!active || go) begin
+            written <= lookup_written;
         end
     end
 
@@ -106,6 +123,9 @@ module tbu_flush (
         end
     end
 
+    // Clear the valid bits of an address in its read cycle
+    // The clear lands a cycle after the read is scheduled, so that the wide map update starts from a register.
+    assign clear = read_valid;
     assign reading = active | read_valid | capture_valid;
 
     // Capture the bank data in the cycle after the read
@@ -179,6 +199,26 @@ module tbu_flush (
             staged_valid <= 1'b1;
         end else if (staged_take) begin
             staged_valid <= 1'b0;
+        end
+    end
+
+    // Offer the entries of the queue head for an early read
+    // A resolved quad needs its colors 2 and 3 in its first cycle in the stream, so the first of them are read as it enters the staging register. A copy of the read pointer selects them, because the staging copy loads the pointer heavily.
+    logic [1:0] head_pointer;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            head_pointer <= 2'd0;
+        end else begin
+            head_pointer <= head_pointer + 2'(pop);
+        end
+    end
+
+    always_comb begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+            prefetch_request[pixel] = entry_valid[head_pointer] & entry_msaa[head_pointer] & ~entry_compressed[head_pointer]
+                                    & (entry_quad[head_pointer][pixel][74:72] >= 3'd3);
+            prefetch_pointer[pixel] = entry_quad[head_pointer][pixel][82:75];
         end
     end
 

@@ -28,7 +28,6 @@ module tbu_input (
     output logic         tile_end_taken,
 
     // root clock gate enables
-    input  logic         merge_busy,
     input  logic         flush_busy,
     output logic         merge_clock_enable,
     output logic         flush_clock_enable
@@ -63,7 +62,6 @@ module tbu_input (
     logic head_tile_end;
 
     assign head_valid = (count != 3'd0);
-    assign head_address = entry_address[read_pointer];
     assign head_color = entry_color[read_pointer];
     assign head_coverage = entry_coverage[read_pointer];
     assign head_tile_end = entry_tile_end[read_pointer];
@@ -109,6 +107,16 @@ module tbu_input (
         end
     end
 
+    // Keep the head address in a register of its own
+    // The address starts the valid-bit lookups in all four banks, so it leaves a flop and not the queue's read multiplexer. A transfer that lands in a queue that is empty after the pop is taken from the pins.
+    always_ff @(posedge clock) begin
+        if (push && (count == 3'(pop))) begin
+            head_address <= frag_quad;
+        end else begin
+            head_address <= entry_address[read_pointer + 2'(pop)];
+        end
+    end
+
     // Drop ready at once in reset
     assign frag_ready = ready & reset_n;
 
@@ -119,7 +127,7 @@ module tbu_input (
             merge_clock_enable <= 1'b1;
             flush_clock_enable <= 1'b1;
         end else begin
-            merge_clock_enable <= push | head_valid | merge_busy | flush_reading;
+            merge_clock_enable <= push | head_valid | ~pipeline_empty | flush_reading;
             flush_clock_enable <= flush_busy | (head_valid & head_tile_end);
         end
     end

@@ -12,9 +12,10 @@ module tbu_merge_control (
     output logic             i1_ready,
 
     // pixel valid bits
-    input  logic [3:0]       i1_written,
+    input  logic [3:0]       head_written,
     input  logic [3:0]       flush_written,
-    output logic [7:0]       i1_address,
+    input  logic             clear_enable,
+    input  logic [7:0]       clear_address,
     output logic [3:0]       valid_set,
 
     // flush
@@ -36,6 +37,7 @@ module tbu_merge_control (
     output logic             m5_load,
     output logic             m6_load,
     output logic [3:0]       m1_read,
+    output logic             m1_msaa,
     output logic             m3_msaa,
     output logic             m5_msaa,
     output logic [3:0]       m2_forward,
@@ -49,9 +51,10 @@ module tbu_merge_control (
     input  logic [3:0]       m5_known,
     input  logic [3:0]       m6_known,
     output logic [1:0][3:0]  extension_read_select,
+    output logic [1:0]       extension_read_busy,
     input  logic [3:0]       extension_write_want,
-    input  logic [3:0]       extension_write_macro,
-    output logic [1:0][3:0]  extension_write_select,
+    output logic [3:0]       extension_write_request,
+    input  logic [3:0]       extension_write_blocked,
 
     // entry allocation at M5
     output logic             allocation_ready,
@@ -60,7 +63,6 @@ module tbu_merge_control (
 
     // status
     output logic             pipeline_empty,
-    output logic             busy,
     output logic [15:0]      overflow_count_gray
 );
 
@@ -68,11 +70,13 @@ module tbu_merge_control (
     logic       flush_turn;
 
     logic       i1_valid;
+    logic [7:0] i1_address;
     logic       i1_msaa;
     logic [3:0] i1_touch;
+    logic [3:0] i1_written;
+    logic       i1_row_flushed;
 
     logic       m1_valid;
-    logic       m1_msaa;
     logic [3:0] m1_touch;
 
     logic       m3_valid;
@@ -88,7 +92,6 @@ module tbu_merge_control (
     logic       m6_valid;
     logic [3:0] m6_touch;
     logic [3:0] m6_pending;
-    logic [3:0] m6_macro;
 
     // Mark the pixels that a quad changes
     logic [3:0] head_touch;
@@ -110,7 +113,6 @@ module tbu_merge_control (
     logic       m1_advance;
     logic       repeat_read;
     logic [3:0] i1_need;
-    logic       row_flushed;
     logic       i1_can_go;
     logic [3:0] merge_read_need;
     logic       read_overlap;
@@ -122,8 +124,7 @@ module tbu_merge_control (
     assign repeat_read = m1_valid & ~m3_free;
 
     assign i1_need = i1_touch & i1_written & {4{i1_msaa}};
-    assign row_flushed = ({1'b0, i1_address[7:4]} < flushed_rows);
-    assign i1_can_go = i1_valid & row_flushed & ~repeat_read;
+    assign i1_can_go = i1_valid & i1_row_flushed & ~repeat_read;
     assign merge_read_need = repeat_read ? m1_read : (i1_can_go ? i1_need : 4'b0);
     assign read_overlap = flush_want & (|(merge_read_need & flush_written));
 
@@ -131,6 +132,27 @@ module tbu_merge_control (
     // A repeated read always wins, so a quad that has stepped back never waits twice.
     assign i1_go = ~read_slot & i1_can_go & ~(read_overlap & flush_turn);
     assign i1_ready = ~i1_valid | i1_go;
+
+    // Check the valid bits and the scoreboard as the quad enters I1
+    // The map does not yet show the bits that the quad ahead sets, or the clear of an address that the flush read in this cycle, so both are applied here. While the quad waits, later clears are applied as they land.
+    logic [3:0] head_set;
+    logic       head_cleared;
+    logic       i1_cleared;
+
+    assign head_set = (valid_set & {4{m1_address == head_address}})
+                    | (i1_go ? (i1_touch & {4{i1_address == head_address}}) : 4'b0);
+    assign head_cleared = clear_enable & (clear_address == head_address);
+    assign i1_cleared = clear_enable & (clear_address == i1_address);
+
+    always_ff @(posedge clock) begin
+        if (head_load) begin
+            i1_written <= (head_written & ~{4{head_cleared}}) | head_set;
+            i1_row_flushed <= ({1'b0, head_address[7:4]} < flushed_rows);
+        end else begin
+            i1_written <= i1_written & ~{4{i1_cleared}};
+            i1_row_flushed <= ({1'b0, i1_address[7:4]} < flushed_rows);
+        end
+    end
 
     // Commit M5 at the end of a read slot
     logic       m5_ready;
@@ -164,22 +186,38 @@ module tbu_merge_control (
 
     assign write_next = commit ? m5_touch : 4'b0;
     assign flush_read_next = flush_go ? flush_written : 4'b0;
-    assign valid_set = i1_go ? i1_touch : 4'b0;
 
     // Forward the M6 result to younger quads on the same pixel
-    logic m6_same_m1;
-    logic m6_same_m3;
-    logic m5_same_m3;
+    // The M3 quad is compared with the quads that M5 and M6 hold in the next cycle, so that the extension pick starts from registers.
+    logic       m6_same_m1;
+    logic       m6_same_m3;
+    logic       m5_same_m3;
+    logic [7:0] m3_address_next;
+    logic [7:0] m5_address_next;
+    logic [7:0] m6_address_next;
+    logic       m5_address_equal;
+    logic       m6_address_equal;
+
+    assign m3_address_next = m3_capture ? m1_address : m3_address;
+    assign m5_address_next = m5_load ? m3_address : m5_address;
+    assign m6_address_next = m5_ready ? m5_address : m6_address;
+
+    always_ff @(posedge clock) begin
+        m5_address_equal <= (m5_address_next == m3_address_next);
+        m6_address_equal <= (m6_address_next == m3_address_next);
+    end
 
     assign m6_same_m1 = m6_valid & (m6_address == m1_address);
-    assign m6_same_m3 = m6_valid & (m6_address == m3_address);
-    assign m5_same_m3 = m5_valid & (m5_address == m3_address);
+    assign m6_same_m3 = m6_valid & m6_address_equal;
+    assign m5_same_m3 = m5_valid & m5_address_equal;
     assign m2_forward = m6_same_m1 ? m6_touch : 4'b0;
     assign m4_forward = m6_same_m3 ? m6_touch : 4'b0;
     assign m4_extension_served = m3_served;
 
     // Pick one lane per extension macro at M3
     // An older quad on the same pixel in M5 or M6 is forwarded at M4. When it holds colors 2 and 3 the younger quad skips the read. When it does not, the younger quad reads the entry even if its own colors 0 and 1 match, because the forwarded colors 0 and 1 may not.
+    // A lane whose color matches color 0 or 1 still takes part in the pick, so that the pick does not wait for the color compare. It then reads an entry that it does not need, and a lane behind it that needs the macro retries.
+    logic [3:0] read_candidate;
     logic [3:0] read_want;
     logic [3:0] read_served;
     logic [3:0] older_match;
@@ -189,15 +227,18 @@ module tbu_merge_control (
     assign older_known = (m5_same_m3 ? (m5_touch & m5_known) : 4'b0) | (m6_same_m3 ? (m6_touch & m6_known) : 4'b0);
     assign older_match = (m5_same_m3 ? m5_touch : 4'b0) | (m6_same_m3 ? m6_touch : 4'b0);
     assign older_unknown = older_match & ~older_known;
-    assign read_want = (read_slot & m3_valid)
-                     ? (extension_read_need & ~older_known & (~extension_read_skip | older_unknown))
-                     : 4'b0;
+    assign read_candidate = (read_slot & m3_valid) ? (extension_read_need & ~older_known) : 4'b0;
+    assign read_want = read_candidate & (~extension_read_skip | older_unknown);
+
+    // Tell the extension port which macros a lane reads, ahead of the pick
+    assign extension_read_busy[0] = |(read_candidate & ~extension_read_macro);
+    assign extension_read_busy[1] = |(read_candidate & extension_read_macro);
 
     always_comb begin
         extension_read_select = '0;
         for (int macro = 0; macro < 2; macro++) begin
             for (int lane = 3; lane >= 0; lane--) begin
-                if (read_want[lane] && (extension_read_macro[lane] == macro[0])) begin
+                if (read_candidate[lane] && (extension_read_macro[lane] == macro[0])) begin
                     extension_read_select[macro] = 4'b1 << lane;
                 end
             end
@@ -206,24 +247,12 @@ module tbu_merge_control (
 
     assign read_served = extension_read_select[0] | extension_read_select[1];
 
-    // Pick one lane per extension macro at M6
-    logic [3:0] write_want;
+    // Request the extension writes at M6
+    // The switched domain picks one lane per macro and reports the lanes it left for the next write slot. Its clamps report none while it is off, so a quad never waits on a dead domain.
     logic [3:0] write_remaining;
 
-    assign write_want = (~read_slot & m6_valid) ? m6_pending : 4'b0;
-
-    always_comb begin
-        extension_write_select = '0;
-        for (int macro = 0; macro < 2; macro++) begin
-            for (int lane = 3; lane >= 0; lane--) begin
-                if (write_want[lane] && (m6_macro[lane] == macro[0])) begin
-                    extension_write_select[macro] = 4'b1 << lane;
-                end
-            end
-        end
-    end
-
-    assign write_remaining = m6_pending & ~(extension_write_select[0] | extension_write_select[1]);
+    assign extension_write_request = (~read_slot & m6_valid) ? m6_pending : 4'b0;
+    assign write_remaining = extension_write_blocked;
 
     // Drive the lane stage moves
     assign m1_load = i1_go;
@@ -242,8 +271,10 @@ module tbu_merge_control (
             m3_valid <= 1'b0;
             m5_valid <= 1'b0;
             m6_valid <= 1'b0;
+            valid_set <= 4'b0;
         end else begin
             read_slot <= ~read_slot;
+            valid_set <= i1_go ? i1_touch : 4'b0;
 
             if (!read_slot && read_overlap && !repeat_read) begin
                 flush_turn <= ~flush_turn;
@@ -311,7 +342,6 @@ module tbu_merge_control (
         if (m5_ready) begin
             m6_address <= m5_address;
             m6_touch <= m5_touch;
-            m6_macro <= extension_write_macro;
         end
         if (commit) begin
             m6_pending <= extension_write_want;
@@ -321,7 +351,8 @@ module tbu_merge_control (
     end
 
     // Count quads with an overflowed pixel
-    // The count is kept in Gray code for the hclk side. A quad commits at most once every two cycles, so the code changes no faster.
+    // The count is kept in Gray code for the hclk side. A quad commits at most once every two cycles, so the code changes no faster. The count follows the commit by one cycle, which keeps the allocator's grant off the counter's path.
+    logic        overflow_seen;
     logic [15:0] overflow_count;
     logic [15:0] overflow_count_next;
 
@@ -334,14 +365,17 @@ module tbu_merge_control (
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
+            overflow_seen <= 1'b0;
             overflow_count_gray <= 16'b0;
-        end else if (commit && (|overflow) && !(&overflow_count)) begin
-            overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
+        end else begin
+            overflow_seen <= commit & (|overflow);
+            if (overflow_seen && !(&overflow_count)) begin
+                overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
+            end
         end
     end
 
     // Report activity
     assign pipeline_empty = ~(i1_valid | m1_valid | m3_valid | m5_valid | m6_valid);
-    assign busy = head_load | flush_go | ~pipeline_empty;
 
 endmodule

@@ -18,6 +18,7 @@ module tbu_merge_lane (
 
     // stage flags
     input  logic              m1_read,
+    input  logic              m1_msaa,
     input  logic              m3_msaa,
     input  logic              m5_msaa,
     input  logic              m2_forward,
@@ -46,7 +47,6 @@ module tbu_merge_lane (
     input  logic [7:0]        allocation_pointer,
     output logic              overflow,
     output logic              extension_write_want,
-    output logic              extension_write_macro,
 
     // M6 write
     output logic [63:0]       write_color,
@@ -82,8 +82,9 @@ module tbu_merge_lane (
     logic [7:0]        m6_samples;
     logic [2:0]        m6_count;
     logic [7:0]        m6_pointer;
+    logic              m6_granted;
+    logic [7:0]        m6_entry;
     logic [3:0][31:0]  m6_colors;
-    logic              m5_result_known;
 
     // Select the pixel state at M2
     // Bank data is valid only in this cycle. Colors 2 and 3 come later from the extension entry.
@@ -97,7 +98,7 @@ module tbu_merge_lane (
         if (m2_forward) begin
             captured_samples = m6_samples;
             captured_count = m6_count;
-            captured_pointer = m6_pointer;
+            captured_pointer = m6_entry;
             captured_colors = m6_colors;
             captured_known = m6_known;
         end else if (m1_read) begin
@@ -118,6 +119,7 @@ module tbu_merge_lane (
     // M3 and M4 state
     logic [31:0]       m3_color;
     logic [3:0]        m3_mask;
+    logic              m3_partial;
     logic [7:0]        m3_samples;
     logic [2:0]        m3_count;
     logic [7:0]        m3_pointer;
@@ -126,7 +128,7 @@ module tbu_merge_lane (
 
     // Request the extension entry at M3
     // A color that equals color 0 or 1 never needs colors 2 and 3, so the read may be skipped.
-    assign extension_read_need = m3_msaa & ~m3_known & (|m3_mask) & ~(&m3_mask);
+    assign extension_read_need = m3_partial & ~m3_known;
     assign extension_read_skip = (m3_colors[0] == m3_color) | (m3_colors[1] == m3_color);
     assign extension_read_pointer = m3_pointer;
 
@@ -145,7 +147,7 @@ module tbu_merge_lane (
         if (m4_forward) begin
             state_samples = m6_samples;
             state_count = m6_count;
-            state_pointer = m6_pointer;
+            state_pointer = m6_entry;
             state_colors = m6_colors;
             state_known = m6_known | m4_extension_served;
             if (m4_extension_served && !m6_known) begin
@@ -167,6 +169,7 @@ module tbu_merge_lane (
         if (m3_capture) begin
             m3_color <= m1_color;
             m3_mask <= m1_mask;
+            m3_partial <= m1_msaa & (|m1_mask) & ~(&m1_mask);
             m3_samples <= captured_samples;
             m3_count <= captured_count;
             m3_pointer <= captured_pointer;
@@ -220,7 +223,6 @@ module tbu_merge_lane (
     logic              m5_allocate;
     logic              m5_free;
     logic              m5_victim;
-    logic              m5_state_known;
 
     always_ff @(posedge clock) begin
         if (m5_load) begin
@@ -233,10 +235,10 @@ module tbu_merge_lane (
             m5_equal_low[0] <= (state_colors[0] == m3_color);
             m5_equal_low[1] <= (state_colors[1] == m3_color);
             m5_used <= used_outside;
-            m5_allocate <= m3_msaa & (|m3_mask) & ~full_mask & grow_to_three;
+            m5_allocate <= m3_partial & grow_to_three;
             m5_free <= m3_msaa & full_mask & (state_count >= 3'd3);
             m5_victim <= (keep_one < keep_zero);
-            m5_state_known <= state_known;
+            m5_known <= state_known | ~m3_msaa | full_mask;
         end
     end
 
@@ -276,47 +278,48 @@ module tbu_merge_lane (
     end
 
     // Apply the merge rule
+    // A pixel that asks for an entry grows to three colors by the rule below. Without a grant it overflows and its victim color is replaced instead. The grant arrives late from the allocator, so it only picks between finished results.
     logic [7:0]        merged_samples;
     logic [2:0]        merged_count;
-    logic [7:0]        merged_pointer;
     logic [3:0][31:0]  merged_colors;
+    logic [2:0]        rule_count;
+    logic [7:0]        rule_pointer;
+    logic [1:0]        rule_slot;
+    logic              rule_write;
     logic [1:0]        slot;
     logic              assign_samples;
     logic              store_color;
 
     always_comb begin
-        merged_count = m5_count;
-        merged_pointer = m5_pointer;
-        slot = m5_count[1:0];
+        rule_count = m5_count;
+        rule_pointer = m5_pointer;
+        rule_slot = m5_count[1:0];
+        rule_write = 1'b0;
         assign_samples = 1'b1;
         store_color = 1'b1;
-        extension_write_want = 1'b0;
-        overflow = 1'b0;
         if (!m5_msaa || (&m5_mask)) begin
-            merged_count = 3'd1;
-            merged_pointer = 8'b0;
-            slot = 2'd0;
+            rule_count = 3'd1;
+            rule_pointer = 8'b0;
+            rule_slot = 2'd0;
         end else if (m5_mask == 4'b0) begin
             assign_samples = 1'b0;
             store_color = 1'b0;
         end else if (|slot_match) begin
-            slot = match_slot;
+            rule_slot = match_slot;
             store_color = 1'b0;
         end else if (|slot_open) begin
-            slot = open_slot;
-            extension_write_want = open_slot[1];
-        end else if (m5_allocate && allocation_grant) begin
-            merged_count = 3'd3;
-            merged_pointer = allocation_pointer;
-            extension_write_want = 1'b1;
-        end else if (m5_allocate) begin
-            slot = {1'b0, m5_victim};
-            overflow = 1'b1;
+            rule_slot = open_slot;
+            rule_write = open_slot[1];
         end else begin
-            merged_count = m5_count + 3'd1;
-            extension_write_want = m5_count[1];
+            rule_count = m5_count + 3'd1;
+            rule_write = m5_count[1];
         end
     end
+
+    assign overflow = m5_allocate & ~allocation_grant;
+    assign merged_count = overflow ? m5_count : rule_count;
+    assign slot = overflow ? {1'b0, m5_victim} : rule_slot;
+    assign extension_write_want = rule_write & ~overflow;
 
     always_comb begin
         merged_samples = m5_samples;
@@ -336,26 +339,25 @@ module tbu_merge_lane (
         end
     end
 
-    assign extension_write_macro = merged_pointer[7];
-
-    // Mark whether the result holds colors 2 and 3
-    assign m5_result_known = m5_state_known | ~m5_msaa | (&m5_mask);
-    assign m5_known = m5_result_known;
-
     // M6 registers
     always_ff @(posedge clock) begin
         if (m6_load) begin
             m6_samples <= merged_samples;
             m6_count <= merged_count;
-            m6_pointer <= merged_pointer;
+            m6_pointer <= rule_pointer;
+            m6_granted <= m5_allocate & allocation_grant;
             m6_colors <= merged_colors;
-            m6_known <= m5_result_known;
+            m6_known <= m5_known;
         end
     end
 
+    // Take the granted entry at M6
+    // The allocator registers the entry when the quad commits and holds it while the quad is in M6, so the pointer stays off the M5 decision. The extension port takes it from the allocator as well.
+    assign m6_entry = m6_granted ? allocation_pointer : m6_pointer;
+
     // Drive the write data
     assign write_color = {m6_colors[1], m6_colors[0]};
-    assign write_meta = {13'b0, m6_pointer, m6_count, m6_samples};
+    assign write_meta = {13'b0, m6_entry, m6_count, m6_samples};
     assign extension_write_pointer = m6_pointer;
     assign extension_write_data = {m6_colors[3], m6_colors[2]};
 

@@ -8,10 +8,12 @@ module tbu_msaa #(
 
     // lane accesses to the extension macros
     input  logic [1:0][3:0]  lane_read_select,
+    input  logic [1:0]       lane_read_busy,
     input  logic [3:0][7:0]  lane_read_pointer,
-    input  logic [1:0][3:0]  lane_write_select,
+    input  logic [3:0]       lane_write_request,
     input  logic [3:0][7:0]  lane_write_pointer,
     input  logic [3:0][63:0] lane_write_data,
+    output logic [3:0]       lane_write_blocked,
     output logic [1:0][63:0] extension_data,
 
     // entry allocation at M5
@@ -32,6 +34,10 @@ module tbu_msaa #(
     input  logic             staged_last,
     output logic             staged_ready,
 
+    // entries of the next quad to stage
+    input  logic [3:0]       prefetch_request,
+    input  logic [3:0][7:0]  prefetch_pointer,
+
     // beats
     output logic             beat_valid,
     output logic [127:0]     beat_data,
@@ -45,21 +51,38 @@ module tbu_msaa #(
     logic [3:0]       flush_request;
     logic [3:0][7:0]  flush_pointer;
     logic [3:0]       flush_grant;
+    logic [3:0]       prefetch_grant;
+    logic [3:0]       granted;
+    logic [3:0][7:0]  write_pointer;
+    logic [3:0]       free_valid;
+    logic [3:0][7:0]  free_pointer;
     logic [1:0]       macro_enable;
     logic [1:0]       macro_write_enable;
     logic [1:0][6:0]  macro_address;
     logic [1:0][63:0] macro_write_data;
 
+    // Write new entries at the pointers that the allocator holds
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            write_pointer[lane] = granted[lane] ? allocation_pointer[lane] : lane_write_pointer[lane];
+        end
+    end
+
     // Extension macros
     tbu_extension_port u_extension_port (
         .lane_read_select   (lane_read_select),
+        .lane_read_busy     (lane_read_busy),
         .lane_read_pointer  (lane_read_pointer),
-        .lane_write_select  (lane_write_select),
-        .lane_write_pointer (lane_write_pointer),
+        .lane_write_request (lane_write_request),
+        .lane_write_pointer (write_pointer),
         .lane_write_data    (lane_write_data),
+        .lane_write_blocked (lane_write_blocked),
         .flush_request      (flush_request),
         .flush_pointer      (flush_pointer),
         .flush_grant        (flush_grant),
+        .prefetch_request   (prefetch_request),
+        .prefetch_pointer   (prefetch_pointer),
+        .prefetch_grant     (prefetch_grant),
         .macro_enable       (macro_enable),
         .macro_write_enable (macro_write_enable),
         .macro_address      (macro_address),
@@ -96,9 +119,10 @@ module tbu_msaa #(
         .entry_pointer    (entry_pointer),
         .hold             (allocation_hold),
         .grant            (allocation_grant),
+        .granted          (granted),
         .grant_pointer    (allocation_pointer),
-        .flush_free       (flush_grant),
-        .flush_pointer    (flush_pointer)
+        .flush_free       (free_valid),
+        .flush_pointer    (free_pointer)
     );
 
     // Flushed quad stream
@@ -116,10 +140,13 @@ module tbu_msaa #(
         .staged_compressed (staged_compressed),
         .staged_last       (staged_last),
         .staged_ready      (staged_ready),
+        .prefetch_grant    (prefetch_grant),
         .flush_request     (flush_request),
         .flush_pointer     (flush_pointer),
         .flush_grant       (flush_grant),
         .extension_data    (extension_data),
+        .free_valid        (free_valid),
+        .free_pointer      (free_pointer),
         .lane_colors       (lane_colors),
         .lane_samples      (lane_samples),
         .lane_average      (lane_average),

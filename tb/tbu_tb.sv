@@ -944,6 +944,10 @@ module tbu_tb;
     stimulus.close();
     wait_idle("resolved overflow tile");
     $display("FIGURE extension_flush_cycles %0d", last_flush_cycles());
+
+    // Hold the resolved flush to one beat a quad plus one cycle for each quad whose entries share a macro
+    if (last_flush_cycles() > 256 + 96)
+      fail($sformatf("resolved flush with 96 extended quads takes %0d cycles, above %0d", last_flush_cycles(), 256 + 96));
     check_registers("after the resolved overflow tile");
 
     note("phase: single-sample tile uses no entry");
