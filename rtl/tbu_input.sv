@@ -108,11 +108,11 @@ module tbu_input (
     end
 
     // Keep the head address in a register of its own
-    // The address starts the valid-bit lookups in all four banks, so it leaves a flop and not the queue's read multiplexer. A transfer that lands in a queue that is empty after the pop is taken from the pins.
+    // The address starts the valid-bit lookups in all four banks, so it leaves a flop and not the queue's read multiplexer. A transfer that lands in a queue that is empty after the pop is taken from the pins. An empty queue holds the register, so that it never loads an entry that was not written.
     always_ff @(posedge clock) begin
         if (push && (count == 3'(pop))) begin
             head_address <= frag_quad;
-        end else begin
+        end else if (count != 3'(pop)) begin
             head_address <= entry_address[read_pointer + 2'(pop)];
         end
     end

@@ -1,0 +1,79 @@
+Checks seen to fail
+===================
+
+Each check in the flow hooks and in the floorplan, IR and picture scripts was
+run once on a bad input and seen to stop. The bad inputs were made in scratch flow variants or on copies of a
+database, and none of them is part of the flow. Each row gives the line that
+the check printed. A flow step that fails exits make with status 2, and a
+script run on its own exits with status 1.
+
+Flow hooks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - Constraint names (after synthesis)
+     - The constraints plus ``set_max_delay 500 -to [get_pins u_flush/no_such_register/D]``
+     - ``Error: synth_odb.tcl, 7 constraints: 2 constraint warnings and 0 check_setup findings, listed above``
+   * - Unconstrained endpoints (after synthesis)
+     - The constraints without the output delays of ``out_*``
+     - ``Error: synth_odb.tcl, 7 constraints: 0 constraint warnings and 323 check_setup findings, listed above``
+   * - Macro legality (after the taps)
+     - ``u_meta_ram1`` moved 10 nm north
+     - ``macro check: u_meta_ram1.u_macro has 75 signal pins off their tracks``
+   * - Supply pins (after the grid)
+     - One cell's VDD pin taken off its net after the grid script
+     - ``grid check: u_flush/synth_clock_gate_0_21/VDD is not on a POWER net``
+   * - Grid connectivity (after the grid)
+     - The VDD_MSAA straps above M2 removed
+     - ``[ERROR PSM-0069] Check connectivity failed on VDD_MSAA.``
+   * - Ground joints (grid script)
+     - The M8 and M9 joints across the region edge left out
+     - ``[ERROR PSM-0069] Check connectivity failed on VSS.``
+   * - Rows at the region edge (grid script)
+     - The first floorplan, with a row ending on the region's south edge
+     - ``pdn: row ROW_163_5 ends on a south or north edge of region MSAA``
+   * - Row margin (grid script)
+     - A trial floorplan with region rows starting on the region edge
+     - ``pdn: row ROW_172_3_e lies within 0.7 um of a south or north edge of region MSAA``
+   * - Domain membership (supply script)
+     - One ``u_msaa`` cell moved outside the region
+     - ``supply_connect: 1 member(s) of u_msaa placed outside the region``
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - Floorplan and scan targets
+     - The database of the first full placement, with synchronizer stages swapped
+     - ``check_floorplan: FAIL scan: flops: 7670 scan flops, 30 plain stages in 12 synchronizers, 0 other plain flops``
+   * - Floorplan and scan targets
+     - Flow settings with ``CORE_UTILIZATION`` at 60
+     - ``check_floorplan: FAIL settings: utilization: CORE_UTILIZATION is 60, the plan asks 54``
+   * - Floorplan and scan targets
+     - A missing results folder
+     - A Tcl error, exit status 1
+   * - IR drop limit
+     - The chosen grid with one bump a rail
+     - ``ir_drop: FAIL drop above 3 %`` (22.39 %, 3.73 % and 11.13 %)
+   * - IR drop, cannot run
+     - A gridded database before placement
+     - ``ir_drop: FAIL 44439 instance(s) are not placed, so their current has no place``
+   * - Layout picture, cannot run
+     - A database before placement
+     - ``layout picture: FAIL 45925 instance(s) are not placed``
+   * - Layout picture, cannot run
+     - A placed DEF read with the LEF files of only one threshold voltage
+     - ``layout picture: FAIL 27461 instance(s) without a LEF macro, first TAPCELL_ASAP7_75t_L``
+
+The layout picture script also refuses a missing database and an unset
+``FLOW_HOME``, and both cases were run.
