@@ -11,13 +11,13 @@ turns off when the GPU renders without MSAA.
 <img src="runs/placed.png" alt="Placed block, switched region in orange" width="240">
 
 The picture is the block after global placement (flow run `base` at commit
-`COMMIT`, see the [run table](runs/index.rst)): the four color and four meta macros in their bank
+`58e9f2c`, see the [run table](runs/index.rst)): the four color and four meta macros in their bank
 bands, the switched region in the north-east corner with the two extension
 macros, and the write-out below it.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless the row names another run. The block
+Figures come from commit `58e9f2c` unless the row names another run. The block
 is **not signed off**: the clock tree, routing, GDS and the whole `signoff` run
 are still to come, so every timing, IR and power figure below is from global
 placement or earlier and is an estimate.
@@ -42,7 +42,7 @@ placement or earlier and is an estimate.
 
 ## Status
 
-Closed at commit `COMMIT`: the specification, the interface and the review
+Closed at commit `58e9f2c`: the specification, the interface and the review
 table; the two Murphi models; the full-size RTL at R = 4 and its testbench (12
 runs, all passing, 100% coverage); the constraints of the three modes and the
 UPF; the flow through global placement with the project's floorplan, power
