@@ -34,7 +34,7 @@ placement or earlier and is an estimate.
 | SLVT share | at most 28% | 19.7% at global placement (25.2% at synthesis) | flow run `base`, scripts/slvt_share.tcl |
 | Idle standard-cell power | at most 15% of full load | 9.4% (0.667 of 7.10 mW) | scripts/idle_power.sh on a placed database of an earlier RTL round, no clock tree, typical corner |
 | Domain-off simulation | no always-on output or flop unknown while clamped | passes on the synthesized netlist, and catches a missing clamp | scripts/domain_off_sim.sh; not yet on a final netlist |
-| Scan | 16 chains, one clock and one domain each | 13 gclk/VDD, 2 gclk/VDD_MSAA, 1 hclk; the floorplan check traces all 16, and the shift simulation passed all 16 on the placed database of the previous commit | flow/scan_stitch.tcl, scripts/check_floorplan.tcl, scripts/scan_shift_sim.sh |
+| Scan | 16 chains, one clock and one domain each | 13 gclk/VDD, 2 gclk/VDD_MSAA, 1 hclk; the floorplan check traces all 16, and the shift simulation passes all 16 and holds `msaa_power_request` high throughout | flow/scan_stitch.tcl, scripts/check_floorplan.tcl, scripts/scan_shift_sim.sh |
 | Port budgets | 410, 455 and 1,250 ps | in the SDC, held by `signoff --early` | constraints/ |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage` |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | scripts/reset_xsim.sh |
