@@ -14,7 +14,8 @@ FLOW_RESULTS = build/flow/results/asap7/tbu/$(FLOW_VARIANT)
 SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes synth floorplan global-place \
-	place cts route final signoff early check-floorplan clean
+	place cts route final signoff early check-floorplan own-checks scan-shift reset-sim \
+	domain-off slvt ir-drop idle-power clean
 
 all: global-place
 
@@ -66,6 +67,27 @@ early: global-place
 
 check-floorplan: global-place
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Own checks on the placed design
+own-checks: scan-shift reset-sim domain-off slvt ir-drop
+
+scan-shift: global-place
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/3_3_place_gp.odb
+
+reset-sim: synth
+	bash scripts/reset_xsim.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+domain-off: synth
+	bash scripts/domain_off_sim.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+slvt: global-place
+	SLVT_DESIGN=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash scripts/slvt_share.tcl
+
+ir-drop: global-place
+	IR_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash -threads 4 scripts/ir_drop.tcl
+
+idle-power: place
+	bash scripts/idle_power.sh $(FLOW_RESULTS)/3_place.odb
 
 # Sign-off
 signoff: final

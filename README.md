@@ -91,6 +91,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make test-memory`, `make test-lanes` | The macro model test and the lane-count test |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | Flow stages into build/flow |
 | `make early`, `make check-floorplan` | The early sign-off and the floorplan check on the placed database |
+| `make own-checks` | Scan shift, four-state reset, domain-off, SLVT share and IR drop on the synthesized and placed design; `make idle-power` after detailed placement |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
