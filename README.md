@@ -30,7 +30,7 @@ placement or earlier and is an estimate.
 | Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | testbench `+test=workload` |
 | Resolve lanes R | 2 to 4 | 4 | `CONFIG.RESOLVE_LANES` |
-| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.14% VDD, 0.72% VDD_MSAA, 1.45% VSS | scripts/ir_drop.tcl on the first floorplan, cell power an estimate (runs/power_grid.rst) |
+| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.14% VDD, 0.72% VDD_MSAA, 1.45% VSS on the first floorplan; on this commit's placement the script stops at its own power check (signoff/pending `ir_drop`) | scripts/ir_drop.tcl, cell power an estimate (runs/power_grid.rst) |
 | SLVT share | at most 28% | 19.7% at global placement (25.2% at synthesis) | flow run `base`, scripts/slvt_share.tcl |
 | Idle standard-cell power | at most 15% of full load | 9.4% (0.667 of 7.10 mW) | scripts/idle_power.sh on a placed database of an earlier RTL round, no clock tree, typical corner |
 | Domain-off simulation | no always-on output or flop unknown while clamped | passes on the synthesized netlist, and catches a missing clamp | scripts/domain_off_sim.sh; not yet on a final netlist |
@@ -70,6 +70,10 @@ Open:
   the four-state domain-off simulation can show, and the flush's read-ahead
   request for resolved quads stuck at 0, which changes no beat and no flush
   time that the testbench measures.
+- The IR script stops on this commit's placement: scaling the default cell
+  activity (62.4 mW) down to the 35 mW estimate leaves 64 cells below their
+  own leakage, which the script refuses (signoff/pending `ir_drop`). The IR
+  figures in the table are from the first floorplan.
 - The IR, idle-power and domain-off figures rest on placement without a clock
   tree or extraction, and the SRAM views are typical only.
 
