@@ -14,7 +14,7 @@ FLOW_RESULTS = build/flow/results/asap7/tbu/$(FLOW_VARIANT)
 SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes synth floorplan global-place \
-	place cts route final signoff early check-floorplan own-checks scan-shift reset-sim \
+	place cts global-route route final signoff early check-floorplan own-checks scan-shift reset-sim \
 	domain-off slvt ir-drop idle-power clean
 
 all: global-place
@@ -55,6 +55,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

@@ -91,9 +91,30 @@ export PRE_GLOBAL_PLACE_TCL = $(TBU_HOME)/flow/region_cells.tcl
 # Scan chains are stitched by location once the cells have a first place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TBU_HOME)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TBU_HOME)/flow/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(TBU_HOME)/flow/region_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(TBU_HOME)/flow/detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 30}
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+# The hold margin covers the few picoseconds by which the top's flat timing
+# reads hold inside a block worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The stock repair after the tree times with the constraints read before it,
+# so the project's own step reads them again and repairs (flow/post_cts.tcl).
+export TBU_SDC = $(TBU_HOME)/constraints/tbu.sdc
+# BUFx12 in place of the stock BUFx24 halves the tree's buffer area, which
+# toggles in idle too.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TBU_HOME)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(TBU_HOME)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/supply_connect.tcl
+
+# Finishing
+# The final report's drop analysis covers both supplies.
+export PWR_NETS_VOLTAGES = VDD 0.7 VDD_MSAA 0.7
+export PRE_FINAL_REPORT_TCL = $(TBU_HOME)/flow/final.tcl

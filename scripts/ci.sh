@@ -31,8 +31,8 @@ verdict() {
 }
 
 # Start the function checks beside the flow
-echo "ci: function checks (lock, design, bench, mutants) started"
-( signoff run signoff/tbu.toml --only lock,design,bench,mutants --out build/signoff/ci_function \
+echo "ci: function checks (lock, design, bench, coverage, mutants) started"
+( signoff run signoff/tbu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
     > build/ci/function.log 2>&1 && verdict build/ci/function.log ) &
 function_pid=$!
 
