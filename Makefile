@@ -15,7 +15,7 @@ SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes synth floorplan global-place \
 	place cts global-route route final signoff early check-floorplan own-checks scan-shift reset-sim \
-	domain-off slvt ir-drop idle-power clean
+	domain-off slvt ir-drop idle-power handoff clean
 
 all: global-place
 
@@ -71,30 +71,34 @@ early: global-place
 check-floorplan: global-place
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# Own checks on the placed design
-own-checks: scan-shift reset-sim domain-off slvt ir-drop
+# Own checks on the final database
+own-checks: scan-shift reset-sim domain-off slvt ir-drop idle-power
 
-scan-shift: global-place
-	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/3_3_place_gp.odb
+scan-shift: final
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.odb
 
-reset-sim: synth
-	bash scripts/reset_xsim.sh $(FLOW_RESULTS)/1_2_yosys.v
+reset-sim: final
+	bash scripts/reset_xsim.sh $(FLOW_RESULTS)/6_final.odb
 
-domain-off: synth
-	bash scripts/domain_off_sim.sh $(FLOW_RESULTS)/1_2_yosys.v
+domain-off: final
+	bash scripts/domain_off_sim.sh $(FLOW_RESULTS)/6_final.odb
 
-slvt: global-place
-	SLVT_DESIGN=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash scripts/slvt_share.tcl
+slvt: final
+	SLVT_DESIGN=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash scripts/slvt_share.tcl
 
-ir-drop: global-place
-	IR_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_splash -threads 4 scripts/ir_drop.tcl
+ir-drop: final
+	IR_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash -threads 4 scripts/ir_drop.tcl
 
-idle-power: place
-	bash scripts/idle_power.sh $(FLOW_RESULTS)/3_place.odb
+idle-power: final
+	bash scripts/idle_power.sh $(FLOW_RESULTS)/6_final.odb
+
+# Hand-off views
+handoff: final
+	bash scripts/handoff.sh --results $(FLOW_RESULTS)
 
 # Sign-off
 signoff: final
-	$(SIGNOFF) --out build/signoff/tbu
+	bash scripts/signoff.sh
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

@@ -841,6 +841,42 @@ arrival at every corner.
 hclk enters on the south edge and clocks the AHB-Lite slave, the register file
 and the power request register.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built in the flow's clock tree stage, between two project scripts.
+Before the tree is built, ``flow/clock_tree.tcl`` does the following:
+
+#. It places the three root gates in a column 2 um inside the west core edge,
+   beside the gclk pin. Each ends up 3.5 um from the pin after legalization.
+#. It takes the ten SRAM clock pins off their nets. The tree builder would
+   otherwise put the macros on a tree of their own, clocked well ahead of the
+   registers around them.
+#. It estimates clock wires with M5's resistance, because the tree is routed on
+   M4 to M7.
+#. It lifts the switched region. The tree builder places buffers without regard
+   to the region, and the legalizer that follows it cannot move a buffer out of
+   the region's middle.
+
+The tree builder then buffers gclk, hclk and every gated net with BUFx12 (LVT)
+and balances the gated branches against the ungated ones. After that,
+``flow/post_cts.tcl`` does the following:
+
+#. It connects each SRAM clock pin to the leaf buffer of its own clock that lies
+   nearest to the pin.
+#. It makes the region again. Every buffer and dummy load below
+   ``u_gate_msaa`` joins the region's group, so the switched tree lies in the
+   region and is supplied from VDD_MSAA. Each side of the region edge is then
+   legalized in its own pass.
+#. It reads the constraints again, so that port delays count from the mean
+   clock arrival of the built tree. ``scan_en`` and ``scan_mode`` are left free
+   in the flow, so that the shift paths get hold repair with the functional
+   ones. Sign-off times each mode with its own case analysis.
+#. It buffers the test controls, which were constants until then, and repairs
+   setup at the slow corner and hold at the fast corner with a hold margin of
+   15 ps. The margin covers the few picoseconds by which the GPU top's flat
+   timing can read hold inside the block worse than the block alone.
+
 Crossings
 ~~~~~~~~~
 

@@ -113,6 +113,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/supply_connect.tcl
+# The stock repair after global routing spent over 20 minutes on one thread
+# updating pin access for the cells that it moved. Repair is done after the
+# tree and, where still needed, by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 # The final report's drop analysis covers both supplies.

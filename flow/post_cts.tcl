@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $joined dummy loads joined group MSAA"
 source $::env(TBU_HOME)/flow/region_cells.tcl
+source $::env(TBU_HOME)/flow/region_chains.tcl
 source $::env(TBU_HOME)/flow/legalize.tcl
 estimate_parasitics -placement
 
@@ -136,10 +137,17 @@ source $::env(TBU_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
+# Buffer the test controls
+# They were constants until now, so scan_en still drives all 7,800 scan
+# flops from its pin.
+estimate_parasitics -placement
+repair_design_helper
+
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(TBU_HOME)/flow/region_cells.tcl
+source $::env(TBU_HOME)/flow/region_chains.tcl
 source $::env(TBU_HOME)/flow/legalize.tcl
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,86 @@
+Clock tree and the first detailed placement
+===========================================
+
+Run ``base`` took the committed RTL for the first time past global placement,
+at 8 threads. Four things stopped it or decided the next step.
+
+Detailed placement
+------------------
+
+Detailed placement stopped on a cell of the switched region::
+
+    [INFO DPL-0005] Max displacement: +/- 925 sites horizontally, +/- 111 rows vertically.
+    [ERROR DPL-0017] cannot place instance u_msaa/_19114_.
+
+The region was not full. Counted in 10 um bands, its cells and taps used 42% to
+68% of its rows, and the failing cell stood 5 um inside the region's west edge
+in a cluster of about 40 overlapping cells that global placement had left. The
+same cell failed with the always-on cells held in place, with the extension
+macros taken out of the group, and with the placer's default displacement. A
+displacement of 120 by 180 um placed it, but raised the wire length from
+287 mm to 477 mm.
+
+Each side of the region edge is now legalized in its own pass, with the other
+side held and hard blockages in place of the region (``flow/legalize.tcl``).
+The region and its group are then made again with the same box and members.
+The detailed placer accepts the group on the legal result. Wire length after
+legalization is 286.8 mm, against 282.4 mm before.
+
+Buffers of the tree inside the region
+-------------------------------------
+
+The legalizer that follows the tree builder stopped on buffers of the switched
+domain's tree::
+
+    [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+    [INFO DPL-0035]  clkbuf_leaf_17_msaa_clock_regs
+    [ERROR DPL-0036] Detailed placement failed.
+
+The tree builder had placed them more than 27 um inside the region, where they
+were not members of its group. Making the region inclusive did not help, since
+the legalizer reserves a region's sites for its group whatever its type.
+``flow/clock_tree.tcl`` now lifts the region before the tree is built, and
+``flow/post_cts.tcl`` makes it again, joins every buffer below ``u_gate_msaa``
+to it (77 buffers) and legalizes both sides.
+
+Hold buffers on the scan chains
+-------------------------------
+
+Hold repair after the tree inserted 6,546 buffers, nearly all on scan inputs
+(SI). The chains are stitched by location after global placement, before the
+tree exists, so neighbours in a chain often sit on branches whose latencies
+differ by more than 100 ps. A trial at a hold margin of 6 ps in place of 15 ps
+still needed 5,046, so the skew between neighbours, not the margin, sets the
+count. The cure is to order each chain by clock branch as well as by place,
+which needs the flow rerun from global placement. It is listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin
+     - Hold buffers
+     - Area added
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - 15 ps
+     - 6,546
+     - 5.3%
+     - -0.01
+     - +11.96
+   * - 6 ps (trial, not kept)
+     - 5,046
+     - 3.1%
+     -
+     -
+
+Repair after global routing
+---------------------------
+
+The stock repair after global routing ran for more than 20 minutes on one
+thread in the router's pin access update for the cells that it had moved, with
+no progress line, and was stopped. Its first pass was buffering ``scan_en``,
+which drove all 7,828 scan flops from its pin because the case analysis had
+kept it out of every earlier repair. ``flow/post_cts.tcl`` now buffers the test
+controls after the tree, and the repair after global routing is skipped
+(``SKIP_INCREMENTAL_REPAIR``). The global route itself had no overflow, with
+M3 at 48.7% and M2 at 37.6% use.
