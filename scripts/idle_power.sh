@@ -4,13 +4,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+work=build/sims/power
+if [ "${1:-}" = "-o" ] && [ $# -ge 2 ]; then
+    work=$2
+    shift 2
+fi
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-    echo "usage: scripts/idle_power.sh PLACED_ODB [LIMIT_PCT]" >&2
+    echo "usage: scripts/idle_power.sh [-o FOLDER] DATABASE [LIMIT_PCT]" >&2
     exit 2
 fi
 database=$1
 limit_pct=${2:-15}
-work=build/sims/power
 passed=0
 failed=0
 
@@ -29,21 +33,45 @@ fi
 if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7/verilog/stdcell" ]; then
     stop "the kit's cell models are not under \$FLOW_HOME/platforms/asap7/verilog/stdcell"
 fi
-rm -rf "$work"
-mkdir -p "$work/cells" "$work/runs"
+for tool in openroad verilator python3; do
+    command -v "$tool" > /dev/null || stop "$tool not found"
+done
+rm -rf "$work/cells" "$work/runs" "$work/obj" "$work"/*.v "$work"/*.log "$work"/*.activity "$work"/*.mw
+mkdir -p "$work/cells" "$work/runs" || stop "cannot make $work"
 
-# Write the netlist of the placed database
+# Write the netlist of the database
 # Its instance and net names are the database's, so the activity annotates it
-# directly.
+# directly. Taps, fill, decaps and antenna diodes have no logic function, so
+# they are left out and counted.
 echo "idle_power: writing the netlist of $database"
-cat > "$work/write_netlist.tcl" <<EOF
-read_db $database
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/placed.v
+cat > "$work/write_netlist.tcl" <<'EOF'
+read_db $::env(NETLIST_DB)
+set physical [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins == 0 || [$master getType] == "CORE_ANTENNACELL"} {
+    dict incr physical [$master getName]
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST_FILE)
+set total 0
+dict for {name count} $physical {
+  incr total $count
+}
+puts "netlist: $total physical-only cells left out ([llength [dict keys $physical]] masters: [lsort [dict keys $physical]])"
 EOF
-if ! openroad -no_init -no_splash -threads 1 -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-        || [ ! -s "$work/placed.v" ]; then
+if ! NETLIST_DB=$database NETLIST_FILE=$work/design.v timeout 900 openroad -no_init -no_splash -threads 1 -exit \
+        "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 || [ ! -s "$work/design.v" ]; then
+    grep -E "ERROR|Error" "$work/write_netlist.log" | head -n 3
     stop "could not write the netlist, see $work/write_netlist.log"
 fi
+grep '^netlist: ' "$work/write_netlist.log" | sed 's/^netlist:/idle_power:/'
 
 # Prepare the netlist for simulation
 # The top is renamed so that the bench's own dut can stand in front of it.
@@ -51,9 +79,9 @@ fi
 # simulator requires; a tie cell's power does not depend on activity.
 sed -E -e 's/^module tbu\b/module tbu_netlist/' \
     -e 's/^(\s*TIE(HI|LO)x1_ASAP7_75t_[A-Z]+\s+)(\\?[^ ]+)(\s+\()/\1\3_cell\4/' \
-    "$work/placed.v" > "$work/placed_simulation.v"
-if ! grep -q '^module tbu_netlist' "$work/placed_simulation.v"; then
-    stop "no module tbu in $work/placed.v"
+    "$work/design.v" > "$work/design_simulation.v"
+if ! grep -q '^module tbu_netlist' "$work/design_simulation.v"; then
+    stop "no module tbu in $work/design.v"
 fi
 
 # Copy the cell models for each threshold voltage
@@ -85,7 +113,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wn
         -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 4 --top-module power_trace --Mdir "$work/obj" -o trace \
         tests/power/power_trace.vlt tests/power/power_trace.sv tests/power/bench_port.sv tests/power/idle_stimulus.sv \
         tests/power/flop_models.v tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
-        "$work/placed_simulation.v" memory/*.v "${cells[@]}" > "$work/build.log" 2>&1; then
+        "$work/design_simulation.v" memory/*.v "${cells[@]}" > "$work/build.log" 2>&1; then
     grep -m 5 '%Error' "$work/build.log"
     stop "the simulation did not build, see $work/build.log"
 fi
@@ -157,7 +185,7 @@ peak_mw=$(cat "$work/peak.mw")
 idle_mw=$(cat "$work/idle.mw")
 
 # Judge the ratio
-echo "idle_power: estimate at the typical corner on placement wire loads, ideal clocks and zero-delay activity"
+echo "idle_power: estimate at the typical corner with zero-delay activity"
 if awk -v idle="$idle_mw" -v peak="$peak_mw" -v limit="$limit_pct" 'BEGIN {
         if (peak <= 0) { printf "idle_power: full-load power %s mW is not positive\n", peak; exit 2 }
         ratio = 100 * idle / peak

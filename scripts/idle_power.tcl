@@ -13,7 +13,7 @@ proc fail {message} {
   exit 1
 }
 
-# Read the placed design
+# Read the design
 set database [setting POWER_DB]
 set activity [setting POWER_ACTIVITY]
 set label [setting POWER_LABEL]
@@ -42,32 +42,101 @@ foreach flavor {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $library_dir/$macro.lib
 }
+
+# Sort out the physical-only cells
+# Taps, fill and decaps have no signal pins and no Liberty view, so they are
+# counted apart. Every other standard cell must have a typical view.
+set block [ord::get_db_block]
+set physical_masters {}
+set physical 0
 set unlinked 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    if {[get_lib_cells -quiet */[$master getName]] == ""} {
-      incr unlinked
+  if {![$master isCore]} {
+    continue
+  }
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
     }
+  }
+  if {$signal_pins == 0} {
+    incr physical
+    if {[lsearch -exact $physical_masters [$master getName]] < 0} {
+      lappend physical_masters [$master getName]
+    }
+  } elseif {[get_lib_cells -quiet */[$master getName]] == ""} {
+    incr unlinked
   }
 }
 if {$unlinked > 0} {
   fail "$unlinked standard cells have no typical Liberty view"
 }
+puts "idle_power: $label: $physical physical-only cells without power of their own ([lsort $physical_masters])"
 
 # Read the functional constraints
-# Before the clock tree the clocks are ideal, so the tree's own buffers are
-# missing from both figures.
 set sdc [file join $root constraints tbu.sdc]
 if {[catch {read_sdc $sdc} message]} {
   fail "cannot read $sdc: $message"
 }
 
-# Estimate wires from placement
-# There is no routing yet, so wire loads come from the platform's layer
-# resistance and capacitance over placement distances.
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# Propagate the clocks through a built tree
+# Before the tree the clocks stay ideal, which leaves its buffers out of both
+# figures. A tree is taken as built when buffers or inverters hang below a
+# clock port.
+set tree_cells 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set nets [list [$block findNet [get_full_name $source]]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {$net == "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set output [$inst getFirstOutput]
+          if {[$iterm isInputSignal] && $output != "NULL"
+              && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            incr tree_cells
+            lappend next [$output getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+}
+if {$tree_cells > 0} {
+  set_propagated_clock [all_clocks]
+  set clocks "propagated through $tree_cells tree cells"
+} else {
+  set clocks "ideal, no tree"
+}
+puts "idle_power: $label: clocks $clocks"
+
+# Take the wire loads from the most complete source
+# A routed database is extracted with the platform's rules. Before routing
+# the loads come from the layer resistance and capacitance over placement
+# distances.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set wires "extracted from $routed routed nets"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+puts "idle_power: $label: wire loads $wires"
 
 # Annotate the activity
 # Each net of the window gets its toggles per gclk period and its time high.
@@ -138,7 +207,7 @@ foreach inst [get_cells *] {
     set macro_total [expr {$macro_total + $total}]
     continue
   }
-  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  if {[lsearch -exact $physical_masters [$master getName]] < 0} {
     incr cells
   }
   dict set totals internal [expr {[dict get $totals internal] + $internal}]

@@ -22,11 +22,12 @@ database=${1:-}
 chain_report=${2:-}
 
 # Find the database and its chain report
-# Without a database the flow variant's 6_final.odb is taken, or else its
-# 3_place.odb, and the chain report comes from the matching reports folder.
+# Without a database the flow variant's latest of 6_final.odb, 4_cts.odb and
+# 3_place.odb is taken, and the chain report comes from the matching reports
+# folder.
 if [ -z "$database" ]; then
     results=$root/build/flow/results/asap7/tbu/${FLOW_VARIANT:-base}
-    for stage in 6_final 3_place; do
+    for stage in 6_final 4_cts 3_place; do
         if [ -f "$results/$stage.odb" ]; then
             database=$results/$stage.odb
             break
@@ -42,27 +43,55 @@ fi
 [ -f "$chain_report" ] || give_up "chain report $chain_report not found"
 
 # Check the tools
-for tool in iverilog vvp; do
+for tool in iverilog vvp python3; do
     command -v "$tool" > /dev/null || give_up "$tool not found"
 done
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 [ -d "$cells" ] || give_up "platform cell models not found under \$FLOW_HOME"
 
 mkdir -p "$output" || give_up "cannot make $output"
-rm -f "$output"/{netlist.v,netlist_rvt.v,chains.mem,sources.f,scan_shift.vvp,compile.log,shift.log}
+for name in shift broken_chain; do
+    rm -f "$output/$name.f" "$output/$name.vvp" "$output/$name.log" "$output/$name.compile.log"
+done
+rm -f "$output"/{netlist.v,netlist_rvt.v,broken_chain.v,chains.mem,write_netlist.tcl,write_netlist.log}
 echo "scan shift: database $database"
 echo "scan shift: chain report $chain_report"
 
 # Write the netlist from the database
+# Taps, fill, decaps and antenna diodes have no logic function, so they are
+# left out and counted. Every other cell must find a model below.
 case $database in
     *.odb)
         command -v openroad > /dev/null || give_up "openroad not found"
         echo "scan shift: writing the netlist"
-        printf 'read_db %s\nwrite_verilog %s\n' "$database" "$output/netlist.v" > "$output/write_netlist.tcl"
-        if ! timeout 600 openroad -no_init -no_splash -threads 1 -exit "$output/write_netlist.tcl" \
-                > "$output/write_netlist.log" 2>&1 || [ ! -s "$output/netlist.v" ]; then
+        cat > "$output/write_netlist.tcl" <<'EOF'
+read_db $::env(NETLIST_DB)
+set physical [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins == 0 || [$master getType] == "CORE_ANTENNACELL"} {
+    dict incr physical [$master getName]
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST_FILE)
+set total 0
+dict for {name count} $physical {
+  incr total $count
+}
+puts "netlist: $total physical-only cells left out ([llength [dict keys $physical]] masters: [lsort [dict keys $physical]])"
+EOF
+        if ! NETLIST_DB=$database NETLIST_FILE=$output/netlist.v timeout 900 openroad -no_init -no_splash -threads 1 \
+                -exit "$output/write_netlist.tcl" > "$output/write_netlist.log" 2>&1 || [ ! -s "$output/netlist.v" ]; then
+            grep -E "ERROR|Error" "$output/write_netlist.log" | head -n 3
             give_up "netlist not written, see $output/write_netlist.log"
         fi
+        grep '^netlist: ' "$output/write_netlist.log" | sed 's/^netlist:/scan shift:/'
         ;;
     *.v)
         cp "$database" "$output/netlist.v"
@@ -111,11 +140,13 @@ if ! awk -v table="$output/chains.mem" '
 fi
 echo "scan shift: $(wc -l < "$output/chains.mem") chains in the table"
 
-# Compile the netlist with the cell models
+# Compile and shift one netlist, 0 when it ran and 2 when it cannot run
 # The project's models replace the kit's sequential cells, and the kit's
 # combinational models are used as they are.
-echo "scan shift: compiling"
-cat > "$output/sources.f" <<EOF
+shift_case() {
+    local name=$1 netlist=$2
+    echo "scan shift: $name: compiling"
+    cat > "$output/$name.f" <<EOF
 +timescale+1ns/1ps
 $root/tests/scan/scan_shift_tb.sv
 $root/tests/scan/scan_cells.v
@@ -127,27 +158,71 @@ $cells/empty.v
 $root/memory/fakeram_256x64.v
 $root/memory/fakeram7_256x32.v
 $root/memory/fakeram7_128x64.v
-$output/netlist_rvt.v
+$netlist
 EOF
-if ! timeout 600 iverilog -g2012 -s scan_shift_tb -o "$output/scan_shift.vvp" -c "$output/sources.f" \
-        > "$output/compile.log" 2>&1; then
-    tail -n 5 "$output/compile.log"
-    give_up "compile failed, see $output/compile.log"
-fi
+    if ! timeout 900 iverilog -g2012 -s scan_shift_tb -o "$output/$name.vvp" -c "$output/$name.f" \
+            > "$output/$name.compile.log" 2>&1; then
+        tail -n 5 "$output/$name.compile.log"
+        echo "scan shift: $name: compile failed, see $output/$name.compile.log"
+        return 2
+    fi
+    echo "scan shift: $name: shifting"
+    timeout 1800 vvp -n "$output/$name.vvp" +chains="$output/chains.mem" > "$output/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -ne 0 ] || ! grep -q '^SCAN DONE' "$output/$name.log"; then
+        echo "scan shift: $name: simulation did not finish (exit $status), see $output/$name.log"
+        return 2
+    fi
+    local results
+    results=$(grep -cE '^(PASS|FAIL)' "$output/$name.log")
+    if [ "$results" -ne 17 ]; then
+        echo "scan shift: $name: expected 17 results, found $results in $output/$name.log"
+        return 2
+    fi
+}
 
 # Shift every chain at once
-echo "scan shift: shifting"
-timeout 1800 vvp -n "$output/scan_shift.vvp" +chains="$output/chains.mem" 2>&1 | tee "$output/shift.log"
-status=${PIPESTATUS[0]}
-if [ "$status" -ne 0 ] || ! grep -q '^SCAN DONE' "$output/shift.log"; then
-    give_up "simulation did not finish (exit $status), see $output/shift.log"
-fi
-
-# Count the results
+shift_case shift "$output/netlist_rvt.v" || give_up "the netlist could not be shifted"
+grep -E '^(PASS|FAIL|msaa_power_request|chain [0-9]+ cycle)' "$output/shift.log"
 passed=$(grep -c '^PASS' "$output/shift.log")
 failed=$(grep -c '^FAIL' "$output/shift.log")
-if [ $((passed + failed)) -ne 17 ]; then
-    give_up "expected 17 results, found $((passed + failed)) in $output/shift.log"
+
+# Catch a broken chain
+# A copy ties the scan input of the first flop of chain 0 low, so that chain
+# must fail and every other chain must still pass.
+first_flop=$(awk 'NR == 2 { print $6 }' "$chain_report")
+if ! python3 - "$output/netlist_rvt.v" "$output/broken_chain.v" "$first_flop" <<'EOF'
+import re
+import sys
+
+with open(sys.argv[1]) as handle:
+    text = handle.read()
+name = re.sub(r"\\(.)", r"\1", sys.argv[3])
+flop = re.compile(r"(\n\s*\S+\s+\\?" + re.escape(name) + r"\s+\([^;]*?\.SI\()([^()]*)(\))")
+matches = list(flop.finditer(text))
+if len(matches) != 1:
+    sys.exit(f"found {len(matches)} scan flops {name}, expected one")
+match = matches[0]
+text = text[:match.start()] + match.group(1) + "1'b0" + match.group(3) + text[match.end():]
+with open(sys.argv[2], "w") as handle:
+    handle.write(text)
+EOF
+then
+    echo "FAIL broken chain: could not tie the scan input of $first_flop"
+    failed=$((failed + 1))
+else
+    echo "scan shift: broken chain: SI of $first_flop tied low in $output/broken_chain.v"
+    shift_case broken_chain "$output/broken_chain.v"
+    status=$?
+    wrong=$(cat "$output/broken_chain.log" 2> /dev/null | grep -c '^FAIL')
+    if [ $status -eq 0 ] && [ "$wrong" -eq 1 ] && grep -q '^FAIL chain 0:' "$output/broken_chain.log"; then
+        echo "PASS broken chain is caught"
+        passed=$((passed + 1))
+    else
+        echo "FAIL broken chain is not caught ($wrong failures), see $output/broken_chain.log"
+        failed=$((failed + 1))
+    fi
 fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

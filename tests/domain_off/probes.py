@@ -101,8 +101,38 @@ def read_netlist(path):
     return modules
 
 
+# Read the output ports of a module
+def read_output_ports(path, top):
+    with open(path) as handle:
+        text = strip_comments(handle.read())
+    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        fail(f"no module {top} in {path}")
+    ports = set()
+    for declaration in re.finditer(r"\boutput\s+(?:wire\s+)?(\[[^\]]*\]\s*)?([^;]+);", match.group(1)):
+        ports |= {plain(port.strip()) for port in declaration.group(2).split(",") if port.strip()}
+    return ports
+
+
+# Split a connection into the nets it names
+NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d*'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+")
+
+
+def connection_nets(expression):
+    nets = []
+    for token in NET.findall(expression):
+        if "'" in token or token.isdigit():
+            continue
+        nets.append(re.sub(r"\s+", "", plain(token)))
+    return nets
+
+
 def plain(label):
     return label[1:] if label.startswith("\\") else label
+
+
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", plain(name)).replace("/", ".")
 
 
 def reference(labels):
@@ -124,7 +154,7 @@ def collect_cells(modules, models, top):
         for cell, label, pins in modules[module]:
             path = labels + [label]
             if base_cell(cell) in models:
-                name = ".".join(plain(part) for part in path).replace("/", ".")
+                name = ".".join(plain_name(part) for part in path)
                 cells.append({"cell": cell, "model": models[base_cell(cell)], "labels": path, "name": name, "pins": pins})
             elif cell in modules:
                 walk(cell, path)
@@ -187,6 +217,8 @@ def main():
     parser.add_argument("--reset-values", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--names", required=True)
+    parser.add_argument("--domain-cells")
+    parser.add_argument("--crossings")
     parser.add_argument("models", nargs="+")
     arguments = parser.parse_args()
 
@@ -196,7 +228,33 @@ def main():
     reset_values = read_reset_values(arguments.reset_values, DOMAIN + ".reset_n")
 
     # Sort the cells by domain
-    domain_cells = [cell for cell in cells if cell["name"] == DOMAIN or cell["name"].startswith(DOMAIN + ".")]
+    # A placed design lists the cells that stand in the switched region, which
+    # adds the buffers, hold cells and tie cells that the flow made there.
+    # Without that list the domain is the hierarchy under u_msaa.
+    under_domain = [cell for cell in cells if cell["name"] == DOMAIN or cell["name"].startswith(DOMAIN + ".")]
+    if arguments.domain_cells:
+        with open(arguments.domain_cells) as handle:
+            listed = {plain_name(line.strip()) for line in handle if line.strip()}
+        by_name = {cell["name"]: cell for cell in cells}
+        missing = sorted(listed - by_name.keys())
+        if missing:
+            fail(f"{len(missing)} cells of {arguments.domain_cells} are not in the netlist, first {missing[0]}")
+        domain_cells = [cell for cell in cells if cell["name"] in listed]
+        outside = [cell["name"] for cell in under_domain if cell["name"] not in listed]
+        if outside:
+            print(f"probes: {len(outside)} cells named under {DOMAIN} stand outside the switched region and are "
+                  f"always on, first {outside[0]}")
+        hierarchy = {id(cell) for cell in under_domain}
+        added = {}
+        for cell in domain_cells:
+            if id(cell) not in hierarchy:
+                kind = re.sub(r"_ASAP7_75t_\w+$", "", cell["cell"])
+                added[kind] = added.get(kind, 0) + 1
+        summary = ", ".join(f"{count} {kind}" for kind, count in sorted(added.items(), key=lambda item: -item[1]))
+        print(f"probes: {len(domain_cells)} cells in the switched region, {sum(added.values())} of them "
+              f"outside {DOMAIN} ({summary or 'none'})")
+    else:
+        domain_cells = under_domain
     if not domain_cells:
         fail(f"no instance under {DOMAIN}")
     in_domain = {id(cell) for cell in domain_cells}
@@ -240,6 +298,8 @@ def main():
         clock_flop = next(flop for flop in domain_flops if flop.get("reset") in ("0", "1"))
 
     # Find the clamp gates
+    # Scan stitching adds an AND gate of its own (scan_out_clamp12) for each
+    # chain of the domain, on the same clamp enable.
     clamps = []
     for cell in cells:
         match = re.match(r"^u_clamp_\w+\.clamp_bit\[\d+\]\.(low|high)\.u_gate$", cell["name"])
@@ -248,6 +308,41 @@ def main():
     if not clamps:
         fail("no clamp gate u_clamp_*.clamp_bit[*].*.u_gate found")
     clamp = clamps[0]
+    for cell in cells:
+        if re.match(r"^scan_out_clamp\d+$", cell["name"]) and "B" in cell["pins"] and "Y" in cell["model"]["outputs"]:
+            clamps.append((cell, "low"))
+
+    # Find the nets that leave the domain other than through a clamp
+    # An always-on cell fed from the domain sees a floating input while the
+    # rail is off, so only the clamp gates may take one. The flat netlist of
+    # a database names every net once, so drivers and loads meet by name.
+    if arguments.crossings:
+        if not arguments.domain_cells:
+            fail("--crossings needs --domain-cells")
+        driver = {}
+        for cell in cells:
+            for pin in cell["model"]["outputs"]:
+                for net in connection_nets(cell["pins"].get(pin, "")):
+                    driver[net] = cell
+        clamp_ids = {id(cell) for cell, kind in clamps}
+        crossings = []
+        for cell in cells:
+            if id(cell) in in_domain or id(cell) in clamp_ids:
+                continue
+            for pin, expression in cell["pins"].items():
+                if pin in cell["model"]["outputs"]:
+                    continue
+                for net in connection_nets(expression):
+                    source = driver.get(net)
+                    if source is not None and id(source) in in_domain:
+                        crossings.append(f"{source['name']} drives {cell['name']}.{pin} ({cell['cell']}) on {net}")
+        for port in read_output_ports(arguments.netlist, "tbu"):
+            for net, source in driver.items():
+                if (net == port or net.startswith(port + "[")) and id(source) in in_domain:
+                    crossings.append(f"{source['name']} drives output {net}")
+        with open(arguments.crossings, "w") as handle:
+            handle.write("".join(line + "\n" for line in crossings))
+        print(f"probes: {len(crossings)} inputs of always-on cells or ports other than clamps take a domain net")
 
     lines = [f"// Generated by tests/domain_off/probes.py from {arguments.netlist}", ""]
     lines.append(f"localparam int ALWAYS_ON_FLOPS = {len(always_on_flops)};")
@@ -330,7 +425,7 @@ def main():
         for cell, kind in clamps:
             handle.write(f"clamp {cell['name']}\n")
 
-    print(f"probes: {len(cells)} cells, {len(domain_cells)} under {DOMAIN} with {len(forced)} outputs forced "
+    print(f"probes: {len(cells)} cells, {len(domain_cells)} in the domain with {len(forced)} outputs forced "
           f"and {len(macros)} macros")
     print(f"probes: {len(always_on_flops)} always-on flops, {len(domain_flops)} domain flops, "
           f"{checked} of them with a reset value in the RTL")
