@@ -1,6 +1,10 @@
 include = "signoff/tbu.limits.toml"
 design = "design.json"
 
+# The flat block has 55,000 cells after repair, so every tool gets three
+# times its default time.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/tbu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tbu/base/6_final.odb"
@@ -51,7 +55,7 @@ reason = "the PMIC drives power good without a clock, and a two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apply_sync.request", "u_apply_sync.acknowledge", "u_apply_sync.u_request_sync.second_stage"]
+from = ["u_apply_sync.request", "u_apply_sync.acknowledge", "u_apply_sync.u_request_sync.data_out"]
 reason = "the apply handshake is four-phase, so the request enters gclk and the acknowledge and the synchronized request return to hclk, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -78,6 +82,17 @@ reason = "single status levels for STATUS and for the power request pin, each th
 scheme = "synchroniser"
 from = ["u_merge_control.overflow_count_gray"]
 reason = "OVERFLOW_COUNT crosses in Gray code, so only one bit changes at a time, and each bit has a two-flop synchronizer"
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp", "out_address[0]", "out_address[1]", "out_address[2]", "out_address[3]"]
+reason = "every AHB transfer completes with no wait state and an OKAY response, and every beat address is a multiple of 16 bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "hburst", "hprot", "htrans[0]"]
+reason = "accesses are 32-bit at word addresses, so the byte address and the size are ignored, and a transfer is taken on htrans[1] alone, so NONSEQ and SEQ are alike and bursts need no count"
 
 # Scan added after synthesis
 [[inserted]]
