@@ -12,8 +12,8 @@ page describes. The ports themselves are defined on the Interface page.
 Hand-off views
 --------------
 
-The views are built by ``make`` from a checkout of the repository and are not
-kept in it.
+The views are built by ``make handoff`` from a checkout of the repository,
+into build/handoff/, and are not kept in it.
 
 .. list-table::
    :header-rows: 1
@@ -21,20 +21,28 @@ kept in it.
 
    * - View
      - Contents
-   * - GDS
+   * - ``tbu.gds``
      - The routed block, with the kit's cells and the SRAM macros merged
-   * - LEF abstract
-     - Outline, signal pins on the west, east and south edges, supply pins on M9 at the bump sites, and obstructions over the layers that the block uses
-   * - Liberty timing model
-     - One file for each corner, from the routed and extracted block
-   * - Final netlist
-     - Verilog of the routed block, with the scan chains stitched and the macros as instances
-   * - SPEF
+   * - ``tbu.lef``
+     - Outline, signal pins on M4 and M5 at the west, east and south edges, supply pins on M9 at the bump sites (VDD 5, VSS 5, VDD_MSAA 2), and obstructions over M1 to M7 and over the M8 and M9 straps
+   * - ``tbu_slow.lib``, ``tbu_fast.lib``
+     - Timing models from the routed and extracted block, one corner a session, with VDD, VDD_MSAA and VSS as supply pins
+   * - ``tbu.v``
+     - Verilog of the routed block without physical-only cells, with the scan chains stitched and the macros as instances
+   * - ``tbu.spef``
      - Parasitics of the routed block, from the kit's extraction rules
-   * - SDC
-     - One file for each mode: ``func``, ``msaa_off`` and ``shift``
-   * - UPF
+   * - ``tbu.sdc``
+     - The functional constraints as the top reads them, written from the slow session without a driving cell. The constraints of the other modes are constraints/msaa_off.sdc and constraints/shift.sdc
+   * - ``tbu.upf``
      - The two power domains, their supply ports and nets, the power states ON and MSAA_OFF, and the clamps as the isolation of ``u_msaa``
+
+The timing models are written from constraints without ``set_driving_cell``,
+because the model writer would count the clock port's driver into every arc.
+The writer ignores ``set_timing_derate``, so the models carry no derate: apply
+the 5% of the cells and nets, and the 10% of the typical-only SRAMs, at the
+top. The ports that have no arc in the models are the constant outputs
+(``hreadyout``, ``hresp``, ``out_address[3:0]``), the AHB inputs that the block
+ignores, and ``scan_en`` and ``scan_mode``.
 
 Use the final netlist, the SPEF and the UPF for flat timing and power-aware
 simulation. The netlist needs the kit's cell models and the project's own

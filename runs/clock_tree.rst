@@ -84,3 +84,60 @@ kept it out of every earlier repair. ``flow/post_cts.tcl`` now buffers the test
 controls after the tree, and the repair after global routing is skipped
 (``SKIP_INCREMENTAL_REPAIR``). The global route itself had no overflow, with
 M3 at 48.7% and M2 at 37.6% use.
+
+Result at global routing
+------------------------
+
+The run reached global routing with every cell of the switched region inside
+it and no overflow. Figures are from the flow's own reports at each stage
+(slow corner for setup, fast corner for hold, both corners loaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (no taps)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Utilization
+   * - ``3_3_place_gp``, ideal clocks
+     - 44,318
+     - -40.7
+     - -79.6
+     - -6.5
+     - 57.0%
+   * - ``3_5_place_dp``, ideal clocks
+     - 44,325
+     - -34.5
+     - -42.2
+     - -6.4
+     - 57.0%
+   * - After ``flow/post_cts.tcl``, placement estimate
+     - 54,944
+     - +0.73
+     - 0
+     - +11.96
+     -
+   * - ``5_1_grt``, global-route estimate
+     - 54,944
+     - -38.2
+     - -530.3
+     - -2.1
+     - 62.3%
+
+The cells added after detailed placement are 6,576 hold buffers, 369 buffers
+of the test controls, and the tree's buffers and dummy loads. The worst setup
+path at global routing runs from ``u_merge_lane3/m5_count[1]`` into the
+extension allocator of ``u_msaa``. The worst hold path runs between two merge
+lanes. The tree's spread is large: the enable register of ``u_gate_merge`` is
+clocked at 458 ps and the gate itself at 95 ps, at the slow corner. The
+latency-balancing buffers that match the deep gated branches account for much
+of that.
+
+Detailed routing was started with the global-route timing 38 ps short, since
+the routed timing of ASAP7 blocks has come out better than the global-route
+estimate. Its first pass took 34 minutes on 8 threads and left 14,909
+violations::
+
+    [INFO DRT-0267] cpu time = 04:15:52, elapsed time = 00:34:06, memory = 17331.34 (MB), peak = 18755.77 (MB)

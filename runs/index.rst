@@ -293,6 +293,18 @@ Table of runs
      -
      -
      -
+   * - :doc:`clock_tree`, ``base`` at 8 threads
+     - committed, as ``base`` above
+     - 5_1_grt, detailed routing started
+     - 54,944
+     - -40.7
+     - -0.08
+     - -34.5
+     - -2.1 at 5_1_grt
+     -
+     - 0 overflow at 5_1_grt
+     -
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -349,5 +361,6 @@ own.
    rtl_timing_rounds
    official_files
    fence_step
+   clock_tree
    power_grid
    checks_seen_failing
