@@ -141,3 +141,25 @@ estimate. Its first pass took 34 minutes on 8 threads and left 14,909
 violations::
 
     [INFO DRT-0267] cpu time = 04:15:52, elapsed time = 00:34:06, memory = 17331.34 (MB), peak = 18755.77 (MB)
+
+Its violations by layer and kind, after the first pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0    955      0    263      0    154      0     15
+    Metal Spacing       22    448      0   2466      0    240      0    139
+    Recheck             12   2540      0   1829      0    736      0    153
+    Short                0   1457     54    380     24    154     48    237
+    eolKeepOut           0   5679      0    914      0    582      0     78
+
+.. image:: global_route.png
+   :alt: The block at global routing
+   :width: 300px
+
+The picture shows the database at global routing. The lane columns between
+the color and meta macros are packed close to full, while the west strip
+above its middle and the area east of the meta macros below the region hold
+few cells. The router's faults sit mostly on M2 and M3, where the pins of
+those columns are reached, and the global router was given only the
+platform's 25% reduction of each layer. The next run should spread the lane
+columns (a lower placement density or padding of the cells there) and reserve
+more of M2 and M3 in global routing. Neither has been tried yet.
