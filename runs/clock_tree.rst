@@ -155,6 +155,28 @@ Its violations by layer and kind, after the first pass::
    :alt: The block at global routing
    :width: 300px
 
+The passes that followed brought the count down slowly, each taking most of
+an hour on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed (min)
+   * - 0
+     - 20,194
+     - 34
+   * - 1
+     - 3,260
+     - 47
+   * - 2
+     - 2,580
+     - 29
+
+The run was still in its fourth pass when this record was written, so it has
+no routed database, DRC count or GDS yet.
+
 The picture shows the database at global routing. The lane columns between
 the color and meta macros are packed close to full, while the west strip
 above its middle and the area east of the meta macros below the region hold

@@ -57,15 +57,21 @@ the constraints of the three modes and the UPF; the flow through global
 routing with the project's floorplan, power grid, scan swap and stitching,
 clock tree, legalization around the switched region and timing repair; the
 own checks on the final database (scan shift, reset, domain-off with a
-crossing check, idle power, IR, SLVT); the hand-off script (`make handoff`) and
-`make signoff`.
+crossing check, idle power, SLVT), run on the globally routed database. The
+IR script still stops at its own power check (see Open).
+The hand-off script (`make handoff`) has run on the placed and clock tree
+databases only, and `make signoff` has not run yet, since both need the
+routed block.
 
 Open:
 
 - Detailed routing of the first full pass was still running, so there is no
-  GDS, no hand-off view from a routed block and no whole `signoff run`. The
-  first routing pass left 20,194 violations, mostly end-of-line keep-out and
-  shorts on M2 and spacing on M3 (runs/clock_tree.rst).
+  GDS, no hand-off view from a routed block and no whole `signoff run`. Its
+  passes left 20,194, 3,260 and 2,580 violations, mostly end-of-line keep-out
+  on M2 and spacing on M3, and took 34, 47 and 29 minutes on 8 threads
+  (runs/clock_tree.rst). The lane columns are packed close to full, and the
+  global router reserves only the platform's 25% of each layer: spreading
+  those columns and reserving more of M2 and M3 is the next step.
 - Idle power is 16.49% of full load at global routing, against 15%
   (signoff/pending `idle_power`). On the previous clock tree run the tree
   alone took 1.11 mW of the 2.33 mW in idle, and the ungated flops 0.88 mW.
