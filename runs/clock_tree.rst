@@ -173,9 +173,13 @@ an hour on 8 threads:
    * - 2
      - 2,580
      - 29
+   * - 3
+     - 100
+     - 23
 
-The run was still in its fourth pass when this record was written, so it has
-no routed database, DRC count or GDS yet.
+The run was in its fifth pass when this record was written, so it has no
+routed database, DRC count or GDS yet. The last 100 violations are end-of-line
+keep-out and shorts on M2 and spacing on M3.
 
 The picture shows the database at global routing. The lane columns between
 the color and meta macros are packed close to full, while the west strip
