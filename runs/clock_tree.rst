@@ -176,10 +176,14 @@ an hour on 8 threads:
    * - 3
      - 100
      - 23
+   * - 4 to 6
+     - 5, 4, 4
+     - a few minutes each
 
-The run was in its fifth pass when this record was written, so it has no
-routed database, DRC count or GDS yet. The last 100 violations are end-of-line
-keep-out and shorts on M2 and spacing on M3.
+The run was in its eighth pass, with 4 violations left, when this record was
+written, so it has no routed database, DRC count or GDS yet. The 100
+violations after pass 3 were end-of-line keep-out and shorts on M2 and spacing
+on M3.
 
 The picture shows the database at global routing. The lane columns between
 the color and meta macros are packed close to full, while the west strip

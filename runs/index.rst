@@ -295,7 +295,7 @@ Table of runs
      -
    * - :doc:`clock_tree`, ``base`` at 8 threads
      - committed, as ``base`` above
-     - 5_1_grt, detailed routing in its fifth pass
+     - 5_1_grt, detailed routing in its eighth pass
      - 54,944
      - -40.7
      - -0.08
@@ -303,7 +303,7 @@ Table of runs
      - -2.1 at 5_1_grt
      -
      - 0 overflow at 5_1_grt
-     - 100 router violations after pass 3
+     - 4 router violations after pass 6
      -
 
 The figures are copied from each run's own reports and logs. An empty cell

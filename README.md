@@ -67,9 +67,9 @@ Open:
 
 - Detailed routing of the first full pass was still running, so there is no
   GDS, no hand-off view from a routed block and no whole `signoff run`. Its
-  passes left 20,194, 3,260, 2,580 and 100 violations, mostly end-of-line
-  keep-out on M2 and spacing on M3, and took 34, 47, 29 and 23 minutes on 8
-  threads (runs/clock_tree.rst). The lane columns are packed close to full, and the
+  passes left 20,194, 3,260, 2,580, 100, 5, 4 and 4 violations, mostly
+  end-of-line keep-out on M2 and spacing on M3; the first four took 34, 47,
+  29 and 23 minutes on 8 threads (runs/clock_tree.rst). The lane columns are packed close to full, and the
   global router reserves only the platform's 25% of each layer: spreading
   those columns and reserving more of M2 and M3 is the next step.
 - Idle power is 16.49% of full load at global routing, against 15%
