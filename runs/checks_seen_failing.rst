@@ -68,6 +68,15 @@ Project scripts
    * - IR drop, cannot run
      - A gridded database before placement
      - ``ir_drop: FAIL 44439 instance(s) are not placed, so their current has no place``
+   * - IR drop, activity with a bad line
+     - The peak activity with one line cut short
+     - ``ir_drop: FAIL unparsed line in .../bad_line.activity: u_input/some_net 12``
+   * - IR drop, activity of another netlist
+     - The peak activity with a fifth of its nets left out
+     - ``ir_drop: FAIL only 81.2% of the pins have activity from .../bad_partial.activity``
+   * - IR drop, estimate below leakage
+     - ``IR_CELL_MW=0.05`` without activity
+     - ``ir_drop: FAIL leakage alone (0.084 mW) exceeds the 0.05 mW estimate``
    * - Layout picture, cannot run
      - A database before placement
      - ``layout picture: FAIL 45925 instance(s) are not placed``

@@ -163,6 +163,13 @@ python3 tests/power/activity_window.py "$work/runs/to_$idle_start.saif" "$work/r
 python3 tests/power/activity_window.py "$work/runs/to_$peak_start.saif" "$work/runs/to_$peak_end.saif" \
     power_trace/dut "$work/peak.activity" || stop "could not cut the peak window"
 
+# Stop here when only the activity is wanted
+# The IR drop script takes the peak window's activity from this run.
+if [ -n "${POWER_ACTIVITY_ONLY:-}" ]; then
+    echo "idle_power: activity written to $work/peak.activity and $work/idle.activity"
+    exit 0
+fi
+
 # Compute standard-cell power for each window
 power() {
     local label=$1

@@ -1,6 +1,7 @@
 # Static IR drop at peak load
 
 set_thread_count 4
+set started [clock seconds]
 set root [file normalize [file join [file dirname [info script]] ..]]
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) != ""} {
@@ -35,13 +36,10 @@ foreach entry [split $macro_list ,] {
 }
 
 # Set the load and supply
-# The standard-cell estimate is the middle of the expected 30 to 40 mW.
 set load_factor 1.25
 set supply_volts 0.7
-set cell_mw [setting IR_CELL_MW 35.0]
-set database [setting IR_DB [file join $root build/flow/results/asap7/tbu/base/3_place.odb]]
+set database [setting IR_DB [file join $root build/flow/results/asap7/tbu/base/6_final.odb]]
 set report_dir [file normalize [setting IR_REPORT_DIR [file join $root build/pdn/ir]]]
-set activity [setting IR_ACTIVITY ""]
 file mkdir $report_dir
 
 # Read the design
@@ -51,6 +49,9 @@ if {![file exists $database]} {
 puts "ir_drop: reading $database"
 read_db $database
 set block [ord::get_db_block]
+if {$block == "NULL"} {
+  fail "$database holds no block"
+}
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -60,12 +61,33 @@ foreach inst [$block getInsts] {
 if {$unplaced > 0} {
   fail "$unplaced instance(s) are not placed, so their current has no place"
 }
+
+# Read the typical corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*]] {
   read_liberty $file
 }
 foreach macro [dict keys $macro_mw] {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Check the Liberty views
+# Taps, fill and decaps have no signal pins and no view, and draw nothing here.
+set unlinked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [get_lib_cells -quiet */[$master getName]] != ""} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr unlinked
+      break
+    }
+  }
+}
+if {$unlinked > 0} {
+  fail "$unlinked standard cell(s) have no typical Liberty view"
 }
 
 # Set wire resistance
@@ -75,66 +97,179 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Set activity
+# Read the constraints
 set sdc [setting IR_SDC [file join $root constraints tbu.sdc]]
-if {[file exists $sdc]} {
-  read_sdc $sdc
-} elseif {$activity != ""} {
-  fail "activity needs the clocks, and there is no SDC at $sdc"
-} else {
-  create_clock -name estimate -period 909
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
 }
-if {[setting IR_SPEF ""] != ""} {
-  read_spef $::env(IR_SPEF)
+
+# Propagate the clocks through a built tree
+# Once the tree is built, every load of a clock port is a buffer or an
+# inverter. Before that the ports drive the registers directly and the
+# clocks stay ideal.
+set tree_built 1
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net == "NULL"} {
+      fail "no net at clock source [get_full_name $source]"
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree_built 0
+      }
+    }
+  }
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Take the wire loads
+# A routed database is extracted with the platform's rules, and a placed one
+# is estimated from placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  puts "ir_drop: extracting $routed routed nets"
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    fail "extraction: $message"
+  }
+  set wire_model "extracted from $routed routed nets"
 } else {
   estimate_parasitics -placement
+  set wire_model "estimated from placement"
 }
+set wire_model "$wire_model, clocks [expr {$tree_built ? {propagated} : {ideal}}]"
+
+# Annotate the activity
+# The table holds each net's toggles and time high over the peak window of
+# the testbench's peak-load run on this database's own netlist. Its names
+# carry slashes, which the SAIF reader cannot take, so the activity is set net
+# by net against gclk.
+set activity [setting IR_ACTIVITY ""]
 if {$activity != ""} {
-  set scope [setting IR_SCOPE tbu_tb/dut]
-  puts "ir_drop: activity from $activity, scope $scope"
-  if {[string match "*.saif" $activity]} {
-    read_saif -scope $scope $activity
-  } else {
-    read_vcd -scope $scope $activity
+  if {[catch {open $activity} handle]} {
+    fail "cannot read $activity"
   }
-  set cell_model "activity of $activity"
+  puts "ir_drop: activity from $activity"
+  if {[gets $handle header] < 0 || ![regexp {^duration_ps (\d+)$} $header -> duration_ps]
+      || $duration_ps == 0} {
+    fail "$activity does not start with its duration"
+  }
+  set period_ps [expr {[get_property [get_clocks gclk] period] * 1.0}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set listed 0
+  set unknown_nets 0
+  set annotated_pins 0
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]]
+        || ![string is integer -strict [lindex $line 2]]} {
+      fail "unparsed line in $activity: $line"
+    }
+    lassign $line name toggles high_ps
+    incr listed
+    set net [get_nets -quiet $name]
+    if {$net == ""} {
+      incr unknown_nets
+      continue
+    }
+    set toggles_per_cycle [expr {$toggles * $period_ps / $duration_ps}]
+    set duty [expr {double($high_ps) / $duration_ps}]
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] > 0} {
+      set_power_activity -pins $pins -activity $toggles_per_cycle -duty $duty -clock [get_clocks gclk]
+      incr annotated_pins [llength $pins]
+    }
+    set port [get_ports -quiet $name]
+    if {$port != "" && [get_property $port direction] == "input" && [lsearch -exact $clock_ports $name] < 0} {
+      set_power_activity -input_ports $port -activity $toggles_per_cycle -duty $duty -clock [get_clocks gclk]
+    }
+  }
+  close $handle
+
+  # Hold the annotation to most pins
+  # A table from another database's netlist misses many of these names.
+  set all_pins 0
+  foreach inst [get_cells *] {
+    incr all_pins [llength [get_pins -quiet -of_objects $inst]]
+  }
+  set coverage [expr {$all_pins == 0 ? 0.0 : 100.0 * $annotated_pins / $all_pins}]
+  puts [format "ir_drop: %d of %d nets found, %d of %d pins annotated (%.1f%%), window %.1f ns" \
+    [expr {$listed - $unknown_nets}] $listed $annotated_pins $all_pins $coverage [expr {$duration_ps / 1e3}]]
+  if {$coverage < 95.0} {
+    fail [format "only %.1f%% of the pins have activity from $activity" $coverage]
+  }
 } else {
   set_power_activity -global -activity 0.1 -duty 0.5
-  set cell_model "ESTIMATE: internal and leakage power at default activity 0.1, split by instance and scaled to $cell_mw mW"
 }
 
 # Sum standard-cell power
-# Without activity the split leaves out switching power, because before the
-# clock tree and repair the timer puts a whole net's switching power on its
-# driver. The total is scaled to the estimate in either case.
+# Switching power stays with the driver of each net, whose supply pins source
+# that current.
 set scene [sta::cmd_scene]
-set cell_total 0.0
-set cell_power [dict create]
+set leakage_total 0.0
+set dynamic_total 0.0
+set cell_leakage [dict create]
+set cell_dynamic [dict create]
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
   if {[[$db_inst getMaster] isBlock]} {
     continue
   }
   lassign [sta::instance_power $inst $scene] internal switching leakage total
-  set watts [expr {$activity == "" ? $internal + $leakage : $total}]
-  dict set cell_power [$db_inst getName] $watts
-  set cell_total [expr {$cell_total + $watts}]
+  dict set cell_leakage [$db_inst getName] $leakage
+  dict set cell_dynamic [$db_inst getName] [expr {$internal + $switching}]
+  set leakage_total [expr {$leakage_total + $leakage}]
+  set dynamic_total [expr {$dynamic_total + $internal + $switching}]
 }
-if {$cell_total <= 0.0} {
-  fail "standard cells draw no power"
+if {$dynamic_total <= 0.0} {
+  fail "standard cells draw no dynamic power"
 }
-set cell_scale [expr {$activity == "" ? $cell_mw * 1e-3 / $cell_total : 1.0}]
-puts [format "ir_drop: standard cells %.2f mW, scaled by %.3f" [expr {$cell_total * 1e3}] $cell_scale]
+puts [format "ir_drop: standard cells %.3f mW dynamic, %.3f mW leakage" \
+  [expr {$dynamic_total * 1e3}] [expr {$leakage_total * 1e3}]]
 
-# Clear the timer's activity
-# analyze_power_grid adds the timer's own power of each instance to the power
-# given with set_pdnsim_inst_power, so the clocks are deleted and the activity
-# set to zero, and each instance is then given its load less what remains.
-foreach clock [all_clocks] {
-  delete_clock $clock
+# Scale an estimate
+# Without activity, only the dynamic part is scaled to reach the estimate,
+# because leakage does not depend on activity. Scaling a cell's whole power
+# would put tie cells, which have no dynamic power, below their own leakage.
+if {$activity != ""} {
+  set dynamic_scale 1.0
+  set cell_model [format "internal, switching and leakage power from %s (%.1f ns), %.2f mW in all" \
+    $activity [expr {$duration_ps / 1e3}] [expr {($dynamic_total + $leakage_total) * 1e3}]]
+} else {
+  set cell_mw [setting IR_CELL_MW 35.0]
+  set dynamic_scale [expr {($cell_mw * 1e-3 - $leakage_total) / $dynamic_total}]
+  if {$dynamic_scale <= 0.0} {
+    fail [format "leakage alone (%.3f mW) exceeds the %s mW estimate" [expr {$leakage_total * 1e3}] $cell_mw]
+  }
+  puts [format "ir_drop: ESTIMATE, dynamic power scaled by %.3f to %s mW of cells" $dynamic_scale $cell_mw]
+  set cell_model [format "ESTIMATE: leakage as the timer gives it, internal and switching power at the default activity 0.1 scaled by %.3f, %s mW in all" \
+    $dynamic_scale $cell_mw]
 }
-create_clock -name idle -period 909
-set_power_activity -global -activity 0.0 -duty 0.5
+
+# Take out the timer's own power
+# analyze_power_grid adds the timer's power of each instance to the power set
+# with set_pdnsim_inst_power, so each instance is given its load less what the
+# timer counts. The estimate's default activity is cleared first, which leaves
+# leakage. A real activity stays, and only the load factor's share is added.
+if {$activity == ""} {
+  foreach clock [all_clocks] {
+    delete_clock $clock
+  }
+  create_clock -name idle -period 909
+  set_power_activity -global -activity 0.0 -duty 0.5
+}
 set residual [dict create]
 foreach inst [get_cells *] {
   dict set residual [[sta::sta_to_db_inst $inst] getName] [lindex [sta::instance_power $inst $scene] 3]
@@ -154,8 +289,8 @@ foreach inst [$block getInsts] {
     }
     set watts [expr {[dict get $macro_mw [$master getName]] * 1e-3}]
     incr macro_count
-  } elseif {[dict exists $cell_power $name]} {
-    set watts [expr {[dict get $cell_power $name] * $cell_scale}]
+  } elseif {[dict exists $cell_leakage $name]} {
+    set watts [expr {[dict get $cell_leakage $name] + [dict get $cell_dynamic $name] * $dynamic_scale}]
   } else {
     incr missing
     continue
@@ -177,7 +312,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$short > 0} {
-  fail "$short instance(s) leak more than their load"
+  fail "$short instance(s) draw more in the timer than their load"
 }
 if {$missing > 0} {
   fail "$missing instance(s) have no power from the timer"
@@ -241,6 +376,11 @@ foreach {net volts} [list VDD $supply_volts VDD_MSAA $supply_volts VSS 0.0] {
 }
 
 # Write the report
+if {$tree_built} {
+  set clock_note "Each buffer of the clock tree carries the switching power of the net it drives."
+} else {
+  set clock_note "Without a clock tree each clock gate carries the switching power of its whole gated net, and the nets of the clock ports draw nothing."
+}
 set macro_text {}
 dict for {name value} $macro_mw {
   lappend macro_text "$name $value mW"
@@ -255,11 +395,13 @@ set report [list \
   "Current model:" \
   "  Each instance draws its power divided by the supply as a constant current at its supply pins." \
   "  Macros: $macro_count, each at its figure in the limits ($macro_text)." \
-  "  Standard cells: $cell_model." \
+  "  Standard cells: $cell_model, at the typical corner." \
   "  Every figure is then multiplied by $load_factor." \
+  "  Wire loads: $wire_model." \
   "  Bumps are ideal sources at the rail's voltage on the M9 pins under each footprint." \
-  "Not modelled: package and bump resistance, dynamic drop and decoupling, current density," \
-  "  temperature, and the macros' internal grids." \
+  "  $clock_note" \
+  "Not modelled: package and bump resistance, dynamic drop and decoupling, glitches, current" \
+  "  density, temperature, and the macros' internal grids." \
   "" \
   "Rail      Bumps  Load(mW) Load(mA) Drop(mV) Drop(%) Result  Worst pin"]
 set report [concat $report $rows]
@@ -267,7 +409,7 @@ set handle [open $report_dir/ir_drop.rpt w]
 puts $handle [join $report \n]
 close $handle
 puts [join $report \n]
-puts "ir_drop: report in $report_dir/ir_drop.rpt"
+puts "ir_drop: report in $report_dir/ir_drop.rpt, [expr {[clock seconds] - $started}] s"
 if {$failed} {
   puts "ir_drop: FAIL drop above $limit_pct %"
   exit 1

@@ -31,7 +31,7 @@ step() {
 step command bash -c 'signoff run signoff/tbu.toml --out build/signoff/tbu | tee build/signoff/logs/verdict.log; tail -n 1 build/signoff/logs/verdict.log | grep -q "^SIGNOFF PASS"'
 
 # Run the project's own checks on the final database
-for check in scan-shift reset-sim domain-off slvt ir-drop idle-power; do
+for check in scan-shift reset-sim domain-off slvt idle-power ir-drop; do
     step "$check" make --no-print-directory "$check"
 done
 
