@@ -950,6 +950,24 @@ module tbu_tb;
       fail($sformatf("resolved flush with 96 extended quads takes %0d cycles, above %0d", last_flush_cycles(), 256 + 96));
     check_registers("after the resolved overflow tile");
 
+    // Give every other quad one extended pixel, which the flush must read ahead
+    note("phase: resolved tile with one extended pixel a quad");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    for (int q = 0; q < QUADS; q += 2)
+      stimulus.quad(8'(q), stimulus.layer_colors(q, 8), 16'h1 << (4 * (q / 2 % 4)));
+    for (int q = 0; q < QUADS; q += 2)
+      stimulus.quad(8'(q), stimulus.layer_colors(q, 9), 16'h2 << (4 * (q / 2 % 4)));
+    stimulus.close();
+    wait_idle("read-ahead tile");
+    note($sformatf("flush with 128 quads of one extended pixel took %0d cycles", last_flush_cycles()));
+
+    // Hold a quad whose entries were all read ahead to one cycle
+    if (model.resolve_lanes == 4 && last_flush_cycles() > 256)
+      fail($sformatf("resolved flush with one extended pixel a quad takes %0d cycles, above 256", last_flush_cycles()));
+    check_registers("after the read-ahead tile");
+
     note("phase: single-sample tile uses no entry");
     set = stimulus.random_set(1'b0, 1'b0);
     apply_set(set);
