@@ -11,10 +11,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = build/flow/results/asap7/tbu/$(FLOW_VARIANT)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=build/flow \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES)
+ECO_RESULTS = build/flow/results/asap7/tbu/eco
 SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes synth floorplan global-place \
-	place cts global-route route final signoff early check-floorplan own-checks scan-shift reset-sim \
+	place cts global-route route final eco signoff early check-floorplan own-checks scan-shift reset-sim \
 	domain-off slvt ir-drop idle-power handoff clean
 
 all: global-place
@@ -65,6 +71,15 @@ route:
 final:
 	$(ORFS) finish
 
+# Timing ECO on the routed block, then its finish stage and GDS
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_swaps.tcl flow/eco.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 early: global-place
 	bash scripts/early.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -72,32 +87,38 @@ check-floorplan: global-place
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Own checks on the final database
-own-checks: scan-shift reset-sim domain-off slvt ir-drop idle-power
+own-checks: scan-shift reset-sim domain-off slvt idle-power ir-drop
 
-scan-shift: final
-	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.odb
+# The ECO changes no logic, so the chains and the synthesis checkpoint are
+# those of the flow run that it starts from.
+scan-shift: eco
+	bash scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.odb \
+		build/flow/reports/asap7/tbu/$(FLOW_VARIANT)/scan_chains.rpt
 
-reset-sim: final
-	bash scripts/reset_xsim.sh $(FLOW_RESULTS)/6_final.odb
+reset-sim: eco
+	bash scripts/reset_xsim.sh $(ECO_RESULTS)/6_final.odb
 
-domain-off: final
-	bash scripts/domain_off_sim.sh $(FLOW_RESULTS)/6_final.odb
+domain-off: eco
+	bash scripts/domain_off_sim.sh $(ECO_RESULTS)/6_final.odb \
+		$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-slvt: final
-	SLVT_DESIGN=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash scripts/slvt_share.tcl
+slvt: eco
+	SLVT_DESIGN=$(ECO_RESULTS)/6_final.odb openroad -exit -no_splash scripts/slvt_share.tcl
 
-ir-drop: final
-	IR_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash -threads 4 scripts/ir_drop.tcl
+ir-drop: eco
+	POWER_ACTIVITY_ONLY=1 bash scripts/idle_power.sh -o build/sims/ir_activity $(ECO_RESULTS)/6_final.odb
+	IR_DB=$(ECO_RESULTS)/6_final.odb IR_ACTIVITY=build/sims/ir_activity/peak.activity \
+		openroad -exit -no_splash -threads 4 scripts/ir_drop.tcl
 
-idle-power: final
-	bash scripts/idle_power.sh $(FLOW_RESULTS)/6_final.odb
+idle-power: eco
+	bash scripts/idle_power.sh $(ECO_RESULTS)/6_final.odb
 
 # Hand-off views
-handoff: final
-	bash scripts/handoff.sh --results $(FLOW_RESULTS)
+handoff: eco
+	bash scripts/handoff.sh --results $(ECO_RESULTS)
 
 # Sign-off
-signoff: final
+signoff: eco
 	bash scripts/signoff.sh
 
 clean:

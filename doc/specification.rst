@@ -1171,6 +1171,30 @@ each carries about 15 mA. The grid carries about 4 W/mm\ :sup:`2`. The site
 assignment, the strap pitch on M8 and M9 and the feed points are set from an IR
 analysis of the first floorplan, for VDD, VDD_MSAA and VSS.
 
+Routing and timing ECO
+----------------------
+
+Signals are routed on M2 to M7, and the clock nets on M4 to M7. The stock
+repair after global routing is skipped, since it stalled in the router's pin
+access. Setup and hold are repaired after the tree, and the routed block is
+then extracted and corrected by an ECO stage (``make eco``) into flow variant
+``eco``.
+
+The ECO changes only the threshold voltage of cells. ASAP7 draws the LVT, RVT
+and SLVT flavors of a cell with the same outline and pins, so every routed wire
+stays valid and only the GDS is written again. ``flow/eco_swaps.tcl`` reads
+the routed block with its extracted parasitics at both corners and lets the
+repair choose the swaps on the failing setup paths, with a margin of 10 ps.
+The repair drops the wires of every net that it touches, so
+``flow/eco.tcl`` applies the chosen swaps to a fresh copy of the routed
+block, checks that each swap keeps the cell's outline and pins and that every
+net keeps its wires, and writes the database for the finish stage.
+
+An ECO that adds cells (hold or delay buffers, slew repair, a split clock
+leaf) needs detailed routing again. On this block such a run stopped after 75
+minutes with DRT-1231, a pin with no access point, on a net that the ECO had
+not touched.
+
 Timing budgets
 --------------
 

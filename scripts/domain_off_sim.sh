@@ -222,7 +222,7 @@ if [[ "$source_rtl" == *.rtlil ]]; then
 elif [ -d "$source_rtl" ]; then
     read_sources="read_liberty -lib $(ls "$library_dir"/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib) $(ls "$library_dir"/asap7sc7p5t_SIMPLE_RVT_TT_nldm_*.lib.gz)
         read_verilog -lib memory/fakeram_256x64.v memory/fakeram7_256x32.v memory/fakeram7_128x64.v
-        read_slang -D SYNTHESIS --ignore-assertions --top tbu $(ls "$source_rtl"/*.sv | tr '\n' ' ')"
+        read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top tbu $(ls "$source_rtl"/*.sv | tr '\n' ' ')"
 else
     stop "$source_rtl is neither a checkpoint nor a directory of sources"
 fi

@@ -5,10 +5,11 @@ design = "design.json"
 # times its default time.
 patience = 3
 
+# The routed block after its timing ECO (make eco)
 [files]
 synth = "build/flow/results/asap7/tbu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tbu/base/6_final.odb"
-gds = "build/flow/results/asap7/tbu/base/6_final.gds"
+odb = "build/flow/results/asap7/tbu/eco/6_final.odb"
+gds = "build/flow/results/asap7/tbu/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
