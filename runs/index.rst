@@ -3,9 +3,10 @@ Runs
 
 Afton-TBU is taken through OpenROAD-flow-scripts with the project's own hooks
 for synthesis, floorplan, power grid, scan and placement. This page lists the
-runs of that flow so far, one row a run, from the first synthesis to the latest
-detailed placement. Every run used 4 threads, the slow corner and the func
-constraints with ideal clocks. The RTL changed while the runs were made, so each
+runs of that flow so far, one row a run, from the first synthesis to the routed
+block and its ECO. The runs up to the fence step used 4 threads, the slow corner
+and the func constraints with ideal clocks, and the later ones 8 threads and
+both corners. The RTL changed while the runs were made, so each
 row names the RTL that it synthesized. R, the number of resolve lanes, is 4
 unless the row says otherwise. Every run but the one with the official flow
 files read a working copy of the constraints, which also gives ``grst_n`` and
@@ -295,7 +296,7 @@ Table of runs
      -
    * - :doc:`clock_tree`, ``base`` at 8 threads
      - committed, as ``base`` above
-     - 5_1_grt, detailed routing in its eighth pass
+     - 6_final, GDS (:doc:`routed_block`)
      - 54,944
      - -40.7
      - -0.08
@@ -303,7 +304,31 @@ Table of runs
      - -2.1 at 5_1_grt
      -
      - 0 overflow at 5_1_grt
-     - 4 router violations after pass 6
+     - 0 router violations; sign-off DRC and LVS pass
+     -
+   * - :doc:`routed_block`, first ECO with buffers
+     - committed, as ``base`` above
+     - stopped in detailed routing (DRT-1231)
+     - 54,944
+     -
+     -
+     -
+     -
+     -
+     -
+     - 510 after the second pass
+     -
+   * - :doc:`routed_block`, ``eco``
+     - committed, as ``base`` above
+     - 6_final, GDS, whole sign-off
+     - 54,944
+     -
+     -
+     -
+     - +0.06 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off DRC and LVS pass
      -
 
 The figures are copied from each run's own reports and logs. An empty cell
@@ -328,7 +353,7 @@ by a later run.
    * - Congested tiles
      - Share of routing tiles that the placer's congestion estimate shows as overflowed, at its last routability pass
    * - DRC
-     - No run has been routed yet, so there is no DRC count
+     - Violations left by the detailed router, and the sign-off DRC and LVS of the routed runs. Their sign-off timing is in the record of the routed block
    * - Area
      - Chip area of the synthesis report, macros included
 
@@ -362,5 +387,6 @@ own.
    official_files
    fence_step
    clock_tree
+   routed_block
    power_grid
    checks_seen_failing

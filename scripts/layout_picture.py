@@ -46,6 +46,7 @@ if outline_layer is None:
     fail("the LEF and DEF gave no OUTLINE layer")
 classes = {"cells": [], "msaa": [], "taps": [], "macros": []}
 empty = []
+fill = 0
 for inst in top.each_inst():
     name = inst.property("name")
     if name is None:
@@ -53,6 +54,10 @@ for inst in top.each_inst():
     box = inst.cell.bbox(outline_layer).transformed(inst.trans)
     if box.empty():
         empty.append(inst.cell.name)
+        continue
+    # Leave out fill and decaps, which would cover the routed rows
+    if inst.cell.name.startswith(("FILLER", "DECAP")):
+        fill += 1
         continue
     # Treat a master wider and taller than 5 um as a macro
     if box.width() > 5000 and box.height() > 5000:
@@ -68,7 +73,7 @@ if empty:
 if not classes["macros"] or not classes["msaa"] or not classes["cells"]:
     fail("no macros, no u_msaa cells or no other cells in the placement")
 say(f"{len(classes['cells'])} always-on cells, {len(classes['msaa'])} u_msaa cells, "
-    f"{len(classes['taps'])} taps, {len(classes['macros'])} macros")
+    f"{len(classes['taps'])} taps, {len(classes['macros'])} macros, {fill} fill and decap cells left out")
 
 # Find the region, the outline and the signal pins
 def shapes_on(name):
