@@ -77,6 +77,18 @@ Project scripts
    * - IR drop, estimate below leakage
      - ``IR_CELL_MW=0.05`` without activity
      - ``ir_drop: FAIL leakage alone (0.084 mW) exceeds the 0.05 mW estimate``
+   * - SLVT share limit
+     - ``eco/6_final.odb`` with ``SLVT_LIMIT_PCT=10``
+     - ``slvt_share: FAIL SLVT share 16.65% is above 10%``
+   * - Idle power, cannot run
+     - A database that does not exist
+     - ``idle_power: FAIL database .../no_such.odb is missing or empty``
+   * - Idle power limit
+     - ``eco/6_final.odb`` itself, against 15%
+     - ``FAIL idle standard-cell power within 15% of full load`` (17.65%)
+   * - ECO wire check
+     - Threshold-voltage swaps made by the repair in the same session, which drops the wires of the nets it touches
+     - ``Error: eco.tcl, 79 eco: 202 nets lost their wires``
    * - Layout picture, cannot run
      - A database before placement
      - ``layout picture: FAIL 45925 instance(s) are not placed``
