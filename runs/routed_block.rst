@@ -138,6 +138,9 @@ Sign-off after the ECO
 ``SIGNOFF FAIL tbu (not signed off): 25 passed; failed: slack, clocks,
 electrical``. Setup now passes in every mode at every corner. The three
 checks that fail wait for an ECO that routes, and stand in signoff/pending.
+A second whole run with those rows, without ``--record``, ended in
+``SIGNOFF OPEN tbu (not signed off): 26 passed; open: slack, clocks,
+electrical``, its figures within 2% of the recorded ones.
 
 .. list-table::
    :header-rows: 1

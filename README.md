@@ -22,7 +22,9 @@ flow added there, which are on VDD_MSAA too.
 The block is **not signed off**. The whole `signoff run` on the routed block
 ends in SIGNOFF FAIL on three checks: `slack` (removal in scan shift),
 `clocks` (clock slew) and `electrical` (data slew). Every other check passes,
-DRC and LVS included. The own checks pass except idle power. Figures come
+DRC and LVS included. With those three in signoff/pending, a second whole
+run ends in SIGNOFF OPEN (26 passed, the record check included). The own
+checks pass except idle power. Figures come
 from flow run `base` (8 threads, flow of commit `5cab47b`) and its ECO,
 flow variant `eco` (ECO scripts of commit `30fa6ec`), and from the whole
 `signoff run signoff/tbu.toml --record` on `eco/6_final.odb` and
