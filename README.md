@@ -136,8 +136,8 @@ Open, each with its figure in signoff/pending where it is a miss:
 - Detailed routing takes 2 h 33 min on 8 threads, most of it in the first
   four passes on M2 and M3, where the lane columns are packed close to full.
 - Each call of `make final`, and so of every target after it, merges the
-  base GDS again (about a minute), though nothing before it changed. The
-  cause has not been traced.
+  base GDS again (about a minute), though nothing before it changed, because
+  the stock flow's merged GDS depends on its phony `check-klayout` target.
 - The timing models of the hand-off carry no derate, because the model writer
   ignores it (doc/integration.rst).
 - The SRAM views are typical only, so every figure that involves them is an
