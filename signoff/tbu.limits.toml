@@ -100,3 +100,8 @@ max = 1024
 figure = "bench_resolve_lanes"
 min = 2
 max = 4
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1, die 114.156 x 181.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 20713
