@@ -62,10 +62,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
 
-# Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, while the tree is routed on M4
-# to M7, whose middle layer has 19.
-set_wire_rc -clock -layer M5
+# Estimate wires as the routed block extracts them
+# The platform's estimate read the first routed block's worst setup paths
+# 60 ps optimistic, most of it from via resistance that a per-layer value
+# leaves out.
+source $::env(TBU_HOME)/flow/wire_rc.tcl
 
 # Lift the region for the tree builder
 # The tree builder places buffers without regard to the region, and the

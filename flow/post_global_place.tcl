@@ -5,6 +5,7 @@
 # wrong side of the region edge are moved across it before the timing is
 # measured.
 source $::env(TBU_HOME)/flow/region_cells.tcl
+source $::env(TBU_HOME)/flow/wire_rc.tcl
 estimate_parasitics -placement
 
 source $::env(TBU_HOME)/flow/place_report.tcl

@@ -195,13 +195,11 @@ if {$spef != ""} {
   }
   set wire_model "SPEF [file tail $spef]"
 } else {
-  # Estimate clock wires on M5 as the flow does
-  # The platform's clock estimate is 51 ohm/um, while the tree is routed on
-  # M4 to M7, whose middle layer has 19.
+  # Estimate wires as the flow does
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source [file join $root flow wire_rc.tcl]
   estimate_parasitics -placement
-  set wire_model "estimated from placement, clock wires as M5"
+  set wire_model "estimated from placement with the flow's fitted wire values"
 }
 
 # Read the constraints
