@@ -388,5 +388,6 @@ own.
    fence_step
    clock_tree
    routed_block
+   eco_route_stop
    power_grid
    checks_seen_failing
