@@ -77,6 +77,18 @@ Project scripts
    * - IR drop, estimate below leakage
      - ``IR_CELL_MW=0.05`` without activity
      - ``ir_drop: FAIL leakage alone (0.084 mW) exceeds the 0.05 mW estimate``
+   * - IR drop limit, macros at Liberty power plus their figure
+     - ``eco/6_final.odb`` with ``IR_LOAD_FACTOR=2.5``
+     - ``ir_drop: FAIL drop above 3 %`` (2.98 %, 2.06 % and 3.78 %)
+   * - IR drop, cannot run
+     - A database that does not exist
+     - ``ir_drop: FAIL no database build/base/no_such.odb``
+   * - IR drop, activity missing
+     - An activity file that does not exist
+     - ``ir_drop: FAIL cannot read build/no_such.activity``
+   * - IR drop, load factor
+     - ``IR_LOAD_FACTOR=abc``
+     - ``ir_drop: FAIL load factor 'abc' is not a positive number``
    * - SLVT share limit
      - ``eco/6_final.odb`` with ``SLVT_LIMIT_PCT=10``
      - ``slvt_share: FAIL SLVT share 16.65% is above 10%``

@@ -389,4 +389,5 @@ own.
    clock_tree
    routed_block
    power_grid
+   ir_drop_model
    checks_seen_failing

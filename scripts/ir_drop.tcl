@@ -36,7 +36,10 @@ foreach entry [split $macro_list ,] {
 }
 
 # Set the load and supply
-set load_factor 1.25
+set load_factor [setting IR_LOAD_FACTOR 1.25]
+if {![string is double -strict $load_factor] || $load_factor <= 0.0} {
+  fail "load factor '$load_factor' is not a positive number"
+}
 set supply_volts 0.7
 set database [setting IR_DB [file join $root build/flow/results/asap7/tbu/base/6_final.odb]]
 set report_dir [file normalize [setting IR_REPORT_DIR [file join $root build/pdn/ir]]]
@@ -91,11 +94,19 @@ if {$unlinked > 0} {
 }
 
 # Set wire resistance
-# The platform gives M8 and M9 no resistance, so they take the extraction
-# rules' values here.
+# The platform gives M8 and M9 no resistance. Sign-off solves them with the
+# sheet resistance of M7 and ignores set_layer_rc, so the grid takes M7's
+# value here too. The extraction rules' 0.336 and 0.356 ohm/sq read about
+# 7% lower on VDD and VSS.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set tech [ord::get_db_tech]
+set sheet_ohms [[$tech findLayer M7] getResistance]
+if {$sheet_ohms <= 0.0} {
+  fail "M7 has no resistance after $platform/setRC.tcl"
+}
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance $sheet_ohms
+}
 
 # Read the constraints
 set sdc [setting IR_SDC [file join $root constraints tbu.sdc]]
@@ -222,12 +233,14 @@ set leakage_total 0.0
 set dynamic_total 0.0
 set cell_leakage [dict create]
 set cell_dynamic [dict create]
+set macro_liberty [dict create]
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
   if {[[$db_inst getMaster] isBlock]} {
+    dict set macro_liberty [$db_inst getName] $total
     continue
   }
-  lassign [sta::instance_power $inst $scene] internal switching leakage total
   dict set cell_leakage [$db_inst getName] $leakage
   dict set cell_dynamic [$db_inst getName] [expr {$internal + $switching}]
   set leakage_total [expr {$leakage_total + $leakage}]
@@ -238,6 +251,11 @@ if {$dynamic_total <= 0.0} {
 }
 puts [format "ir_drop: standard cells %.3f mW dynamic, %.3f mW leakage" \
   [expr {$dynamic_total * 1e3}] [expr {$leakage_total * 1e3}]]
+set liberty_mw 0.0
+dict for {name watts} $macro_liberty {
+  set liberty_mw [expr {$liberty_mw + $watts * 1e3}]
+}
+puts [format "ir_drop: macros %.3f mW from Liberty" $liberty_mw]
 
 # Scale an estimate
 # Without activity, only the dynamic part is scaled to reach the estimate,
@@ -276,6 +294,8 @@ foreach inst [get_cells *] {
 }
 
 # Load every instance
+# A macro draws its Liberty power and its figure in the limits on top, which
+# is how sign-off reads macro_mw.
 set rail_mw [dict create VDD 0.0 VDD_MSAA 0.0 VSS 0.0]
 set macro_count 0
 set missing 0
@@ -287,7 +307,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $macro_mw [$master getName]]} {
       fail "no power given for macro [$master getName]"
     }
-    set watts [expr {[dict get $macro_mw [$master getName]] * 1e-3}]
+    set watts [expr {[dict get $macro_liberty $name] + [dict get $macro_mw [$master getName]] * 1e-3}]
     incr macro_count
   } elseif {[dict exists $cell_leakage $name]} {
     set watts [expr {[dict get $cell_leakage $name] + [dict get $cell_dynamic $name] * $dynamic_scale}]
@@ -297,9 +317,10 @@ foreach inst [$block getInsts] {
   }
   set watts [expr {$watts * $load_factor}]
   set timer_watts [expr {[dict exists $residual $name] ? [dict get $residual $name] : 0.0}]
+  # Allow for the timer's single-precision total at a load factor of 1.
   if {$watts > $timer_watts} {
     set_pdnsim_inst_power -inst $name -power [expr {$watts - $timer_watts}]
-  } elseif {$watts < $timer_watts} {
+  } elseif {$watts < $timer_watts * (1.0 - 1e-6)} {
     incr short
   }
   foreach iterm [$inst getITerms] {
@@ -394,10 +415,12 @@ set report [list \
   "" \
   "Current model:" \
   "  Each instance draws its power divided by the supply as a constant current at its supply pins." \
-  "  Macros: $macro_count, each at its figure in the limits ($macro_text)." \
+  [format "  Macros: %d, each at its Liberty power (%.2f mW in all) plus its figure in the limits (%s)." \
+    $macro_count $liberty_mw $macro_text] \
   "  Standard cells: $cell_model, at the typical corner." \
   "  Every figure is then multiplied by $load_factor." \
   "  Wire loads: $wire_model." \
+  [format "  Grid: the platform's resistances, with M8 and M9 at M7's %.3f ohm/sq." $sheet_ohms] \
   "  Bumps are ideal sources at the rail's voltage on the M9 pins under each footprint." \
   "  $clock_note" \
   "Not modelled: package and bump resistance, dynamic drop and decoupling, glitches, current" \

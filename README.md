@@ -44,7 +44,7 @@ power rest on the macros' typical views and are estimates.
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | `signoff` routing, drc, lvs |
 | Placed cells | about 48,000 | 54,944 plus 5,545 taps and 10 macros, of which 6,576 are hold buffers on the scan chains (see Open) | flow run `base` |
 | Starting utilization, outline | 54%, 1.6:1 | 54.0%, core 111.996 x 179.280 um, die 114.156 x 181.440 um (20,712.5 um2); 62.3% routed | flow run `base` |
-| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 0.89% VDD, 0.52% VDD_MSAA, 0.97% VSS | scripts/ir_drop.tcl on `eco/6_final.odb` |
+| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (1.19%, 0.83%, 1.51% at 1.0 x) | scripts/ir_drop.tcl on `eco/6_final.odb` |
 | Static IR drop at peak (sign-off) | 3% | 1.18% VDD, 0.82% VDD_MSAA, 1.50% VSS at 80.96 mW | `signoff` ir |
 | SLVT share | at most 28% | 16.65% (9,148 of 54,944 cells) | scripts/slvt_share.tcl on `eco/6_final.odb` |
 | Idle standard-cell power | at most 15% of full load | **17.65%** (2.148 of 12.167 mW), typical corner, zero-delay activity: a miss | scripts/idle_power.sh on `eco/6_final.odb` |
