@@ -390,4 +390,5 @@ own.
    routed_block
    eco_route_stop
    power_grid
+   ir_drop_model
    checks_seen_failing
