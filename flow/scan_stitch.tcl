@@ -21,9 +21,12 @@ if { $scan_enable == "NULL" } {
   error "scan stitch: port scan_en has no net"
 }
 
-# Trace each scan flop to its clock port and domain
+# Trace each scan flop to its clock port, root gate and domain
 # The trace passes clock gates and buffers only. An inverter would turn the
-# flop into a falling-edge stage, which the chains do not allow.
+# flop into a falling-edge stage, which the chains do not allow. The root
+# gate names the flop's branch of the clock tree. Branches differ in
+# insertion delay, so a chain that stays on one branch needs no hold
+# buffers for skew.
 set groups [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -38,6 +41,7 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set clock ""
+  set branch ungated
   while { $clock == "" } {
     if { $net == "NULL" } {
       error "scan stitch: the clock of [$inst getName] is not connected"
@@ -54,6 +58,9 @@ foreach inst [$block getInsts] {
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
     if { [string match ICG* $driver_master] } {
+      if { [regexp {^u_gate_(merge|flush|msaa)[/.]u_cell$} [$driver_inst getName] -> gate] } {
+        set branch $gate
+      }
       set net [[$driver_inst findITerm CLK] getNet]
     } elseif { [string match BUF* $driver_master] } {
       set net [[$driver_inst findITerm A] getNet]
@@ -72,21 +79,25 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  dict lappend groups "$clock $domain" [list $inst $x $y]
+  if { $clock == "hclk" } {
+    set branch hclk
+  }
+  dict lappend groups "$clock $domain $branch" [list $inst $x $y]
 }
 if { [dict size $groups] == 0 } {
   error "scan stitch: no scan flop found"
 }
 
 # Share the chains out between the groups
-# Each group gets one chain, and each further chain goes to the group with
+# A group is one clock, one power domain and one branch of the tree. Each
+# group gets one chain, and each further chain goes to the group with
 # the longest chains, which keeps the longest chain as short as it can be.
 set shares [dict create]
 foreach group [dict keys $groups] {
   dict set shares $group 1
 }
 if { [dict size $shares] > $chain_count } {
-  error "scan stitch: [dict size $shares] clock and power groups need more than $chain_count chains"
+  error "scan stitch: [dict size $shares] clock, branch and power groups need more than $chain_count chains"
 }
 for { set spare [expr { $chain_count - [dict size $shares] }] } { $spare > 0 } { incr spare -1 } {
   set longest ""
@@ -230,7 +241,7 @@ set report {}
 set order {}
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   lassign [lindex $chains $chain] group flops
-  lassign $group clock domain
+  lassign $group clock domain branch
   set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if { $link == "NULL" } {
     set link [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -299,7 +310,7 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
 
   set length [llength $flops]
   set polarity [expr { $length % 2 ? "inverted" : "true" }]
-  lappend report [format "%-6d %-6s %-9s %7d  %-9s %s  %s" $chain $clock $domain $length $polarity \
+  lappend report [format "%-6d %-6s %-9s %-8s %7d  %-9s %s  %s" $chain $clock $domain $branch $length $polarity \
     [[lindex $flops 0] getName] [$last getName]]
 }
 
@@ -329,7 +340,7 @@ foreach inst [$block getInsts] {
 # Write the chain report
 set report_file $::env(REPORTS_DIR)/scan_chains.rpt
 set stream [open $report_file w]
-puts $stream [format "%-6s %-6s %-9s %7s  %-9s %s  %s" chain clock domain length scan_out first_flop last_flop]
+puts $stream [format "%-6s %-6s %-9s %-8s %7s  %-9s %s  %s" chain clock domain branch length scan_out first_flop last_flop]
 puts $stream [join $report \n]
 close $stream
 set stream [open $::env(REPORTS_DIR)/scan_order.txt w]

@@ -109,7 +109,7 @@ sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$output/netlist.v" > "$ou
 # Every line but the heading must be a chain, numbered from 0 in order.
 if ! awk -v table="$output/chains.mem" '
     NR == 1 {
-        if ($1 != "chain" || $4 != "length" || $5 != "scan_out") {
+        if ($1 != "chain" || $4 != "branch" || $5 != "length" || $6 != "scan_out") {
             print "unexpected heading: " $0
             bad = 1
             exit 1
@@ -118,13 +118,13 @@ if ! awk -v table="$output/chains.mem" '
     }
     NF == 0 { next }
     {
-        if (NF != 7 || $1 !~ /^[0-9]+$/ || $1 != count || $4 !~ /^[0-9]+$/ || $4 == 0 \
-                || ($5 != "inverted" && $5 != "true")) {
+        if (NF != 8 || $1 !~ /^[0-9]+$/ || $1 != count || $5 !~ /^[0-9]+$/ || $5 == 0 \
+                || ($6 != "inverted" && $6 != "true")) {
             print "unparsed line " NR ": " $0
             bad = 1
             exit 1
         }
-        printf "%x %x\n", $4, ($5 == "inverted") > table
+        printf "%x %x\n", $5, ($6 == "inverted") > table
         count++
     }
     END {
@@ -190,7 +190,7 @@ failed=$(grep -c '^FAIL' "$output/shift.log")
 # Catch a broken chain
 # A copy ties the scan input of the first flop of chain 0 low, so that chain
 # must fail and every other chain must still pass.
-first_flop=$(awk 'NR == 2 { print $6 }' "$chain_report")
+first_flop=$(awk 'NR == 2 { print $7 }' "$chain_report")
 if ! python3 - "$output/netlist_rvt.v" "$output/broken_chain.v" "$first_flop" <<'EOF'
 import re
 import sys
