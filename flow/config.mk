@@ -98,25 +98,39 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {50 30}
 # The hold margin covers the few picoseconds by which the top's flat timing
 # reads hold inside a block worse than the block alone.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The fitted wire estimate (flow/wire_rc.tcl) still reads the worst routed
+# paths about 24 ps optimistic, so setup is repaired with that margin.
+export SETUP_SLACK_MARGIN = 25
 
 # Clock tree
 # The stock repair after the tree times with the constraints read before it,
 # so the project's own step reads them again and repairs (flow/post_cts.tcl).
 export TBU_SDC = $(TBU_HOME)/constraints/tbu.sdc
-# BUFx12 in place of the stock BUFx24 halves the tree's buffer area, which
-# toggles in idle too.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The first tree was built from BUFx12 alone, with clusters sized by the
+# buffer's load limit. Clusters of at most 20 registers within 30 um, three
+# buffer sizes and levels balanced across the clock gates gave the same
+# insertion (417 ps against 412 at the slow corner, run exp1) and 6 ps less
+# skew. Registers far from their driver and the SRAM clock pins are dealt
+# with after the tree (flow/post_cts.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 30
+# The database right after the tree is kept to measure how far the repair
+# and legalization that follow move the registers.
+export CTS_SNAPSHOTS = 1
 export PRE_CTS_TCL = $(TBU_HOME)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(TBU_HOME)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
-export POST_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/supply_connect.tcl
-# The stock repair after global routing spent over 20 minutes on one thread
-# updating pin access for the cells that it moved. Repair is done after the
-# tree and, where still needed, by ECO on the routed database.
+# The stock repair after global routing legalizes without the switched
+# region, so the project's own step repairs and legalizes instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/post_global_route.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Finishing
 # The final report's drop analysis covers both supplies.

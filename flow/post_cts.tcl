@@ -69,10 +69,30 @@ foreach entry $::sram_clock_pins {
   if { $best == "" } {
     error "clock tree: no leaf buffer on $net_name for $inst_name"
   }
-  set leaf_net [[$best getFirstOutput] getNet]
+  # Drive the macro from a copy of that leaf buffer, fed from the same
+  # parent net and placed at the pin. Hung on the leaf itself, the macro's
+  # clock pin raised the slew at the leaf's 20 registers to 79 ps at the
+  # slow corner.
+  set input NULL
+  foreach leaf_pin [$best getITerms] {
+    if { [$leaf_pin isInputSignal] && [$leaf_pin getNet] != "NULL" } {
+      set input $leaf_pin
+    }
+  }
+  set name "clkbuf_sram_[string map {/ _ . _} $inst_name]"
+  set copy [odb::dbInst_create $block [$best getMaster] $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy getFirstOutput] connect $leaf_net
   $iterm connect $leaf_net
-  puts [format "clock tree: %s clk on %s, %.1f um from its driver" \
-    $inst_name [$leaf_net getName] [expr { double($best_distance) / $dbu }]]
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  if { [$best getGroup] != "NULL" } {
+    [$best getGroup] addInst $copy
+  }
+  puts [format "clock tree: %s clk on %s, a copy of %s, %.1f um from that leaf" \
+    $inst_name [$copy getName] [$best getName] [expr { double($best_distance) / $dbu }]]
 }
 
 # Make the region again and keep the switched domain's tree inside it
@@ -115,6 +135,79 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: $joined dummy loads joined group MSAA"
+
+# Give far registers a copy of their clock driver
+# The tree builder lets the last buffers of its H-trees drive registers
+# directly, and in the first routed block 680 registers lay more than 20 um
+# from their driver, up to 95 um, which broke the clock slew limit at the
+# typical corner. The far registers of each driver are taken in groups by
+# direction, and each group gets a copy of the driver at its median,
+# driven from the same parent net, so that it keeps the depth of the tree.
+set leaf_radius [expr { round(15.0 * $dbu) }]
+proc median { values } {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
+}
+set copies 0
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]] || ![string match clk* [$inst getName]] } {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      set input $iterm
+    }
+  }
+  if { $input == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set far [dict create]
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if { ![regexp {^(DFF|SDF)} [[$load getMaster] getName]] } {
+      continue
+    }
+    lassign [$load getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_radius } {
+      continue
+    }
+    set side "[expr { $x < $driver_x ? {w} : {e} }][expr { $y < $driver_y ? {s} : {n} }]"
+    dict lappend far $side [list $iterm $x $y]
+  }
+  dict for {side loads} $far {
+    set name "[$inst getName]_$side"
+    regsub -all {[\\/]} $name _ name
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy getFirstOutput] connect $net
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    $copy setLocation [median [lmap load $loads { lindex $load 1 }]] \
+      [median [lmap load $loads { lindex $load 2 }]]
+    $copy setPlacementStatus PLACED
+    if { [$inst getGroup] != "NULL" } {
+      [$inst getGroup] addInst $copy
+    }
+    incr copies
+    incr moved_registers [llength $loads]
+  }
+}
+puts "clock tree: $copies driver copies take $moved_registers registers more than 15 um from their driver"
+
+# Order the chains by clock leaf
+source $::env(TBU_HOME)/flow/scan_restitch.tcl
+
 source $::env(TBU_HOME)/flow/region_cells.tcl
 source $::env(TBU_HOME)/flow/region_chains.tcl
 source $::env(TBU_HOME)/flow/legalize.tcl
@@ -131,6 +224,39 @@ report_clock_min_period
 set ::clock_tree_built 1
 source $::env(TBU_SDC)
 
+# Delay grst_n into the reset synchronizer
+# In scan shift grst_n is a tester input timed against gclk, and in the first
+# routed block it reached the synchronizer's asynchronous pins 55 ps (fast
+# corner) to 76 ps (slow corner) inside their removal time. Two HB4 delay
+# cells on that branch alone add about 80 ps at the fast corner. The core
+# reset that grst_n drives in shift keeps its own branch, and in the
+# functional modes grst_n is bounded as a crossing far above this delay.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if { ![string match u_reset_sync.* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [[$iterm getMTerm] getName] ni {SETN RESETN} } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      lappend reset_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if { [llength $reset_pins] != 2 } {
+  error "post cts: found [llength $reset_pins] asynchronous pins of the reset synchronizer on grst_n, expected 2"
+}
+foreach index {0 1} {
+  set made [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $reset_pins] \
+    -buffer_name reset_delay -net_name reset_delay]
+  set_dont_touch $made
+}
+puts "post cts: grst_n delayed into [join $reset_pins {, }]"
+
 # Free the test controls
 # Shift paths then get hold repair in the same pass as the functional paths.
 # Sign-off times each mode with its own case analysis.
@@ -142,6 +268,11 @@ unset_case_analysis [get_ports scan_mode]
 # flops from its pin.
 estimate_parasitics -placement
 repair_design_helper
+
+# Free the delay cells for hold repair
+# The platform bars every cell named xp, the HB delay cells among them, so
+# hold repair would string BUFx2 cells instead.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
