@@ -194,8 +194,13 @@ module tbu #(
 
     // Input queue
     logic [7:0]   head_address;
+    logic [15:0]  head_row;
+    logic [15:0]  head_column;
+    logic [3:0]   head_any_sample;
+    logic [3:0]   head_first_sample;
     logic [127:0] head_color;
     logic [15:0]  head_coverage;
+    logic         head_quad_valid;
     logic         head_load;
     logic         i1_ready;
     logic         pipeline_empty;
@@ -215,8 +220,13 @@ module tbu #(
         .frag_coverage      (frag_coverage),
         .frag_tile_end      (frag_tile_end),
         .head_address       (head_address),
+        .head_row           (head_row),
+        .head_column        (head_column),
+        .head_any_sample    (head_any_sample),
+        .head_first_sample  (head_first_sample),
         .head_color         (head_color),
         .head_coverage      (head_coverage),
+        .head_quad_valid    (head_quad_valid),
         .head_load          (head_load),
         .i1_ready           (i1_ready),
         .set_valid          (set_valid),
@@ -241,11 +251,13 @@ module tbu #(
     logic [4:0]       flushed_rows;
     logic             flush_go;
     logic [3:0]       merge_read_next;
+    logic [3:0]       skip_read_next;
     logic [3:0]       write_next;
     logic [3:0]       flush_read_next;
     logic [7:0]       m1_address;
     logic [7:0]       m6_address;
     logic             m1_load;
+    logic             m1_from_head;
     logic             m3_capture;
     logic             m3_restore;
     logic             m5_load;
@@ -281,9 +293,11 @@ module tbu #(
     tbu_merge_control u_merge_control (
         .clock                   (merge_clock),
         .reset_n                 (core_reset_n),
+        .head_quad_valid         (head_quad_valid),
         .head_load               (head_load),
         .head_address            (head_address),
-        .head_coverage           (head_coverage),
+        .head_any_sample         (head_any_sample),
+        .head_first_sample       (head_first_sample),
         .head_msaa               (set_msaa),
         .i1_ready                (i1_ready),
         .head_written            (head_written),
@@ -295,11 +309,13 @@ module tbu #(
         .flushed_rows            (flushed_rows),
         .flush_go                (flush_go),
         .merge_read_next         (merge_read_next),
+        .skip_read_next          (skip_read_next),
         .write_next              (write_next),
         .flush_read_next         (flush_read_next),
         .m1_address              (m1_address),
         .m6_address              (m6_address),
         .m1_load                 (m1_load),
+        .m1_from_head            (m1_from_head),
         .m3_capture              (m3_capture),
         .m3_restore              (m3_restore),
         .m5_load                 (m5_load),
@@ -359,6 +375,7 @@ module tbu #(
         .quad_mask               (head_coverage[3:0]),
         .clear_color             (set_clear),
         .m1_load                 (m1_load),
+        .m1_from_head            (m1_from_head),
         .m3_capture              (m3_capture),
         .m3_restore              (m3_restore),
         .m5_load                 (m5_load),
@@ -400,6 +417,7 @@ module tbu #(
         .quad_mask               (head_coverage[7:4]),
         .clear_color             (set_clear),
         .m1_load                 (m1_load),
+        .m1_from_head            (m1_from_head),
         .m3_capture              (m3_capture),
         .m3_restore              (m3_restore),
         .m5_load                 (m5_load),
@@ -441,6 +459,7 @@ module tbu #(
         .quad_mask               (head_coverage[11:8]),
         .clear_color             (set_clear),
         .m1_load                 (m1_load),
+        .m1_from_head            (m1_from_head),
         .m3_capture              (m3_capture),
         .m3_restore              (m3_restore),
         .m5_load                 (m5_load),
@@ -482,6 +501,7 @@ module tbu #(
         .quad_mask               (head_coverage[15:12]),
         .clear_color             (set_clear),
         .m1_load                 (m1_load),
+        .m1_from_head            (m1_from_head),
         .m3_capture              (m3_capture),
         .m3_restore              (m3_restore),
         .m5_load                 (m5_load),
@@ -531,7 +551,8 @@ module tbu #(
         .set_address   (m1_address),
         .clear_enable  (flush_clear),
         .clear_address (flush_read_address),
-        .merge_address (head_address),
+        .merge_row     (head_row),
+        .merge_column  (head_column),
         .merge_written (head_written[0]),
         .flush_address (flush_lookup_address),
         .flush_written (flush_lookup_written[0])
@@ -541,6 +562,7 @@ module tbu #(
         .clock              (merge_clock),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[0]),
+        .skip_read_next     (skip_read_next[0]),
         .write_next         (write_next[0]),
         .flush_read_next    (flush_read_next[0]),
         .merge_read_address (m1_address),
@@ -576,7 +598,8 @@ module tbu #(
         .set_address   (m1_address),
         .clear_enable  (flush_clear),
         .clear_address (flush_read_address),
-        .merge_address (head_address),
+        .merge_row     (head_row),
+        .merge_column  (head_column),
         .merge_written (head_written[1]),
         .flush_address (flush_lookup_address),
         .flush_written (flush_lookup_written[1])
@@ -586,6 +609,7 @@ module tbu #(
         .clock              (merge_clock),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[1]),
+        .skip_read_next     (skip_read_next[1]),
         .write_next         (write_next[1]),
         .flush_read_next    (flush_read_next[1]),
         .merge_read_address (m1_address),
@@ -621,7 +645,8 @@ module tbu #(
         .set_address   (m1_address),
         .clear_enable  (flush_clear),
         .clear_address (flush_read_address),
-        .merge_address (head_address),
+        .merge_row     (head_row),
+        .merge_column  (head_column),
         .merge_written (head_written[2]),
         .flush_address (flush_lookup_address),
         .flush_written (flush_lookup_written[2])
@@ -631,6 +656,7 @@ module tbu #(
         .clock              (merge_clock),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[2]),
+        .skip_read_next     (skip_read_next[2]),
         .write_next         (write_next[2]),
         .flush_read_next    (flush_read_next[2]),
         .merge_read_address (m1_address),
@@ -666,7 +692,8 @@ module tbu #(
         .set_address   (m1_address),
         .clear_enable  (flush_clear),
         .clear_address (flush_read_address),
-        .merge_address (head_address),
+        .merge_row     (head_row),
+        .merge_column  (head_column),
         .merge_written (head_written[3]),
         .flush_address (flush_lookup_address),
         .flush_written (flush_lookup_written[3])
@@ -676,6 +703,7 @@ module tbu #(
         .clock              (merge_clock),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[3]),
+        .skip_read_next     (skip_read_next[3]),
         .write_next         (write_next[3]),
         .flush_read_next    (flush_read_next[3]),
         .merge_read_address (m1_address),

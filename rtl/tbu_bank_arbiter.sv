@@ -6,6 +6,7 @@ module tbu_bank_arbiter (
 
     // requests for the next cycle
     input  logic        merge_read_next,
+    input  logic        skip_read_next,
     input  logic        write_next,
     input  logic        flush_read_next,
 
@@ -20,30 +21,37 @@ module tbu_bank_arbiter (
 );
 
     logic merge_read;
+    logic skip_read;
     logic write;
     logic flush_read;
 
     // Register the requests
     // The pipeline control resolves every conflict a cycle ahead, so at most one request is set and the grant is a plain select.
+    // A read for a quad that skips I1 is decided late in the cycle, so it has a flop of its own and is merged with the other merge read after the flops.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             merge_read <= 1'b0;
+            skip_read <= 1'b0;
             write <= 1'b0;
             flush_read <= 1'b0;
         end else begin
             merge_read <= merge_read_next;
+            skip_read <= skip_read_next;
             write <= write_next;
             flush_read <= flush_read_next;
         end
     end
 
     // Drive the macro pins
-    assign macro_enable = merge_read | write | flush_read;
+    logic read_merge;
+
+    assign read_merge = merge_read | skip_read;
+    assign macro_enable = read_merge | write | flush_read;
     assign macro_write_enable = write;
-    assign macro_address = ({8{merge_read}} & merge_read_address)
+    assign macro_address = ({8{read_merge}} & merge_read_address)
                          | ({8{write}} & write_address)
                          | ({8{flush_read}} & flush_read_address);
 
-    one_request : assert property (@(posedge clock) disable iff (!reset_n) !((merge_read & write) | (merge_read & flush_read) | (write & flush_read)));
+    one_request : assert property (@(posedge clock) disable iff (!reset_n) !((read_merge & write) | (read_merge & flush_read) | (write & flush_read) | (merge_read & skip_read)));
 
 endmodule

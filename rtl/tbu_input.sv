@@ -14,8 +14,13 @@ module tbu_input (
 
     // head quad
     output logic [7:0]   head_address,
+    output logic [15:0]  head_row,
+    output logic [15:0]  head_column,
+    output logic [3:0]   head_any_sample,
+    output logic [3:0]   head_first_sample,
     output logic [127:0] head_color,
     output logic [15:0]  head_coverage,
+    output logic         head_quad_valid,
     output logic         head_load,
     input  logic         i1_ready,
 
@@ -72,7 +77,8 @@ module tbu_input (
     logic start_allowed;
 
     assign start_allowed = tile_started | (set_valid & (~set_msaa | power_on));
-    assign head_load = head_valid & ~head_tile_end & start_allowed & i1_ready;
+    assign head_quad_valid = head_valid & ~head_tile_end & start_allowed;
+    assign head_load = head_quad_valid & i1_ready;
 
     // Close the tile once merged and the last flush has read out
     // The flush clock must already run in this cycle, because the tile end starts the flush.
@@ -109,11 +115,38 @@ module tbu_input (
 
     // Keep the head address in a register of its own
     // The address starts the valid-bit lookups in all four banks, so it leaves a flop and not the queue's read multiplexer. A transfer that lands in a queue that is empty after the pop is taken from the pins. An empty queue holds the register, so that it never loads an entry that was not written.
+    // The row and column of the address are also kept decoded, one-hot, and the pixels that the quad covers are kept beside them. A quad that skips I1 decides its bank reads from these in the cycle in which it stands at the head, so none of them may pass the queue's read multiplexer. Both candidates are decoded before the pop selects one.
+    logic [7:0]  stay_address;
+    logic [7:0]  move_address;
+    logic [15:0] stay_coverage;
+    logic [15:0] move_coverage;
+    logic        stay_load;
+    logic        move_load;
+
+    assign stay_address = (push && (count == 3'd0)) ? frag_quad : entry_address[read_pointer];
+    assign move_address = (push && (count == 3'd1)) ? frag_quad : entry_address[read_pointer + 2'd1];
+    assign stay_coverage = (push && (count == 3'd0)) ? frag_coverage : entry_coverage[read_pointer];
+    assign move_coverage = (push && (count == 3'd1)) ? frag_coverage : entry_coverage[read_pointer + 2'd1];
+    assign stay_load = push | (count != 3'd0);
+    assign move_load = push | (count != 3'd1);
+
     always_ff @(posedge clock) begin
-        if (push && (count == 3'(pop))) begin
-            head_address <= frag_quad;
-        end else if (count != 3'(pop)) begin
-            head_address <= entry_address[read_pointer + 2'(pop)];
+        if (pop && move_load) begin
+            head_address <= move_address;
+            head_row <= 16'b1 << move_address[7:4];
+            head_column <= 16'b1 << move_address[3:0];
+            for (int pixel = 0; pixel < 4; pixel++) begin
+                head_any_sample[pixel] <= |move_coverage[4*pixel +: 4];
+                head_first_sample[pixel] <= move_coverage[4*pixel];
+            end
+        end else if (!pop && stay_load) begin
+            head_address <= stay_address;
+            head_row <= 16'b1 << stay_address[7:4];
+            head_column <= 16'b1 << stay_address[3:0];
+            for (int pixel = 0; pixel < 4; pixel++) begin
+                head_any_sample[pixel] <= |stay_coverage[4*pixel +: 4];
+                head_first_sample[pixel] <= stay_coverage[4*pixel];
+            end
         end
     end
 

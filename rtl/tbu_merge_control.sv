@@ -5,9 +5,11 @@ module tbu_merge_control (
     input  logic             reset_n,
 
     // head of the input queue
+    input  logic             head_quad_valid,
     input  logic             head_load,
     input  logic [7:0]       head_address,
-    input  logic [15:0]      head_coverage,
+    input  logic [3:0]       head_any_sample,
+    input  logic [3:0]       head_first_sample,
     input  logic             head_msaa,
     output logic             i1_ready,
 
@@ -25,6 +27,7 @@ module tbu_merge_control (
 
     // next values of the bank requests
     output logic [3:0]       merge_read_next,
+    output logic [3:0]       skip_read_next,
     output logic [3:0]       write_next,
     output logic [3:0]       flush_read_next,
     output logic [7:0]       m1_address,
@@ -32,6 +35,7 @@ module tbu_merge_control (
 
     // lane stage moves
     output logic             m1_load,
+    output logic             m1_from_head,
     output logic             m3_capture,
     output logic             m3_restore,
     output logic             m5_load,
@@ -96,15 +100,7 @@ module tbu_merge_control (
     // Mark the pixels that a quad changes
     logic [3:0] head_touch;
 
-    always_comb begin
-        for (int pixel = 0; pixel < 4; pixel++) begin
-            if (head_msaa) begin
-                head_touch[pixel] = |head_coverage[4*pixel +: 4];
-            end else begin
-                head_touch[pixel] = head_coverage[4*pixel];
-            end
-        end
-    end
+    assign head_touch = head_msaa ? head_any_sample : head_first_sample;
 
     // Decide the moves at the end of a write slot
     // M1 and M3 hold a quad only in read slots. A quad that finds the next stage taken at the end of M2 or M4 steps back and repeats its read slot.
@@ -114,9 +110,6 @@ module tbu_merge_control (
     logic       repeat_read;
     logic [3:0] i1_need;
     logic       i1_can_go;
-    logic [3:0] merge_read_need;
-    logic       read_overlap;
-    logic       i1_go;
 
     assign m3_advance = m3_valid & ~m5_valid & ~m3_retry;
     assign m3_free = ~m3_valid | m3_advance;
@@ -125,29 +118,67 @@ module tbu_merge_control (
 
     assign i1_need = i1_touch & i1_written & {4{i1_msaa}};
     assign i1_can_go = i1_valid & i1_row_flushed & ~repeat_read;
-    assign merge_read_need = repeat_read ? m1_read : (i1_can_go ? i1_need : 4'b0);
-    assign read_overlap = flush_want & (|(merge_read_need & flush_written));
+
+    // Let the head quad skip an empty I1 in a write slot
+    // Sets reach the map only at the end of a read slot, so in a write slot the lookup lacks only a flush clear landing in this cycle, which is applied here. The looked-up bits arrive late in the cycle and feed nothing but the skip and the read requests.
+    logic       head_row_flushed;
+    logic       head_cleared;
+    logic       skip_can_go;
+    logic [3:0] head_reach;
+    logic [3:0] head_need;
+    logic       skip_overlap;
+    logic       skip_go;
+
+    assign head_row_flushed = ({1'b0, head_address[7:4]} < flushed_rows);
+    assign head_cleared = clear_enable & (clear_address == head_address);
+    assign skip_can_go = head_quad_valid & ~i1_valid & head_row_flushed & ~repeat_read;
+    assign head_reach = head_touch & {4{head_msaa}};
+    assign head_need = head_reach & head_written & ~{4{head_cleared}};
 
     // Alternate a competing flush read and merge read
-    // A repeated read always wins, so a quad that has stepped back never waits twice.
-    assign i1_go = ~read_slot & i1_can_go & ~(read_overlap & flush_turn);
+    // A repeated read always wins, so a quad that has stepped back never waits twice. A skipping quad is tested against the flush with every pixel it touches, so that the flush decision does not wait for the valid-bit lookup. On the merge's turn the flush may then give way where the quad reads nothing.
+    logic [3:0] merge_read_need;
+    logic       read_overlap;
+    logic       i1_go;
+
+    always_comb begin
+        if (repeat_read) begin
+            merge_read_need = m1_read;
+        end else if (i1_can_go) begin
+            merge_read_need = i1_need;
+        end else if (skip_can_go) begin
+            merge_read_need = head_reach;
+        end else begin
+            merge_read_need = 4'b0;
+        end
+    end
+
+    assign read_overlap = flush_want & (|(merge_read_need & flush_written));
+    assign i1_go = ~read_slot & i1_can_go & ~(flush_want & flush_turn & (|(i1_need & flush_written)));
     assign i1_ready = ~i1_valid | i1_go;
+
+    // Find the banks that a skipping quad would lose to the flush
+    logic [3:0] skip_lose;
+    logic       skip_ready;
+
+    assign skip_lose = head_reach & flush_written & {4{flush_want & flush_turn}};
+    assign skip_ready = ~read_slot & skip_can_go;
+    assign skip_overlap = |(skip_lose & head_written);
+    assign skip_go = skip_ready & ~skip_overlap;
 
     // Check the valid bits and the scoreboard as the quad enters I1
     // The map does not yet show the bits that the quad ahead sets, or the clear of an address that the flush read in this cycle, so both are applied here. While the quad waits, later clears are applied as they land.
     logic [3:0] head_set;
-    logic       head_cleared;
     logic       i1_cleared;
 
     assign head_set = (valid_set & {4{m1_address == head_address}})
                     | (i1_go ? (i1_touch & {4{i1_address == head_address}}) : 4'b0);
-    assign head_cleared = clear_enable & (clear_address == head_address);
     assign i1_cleared = clear_enable & (clear_address == i1_address);
 
     always_ff @(posedge clock) begin
         if (head_load) begin
             i1_written <= (head_written & ~{4{head_cleared}}) | head_set;
-            i1_row_flushed <= ({1'b0, head_address[7:4]} < flushed_rows);
+            i1_row_flushed <= head_row_flushed;
         end else begin
             i1_written <= i1_written & ~{4{i1_cleared}};
             i1_row_flushed <= ({1'b0, i1_address[7:4]} < flushed_rows);
@@ -175,14 +206,10 @@ module tbu_merge_control (
     end
 
     // Set the bank requests for the next cycle
-    always_comb begin
-        merge_read_next = 4'b0;
-        if (!read_slot && repeat_read) begin
-            merge_read_next = m1_read;
-        end else if (i1_go) begin
-            merge_read_next = i1_need;
-        end
-    end
+    // The read of a skipping quad goes to a request flop of its own, so the valid-bit lookup meets no multiplexer before it.
+    assign merge_read_next = ((~read_slot & repeat_read) ? m1_read : 4'b0)
+                           | (i1_go ? i1_need : 4'b0);
+    assign skip_read_next = skip_go ? head_need : 4'b0;
 
     assign write_next = commit ? m5_touch : 4'b0;
     assign flush_read_next = flush_go ? flush_written : 4'b0;
@@ -255,7 +282,9 @@ module tbu_merge_control (
     assign write_remaining = extension_write_blocked;
 
     // Drive the lane stage moves
-    assign m1_load = i1_go;
+    // M1 copies its quad whenever it is free at the end of a write slot, and the stage valid bit alone says whether a quad moved in. This keeps the late skip off the wide copy.
+    assign m1_load = ~read_slot & ~repeat_read & (i1_valid | head_quad_valid);
+    assign m1_from_head = ~i1_valid;
     assign m3_capture = ~read_slot & m1_advance;
     assign m3_restore = ~read_slot & m3_valid & ~m3_advance;
     assign m5_load = ~read_slot & m3_advance;
@@ -274,19 +303,19 @@ module tbu_merge_control (
             valid_set <= 4'b0;
         end else begin
             read_slot <= ~read_slot;
-            valid_set <= i1_go ? i1_touch : 4'b0;
+            valid_set <= (i1_go ? i1_touch : 4'b0) | (skip_go ? head_touch : 4'b0);
 
             if (!read_slot && read_overlap && !repeat_read) begin
                 flush_turn <= ~flush_turn;
             end
 
-            if (head_load) begin
+            if (head_load && !skip_go) begin
                 i1_valid <= 1'b1;
             end else if (i1_go) begin
                 i1_valid <= 1'b0;
             end
 
-            if (i1_go) begin
+            if (i1_go || skip_go) begin
                 m1_valid <= 1'b1;
             end else if (m3_capture) begin
                 m1_valid <= 1'b0;
@@ -319,7 +348,12 @@ module tbu_merge_control (
             i1_msaa <= head_msaa;
             i1_touch <= head_touch;
         end
-        if (i1_go) begin
+        if (m1_load && m1_from_head) begin
+            m1_address <= head_address;
+            m1_msaa <= head_msaa;
+            m1_touch <= head_touch;
+            m1_read <= head_need;
+        end else if (m1_load) begin
             m1_address <= i1_address;
             m1_msaa <= i1_msaa;
             m1_touch <= i1_touch;
@@ -377,5 +411,7 @@ module tbu_merge_control (
 
     // Report activity
     assign pipeline_empty = ~(i1_valid | m1_valid | m3_valid | m5_valid | m6_valid);
+
+    no_set_in_write_slot : assert property (@(posedge clock) disable iff (!reset_n) read_slot || (valid_set == 4'b0));
 
 endmodule

@@ -11,6 +11,7 @@ module tbu_merge_lane (
 
     // stage moves
     input  logic              m1_load,
+    input  logic              m1_from_head,
     input  logic              m3_capture,
     input  logic              m3_restore,
     input  logic              m5_load,
@@ -72,7 +73,10 @@ module tbu_merge_lane (
     logic [3:0]  m1_mask;
 
     always_ff @(posedge clock) begin
-        if (m1_load) begin
+        if (m1_load && m1_from_head) begin
+            m1_color <= quad_color;
+            m1_mask <= quad_mask;
+        end else if (m1_load) begin
             m1_color <= i1_color;
             m1_mask <= i1_mask;
         end

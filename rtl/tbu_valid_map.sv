@@ -1,18 +1,19 @@
 // Pixel valid map
 
 module tbu_valid_map (
-    input  logic       clock,
-    input  logic       reset_n,
+    input  logic        clock,
+    input  logic        reset_n,
 
-    input  logic       set_enable,
-    input  logic [7:0] set_address,
-    input  logic       clear_enable,
-    input  logic [7:0] clear_address,
+    input  logic        set_enable,
+    input  logic [7:0]  set_address,
+    input  logic        clear_enable,
+    input  logic [7:0]  clear_address,
 
-    input  logic [7:0] merge_address,
-    output logic       merge_written,
-    input  logic [7:0] flush_address,
-    output logic       flush_written
+    input  logic [15:0] merge_row,
+    input  logic [15:0] merge_column,
+    output logic        merge_written,
+    input  logic [7:0]  flush_address,
+    output logic        flush_written
 );
 
     logic [255:0] written;
@@ -32,8 +33,18 @@ module tbu_valid_map (
         end
     end
 
-    // Look up both addresses
-    assign merge_written = written[merge_address];
+    // Look up the merge address by its one-hot row and column
+    logic [15:0] row_written;
+
+    always_comb begin
+        for (int row = 0; row < 16; row++) begin
+            row_written[row] = |(written[16*row +: 16] & merge_column);
+        end
+    end
+
+    assign merge_written = |(row_written & merge_row);
+
+    // Look up the flush address
     assign flush_written = written[flush_address];
 
 endmodule
