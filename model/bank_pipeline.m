@@ -15,9 +15,13 @@ const
   DRAIN_LIMIT: 24;
   DRAIN_CHECK: true;
 
-  -- Switches for the two fixes, so that run.sh can check the faults return
+  -- Switches for the fixes, so that run.sh can check the faults return
   VALID_AT_M1: true;
   HOLD_TILE_END: true;
+  SKIP_SEES_CLEAR: true;
+
+  -- A quad that finds I1 empty in a write slot goes to M1 in the next read slot
+  SKIP_I1: true;
 
 type
   lane_t: 0..LANES-1;
@@ -511,7 +515,13 @@ var
   take_end: boolean;
   start_flush: boolean;
   row: row_t;
+  skip: boolean;
+  start_valid: array [row_t] of array [lane_t] of boolean;
 begin
+  -- Decide whether an offered quad skips I1, and keep the map it would see without the clear of this cycle
+  skip := SKIP_I1 & !read_slot & input_kind = EMPTY;
+  start_valid := valid;
+
   -- Latch last cycle's extension read
   reader := extension_reader;
   undefine reader_lane;
@@ -806,6 +816,19 @@ begin
           touched[0][offer_row][lane] := true;
         endif;
       endfor;
+
+      -- Make the checks at acceptance for a quad that skips I1
+      if skip then
+        for lane: lane_t do
+          if SKIP_SEES_CLEAR then
+            input_quad.read[lane] := input_quad.effect[lane] != NONE & valid[offer_row][lane];
+          else
+            input_quad.read[lane] := input_quad.effect[lane] != NONE & start_valid[offer_row][lane];
+          endif;
+        endfor;
+        input_passed := passed[offer_row];
+        input_checked := true;
+      endif;
     endif;
   endif;
 
@@ -887,13 +910,15 @@ begin
   return flush_active & flush_next < ROWS;
 end;
 
--- One cycle with a quad offered. A quad is offered only at the end of a
--- read slot, because one that arrives a cycle earlier reaches M1 in the
--- same slot. Lane 1 takes no full-coverage quads, because lane 0 already
--- frees and reuses extension entries.
+-- One cycle with a quad offered. A quad is offered at the end of a read
+-- slot, or at the end of a write slot into an empty I1, which it skips. One
+-- that arrives in a write slot behind another reaches M1 in the same slot as
+-- one offered a cycle later. Lane 1 takes no full-coverage quads, because
+-- lane 0 already frees and reuses extension entries.
 ruleset row: row_t; effect0: effect_t; effect1: effect_t; ready: boolean do
   rule "quad"
-    read_slot & effect1 != FULL & (ready | stall_matters()) & input_may_free()
+    (read_slot | (SKIP_I1 & input_kind = EMPTY)) & effect1 != FULL
+    & (ready | stall_matters()) & input_may_free()
   ==>
   begin
     cycle(QUAD, row, effect0, effect1, ready);

@@ -99,6 +99,9 @@ check bank_pipeline_tile_end_not_held model/bank_pipeline.m \
 check bank_pipeline_short_drain model/bank_pipeline.m \
   "fails to drain" \
   DRAIN_LIMIT=23
+check bank_pipeline_skip_misses_clear model/bank_pipeline.m \
+  "unknown bank word|merge input belongs to another tile" \
+  SKIP_SEES_CLEAR=false DRAIN_CHECK=false
 
 # Control messages with a fix removed
 check control_good_as_level model/control.m \
