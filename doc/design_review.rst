@@ -14,9 +14,10 @@ in normal operation. Medium means that it misses a target, or fails only in
 test or in a narrow case. Rows DR-12 to DR-15 were found in a later reading of
 the plan. Rows DR-16 to DR-19 were found by later work on the RTL, the
 testbench and the flow, and a row without a fix gives the reason instead.
-Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13 and DR-15,
-``make model`` also checks each Murphi model with the fix switched off and
-expects the fault to come back.
+DR-22 was found in the review of the changes after the first full pass.
+Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13, DR-15 and
+DR-22, ``make model`` also checks each Murphi model with the fix switched off
+and expects the fault to come back.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +111,8 @@ expects the fault to come back.
    * - DR-17
      - A quad that reaches I1 in a read slot cannot take M1 in the following write slot and waits one cycle, so its merged state is written nine cycles after acceptance, against the eight of the requirements.
      - Medium
-     - Open. The read and write slots must alternate, and moving the read would break that rule.
-     - No test measures it. Listed as a miss in ``signoff/pending`` under ``accept_to_write``
+     - A quad at I0 in a write slot with I1 empty skips I1 and takes M1 in the next read slot (see DR-22). The slots keep their parity.
+     - LATENCY_TEST
    * - DR-18
      - ``out_kind`` and ``out_last`` are unknown after reset, because the write-out's beat kind and last registers have no reset. The project's four-state reset simulation finds them.
      - Medium
@@ -122,3 +123,8 @@ expects the fault to come back.
      - Medium
      - Each data word of the write-out selects by its own clamped copy of the beat valid (``u_clamp_select``).
      - Setup timing of the placed block (the Runs page)
+   * - DR-22
+     - Quad A is accepted at edge 0 into an empty pipeline and written in cycle 8. Quad B is accepted at edge 3 while A is in M2, reaches I1 in a read slot, waits, reads in cycle 7 and is written in cycle 12, nine cycles after acceptance, though it shares no bank slot with A. At any odd spacing every second quad takes nine cycles.
+     - Medium
+     - A quad at I0 in a write slot with I1 empty goes straight to M1 in the next read slot, so B reads in cycle 5 and is written in cycle 10, two cycles behind A. The phase never moves. The skip and its bank reads are decided from the I0 registers: the head address with its one-hot row and column, and the covered pixels. Each arbiter has a request flop of its own for the skip's read.
+     - LATENCY_TEST, ``model/bank_pipeline.m``

@@ -71,6 +71,8 @@ The architecture leaves these open, and the model fixes them as follows.
      - Rule in the model
    * - I1 checks
      - The valid bits and the scoreboard are read in I1 and registered for M1. They are read again every cycle while the quad waits.
+   * - Skipping I1
+     - A quad offered at the end of a write slot into an empty I1 is checked at once, against the valid bits and the scoreboard as they stand after that cycle's flush read, and may take M1 in the next read slot. The flush read of that slot is arbitrated as for any other M1 read, and a quad that loses waits in I1.
    * - Zero coverage
      - A lane whose pixel mask is zero does not read, write or set the valid bit. The quad is no forwarding source for that pixel.
    * - Forwarding
@@ -103,8 +105,9 @@ The merge rule itself is not modeled, only its effect on color count and
 extension entries. The overflow outcome is not compared with the reference.
 MSAA off, the output formats, beat order and addresses are left out, and the
 write-out appears only as a stall of the flush. The input queue is not
-modeled: a quad arrives in I1, and only at the end of a read slot, because one
-that arrives a cycle earlier reaches M1 in the same slot. The allocator's
+modeled: a quad arrives in I1 at the end of a read slot, or at the end of a
+write slot into an empty I1, which it skips. One that arrives in a write slot
+behind another quad reaches M1 in the same slot as one offered a cycle later. The allocator's
 choice of macro is not modeled, since both lanes share one macro here.
 Configuration sets, power and resets are in the control model.
 

@@ -173,7 +173,7 @@ merge clock uses it.
    * - I0
      - c-2
      -
-     - Quad at the head of the input queue, next to the west pins. Valid bits and flushed-row check looked up
+     - Quad at the head of the input queue, next to the west pins. Valid bits and flushed-row check looked up. In a write slot with I1 empty the quad moves straight to M1
    * - I1
      - c-1
      - write
@@ -207,11 +207,38 @@ M1 and M2 share one register set in each lane, and M3 and M4 another. The
 write comes five cycles after the read, an odd number, so a bank's reads and
 writes never fall in the same slot.
 
-A quad that reaches I1 in a read slot waits there one cycle. With nothing
-competing for the banks, a quad is therefore written eight or nine cycles
-after the edge that accepts it, by the phase of that edge. The nine-cycle case
-misses the eight cycles that the Interface page states, and the design review
-lists it as open.
+A quad that stands at I0 in a read slot moves to I1 in the following write
+slot and takes M1 from there. A quad that stands at I0 in a write slot while I1
+is empty skips I1 and takes M1 in the next read slot. Without the skip it would
+reach I1 in a read slot and wait there a cycle. The phase bit never moves, so
+reads and writes keep their slots and forwarding keeps its spacing of two
+cycles. When I1 holds a quad, the head quad moves to I1 behind it as before.
+
+Count the edge that accepts a quad as edge 0, and cycle k as the cycle that
+ends with edge k. With nothing competing for the bank or extension slots, the
+quad's M6 write is then in cycle 8 when it stands at I0 in a read slot, and in
+cycle 7 when it skips I1. A quad waits longer only behind another request for
+the same bank or extension slot (an older quad, a flush read on its turn or a
+hold), or for the scoreboard, its configuration set or the switched domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quad at I0 in
+     - I0
+     - I1
+     - M1 read
+     - M6 write
+   * - read slot
+     - cycle 1
+     - cycle 2
+     - cycle 3
+     - cycle 8
+   * - write slot, I1 empty
+     - cycle 1
+     - skipped
+     - cycle 2
+     - cycle 7
 
 Bank requests
 ~~~~~~~~~~~~~
@@ -224,6 +251,17 @@ after the request flops, so the grant reaches the macro pins within the cycle.
 The decision to move the quad in I1 to M1 starts from registers only. They are
 the quad's valid bits and row check, registered at I0, the stage valid bits,
 and the flush's want, turn and registered valid bits of its next address.
+
+A quad that skips I1 is decided from the I0 registers in the cycle in which it
+stands at the head. The input queue keeps, beside the head address, its row
+and column decoded one-hot and the pixels that the quad covers, all loaded
+before the pop selects the next head, so none of them passes the queue's read
+multiplexer. The valid bits are looked up through the one-hot row and column
+(an AND-OR of 16 by 16), masked by a flush clear landing in the same cycle,
+and decide both the skip and its bank reads. Each arbiter takes the skip's read
+in a request flop of its own and ORs it with the other merge read after the
+flops, so the lookup meets no multiplexer on its way to the request. The row
+check at I0 compares the head address with ``flushed_rows``.
 
 A pixel whose valid bit is clear is not read, and with MSAA off no merge reads
 a bank, because the new color replaces the pixel's state.
@@ -304,10 +342,13 @@ and reaches the map at the end of M1. The flush clears the bits of an address
 on all four banks at the end of its read cycle, one cycle after it scheduled
 the read. Both wide map updates therefore start from registers.
 
-A quad looks up its bits at I0, in the cycle in which it moves to I1, from the
-input queue's head-address register, and registers them into I1. Bits that the
-quad in M1 or a quad leaving I1 is about to set are ORed in, and a flush clear
-landing in that cycle is applied. While the quad waits in I1, a clear of its
+A quad looks up its bits at I0, in the cycle in which it moves on, from the
+one-hot row and column that the input queue keeps for its head address. Bits
+that the quad in M1 or a quad leaving I1 is about to set are ORed in, a flush
+clear landing in that cycle is applied, and the result is registered into I1.
+A quad that skips I1 uses the bits at once for its M1 reads. Sets reach the map
+only at the end of a read slot, so in the write slot in which a quad skips,
+only the clear must be applied. While the quad waits in I1, a clear of its
 address clears its bits as it lands. A set and a clear never meet on one
 address, because merges touch only rows that the flush has passed, and a tile
 end waits for an empty pipeline.
@@ -440,6 +481,12 @@ conflict, so the two strictly alternate and both advance. A repeated read, from
 a quad stepping back out of M2, always goes before the flush and leaves the bit
 as it is.
 
+For a quad that would skip I1, the flush is tested against every pixel that
+the quad touches, because the quad's valid bits arrive too late for the
+flush's decision. On the merge's turn the flush then gives way even where the
+quad's pixel is not written, and the bit toggles. On the flush's turn the quad
+loses only where its pixel is written, and then moves to I1 instead.
+
 With no quads the flush schedules one quad address every cycle. A pixel's first
 merge in a tile needs no read, and the flush reads only written pixels. A tile
 that writes each pixel once therefore costs each bank two accesses a pixel, the
@@ -453,11 +500,11 @@ Flushed-row scoreboard
 A quad row is 16 quad addresses. While a tile is flushing, a quad of the next
 tile may use its bank only after the flush has scheduled the quad's row. The
 scoreboard is a counter ``flushed_rows`` from 0 to 16, and a quad on row r may
-move from I1 to M1 once ``flushed_rows`` is greater than r. The counter resets
-to 16, is set to 0 when a tile end is taken, and becomes r + 1 when the last
-quad of row r is scheduled. The compare is registered into I1 and made again
-every cycle while the quad waits, so a quad that waits for its row goes one
-cycle after ``flushed_rows`` passes it. A quad that waits holds the quads
+move to M1, from I1 or by skipping it, once ``flushed_rows`` is greater than r.
+The counter resets to 16, is set to 0 when a tile end is taken, and becomes
+r + 1 when the last quad of row r is scheduled. The compare is registered into
+I1 and made again every cycle while the quad waits, so a quad that waits for
+its row goes one cycle after ``flushed_rows`` passes it. A quad that waits holds the quads
 behind it in the input queue.
 
 A tile end waits at the head of the input queue until three things hold:
@@ -1229,6 +1276,9 @@ numbers below use the clock periods and uncertainties of the sign-off limits.
    * - Bank grant to macro pins
      - 909 - 27 - 55 (setup 50 ps plus 10%) = 827 ps, less clock-to-output
      - registered one-hot requests, two or three gate levels, under 20 um of wire
+   * - I0 registers to the request flops of a quad that skips I1
+     - 909 - 27 = 882 ps, less clock-to-output, setup and derate
+     - at most 14 gate levels (12 in a Yosys mapping of the units), with the valid maps and the merge control placed between the input queue and the arbiters
    * - Macro read to the lane register
      - 909 - 27 - 240 (218 ps plus 10%) = 642 ps, less setup
      - under 30 um of wire and no logic
@@ -1255,8 +1305,8 @@ which the Protocol models page describes with their sizes, the rules that their
 writer had to fix, what they leave out, their results and the directed test
 that each counterexample became. Both pass with every fix in place. With a fix
 switched off, each brings its fault back: the valid bit set at the write, a
-tile end that is not held, power good read as a level, SAFE passing
-``REQUEST`` to the PMIC, a stale ``APPLY`` queued after ``grst_n``, ``hresetn``
+tile end that is not held, a quad that skips I1 without the clear of its own
+cycle, power good read as a level, SAFE passing ``REQUEST`` to the PMIC, a stale ``APPLY`` queued after ``grst_n``, ``hresetn``
 clearing the apply handshake, and an acknowledge without release.
 
 The RTL was written beside the models and does not follow them everywhere. In
@@ -1277,7 +1327,7 @@ testbench checks it.
      - The quad and every younger quad stay where they are for one cadence. Compare and capture are not repeated.
      - A quad steps back from M2 to M1 and reads the bank again, or from M4 to M3.
    * - Valid bits and row check
-     - Read in every cycle that the quad is in I1. Set in the cycle of the M1 read, and cleared in the cycle in which the flush decides and reads.
+     - Read in every cycle that the quad is in I1, or once at acceptance for a quad that skips I1. Set in the cycle of the M1 read, and cleared in the cycle in which the flush decides and reads.
      - Looked up at I0 with bypasses for the sets and clears still in flight. Set at the end of M1 and cleared a cycle after the flush decides. The row check is a cycle late.
    * - Extension reads
      - Every covered pixel gets a new color, so a lane whose state lacks colors 2 and 3 always reads them.
