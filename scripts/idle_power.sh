@@ -112,7 +112,7 @@ echo "idle_power: building the simulation (4 threads, a few minutes)"
 if ! verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
         -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 4 --top-module power_trace --Mdir "$work/obj" -o trace \
         tests/power/power_trace.vlt tests/power/power_trace.sv tests/power/bench_port.sv tests/power/idle_stimulus.sv \
-        tests/power/flop_models.v tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
+        tests/power/flop_models.v tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_bank_trace.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
         "$work/design_simulation.v" memory/*.v "${cells[@]}" > "$work/build.log" 2>&1; then
     grep -m 5 '%Error' "$work/build.log"
     stop "the simulation did not build, see $work/build.log"

@@ -32,7 +32,7 @@ for lanes in ${LANES:-2 4}; do
             -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL -j 4 --top-module tbu_tb \
             --Mdir "$work/obj" -o bench \
             "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
-            memory/*.v "${sources[@]}" tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
+            memory/*.v "${sources[@]}" tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_bank_trace.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
             > "$work/build.log" 2>&1; then
         echo "lanes $lanes: build failed, see $work/build.log"
         failed=$((failed + 1))

@@ -54,6 +54,8 @@ package tbu_reference_pkg;
     bit [15:0] tile;
     bit [7:0] quad;
     bit [11:0] index;
+    bit lost;
+    bit bypass;
   } beat_t;
 
   function automatic string power_state_name(bit [2:0] state);
@@ -71,10 +73,16 @@ package tbu_reference_pkg;
 
     // Open tile
     pixel_t pixel[PIXELS];
+    bit written[PIXELS];
     tile_set_t tile_set;
     bit tile_open;
+    bit tile_lost;
     int tile_number;
     int own_entries;
+
+    // Tiles lost at a power fault and not yet written out
+    bit lost_tiles[int];
+    int lost_tiles_marked;
 
     // Closed tiles not yet written out
     int closed_entries[$];
@@ -109,6 +117,7 @@ package tbu_reference_pkg;
       guarded_pixels = 0;
       ambiguous_merges = 0;
       resolve_lanes = 3'd0;
+      lost_tiles_marked = 0;
       fabric_reset();
       core_reset();
     endfunction
@@ -116,6 +125,8 @@ package tbu_reference_pkg;
     // Return every core-clock state to its reset value
     function void core_reset();
       tile_open = 1'b0;
+      tile_lost = 1'b0;
+      lost_tiles.delete();
       own_entries = 0;
       closed_entries.delete();
       expected.delete();
@@ -128,6 +139,7 @@ package tbu_reference_pkg;
       request_seen_low = 1'b1;
       tile_set = '0;
       foreach (pixel[i]) pixel[i] = '0;
+      foreach (written[i]) written[i] = 1'b0;
     endfunction
 
     // Return the hclk registers to their reset values
@@ -192,9 +204,11 @@ package tbu_reference_pkg;
       tile_set = set;
       tile_set.base[3:0] = 4'h0;
       tile_open = 1'b1;
+      tile_lost = 1'b0;
       tile_number++;
       own_entries = 0;
       foreach (pixel[i]) pixel[i] = single_color(set.clear);
+      foreach (written[i]) written[i] = 1'b0;
     endfunction
 
     // Drop the coverage of pixels whose entry outcome is free: pixels of one quad that
@@ -204,6 +218,8 @@ package tbu_reference_pkg;
       int frees = 0;
       int held = held_by_closed_tiles();
       bit [3:0] demanding = 4'h0;
+      if (tile_lost)
+        return coverage;
       for (int p = 0; p < 4; p++) begin
         pixel_t state = pixel[4 * quad + p];
         bit [3:0] mask = coverage[4 * p +: 4];
@@ -223,6 +239,27 @@ package tbu_reference_pkg;
           coverage[4 * p +: 4] = 4'h0;
       guarded_pixels += demand;
       return coverage;
+    endfunction
+
+    // Find the pixels that a quad changes, and those that it must read first
+    function void quad_access(bit [7:0] quad, bit [15:0] coverage, output bit [3:0] touch, output bit [3:0] reads);
+      for (int p = 0; p < 4; p++) begin
+        touch[p] = tile_set.msaa ? coverage[4 * p +: 4] != 4'h0 : coverage[4 * p];
+        reads[p] = touch[p] & tile_set.msaa & written[4 * quad + p];
+      end
+    endfunction
+
+    // Tell whether a quad may use an extension entry or slot
+    function bit uses_extension(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
+      if (!tile_set.msaa)
+        return 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        pixel_t state = pixel[4 * quad + p];
+        bit [3:0] mask = coverage[4 * p +: 4];
+        if (mask != 4'h0 && (state.count >= 3'd3 || needs_entry(state, colors[32 * p +: 32], mask)))
+          return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     // Merge one pixel and report an overflow
@@ -279,6 +316,16 @@ package tbu_reference_pkg;
     // Merge a quad in acceptance order
     function void merge(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
       bit overflowed = 1'b0;
+      bit [3:0] touch;
+      bit [3:0] reads;
+
+      // A lost tile's state is not defined after the fault
+      if (tile_lost)
+        return;
+      quad_access(quad, coverage, touch, reads);
+      for (int p = 0; p < 4; p++)
+        if (touch[p])
+          written[4 * quad + p] = 1'b1;
       for (int p = 0; p < 4; p++)
         if (merge_pixel(4 * quad + p, colors[32 * p +: 32], coverage[4 * p +: 4])) begin
           overflowed = 1'b1;
@@ -314,6 +361,8 @@ package tbu_reference_pkg;
       beat.tile = 16'(tile_number);
       beat.quad = quad;
       beat.index = 12'(index);
+      beat.lost = 1'b0;
+      beat.bypass = 1'b0;
       expected.push_back(beat);
     endfunction
 
@@ -330,7 +379,13 @@ package tbu_reference_pkg;
         for (int p = 0; p < 4; p++)
           state[p] = pixel[4 * q + p];
 
-        if (!tile_set.msaa) begin
+        // A lost tile sends one bypass beat a quad, whose data no rule defines
+        if (tile_lost) begin
+          add_beat('0, KIND_RESOLVED, 8'(q), beats);
+          expected[expected.size() - 1].lost = 1'b1;
+          expected[expected.size() - 1].bypass = 1'b1;
+          beats++;
+        end else if (!tile_set.msaa) begin
           for (int p = 0; p < 4; p++)
             data[32 * p +: 32] = state[p].color[0];
           add_beat(data, KIND_SINGLE, 8'(q), beats);
@@ -368,18 +423,72 @@ package tbu_reference_pkg;
       end
       expected[expected.size() - 1].last = 1'b1;
       beats_generated += beats;
-      closed_entries.push_back(tile_set.msaa ? own_entries : 0);
+      if (tile_lost)
+        lost_tiles[tile_number] = 1'b1;
+      closed_entries.push_back(tile_set.msaa && !tile_lost ? own_entries : 0);
       own_entries = 0;
       tile_open = 1'b0;
+      tile_lost = 1'b0;
       if (sets_applied > 0)
         sets_applied--;
       return beats;
     endfunction
 
     // Free the entries of the oldest closed tile once its last beat is taken
-    function void tile_written();
+    function void tile_written(int tile);
       if (closed_entries.size() > 0)
         void'(closed_entries.pop_front());
+      if (lost_tiles.exists(tile))
+        lost_tiles.delete(tile);
+    endfunction
+
+    // Drop the rest of a lost tile once it has sent out_last, and return their number
+    function int drop_lost_beats(int tile);
+      int dropped = 0;
+      while (expected.size() > 0 && int'(expected[0].tile) == tile) begin
+        void'(expected.pop_front());
+        dropped++;
+      end
+      return dropped;
+    endfunction
+
+    // Mark the tiles that a power fault loses
+    // The domain reset frees every entry. An MSAA tile that has started merging or is
+    // flushing is lost, and a queued MSAA tile or an MSAA-off tile keeps its beats.
+    function void power_fault_event(bit open_tile_started);
+      foreach (expected[i])
+        if (expected[i].msaa && !expected[i].lost) begin
+          expected[i].lost = 1'b1;
+          if (!lost_tiles.exists(int'(expected[i].tile))) begin
+            lost_tiles[int'(expected[i].tile)] = 1'b1;
+            lost_tiles_marked++;
+          end
+        end
+      if (tile_open && tile_set.msaa && open_tile_started && !tile_lost) begin
+        tile_lost = 1'b1;
+        lost_tiles_marked++;
+      end
+      foreach (closed_entries[i])
+        closed_entries[i] = 0;
+      own_entries = 0;
+      power_state = POWER_SAFE;
+      power_fault = 1'b1;
+      request_seen_low = 1'b0;
+    endfunction
+
+    // A power-up waits while a lost tile is in the lanes or the flush
+    function bit lost_pending();
+      return tile_lost || lost_tiles.size() > 0;
+    endfunction
+
+    // Tell whether a queued, merging or flushing tile uses MSAA
+    function bit msaa_outstanding();
+      if (tile_open && tile_set.msaa)
+        return 1'b1;
+      foreach (expected[i])
+        if (expected[i].msaa)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void apply();
@@ -431,7 +540,7 @@ package tbu_reference_pkg;
       for (int step = 0; step < 8; step++)
         case (power_state)
           POWER_OFF:
-            if (request) begin
+            if (request && !lost_pending()) begin
               power_state = POWER_UP;
               power_fault = 1'b0;
             end

@@ -141,6 +141,14 @@ package tbu_stimulus_pkg;
         quad(8'(q), layer_colors(q, layer_number), coverage, tag);
     endfunction
 
+    // Give one pixel of every quad a third color, which takes every extension entry
+    function void extension_layers(int layer_number, int tag = 0);
+      for (int q = 0; q < QUADS; q++)
+        quad(8'(q), layer_colors(q, layer_number), 16'h1 << (4 * (q % 4)), tag);
+      for (int q = 0; q < QUADS; q++)
+        quad(8'(q), layer_colors(q, layer_number + 1), 16'h2 << (4 * (q % 4)), tag);
+    endfunction
+
   endclass
 
 endpackage

@@ -3,6 +3,7 @@
 module tbu_tb;
   import tbu_reference_pkg::*;
   import tbu_stimulus_pkg::*;
+  import tbu_bank_trace_pkg::*;
 
   // Clocks and resets
   logic gclk;
@@ -109,7 +110,23 @@ module tbu_tb;
     bit [127:0] color;
     bit [15:0] coverage;
     bit [15:0] tag;
+    bit [15:0] tile;
+    bit [3:0] touch;
+    bit [3:0] reads;
+    bit extension;
   } transfer_t;
+
+  typedef struct {
+    longint accepted;
+    realtime at;
+    bit [7:0] quad;
+    bit [3:0] touch;
+    bit [3:0] reads;
+    bit extension;
+    bit row_clear;
+    int tile;
+    int label;
+  } accepted_quad_t;
 
   typedef struct packed {
     bit select;
@@ -154,6 +171,13 @@ module tbu_tb;
   longint tag_first[int];
   longint tag_last[int];
   int tag_count[int];
+  int offer_spacing;
+  longint last_accept_cycle;
+
+  // Acceptance record for the latency run
+  bit latency_trace;
+  accepted_quad_t accepted_quads[$];
+  int touching_quads;
 
   // Write-out monitor
   int ready_percent;
@@ -167,6 +191,12 @@ module tbu_tb;
   longint first_beat_cycle;
   longint last_flush_first;
   longint last_flush_last;
+  int beat_tile;
+  int beat_quad;
+  int tile_complete;
+  int ready_stop_tile;
+  int ready_stop_index;
+  bit lost_bypassed[int];
 
   // AHB-Lite master
   ahb_op_t ahb_ops[$];
@@ -261,6 +291,9 @@ module tbu_tb;
         offering = 1'b0;
         transfers_accepted++;
         progress++;
+        last_accept_cycle = gclk_cycle;
+        if (!offered.tile_end && latency_trace)
+          record_acceptance(offered);
         if (!offered.tile_end) begin
           quads_accepted++;
           if (offered.tag != 0) begin
@@ -276,7 +309,8 @@ module tbu_tb;
 
       // Offer the next transfer or random data
       #0.1;
-      if (!offering && pending.size() > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
+      if (!offering && pending.size() > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)
+          && gclk_cycle + 1 - last_accept_cycle >= longint'(offer_spacing)) begin
         offered = pending.pop_front();
         offering = 1'b1;
       end
@@ -294,6 +328,26 @@ module tbu_tb;
       end
     end
   endtask
+
+  // Note when a quad is taken and whether the flush of the tile before has passed its row
+  function automatic void record_acceptance(transfer_t transfer);
+    accepted_quad_t entry;
+    int tile;
+    tile = int'(transfer.tile);
+    entry.accepted = gclk_cycle;
+    entry.at = $realtime;
+    entry.quad = transfer.quad;
+    entry.touch = transfer.touch;
+    entry.reads = transfer.reads;
+    entry.extension = transfer.extension;
+    entry.tile = tile;
+    entry.label = int'(transfer.tag);
+    entry.row_clear = tile_complete >= tile - 1
+                   || (tile_complete == tile - 2 && beat_tile == tile - 1 && beat_quad >= 16 * int'(transfer.quad[7:4]) + 15);
+    accepted_quads.push_back(entry);
+    if (transfer.touch != 4'h0)
+      touching_quads++;
+  endfunction
 
   // Merge each request into the model just before it is offered, so that the
   // extension guard sees how far the previous flush has gone.
@@ -323,6 +377,9 @@ module tbu_tb;
             transfer.color = request.color;
             transfer.coverage = model.guard_coverage(request.quad, request.color, request.coverage);
             transfer.tag = request.tag;
+            transfer.tile = 16'(model.tile_number);
+            model.quad_access(transfer.quad, transfer.coverage, transfer.touch, transfer.reads);
+            transfer.extension = model.uses_extension(transfer.quad, transfer.color, transfer.coverage);
             model.merge(transfer.quad, transfer.color, transfer.coverage);
             pending.push_back(transfer);
             quads_sent++;
@@ -379,6 +436,34 @@ module tbu_tb;
         fail($sformatf("%s: word %0d is 0x%08h, expected 0x%08h", where, p, out_data[32 * p +: 32], want.data[32 * p +: 32]));
   endfunction
 
+  // Compare a taken beat of a lost tile as far as it is defined
+  // Beats that left the domain before the fault are whole. After it each quad takes the
+  // bypass as one beat of kind 0 whose data is not defined, and out_last closes the tile.
+  function automatic void check_lost_beat(beat_t want);
+    string where;
+    int tile;
+    tile = int'(want.tile);
+    where = $sformatf("lost tile %0d beat %0d", want.tile, want.index);
+    if (out_address !== want.address)
+      fail($sformatf("%s: out_address 0x%08h, expected 0x%08h", where, out_address, want.address));
+    if (want.bypass || want.kind == KIND_RESOLVED) begin
+      if (out_kind !== KIND_RESOLVED)
+        fail($sformatf("%s: out_kind %0d, expected 0 for a lost tile", where, out_kind));
+    end else if (out_kind === KIND_RESOLVED) begin
+      lost_bypassed[tile] = 1'b1;
+    end else if (lost_bypassed.exists(tile)) begin
+      fail($sformatf("%s: out_kind %0d after the tile's quads took the bypass", where, out_kind));
+    end else begin
+      check_beat(want);
+    end
+    if (want.bypass && out_last !== want.last)
+      fail($sformatf("%s: out_last %0b, expected %0b", where, out_last, want.last));
+    else if (want.last && out_last !== 1'b1)
+      fail($sformatf("%s: the tile's last quad is sent without out_last", where));
+    else if ($isunknown(out_last))
+      fail($sformatf("%s: out_last is unknown", where));
+  endfunction
+
   task automatic run_writeout_monitor();
     bit stalled;
     logic [163:0] stalled_beat;
@@ -406,14 +491,32 @@ module tbu_tb;
             if (beats_blocked)
               fail("beat taken from a tile that must not have started");
             want = model.expected.pop_front();
-            check_beat(want);
+            if (want.lost)
+              check_lost_beat(want);
+            else
+              check_beat(want);
             beats_checked++;
             progress++;
+            beat_tile = int'(want.tile);
+            beat_quad = int'(want.quad);
             if (want.first)
               first_beat_cycle = gclk_cycle;
-            if (want.last) begin
-              model.tile_written();
+
+            // Stop taking beats after a chosen one
+            if (int'(want.tile) == ready_stop_tile && int'(want.index) == ready_stop_index) begin
+              ready_low = 1'b1;
+              ready_stop_tile = 0;
+            end
+
+            // Close the tile, a lost one at its own out_last
+            if (want.lost ? out_last === 1'b1 : want.last) begin
+              if (want.lost) begin
+                beats_discarded += model.drop_lost_beats(int'(want.tile));
+                lost_bypassed.delete(int'(want.tile));
+              end
+              model.tile_written(int'(want.tile));
               tiles_written++;
+              tile_complete = int'(want.tile);
               last_flush_first = first_beat_cycle;
               last_flush_last = gclk_cycle;
             end
@@ -600,7 +703,7 @@ module tbu_tb;
   endtask
 
   function automatic bit msaa_busy();
-    return model.tile_open && model.tile_set.msaa;
+    return model.msaa_outstanding();
   endfunction
 
   // Compare every register at a quiet point
@@ -1750,6 +1853,294 @@ module tbu_tb;
     check_registers("after the workload");
   endtask
 
+  // Acceptance to write
+
+  localparam int LATENCY_LIMIT = 8;
+  localparam int LABEL_ISOLATED = 20;
+  localparam int LABEL_SPACING = 21;
+  localparam int LABEL_FLUSH = 25;
+
+  function automatic string latency_case_name(int label);
+    if (label == LABEL_ISOLATED)
+      return "isolated";
+    if (label == LABEL_FLUSH)
+      return "flush";
+    return $sformatf("spacing_%0d", label - LABEL_SPACING + 1);
+  endfunction
+
+  // Two colors a pixel at most, so that no quad needs an extension slot
+  function automatic bit [127:0] two_colors();
+    bit [127:0] colors;
+    for (int p = 0; p < 4; p++)
+      colors[32 * p +: 32] = stimulus.palette[$urandom_range(1)];
+    return colors;
+  endfunction
+
+  function automatic bit [15:0] pixel_coverage(bit [3:0] pixels);
+    bit [15:0] coverage;
+    for (int p = 0; p < 4; p++)
+      coverage[4 * p +: 4] = pixels[p] ? 4'($urandom_range(15, 1)) : 4'h0;
+    return coverage;
+  endfunction
+
+  task automatic wait_quads_written(string what);
+    longint start;
+    start = gclk_cycle;
+    while (pending.size() > 0 || offering || stimulus.requests.size() > 0 || sender_active || writes < touching_quads) begin
+      @(posedge gclk);
+      if (gclk_cycle - start > 4000)
+        abort($sformatf("%s: %0d of %0d quads written after 4000 cycles", what, writes, touching_quads));
+    end
+  endtask
+
+  // Count gclk edges between two times
+  function automatic longint edges_between(realtime from, realtime to);
+    return longint'($floor((to - from) / gclk_period + 0.5));
+  endfunction
+
+  // Measure each quad from acceptance to its bank write and judge it
+  // A quad is contended when another request may hold the bank slot or extension slot
+  // that it needs:
+  //   - the quad ahead of it is due later than six cycles after this quad's acceptance,
+  //     so the lanes' read slot and write slot are still taken (a quad without contention
+  //     is due eight cycles after acceptance, any other at its measured write),
+  //   - one of its pixels holds or gains a third color, so it may need an extension slot,
+  //   - the flush of the tile before has not yet sent the last quad of its row, or the
+  //     flush reads a bank that the quad must read, two or three cycles after acceptance.
+  // The phase of the read and write slots at acceptance is no contention.
+  task automatic judge_latency();
+    int labels[6];
+    int total[int];
+    int free[int];
+    int over[int];
+    int worst[int];
+    int worst_contended[int];
+    int phase_count[2];
+    int phase_worst[2];
+    int write_access[int];
+    longint write_edge[int];
+    bit [3:0] merge_read[int];
+    int next_access;
+    int latency;
+    int worst_all;
+    longint due_ahead;
+    bit contended;
+    string failed;
+    accepted_quad_t entry;
+
+    // Pair each quad with the next bank write, which must be at its address
+    next_access = 0;
+    foreach (accepted_quads[k]) begin
+      entry = accepted_quads[k];
+      if (entry.touch == 4'h0)
+        continue;
+      while (next_access < accesses.size() && accesses[next_access].write == 4'h0)
+        next_access++;
+      if (next_access >= accesses.size()) begin
+        fail($sformatf("quad %0d accepted at edge %0d has no bank write", entry.quad, entry.accepted));
+        return;
+      end
+      if (accesses[next_access].write != entry.touch) begin
+        fail($sformatf("quad %0d accepted at edge %0d writes banks %b, expected %b",
+                       entry.quad, entry.accepted, accesses[next_access].write, entry.touch));
+        return;
+      end
+      for (int b = 0; b < 4; b++)
+        if (accesses[next_access].write[b] && accesses[next_access].address[b] != entry.quad) begin
+          fail($sformatf("bank %0d writes address %0d where quad %0d accepted at edge %0d is due",
+                         b, accesses[next_access].address[b], entry.quad, entry.accepted));
+          return;
+        end
+      write_access[k] = next_access;
+      write_edge[k] = entry.accepted + edges_between(entry.at, accesses[next_access].at);
+
+      // Mark its own read, five cycles before the write, so that only flush reads remain
+      for (int a = next_access - 1; a >= 0 && edges_between(accesses[a].at, accesses[next_access].at) <= 5; a--)
+        if (edges_between(accesses[a].at, accesses[next_access].at) == 5) begin
+          if (!merge_read.exists(a))
+            merge_read[a] = 4'h0;
+          for (int b = 0; b < 4; b++)
+            if (entry.reads[b] && accesses[a].read[b] && accesses[a].address[b] == entry.quad)
+              merge_read[a][b] = 1'b1;
+        end
+      next_access++;
+    end
+
+    labels = '{LABEL_ISOLATED, LABEL_SPACING, LABEL_SPACING + 1, LABEL_SPACING + 2, LABEL_SPACING + 3, LABEL_FLUSH};
+    foreach (labels[i]) begin
+      total[labels[i]] = 0;
+      free[labels[i]] = 0;
+      over[labels[i]] = 0;
+      worst[labels[i]] = 0;
+      worst_contended[labels[i]] = 0;
+    end
+    phase_count = '{0, 0};
+    phase_worst = '{0, 0};
+    worst_all = 0;
+    due_ahead = -100;
+
+    // Judge the quads in acceptance order
+    foreach (accepted_quads[k]) begin
+      entry = accepted_quads[k];
+      if (entry.touch == 4'h0)
+        continue;
+      latency = int'(write_edge[k] - entry.accepted);
+      contended = entry.extension || !entry.row_clear || due_ahead > entry.accepted + longint'(LATENCY_LIMIT - 2);
+      for (int a = write_access[k] - 1; a >= 0 && accesses[a].at >= entry.at; a--) begin
+        longint read_edge;
+        bit [3:0] flush_read;
+        read_edge = entry.accepted + edges_between(entry.at, accesses[a].at);
+        flush_read = accesses[a].read & ~(merge_read.exists(a) ? merge_read[a] : 4'h0);
+        if ((read_edge == entry.accepted + 2 || read_edge == entry.accepted + 3) && (flush_read & entry.reads) != 4'h0)
+          contended = 1'b1;
+      end
+
+      // Hand the quad behind the write slot this one took, or the one it was due in
+      due_ahead = write_edge[k];
+      if (!contended && latency > LATENCY_LIMIT)
+        due_ahead = entry.accepted + LATENCY_LIMIT;
+      if (!contended && latency > worst_all)
+        worst_all = latency;
+
+      // Count it in its case
+      if (!total.exists(entry.label))
+        continue;
+      total[entry.label]++;
+      if (contended) begin
+        if (latency > worst_contended[entry.label])
+          worst_contended[entry.label] = latency;
+        continue;
+      end
+      free[entry.label]++;
+      if (latency > worst[entry.label])
+        worst[entry.label] = latency;
+      if (latency > LATENCY_LIMIT) begin
+        over[entry.label]++;
+        if (over[entry.label] <= 2)
+          note($sformatf("%s: quad %0d accepted at edge %0d written at edge %0d, %0d cycles without contention",
+                         latency_case_name(entry.label), entry.quad, entry.accepted, write_edge[k], latency));
+      end
+      if (entry.label == LABEL_ISOLATED) begin
+        phase_count[latency % 2]++;
+        if (latency > phase_worst[latency % 2])
+          phase_worst[latency % 2] = latency;
+      end
+    end
+
+    // Report every case, then judge them together
+    note($sformatf("isolated quads: %0d at an even distance from their write slot (worst %0d), %0d at an odd one (worst %0d)",
+                   phase_count[0], phase_worst[0], phase_count[1], phase_worst[1]));
+    if (phase_count[0] == 0 || phase_count[1] == 0)
+      note("the isolated quads met only one phase of the read and write slots");
+    foreach (labels[i])
+      note($sformatf("%s: %0d quads, %0d without contention (worst %0d, %0d above %0d), worst contended %0d",
+                     latency_case_name(labels[i]), total[labels[i]], free[labels[i]], worst[labels[i]],
+                     over[labels[i]], LATENCY_LIMIT, worst_contended[labels[i]]));
+    foreach (labels[i])
+      $display("FIGURE accept_to_write_%s %0d", latency_case_name(labels[i]), worst[labels[i]]);
+    $display("FIGURE accept_to_write %0d", worst_all);
+    failed = "";
+    foreach (labels[i]) begin
+      if (free[labels[i]] == 0)
+        failed = {failed, $sformatf(" %s measured no quad without contention,", latency_case_name(labels[i]))};
+      else if (over[labels[i]] > 0)
+        failed = {failed, $sformatf(" %s %0d of %0d (worst %0d),", latency_case_name(labels[i]), over[labels[i]],
+                                    free[labels[i]], worst[labels[i]])};
+    end
+    if (failed != "")
+      fail($sformatf("quads without contention took more than %0d cycles from acceptance to write:%s",
+                     LATENCY_LIMIT, failed.substr(0, failed.len() - 2)));
+  endtask
+
+  task automatic test_latency();
+    tile_set_t set;
+    tile_set_t flushed;
+    int flushed_tile;
+    int flush_overlap;
+    if (!attached)
+      abort("no bank probe is bound into the design, so the writes cannot be timed (build with tests/latency/bank_probe.sv)");
+    power_up();
+    latency_trace = 1'b1;
+    recording = 1'b1;
+
+    // Space single quads 7 to 12 cycles apart, so that each arrives as the one before is
+    // written and the merge clock still runs, where the parity of the gap sets the slot
+    // phase. Then space them 16 to 46 cycles apart, where the merge clock has stopped.
+    note("phase: isolated quads");
+    set = stimulus.make_set(1'b1, 1'b0, $urandom, stimulus.palette[0]);
+    apply_set(set);
+    stimulus.open(set);
+    for (int n = 0; n < 24; n++) begin
+      offer_spacing = n < 18 ? 7 + n % 6 : 6 * n - 92;
+      stimulus.quad(8'(11 * n), two_colors(), pixel_coverage(4'($urandom_range(15, 1))), LABEL_ISOLATED);
+      wait_accepted(quads_accepted + 1, "isolated quad");
+    end
+    wait_quads_written("isolated quads");
+
+    // Offer streams at a fixed spacing on a window of eight addresses, so that quads meet on one pixel
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      note($sformatf("phase: stream at a spacing of %0d cycles", spacing));
+      offer_spacing = spacing;
+      for (int n = 0; n < 40; n++)
+        stimulus.quad(8'(40 * spacing + $urandom_range(7)), two_colors(), pixel_coverage(4'($urandom_range(15, 1))),
+                      LABEL_SPACING + spacing - 1);
+      wait_quads_written($sformatf("stream at spacing %0d", spacing));
+      offer_spacing = 0;
+      repeat (20) @(posedge gclk);
+    end
+    stimulus.close();
+
+    // Flush a compressed tile written on pixels 0 and 1, three beats a quad
+    note("phase: quads while a tile flushes");
+    flushed = stimulus.make_set(1'b1, 1'b1, $urandom, stimulus.palette[0]);
+    apply_set(flushed);
+    stimulus.open(flushed);
+    for (int q = 0; q < QUADS; q++)
+      stimulus.quad(8'(q), two_colors(), pixel_coverage(4'b0011));
+    wait_sent();
+    flushed_tile = model.tile_number;
+    set = stimulus.make_set(1'b1, 1'b0, $urandom, stimulus.palette[0]);
+    apply_backlog.push_back(set);
+    stimulus.close();
+    wait_applied();
+
+    // Follow the flush row by row: pixels 2 and 3 twice, which reads banks that the flush
+    // leaves alone, then pixels 0 and 1 on fresh and on written addresses.
+    stimulus.open(set);
+    offer_spacing = 2;
+    fork
+      begin
+        int start_count;
+        start_count = quads_accepted;
+        while (tile_complete < flushed_tile)
+          @(posedge gclk);
+        flush_overlap = quads_accepted - start_count;
+      end
+    join_none
+    for (int row = 0; row < 16; row++) begin
+      while (tile_complete < flushed_tile && !(beat_tile == flushed_tile && beat_quad >= 16 * row + 15))
+        @(posedge gclk);
+      for (int c = 0; c < 4; c++)
+        stimulus.quad(8'(16 * row + c), two_colors(), pixel_coverage(4'b1100), LABEL_FLUSH);
+      for (int c = 0; c < 4; c++)
+        stimulus.quad(8'(16 * row + c), two_colors(), pixel_coverage(4'b1100), LABEL_FLUSH);
+      for (int c = 4; c < 8; c++)
+        stimulus.quad(8'(16 * row + c), two_colors(), pixel_coverage(4'b0011), LABEL_FLUSH);
+      for (int c = 4; c < 6; c++)
+        stimulus.quad(8'(16 * row + c), two_colors(), pixel_coverage(4'b0011), LABEL_FLUSH);
+    end
+    wait_quads_written("quads behind the flush");
+    note($sformatf("%0d of the quads behind the flush were accepted while it ran", flush_overlap));
+    offer_spacing = 0;
+    stimulus.close();
+    wait_idle("latency tiles");
+    latency_trace = 1'b0;
+    recording = 1'b0;
+    note($sformatf("%0d quads accepted, %0d bank accesses traced", accepted_quads.size(), accesses.size()));
+    judge_latency();
+    check_registers("after the latency tiles");
+  endtask
+
   task automatic test_peak();
     tile_set_t set;
     bit [127:0] colors;
@@ -1816,6 +2207,15 @@ module tbu_tb;
     first_beat_cycle = 0;
     last_flush_first = 0;
     last_flush_last = 0;
+    beat_tile = 0;
+    beat_quad = 0;
+    tile_complete = 0;
+    ready_stop_tile = 0;
+    ready_stop_index = 0;
+    offer_spacing = 0;
+    last_accept_cycle = 0;
+    latency_trace = 1'b0;
+    touching_quads = 0;
     ahb_ops.delete();
     ahb_read_data.delete();
     ahb_lock = 1'b0;
@@ -1883,6 +2283,7 @@ module tbu_tb;
       "registers": test_registers();
       "workload": test_workload();
       "peak": test_peak();
+      "latency": test_latency();
       default: abort($sformatf("unknown test '%s'", test_name));
     endcase
 
