@@ -112,7 +112,7 @@ and expects the fault to come back.
      - A quad that reaches I1 in a read slot cannot take M1 in the following write slot and waits one cycle, so its merged state is written nine cycles after acceptance, against the eight of the requirements.
      - Medium
      - A quad at I0 in a write slot with I1 empty skips I1 and takes M1 in the next read slot (see DR-22). The slots keep their parity.
-     - LATENCY_TEST
+     - ``scripts/test_latency.sh`` (``+test=latency``)
    * - DR-18
      - ``out_kind`` and ``out_last`` are unknown after reset, because the write-out's beat kind and last registers have no reset. The project's four-state reset simulation finds them.
      - Medium
@@ -127,4 +127,4 @@ and expects the fault to come back.
      - Quad A is accepted at edge 0 into an empty pipeline and written in cycle 8. Quad B is accepted at edge 3 while A is in M2, reaches I1 in a read slot, waits, reads in cycle 7 and is written in cycle 12, nine cycles after acceptance, though it shares no bank slot with A. At any odd spacing every second quad takes nine cycles.
      - Medium
      - A quad at I0 in a write slot with I1 empty goes straight to M1 in the next read slot, so B reads in cycle 5 and is written in cycle 10, two cycles behind A. The phase never moves. The skip and its bank reads are decided from the I0 registers: the head address with its one-hot row and column, and the covered pixels. Each arbiter has a request flop of its own for the skip's read.
-     - LATENCY_TEST, ``model/bank_pipeline.m``
+     - ``scripts/test_latency.sh`` (``+test=latency``), ``model/bank_pipeline.m``

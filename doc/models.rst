@@ -221,6 +221,11 @@ column.
      - 166,368
      - 1
      - pipeline or flush fails to drain
+   * - ``bank_pipeline_skip_misses_clear``
+     - ``SKIP_SEES_CLEAR=false``
+     - 805,362
+     - 10
+     - merge uses an unknown bank word
    * - ``control_good_as_level``
      - ``GOOD_HANDSHAKE=false``
      - 71,927
@@ -248,7 +253,13 @@ column.
      - APPLY duplicated
 
 The bank pipeline verifier uses about 1 GB, and its time was 146 s to 166 s
-over three runs with the same state count. The fault variants run with the
+over three runs with the same state count. Those figures are from before the
+skip of I1 was modeled. With the skip, the model has 10,988,087 states (5%
+more), counted in a run without the drain check that took 288 s on three
+cores of the same machine under a load of about 10. The whole run with the
+drain check, on three cores, passed the 300 s limit before it finished, so
+its time on four free cores is still to be measured. The variants were
+measured on three cores with the skip in place. The fault variants run with the
 drain and settle checks off, so that their traces stay cycle by cycle, except
 ``control_safe_passes_request``, whose fault is found only by the settle
 check. ``control_good_as_level`` also runs without resets and PMIC drops, and
@@ -289,6 +300,20 @@ sends ``frag_tile_end`` twice back to back and then a quad of the next tile
 on row 0, with ``out_ready`` at 1, so that the second tile end arrives while
 the first flush still runs. B's beat for that pixel must carry B's clear
 color with meta word ``32'h100``, and C's tile must hold C's quad.
+
+Skip without the clear of its own cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile A writes pixel 1 of address 0 and ends. In the cycle in which the flush
+of A reads address 0, which is a write slot, the first quad of tile B on
+address 0 covers pixel 1 again and skips I1. The variant checks it against the
+valid bits before that read's clear, so the quad reads the bank in the next
+read slot, after the flush has taken A's word, and merges onto A's state
+instead of B's clear color. The test ends a tile that wrote address 0, then
+sends a quad of the next tile on address 0 at each of several offsets around
+the start of the flush, so that one of them stands at I0 in the write slot of
+the flush read, and checks that the pixel of the new tile holds only the new
+quad's color.
 
 Power good read as a level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,6 +52,7 @@ power rest on the macros' typical views and are estimates.
 | Scan | 16 chains, one clock and one domain each | 12 gclk/VDD, 3 gclk/VDD_MSAA, 1 hclk; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh on `eco/6_final.odb` |
 | Four-state reset | no control output unknown after reset | 2 of 2 pass | scripts/reset_xsim.sh on `eco/6_final.odb` |
 | Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
+| Acceptance to write | at most 8 cycles without contention | 8, and 7 for a quad that skips I1 (RTL) | `scripts/test_latency.sh` (`+test=latency`) |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | testbench `+test=workload` |
 | Resolve lanes R | 2 to 4 | 4 | `CONFIG.RESOLVE_LANES` |
 | Coverage | 90% lines and branches | 100% lines (900 of 900), 100% branches (375 of 375) | `signoff` coverage |
@@ -107,9 +108,6 @@ Open, each with its figure in signoff/pending where it is a miss:
   location before the tree and neighbours often sit on branches of very
   different latency. Ordering the chains by clock branch should remove most
   of them. They raise the cell count to 54,944.
-- A quad that reaches its lane stage I1 in a read slot waits there a cycle,
-  so it is written nine cycles after it is accepted, against the requirements'
-  eight (`accept_to_write`).
 - A stream in which most pixels keep three or four colors runs slower than one
   quad every two cycles, because four lanes share two extension macros (2.222
   cycles a quad on same-pixel bursts, 2.091 with concurrent flushes). The
