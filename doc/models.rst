@@ -254,12 +254,15 @@ column.
 
 The bank pipeline verifier uses about 1 GB, and its time was 146 s to 166 s
 over three runs with the same state count. Those figures are from before the
-skip of I1 was modeled. With the skip, the model has 10,988,087 states (5%
-more), counted in a run without the drain check that took 288 s on three
-cores of the same machine under a load of about 10. The whole run with the
-drain check, on three cores, passed the 300 s limit before it finished, so
-its time on four free cores is still to be measured. The variants were
-measured on three cores with the skip in place. The fault variants run with the
+skip of I1 was modeled. With the skip the model has 10,988,087 states, 5%
+more, and fires 40,225,863 rules against 29,190,897, because quads are also
+offered in write slots. Both versions were run once more with three threads
+on three cores of the same machine under a load of about 10: without the skip
+in 262 s, with it in 326 s, both without error. That is past the 300 s limit
+of ``model/run.sh``, which therefore needs four free cores for this model.
+The scaled estimate with four cores is about 210 s, which has not been
+measured. The variants in the table were measured on three cores with the
+skip in place. The fault variants run with the
 drain and settle checks off, so that their traces stay cycle by cycle, except
 ``control_safe_passes_request``, whose fault is found only by the settle
 check. ``control_good_as_level`` also runs without resets and PMIC drops, and
