@@ -71,6 +71,8 @@ The architecture leaves these open, and the model fixes them as follows.
      - Rule in the model
    * - I1 checks
      - The valid bits and the scoreboard are read in I1 and registered for M1. They are read again every cycle while the quad waits.
+   * - Skipping I1
+     - A quad offered at the end of a write slot into an empty I1 is checked at once, against the valid bits and the scoreboard as they stand after that cycle's flush read, and may take M1 in the next read slot. The flush read of that slot is arbitrated as for any other M1 read, and a quad that loses waits in I1.
    * - Zero coverage
      - A lane whose pixel mask is zero does not read, write or set the valid bit. The quad is no forwarding source for that pixel.
    * - Forwarding
@@ -103,8 +105,9 @@ The merge rule itself is not modeled, only its effect on color count and
 extension entries. The overflow outcome is not compared with the reference.
 MSAA off, the output formats, beat order and addresses are left out, and the
 write-out appears only as a stall of the flush. The input queue is not
-modeled: a quad arrives in I1, and only at the end of a read slot, because one
-that arrives a cycle earlier reaches M1 in the same slot. The allocator's
+modeled: a quad arrives in I1 at the end of a read slot, or at the end of a
+write slot into an empty I1, which it skips. One that arrives in a write slot
+behind another quad reaches M1 in the same slot as one offered a cycle later. The allocator's
 choice of macro is not modeled, since both lanes share one macro here.
 Configuration sets, power and resets are in the control model.
 
@@ -218,6 +221,11 @@ column.
      - 166,368
      - 1
      - pipeline or flush fails to drain
+   * - ``bank_pipeline_skip_misses_clear``
+     - ``SKIP_SEES_CLEAR=false``
+     - 805,362
+     - 10
+     - merge uses an unknown bank word
    * - ``control_good_as_level``
      - ``GOOD_HANDSHAKE=false``
      - 71,927
@@ -245,7 +253,16 @@ column.
      - APPLY duplicated
 
 The bank pipeline verifier uses about 1 GB, and its time was 146 s to 166 s
-over three runs with the same state count. The fault variants run with the
+over three runs with the same state count. Those figures are from before the
+skip of I1 was modeled. With the skip the model has 10,988,087 states, 5%
+more, and fires 40,225,863 rules against 29,190,897, because quads are also
+offered in write slots. Both versions were run once more with three threads
+on three cores of the same machine under a load of about 10: without the skip
+in 262 s, with it in 326 s, both without error. That is past the 300 s limit
+of ``model/run.sh``, which therefore needs four free cores for this model.
+The scaled estimate with four cores is about 210 s, which has not been
+measured. The variants in the table were measured on three cores with the
+skip in place. The fault variants run with the
 drain and settle checks off, so that their traces stay cycle by cycle, except
 ``control_safe_passes_request``, whose fault is found only by the settle
 check. ``control_good_as_level`` also runs without resets and PMIC drops, and
@@ -286,6 +303,20 @@ sends ``frag_tile_end`` twice back to back and then a quad of the next tile
 on row 0, with ``out_ready`` at 1, so that the second tile end arrives while
 the first flush still runs. B's beat for that pixel must carry B's clear
 color with meta word ``32'h100``, and C's tile must hold C's quad.
+
+Skip without the clear of its own cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile A writes pixel 1 of address 0 and ends. In the cycle in which the flush
+of A reads address 0, which is a write slot, the first quad of tile B on
+address 0 covers pixel 1 again and skips I1. The variant checks it against the
+valid bits before that read's clear, so the quad reads the bank in the next
+read slot, after the flush has taken A's word, and merges onto A's state
+instead of B's clear color. The test ends a tile that wrote address 0, then
+sends a quad of the next tile on address 0 at each of several offsets around
+the start of the flush, so that one of them stands at I0 in the write slot of
+the flush read, and checks that the pixel of the new tile holds only the new
+quad's color.
 
 Power good read as a level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
