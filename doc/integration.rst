@@ -205,7 +205,7 @@ Time the top in the block's three modes.
    * - ``func``
      - gclk 909 ps, hclk 2,500 ps, ``scan_en`` and ``scan_mode`` at 0
    * - ``msaa_off``
-     - As ``func``. Every port register of the block is in the VDD domain, so the block's ports time alike in both modes. For flat timing, hold the output pin of ``u_power_sequencer.clamp_enable_register`` inside the block at its clamped value, which is 0 on the QN pin of an ASAP7 flop.
+     - As ``func``. Every port register of the block is in the VDD domain, so the block's ports time alike in both modes. For flat timing, hold the output pin of each of the seven ``u_power_sequencer.clamp_register_*`` flops inside the block at its clamped value, which is 0 on the QN pin of an ASAP7 flop.
    * - ``shift``
      - gclk and hclk at 10 ns, ``scan_en`` and ``scan_mode`` at 1
 

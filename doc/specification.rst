@@ -657,9 +657,10 @@ Power sequencer
 Power follows ``POWER.REQUEST`` alone, and the mode follows the tile. The
 sequencer in ``tbu_power_sequencer`` runs on gclk. Its register ``state`` holds
 the ``STATUS.POWER_STATE`` code of the Interface page (Power states) directly,
-and codes 5 to 7, which cannot be reached, act as SAFE. It drives three
-controls: ``clamp_enable_register``, ``domain_reset_n`` and
-``domain_clock_enable``, the enable of the domain's root clock gate.
+and codes 5 to 7, which cannot be reached, act as SAFE. It drives the clamp
+enables (one register for each clamp group, see Power domains),
+``domain_reset_n`` and ``domain_clock_enable``, the enable of the domain's root
+clock gate.
 
 Power-up
 ~~~~~~~~
@@ -936,9 +937,12 @@ domain at the boundary of the region, and every one clamps to 0.
    * - ``u_clamp_extension``
      - 128
      - Read data of the two extension macros
-   * - ``u_clamp_allocation``
-     - 41
-     - Blocked lane writes, the allocator's hold, grants and granted pointers
+   * - ``u_clamp_lane0`` to ``3``
+     - 9 each
+     - The lane's grant and granted pointer
+   * - ``u_clamp_control``
+     - 5
+     - Blocked lane writes and the allocator's hold, to the merge control
    * - ``u_clamp_stream``
      - 135
      - Staging ready, busy, and the beat's valid, last, kind and data
@@ -947,16 +951,39 @@ domain at the boundary of the region, and every one clamps to 0.
      - Copies of the beat valid, one for each data word of the write-out
 
 Each bit is an AND2x2_ASAP7_75t_R (instance ``clamp_bit[i].low.u_gate``), fed
-by an inverter of ``clamp_enable`` that the gates of its instance share. The
+by an inverter of its clamp enable that the gates of its instance share. The
 module can also clamp a bit to 1 with an OR2x2_ASAP7_75t_R
 (``clamp_bit[i].high.u_gate``), which no output uses. With the clamps closed,
 hold, grants and blocked writes read 0, so the lanes never wait on the
 switched domain. Inputs of the domain need no clamp.
 
-``clamp_enable`` is ``clamp_enable_register & ~scan_mode``, so ``scan_mode``
-opens the clamps and the domain's chains shift out. The register resets to the
-clamped value. The ``msaa_off`` mode sets its case analysis on the output pin of
-``u_power_sequencer.clamp_enable_register``.
+Each clamp group has its own enable register in ``u_power_sequencer``, so that
+each can be placed beside its clamps. All seven take the same next value, and
+synthesis is told to keep them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Output
+     - Clamps
+   * - ``clamp_register_lane[0]`` to ``[3]``
+     - ``clamp_enable_lane[0]`` to ``[3]``
+     - ``u_clamp_lane0`` to ``3``
+   * - ``clamp_register_control``
+     - ``clamp_enable_control``
+     - ``u_clamp_control``
+   * - ``clamp_register_extension``
+     - ``clamp_enable_extension``
+     - ``u_clamp_extension``
+   * - ``clamp_register_stream``
+     - ``clamp_enable_stream``
+     - ``u_clamp_stream``, ``u_clamp_select``, and the bypass choice
+
+Each output is its register ANDed with ``~scan_mode``, so ``scan_mode`` opens
+the clamps and the domain's chains shift out. The registers reset to the
+clamped value and are 1 in every state but ON and DOWN. The ``msaa_off`` mode
+sets its case analysis on the output pin of each of the seven registers.
 
 Modes
 -----
@@ -972,7 +999,7 @@ Modes
      - ``scan_en`` 0, ``scan_mode`` 0
    * - ``msaa_off``
      - as ``func``
-     - as ``func``, and the output pin of ``clamp_enable_register`` at its clamped value (0 on the QN pin of an ASAP7 flop)
+     - as ``func``, and the output pin of every ``clamp_register_*`` at its clamped value (0 on the QN pin of an ASAP7 flop)
    * - ``shift``
      - gclk and hclk at 10 ns
      - ``scan_en`` 1, ``scan_mode`` 1

@@ -166,30 +166,36 @@ module tbu #(
     );
 
     // Power sequencer
-    logic clamp_enable;
-    logic domain_reset_n;
-    logic power_on;
-    logic msaa_busy;
-    logic flush_msaa_busy;
-    logic domain_busy;
+    logic [3:0] clamp_enable_lane;
+    logic       clamp_enable_control;
+    logic       clamp_enable_extension;
+    logic       clamp_enable_stream;
+    logic       domain_reset_n;
+    logic       power_on;
+    logic       msaa_busy;
+    logic       flush_msaa_busy;
+    logic       domain_busy;
 
     assign msaa_busy = set_msaa_queued | flush_msaa_busy | domain_busy;
 
     tbu_power_sequencer u_power_sequencer (
-        .gclk                (gclk),
-        .reset_n             (core_reset_n),
-        .request             (power_request),
-        .power_good          (msaa_power_good),
-        .msaa_busy           (msaa_busy),
-        .scan_mode           (scan_mode),
-        .clamp_enable        (clamp_enable),
-        .domain_reset_n      (domain_reset_n),
-        .domain_clock_enable (domain_clock_enable),
-        .power_on            (power_on),
-        .state               (power_state),
-        .fault               (power_fault),
-        .keep_power          (keep_power),
-        .safe                (power_safe)
+        .gclk                   (gclk),
+        .reset_n                (core_reset_n),
+        .request                (power_request),
+        .power_good             (msaa_power_good),
+        .msaa_busy              (msaa_busy),
+        .scan_mode              (scan_mode),
+        .clamp_enable_lane      (clamp_enable_lane),
+        .clamp_enable_control   (clamp_enable_control),
+        .clamp_enable_extension (clamp_enable_extension),
+        .clamp_enable_stream    (clamp_enable_stream),
+        .domain_reset_n         (domain_reset_n),
+        .domain_clock_enable    (domain_clock_enable),
+        .power_on               (power_on),
+        .state                  (power_state),
+        .fault                  (power_fault),
+        .keep_power             (keep_power),
+        .safe                   (power_safe)
     );
 
     // Input queue
@@ -806,23 +812,55 @@ module tbu #(
     tbu_clamp #(
         .WIDTH (128)
     ) u_clamp_extension (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_extension),
         .data_in      (domain_extension_data),
         .data_out     (extension_data)
     );
 
     tbu_clamp #(
-        .WIDTH (41)
-    ) u_clamp_allocation (
-        .clamp_enable (clamp_enable),
-        .data_in      ({domain_write_blocked, domain_allocation_hold, domain_allocation_grant, domain_allocation_pointer}),
-        .data_out     ({extension_write_blocked, allocation_hold, allocation_grant, allocation_pointer})
+        .WIDTH (9)
+    ) u_clamp_lane0 (
+        .clamp_enable (clamp_enable_lane[0]),
+        .data_in      ({domain_allocation_grant[0], domain_allocation_pointer[0]}),
+        .data_out     ({allocation_grant[0], allocation_pointer[0]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane1 (
+        .clamp_enable (clamp_enable_lane[1]),
+        .data_in      ({domain_allocation_grant[1], domain_allocation_pointer[1]}),
+        .data_out     ({allocation_grant[1], allocation_pointer[1]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane2 (
+        .clamp_enable (clamp_enable_lane[2]),
+        .data_in      ({domain_allocation_grant[2], domain_allocation_pointer[2]}),
+        .data_out     ({allocation_grant[2], allocation_pointer[2]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane3 (
+        .clamp_enable (clamp_enable_lane[3]),
+        .data_in      ({domain_allocation_grant[3], domain_allocation_pointer[3]}),
+        .data_out     ({allocation_grant[3], allocation_pointer[3]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (5)
+    ) u_clamp_control (
+        .clamp_enable (clamp_enable_control),
+        .data_in      ({domain_write_blocked, domain_allocation_hold}),
+        .data_out     ({extension_write_blocked, allocation_hold})
     );
 
     tbu_clamp #(
         .WIDTH (135)
     ) u_clamp_stream (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_stream),
         .data_in      ({domain_staged_ready, domain_busy_raw, domain_beat_valid, domain_beat_last, domain_beat_kind, domain_beat_data}),
         .data_out     ({staged_ready, domain_busy, msaa_beat_valid, msaa_beat_last, msaa_beat_kind, msaa_beat_data})
     );
@@ -833,7 +871,7 @@ module tbu #(
     tbu_clamp #(
         .WIDTH (4)
     ) u_clamp_select (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_stream),
         .data_in      ({4{domain_beat_valid}}),
         .data_out     (msaa_word_valid)
     );
@@ -843,7 +881,7 @@ module tbu #(
     logic         bypass_valid;
     logic [127:0] bypass_data;
 
-    assign bypass_valid = staged_valid & (~staged_msaa | clamp_enable) & ~domain_busy;
+    assign bypass_valid = staged_valid & (~staged_msaa | clamp_enable_stream) & ~domain_busy;
     assign staged_take = (staged_valid & staged_msaa & staged_ready) | (bypass_valid & beat_ready);
 
     always_comb begin

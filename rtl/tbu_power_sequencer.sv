@@ -7,7 +7,10 @@ module tbu_power_sequencer (
     input  logic       power_good,
     input  logic       msaa_busy,
     input  logic       scan_mode,
-    output logic       clamp_enable,
+    output logic [3:0] clamp_enable_lane,
+    output logic       clamp_enable_control,
+    output logic       clamp_enable_extension,
+    output logic       clamp_enable_stream,
     output logic       domain_reset_n,
     output logic       domain_clock_enable,
     output logic       power_on,
@@ -25,7 +28,7 @@ module tbu_power_sequencer (
 
     logic       request_synced;
     logic       good_synced;
-    logic       clamp_enable_register;
+    logic       power_lost;
     logic [1:0] reset_count;
 
     // Synchronize request and power good
@@ -43,20 +46,21 @@ module tbu_power_sequencer (
         .data_out (good_synced)
     );
 
+    // Detect a loss of power
+    // The domain clock is enabled only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
+    assign power_lost = domain_clock_enable & ~good_synced;
+
     // Step through the power states
-    // The domain clock runs only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             state <= OFF;
             keep_power <= 1'b0;
-            clamp_enable_register <= 1'b1;
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b0;
-        end else if (domain_clock_enable && !good_synced) begin
+        end else if (power_lost) begin
             state <= SAFE;
             keep_power <= 1'b0;
-            clamp_enable_register <= 1'b1;
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b1;
@@ -75,7 +79,6 @@ module tbu_power_sequencer (
                     end else if (!domain_reset_n) begin
                         domain_reset_n <= (reset_count == 2'd3);
                     end else begin
-                        clamp_enable_register <= 1'b0;
                         state <= ON;
                     end
                 end
@@ -90,7 +93,6 @@ module tbu_power_sequencer (
                     end else if (!msaa_busy) begin
                         state <= SAFE;
                         keep_power <= 1'b0;
-                        clamp_enable_register <= 1'b1;
                         domain_reset_n <= 1'b0;
                         domain_clock_enable <= 1'b0;
                     end
@@ -117,11 +119,75 @@ module tbu_power_sequencer (
         end
     end
 
+    // Decide the clamps for the next cycle
+    // The clamps are open exactly in ON and DOWN.
+    logic clamp_next;
+
+    always_comb begin
+        case (state)
+            UP: clamp_next = ~(domain_clock_enable & domain_reset_n);
+            ON: clamp_next = 1'b0;
+            DOWN: clamp_next = ~request_synced & ~msaa_busy;
+            default: clamp_next = 1'b1;
+        endcase
+        if (power_lost) begin
+            clamp_next = 1'b1;
+        end
+    end
+
+    // Keep one clamp enable register per clamp group
+    // Each copy is placed beside its own clamps. Synthesis would merge the identical copies, so each process is kept.
+    logic [3:0] clamp_register_lane;
+    logic       clamp_register_control;
+    logic       clamp_register_extension;
+    logic       clamp_register_stream;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_clamp
+        (* keep *)
+        always_ff @(posedge gclk) begin
+            if (!reset_n) begin
+                clamp_register_lane[lane] <= 1'b1;
+            end else begin
+                clamp_register_lane[lane] <= clamp_next;
+            end
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_control <= 1'b1;
+        end else begin
+            clamp_register_control <= clamp_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_extension <= 1'b1;
+        end else begin
+            clamp_register_extension <= clamp_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_stream <= 1'b1;
+        end else begin
+            clamp_register_stream <= clamp_next;
+        end
+    end
+
     // Decode outputs
     assign power_on = (state == ON);
     assign safe = state[2];
 
     // Open the clamps in test mode
-    assign clamp_enable = clamp_enable_register & ~scan_mode;
+    assign clamp_enable_lane = clamp_register_lane & ~{4{scan_mode}};
+    assign clamp_enable_control = clamp_register_control & ~scan_mode;
+    assign clamp_enable_extension = clamp_register_extension & ~scan_mode;
+    assign clamp_enable_stream = clamp_register_stream & ~scan_mode;
 
 endmodule
