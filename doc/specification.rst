@@ -659,8 +659,8 @@ sequencer in ``tbu_power_sequencer`` runs on gclk. Its register ``state`` holds
 the ``STATUS.POWER_STATE`` code of the Interface page (Power states) directly,
 and codes 5 to 7, which cannot be reached, act as SAFE. It drives the clamp
 enables (one register for each clamp group, see Power domains),
-``domain_reset_n`` and ``domain_clock_enable``, the enable of the domain's root
-clock gate.
+``domain_reset_n`` and ``domain_clock_enable``, which permits the domain's root
+clock gate to open (see Clocks).
 
 Power-up
 ~~~~~~~~
@@ -679,12 +679,17 @@ only power-up that can start with good already high is the first one after
      - Event
    * - e0
      - In UP with good high, ``domain_clock_enable`` rises
-   * - e1 to e4
+   * - e1
+     - The gate's enable register ``msaa_clock_enable`` rises
+   * - e2 to e5
      - Four domain clock edges with ``domain_reset_n`` low
-   * - e4
-     - ``domain_reset_n`` rises, so e5 is the domain's first edge out of reset
    * - e5
+     - ``domain_reset_n`` rises, so e6 is the domain's first edge out of reset
+   * - e6
      - The clamps open and the state is ON
+
+The sequencer counts the reset edges from ``msaa_clock_enable`` itself, so the
+domain gets exactly four edges in reset. The gate stays open through UP.
 
 Power-down
 ~~~~~~~~~~
@@ -695,9 +700,12 @@ no queued, merging or flushing tile has MSAA on. The condition is
 ``msaa_busy`` low, where ``msaa_busy`` is 1 while a queued set has MSAA on,
 while the flushing tile has MSAA on (reading, staged or queued in the flush),
 or while ``u_msaa`` holds data. A merging tile is covered by the first term,
-because its set stays queued until its tile end is taken. On the edge that
-enters SAFE the clamps close, the domain reset is asserted and the domain clock
-stops together, so the domain gets no clock edge in reset at power-down.
+because its set stays queued until its tile end is taken. The gate stays
+open through DOWN, so the stream drains before the clamps close. On the edge
+that enters SAFE the clamps close, the domain reset is asserted and
+``domain_clock_enable`` falls. ``msaa_clock_enable`` follows one cycle later,
+so the domain gets one more edge, with its reset asserted, before the rail
+falls.
 
 SAFE holds ``msaa_power_request`` low, whatever ``REQUEST`` says, until the
 synchronized ``msaa_power_good`` is seen low, and then moves to OFF, where a
@@ -804,7 +812,7 @@ The synchronizers of the handshake and the status fields have no reset, so that
 Switched domain
 ~~~~~~~~~~~~~~~
 
-The sequencer holds ``u_msaa`` in reset from power-on until step e4 of a
+The sequencer holds ``u_msaa`` in reset from power-on until step e5 of a
 power-up, and again from SAFE.
 
 Clocks
@@ -827,13 +835,27 @@ enable stand within about 10 um of the root.
      - the flush or its staging is busy, ``u_msaa`` is busy, or a tile end is at the head of the input queue
    * - ``u_gate_msaa``
      - Everything in ``u_msaa``. The tree below the gate lies inside the region
-     - ``domain_clock_enable`` of the sequencer
+     - ``domain_clock_enable`` of the sequencer is 1 and one of these: the state is UP or DOWN, the merge enable is 1 under a head set with MSAA on, the flushing tile has MSAA on, or ``u_msaa`` reports its stream busy or an allocation pending
 
 The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
 ``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
-source, so that it has a full cycle to cross the block to the root. Synthesis
-adds fine clock gates on register banks with enables. The input queue, the
-sequencer, the synchronizers and the port registers stay ungated. The port
+source, so that it has a full cycle to cross the block to the root.
+
+The enable of ``u_gate_msaa`` is the register ``msaa_clock_enable`` in the top,
+placed beside the gate, which resets to 0. Its terms come from registers up to
+110 um away, so each gets a full cycle of flight. ``u_msaa`` reports the
+stream busy while it holds a quad or a beat, and the allocation pending while a
+take, return or flush free is still to be applied or a free-entry queue can be
+refilled. Both reports pass a clamp and read 0 while the clamps are closed.
+Only the stream's report orders the bypass, so the allocator's refills never
+hold back a tile with MSAA off. A quad is accepted at least four cycles before
+it reaches M3, and the gate opens two cycles after the acceptance, so the
+domain runs a cycle or more before the first extension read. Between these
+terms the domain's flops hold their state, so the free map, the free count,
+the free-entry queues and the stream keep their contents across idle cycles.
+
+Synthesis adds fine clock gates on register banks with enables. The input
+queue, the sequencer, the synchronizers and the port registers stay ungated. The port
 registers are the input queue's capture flops, the write-out's two beat slots
 with their head copies, and the AHB flops. They sit on branches of equal depth,
 because sign-off holds each within 45 ps (5% of 909 ps) of their mean clock
@@ -941,8 +963,8 @@ domain at the boundary of the region, and every one clamps to 0.
      - 9 each
      - The lane's grant and granted pointer
    * - ``u_clamp_control``
-     - 5
-     - Blocked lane writes and the allocator's hold, to the merge control
+     - 6
+     - Blocked lane writes and the allocator's hold, to the merge control, and the allocator's pending report, to the domain's clock gate
    * - ``u_clamp_stream``
      - 135
      - Staging ready, busy, and the beat's valid, last, kind and data

@@ -60,7 +60,7 @@ module tbu #(
     // Root clock gates
     logic merge_clock_enable;
     logic flush_clock_enable;
-    logic domain_clock_enable;
+    logic msaa_clock_enable;
     logic merge_clock;
     logic flush_clock;
     logic msaa_clock;
@@ -81,7 +81,7 @@ module tbu #(
 
     tbu_clock_gate u_gate_msaa (
         .clock       (gclk),
-        .enable      (domain_clock_enable),
+        .enable      (msaa_clock_enable),
         .test_enable (scan_en),
         .gated_clock (msaa_clock)
     );
@@ -171,10 +171,13 @@ module tbu #(
     logic       clamp_enable_extension;
     logic       clamp_enable_stream;
     logic       domain_reset_n;
+    logic       domain_clock_enable;
+    logic       power_changing;
     logic       power_on;
     logic       msaa_busy;
     logic       flush_msaa_busy;
     logic       domain_busy;
+    logic       allocation_pending;
 
     assign msaa_busy = set_msaa_queued | flush_msaa_busy | domain_busy;
 
@@ -184,6 +187,7 @@ module tbu #(
         .request                (power_request),
         .power_good             (msaa_power_good),
         .msaa_busy              (msaa_busy),
+        .domain_clock_running   (msaa_clock_enable),
         .scan_mode              (scan_mode),
         .clamp_enable_lane      (clamp_enable_lane),
         .clamp_enable_control   (clamp_enable_control),
@@ -191,12 +195,27 @@ module tbu #(
         .clamp_enable_stream    (clamp_enable_stream),
         .domain_reset_n         (domain_reset_n),
         .domain_clock_enable    (domain_clock_enable),
+        .power_changing         (power_changing),
         .power_on               (power_on),
         .state                  (power_state),
         .fault                  (power_fault),
         .keep_power             (keep_power),
         .safe                   (power_safe)
     );
+
+    // Run the domain clock only for work
+    // The register stands beside u_gate_msaa, and each term leaves a register at its source, so the terms get a whole cycle to cross the block. The gate opens two cycles after a quad with MSAA on is accepted, and the quad reaches M3 two cycles later at the earliest.
+    logic msaa_merging;
+
+    assign msaa_merging = merge_clock_enable & set_valid & set_msaa;
+
+    always_ff @(posedge gclk) begin
+        if (!core_reset_n) begin
+            msaa_clock_enable <= 1'b0;
+        end else begin
+            msaa_clock_enable <= domain_clock_enable & (power_changing | msaa_merging | flush_msaa_busy | domain_busy | allocation_pending);
+        end
+    end
 
     // Input queue
     logic [7:0]   head_address;
@@ -762,6 +781,7 @@ module tbu #(
     logic [2:0]       domain_beat_kind;
     logic             domain_beat_last;
     logic             domain_busy_raw;
+    logic             domain_allocation_pending;
     logic             beat_ready;
 
     tbu_msaa #(
@@ -798,7 +818,8 @@ module tbu #(
         .beat_kind          (domain_beat_kind),
         .beat_last          (domain_beat_last),
         .beat_ready         (beat_ready),
-        .busy               (domain_busy_raw)
+        .busy               (domain_busy_raw),
+        .allocation_pending (domain_allocation_pending)
     );
 
     // Clamp every output of the switched domain
@@ -850,11 +871,11 @@ module tbu #(
     );
 
     tbu_clamp #(
-        .WIDTH (5)
+        .WIDTH (6)
     ) u_clamp_control (
         .clamp_enable (clamp_enable_control),
-        .data_in      ({domain_write_blocked, domain_allocation_hold}),
-        .data_out     ({extension_write_blocked, allocation_hold})
+        .data_in      ({domain_allocation_pending, domain_write_blocked, domain_allocation_hold}),
+        .data_out     ({allocation_pending, extension_write_blocked, allocation_hold})
     );
 
     tbu_clamp #(

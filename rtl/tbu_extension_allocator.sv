@@ -18,7 +18,9 @@ module tbu_extension_allocator (
 
     // entries read out by the flush
     input  logic [3:0]      flush_free,
-    input  logic [3:0][7:0] flush_pointer
+    input  logic [3:0][7:0] flush_pointer,
+
+    output logic            pending
 );
 
     localparam int QUEUE_DEPTH = 4;
@@ -245,5 +247,11 @@ module tbu_extension_allocator (
     always_ff @(posedge clock) begin
         queue_entry <= queue_next;
     end
+
+    // Report updates still to be applied
+    // The domain clock must run until the takes and frees have reached the map and the queues are refilled.
+    assign pending = (|popped) | (|returned) | (|flush_returned)
+                   | (found[0] & (queue_count[0] < 3'(QUEUE_DEPTH)))
+                   | (found[1] & (queue_count[1] < 3'(QUEUE_DEPTH)));
 
 endmodule

@@ -45,7 +45,8 @@ module tbu_msaa #(
     output logic             beat_last,
     input  logic             beat_ready,
 
-    output logic             busy
+    output logic             busy,
+    output logic             allocation_pending
 );
 
     logic [3:0]       flush_request;
@@ -122,7 +123,8 @@ module tbu_msaa #(
         .granted          (granted),
         .grant_pointer    (allocation_pointer),
         .flush_free       (free_valid),
-        .flush_pointer    (free_pointer)
+        .flush_pointer    (free_pointer),
+        .pending          (allocation_pending)
     );
 
     // Flushed quad stream

@@ -6,6 +6,7 @@ module tbu_power_sequencer (
     input  logic       request,
     input  logic       power_good,
     input  logic       msaa_busy,
+    input  logic       domain_clock_running,
     input  logic       scan_mode,
     output logic [3:0] clamp_enable_lane,
     output logic       clamp_enable_control,
@@ -13,6 +14,7 @@ module tbu_power_sequencer (
     output logic       clamp_enable_stream,
     output logic       domain_reset_n,
     output logic       domain_clock_enable,
+    output logic       power_changing,
     output logic       power_on,
     output logic [2:0] state,
     output logic       fault,
@@ -108,13 +110,14 @@ module tbu_power_sequencer (
         end
     end
 
-    // Count domain clock cycles in reset
+    // Count the domain clock edges in reset
+    // The count follows the gate's own enable register, so the domain sees four edges in reset whatever the gate's delay.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             reset_count <= 2'd0;
-        end else if (domain_clock_enable && !domain_reset_n) begin
+        end else if (domain_clock_running && !domain_reset_n) begin
             reset_count <= reset_count + 2'd1;
-        end else begin
+        end else if (!domain_clock_enable) begin
             reset_count <= 2'd0;
         end
     end
@@ -182,6 +185,7 @@ module tbu_power_sequencer (
 
     // Decode outputs
     assign power_on = (state == ON);
+    assign power_changing = (state == UP) | (state == DOWN);
     assign safe = state[2];
 
     // Open the clamps in test mode

@@ -37,6 +37,6 @@ set_isolation iso_msaa_lane0 -domain PD_MSAA -elements {u_msaa/allocation_grant[
 set_isolation iso_msaa_lane1 -domain PD_MSAA -elements {u_msaa/allocation_grant[1] u_msaa/allocation_pointer[8] u_msaa/allocation_pointer[9] u_msaa/allocation_pointer[10] u_msaa/allocation_pointer[11] u_msaa/allocation_pointer[12] u_msaa/allocation_pointer[13] u_msaa/allocation_pointer[14] u_msaa/allocation_pointer[15]} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_lane[1]} -isolation_sense high -location parent
 set_isolation iso_msaa_lane2 -domain PD_MSAA -elements {u_msaa/allocation_grant[2] u_msaa/allocation_pointer[16] u_msaa/allocation_pointer[17] u_msaa/allocation_pointer[18] u_msaa/allocation_pointer[19] u_msaa/allocation_pointer[20] u_msaa/allocation_pointer[21] u_msaa/allocation_pointer[22] u_msaa/allocation_pointer[23]} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_lane[2]} -isolation_sense high -location parent
 set_isolation iso_msaa_lane3 -domain PD_MSAA -elements {u_msaa/allocation_grant[3] u_msaa/allocation_pointer[24] u_msaa/allocation_pointer[25] u_msaa/allocation_pointer[26] u_msaa/allocation_pointer[27] u_msaa/allocation_pointer[28] u_msaa/allocation_pointer[29] u_msaa/allocation_pointer[30] u_msaa/allocation_pointer[31]} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_lane[3]} -isolation_sense high -location parent
-set_isolation iso_msaa_control -domain PD_MSAA -elements {u_msaa/lane_write_blocked u_msaa/allocation_hold} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_control} -isolation_sense high -location parent
+set_isolation iso_msaa_control -domain PD_MSAA -elements {u_msaa/lane_write_blocked u_msaa/allocation_hold u_msaa/allocation_pending} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_control} -isolation_sense high -location parent
 set_isolation iso_msaa_stream -domain PD_MSAA -elements {u_msaa/staged_ready u_msaa/busy u_msaa/beat_valid u_msaa/beat_last u_msaa/beat_kind u_msaa/beat_data} -clamp_value 0 -isolation_signal {u_power_sequencer/clamp_enable_stream} -isolation_sense high -location parent
 use_interface_cell clamp_low -domain PD_MSAA -strategy {iso_msaa_extension iso_msaa_lane0 iso_msaa_lane1 iso_msaa_lane2 iso_msaa_lane3 iso_msaa_control iso_msaa_stream} -lib_cells {AND2x2_ASAP7_75t_R}
