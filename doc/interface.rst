@@ -411,9 +411,17 @@ by ``grst_n``.
 A tile with MSAA on waits at its first transfer until the state is ON. If you
 leave ``REQUEST`` at 0 such a tile never starts.
 
-After a power fault, the tiles with MSAA on that were merging or flushing are
-lost. Their remaining quads are still written out, one beat a quad with
-``out_kind`` 0 and undefined data, so that the write-out never hangs.
+After a power fault, a tile with MSAA on that had loaded at least one quad, or
+was flushing, is lost. Its remaining quads are still accepted and written out,
+one beat a quad with ``out_kind`` 0 and undefined data, so that the write-out
+never hangs. If the fault drops the tile's last quad inside the switched
+domain, one such beat with ``out_last`` set closes the tile, and the next tile
+starts at its own base. A tile with MSAA on that is queued but has loaded no
+quad is not lost and waits for ON, and a tile with MSAA off is never lost.
+
+A power-up starts from OFF only when no lost tile remains, so a lost tile that
+is still open must receive its ``frag_tile_end`` before the state can reach
+UP. Until then the state stays OFF with ``REQUEST`` at 1.
 
 While ``scan_mode`` is 1, ``msaa_power_request`` is held at 1 and the clamps
 are open.

@@ -130,7 +130,10 @@ The model checks that:
 
 * the clamps are closed and the domain is in reset whenever the rail may be
   off, except between a PMIC drop and its detection
-* a tile with MSAA on merges or flushes only in ON or DOWN
+* a tile with MSAA on merges or flushes only in ON or DOWN, or after a fault
+  as a lost tile
+* a lost tile exists only in OFF or SAFE, so it never meets a domain that
+  is coming up or running
 * an ``APPLY`` is never duplicated, never lost unless a reset allows it, never
   queued after a ``grst_n`` that must drop it, and its set is never taken while
   it may change
@@ -168,14 +171,17 @@ Decisions
      - UP completes, and the power-down starts from ON.
    * - PMIC drop
      - The PMIC keeps the rail off after a drop until it sees the request pin low, and any low level at the pin clears the drop.
+   * - Lost tiles
+     - A fault marks the merging tile with MSAA on and the flushing tile with MSAA on as lost. A queued tile that has not started is not marked. OFF starts a power-up only when no lost tile is queued or flushing. The model raises the request at the move to UP, while the RTL's pin already follows ``REQUEST`` in OFF. UP accepts good that is already high in both.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 Set contents other than the MSAA bit, the compressed format, ``STATUS`` and its
 synchronizers, the AHB-Lite protocol and ``scan_mode`` are left out. A tile is
-three events, so merge and flush timing are not modeled. A tile that is
-running when the PMIC drops power good is not checked further. Both resets are
+three events, so merge and flush timing are not modeled. A lost tile is a flag
+on its set, and its bypass beats, its closing beat and the allocator's entries
+are not modeled. Both resets are
 never asserted together except at power-on.
 
 Results
@@ -200,8 +206,8 @@ column.
      - no error
    * - ``control``
      - every fix
-     - 502,185
-     - 4
+     - 446,187
+     - 10
      - no error
    * - ``bank_pipeline_valid_at_write``
      - ``VALID_AT_M1=false``
@@ -243,14 +249,21 @@ column.
      - 509
      - 0
      - APPLY duplicated
+   * - ``control_queued_tile_lost``
+     - ``LOST_ONLY_STARTED=false``
+     - 368
+     - 0
+     - power sequencer does not settle
 
 The bank pipeline verifier uses about 1 GB, and its time was 146 s to 166 s
-over three runs with the same state count. The fault variants run with the
+over three runs with the same state count. The ``control`` and
+``control_queued_tile_lost`` rows come from a later run limited to three cores,
+in which ``bank_pipeline`` itself ran past its 300 s limit. The fault variants run with the
 drain and settle checks off, so that their traces stay cycle by cycle, except
-``control_safe_passes_request``, whose fault is found only by the settle
-check. ``control_good_as_level`` also runs without resets and PMIC drops, and
-``control_safe_passes_request`` without PMIC drops, so that each finds the
-plain case. State counts of the variants vary from run to run, because the
+``control_safe_passes_request`` and ``control_queued_tile_lost``, whose faults
+are found only by the settle check. ``control_good_as_level`` also runs without
+resets and PMIC drops, ``control_safe_passes_request`` without PMIC drops, and
+``control_queued_tile_lost`` without resets, so that each finds the plain case. State counts of the variants vary from run to run, because the
 four threads reach the first error in a different order.
 
 Counterexamples as tests

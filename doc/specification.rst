@@ -552,17 +552,50 @@ The extension macros' outputs go only to a register in the stream. An entry is
 freed when its data is captured there, so a read whose data is dropped frees
 nothing.
 
-Loss of power during a flush
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tiles lost at a power fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad of an MSAA tile that reaches the staging register at the region while
-the clamps are closed, which happens only after a power fault, takes the bypass
-as one beat of kind 0 carrying ``c[0]`` of each pixel. The flush and the tile
-order therefore never hang, but the beat's data is not defined by the merge
-rule. A compressed tile flushed this way has one beat a quad. An MSAA quad still
-merging when the clamps close reads no hold, no grant and no blocked write
-through the clamps, so its pixels that need an entry overflow and the quad
-finishes rather than hold the lanes.
+A power fault resets the domain, so the allocator returns with every entry
+free, while the meta words of a tile that was merging still hold extension
+pointers and color counts above 2. Flushed through the domain after power
+returns, such a tile would free its entries a second time. The block therefore
+marks tiles lost on the edge of the fault and keeps them away from the domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tile at the fault
+     - Outcome
+   * - MSAA on, merging (at least one quad loaded)
+     - ``set_lost`` is set on the head set in ``tbu_apply_sync``. The tile's remaining quads merge with the clamps closed, and the mark travels with the set to the flush at its tile end
+   * - MSAA on, flushing
+     - ``flush_lost``, and the lost bit of each queued and staged quad, is set in ``tbu_flush``
+   * - MSAA on, queued but not started
+     - Not marked. It holds no entry and waits for ON as before
+   * - MSAA off
+     - Never marked
+
+A quad of a lost tile, and any MSAA quad that reaches the staging register
+while the clamps are closed, takes the bypass as one beat of kind 0 carrying
+``c[0]`` of each pixel. The flush and the tile order therefore never hang, but
+the data is not defined by the merge rule, and a compressed tile sent this way
+has one beat a quad. A lost tile reads no extension entry ahead and frees no
+entry. An MSAA quad still merging when the clamps close reads no hold, no
+grant and no blocked write through them, so its pixels that need an entry
+overflow and the quad finishes rather than hold the lanes.
+
+Quads already inside ``u_msaa`` at the fault are dropped with its reset. The
+flush keeps a flag ``last_inside``, set when it hands the tile's last quad to
+the domain and cleared when the write-out takes the domain's beat with
+``out_last``. If the flag is set at the fault, the flush sends one bypass beat
+with ``out_last`` (``closing``) before any later quad, so that the base queue
+pops and the beat count restarts at the next tile.
+
+The sequencer starts a power-up from OFF only when ``lost_tiles`` is 0, that
+is when no lost set is at the head of the queue and the flush holds no lost
+quad or closing beat. A lost tile that is still merging must therefore be
+closed by its tile end before the domain comes back on.
 
 Configuration sets
 ------------------
@@ -666,7 +699,8 @@ Power-up
 ~~~~~~~~
 
 From OFF, a synchronized ``REQUEST`` of 1 moves the state to UP, sets
-``keep_power`` and clears ``POWER_FAULT``. UP takes the synchronized
+``keep_power`` and clears ``POWER_FAULT``, provided that no tile lost at a
+power fault remains (see Tiles lost at a power fault). UP takes the synchronized
 ``msaa_power_good`` as soon as it is high. It needs no flag of its own for good
 having been low, because SAFE is left only once good has been seen low. The
 only power-up that can start with good already high is the first one after
@@ -724,7 +758,8 @@ If the synchronized ``msaa_power_good`` is low while ``domain_clock_enable``
 is 1 (in ON, in DOWN, or in UP after good was seen), the clamps close, the
 domain reset is asserted and the domain clock stops on the same edge.
 ``POWER_FAULT`` is set and the state becomes SAFE. This takes priority over
-every other transition.
+every other transition. The condition is also the ``power_lost`` signal that
+marks tiles lost (see Tiles lost at a power fault).
 
 After a fault, SAFE also waits for ``REQUEST`` to be seen at 0 before it moves
 to OFF. Without that wait a fault with ``REQUEST`` still at 1 would lead

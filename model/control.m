@@ -14,6 +14,7 @@ const
   DROP_STALE_APPLY: true;
   HANDSHAKE_KEEPS_HRESETN: true;
   ACK_WAITS_FOR_RELEASE: true;
+  LOST_ONLY_STARTED: true;
 
   -- Set false to keep the PMIC from dropping power good, or the resets off
   PMIC_DROPS: true;
@@ -55,6 +56,8 @@ var
   merging: boolean;
   flushing: boolean;
   flushing_msaa: boolean;
+  queue_lost: array [slot_t] of boolean;
+  flushing_lost: boolean;
 
   -- gclk domain: power sequencer
   state: power_t;
@@ -75,7 +78,6 @@ var
   outcome: outcome_t;
   pushed: boolean;
   drop_undetected: boolean;
-  tile_at_fault: boolean;
 
 function in_reset(): boolean;
 begin
@@ -91,6 +93,31 @@ end;
 function msaa_running(): boolean;
 begin
   return (merging & queue_msaa[0]) | (flushing & flushing_msaa);
+end;
+
+-- A power-up waits while a lost tile merges or flushes
+function lost_tiles(): boolean;
+begin
+  return (flushing & flushing_lost)
+    | exists slot: slot_t do slot < queued & queue_lost[slot] endexists;
+end;
+
+-- Mark the tiles that hold extension entries at a fault
+procedure mark_lost();
+begin
+  if merging & queue_msaa[0] then
+    queue_lost[0] := true;
+  endif;
+  if !LOST_ONLY_STARTED then
+    for slot: slot_t do
+      if slot < queued & queue_msaa[slot] then
+        queue_lost[slot] := true;
+      endif;
+    endfor;
+  endif;
+  if flushing & flushing_msaa then
+    flushing_lost := true;
+  endif;
 end;
 
 procedure close_domain();
@@ -121,10 +148,14 @@ begin
     take := TAKE_IDLE;
   endif;
   undefine queue_msaa;
+  for slot: slot_t do
+    queue_lost[slot] := false;
+  endfor;
   queued := 0;
   merging := false;
   flushing := false;
   flushing_msaa := false;
+  flushing_lost := false;
   state := OFF;
   close_domain();
   power_fault := false;
@@ -253,6 +284,7 @@ begin
         error "APPLY in flight at grst_n queued after the reset";
       endif;
       queue_msaa[queued] := held_msaa;
+      queue_lost[queued] := false;
       queued := queued + 1;
       pushed := true;
       ack := true;
@@ -288,12 +320,15 @@ begin
     if merging & !flushing then
       flushing := true;
       flushing_msaa := queue_msaa[0];
+      flushing_lost := queue_lost[0];
       for slot: slot_t do
         if slot + 1 < queued then
           queue_msaa[slot] := queue_msaa[slot + 1];
+          queue_lost[slot] := queue_lost[slot + 1];
         endif;
       endfor;
       undefine queue_msaa[queued - 1];
+      queue_lost[queued - 1] := false;
       queued := queued - 1;
       merging := false;
     endif;
@@ -301,6 +336,7 @@ begin
     if flushing then
       flushing := false;
       flushing_msaa := false;
+      flushing_lost := false;
     endif;
   else
   endswitch;
@@ -320,9 +356,7 @@ begin
 
   -- Close the clamps at once when power good falls while the domain is up
   if !good_seen & (state = ON | state = DOWN | (state = UP & domain_clock)) then
-    if msaa_running() then
-      tile_at_fault := true;
-    endif;
+    mark_lost();
     close_domain();
     power_fault := true;
     state := SAFE;
@@ -334,13 +368,13 @@ begin
     -- A request kept high through grst_n is used only while REQUEST is set
     -- and power good is high, and is dropped otherwise
     if request_out then
-      if request_seen & good_seen then
+      if request_seen & good_seen & !lost_tiles() then
         power_fault := false;
         state := UP;
-      elsif pin_followed then
+      elsif pin_followed & !(request_seen & good_seen) then
         drop_request();
       endif;
-    elsif (seen_low | !GOOD_HANDSHAKE) & request_seen & pin_followed then
+    elsif (seen_low | !GOOD_HANDSHAKE) & request_seen & pin_followed & !lost_tiles() then
       request_out := true;
       power_fault := false;
       state := UP;
@@ -456,7 +490,6 @@ begin
   undefine outcome;
   pushed := false;
   drop_undetected := false;
-  tile_at_fault := false;
 end;
 
 ruleset action: software_t do
@@ -472,9 +505,6 @@ ruleset event: tile_event_t do
   rule "gclk edge"
   begin
     gclk_edge(event);
-    if !msaa_running() then
-      tile_at_fault := false;
-    endif;
   end;
 end;
 
@@ -594,7 +624,10 @@ invariant "domain held in reset while the rail may be off"
   pmic = RAIL_ON | domain_reset | drop_undetected;
 
 invariant "MSAA tile runs only with the domain up"
-  !msaa_running() | state = ON | state = DOWN | tile_at_fault;
+  !msaa_running() | state = ON | state = DOWN | lost_tiles();
+
+invariant "lost tile meets a domain that is coming up"
+  !lost_tiles() | state = OFF | state = SAFE;
 
 cover "REQUEST set again in SAFE with good high"
   state = SAFE & good & request_bit & !in_reset();
@@ -613,6 +646,9 @@ cover "APPLY in flight across hresetn is queued"
 
 cover "APPLY waits for a free slot"
   req_sync[1] & take = TAKE_IDLE & queued = QUEUE;
+
+cover "power-up waits for a lost tile"
+  state = OFF & request_sync[1] & lost_tiles();
 
 cover "power-down waits for an MSAA tile"
   state = DOWN & !request_sync[1] & msaa_in_use();

@@ -116,6 +116,9 @@ check control_hresetn_clears_handshake model/control.m \
 check control_ack_without_release model/control.m \
   "APPLY duplicated" \
   ACK_WAITS_FOR_RELEASE=false SETTLE_CHECK=false
+check control_queued_tile_lost model/control.m \
+  "does not settle" \
+  LOST_ONLY_STARTED=false RESETS=false
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -107,7 +107,10 @@ module tbu #(
     logic [31:0] set_clear;
     logic [1:0]  set_count;
     logic        set_msaa_queued;
+    logic        set_lost;
     logic        tile_end_taken;
+    logic        head_load;
+    logic        power_lost;
 
     tbu_registers #(
         .RESOLVE_LANES (RESOLVE_LANES)
@@ -162,7 +165,10 @@ module tbu #(
         .set_clear         (set_clear),
         .set_count         (set_count),
         .set_msaa_queued   (set_msaa_queued),
-        .set_pop           (tile_end_taken)
+        .set_lost          (set_lost),
+        .set_pop           (tile_end_taken),
+        .tile_load         (head_load),
+        .power_lost        (power_lost)
     );
 
     // Power sequencer
@@ -176,10 +182,13 @@ module tbu #(
     logic       power_on;
     logic       msaa_busy;
     logic       flush_msaa_busy;
+    logic       flush_lost;
     logic       domain_busy;
     logic       allocation_pending;
+    logic       lost_tiles;
 
     assign msaa_busy = set_msaa_queued | flush_msaa_busy | domain_busy;
+    assign lost_tiles = set_lost | flush_lost;
 
     tbu_power_sequencer u_power_sequencer (
         .gclk                   (gclk),
@@ -187,6 +196,7 @@ module tbu #(
         .request                (power_request),
         .power_good             (msaa_power_good),
         .msaa_busy              (msaa_busy),
+        .lost_tiles             (lost_tiles),
         .domain_clock_running   (msaa_clock_enable),
         .scan_mode              (scan_mode),
         .clamp_enable_lane      (clamp_enable_lane),
@@ -196,6 +206,7 @@ module tbu #(
         .domain_reset_n         (domain_reset_n),
         .domain_clock_enable    (domain_clock_enable),
         .power_changing         (power_changing),
+        .power_lost             (power_lost),
         .power_on               (power_on),
         .state                  (power_state),
         .fault                  (power_fault),
@@ -221,7 +232,6 @@ module tbu #(
     logic [7:0]   head_address;
     logic [127:0] head_color;
     logic [15:0]  head_coverage;
-    logic         head_load;
     logic         i1_ready;
     logic         pipeline_empty;
     logic         flush_reading;
@@ -733,9 +743,14 @@ module tbu #(
     logic             staged_valid;
     logic [3:0][82:0] staged_quad;
     logic             staged_msaa;
+    logic             staged_lost;
     logic             staged_compressed;
     logic             staged_last;
     logic             staged_take;
+    logic             staged_to_domain;
+    logic             domain_last_taken;
+    logic             closing;
+    logic             closing_taken;
     logic [3:0]       prefetch_request;
     logic [3:0][7:0]  prefetch_pointer;
 
@@ -744,6 +759,7 @@ module tbu #(
         .reset_n           (core_reset_n),
         .tile_start        (tile_end_taken),
         .tile_msaa         (set_msaa),
+        .tile_lost         (set_lost),
         .tile_compressed   (set_compressed),
         .tile_clear        (set_clear),
         .want              (flush_want),
@@ -760,9 +776,16 @@ module tbu #(
         .staged_valid      (staged_valid),
         .staged_quad       (staged_quad),
         .staged_msaa       (staged_msaa),
+        .staged_lost       (staged_lost),
         .staged_compressed (staged_compressed),
         .staged_last       (staged_last),
         .staged_take       (staged_take),
+        .staged_to_domain  (staged_to_domain),
+        .power_lost        (power_lost),
+        .domain_last_taken (domain_last_taken),
+        .closing           (closing),
+        .closing_taken     (closing_taken),
+        .lost              (flush_lost),
         .prefetch_request  (prefetch_request),
         .prefetch_pointer  (prefetch_pointer),
         .busy              (stream_busy),
@@ -806,7 +829,7 @@ module tbu #(
         .allocation_hold    (domain_allocation_hold),
         .allocation_grant   (domain_allocation_grant),
         .allocation_pointer (domain_allocation_pointer),
-        .staged_valid       (staged_valid & staged_msaa),
+        .staged_valid       (staged_valid & staged_msaa & ~staged_lost),
         .staged_quad        (staged_quad),
         .staged_compressed  (staged_compressed),
         .staged_last        (staged_last),
@@ -898,12 +921,19 @@ module tbu #(
     );
 
     // Route staged quads with MSAA off past the domain
-    // A quad with MSAA on also takes the bypass while the clamps are closed, which happens only after a power fault, so that the flush cannot hang.
+    // A quad with MSAA on also takes the bypass while the clamps are closed, which happens only after a power fault, and so does every quad of a tile lost at a fault. The flush then cannot hang, and a lost tile never reaches the domain after power returns.
+    logic         bypass_staged;
     logic         bypass_valid;
     logic [127:0] bypass_data;
 
-    assign bypass_valid = staged_valid & (~staged_msaa | clamp_enable_stream) & ~domain_busy;
-    assign staged_take = (staged_valid & staged_msaa & staged_ready) | (bypass_valid & beat_ready);
+    assign bypass_staged = staged_valid & (~staged_msaa | staged_lost | clamp_enable_stream) & ~domain_busy & ~closing;
+    assign bypass_valid = bypass_staged | closing;
+    assign staged_to_domain = staged_valid & staged_msaa & ~staged_lost & staged_ready;
+    assign staged_take = staged_to_domain | (bypass_staged & beat_ready);
+
+    // Close a tile whose last quad the fault dropped
+    assign closing_taken = closing & beat_ready;
+    assign domain_last_taken = msaa_beat_valid & msaa_beat_last & beat_ready;
 
     always_comb begin
         for (int pixel = 0; pixel < 4; pixel++) begin
@@ -925,8 +955,8 @@ module tbu #(
         .msaa_last       (msaa_beat_last),
         .bypass_valid    (bypass_valid),
         .bypass_data     (bypass_data),
-        .bypass_kind     ({2'b0, ~staged_msaa}),
-        .bypass_last     (staged_last),
+        .bypass_kind     ({2'b0, ~staged_msaa & ~closing}),
+        .bypass_last     (staged_last | closing),
         .beat_ready      (beat_ready),
         .out_valid       (out_valid),
         .out_ready       (out_ready),

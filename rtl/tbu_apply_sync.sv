@@ -19,7 +19,10 @@ module tbu_apply_sync (
     output logic [31:0] set_clear,
     output logic [1:0]  set_count,
     output logic        set_msaa_queued,
-    input  logic        set_pop
+    output logic        set_lost,
+    input  logic        set_pop,
+    input  logic        tile_load,
+    input  logic        power_lost
 );
 
     typedef struct packed {
@@ -114,6 +117,27 @@ module tbu_apply_sync (
             end
             if (push) begin
                 tail_set <= held_set;
+            end
+        end
+    end
+
+    // Mark the head tile lost at a power fault
+    // Only a tile with MSAA on that has started merging holds extension entries. A tile that has not started waits for ON as before.
+    logic head_started;
+
+    always_ff @(posedge gclk) begin
+        if (!grst_sync_n) begin
+            head_started <= 1'b0;
+            set_lost <= 1'b0;
+        end else if (set_pop) begin
+            head_started <= 1'b0;
+            set_lost <= 1'b0;
+        end else begin
+            if (tile_load) begin
+                head_started <= 1'b1;
+            end
+            if (power_lost && head_set.msaa && (head_started || tile_load)) begin
+                set_lost <= 1'b1;
             end
         end
     end

@@ -7,6 +7,7 @@ module tbu_flush (
     // tile end
     input  logic             tile_start,
     input  logic             tile_msaa,
+    input  logic             tile_lost,
     input  logic             tile_compressed,
     input  logic [31:0]      tile_clear,
 
@@ -29,9 +30,18 @@ module tbu_flush (
     output logic             staged_valid,
     output logic [3:0][82:0] staged_quad,
     output logic             staged_msaa,
+    output logic             staged_lost,
     output logic             staged_compressed,
     output logic             staged_last,
     input  logic             staged_take,
+    input  logic             staged_to_domain,
+
+    // tiles lost at a power fault
+    input  logic             power_lost,
+    input  logic             domain_last_taken,
+    output logic             closing,
+    input  logic             closing_taken,
+    output logic             lost,
 
     // entries of the next quad to stage
     output logic [3:0]       prefetch_request,
@@ -46,6 +56,7 @@ module tbu_flush (
     logic        active;
     logic [7:0]  address;
     logic        flush_msaa;
+    logic        flush_lost;
     logic        flush_compressed;
     logic [31:0] flush_clear;
     logic [2:0]  credit;
@@ -90,6 +101,17 @@ module tbu_flush (
             flush_msaa <= tile_msaa;
             flush_compressed <= tile_compressed;
             flush_clear <= tile_clear;
+        end
+    end
+
+    // Mark the flushing tile lost at a power fault
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            flush_lost <= 1'b0;
+        end else if (tile_start) begin
+            flush_lost <= tile_lost | (power_lost & tile_msaa);
+        end else if (power_lost && flush_msaa) begin
+            flush_lost <= 1'b1;
         end
     end
 
@@ -146,6 +168,7 @@ module tbu_flush (
     logic [DEPTH-1:0]           entry_valid;
     logic [DEPTH-1:0][3:0][82:0] entry_quad;
     logic [DEPTH-1:0]           entry_msaa;
+    logic [DEPTH-1:0]           entry_lost;
     logic [DEPTH-1:0]           entry_compressed;
     logic [DEPTH-1:0]           entry_last;
     logic [1:0]                 write_pointer;
@@ -178,6 +201,22 @@ module tbu_flush (
             end
             write_pointer <= write_pointer + 2'(capture_valid);
             read_pointer <= read_pointer + 2'(pop);
+        end
+    end
+
+    // Mark the queued quads of a lost tile
+    // Every queued quad with MSAA on belongs to a tile that is flushing, so a fault marks them all.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            entry_lost <= '0;
+        end else begin
+            for (int entry = 0; entry < DEPTH; entry++) begin
+                if (capture_valid && (write_pointer == 2'(entry))) begin
+                    entry_lost[entry] <= flush_lost | (power_lost & flush_msaa);
+                end else if (power_lost && entry_msaa[entry]) begin
+                    entry_lost[entry] <= 1'b1;
+                end
+            end
         end
     end
 
@@ -216,7 +255,8 @@ module tbu_flush (
 
     always_comb begin
         for (int pixel = 0; pixel < 4; pixel++) begin
-            prefetch_request[pixel] = entry_valid[head_pointer] & entry_msaa[head_pointer] & ~entry_compressed[head_pointer]
+            prefetch_request[pixel] = entry_valid[head_pointer] & entry_msaa[head_pointer] & ~entry_lost[head_pointer]
+                                    & ~entry_compressed[head_pointer]
                                     & (entry_quad[head_pointer][pixel][74:72] >= 3'd3);
             prefetch_pointer[pixel] = entry_quad[head_pointer][pixel][82:75];
         end
@@ -231,8 +271,40 @@ module tbu_flush (
         end
     end
 
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            staged_lost <= 1'b0;
+        end else if (pop) begin
+            staged_lost <= entry_lost[read_pointer] | (power_lost & entry_msaa[read_pointer]);
+        end else if (power_lost && staged_msaa) begin
+            staged_lost <= 1'b1;
+        end
+    end
+
+    // Track the tile's last quad inside the switched domain
+    // A fault resets the domain and drops the quads it holds. If the tile's last quad was among them, one bypass beat with out_last closes the tile, so that the write-out's base queue and beat count stay in step.
+    logic last_inside;
+    logic last_inside_next;
+
+    assign last_inside_next = (last_inside | (staged_to_domain & staged_last)) & ~domain_last_taken;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            last_inside <= 1'b0;
+            closing <= 1'b0;
+        end else begin
+            last_inside <= last_inside_next & ~power_lost;
+            if (power_lost) begin
+                closing <= last_inside_next;
+            end else if (closing_taken) begin
+                closing <= 1'b0;
+            end
+        end
+    end
+
     // Report activity
-    assign busy = reading | (|entry_valid) | staged_valid;
+    assign busy = reading | (|entry_valid) | staged_valid | last_inside | closing;
     assign msaa_busy = (reading & flush_msaa) | (|(entry_valid & entry_msaa)) | (staged_valid & staged_msaa);
+    assign lost = (reading & flush_lost) | (|(entry_valid & entry_lost)) | (staged_valid & staged_lost) | closing;
 
 endmodule

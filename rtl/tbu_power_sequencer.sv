@@ -6,6 +6,7 @@ module tbu_power_sequencer (
     input  logic       request,
     input  logic       power_good,
     input  logic       msaa_busy,
+    input  logic       lost_tiles,
     input  logic       domain_clock_running,
     input  logic       scan_mode,
     output logic [3:0] clamp_enable_lane,
@@ -15,6 +16,7 @@ module tbu_power_sequencer (
     output logic       domain_reset_n,
     output logic       domain_clock_enable,
     output logic       power_changing,
+    output logic       power_lost,
     output logic       power_on,
     output logic [2:0] state,
     output logic       fault,
@@ -30,7 +32,6 @@ module tbu_power_sequencer (
 
     logic       request_synced;
     logic       good_synced;
-    logic       power_lost;
     logic [1:0] reset_count;
 
     // Synchronize request and power good
@@ -53,6 +54,7 @@ module tbu_power_sequencer (
     assign power_lost = domain_clock_enable & ~good_synced;
 
     // Step through the power states
+    // OFF starts a power-up only once no tile lost at a fault remains, because such a tile still holds pointers that the new allocator does not know.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             state <= OFF;
@@ -69,7 +71,7 @@ module tbu_power_sequencer (
         end else begin
             case (state)
                 OFF: begin
-                    if (request_synced) begin
+                    if (request_synced && !lost_tiles) begin
                         state <= UP;
                         keep_power <= 1'b1;
                         fault <= 1'b0;
