@@ -599,17 +599,50 @@ The extension macros' outputs go only to a register in the stream. An entry is
 freed when its data is captured there, so a read whose data is dropped frees
 nothing.
 
-Loss of power during a flush
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tiles lost at a power fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad of an MSAA tile that reaches the staging register at the region while
-the clamps are closed, which happens only after a power fault, takes the bypass
-as one beat of kind 0 carrying ``c[0]`` of each pixel. The flush and the tile
-order therefore never hang, but the beat's data is not defined by the merge
-rule. A compressed tile flushed this way has one beat a quad. An MSAA quad still
-merging when the clamps close reads no hold, no grant and no blocked write
-through the clamps, so its pixels that need an entry overflow and the quad
-finishes rather than hold the lanes.
+A power fault resets the domain, so the allocator returns with every entry
+free, while the meta words of a tile that was merging still hold extension
+pointers and color counts above 2. Flushed through the domain after power
+returns, such a tile would free its entries a second time. The block therefore
+marks tiles lost on the edge of the fault and keeps them away from the domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tile at the fault
+     - Outcome
+   * - MSAA on, merging (at least one quad loaded)
+     - ``set_lost`` is set on the head set in ``tbu_apply_sync``. The tile's remaining quads merge with the clamps closed, and the mark travels with the set to the flush at its tile end
+   * - MSAA on, flushing
+     - ``flush_lost``, and the lost bit of each queued and staged quad, is set in ``tbu_flush``
+   * - MSAA on, queued but not started
+     - Not marked. It holds no entry and waits for ON as before
+   * - MSAA off
+     - Never marked
+
+A quad of a lost tile, and any MSAA quad that reaches the staging register
+while the clamps are closed, takes the bypass as one beat of kind 0 carrying
+``c[0]`` of each pixel. The flush and the tile order therefore never hang, but
+the data is not defined by the merge rule, and a compressed tile sent this way
+has one beat a quad. A lost tile reads no extension entry ahead and frees no
+entry. An MSAA quad still merging when the clamps close reads no hold, no
+grant and no blocked write through them, so its pixels that need an entry
+overflow and the quad finishes rather than hold the lanes.
+
+Quads already inside ``u_msaa`` at the fault are dropped with its reset. The
+flush keeps a flag ``last_inside``, set when it hands the tile's last quad to
+the domain and cleared when the write-out takes the domain's beat with
+``out_last``. If the flag is set at the fault, the flush sends one bypass beat
+with ``out_last`` (``closing``) before any later quad, so that the base queue
+pops and the beat count restarts at the next tile.
+
+The sequencer starts a power-up from OFF only when ``lost_tiles`` is 0, that
+is when no lost set is at the head of the queue and the flush holds no lost
+quad or closing beat. A lost tile that is still merging must therefore be
+closed by its tile end before the domain comes back on.
 
 Configuration sets
 ------------------
@@ -704,15 +737,17 @@ Power sequencer
 Power follows ``POWER.REQUEST`` alone, and the mode follows the tile. The
 sequencer in ``tbu_power_sequencer`` runs on gclk. Its register ``state`` holds
 the ``STATUS.POWER_STATE`` code of the Interface page (Power states) directly,
-and codes 5 to 7, which cannot be reached, act as SAFE. It drives three
-controls: ``clamp_enable_register``, ``domain_reset_n`` and
-``domain_clock_enable``, the enable of the domain's root clock gate.
+and codes 5 to 7, which cannot be reached, act as SAFE. It drives the clamp
+enables (one register for each clamp group, see Power domains),
+``domain_reset_n`` and ``domain_clock_enable``, which permits the domain's root
+clock gate to open (see Clocks).
 
 Power-up
 ~~~~~~~~
 
 From OFF, a synchronized ``REQUEST`` of 1 moves the state to UP, sets
-``keep_power`` and clears ``POWER_FAULT``. UP takes the synchronized
+``keep_power`` and clears ``POWER_FAULT``, provided that no tile lost at a
+power fault remains (see Tiles lost at a power fault). UP takes the synchronized
 ``msaa_power_good`` as soon as it is high. It needs no flag of its own for good
 having been low, because SAFE is left only once good has been seen low. The
 only power-up that can start with good already high is the first one after
@@ -725,12 +760,17 @@ only power-up that can start with good already high is the first one after
      - Event
    * - e0
      - In UP with good high, ``domain_clock_enable`` rises
-   * - e1 to e4
+   * - e1
+     - The gate's enable register ``msaa_clock_enable`` rises
+   * - e2 to e5
      - Four domain clock edges with ``domain_reset_n`` low
-   * - e4
-     - ``domain_reset_n`` rises, so e5 is the domain's first edge out of reset
    * - e5
+     - ``domain_reset_n`` rises, so e6 is the domain's first edge out of reset
+   * - e6
      - The clamps open and the state is ON
+
+The sequencer counts the reset edges from ``msaa_clock_enable`` itself, so the
+domain gets exactly four edges in reset. The gate stays open through UP.
 
 Power-down
 ~~~~~~~~~~
@@ -741,9 +781,12 @@ no queued, merging or flushing tile has MSAA on. The condition is
 ``msaa_busy`` low, where ``msaa_busy`` is 1 while a queued set has MSAA on,
 while the flushing tile has MSAA on (reading, staged or queued in the flush),
 or while ``u_msaa`` holds data. A merging tile is covered by the first term,
-because its set stays queued until its tile end is taken. On the edge that
-enters SAFE the clamps close, the domain reset is asserted and the domain clock
-stops together, so the domain gets no clock edge in reset at power-down.
+because its set stays queued until its tile end is taken. The gate stays
+open through DOWN, so the stream drains before the clamps close. On the edge
+that enters SAFE the clamps close, the domain reset is asserted and
+``domain_clock_enable`` falls. ``msaa_clock_enable`` follows one cycle later,
+so the domain gets one more edge, with its reset asserted, before the rail
+falls.
 
 SAFE holds ``msaa_power_request`` low, whatever ``REQUEST`` says, until the
 synchronized ``msaa_power_good`` is seen low, and then moves to OFF, where a
@@ -762,7 +805,8 @@ If the synchronized ``msaa_power_good`` is low while ``domain_clock_enable``
 is 1 (in ON, in DOWN, or in UP after good was seen), the clamps close, the
 domain reset is asserted and the domain clock stops on the same edge.
 ``POWER_FAULT`` is set and the state becomes SAFE. This takes priority over
-every other transition.
+every other transition. The condition is also the ``power_lost`` signal that
+marks tiles lost (see Tiles lost at a power fault).
 
 After a fault, SAFE also waits for ``REQUEST`` to be seen at 0 before it moves
 to OFF. Without that wait a fault with ``REQUEST`` still at 1 would lead
@@ -850,7 +894,7 @@ The synchronizers of the handshake and the status fields have no reset, so that
 Switched domain
 ~~~~~~~~~~~~~~~
 
-The sequencer holds ``u_msaa`` in reset from power-on until step e4 of a
+The sequencer holds ``u_msaa`` in reset from power-on until step e5 of a
 power-up, and again from SAFE.
 
 Clocks
@@ -873,13 +917,27 @@ enable stand within about 10 um of the root.
      - the flush or its staging is busy, ``u_msaa`` is busy, or a tile end is at the head of the input queue
    * - ``u_gate_msaa``
      - Everything in ``u_msaa``. The tree below the gate lies inside the region
-     - ``domain_clock_enable`` of the sequencer
+     - ``domain_clock_enable`` of the sequencer is 1 and one of these: the state is UP or DOWN, the merge enable is 1 under a head set with MSAA on, the flushing tile has MSAA on, or ``u_msaa`` reports its stream busy or an allocation pending
 
 The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
 ``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
-source, so that it has a full cycle to cross the block to the root. Synthesis
-adds fine clock gates on register banks with enables. The input queue, the
-sequencer, the synchronizers and the port registers stay ungated. The port
+source, so that it has a full cycle to cross the block to the root.
+
+The enable of ``u_gate_msaa`` is the register ``msaa_clock_enable`` in the top,
+placed beside the gate, which resets to 0. Its terms come from registers up to
+110 um away, so each gets a full cycle of flight. ``u_msaa`` reports the
+stream busy while it holds a quad or a beat, and the allocation pending while a
+take, return or flush free is still to be applied or a free-entry queue can be
+refilled. Both reports pass a clamp and read 0 while the clamps are closed.
+Only the stream's report orders the bypass, so the allocator's refills never
+hold back a tile with MSAA off. A quad is accepted at least four cycles before
+it reaches M3, and the gate opens two cycles after the acceptance, so the
+domain runs a cycle or more before the first extension read. Between these
+terms the domain's flops hold their state, so the free map, the free count,
+the free-entry queues and the stream keep their contents across idle cycles.
+
+Synthesis adds fine clock gates on register banks with enables. The input
+queue, the sequencer, the synchronizers and the port registers stay ungated. The port
 registers are the input queue's capture flops, the write-out's two beat slots
 with their head copies, and the AHB flops. They sit on branches of equal depth,
 because sign-off holds each within 45 ps (5% of 909 ps) of their mean clock
@@ -983,9 +1041,12 @@ domain at the boundary of the region, and every one clamps to 0.
    * - ``u_clamp_extension``
      - 128
      - Read data of the two extension macros
-   * - ``u_clamp_allocation``
-     - 41
-     - Blocked lane writes, the allocator's hold, grants and granted pointers
+   * - ``u_clamp_lane0`` to ``3``
+     - 9 each
+     - The lane's grant and granted pointer
+   * - ``u_clamp_control``
+     - 6
+     - Blocked lane writes and the allocator's hold, to the merge control, and the allocator's pending report, to the domain's clock gate
    * - ``u_clamp_stream``
      - 135
      - Staging ready, busy, and the beat's valid, last, kind and data
@@ -994,16 +1055,39 @@ domain at the boundary of the region, and every one clamps to 0.
      - Copies of the beat valid, one for each data word of the write-out
 
 Each bit is an AND2x2_ASAP7_75t_R (instance ``clamp_bit[i].low.u_gate``), fed
-by an inverter of ``clamp_enable`` that the gates of its instance share. The
+by an inverter of its clamp enable that the gates of its instance share. The
 module can also clamp a bit to 1 with an OR2x2_ASAP7_75t_R
 (``clamp_bit[i].high.u_gate``), which no output uses. With the clamps closed,
 hold, grants and blocked writes read 0, so the lanes never wait on the
 switched domain. Inputs of the domain need no clamp.
 
-``clamp_enable`` is ``clamp_enable_register & ~scan_mode``, so ``scan_mode``
-opens the clamps and the domain's chains shift out. The register resets to the
-clamped value. The ``msaa_off`` mode sets its case analysis on the output pin of
-``u_power_sequencer.clamp_enable_register``.
+Each clamp group has its own enable register in ``u_power_sequencer``, so that
+each can be placed beside its clamps. All seven take the same next value, and
+synthesis is told to keep them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Output
+     - Clamps
+   * - ``clamp_register_lane[0]`` to ``[3]``
+     - ``clamp_enable_lane[0]`` to ``[3]``
+     - ``u_clamp_lane0`` to ``3``
+   * - ``clamp_register_control``
+     - ``clamp_enable_control``
+     - ``u_clamp_control``
+   * - ``clamp_register_extension``
+     - ``clamp_enable_extension``
+     - ``u_clamp_extension``
+   * - ``clamp_register_stream``
+     - ``clamp_enable_stream``
+     - ``u_clamp_stream``, ``u_clamp_select``, and the bypass choice
+
+Each output is its register ANDed with ``~scan_mode``, so ``scan_mode`` opens
+the clamps and the domain's chains shift out. The registers reset to the
+clamped value and are 1 in every state but ON and DOWN. The ``msaa_off`` mode
+sets its case analysis on the output pin of each of the seven registers.
 
 Modes
 -----
@@ -1019,7 +1103,7 @@ Modes
      - ``scan_en`` 0, ``scan_mode`` 0
    * - ``msaa_off``
      - as ``func``
-     - as ``func``, and the output pin of ``clamp_enable_register`` at its clamped value (0 on the QN pin of an ASAP7 flop)
+     - as ``func``, and the output pin of every ``clamp_register_*`` at its clamped value (0 on the QN pin of an ASAP7 flop)
    * - ``shift``
      - gclk and hclk at 10 ns
      - ``scan_en`` 1, ``scan_mode`` 1

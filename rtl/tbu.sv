@@ -60,7 +60,7 @@ module tbu #(
     // Root clock gates
     logic merge_clock_enable;
     logic flush_clock_enable;
-    logic domain_clock_enable;
+    logic msaa_clock_enable;
     logic merge_clock;
     logic flush_clock;
     logic msaa_clock;
@@ -81,7 +81,7 @@ module tbu #(
 
     tbu_clock_gate u_gate_msaa (
         .clock       (gclk),
-        .enable      (domain_clock_enable),
+        .enable      (msaa_clock_enable),
         .test_enable (scan_en),
         .gated_clock (msaa_clock)
     );
@@ -107,7 +107,10 @@ module tbu #(
     logic [31:0] set_clear;
     logic [1:0]  set_count;
     logic        set_msaa_queued;
+    logic        set_lost;
     logic        tile_end_taken;
+    logic        head_load;
+    logic        power_lost;
 
     tbu_registers #(
         .RESOLVE_LANES (RESOLVE_LANES)
@@ -162,35 +165,68 @@ module tbu #(
         .set_clear         (set_clear),
         .set_count         (set_count),
         .set_msaa_queued   (set_msaa_queued),
-        .set_pop           (tile_end_taken)
+        .set_lost          (set_lost),
+        .set_pop           (tile_end_taken),
+        .tile_load         (head_load),
+        .power_lost        (power_lost)
     );
 
     // Power sequencer
-    logic clamp_enable;
-    logic domain_reset_n;
-    logic power_on;
-    logic msaa_busy;
-    logic flush_msaa_busy;
-    logic domain_busy;
+    logic [3:0] clamp_enable_lane;
+    logic       clamp_enable_control;
+    logic       clamp_enable_extension;
+    logic       clamp_enable_stream;
+    logic       domain_reset_n;
+    logic       domain_clock_enable;
+    logic       power_changing;
+    logic       power_on;
+    logic       msaa_busy;
+    logic       flush_msaa_busy;
+    logic       flush_lost;
+    logic       domain_busy;
+    logic       allocation_pending;
+    logic       lost_tiles;
 
     assign msaa_busy = set_msaa_queued | flush_msaa_busy | domain_busy;
+    assign lost_tiles = set_lost | flush_lost;
 
     tbu_power_sequencer u_power_sequencer (
-        .gclk                (gclk),
-        .reset_n             (core_reset_n),
-        .request             (power_request),
-        .power_good          (msaa_power_good),
-        .msaa_busy           (msaa_busy),
-        .scan_mode           (scan_mode),
-        .clamp_enable        (clamp_enable),
-        .domain_reset_n      (domain_reset_n),
-        .domain_clock_enable (domain_clock_enable),
-        .power_on            (power_on),
-        .state               (power_state),
-        .fault               (power_fault),
-        .keep_power          (keep_power),
-        .safe                (power_safe)
+        .gclk                   (gclk),
+        .reset_n                (core_reset_n),
+        .request                (power_request),
+        .power_good             (msaa_power_good),
+        .msaa_busy              (msaa_busy),
+        .lost_tiles             (lost_tiles),
+        .domain_clock_running   (msaa_clock_enable),
+        .scan_mode              (scan_mode),
+        .clamp_enable_lane      (clamp_enable_lane),
+        .clamp_enable_control   (clamp_enable_control),
+        .clamp_enable_extension (clamp_enable_extension),
+        .clamp_enable_stream    (clamp_enable_stream),
+        .domain_reset_n         (domain_reset_n),
+        .domain_clock_enable    (domain_clock_enable),
+        .power_changing         (power_changing),
+        .power_lost             (power_lost),
+        .power_on               (power_on),
+        .state                  (power_state),
+        .fault                  (power_fault),
+        .keep_power             (keep_power),
+        .safe                   (power_safe)
     );
+
+    // Run the domain clock only for work
+    // The register stands beside u_gate_msaa, and each term leaves a register at its source, so the terms get a whole cycle to cross the block. The gate opens two cycles after a quad with MSAA on is accepted, and the quad reaches M3 two cycles later at the earliest.
+    logic msaa_merging;
+
+    assign msaa_merging = merge_clock_enable & set_valid & set_msaa;
+
+    always_ff @(posedge gclk) begin
+        if (!core_reset_n) begin
+            msaa_clock_enable <= 1'b0;
+        end else begin
+            msaa_clock_enable <= domain_clock_enable & (power_changing | msaa_merging | flush_msaa_busy | domain_busy | allocation_pending);
+        end
+    end
 
     // Input queue
     logic [7:0]   head_address;
@@ -201,7 +237,6 @@ module tbu #(
     logic [127:0] head_color;
     logic [15:0]  head_coverage;
     logic         head_quad_valid;
-    logic         head_load;
     logic         i1_ready;
     logic         pipeline_empty;
     logic         flush_reading;
@@ -736,9 +771,14 @@ module tbu #(
     logic             staged_valid;
     logic [3:0][82:0] staged_quad;
     logic             staged_msaa;
+    logic             staged_lost;
     logic             staged_compressed;
     logic             staged_last;
     logic             staged_take;
+    logic             staged_to_domain;
+    logic             domain_last_taken;
+    logic             closing;
+    logic             closing_taken;
     logic [3:0]       prefetch_request;
     logic [3:0][7:0]  prefetch_pointer;
 
@@ -747,6 +787,7 @@ module tbu #(
         .reset_n           (core_reset_n),
         .tile_start        (tile_end_taken),
         .tile_msaa         (set_msaa),
+        .tile_lost         (set_lost),
         .tile_compressed   (set_compressed),
         .tile_clear        (set_clear),
         .want              (flush_want),
@@ -763,9 +804,16 @@ module tbu #(
         .staged_valid      (staged_valid),
         .staged_quad       (staged_quad),
         .staged_msaa       (staged_msaa),
+        .staged_lost       (staged_lost),
         .staged_compressed (staged_compressed),
         .staged_last       (staged_last),
         .staged_take       (staged_take),
+        .staged_to_domain  (staged_to_domain),
+        .power_lost        (power_lost),
+        .domain_last_taken (domain_last_taken),
+        .closing           (closing),
+        .closing_taken     (closing_taken),
+        .lost              (flush_lost),
         .prefetch_request  (prefetch_request),
         .prefetch_pointer  (prefetch_pointer),
         .busy              (stream_busy),
@@ -784,6 +832,7 @@ module tbu #(
     logic [2:0]       domain_beat_kind;
     logic             domain_beat_last;
     logic             domain_busy_raw;
+    logic             domain_allocation_pending;
     logic             beat_ready;
 
     tbu_msaa #(
@@ -808,7 +857,7 @@ module tbu #(
         .allocation_hold    (domain_allocation_hold),
         .allocation_grant   (domain_allocation_grant),
         .allocation_pointer (domain_allocation_pointer),
-        .staged_valid       (staged_valid & staged_msaa),
+        .staged_valid       (staged_valid & staged_msaa & ~staged_lost),
         .staged_quad        (staged_quad),
         .staged_compressed  (staged_compressed),
         .staged_last        (staged_last),
@@ -820,7 +869,8 @@ module tbu #(
         .beat_kind          (domain_beat_kind),
         .beat_last          (domain_beat_last),
         .beat_ready         (beat_ready),
-        .busy               (domain_busy_raw)
+        .busy               (domain_busy_raw),
+        .allocation_pending (domain_allocation_pending)
     );
 
     // Clamp every output of the switched domain
@@ -834,23 +884,55 @@ module tbu #(
     tbu_clamp #(
         .WIDTH (128)
     ) u_clamp_extension (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_extension),
         .data_in      (domain_extension_data),
         .data_out     (extension_data)
     );
 
     tbu_clamp #(
-        .WIDTH (41)
-    ) u_clamp_allocation (
-        .clamp_enable (clamp_enable),
-        .data_in      ({domain_write_blocked, domain_allocation_hold, domain_allocation_grant, domain_allocation_pointer}),
-        .data_out     ({extension_write_blocked, allocation_hold, allocation_grant, allocation_pointer})
+        .WIDTH (9)
+    ) u_clamp_lane0 (
+        .clamp_enable (clamp_enable_lane[0]),
+        .data_in      ({domain_allocation_grant[0], domain_allocation_pointer[0]}),
+        .data_out     ({allocation_grant[0], allocation_pointer[0]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane1 (
+        .clamp_enable (clamp_enable_lane[1]),
+        .data_in      ({domain_allocation_grant[1], domain_allocation_pointer[1]}),
+        .data_out     ({allocation_grant[1], allocation_pointer[1]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane2 (
+        .clamp_enable (clamp_enable_lane[2]),
+        .data_in      ({domain_allocation_grant[2], domain_allocation_pointer[2]}),
+        .data_out     ({allocation_grant[2], allocation_pointer[2]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (9)
+    ) u_clamp_lane3 (
+        .clamp_enable (clamp_enable_lane[3]),
+        .data_in      ({domain_allocation_grant[3], domain_allocation_pointer[3]}),
+        .data_out     ({allocation_grant[3], allocation_pointer[3]})
+    );
+
+    tbu_clamp #(
+        .WIDTH (6)
+    ) u_clamp_control (
+        .clamp_enable (clamp_enable_control),
+        .data_in      ({domain_allocation_pending, domain_write_blocked, domain_allocation_hold}),
+        .data_out     ({allocation_pending, extension_write_blocked, allocation_hold})
     );
 
     tbu_clamp #(
         .WIDTH (135)
     ) u_clamp_stream (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_stream),
         .data_in      ({domain_staged_ready, domain_busy_raw, domain_beat_valid, domain_beat_last, domain_beat_kind, domain_beat_data}),
         .data_out     ({staged_ready, domain_busy, msaa_beat_valid, msaa_beat_last, msaa_beat_kind, msaa_beat_data})
     );
@@ -861,18 +943,25 @@ module tbu #(
     tbu_clamp #(
         .WIDTH (4)
     ) u_clamp_select (
-        .clamp_enable (clamp_enable),
+        .clamp_enable (clamp_enable_stream),
         .data_in      ({4{domain_beat_valid}}),
         .data_out     (msaa_word_valid)
     );
 
     // Route staged quads with MSAA off past the domain
-    // A quad with MSAA on also takes the bypass while the clamps are closed, which happens only after a power fault, so that the flush cannot hang.
+    // A quad with MSAA on also takes the bypass while the clamps are closed, which happens only after a power fault, and so does every quad of a tile lost at a fault. The flush then cannot hang, and a lost tile never reaches the domain after power returns.
+    logic         bypass_staged;
     logic         bypass_valid;
     logic [127:0] bypass_data;
 
-    assign bypass_valid = staged_valid & (~staged_msaa | clamp_enable) & ~domain_busy;
-    assign staged_take = (staged_valid & staged_msaa & staged_ready) | (bypass_valid & beat_ready);
+    assign bypass_staged = staged_valid & (~staged_msaa | staged_lost | clamp_enable_stream) & ~domain_busy & ~closing;
+    assign bypass_valid = bypass_staged | closing;
+    assign staged_to_domain = staged_valid & staged_msaa & ~staged_lost & staged_ready;
+    assign staged_take = staged_to_domain | (bypass_staged & beat_ready);
+
+    // Close a tile whose last quad the fault dropped
+    assign closing_taken = closing & beat_ready;
+    assign domain_last_taken = msaa_beat_valid & msaa_beat_last & beat_ready;
 
     always_comb begin
         for (int pixel = 0; pixel < 4; pixel++) begin
@@ -894,8 +983,8 @@ module tbu #(
         .msaa_last       (msaa_beat_last),
         .bypass_valid    (bypass_valid),
         .bypass_data     (bypass_data),
-        .bypass_kind     ({2'b0, ~staged_msaa}),
-        .bypass_last     (staged_last),
+        .bypass_kind     ({2'b0, ~staged_msaa & ~closing}),
+        .bypass_last     (staged_last | closing),
         .beat_ready      (beat_ready),
         .out_valid       (out_valid),
         .out_ready       (out_ready),

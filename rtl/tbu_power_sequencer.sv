@@ -6,10 +6,17 @@ module tbu_power_sequencer (
     input  logic       request,
     input  logic       power_good,
     input  logic       msaa_busy,
+    input  logic       lost_tiles,
+    input  logic       domain_clock_running,
     input  logic       scan_mode,
-    output logic       clamp_enable,
+    output logic [3:0] clamp_enable_lane,
+    output logic       clamp_enable_control,
+    output logic       clamp_enable_extension,
+    output logic       clamp_enable_stream,
     output logic       domain_reset_n,
     output logic       domain_clock_enable,
+    output logic       power_changing,
+    output logic       power_lost,
     output logic       power_on,
     output logic [2:0] state,
     output logic       fault,
@@ -25,7 +32,6 @@ module tbu_power_sequencer (
 
     logic       request_synced;
     logic       good_synced;
-    logic       clamp_enable_register;
     logic [1:0] reset_count;
 
     // Synchronize request and power good
@@ -43,27 +49,29 @@ module tbu_power_sequencer (
         .data_out (good_synced)
     );
 
+    // Detect a loss of power
+    // The domain clock is enabled only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
+    assign power_lost = domain_clock_enable & ~good_synced;
+
     // Step through the power states
-    // The domain clock runs only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
+    // OFF starts a power-up only once no tile lost at a fault remains, because such a tile still holds pointers that the new allocator does not know.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             state <= OFF;
             keep_power <= 1'b0;
-            clamp_enable_register <= 1'b1;
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b0;
-        end else if (domain_clock_enable && !good_synced) begin
+        end else if (power_lost) begin
             state <= SAFE;
             keep_power <= 1'b0;
-            clamp_enable_register <= 1'b1;
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b1;
         end else begin
             case (state)
                 OFF: begin
-                    if (request_synced) begin
+                    if (request_synced && !lost_tiles) begin
                         state <= UP;
                         keep_power <= 1'b1;
                         fault <= 1'b0;
@@ -75,7 +83,6 @@ module tbu_power_sequencer (
                     end else if (!domain_reset_n) begin
                         domain_reset_n <= (reset_count == 2'd3);
                     end else begin
-                        clamp_enable_register <= 1'b0;
                         state <= ON;
                     end
                 end
@@ -90,7 +97,6 @@ module tbu_power_sequencer (
                     end else if (!msaa_busy) begin
                         state <= SAFE;
                         keep_power <= 1'b0;
-                        clamp_enable_register <= 1'b1;
                         domain_reset_n <= 1'b0;
                         domain_clock_enable <= 1'b0;
                     end
@@ -106,22 +112,88 @@ module tbu_power_sequencer (
         end
     end
 
-    // Count domain clock cycles in reset
+    // Count the domain clock edges in reset
+    // The count follows the gate's own enable register, so the domain sees four edges in reset whatever the gate's delay.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             reset_count <= 2'd0;
-        end else if (domain_clock_enable && !domain_reset_n) begin
+        end else if (domain_clock_running && !domain_reset_n) begin
             reset_count <= reset_count + 2'd1;
-        end else begin
+        end else if (!domain_clock_enable) begin
             reset_count <= 2'd0;
+        end
+    end
+
+    // Decide the clamps for the next cycle
+    // The clamps are open exactly in ON and DOWN.
+    logic clamp_next;
+
+    always_comb begin
+        case (state)
+            UP: clamp_next = ~(domain_clock_enable & domain_reset_n);
+            ON: clamp_next = 1'b0;
+            DOWN: clamp_next = ~request_synced & ~msaa_busy;
+            default: clamp_next = 1'b1;
+        endcase
+        if (power_lost) begin
+            clamp_next = 1'b1;
+        end
+    end
+
+    // Keep one clamp enable register per clamp group
+    // Each copy is placed beside its own clamps. Synthesis would merge the identical copies, so each process is kept.
+    logic [3:0] clamp_register_lane;
+    logic       clamp_register_control;
+    logic       clamp_register_extension;
+    logic       clamp_register_stream;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_clamp
+        (* keep *)
+        always_ff @(posedge gclk) begin
+            if (!reset_n) begin
+                clamp_register_lane[lane] <= 1'b1;
+            end else begin
+                clamp_register_lane[lane] <= clamp_next;
+            end
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_control <= 1'b1;
+        end else begin
+            clamp_register_control <= clamp_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_extension <= 1'b1;
+        end else begin
+            clamp_register_extension <= clamp_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            clamp_register_stream <= 1'b1;
+        end else begin
+            clamp_register_stream <= clamp_next;
         end
     end
 
     // Decode outputs
     assign power_on = (state == ON);
+    assign power_changing = (state == UP) | (state == DOWN);
     assign safe = state[2];
 
     // Open the clamps in test mode
-    assign clamp_enable = clamp_enable_register & ~scan_mode;
+    assign clamp_enable_lane = clamp_register_lane & ~{4{scan_mode}};
+    assign clamp_enable_control = clamp_register_control & ~scan_mode;
+    assign clamp_enable_extension = clamp_register_extension & ~scan_mode;
+    assign clamp_enable_stream = clamp_register_stream & ~scan_mode;
 
 endmodule
