@@ -33,7 +33,26 @@ foreach name {u_gate_merge u_gate_flush u_gate_msaa} {
   $gate setPlacementStatus PLACED
   incr offset
 }
+# Put the domain clock enable register beside its gate
+# Its terms come from registers up to 110 um away and have a whole cycle to
+# arrive, while the gate's enable input has only the early clock of the
+# root.
+set enable_register ""
+foreach inst [$block getInsts] {
+  if { [string match msaa_clock_enable* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    set enable_register $inst
+  }
+}
+if { $enable_register == "" } {
+  error "clock tree: register msaa_clock_enable not found"
+}
+set gate_box [[$block findInst u_gate_msaa.u_cell] getBBox]
+$enable_register setLocation [$gate_box xMax] [$gate_box yMin]
+$enable_register setPlacementStatus PLACED
 detailed_placement
+set box [$enable_register getBBox]
+puts [format "clock tree: %s %.2f um from u_gate_msaa" [$enable_register getName] \
+  [expr { (abs([$box xMin] - [$gate_box xMax]) + abs([$box yMin] - [$gate_box yMin])) / double($dbu) }]]
 foreach name {u_gate_merge u_gate_flush u_gate_msaa} {
   set box [[$block findInst $name.u_cell] getBBox]
   set distance [expr { hypot(([$box xMin] + [$box xMax]) / 2 - $root_x,
