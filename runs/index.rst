@@ -388,6 +388,8 @@ own.
    fence_step
    clock_tree
    routed_block
+   wire_estimate
+   closure_steps
    eco_route_stop
    power_grid
    ir_drop_model
