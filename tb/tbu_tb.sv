@@ -1071,6 +1071,27 @@ module tbu_tb;
       fail($sformatf("resolved flush with one extended pixel a quad takes %0d cycles, above 256", last_flush_cycles()));
     check_registers("after the read-ahead tile");
 
+    // Give one pixel of every quad a third color, so that all 256 entries are in use
+    note("phase: resolved tile with every extension entry in use");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.extension_layers(10);
+    wait_sent();
+    if (model.own_entries != EXTENSION_ENTRIES)
+      fail($sformatf("the tile holds %0d extension entries where all %0d were meant", model.own_entries, EXTENSION_ENTRIES));
+    stimulus.close();
+    wait_idle("tile with every entry in use");
+    $display("FIGURE full_extension_flush_cycles %0d", last_flush_cycles());
+
+    // Hold it to 1,024/R cycles, 256 at R = 4: a resolved quad is one beat, and one whose
+    // entries were read ahead still takes one cycle. With one extended pixel a quad and
+    // no quads behind the flush, no two reads of a quad meet on one macro.
+    if (last_flush_cycles() > 1024 / int'(model.resolve_lanes))
+      fail($sformatf("resolved flush with all %0d entries in use takes %0d cycles, above %0d",
+                     EXTENSION_ENTRIES, last_flush_cycles(), 1024 / int'(model.resolve_lanes)));
+    check_registers("after the tile with every entry in use");
+
     note("phase: single-sample tile uses no entry");
     set = stimulus.random_set(1'b0, 1'b0);
     apply_set(set);
