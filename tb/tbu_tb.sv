@@ -513,6 +513,7 @@ module tbu_tb;
               if (want.lost) begin
                 beats_discarded += model.drop_lost_beats(int'(want.tile));
                 lost_bypassed.delete(int'(want.tile));
+                note($sformatf("lost tile %0d closed by out_last at beat %0d", want.tile, want.index));
               end
               model.tile_written(int'(want.tile));
               tiles_written++;
@@ -1356,17 +1357,16 @@ module tbu_tb;
     ahb_write(REG_POWER, 32'h0);
     settle_wait();
     check_status("in DOWN before the dropout");
-    pmic_dropout = 1'b1;
-    repeat (40) @(posedge hclk);
-    pmic_dropout = 1'b0;
+    supply_fault("good drops in DOWN", 1'b1);
     settle_wait();
-    model.power_settle(1'b0, 1'b0, 1'b1, 1'b1);
     check_status("after the dropout in DOWN");
-    power_up();
+
+    // Close the lost tile first, since a power-up waits for it
     for (int n = 12; n < 24; n++)
       stimulus.quad(8'(3 * n), stimulus.palette_colors(4), {4{4'hF}});
     stimulus.close();
-    wait_idle("tile across the fault");
+    wait_idle("tile lost across the fault");
+    power_up();
     check_registers("after the fault");
 
     // Hold the request with scan_mode
@@ -1396,6 +1396,240 @@ module tbu_tb;
       @(posedge hclk);
     settle_wait();
     check_registers("after scan_mode");
+    test_power_faults();
+  endtask
+
+  // Power faults
+
+  // Drop power good for 40 hclk cycles, long enough for both synchronizers
+  // The model marks the lost tiles at once, so that any beat taken after the drop is
+  // judged as one of a lost tile.
+  task automatic supply_fault(string what, bit open_tile_started);
+    pmic_dropout = 1'b1;
+    model.power_fault_event(open_tile_started);
+    repeat (40) @(posedge hclk);
+    pmic_dropout = 1'b0;
+    note($sformatf("%s: power good dropped, %0d tiles lost so far", what, model.lost_tiles_marked));
+  endtask
+
+  // Merge 192 extension entries into an open tile, then drop power good in mid-merge
+  // The quads around the fault cover every sample, so that none needs an entry and the
+  // overflow count stays exact.
+  task automatic merge_until_fault(string what);
+    int start;
+    start = quads_accepted;
+    stimulus.layer(0, 48, 1, {4{4'b0001}});
+    stimulus.layer(0, 48, 2, {4{4'b0010}});
+    stimulus.layer(48, 160, 3, 16'hFFFF);
+    wait_accepted(start + 156, what);
+    supply_fault(what, 1'b1);
+    stimulus.layer(208, 48, 4, 16'hFFFF);
+  endtask
+
+  // Clear REQUEST after a fault, which SAFE waits for, and check OFF
+  task automatic clear_after_fault(string what);
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status(what);
+  endtask
+
+  task automatic wait_ready_stop(string what);
+    longint start;
+    start = gclk_cycle;
+    while (!ready_low) begin
+      @(posedge gclk);
+      if (gclk_cycle - start > 4000)
+        abort($sformatf("%s: beat %0d of tile %0d not taken in 4000 cycles", what, ready_stop_index, ready_stop_tile));
+    end
+  endtask
+
+  // Queue a tile whose 256 quads each hold one pixel with three colors, which takes every extension entry
+  // Eight more pixels then ask for an entry and must overflow. An allocator that has
+  // counted a lost tile's entries as freed grants or holds them instead.
+  task automatic queue_full_entry_tile(tile_set_t set);
+    stimulus.open(set);
+    stimulus.extension_layers(12);
+    for (int layer = 14; layer < 16; layer++)
+      for (int q = 0; q < 8; q++)
+        stimulus.quad(8'(32 * q), stimulus.layer_colors(32 * q, layer), 16'(layer - 13) << (4 * (q % 3 + 1)));
+  endtask
+
+  task automatic finish_full_entry_tile(string what);
+    wait_sent();
+    if (model.own_entries != EXTENSION_ENTRIES)
+      fail($sformatf("%s: the tile holds %0d extension entries where all %0d were meant", what, model.own_entries, EXTENSION_ENTRIES));
+    stimulus.close();
+    wait_idle(what);
+  endtask
+
+  task automatic full_entry_tile(bit compressed, string what);
+    tile_set_t set;
+    set = stimulus.random_set(1'b1, compressed);
+    apply_set(set);
+    queue_full_entry_tile(set);
+    finish_full_entry_tile(what);
+    check_registers(what);
+  endtask
+
+  task automatic test_power_faults();
+    tile_set_t set;
+    tile_set_t queued;
+    int tile;
+
+    // Lose a compressed tile in mid-merge and ask for power again before its flush
+    note("phase: fault in mid-merge, power requested before the lost tile's flush");
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    merge_until_fault("compressed tile in mid-merge");
+    clear_after_fault("after the fault in mid-merge");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("power requested while the lost tile merges");
+    stimulus.close();
+    wait_idle("tile lost in mid-merge");
+    wait_power_state(POWER_ON, "power-up after the lost tile");
+    full_entry_tile(1'b0, "resolved tile after the lost one");
+
+    // Lose a resolved tile and ask for power again while its flush is stalled
+    note("phase: fault in mid-merge, power requested during the lost tile's flush");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    merge_until_fault("resolved tile in mid-merge");
+    clear_after_fault("after the second fault in mid-merge");
+    wait_sent();
+    ready_stop_tile = model.tile_number;
+    ready_stop_index = 40;
+    stimulus.close();
+    wait_ready_stop("flush of the lost tile");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("power requested during the lost tile's flush");
+    repeat (200) @(posedge gclk);
+    ready_low = 1'b0;
+    wait_idle("tile lost before its flush");
+    wait_power_state(POWER_ON, "power-up after the lost flush");
+    full_entry_tile(1'b1, "compressed tile after the lost flush");
+
+    // Stall the write-out after beat 251, so that beat 254 and quad 255 sit in the domain
+    note("phase: fault with quad 255 inside the domain and out_ready low");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(64, 64, 4, 10, 10);
+    wait_sent();
+    ready_stop_tile = model.tile_number;
+    ready_stop_index = 251;
+    stimulus.close();
+    wait_ready_stop("flush up to beat 251");
+
+    // Merge a single-sample tile behind it, which the fault must not lose
+    set = stimulus.random_set(1'b0, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(48, 64, 4, 10, 10);
+    wait_sent();
+    repeat (40) @(posedge gclk);
+    supply_fault("fault with quad 255 inside the domain", 1'b1);
+    repeat (20) @(posedge gclk);
+    ready_low = 1'b0;
+    clear_after_fault("after the fault at the last quad");
+
+    // Check the beat addresses of that tile and the next
+    stimulus.random_quads(16, 64, 4, 10, 10);
+    stimulus.close();
+    set = stimulus.random_set(1'b0, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(48, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile closed by the fault and two single-sample tiles");
+    power_up();
+    full_entry_tile(1'b1, "compressed tile after the two single-sample tiles");
+
+    // Queue an MSAA tile behind a merging one, lose the merging one and ask for power again
+    note("phase: fault with an MSAA tile queued behind a merging one");
+    set = stimulus.random_set(1'b1, 1'b0);
+    queued = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    apply_set(queued);
+    stimulus.open(set);
+    merge_until_fault("merging tile with one queued behind");
+    stimulus.close();
+    clear_after_fault("after the fault with a tile queued");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("power requested with the lost tile ahead of the queued one");
+    queue_full_entry_tile(queued);
+    finish_full_entry_tile("queued tile after the fault");
+    wait_power_state(POWER_ON, "power-up behind the lost tile");
+    check_registers("after the queued tile");
+
+    // Drop good during UP, while an MSAA tile waits for ON
+    // Good is held for two gclk cycles, which the sequencer sees inside UP, since ON
+    // comes five cycles after good is seen.
+    note("phase: fault during UP with an MSAA tile waiting");
+    power_down();
+    queued = stimulus.random_set(1'b1, 1'b1);
+    apply_set(queued);
+    queue_full_entry_tile(queued);
+    repeat (100) @(posedge gclk);
+    ahb_write(REG_POWER, 32'h1);
+    tile = 0;
+    while (msaa_power_good !== 1'b1) begin
+      @(posedge gclk);
+      if (++tile > 4000)
+        abort("power good did not rise in 4000 cycles");
+    end
+    repeat (2) @(posedge gclk);
+    #0.3;
+    supply_fault("fault during UP", 1'b0);
+    settle_wait();
+    check_status("after the fault during UP");
+    clear_after_fault("after the fault during UP, REQUEST cleared");
+    ahb_write(REG_POWER, 32'h1);
+    finish_full_entry_tile("tile that waited through the fault");
+    wait_power_state(POWER_ON, "power-up after the fault during UP");
+    check_registers("after the fault during UP");
+
+    // Clear REQUEST while an MSAA tile flushes, with out_ready high and then low
+    note("phase: power-down requested during an MSAA flush");
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(80, 64, 4, 10, 10);
+    wait_sent();
+    tile = model.tile_number;
+    stimulus.close();
+    while (beat_tile != tile)
+      @(posedge gclk);
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("power-down requested during a compressed flush");
+    wait_idle("compressed flush in DOWN");
+    wait_power_state(POWER_OFF, "power-down after the compressed flush");
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(80, 64, 4, 10, 10);
+    wait_sent();
+    ready_stop_tile = model.tile_number;
+    ready_stop_index = 30;
+    stimulus.close();
+    wait_ready_stop("resolved flush up to beat 30");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    check_status("power-down requested with the flush stalled");
+    repeat (300) @(posedge gclk);
+    check_status("still in DOWN with the flush stalled");
+    ready_low = 1'b0;
+    wait_idle("stalled resolved flush in DOWN");
+    wait_power_state(POWER_OFF, "power-down after the stalled flush");
+    power_up();
+    full_entry_tile(1'b0, "resolved tile after the power-downs");
   endtask
 
   task automatic test_reset_core();
@@ -2272,7 +2506,8 @@ module tbu_tb;
     model = new();
     stimulus = new();
     case (test_name)
-      "power", "backpressure": watchdog_ns = 30000;
+      "power": watchdog_ns = 60000;
+      "backpressure": watchdog_ns = 30000;
       default: watchdog_ns = 20000;
     endcase
     $display("[%s] gclk %0.3f ns, hclk 2.500 ns", test_name, gclk_period);
