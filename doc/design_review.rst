@@ -14,6 +14,8 @@ in normal operation. Medium means that it misses a target, or fails only in
 test or in a narrow case. Rows DR-12 to DR-15 were found in a later reading of
 the plan. Rows DR-16 to DR-19 were found by later work on the RTL, the
 testbench and the flow, and a row without a fix gives the reason instead.
+Rows DR-20 to DR-23 were found in the same kind of review of the changes after
+the first full pass, and DR-24 is a flush case that the testbench checks.
 Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13 and DR-15,
 ``make model`` also checks each Murphi model with the fix switched off and
 expects the fault to come back.
@@ -122,3 +124,28 @@ expects the fault to come back.
      - Medium
      - Each data word of the write-out selects by its own clamped copy of the beat valid (``u_clamp_select``).
      - Setup timing of the placed block (the Runs page)
+   * - DR-20
+     - Power-down is requested while an MSAA tile flushes. If the enable of ``u_gate_msaa`` follows state ON alone, the domain clock stops in DOWN. A stream frozen empty shows ready through the open clamps, so the staged quads are taken and lost along with the tile's ``out_last``. A stream frozen full never drains, so DOWN never ends and the write-out hangs. In UP the domain gets no edge while its reset is held, and the clamps open onto flops that were never reset.
+     - High
+     - The gate's enable includes the sequencer's own domain clock enable, which is set in UP once good is seen, in ON and in DOWN, so the domain is clocked through both UP and DOWN.
+     - ``+test=power`` (power-down requested during a compressed flush with ``out_ready`` high, and during a resolved flush stalled by ``out_ready`` low), and the reset-state check after power-up in ``scripts/domain_off_sim.sh``
+   * - DR-21
+     - The rail fails during UP while an MSAA tile waits at the head of the input queue for ON. If a fault marks every queued MSAA tile lost, and a power-up waits until no lost tile remains, the queued tile waits for ON and the sequencer waits for the tile, until ``grst_n``. The same happens from ON with an MSAA tile queued behind a merging one. A lost MSAA-off tile would also send bypass beats with undefined data.
+     - High
+     - Only an MSAA tile that has started merging or is flushing is marked lost. A queued tile holds no entry and waits for ON, and an MSAA-off tile is never marked. A power-up waits only for lost tiles in the lanes or the flush.
+     - ``+test=power`` (a fault during UP with an MSAA tile waiting, and a fault with an MSAA tile queued behind a merging one, each followed by a new power request and a tile that takes every extension entry)
+   * - DR-22
+     - With a phase reload on an empty pipeline, quad A is accepted at edge 0 and written in cycle 8. Quad B, accepted at edge 3 while A is in M2, finds no empty pipeline, reaches I1 in a read slot, waits, and is written in cycle 12, nine cycles after acceptance, though it meets A in no bank slot. Every second quad of a stream at odd spacing takes nine cycles.
+     - Medium
+     - A quad at I0 in a write slot with I1 empty moves straight to M1 in the next read slot. B then reads in cycle 5 and is written in cycle 10, two cycles behind A, and the slot phase never moves. The move and the bank requests start from the I0 registers, so that path to the macro pins is timed and placed for.
+     - ``scripts/test_latency.sh`` (``+test=latency``, ``accept_to_write``), which fails on any quad without contention that takes more than eight cycles
+   * - DR-23
+     - An MSAA tile flushes with ``out_ready`` low, both write-out slots full and quad 255 in the stream. The rail fails, the domain reset clears the stream, and no quad of the tile is left to take the bypass. The base queue moves on only at a beat with ``out_last``, so the next tile is written at this tile's base with its beat count carried on, and every later tile is misaddressed until ``grst_n``.
+     - Medium
+     - A lost tile is closed explicitly. The flush counts the quads that it hands to ``u_msaa`` against the beats that come back, and at a fault it sends one bypass beat with ``out_last`` for a tile whose last quad was inside the domain.
+     - ``+test=power`` (a fault with quad 255 inside the domain and ``out_ready`` low, followed by two single-sample tiles whose beat addresses are checked)
+   * - DR-24
+     - A resolved tile at R = 4 in which each of the 256 quads holds one pixel with three colors, so that all 256 extension entries are in use, is flushed with no quads behind it. The allocator puts the first 128 entries on one macro, so each quad's entry read competes on that macro with the read of the quad ahead. If those reads could not overlap, each quad would take two cycles and the flush 512.
+     - Medium
+     - None needed. Each quad's entry is read ahead as the quad enters the staging register, and a resolved quad whose entries were all read ahead takes one cycle, so the flush takes 1,024/R cycles. The testbench measures 256 cycles at R = 4.
+     - ``+test=overflow`` (``full_extension_flush_cycles``, which fails above 1,024/R)

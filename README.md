@@ -52,6 +52,7 @@ power rest on the macros' typical views and are estimates.
 | Scan | 16 chains, one clock and one domain each | 12 gclk/VDD, 3 gclk/VDD_MSAA, 1 hclk; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh on `eco/6_final.odb` |
 | Four-state reset | no control output unknown after reset | 2 of 2 pass | scripts/reset_xsim.sh on `eco/6_final.odb` |
 | Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
+| Acceptance to write | at most 8 cycles without contention | **9** for isolated quads in one slot phase and every second quad at odd spacing: a miss | scripts/test_latency.sh (`+test=latency`) |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | testbench `+test=workload` |
 | Resolve lanes R | 2 to 4 | 4 | `CONFIG.RESOLVE_LANES` |
 | Coverage | 90% lines and branches | 100% lines (900 of 900), 100% branches (375 of 375) | `signoff` coverage |
@@ -159,7 +160,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
-| `make test-memory`, `make test-lanes` | The macro model test and the lane-count test |
+| `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | Flow stages into build/flow (flow variant `base`) |
 | `make eco` | The timing ECO on the routed block, its finish stage and GDS (flow variant `eco`) |
 | `make early`, `make check-floorplan` | The early sign-off and the floorplan check on the placed database |
