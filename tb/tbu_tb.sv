@@ -390,7 +390,7 @@ module tbu_tb;
             transfer.color = {$urandom, $urandom, $urandom, $urandom};
             transfer.coverage = 16'($urandom);
             transfer.tag = 16'h0;
-            note($sformatf("tile %0d closed, %0d beats expected", model.tile_number, model.close_tile()));
+            note($sformatf("tile %0d closed, %0d beats to come", model.tile_number, model.close_tile()));
             pending.push_back(transfer);
           end
         endcase
@@ -724,7 +724,7 @@ module tbu_tb;
   task automatic check_status(string what);
     model.power_settle(model.request_register, msaa_power_good, msaa_busy());
     expect_register(REG_STATUS, model.status_word(msaa_power_good), what);
-    note($sformatf("%s: STATUS 0x%08h as expected, power %s", what, model.status_word(msaa_power_good),
+    note($sformatf("%s: STATUS 0x%08h matches the model, power %s", what, model.status_word(msaa_power_good),
                    power_state_name(model.power_state)));
   endtask
 
