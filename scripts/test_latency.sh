@@ -15,6 +15,7 @@ mkdir -p "$work"
 echo "latency: building (4 threads)"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL -j 4 --top-module tbu_tb \
+        --output-groups 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --Mdir "$work/obj" -o bench \
         "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
         memory/*.v rtl/*.sv tb/tbu_reference.sv tb/tbu_stimulus.sv tb/tbu_bank_trace.sv tb/tbu_pmic.sv tb/tbu_tb.sv \
@@ -24,7 +25,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     exit 1
 fi
 
-# Run it with the same watchdog as the bench's own runs
+# Run it; the bench stops itself on its own watchdog
 echo "latency: running +test=latency"
 log=$work/latency.log
 timeout 120 "$work/obj/bench" +test=latency +period_ns=0.909 > "$log" 2>&1
