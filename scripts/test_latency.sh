@@ -25,7 +25,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     exit 1
 fi
 
-# Run it; the bench stops itself on its own watchdog
+# Run it under the bench's own watchdog
 echo "latency: running +test=latency"
 log=$work/latency.log
 timeout 120 "$work/obj/bench" +test=latency +period_ns=0.909 > "$log" 2>&1
