@@ -157,7 +157,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
-| `make test-memory`, `make test-lanes` | The macro model test and the lane-count test |
+| `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | Flow stages into build/flow (flow variant `base`) |
 | `make eco` | The timing ECO on the routed block, its finish stage and GDS (flow variant `eco`) |
 | `make early`, `make check-floorplan` | The early sign-off and the floorplan check on the placed database |
