@@ -21,7 +21,7 @@ SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes test-latency synth floorplan global-place \
 	place cts global-route route final eco signoff early check-floorplan own-checks scan-shift reset-sim \
-	domain-off slvt ir-drop idle-power handoff clean
+	domain-off slvt ir-drop idle-power clock-report handoff clean
 
 all: global-place
 
@@ -115,6 +115,16 @@ ir-drop: eco
 
 idle-power: eco
 	bash scripts/idle_power.sh $(ECO_RESULTS)/6_final.odb
+
+# Clock tree after the tree stage and on the routed block
+# The routed report reads the slow-corner extraction of the last sign-off run.
+clock-report: eco
+	mkdir -p build/clock
+	CLOCK_DB=$(FLOW_RESULTS)/4_1_cts.odb CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb \
+		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/tree.log
+	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=build/signoff/tbu/parasitics/SS.spef \
+		CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb \
+		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/routed.log
 
 # Hand-off views
 handoff: eco

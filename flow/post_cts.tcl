@@ -251,9 +251,8 @@ if { [llength $reset_pins] != 2 } {
   error "post cts: found [llength $reset_pins] asynchronous pins of the reset synchronizer on grst_n, expected 2"
 }
 foreach index {0 1} {
-  set made [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $reset_pins] \
-    -buffer_name reset_delay -net_name reset_delay]
-  set_dont_touch $made
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $reset_pins] \
+    -buffer_name reset_delay -net_name reset_delay
 }
 puts "post cts: grst_n delayed into [join $reset_pins {, }]"
 

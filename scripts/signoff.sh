@@ -35,6 +35,9 @@ for check in scan-shift reset-sim domain-off slvt idle-power ir-drop; do
     step "$check" make --no-print-directory "$check"
 done
 
+# Report the clock tree after the tree stage and on the routed block
+step clock-report make --no-print-directory clock-report
+
 # Write the hand-off views
 step handoff make --no-print-directory handoff
 
