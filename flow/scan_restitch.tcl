@@ -130,8 +130,21 @@ dict for {chain flops} $chains {
       [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
   }
   lassign [restitch_center $first] x y
+  set visits [restitch_nearest $centers $x $y]
+
+  # End the chain on a full leaf
+  # The last flop drives scan_out and is a port register, so it must not be
+  # a lone register on a leaf of its own, such as the domain clock enable
+  # register beside the root gates, whose clock lies far from the mean. A
+  # small last leaf moves to the second place instead.
+  set moves 0
+  while { [llength $visits] > 2 && $moves < [llength $visits]
+          && [llength [dict get $leaves [lindex $visits end 0]]] < 4 } {
+    set visits [linsert [lrange $visits 0 end-1] 1 [lindex $visits end]]
+    incr moves
+  }
   set new_order {}
-  foreach center [restitch_nearest $centers $x $y] {
+  foreach center $visits {
     foreach member [restitch_nearest [dict get $leaves [lindex $center 0]] $x $y] {
       lappend new_order [lindex $member 0]
       lassign $member inst x y

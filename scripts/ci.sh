@@ -51,10 +51,15 @@ echo "ci: early sign-off on the placed database"
 make --no-print-directory early > build/ci/early.log 2>&1
 record early $?
 
+# Time acceptance to write, which the bench cannot probe
+echo "ci: acceptance-to-write run"
+bash scripts/test_latency.sh > build/ci/latency.log 2>&1
+record latency $?
+
 wait "$function_pid"
 record function $?
 
-for log in function flow floorplan early; do
+for log in function flow floorplan early latency; do
     echo "---- tail of build/ci/$log.log"
     tail -n 25 "build/ci/$log.log" || true
 done
