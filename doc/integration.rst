@@ -224,10 +224,15 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each
-chain stays within one clock and one power domain, so no chain needs a lockup
-latch. The chains are built from SDFH cells, whose only output is inverted, so
-a chain inverts once for each flop on it. The clock, domain and length of each
-chain follow from the scan step of the flow.
+chain stays within one clock, one power domain and one branch of the clock
+tree (below ``u_gate_merge``, ``u_gate_flush`` or ``u_gate_msaa``, the
+ungated gclk flops, or hclk), so no chain needs a lockup latch. Seven chains
+run below ``u_gate_merge``, four below ``u_gate_flush``, two on the ungated
+gclk flops, two in the switched domain and one on hclk. Within a chain the
+flops are ordered by clock leaf. The chains are built from SDFH cells, whose
+only output is inverted, so a chain inverts once for each flop on it. The
+clock, domain, branch and length of each chain are in the flow's chain report
+(``scan_chains.rpt``).
 
 For a scan test:
 

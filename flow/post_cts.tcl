@@ -136,18 +136,32 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $joined dummy loads joined group MSAA"
 
-# Give far registers a copy of their clock driver
+# Give slow registers a copy of their clock driver
 # The tree builder lets the last buffers of its H-trees drive registers
-# directly, and in the first routed block 680 registers lay more than 20 um
-# from their driver, up to 95 um, which broke the clock slew limit at the
-# typical corner. The far registers of each driver are taken in groups by
-# direction, and each group gets a copy of the driver at its median,
-# driven from the same parent net, so that it keeps the depth of the tree.
-set leaf_radius [expr { round(15.0 * $dbu) }]
+# directly, and in the first routed block 23 clock pins, whose registers lay
+# 30 to 95 um from their driver, broke the clock slew limit at the typical
+# corner. Each register whose clock slew is above 50 ps at the slow corner
+# is taken, in groups by direction from its driver, and each group gets a
+# copy of the driver at its median, fed from the same parent net, so that
+# it keeps the depth of the tree. Copies for every register beyond 15 um,
+# 256 of them, spread the gclk registers over 90 ps (run base of the second
+# pass), so only the slow ones are moved.
+set clock_slew_limit 50
 proc median { values } {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
 }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_registers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+       && [get_property $pin slew_max] > $clock_slew_limit } {
+    dict set slow_registers [$inst getName] 1
+  }
+}
+puts "clock tree: [dict size $slow_registers] registers with a clock slew above $clock_slew_limit ps"
 set copies 0
 set moved_registers 0
 foreach inst [$block getInsts] {
@@ -174,10 +188,10 @@ foreach inst [$block getInsts] {
     if { ![regexp {^(DFF|SDF)} [[$load getMaster] getName]] } {
       continue
     }
-    lassign [$load getLocation] x y
-    if { abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_radius } {
+    if { ![dict exists $slow_registers [$load getName]] } {
       continue
     }
+    lassign [$load getLocation] x y
     set side "[expr { $x < $driver_x ? {w} : {e} }][expr { $y < $driver_y ? {s} : {n} }]"
     dict lappend far $side [list $iterm $x $y]
   }
@@ -203,7 +217,7 @@ foreach inst [$block getInsts] {
     incr moved_registers [llength $loads]
   }
 }
-puts "clock tree: $copies driver copies take $moved_registers registers more than 15 um from their driver"
+puts "clock tree: $copies driver copies take $moved_registers registers with a slow clock"
 
 # Order the chains by clock leaf
 source $::env(TBU_HOME)/flow/scan_restitch.tcl
