@@ -101,6 +101,21 @@ Project scripts
    * - ECO wire check
      - Threshold-voltage swaps made by the repair in the same session, which drops the wires of the nets it touches
      - ``Error: eco.tcl, 79 eco: 202 nets lost their wires``
+   * - Floorplan check, chains across clock branches
+     - The placed database of the first full pass (flow run ``base_first``), whose chains were stitched by place alone
+     - ``FAIL scan: chains: ... chain 0: clock tree branches {merge ungated}; ...``
+   * - Clock report, cannot run
+     - ``CLOCK_DB`` set to a placed database, before the tree
+     - ``clock_report: FAIL gclk drives u_writeout/tail$_SDFFE_PN0P_ directly, so its tree is not built``
+   * - Clock report, missing SPEF
+     - ``CLOCK_SPEF`` set to a file that does not exist
+     - ``clock_report: FAIL no file ...``
+   * - Clock report, limit
+     - ``CLOCK_SKEW_LIMIT_PS=60`` on the first pass's ``4_1_cts.odb``
+     - ``clock_report: FAIL gclk register skew 71.1 ps is above 60 ps``
+   * - Clock report, port window
+     - The tree of the second pass with a copy of the clock driver for every register beyond 15 um
+     - ``clock_report: FAIL gclk port register u_input/write_pointer[0]$_SDFF_PN0_/CLK is 52.8 ps from the mean, beyond 45.4 ps``
    * - Layout picture, cannot run
      - A database before placement
      - ``layout picture: FAIL 45925 instance(s) are not placed``

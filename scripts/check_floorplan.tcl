@@ -341,6 +341,29 @@ result "scan: enable" [expr { $off_enable == 0 }] "$off_enable scan flops with S
 # Trace a net back to the clock port that drives it
 # Buffers, inverters and clock gates are passed through, and each net's root is kept.
 array set clock_root {}
+# Name the root clock gate above a net, or ungated
+proc clock_branch { net } {
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      if { [regexp {^u_gate_(merge|flush|msaa)[/.]u_cell$} [$inst getName] -> gate] } {
+        return $gate
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ungated
+}
+
 proc clock_source { net } {
   global clock_root
   set key [$net getName]
@@ -441,6 +464,7 @@ if { $chained == 0 } {
     set length 0
     set clocks {}
     set domains {}
+    set branches {}
     set last ""
     while { 1 } {
       set next [next_scan_inputs $net]
@@ -454,6 +478,7 @@ if { $chained == 0 } {
       set last [lindex $next 0]
       incr length
       lappend clocks [clock_source [[$last findITerm CLK] getNet]]
+      lappend branches [clock_branch [[$last findITerm CLK] getNet]]
       lappend domains [expr { [string match u_msaa/* [$last getName]] ? "VDD_MSAA" : "VDD" }]
       set net [[$last findITerm QN] getNet]
       if { $length > 20000 } {
@@ -463,6 +488,7 @@ if { $chained == 0 } {
     }
     set clocks [lsort -unique $clocks]
     set domains [lsort -unique $domains]
+    set branches [lsort -unique $branches]
     incr in_chain $length
     if { $length == 0 } {
       lappend problems "chain $chain: empty"
@@ -474,14 +500,17 @@ if { $chained == 0 } {
     if { [llength $domains] != 1 } {
       lappend problems "chain $chain: domains {$domains}"
     }
+    if { [llength $branches] != 1 } {
+      lappend problems "chain $chain: clock tree branches {$branches}"
+    }
     if { ![reaches_port $net "scan_out\[$chain\]" 5] } {
       lappend problems "chain $chain: last flop [$last getName] does not reach scan_out\[$chain\]"
     }
-    lappend groups([lindex $clocks 0]/[lindex $domains 0]) $length
-    puts "check_floorplan: chain $chain on [lindex $clocks 0] in [lindex $domains 0], $length flops"
+    lappend groups([lindex $clocks 0]/[lindex $domains 0]/[lindex $branches 0]) $length
+    puts "check_floorplan: chain $chain on [lindex $clocks 0] in [lindex $domains 0], branch [lindex $branches 0], $length flops"
   }
 
-  # Balance the lengths within each clock and domain
+  # Balance the lengths within each clock, domain and branch of the tree
   foreach group [lsort [array names groups]] {
     set lengths [lsort -integer $groups($group)]
     set spread [expr { [lindex $lengths end] - [lindex $lengths 0] }]
