@@ -72,6 +72,22 @@ if { $unrouted > 0 } {
   error "eco: $unrouted nets lost their wires"
 }
 
+# Give nets that share an instance's name a name of their own
+# insert_buffer numbers a buffer and its output net alike, and a netlist
+# cannot declare one name twice.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if { [dict exists $instance_names [$net getName]] } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 # Report the timing after the swap
 report_worst_slack -max
 report_worst_slack -min

@@ -266,7 +266,7 @@ if { [llength $reset_pins] != 2 } {
 }
 foreach index {0 1} {
   insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $reset_pins] \
-    -buffer_name reset_delay -net_name reset_delay
+    -buffer_name reset_delay -net_name reset_delay_net
 }
 puts "post cts: grst_n delayed into [join $reset_pins {, }]"
 

@@ -1,0 +1,100 @@
+Second full pass
+================
+
+Flow run ``base`` of the second pass took the RTL of the changes after the
+first full pass (RTL freeze at commit 4513b7e: the skip of I1, the domain
+clock that follows work, lost tiles at a power fault and the clamp-enable
+copies) through the flow of commit e42d572, at 8 threads. Its placement and
+its tree carry every fix of :doc:`closure_steps` and :doc:`wire_estimate`.
+The tree stage ran three times on the same placement. The first stopped on a
+dont-touch that the supply connection refused (ODB-0369). The second put a
+lone register at the end of a chain and copied a clock driver for every
+register beyond 15 um, which spread the port registers too far (below). The
+third is the one kept.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis and floorplan
+     - 3 min and 7 min
+     - 7,897 flops, 53 clock gates
+   * - Global placement and scan stitch
+     - 12 min
+     - 45,160 cells and 5,579 taps, 56.9% utilization, setup -33.5 ps at the slow corner (fitted wire estimate)
+   * - Tree, scan reorder and repair
+     - 18 min
+     - 1,489 hold buffers, 49,336 cells with taps; setup -21.2 ps (an ICG enable in ``u_flush``), hold +12.8 ps
+   * - Global routing and repair
+     - 15 min
+     - No overflow. Setup from -23.2 to +23.5 ps and hold from -3.0 to +13.3 ps
+
+The stitch step gave 7 chains to the ``u_gate_merge`` branch (506 to 507
+flops), 4 to ``u_gate_flush`` (459 to 460), 2 to the ungated gclk flops (573),
+2 to the switched domain (580) and 1 to hclk (142). After the tree the chains
+were reordered into 923 leaf segments.
+
+The tree
+--------
+
+``scripts/clock_report.tcl`` on ``4_1_cts.odb`` (slow corner, fitted wire
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate output (ps)
+     - Registers
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+   * - ``u_gate_merge``
+     - 164.9
+     - 3,548
+     - 397.7 / 426.8 / 460.0
+     - 62.2
+   * - ``u_gate_flush``
+     - 161.3
+     - 1,839
+     - 395.3 / 422.5 / 444.6
+     - 49.3
+   * - ``u_gate_msaa``
+     - 212.7
+     - 1,160
+     - 432.9 / 448.6 / 466.6
+     - 33.6
+   * - gclk ungated
+     -
+     - 1,154
+     - 412.1 / 445.8 / 477.0
+     - 64.9
+   * - hclk
+     -
+     - 196
+     - 132.3 / 137.9 / 144.3
+     - 12.0
+
+All gclk registers lie between 395.3 and 477.0 ps (skew 81.7 ps), and the
+port registers stay within 38.9 ps of the mean against a window of 45.4 ps.
+The worst clock slew at a register is 49.4 ps. 47 copies of clock drivers
+serve the 207 registers whose clock slew was above 50 ps. 414 registers still
+lie more than 20 um from their driver, none with a slow clock.
+
+The second run of the tree stage copied the driver of every register beyond
+15 um instead (256 copies for 828 registers). The copies fixed the slew
+(41.2 ps) but made their registers up to 56 ps early or 53 ps late against
+the mean, since a copy with a few loads switches faster than the leaf it
+relieved, and a copy far from its parent's wire switches later. The port
+registers then lay up to 52.8 ps from the mean. Only registers with a slow
+clock are now moved.
+
+The tree misses its aim of a global skew well inside 45 ps. The tree builder
+balances each gated net on its own and estimates the insertion of the clock
+gates below it, and the branches keep 34 to 65 ps of skew inside them. A
+balance by delay cells at the leaves was tried on run exp2 and dropped
+(:doc:`closure_steps`).
