@@ -390,6 +390,7 @@ own.
    routed_block
    wire_estimate
    closure_steps
+   second_pass
    eco_route_stop
    power_grid
    ir_drop_model
