@@ -76,6 +76,17 @@ proc restitch_nearest { items x y } {
   return $ordered
 }
 
+# Count the inputs on a net
+proc restitch_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Remove a repair buffer left without loads
 proc restitch_drop_buffer { block net } {
   set dropped 0
@@ -173,8 +184,10 @@ dict for {chain flops} $chains {
   }
 
   # Drive scan_out from the new last flop
-  # The walk goes back from the port through its buffers, or the clamp of a
-  # chain of u_msaa, to the input that the old last flop drives.
+  # The walk goes back from the port through the buffers, or the clamp of a
+  # chain of u_msaa, that serve the scan path alone. It stops at a net that
+  # has other loads too, such as a repair buffer that also feeds logic, so
+  # that only the scan path's own input moves to the new last flop.
   set tail_input NULL
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while { 1 } {
@@ -182,19 +195,30 @@ dict for {chain flops} $chains {
     if { $driver == "NULL" } {
       error "scan restitch: scan_out\[$chain\] has no driver"
     }
+    if { [restitch_loads $net] > 1 } {
+      break
+    }
     set driver [$driver getInst]
     set master [[$driver getMaster] getName]
     if { [string match SDF* $master] } {
       break
     }
-    if { ![string match BUF* $master] && ![string match scan_out_clamp* [$driver getName]] } {
+    if { [string match BUF* $master] } {
+      set tail_input [$driver findITerm A]
+    } elseif { [string match scan_out_clamp* [$driver getName]] } {
+      # The clamp's data input is the one with fewer loads than its enable.
+      set tail_input [$driver findITerm A]
+      set other [$driver findITerm B]
+      if { [restitch_loads [$other getNet]] < [restitch_loads [$tail_input getNet]] } {
+        set tail_input $other
+      }
+    } else {
       error "scan restitch: scan_out\[$chain\] passes $master [$driver getName]"
     }
-    set tail_input [$driver findITerm A]
     set net [$tail_input getNet]
   }
   if { $tail_input == "NULL" } {
-    error "scan restitch: scan_out\[$chain\] is driven by a flop directly"
+    error "scan restitch: scan_out\[$chain\] has no input of its own on the scan path"
   }
   lappend old_nets [$tail_input getNet]
   $tail_input disconnect
