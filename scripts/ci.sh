@@ -36,6 +36,11 @@ echo "ci: function checks (lock, design, bench, coverage, mutants) started"
     > build/ci/function.log 2>&1 && verdict build/ci/function.log ) &
 function_pid=$!
 
+# Time acceptance to write, which the bench cannot probe
+echo "ci: acceptance-to-write run started"
+bash scripts/test_latency.sh > build/ci/latency.log 2>&1 &
+latency_pid=$!
+
 # Run the flow through global placement
 echo "ci: flow through global placement started ($NUM_CORES threads)"
 make --no-print-directory global-place > build/ci/flow.log 2>&1
@@ -51,9 +56,7 @@ echo "ci: early sign-off on the placed database"
 make --no-print-directory early > build/ci/early.log 2>&1
 record early $?
 
-# Time acceptance to write, which the bench cannot probe
-echo "ci: acceptance-to-write run"
-bash scripts/test_latency.sh > build/ci/latency.log 2>&1
+wait "$latency_pid"
 record latency $?
 
 wait "$function_pid"
