@@ -213,12 +213,14 @@ gclk and hclk are asynchronous. Paths between them inside the block are
 bounded by ``set_max_delay 909`` with ``-ignore_clock_latency`` and carry no
 hold check. Treat any crossing that you add at the top the same way.
 
-Inside the block, hold is met with almost no margin at the fast corner
-(+0.06 ps, on scan inputs and one macro input), and flat timing at a
-top reads hold inside a block a few picoseconds worse than the block alone.
-Time the block flat at the top, with its netlist and SPEF, rather than from its
-Liberty models alone. In ``shift``, the block itself still misses removal at
-its reset synchronizer by up to 76 ps, which the README lists as open.
+Flat timing at a top reads hold inside a block a few picoseconds worse than
+the block alone, so the flow repairs hold with a margin of 15 ps after the
+tree and again after global routing. The first routed block kept only
++0.06 ps at the fast corner, on scan inputs and one macro input. Time the
+block flat at the top, with its netlist and SPEF, rather than from its
+Liberty models alone. In ``shift``, the first routed block missed removal at
+its reset synchronizer by up to 76 ps; the current flow delays ``grst_n``
+into the synchronizer, and the README gives the state.
 
 Scan
 ----

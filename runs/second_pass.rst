@@ -4,13 +4,31 @@ Second full pass
 Flow run ``base`` of the second pass took the RTL of the changes after the
 first full pass (RTL freeze at commit 4513b7e: the skip of I1, the domain
 clock that follows work, lost tiles at a power fault and the clamp-enable
-copies) through the flow of commit e42d572, at 8 threads. Its placement and
-its tree carry every fix of :doc:`closure_steps` and :doc:`wire_estimate`.
-The tree stage ran three times on the same placement. The first stopped on a
-dont-touch that the supply connection refused (ODB-0369). The second put a
-lone register at the end of a chain and copied a clock driver for every
-register beyond 15 um, which spread the port registers too far (below). The
-third is the one kept.
+copies) through the flow at 8 threads. Synthesis and placement ran with the
+flow of commit 0fd22b5. Its placement and its tree carry every fix of
+:doc:`closure_steps` and :doc:`wire_estimate`. The tree stage ran four times
+on the same placement:
+
+#. It stopped on a dont-touch on the reset delay cells, which the supply
+   connection refused (ODB-0369).
+#. The chain reorder ended chain 12 on the domain clock enable register,
+   alone on its leaf beside the root gates and 47.5 ps from the mean gclk
+   arrival, which made it a port register outside the 45.4 ps window; and a
+   copy of the clock driver for every register beyond 15 um spread the port
+   registers too (below).
+#. With chains ending on full leaves and copies only for slow clocks, the
+   tree stage and global routing passed, and detailed routing started. An
+   idle-power run on the globally routed database then hung in its peak test,
+   and sign-off's equivalence check failed on that database and on the tree
+   stage's (3 registers and 16 macro inputs of ``u_msaa``), while the placed
+   database and the database right after the tree builder passed. The chain
+   reorder had moved the last flop's connection to scan_out at the input of a
+   repair buffer that also fed logic (``place5896``, which drove the scan_out
+   clamp of chain 13 and a gate of the extension allocator). Detailed routing
+   was stopped after its first pass, which had left 18,104 violations after
+   35 minutes (the first pass: 14,909).
+#. The fourth run, with the reorder moving only the scan path's own input
+   (commit b638226), is the one kept.
 
 Stages
 ------
@@ -29,7 +47,7 @@ Stages
      - 45,160 cells and 5,579 taps, 56.9% utilization, setup -33.5 ps at the slow corner (fitted wire estimate)
    * - Tree, scan reorder and repair
      - 18 min
-     - 1,489 hold buffers, 49,336 cells with taps; setup -21.2 ps (an ICG enable in ``u_flush``), hold +12.8 ps
+     - 1,488 hold buffers, 49,339 cells with taps (43,760 without); setup -21.2 ps (an ICG enable in ``u_flush``), hold +12.8 ps; equivalent to the synthesized netlist (sign-off's equiv check on ``4_1_cts.odb``)
    * - Global routing and repair
      - 15 min
      - No overflow. Setup from -23.2 to +23.5 ps and hold from -3.0 to +13.3 ps

@@ -23,7 +23,11 @@ The block is **not signed off**. The RTL changed after the first full pass
 pass"), and the second full pass on that RTL has reached detailed routing.
 Its routed block, its ECO, the whole `signoff run` and the own checks on the
 final database have not run yet, so the targets that depend on them keep the
-figures of the first pass, marked as such, in the table below.
+figures of the first pass, marked as such, in the table below. The second
+pass's tree stage ran four times; the third broke equivalence through the
+scan chain reorder and was found by an idle-power run and sign-off's
+equivalence check before detailed routing had finished
+(runs/second_pass.rst).
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -34,7 +38,7 @@ or a failing test.
 Figures marked *first pass* come from flow run `base_first` (RTL of `58e9f2c`,
 flow of `5cab47b`) and its ECO, and from the whole `signoff run --record` on
 that ECO's database (runs/signoff.csv). The other figures come from the
-second pass (RTL of `4513b7e`, flow of `e42d572`) and from
+second pass (RTL of `4513b7e`, flow of `b638226` from the tree on) and from
 `signoff run --only lock,design,bench,coverage,mutants` on commit `da01305`.
 SRAM timing and power rest on the macros' typical views and are estimates.
 
@@ -47,7 +51,7 @@ SRAM timing and power rest on the macros' typical views and are estimates.
 | Clock slew | at most 60 ps at TT | *first pass*: **101.3 ps**. Second pass: 49.4 ps worst at SS after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
 | Data slew | at most 320 ps | *first pass*: **413 ps** SS. The second pass repairs slew after global routing with a 20% margin; not yet measured | `signoff` electrical |
 | Routing, DRC, LVS | clean | *first pass*: clean. Second pass: detailed routing running | `signoff` routing, drc, lvs |
-| Placed cells | about 48,000 | Second pass: 43,757 plus 5,579 taps and 10 macros after the tree, 1,489 of them hold buffers (first pass: 54,944 and 6,576) | flow run `base`, `4_1_cts.odb` |
+| Placed cells | about 48,000 | Second pass: 43,760 plus 5,579 taps and 10 macros after the tree, 1,488 of them hold buffers (first pass: 54,944 and 6,576) | flow run `base`, `4_1_cts.odb` |
 | Starting utilization, outline | 54%, 1.6:1; die area at most 20,713 um2 | 54.0%, die 114.156 x 181.440 um (20,712.5 um2) in both passes | flow run `base` |
 | Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | *first pass*: 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (the script now counts the macros as sign-off does, runs/ir_drop_model.rst) | scripts/ir_drop.tcl |
 | Static IR drop at peak (sign-off) | 3% | *first pass*: 1.18% VDD, 0.82% VDD_MSAA, 1.50% VSS at 80.96 mW | `signoff` ir |
@@ -84,7 +88,7 @@ first:
   first pass's worst path ran from the single register through the clamps.
 
 Closed in the flow: scan chains by clock branch and then by clock leaf after
-the tree (hold buffers from 6,576 to 1,489); copies of the clock driver for
+the tree (hold buffers from 6,576 to 1,488); copies of the clock driver for
 registers with a slow clock and for each SRAM clock pin; HB delay cells for
 hold repair; repair after global routing, with the switched region kept; a
 placement wire estimate fitted to extraction (runs/wire_estimate.rst);
