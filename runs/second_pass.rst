@@ -47,10 +47,10 @@ Stages
      - 45,160 cells and 5,579 taps, 56.9% utilization, setup -33.5 ps at the slow corner (fitted wire estimate)
    * - Tree, scan reorder and repair
      - 18 min
-     - 1,488 hold buffers, 49,339 cells with taps (43,760 without); setup -21.2 ps (an ICG enable in ``u_flush``), hold +12.8 ps; equivalent to the synthesized netlist (sign-off's equiv check on ``4_1_cts.odb``)
+     - 1,488 hold buffers, 49,339 cells and 5,579 taps; setup -21.2 ps (an ICG enable in ``u_flush``), hold +12.8 ps; equivalent to the synthesized netlist (sign-off's equiv check on ``4_1_cts.odb``)
    * - Global routing and repair
      - 15 min
-     - No overflow. Setup from -23.2 to +23.5 ps and hold from -3.0 to +13.3 ps
+     - No overflow; M2 and M3 demand 114,500 and 210,576 tracks (first pass 148,610 and 249,070). Setup from -21.2 to +25.2 ps and hold from -3.1 to +13.2 ps at the routed estimate; 49,519 cells, SLVT share 18.97%; equivalent to the synthesized netlist
 
 The stitch step gave 7 chains to the ``u_gate_merge`` branch (506 to 507
 flops), 4 to ``u_gate_flush`` (459 to 460), 2 to the ungated gclk flops (573),
@@ -116,3 +116,27 @@ balances each gated net on its own and estimates the insertion of the clock
 gates below it, and the branches keep 34 to 65 ps of skew inside them. A
 balance by delay cells at the leaves was tried on run exp2 and dropped
 (:doc:`closure_steps`).
+
+Checks on the globally routed database
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Sign-off's equivalence check on ``5_1_grt.odb`` (through a copy of the configuration that names it)
+     - 6 of 6 items pass
+   * - ``scripts/scan_shift_sim.sh`` with the reordered chain report
+     - 18 of 18 pass: 16 chains (142 to 580 flops) and the two bad-input cases
+   * - ``scripts/slvt_share.tcl``
+     - 18.97% (9,395 of 49,519 cells)
+
+What was not checked
+--------------------
+
+Detailed routing of the kept run, its ECO, the finish stage, the whole
+``signoff run`` and the own checks on the final database had not run when
+this record was written. The timing figures above are the flow's estimates,
+not extraction. The third tree-stage run's detailed routing was stopped after
+its first pass, so the router's time on this placement is not known.

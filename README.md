@@ -44,21 +44,21 @@ SRAM timing and power rest on the macros' typical views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, FF and TT | *first pass*: +10.6 ps SS after the VT-swap ECO. Second pass: +23.5 ps at SS after the repair at global routing (estimate) | `signoff` slack; flow log `5_1_grt` |
-| Hold, func and msaa_off | >= 0 at every corner | *first pass*: +0.06 ps FF. Second pass: +13.3 ps after the repair at global routing (estimate, 15 ps margin) | `signoff` slack; flow log `5_1_grt` |
+| Setup, func and msaa_off | WNS >= 0 at SS, FF and TT | *first pass*: +10.6 ps SS after the VT-swap ECO. Second pass: +25.2 ps at SS after the repair at global routing (estimate; -21.2 ps before it) | `signoff` slack; flow log `5_1_grt` |
+| Hold, func and msaa_off | >= 0 at every corner | *first pass*: +0.06 ps FF. Second pass: +13.2 ps after the repair at global routing (estimate, 15 ps margin) | `signoff` slack; flow log `5_1_grt` |
 | Hold and removal, shift | >= 0 | *first pass*: **-75.9 ps SS** at the reset synchronizer. The second pass adds two HB4 delay cells on `grst_n` into it after the tree; not yet measured | `signoff` slack |
 | Port skew | within 45.45 ps of the mean (gclk) | *first pass*: 39.9 ps. Second pass: 38.9 ps after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
 | Clock slew | at most 60 ps at TT | *first pass*: **101.3 ps**. Second pass: 49.4 ps worst at SS after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
 | Data slew | at most 320 ps | *first pass*: **413 ps** SS. The second pass repairs slew after global routing with a 20% margin; not yet measured | `signoff` electrical |
 | Routing, DRC, LVS | clean | *first pass*: clean. Second pass: detailed routing running | `signoff` routing, drc, lvs |
-| Placed cells | about 48,000 | Second pass: 43,760 plus 5,579 taps and 10 macros after the tree, 1,488 of them hold buffers (first pass: 54,944 and 6,576) | flow run `base`, `4_1_cts.odb` |
+| Placed cells | about 48,000 | Second pass: 49,339 plus 5,579 taps and 10 macros after the tree, 1,488 of them hold buffers, and 49,519 after global routing (first pass: 54,944, 6,576 hold buffers) | flow run `base`, `4_1_cts.odb` and `5_1_grt.odb` |
 | Starting utilization, outline | 54%, 1.6:1; die area at most 20,713 um2 | 54.0%, die 114.156 x 181.440 um (20,712.5 um2) in both passes | flow run `base` |
 | Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | *first pass*: 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (the script now counts the macros as sign-off does, runs/ir_drop_model.rst) | scripts/ir_drop.tcl |
 | Static IR drop at peak (sign-off) | 3% | *first pass*: 1.18% VDD, 0.82% VDD_MSAA, 1.50% VSS at 80.96 mW | `signoff` ir |
-| SLVT share | at most 28% | *first pass*: 16.65%. Second pass: 20.1% after global placement | scripts/slvt_share.tcl; flow log `3_3_place_gp` |
+| SLVT share | at most 28% | *first pass*: 16.65%. Second pass: 18.97% (9,395 of 49,519 cells) after global routing | scripts/slvt_share.tcl on `5_1_grt.odb` |
 | Idle standard-cell power | at most 15% of full load | *first pass*: **17.65%**. The second pass gates the domain clock by work; not yet measured on its final database | scripts/idle_power.sh |
 | Domain-off simulation | no always-on output or flop unknown while clamped | *first pass*: passes | scripts/domain_off_sim.sh |
-| Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree: 7 `u_gate_merge`, 4 `u_gate_flush`, 2 ungated gclk, 2 gclk/VDD_MSAA, 1 hclk. Shift simulation on the new block not yet run to the end | scripts/scan_shift_sim.sh |
+| Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree: 7 `u_gate_merge`, 4 `u_gate_flush`, 2 ungated gclk, 2 gclk/VDD_MSAA, 1 hclk; 18 of 18 pass (16 chains and two bad-input cases) on the second pass's globally routed database | scripts/scan_shift_sim.sh on `5_1_grt.odb` |
 | Four-state reset | no control output unknown after reset | *first pass*: 2 of 2 pass | scripts/reset_xsim.sh |
 | Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
 | Acceptance to write | at most 8 cycles without contention | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
@@ -100,8 +100,11 @@ runs/second_pass.rst.
 Open:
 
 - The second pass's detailed routing, ECO, whole `signoff run` and own
-  checks. Until they run, signoff/pending keeps the first pass's misses:
-  removal in shift, clock slew, data slew and idle power.
+  checks on the final database. Detailed routing of the kept run started from
+  `5_1_grt.odb`, which is equivalent to the synthesized netlist, and had not
+  finished when these figures were written. Until the routed block is signed
+  off, signoff/pending keeps the first pass's misses: removal in shift, clock
+  slew, data slew and idle power.
 - gclk skew after the tree is 81.7 ps (registers from 395 to 477 ps at the
   slow corner), which misses the aim of a skew well inside the 45 ps port
   window, though the port registers stay within 38.9 ps of the mean. The
