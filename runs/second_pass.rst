@@ -131,6 +131,8 @@ Checks on the globally routed database
      - 18 of 18 pass: 16 chains (142 to 580 flops) and the two bad-input cases
    * - ``scripts/slvt_share.tcl``
      - 18.97% (9,395 of 49,519 cells)
+   * - ``scripts/idle_power.sh``
+     - 10.16%: idle 1.399 mW against 13.778 mW at full load (typical corner, zero-delay activity), within 15%. The first pass read 17.65%
 
 What was not checked
 --------------------

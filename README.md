@@ -56,7 +56,7 @@ SRAM timing and power rest on the macros' typical views and are estimates.
 | Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | *first pass*: 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (the script now counts the macros as sign-off does, runs/ir_drop_model.rst) | scripts/ir_drop.tcl |
 | Static IR drop at peak (sign-off) | 3% | *first pass*: 1.18% VDD, 0.82% VDD_MSAA, 1.50% VSS at 80.96 mW | `signoff` ir |
 | SLVT share | at most 28% | *first pass*: 16.65%. Second pass: 18.97% (9,395 of 49,519 cells) after global routing | scripts/slvt_share.tcl on `5_1_grt.odb` |
-| Idle standard-cell power | at most 15% of full load | *first pass*: **17.65%**. The second pass gates the domain clock by work; not yet measured on its final database | scripts/idle_power.sh |
+| Idle standard-cell power | at most 15% of full load | *first pass*: **17.65%**. Second pass, with the domain clock gated by work: 10.16% (1.399 of 13.778 mW) on the globally routed database; its final database is not yet measured | scripts/idle_power.sh on `5_1_grt.odb` |
 | Domain-off simulation | no always-on output or flop unknown while clamped | *first pass*: passes | scripts/domain_off_sim.sh |
 | Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree: 7 `u_gate_merge`, 4 `u_gate_flush`, 2 ungated gclk, 2 gclk/VDD_MSAA, 1 hclk; 18 of 18 pass (16 chains and two bad-input cases) on the second pass's globally routed database | scripts/scan_shift_sim.sh on `5_1_grt.odb` |
 | Four-state reset | no control output unknown after reset | *first pass*: 2 of 2 pass | scripts/reset_xsim.sh |
