@@ -137,8 +137,10 @@ Checks on the globally routed database
 What was not checked
 --------------------
 
-Detailed routing of the kept run, its ECO, the finish stage, the whole
-``signoff run`` and the own checks on the final database had not run when
-this record was written. The timing figures above are the flow's estimates,
+Detailed routing of the kept run was started from ``5_1_grt.odb`` and stopped
+at 40% of its first pass (4,306 violations after 8.5 minutes), to give the
+machine to a clean CI run before the results were committed. Its ECO, the
+finish stage, the whole ``signoff run`` and the own checks on the final
+database have not run. The timing figures above are the flow's estimates,
 not extraction. The third tree-stage run's detailed routing was stopped after
 its first pass, so the router's time on this placement is not known.

@@ -101,8 +101,8 @@ Open:
 
 - The second pass's detailed routing, ECO, whole `signoff run` and own
   checks on the final database. Detailed routing of the kept run started from
-  `5_1_grt.odb`, which is equivalent to the synthesized netlist, and had not
-  finished when these figures were written. Until the routed block is signed
+  `5_1_grt.odb`, which is equivalent to the synthesized netlist, and was
+  stopped in its first pass; `make final` continues from that database. Until the routed block is signed
   off, signoff/pending keeps the first pass's misses: removal in shift, clock
   slew, data slew and idle power.
 - gclk skew after the tree is 81.7 ps (registers from 395 to 477 ps at the
