@@ -39,7 +39,7 @@ Figures marked *first pass* come from flow run `base_first` (RTL of `58e9f2c`,
 flow of `5cab47b`) and its ECO, and from the whole `signoff run --record` on
 that ECO's database (runs/signoff.csv). The other figures come from the
 second pass (RTL of `4513b7e`, flow of `b638226` from the tree on) and from
-`signoff run --only lock,design,bench,coverage,mutants` on commit `da01305`.
+`signoff run --only lock,design,bench,coverage,mutants` on commit `2efa515`.
 SRAM timing and power rest on the macros' typical views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -50,7 +50,7 @@ SRAM timing and power rest on the macros' typical views and are estimates.
 | Port skew | within 45.45 ps of the mean (gclk) | *first pass*: 39.9 ps. Second pass: 38.9 ps after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
 | Clock slew | at most 60 ps at TT | *first pass*: **101.3 ps**. Second pass: 49.4 ps worst at SS after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
 | Data slew | at most 320 ps | *first pass*: **413 ps** SS. The second pass repairs slew after global routing with a 20% margin; not yet measured | `signoff` electrical |
-| Routing, DRC, LVS | clean | *first pass*: clean. Second pass: detailed routing running | `signoff` routing, drc, lvs |
+| Routing, DRC, LVS | clean | *first pass*: clean. Second pass: detailed routing started and stopped in its first pass | `signoff` routing, drc, lvs |
 | Placed cells | about 48,000 | Second pass: 49,339 plus 5,579 taps and 10 macros after the tree, 1,488 of them hold buffers, and 49,519 after global routing (first pass: 54,944, 6,576 hold buffers) | flow run `base`, `4_1_cts.odb` and `5_1_grt.odb` |
 | Starting utilization, outline | 54%, 1.6:1; die area at most 20,713 um2 | 54.0%, die 114.156 x 181.440 um (20,712.5 um2) in both passes | flow run `base` |
 | Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | *first pass*: 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (the script now counts the macros as sign-off does, runs/ir_drop_model.rst) | scripts/ir_drop.tcl |
