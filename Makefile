@@ -21,7 +21,7 @@ SIGNOFF = signoff run signoff/tbu.toml
 
 .PHONY: all test ci bench mutants model test-memory test-lanes test-latency synth floorplan global-place \
 	place cts global-route route final eco signoff early check-floorplan own-checks scan-shift reset-sim \
-	domain-off slvt ir-drop idle-power clock-report handoff clean
+	domain-off slvt ir-drop idle-power clock-report handoff handoff-check clean
 
 all: global-place
 
@@ -127,8 +127,13 @@ clock-report: eco
 		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/routed.log
 
 # Hand-off views
+# The views take sign-off's parasitics, so sign-off must have run on the ECO's
+# database first.
 handoff: eco
 	bash scripts/handoff.sh --results $(ECO_RESULTS)
+
+handoff-check:
+	bash scripts/handoff_check.sh --views build/handoff
 
 # Sign-off
 signoff: eco

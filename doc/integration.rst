@@ -6,149 +6,165 @@ the largest GPU. Each copy sits with its long west edge against its shader
 core and takes quads from the core's output register. It writes finished tiles
 east toward the memory interface and is controlled over AHB-Lite from the
 south. It has two clocks (gclk and hclk), two supplies (VDD and the switched
-VDD_MSAA) and a common VSS, all of which you connect at the GPU top as this
-page describes. The ports themselves are defined on the Interface page.
+VDD_MSAA) and a common VSS, which you connect at the GPU top as this page
+describes. The ports themselves are defined on the Interface page.
+
+Figures marked *first pass* come from the block of the first full pass, which
+has the same ports, floorplan, macros and supplies as the final block. The
+views of the final block replace them.
 
 Hand-off views
 --------------
 
-The views are built by ``make handoff`` from a checkout of the repository,
-into build/handoff/, and are not kept in it.
+``make handoff`` writes the views into build/handoff/ from the routed block
+after its timing ECO. It reads the parasitics that sign-off extracted from
+that same database, so sign-off must have run first. The script stops if the
+SPEF of a corner is missing, or if the sign-off report beside the SPEF files
+names another database. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - View
      - Contents
    * - ``tbu.gds``
-     - The routed block, with the kit's cells and the SRAM macros merged
+     - The routed block with the kit's cells and the SRAM macros merged. Every pin has a label on its own layer.
    * - ``tbu.lef``
-     - Outline, signal pins on M4 and M5 at the west, east and south edges, supply pins on M9 at the bump sites (VDD 5, VSS 5, VDD_MSAA 2), and obstructions over M1 to M7 and over the M8 and M9 straps
-   * - ``tbu_slow.lib``, ``tbu_fast.lib``
-     - Timing models from the routed and extracted block, one corner a session, with VDD, VDD_MSAA and VSS as supply pins
+     - Outline equal to the die, signal pins on M4 and M5, supply pins on M9 at the bump sites, obstructions over M1 to M7 and over the M8 and M9 straps outside the supply pins
+   * - ``tbu_slow.lib``, ``tbu_typical.lib``, ``tbu_fast.lib``
+     - Timing models at sign-off's SS, TT and FF corners, each written in a session of its own from the block and that corner's SPEF, with supply pins and the clock latency of gclk and hclk
    * - ``tbu.v``
-     - Verilog of the routed block without physical-only cells, with the scan chains stitched and the macros as instances
-   * - ``tbu.spef``
-     - Parasitics of the routed block, from the kit's extraction rules
-   * - ``tbu.sdc``
-     - The functional constraints as the top reads them, written from the slow session without a driving cell. The constraints of the other modes are constraints/msaa_off.sdc and constraints/shift.sdc
+     - The flow's final netlist without physical-only cells
+   * - ``tbu_pg.v``
+     - The same netlist with the supply pins of every cell and macro connected to VDD, VDD_MSAA or VSS
+   * - ``tbu_slow.spef``, ``tbu_typical.spef``, ``tbu_fast.spef``
+     - Sign-off's own extraction of the routed block, as the block is signed off
+   * - ``tbu_func.sdc``, ``tbu_msaa_off.sdc``, ``tbu_shift.sdc``
+     - The constraints of each mode as sign-off reads them, written out with every query resolved
    * - ``tbu.upf``
      - The two power domains, their supply ports and nets, the power states ON and MSAA_OFF, and the clamps as the isolation of ``u_msaa``
+   * - ``model_check.txt``
+     - The timing models against the block's own timing at each corner (see Timing models)
 
-The timing models are written from constraints without ``set_driving_cell``,
-because the model writer would count the clock port's driver into every arc.
-The writer ignores ``set_timing_derate``, so the models carry no derate: apply
-the 5% of the cells and nets, and the 10% of the typical-only SRAMs, at the
-top. The ports that have no arc in the models are the constant outputs
-(``hreadyout``, ``hresp``, ``out_address[3:0]``), the AHB inputs that the block
-ignores, and ``scan_en`` and ``scan_mode``.
+``tbu_pg.v`` is written from the same database as ``tbu.v`` by
+``write_verilog -include_pwr_gnd`` without the tap, fill and decap cells. It
+has the same cells under the same names, and each cell's supply pins are on
+the nets that the layout gives them. Sign-off writes both netlists from this
+database for its equivalence and LVS checks, and ``make handoff`` stops unless
+each view is the same file as sign-off's.
 
-Use the final netlist, the SPEF and the UPF for flat timing and power-aware
-simulation. The netlist needs the kit's cell models and the project's own
-SRAM models, since the kit's models of these macros are wrong or empty.
+``make handoff-check`` checks that the views agree with each other and with
+the layout that they came from, and ``make handoff`` runs it last. It fails on
+any difference in the items below.
+
+* Pins: the abstract, every timing view and the netlist name the block's
+  ports with their directions, and the GDS labels and every SPEF name the
+  same ports. Each signal pin lies on the edge and layer of the plan.
+* Size: the abstract and the GDS both measure the die.
+* Supplies: the abstract, the UPF and the timing views name VDD, VDD_MSAA and
+  VSS. Each cell of ``tbu_pg.v`` is on the net that the layout gives it, and
+  each signal pin of a timing view names the supply of the cells at its port.
+  The bump sites lie on a 50 um grid with the VDD_MSAA sites over the switched
+  region.
+* Clocks: every mode's constraints clock gclk and hclk, which are the clock
+  pins of every timing view, each with its latency.
+* Parasitics: OpenSTA reads ``tbu.v`` with each SPEF and finds every loaded
+  net annotated.
 
 Placement
 ---------
 
 Place each copy with its west edge facing the shader core's output register
-and its south edge toward the AHB-Lite fabric and the PMIC interface. The block
-routes signals on M1 to M7 and its own power on M8 and M9, so the top routes
-nothing over it.
+and its south edge toward the AHB-Lite fabric and the PMIC interface. The
+block is built in R0. MX, a mirror about the horizontal axis, keeps the west
+edge toward the core and puts the AHB-Lite pins on the north. Other
+orientations turn the pins away from the core. The block routes signals on
+M1 to M7 and its own power on M8 and M9, so the top routes nothing over it.
 
-The block's supply pins are the footprints of its bumps on a 50 um grid.
-Place every copy at the offset to the chip's bump grid that the block was built
-with, so that its M9 pins lie under the chip's bumps.
+Its supply pins are the footprints of its bumps on a 50 um grid. Place every
+copy at the offset to the chip's bump grid that the block was built with, so
+that its M9 pins lie under the chip's bumps. The bump columns and rows are
+placed symmetrically in the die, so a copy in MX keeps its sites on the grid
+with the bump map mirrored.
 
-Clocks and resets
------------------
+Pins
+----
+
+Positions are measured from the block's lower left corner in R0 (*first pass*
+abstract).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 8 52 30
 
-   * - Port
-     - How to drive it
-   * - ``gclk``
-     - 909 ps. It enters at the middle of the west edge. Balance the clock at the shader core's output register and at the memory interface's register against the block's own insertion delay, which the Liberty model gives.
-   * - ``hclk``
-     - 2,500 ps, asynchronous to ``gclk``. It enters on the south edge.
-   * - ``grst_n``
-     - Active low. You can assert it at any time, asynchronously. Release is synchronized inside the block, so it may come at any time too.
-   * - ``hresetn``
-     - Active low. Assert and release it synchronously to ``hclk``, as AMBA requires.
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - M4
+     - ``frag_valid``, ``frag_ready``, ``frag_tile_end``, ``frag_quad[7:0]``, ``frag_coverage[15:0]``, ``frag_color[127:0]`` (155)
+     - y 25.4 to 153.0
+   * - West
+     - M4
+     - ``gclk``, ``grst_n``
+     - y 88.9 and 89.0, the middle of the edge
+   * - East
+     - M4
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_kind[2:0]``, ``out_address[31:0]``, ``out_data[127:0]`` (166)
+     - y 1.6 to 45.8, below the switched region
+   * - South
+     - M5
+     - ``hclk``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hready``, ``hreadyout``, ``hresp``, ``scan_en``, ``scan_mode``
+     - x 0.8 to 8.2
+   * - South
+     - M5
+     - ``hwdata[31:0]``, ``hrdata[31:0]``, ``hresetn``
+     - x 34.2 to 42.4
+   * - South
+     - M5
+     - ``msaa_power_request``, ``msaa_power_good``
+     - x 82.1 and 82.2, under the switched region
+   * - South
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 1.6 to 112.0, each near its chain
 
-Either reset can be applied while the other clock domain runs. The outcome of
-each is given on the Interface page (Resets). The top needs no reset
-sequencing of its own between them.
+Clocks and port budgets
+-----------------------
 
-gclk must be faster than hclk at every operating point. The apply handshake
-relies on the core seeing a request that stays high or low for a single hclk
-cycle.
+gclk enters at the middle of the west edge and runs at 909 ps. hclk enters on
+the south edge, runs at 2,500 ps and is asynchronous to gclk. gclk must be
+faster than hclk at every operating point, because the apply handshake relies
+on the core seeing a request that stays high or low for a single hclk cycle.
 
-Power handshake
----------------
+The block's tree delays each clock from its port to the registers. The timing
+views give that latency as the earliest and the latest arrival at a clock
+pin, which OpenSTA applies to a propagated clock.
 
-The block asks for VDD_MSAA with ``msaa_power_request`` and is told that the
-rail is up by ``msaa_power_good``. The two form a four-phase handshake. The PMIC
-must follow these rules:
+.. list-table:: Clock latency from the port, without derates (*first pass*)
+   :header-rows: 1
 
-#. After ``msaa_power_request`` rises, switch the rail on and raise
-   ``msaa_power_good`` once the rail is within its operating range.
-#. After ``msaa_power_request`` falls, switch the rail off and lower
-   ``msaa_power_good``. Good must fall after every fall of the request, even
-   when the PMIC keeps the rail on, because the block holds the request low
-   until it has seen good low.
-#. Lower ``msaa_power_good`` while the request is high only when the rail has
-   failed. The block then closes its clamps, resets the switched domain, sets
-   ``STATUS.POWER_FAULT`` and drops the request. Keep the rail off until the
-   request has fallen. The block asks again only after software has cleared
-   ``POWER.REQUEST`` and set it again.
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - gclk, earliest and latest
+     - 243 to 414
+     - 180 to 310
+     - 144 to 253
+   * - hclk, earliest and latest
+     - 115 to 138
+     - 87 to 102
+     - 71 to 84
 
-The block closes its clamps and resets the domain before it drops the request,
-so you can switch the rail off at any time after the fall. Any delay of the
-PMIC in either direction is allowed.
-
-``msaa_power_request`` leaves an ``hclk`` register through one OR gate with
-``scan_mode``, and is glitch-free while ``scan_mode`` is steady. That register
-has no reset. After power-on the request is valid only once both resets have
-been applied and about three hclk cycles have passed, so the PMIC must not act
-on it before then.
-
-``msaa_power_good`` is asynchronous and is synchronized inside the block in
-both clock domains. Drive it from a register, free of glitches.
-
-Bump map
---------
-
-Every copy needs bumps for VDD, VDD_MSAA and VSS over its own area.
-
-* VDD_MSAA bumps lie over the switched region alone, at the east edge over the
-  north three quarters of the block, with at least two of them.
-* The other sites over the region carry VSS.
-* VDD and VSS alternate over the rest of the block.
-
-The block's own IR analysis decides which sites carry which net, and the LEF
-abstract names the net of every M9 pin. Your bump map must match it.
-
-IR drop
--------
-
-The block's limit for static IR drop is 3% of the supply (21 mV at 0.7 V) on
-VDD and on VDD_MSAA, at 1.25 times peak load, measured from its M9 pins to the
-cells and macros. The drop that the package, the bumps and any top-level metal
-add before those pins comes on top of it, because drops across levels add. Plan
-the top's share as the chip's IR budget less the block's 3%. For example, a chip
-budget of 5% leaves the top 2% up to the block's pins. Peak load and the
-currents behind it are estimated in the specification (Floorplan, Power grid
-and bumps).
-
-Port budgets
-------------
-
-The block is built to the budgets below, and the top must close the rest of
-each path. The delays count from the mean clock arrival at the block's port
-registers, which stay within 45 ps of that mean.
+The earliest gclk arrivals are at the SRAM clock pins, and the registers
+begin at about 336 ps at SS. The port budgets below count from the mean
+clock arrival at the block's port registers, which stay within 45 ps of that
+mean. Clock the shader core's output register and the memory interface's
+register at that mean as well, so that the outside paths see the budgets'
+full windows.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +207,144 @@ Every budget also assumes:
 * a minimum delay of 0 ps outside the block, so hold is met when the outside
   path is no faster than that.
 
+Power
+-----
+
+VDD_MSAA powers ``u_msaa`` alone: the resolve lanes, the compressed stream,
+the extension allocator, the extension port and the two extension macros.
+Everything else is on VDD, and VSS is common to both. Every port of the block
+belongs to VDD, as the timing views state for each pin, so the top needs no
+clamp or level shifter at the boundary.
+
+The bump sites lie on a 50 um grid, at x = 7.1, 57.1 and 107.1 um and
+y = 15.7, 65.7, 115.7 and 165.7 um from the block's lower left corner. Each
+M9 pin is the part of its net's straps under a 16 um footprint. Your bump map
+must match the net of every site.
+
+.. list-table:: Bump map in R0, north at the top
+   :header-rows: 1
+
+   * - y (um)
+     - x = 7.1 um
+     - x = 57.1 um
+     - x = 107.1 um
+   * - 165.7
+     - VSS
+     - VDD
+     - VDD_MSAA
+   * - 115.7
+     - VDD
+     - VSS
+     - VSS
+   * - 65.7
+     - VSS
+     - VDD
+     - VDD_MSAA
+   * - 15.7
+     - VDD
+     - VSS
+     - VDD
+
+The block's limit for static IR drop is 3% of the supply (21 mV at 0.7 V) on
+VDD and on VDD_MSAA, at 1.25 times peak load, measured from its M9 pins to the
+cells and macros. The drop that the package, the bumps and any top-level metal
+add before those pins comes on top of it, because drops across levels add.
+Plan the top's share as the chip's budget less the block's 3%. The *first
+pass* used about half of its limit on VDD and a third on VDD_MSAA.
+
+.. list-table:: Static drop of the block (*first pass*)
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VDD_MSAA
+     - VSS
+   * - Peak, sign-off
+     - 1.18%
+     - 0.82%
+     - 1.50%
+   * - 1.25 x peak, the project's IR script
+     - 1.49%
+     - 1.03%
+     - 1.89%
+
+The kit gives M8 and M9 no resistance. If your grid analysis reads the
+block's straps, set them to the extraction rules' values first, or the
+analysis stops with PSM-0021.
+
+Power handshake
+---------------
+
+The block asks for VDD_MSAA with ``msaa_power_request`` and is told that the
+rail is up by ``msaa_power_good``. The two form a four-phase handshake. The PMIC
+must follow these rules:
+
+#. After ``msaa_power_request`` rises, switch the rail on and raise
+   ``msaa_power_good`` once the rail is within its operating range.
+#. After ``msaa_power_request`` falls, switch the rail off and lower
+   ``msaa_power_good``. Good must fall after every fall of the request, even
+   when the PMIC keeps the rail on, because the block holds the request low
+   until it has seen good low.
+#. Lower ``msaa_power_good`` while the request is high only when the rail has
+   failed. The block then closes its clamps, resets the switched domain, sets
+   ``STATUS.POWER_FAULT`` and drops the request. Keep the rail off until the
+   request has fallen. The block asks again only after software has cleared
+   ``POWER.REQUEST`` and set it again.
+
+The block closes its clamps and resets the domain before it drops the request,
+so you can switch the rail off at any time after the fall. Any delay of the
+PMIC in either direction is allowed.
+
+``msaa_power_request`` leaves an ``hclk`` register through one OR gate with
+``scan_mode``, and is glitch-free while ``scan_mode`` is steady. That register
+has no reset. After power-on the request is valid only once both resets have
+been applied and about three hclk cycles have passed, so the PMIC must not act
+on it before then.
+
+``msaa_power_good`` is asynchronous and is synchronized inside the block in
+both clock domains. Drive it from a register, free of glitches.
+
+Clamps
+~~~~~~
+
+Every output of ``u_msaa`` passes an AND2 clamp in the VDD domain and reads 0
+while the clamps are closed. The seven clamp groups are listed in the
+Specification (Power domains), each with its own enable register in
+``u_power_sequencer``. The two scan chains that leave the switched domain pass
+clamps of their own (``scan_out_clamp*``) before their ``scan_out`` ports,
+on the enable of the largest clamp group. ``scan_mode`` opens every clamp.
+
+The UPF describes the domains by the RTL hierarchy, and the final netlist is
+flat. In the layout a few cells differ from the domain that their name gives,
+and ``tbu_pg.v`` shows the supply that each cell has. Always-on buffers named
+under ``u_msaa`` feed only the domain's inputs, and cells in the switched
+region that are not named under it (the clock tree below ``u_gate_msaa`` and
+buffers of the domain's nets) feed only the domain and its clamps. The check
+confirms both for every such cell (*first pass*: 36 and 667 cells).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - How to drive it
+   * - ``grst_n``
+     - Active low. You can assert it at any time, asynchronously. Release is synchronized inside the block, so it may come at any time too.
+   * - ``hresetn``
+     - Active low. Assert and release it synchronously to ``hclk``, as AMBA requires.
+
+Each reset acts on its own clock domain while the other domain runs, and the
+top needs no sequencing between them. With ``grst_n`` low, ``frag_ready`` and
+``out_valid`` are low, so neither port takes a transfer, and the AHB-Lite slave
+goes on serving transfers. With ``hresetn`` low, no AHB transfer is taken, and
+the core goes on merging and flushing. The core leaves reset two gclk edges
+after ``grst_n`` is released, and ``frag_ready`` rises in the next cycle. A
+transfer in the first hclk cycle after ``hresetn`` is released is served. The
+outcome of each reset at the ports is given on the Interface page (Resets).
+
 Static timing at the top
 ------------------------
 
@@ -205,7 +359,7 @@ Time the top in the block's three modes.
    * - ``func``
      - gclk 909 ps, hclk 2,500 ps, ``scan_en`` and ``scan_mode`` at 0
    * - ``msaa_off``
-     - As ``func``. Every port register of the block is in the VDD domain, so the block's ports time alike in both modes. For flat timing, hold the output pin of each of the seven ``u_power_sequencer.clamp_register_*`` flops inside the block at its clamped value, which is 0 on the QN pin of an ASAP7 flop.
+     - As ``func``. Every port register of the block is in the VDD domain, so the block's ports time alike in both modes. For flat timing, hold the output pin of each of the seven ``u_power_sequencer.clamp_register_*`` flops inside the block at its clamped value, which is 0 on the QN pin of an ASAP7 flop, as ``tbu_msaa_off.sdc`` does.
    * - ``shift``
      - gclk and hclk at 10 ns, ``scan_en`` and ``scan_mode`` at 1
 
@@ -213,14 +367,93 @@ gclk and hclk are asynchronous. Paths between them inside the block are
 bounded by ``set_max_delay 909`` with ``-ignore_clock_latency`` and carry no
 hold check. Treat any crossing that you add at the top the same way.
 
-Flat timing at a top reads hold inside a block a few picoseconds worse than
-the block alone, so the flow repairs hold with a margin of 15 ps after the
-tree and again after global routing. The first routed block kept only
-+0.06 ps at the fast corner, on scan inputs and one macro input. Time the
-block flat at the top, with its netlist and SPEF, rather than from its
-Liberty models alone. In ``shift``, the first routed block missed removal at
-its reset synchronizer by up to 76 ps; the current flow delays ``grst_n``
-into the synchronizer, and the README gives the state.
+Timing models
+~~~~~~~~~~~~~
+
+The timing views are written in the ``func`` mode. Time the other modes flat.
+Propagate the clocks when you time against a view, because its arcs count from
+the clock pins inside the block, and the view adds the clock latency only to a
+propagated clock.
+
+The views are written from constraints without ``set_driving_cell``, because
+the model writer would count the clock port's driver into every arc. Time your
+own drivers at the top. The writer ignores ``set_timing_derate``, so
+the views carry none of the 5% on cells and nets, or the 10% on the
+typical-only SRAMs. ``make handoff`` times the block flat at each corner with
+and without its derates, and times each view under the same external delays.
+It writes ``model_check.txt``, with one setup and one hold path for each group
+of ports and the clock latency, and fails if an input check or the latency of
+a view differs from the block by more than 5 ps. The worst differences were as
+follows.
+
+.. list-table:: Views against the block, worst case over the sampled paths (*first pass*)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Derates, setup slack at the inputs
+     - 48.7
+     - 35.2
+     - 27.8
+   * - Derates, hold slack at the inputs
+     - 45.4
+     - 33.2
+     - 26.1
+   * - Derates, setup slack at the outputs
+     - 21.6
+     - 14.8
+     - 12.3
+   * - Derates, hold slack at the outputs
+     - 8.9
+     - 6.1
+     - 4.6
+   * - View against block, input checks and latency
+     - 0.0
+     - 0.0
+     - 0.0
+   * - View against block, setup slack at the outputs
+     - 12.6 lower
+     - 8.1 lower
+     - 5.6 lower
+   * - View against block, hold slack at the outputs
+     - 242.2 higher
+     - 189.7 higher
+     - 161.2 higher
+
+The derate rows give the slack that the derates take from the block's own
+paths and that the views leave out. Against the views, keep that much margin
+on the paths into and out of each copy. The input checks and the latency of
+the views match the block exactly. A clock-to-output arc holds one delay for
+both the earliest and the latest change of an output, so setup on the outputs
+reads a little worse than the block, and hold on the outputs reads much better
+than it is. Never sign off hold on a path from the block's outputs against the
+views.
+
+Flat timing and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Sign off the top flat, with each copy's ``tbu.v`` and its SPEF (in OpenSTA,
+``read_spef -path`` with the copy's instance name), and the block's derates
+on its cells, nets and SRAMs. The SPEF names the block's flat instances with
+their slashes, which OpenSTA matches from the netlist as the check does.
+
+The flow repairs hold with a margin of 15 ps after the tree and again after
+global routing, because flat timing at the top reads hold inside the block a
+few picoseconds worse than the block alone. The *first pass* kept only
++0.06 ps at FF, on scan inputs and one macro input, so its flat timing can show
+small hold misses inside the block. The block is hard, so report any such
+miss to the block's owners and fix nothing inside it. Repair hold on the top's
+side of each port. In ``shift``, the *first pass* missed removal at its reset
+synchronizer by up to 76 ps. The current flow delays ``grst_n`` into the
+synchronizer, and the README gives the state.
+
+Views of an earlier stage (``scripts/handoff.sh --stage 4_1_cts --estimate``)
+let the top start before the block is routed. Their latency is estimated and
+differs from the routed block's, so balance the top's clocks again on the
+final views.
 
 Scan
 ----
@@ -236,14 +469,25 @@ only output is inverted, so a chain inverts once for each flop on it. The
 clock, domain, branch and length of each chain are in the flow's chain report
 (``scan_chains.rpt``).
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Use in test
+   * - ``scan_mode``
+     - 1 for the whole test. It bypasses the reset synchronizer, so the tester drives ``grst_n`` directly, opens the clamps and forces ``msaa_power_request`` high.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. It also opens the three root clock gates.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - The chain ports, on the south edge. Each is timed on its chain's clock.
+
 For a scan test:
 
 * hold ``scan_mode`` at 1 for the whole test, and set ``scan_en`` to 1 to
   shift,
-* run both clocks at 10 ns,
-* keep VDD_MSAA powered. ``scan_mode`` forces ``msaa_power_request`` high, and
-  the PMIC must answer it, because the chains in the switched domain are lost
-  without the rail.
+* run both clocks at 10 ns, with the ports' 3.0 ns budgets,
+* keep VDD_MSAA powered. The PMIC must answer the forced request, because the
+  chains in the switched domain are lost without the rail.
 
-``scan_mode`` also bypasses the reset synchronizer and opens the clamps.
 Outside test, tie ``scan_en`` and ``scan_mode`` to 0.

@@ -1,7 +1,7 @@
 Checks seen to fail
 ===================
 
-Each check in the flow hooks and in the floorplan, IR and picture scripts was
+Each check in the flow hooks and in the floorplan, IR, picture and hand-off scripts was
 run once on a bad input and seen to stop. The bad inputs were made in scratch flow variants or on copies of a
 database, and none of them is part of the flow. Each row gives the line that
 the check printed. A flow step that fails exits make with status 2, and a
@@ -125,3 +125,33 @@ Project scripts
 
 The layout picture script also refuses a missing database and an unset
 ``FLOW_HOME``, and both cases were run.
+
+Hand-off
+--------
+
+The hand-off script and its view check ran on the first pass's database and
+views (flow variant ``eco_first``) with one input broken at a time, in a copy
+of the views where a view was broken. Each exited with status 1, and each row
+gives the first line that it printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - Hand-off views, parasitics missing
+     - ``--parasitics`` naming a folder without sign-off's SPEF
+     - ``handoff: FAIL no signed-off parasitics build/no_such_signoff/parasitics/SS.spef, run sign-off first or give --parasitics``
+   * - Hand-off views, parasitics of another layout
+     - Sign-off's SPEF beside a copy of its report with the database's checksum changed
+     - ``handoff: FAIL build/signoff_other/report.json does not name .../eco_first/6_final.odb, so its parasitics are of another layout``
+   * - View check, pins
+     - ``tbu.lef`` with pin ``frag_valid`` taken out
+     - ``handoff_check: FAIL lef_signal_pins: 453 pins for 454 ports, frag_valid missing`` (the GDS labels and the three timing views failed on the same pin)
+   * - View check, clock pin
+     - ``tbu_fast.lib`` with ``clock : true`` moved from pin ``gclk`` to pin ``grst_n``
+     - ``handoff_check: FAIL liberty_clocks_fast: clock pins {grst_n hclk}, the constraints clock {gclk hclk}; grst_n has no min_clock_tree_path; ...``
+   * - View check, supplies
+     - ``tbu_pg.v`` with the VDD pin of ``u_msaa/u_extension_ram0.u_macro`` on VDD
+     - ``handoff_check: FAIL netlist_supplies: ... u_msaa/u_extension_ram0.u_macro has VDD on VDD, the layout on VDD_MSAA`` (and ``upf_domains`` on the same macro)

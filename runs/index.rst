@@ -394,4 +394,5 @@ own.
    eco_route_stop
    power_grid
    ir_drop_model
+   handoff_views
    checks_seen_failing

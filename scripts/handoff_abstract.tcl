@@ -1,15 +1,8 @@
 # Hand-off abstract and netlist
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) == ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-proc fail {message} {
-  puts "handoff_abstract: FAIL $message"
-  exit 1
-}
+set session handoff_abstract
+set started [clock seconds]
+source [file join [file dirname [info script]] handoff_session.tcl]
 
 set database [setting HANDOFF_DB]
 set lef_out [setting HANDOFF_LEF]
@@ -26,17 +19,10 @@ if {$block == "NULL" || [$block getName] != "tbu"} {
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Record the facts that the views are checked against
-set signal_ports {}
-set supply_ports {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    dict set supply_ports $name [list [$bterm getSigType] [llength [$bterm getBPins]]]
-  } else {
-    dict set signal_ports $name [$bterm getIoType]
-  }
-}
+# Use the names that sign-off extracts with
+puts "handoff_abstract: [plain_names $block] escaped names made plain"
+
+# Find the cells without signal pins
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -51,35 +37,177 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
+
+# Find the supply of every logical cell
+proc supplies_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] == "POWER"} {
+      set net [$iterm getNet]
+      lappend nets [expr {$net == "NULL" ? "none" : [$net getName]}]
+    }
+  }
+  return [lsort -unique $nets]
+}
 set logical_cells 0
+set cells_on [dict create]
+set switched_cells {}
+set unsupplied {}
 foreach inst [$block getInsts] {
-  if {![dict exists $physical_only [[$inst getMaster] getName]]} {
-    incr logical_cells
+  if {[dict exists $physical_only [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr logical_cells
+  set nets [supplies_of $inst]
+  if {[llength $nets] != 1 || $nets == "none"} {
+    lappend unsupplied [$inst getName]
+    continue
+  }
+  dict incr cells_on $nets
+  if {$nets == "VDD_MSAA"} {
+    lappend switched_cells [string map {\\ ""} [$inst getName]]
   }
 }
+if {[llength $unsupplied] > 0} {
+  fail "[llength $unsupplied] cells have no single power net, such as [lrange $unsupplied 0 4]"
+}
+
+# Record the ports and the supply of the cells at each
+# A port that reaches no cell, such as an input that the block ignores, takes
+# the supply of most cells, which is the always-on one.
+set always_on [lindex [lsort -stride 2 -index 1 -integer -decreasing $cells_on] 0]
+set signal_ports {}
+set supply_ports {}
+set port_supplies {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    dict set supply_ports $name [list [$bterm getSigType] [llength [$bterm getBPins]]]
+    continue
+  }
+  dict set signal_ports $name [$bterm getIoType]
+  set nets {}
+  set net [$bterm getNet]
+  if {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend nets {*}[supplies_of [$iterm getInst]]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets] == 0} {
+    set nets $always_on
+  }
+  if {[llength $nets] != 1} {
+    fail "port $name reaches cells on the power nets {$nets}, one expected"
+  }
+  dict set port_supplies $name $nets
+}
+
+# Sort out the cells whose supply differs from their name's domain
+# The UPF puts u_msaa on VDD_MSAA by name. The flow names a few always-on
+# buffers on the domain's inputs after u_msaa, and puts the clock tree below
+# u_gate_msaa and some buffers of the domain into the region under other
+# names. Such a cell is harmless if it only carries always-on signals into the
+# domain, or only feeds the domain and its clamps.
+proc clamp_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match u_clamp_* $name] || [string match scan_out_clamp* $name]}]
+}
+set always_on_inputs {}
+set switched_outside {}
+set domain_violations {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $physical_only $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set supply [supplies_of $inst]
+  set named [string match u_msaa/* $name]
+  if {$named && $supply == "VDD_MSAA" || !$named && $supply != "VDD_MSAA"} {
+    continue
+  }
+  set wrong {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$named && [$iterm isInputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [supplies_of [$other getInst]] != "VDD"} {
+          lappend wrong "fed from [[$other getInst] getName]"
+        }
+      }
+    }
+    if {!$named && [$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [supplies_of [$other getInst]] != "VDD_MSAA" && ![clamp_cell [$other getInst]]} {
+          lappend wrong "feeds [[$other getInst] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        lappend wrong "feeds a port"
+      }
+    }
+  }
+  set plain [string map {\\ ""} $name]
+  if {[llength $wrong] > 0} {
+    lappend domain_violations "$plain on $supply [lindex $wrong 0]"
+  } elseif {$named} {
+    lappend always_on_inputs $plain
+  } else {
+    lappend switched_outside $plain
+  }
+}
+puts "handoff_abstract: [llength $always_on_inputs] always-on cells under u_msaa feed its inputs,\
+  [llength $switched_outside] cells on VDD_MSAA outside u_msaa feed only the domain and its clamps,\
+  [llength $domain_violations] cross the domain otherwise"
+
+# Record the switched region
+set region [$block findRegion MSAA]
+if {$region == "NULL"} {
+  fail "$database has no region MSAA"
+}
+set region_box [lindex [$region getBoundaries] 0]
+
+# Write the facts that the views are checked against
 set handle [open [file join $work facts.tcl] w]
 puts $handle [list set facts(dbu) $dbu]
 puts $handle [list set facts(die) [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+puts $handle [list set facts(region) [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]]
 puts $handle [list set facts(signal_ports) $signal_ports]
 puts $handle [list set facts(supply_ports) $supply_ports]
+puts $handle [list set facts(port_supplies) $port_supplies]
 puts $handle [list set facts(physical_only) [dict keys $physical_only]]
 puts $handle [list set facts(logical_cells) $logical_cells]
+puts $handle [list set facts(cells_on) $cells_on]
+puts $handle [list set facts(switched_cells) [lsort $switched_cells]]
+puts $handle [list set facts(always_on_inputs) [lsort $always_on_inputs]]
+puts $handle [list set facts(switched_outside) [lsort $switched_outside]]
+puts $handle [list set facts(domain_violations) $domain_violations]
 close $handle
 set handle [open [file join $work die.txt] w]
 puts $handle [format "%.4f %.4f %.4f %.4f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
   [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 close $handle
-puts [format "handoff_abstract: die %.3f x %.3f um, %d signal ports, supplies %s, %d logical cells" \
+puts [format "handoff_abstract: die %.3f x %.3f um, %d signal ports, supplies %s, %d logical cells (%s)" \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-  [dict size $signal_ports] [dict keys $supply_ports] $logical_cells]
+  [dict size $signal_ports] [dict keys $supply_ports] $logical_cells \
+  [join [lmap {net count} $cells_on {format "%d on %s" $count $net}] ", "]]
 
-# Write the netlist of an early stage
-# The final stage's netlist comes from the flow. An earlier one is written
-# here the same way, without physical-only cells.
+# Write the netlists
+# The final stage's plain netlist comes from the flow, and an earlier stage's
+# is written here the same way. The netlist with supply pins is written from
+# the same database, without the physical-only cells, as sign-off writes its
+# own for LVS.
 if {[info exists ::env(HANDOFF_NETLIST)] && $::env(HANDOFF_NETLIST) != ""} {
   write_verilog -remove_cells [dict keys $physical_only] $::env(HANDOFF_NETLIST)
   puts "handoff_abstract: wrote $::env(HANDOFF_NETLIST)"
 }
+set pg_netlist [setting HANDOFF_PG_NETLIST]
+write_verilog -include_pwr_gnd -remove_cells [dict keys $physical_only] $pg_netlist
+puts "handoff_abstract: wrote $pg_netlist"
 
 # Write the abstract
 # With -bloat_occupied_layers every used layer is blocked over the whole

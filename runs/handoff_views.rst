@@ -1,0 +1,109 @@
+Hand-off views of the first pass's block
+========================================
+
+The hand-off script was brought to the full set of views and their check on
+the routed block of the first pass (flow variant ``eco_first``, after its
+timing ECO), while the second pass was being routed. That block has the same
+ports, floorplan, macros and supplies. The script read sign-off's own
+extraction of the same database, which sign-off's report names by its
+checksum, and the ``msaa_off`` constraints of the first pass's RTL, which has
+one clamp enable register in place of seven. It ran with four sessions of one
+thread at a time and took 7 min 21 s::
+
+   handoff: [346 s] tbu.v and tbu_pg.v equal the netlists that sign-off checked
+   handoff_check: 25 passed, 0 failed
+   handoff_check: [94 s] PASS
+   handoff: [441 s] PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - View or check
+     - Before
+     - After
+   * - Timing views
+     - slow and fast
+     - slow, typical and fast, each with related supply pins on all 454 signal pins
+   * - SPEF
+     - the flow's extraction, one file
+     - sign-off's SS, TT and FF extraction of the same database
+   * - Constraints
+     - ``func`` without driving cells
+     - ``func``, ``msaa_off`` and ``shift`` as sign-off reads them
+   * - Netlist with supply pins
+     - none
+     - ``tbu_pg.v``, the same file as sign-off's LVS netlist
+   * - Checks
+     - 10 items
+     - 25 items, 3 SPEF annotations and 54 rows of model against block
+   * - Threads
+     - three sessions of four threads
+     - four sessions of one thread
+
+Timing models
+-------------
+
+Timed with ideal clocks, each model missed the block by its own clock
+latency. The input setup checks read the earliest latency low and the hold
+checks the latest latency high (-243.3 and +414.4 ps at SS). The model's arcs
+count from the clock pins inside the block, and OpenSTA adds the clock tree
+arcs only to a propagated clock. With the clocks propagated, every input
+check and both latencies matched the block to 0.1 ps at every corner::
+
+   slow     frag_valid to register       setup slack   26.0   67.5   67.5   -0.0  PASS
+   slow     gclk latency, latest clock pin   arrival  435.1  414.4  414.4   -0.0  PASS
+
+The outputs do not match, because a clock-to-output arc holds one delay for
+the earliest and the latest change. Setup slack reads 4.8 to 12.6 ps lower
+than the block, and hold slack 12.5 to 242.2 ps higher::
+
+   slow     register to out_data[12]     hold slack   127.6  134.7  376.9 +242.2  model optimistic
+   fast     register to out_data[12]     hold slack    61.7   65.4  226.6 +161.2  model optimistic
+
+The check therefore holds the input checks and the latency to 5 ps and only
+reports the outputs. The integration notes tell the top to sign off hold on
+paths from the block's outputs flat. The writer also ignores the derates,
+which take up to 48.7 ps of setup and 45.4 ps of hold from the input paths at
+SS. The models written with and without the derates were the same file.
+
+Parasitics and netlists
+-----------------------
+
+Sign-off's SPEF uses ``|`` as its divider, and the flat netlist's instance
+names hold slashes. OpenSTA reads ``tbu.v`` and each SPEF with every loaded
+net annotated and 656 drivers without loads left out, as in the block's own
+session. With two copies under one top and ``read_spef -path``, each copy was
+annotated too, apart from the ports that the trial top left open. OpenROAD's ``read_verilog`` keeps the escape before each slash,
+and with the divider of the SPEF 41,819 drivers were left unannotated, so the
+check reads the netlist in OpenSTA::
+
+   handoff_spef: slow: FAIL 41819 loaded drivers have no parasitics and 8938 only some
+
+``tbu.v`` and ``tbu_pg.v`` were byte for byte the netlists that sign-off wrote
+for its own equivalence and LVS checks of this database, and ``make handoff``
+now stops if either differs.
+
+Domains by name and by supply
+-----------------------------
+
+The UPF puts ``u_msaa`` on VDD_MSAA by name. In the layout, 36 buffers named
+under ``u_msaa`` are on VDD, and 667 cells on VDD_MSAA are named outside it,
+the clock tree below ``u_gate_msaa`` and buffers of the domain's nets::
+
+   handoff_abstract: 36 always-on cells under u_msaa feed its inputs, 667 cells on VDD_MSAA outside u_msaa feed only the domain and its clamps, 0 cross the domain otherwise
+
+Every one of them was found to be harmless, so the check accepts exactly
+those cells and fails on any other difference between the UPF and
+``tbu_pg.v``.
+
+What was not run
+----------------
+
+``make handoff`` itself was not run, because it depends on ``make eco`` and
+so on the flow. The script ran directly on the first pass's database, and
+``make handoff-check`` then passed on its views in 85 s. The views of the
+second pass's block are still to be written. The views of an
+earlier stage (``--stage 4_cts --estimate``) were written once on the first
+pass's tree stage. No UPF tool read the hand-off UPF, and no GPU top has read
+the views.

@@ -136,7 +136,12 @@ Open:
   base GDS again (about a minute), because the stock flow's merged GDS
   depends on its phony `check-klayout` target.
 - The timing models of the hand-off carry no derate, because the model writer
-  ignores it (doc/integration.rst).
+  ignores it, and hold one clock-to-output delay for the earliest and the
+  latest change. Against the block's own timing, the first pass's models match
+  the input checks and the clock latency exactly, read setup on the outputs up
+  to 12.6 ps worse and hold on the outputs up to 242 ps better, so hold on the
+  paths from the block's outputs is signed off flat (Integration, Timing
+  models).
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
 - No locked limit was found to misstate the requirements.
@@ -162,7 +167,8 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make early`, `make check-floorplan` | The early sign-off and the floorplan check on the placed database |
 | `make own-checks` | Scan shift, four-state reset, domain-off, SLVT share, idle power and IR drop on `eco/6_final.odb` |
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's branch, after the tree and on the routed block |
-| `make handoff` | The hand-off views of `eco/6_final` in build/handoff |
+| `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
+| `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and the table of the timing models against the block |
 | `make signoff` | The block from a clean checkout to GDS and its ECO, the whole `signoff run`, the own checks and the hand-off views; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
