@@ -52,6 +52,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 1.08
+# The outline frozen with the RTL of the first freeze: a core of 111.996 x
+# 179.280 um and a die of 114.156 x 181.440 um (20,712.5 um2).
+export CORE_SITES_ROWS = 2074 664
 export PRE_FLOORPLAN_TCL = $(TBU_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TBU_HOME)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(TBU_HOME)/flow/pins.tcl

@@ -54,6 +54,18 @@ set height_target [expr { $width_target * $aspect }]
 set sites [expr { int(ceil($width_target * $dbu / $site_width)) }]
 set rows [expr { int(ceil($height_target * $dbu / $row_height)) }]
 incr rows [expr { $rows % 2 }]
+
+# Keep the frozen outline
+# The outline was fixed at RTL freeze, and later RTL changes must not move the
+# die, so the core keeps its sites and rows and the starting utilization
+# follows the netlist.
+if { [info exists ::env(CORE_SITES_ROWS)] && $::env(CORE_SITES_ROWS) != "" } {
+  lappend report_lines [format "core at the target            %10d sites x %d rows" $sites $rows]
+  lassign $::env(CORE_SITES_ROWS) sites rows
+  if { $rows % 2 != 0 } {
+    error "floorplan: CORE_SITES_ROWS gives $rows rows, the rails need an even count"
+  }
+}
 set core_width [expr { $sites * $site_width }]
 set core_height [expr { $rows * $row_height }]
 

@@ -59,6 +59,9 @@ Project scripts
    * - Floorplan and scan targets
      - Flow settings with ``CORE_UTILIZATION`` at 60
      - ``check_floorplan: FAIL settings: utilization: CORE_UTILIZATION is 60, the plan asks 54``
+   * - Floorplan and scan targets, die area
+     - The placed database of the second pass (flow run ``base``), whose outline followed the new RTL
+     - ``check_floorplan: FAIL outline: die area: die 114.696 x 182.520 um, 20934.3 um2, at most 20713``
    * - Floorplan and scan targets
      - A missing results folder
      - A Tcl error, exit status 1

@@ -93,6 +93,19 @@ result "settings: scan-ready flops" \
   "DONT_USE_CELLS keeps out DFFHQx4"
 
 # Check the outline
+# The die keeps the outline of RTL freeze, which the die_area_um2 goal of
+# signoff/tbu.limits.toml bounds.
+set limits_path $root/signoff/tbu.limits.toml
+set handle [open $limits_path]
+set limits_text [read $handle]
+close $handle
+if { ![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> die_limit] } {
+  error "check_floorplan: $limits_path has no die_area_um2 goal"
+}
+set die_um2 [expr { double([$die dx]) * [$die dy] / ($dbu * $dbu) }]
+result "outline: die area" [expr { $die_um2 <= $die_limit }] \
+  [format "die %.3f x %.3f um, %.1f um2, at most %s" \
+    [expr { [$die dx] / double($dbu) }] [expr { [$die dy] / double($dbu) }] $die_um2 $die_limit]
 set ratio [expr { double([$core dy]) / [$core dx] }]
 result "outline: aspect" [expr { abs($ratio - $aspect) <= $aspect_tolerance * $aspect }] \
   [format "core %.3f x %.3f um, %.3f:1 north to south" \
