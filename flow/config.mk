@@ -135,6 +135,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TBU_HOME)/flow/post_global_route.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
+# Timing ECO on the routed block
+# The routed repair (flow/eco_repair.tcl) acts only on a hold miss or a broken
+# slew or capacitance limit at the flow's extraction. Its detailed route
+# covers the whole block, which costs about as long as the first routing.
+export ECO_HOLD_MARGIN = 0
+
 # Finishing
 # The final report's drop analysis covers both supplies.
 export PWR_NETS_VOLTAGES = VDD 0.7 VDD_MSAA 0.7

@@ -2,10 +2,8 @@
 
 # The ECO changes only the threshold voltage of cells, as flow/eco_swaps.tcl
 # chose them. ASAP7 draws the LVT, RVT and SLVT flavors of a cell with the
-# same outline and pins, so every routed wire stays valid and only the GDS is
-# written again. A repair that adds buffers needs detailed routing again,
-# which stopped on DRT-1231 (a pin with no access point) on this block after
-# 75 minutes.
+# same outline and pins, so every routed wire stays valid. Repairs that add
+# cells follow in flow/eco_repair.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_results [file normalize $::env(RESULTS_DIR)/../base]
@@ -94,5 +92,5 @@ report_worst_slack -min
 report_tns
 
 # Write the block
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $base_results/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_swapped.odb
+file copy -force $base_results/6_1_fill.sdc $::env(RESULTS_DIR)/5_2_eco_swapped.sdc
