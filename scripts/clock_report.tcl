@@ -170,12 +170,21 @@ if {$spef != ""} {
   set nets [list [$block findNet gclk] [$block findNet hclk]]
   set tree_nets 0
   set bare {}
+  set unloaded {}
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     incr tree_nets
     set driver [$net getFirstOutput]
-    if {$driver != "NULL" && [dict exists $unannotated [[$driver getInst] getName]/[[$driver getMTerm] getName]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend unloaded [$net getName]
+    } elseif {$driver != "NULL" && [dict exists $unannotated [[$driver getInst] getName]/[[$driver getMTerm] getName]]} {
       lappend bare [$net getName]
     }
     foreach iterm [$net getITerms] {
@@ -190,6 +199,12 @@ if {$spef != ""} {
     }
   }
   puts "clock_report: [dict size $unannotated] drivers without parasitics, [llength $bare] of $tree_nets clock nets"
+
+  # List clock buffers that drive nothing
+  # A net with a driver and no load has no wire, so it is not counted as bare.
+  if {[llength $unloaded] > 0} {
+    puts "clock_report: [llength $unloaded] clock net(s) have no load: [join $unloaded {, }]"
+  }
   if {[llength $bare] > 0} {
     fail "[llength $bare] clock net(s) have no parasitics in $spef, such as [lindex $bare 0]"
   }
