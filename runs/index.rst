@@ -330,6 +330,54 @@ Table of runs
      -
      - 0 router violations; sign-off DRC and LVS pass
      -
+   * - :doc:`second_pass`, ``base``
+     - 4513b7e
+     - 6_final, GDS
+     - 46,748
+     - -33.5
+     - -0.26
+     -
+     - +13.2 at 5_1_grt (estimate)
+     -
+     - 0 overflow at 5_1_grt
+     - 0 router violations after 2 h 13 min; sign-off DRC and LVS pass
+     -
+   * - :doc:`routing_runtime`, ``exp3`` (cell padding)
+     - 4513b7e
+     - first pass of detailed routing, stopped
+     - 46,748
+     - -2.3
+     - -0.005
+     -
+     - -106.1 at 5_1_grt (estimate)
+     -
+     - 0 overflow at 5_1_grt
+     - 17,604 after the router's first pass
+     -
+   * - :doc:`routing_runtime`, ``exp4`` (half the M5 straps)
+     - 4513b7e
+     - first pass of detailed routing, stopped
+     - 46,748
+     - as ``base``
+     - as ``base``
+     -
+     -
+     -
+     - guides of ``base``
+     - 16,767 after the router's first pass
+     -
+   * - :doc:`second_pass`, ``eco``
+     - 4513b7e
+     - 6_final, GDS, whole sign-off (FAIL on the die area goal only)
+     - 46,748
+     -
+     -
+     -
+     - +5.3 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off DRC and LVS pass
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -391,6 +439,7 @@ own.
    wire_estimate
    closure_steps
    second_pass
+   routing_runtime
    eco_route_stop
    power_grid
    ir_drop_model

@@ -134,13 +134,112 @@ Checks on the globally routed database
    * - ``scripts/idle_power.sh``
      - 10.16%: idle 1.399 mW against 13.778 mW at full load (typical corner, zero-delay activity), within 15%. The first pass read 17.65%
 
+Detailed routing, ECO and finish
+--------------------------------
+
+Detailed routing continued from ``5_1_grt.odb`` at 8 threads and converged
+in six passes (18,286, 2,883, 2,045, 101, 1 and 0 violations) in 2 h 13 min,
+against 2 h 40 min in the first pass (:doc:`routing_runtime`). The flow's
+final report then read setup +4.19 ps and no hold, slew or capacitance miss.
+Sign-off's slack, clocks and electrical checks on ``base/6_final.odb``
+(through a copy of the configuration that names it) passed, with setup at
++4.2 ps at SS and hold at +5.3 ps at FF.
+
+The ECO (commit b6aabb3) swapped the threshold voltage of 2 cells, which
+took setup at the flow's extraction from +4.19 to +17.89 ps. Its routed
+repair stage found hold at +5.3 ps and no broken limit, so it kept the
+swapped block. A first try of that stage with a hold margin of 15 ps added
+279 hold buffers and 8 slew buffers and unrouted 541 nets. Its detailed
+route went over the whole block again and was stopped at 20% of its first
+pass, since it would have cost about as long as the first routing. The
+stage now repairs only real misses (``ECO_HOLD_MARGIN`` = 0).
+
+Sign-off of the routed block
+----------------------------
+
+The whole ``signoff run signoff/tbu.toml --record`` on ``eco/6_final.odb``
+took 40 minutes at 10 cores and ended in SIGNOFF FAIL. Every check passed
+but ``goals``, and slack, clocks and electrical failed only because their
+pending rows of the first pass had nothing left under them::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 20934 (at most 20713)
+
+The floorplan of the second pass sized its core at 54% of the new RTL, which
+grew the die from 114.156 x 181.440 um to 114.696 x 182.520 um. The flow now
+keeps the outline of RTL freeze (commit e004755), and a third pass on it has
+started.
+
+.. list-table:: Routed timing and limits (sign-off, 5% OCV)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func and msaa_off (ps)
+     - +18.9
+     - +141.1
+     - +213.2
+   * - Hold, every mode (ps)
+     - +24.9
+     - +13.5
+     - +5.3
+   * - Setup, shift (ps)
+     - +632.1
+     - +714.1
+     - +762.1
+   * - Removal, shift (ps)
+     - +135.1
+     - +70.6
+     - +38.1
+   * - Port skew, gclk func (ps, at most 45.45)
+     - 43.3
+     - 39.8
+     - 36.7
+   * - Data slew, worst (ps, at most 320)
+     - 298
+     - 263
+     - 276
+
+Clock slew is 45.9 ps at TT at worst (at most 60), and the largest load is
+15.5 fF against 23.04. Every TNS is zero. Static IR drop at peak load
+(80.09 mW) is 1.171% on VDD, 0.695% on VDD_MSAA and 1.804% on VSS. DRC (258
+rules), LVS, equivalence, crossings, coverage, mutants, gate-level simulation
+and routing all passed.
+
+.. list-table:: Own checks on ``eco/6_final.odb``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_shift_sim.sh``
+     - 18 of 18 pass (16 chains and the two bad-input cases)
+   * - ``scripts/reset_xsim.sh``
+     - 2 of 2 pass
+   * - ``scripts/domain_off_sim.sh``
+     - 3 of 3 pass
+   * - ``scripts/slvt_share.tcl``
+     - 18.98% (9,397 of 49,519 cells)
+   * - ``scripts/idle_power.sh``
+     - 10.71%: idle 1.278 mW against 11.928 mW at full load, within 15%
+   * - ``scripts/ir_drop.tcl`` at 1.25 x peak
+     - 1.48% on VDD, 0.89% on VDD_MSAA, 2.28% on VSS at 100.6 mW, 1.25 times peak (sign-off at peak: 1.171%, 0.695% and 1.804%, so the script reads 1.26 to 1.28 times sign-off's drop)
+
+The block has 49,519 cells, 5,579 taps and 10 macros, of which 1,488 are the
+hold buffers of the tree stage. The ECO added none.
+
 What was not checked
 --------------------
 
-Detailed routing of the kept run was started from ``5_1_grt.odb`` and stopped
-at 40% of its first pass (4,306 violations after 8.5 minutes), to give the
-machine to a clean CI run before the results were committed. Its ECO, the
-finish stage, the whole ``signoff run`` and the own checks on the final
-database have not run. The timing figures above are the flow's estimates,
-not extraction. The third tree-stage run's detailed routing was stopped after
-its first pass, so the router's time on this placement is not known.
+The project's clock report on sign-off's slow-corner extraction (``make
+clock-report``) puts the routed gclk registers at 365.8 to 448.6 ps (mean
+403.4, skew 82.8 ps), the port registers within 43.3 ps of the mean (window
+45.4) and hclk at a skew of 11.7 ps. The branches keep 30 to 61 ps of skew.
+Five clock leaf buffers of ``u_flush`` drive nothing after the tree stage;
+the report lists them, and their cause was not traced.
+
+Not checked on this block: hold at the fast corner with the 15 ps margin that
+the flow repairs to before routing (the routed block keeps +5.3 ps after
+sign-off's derate), and flat timing with a top. The third tree-stage run's
+detailed routing was stopped after its first pass.

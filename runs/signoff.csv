@@ -3,22 +3,23 @@ tbu,bench_compressed_flush_cycles,896
 tbu,bench_concurrent_quad_interval,2.091
 tbu,bench_extension_flush_cycles,320
 tbu,bench_flush_cycles,256
-tbu,bench_peak_end_ns,3946.4
-tbu,bench_peak_start_ns,114.1
+tbu,bench_full_extension_flush_cycles,256
+tbu,bench_peak_end_ns,3943.9
+tbu,bench_peak_start_ns,131.6
 tbu,bench_quad_interval,1.993
 tbu,bench_resolve_lanes,4
-tbu,bench_same_pixel_quad_interval,2.222
-tbu,cell_area_um2,7405.05
-tbu,core_area_um2,20078.6
-tbu,die_area_um2,20712.5
+tbu,bench_same_pixel_quad_interval,2.095
+tbu,cell_area_um2,7166.57
+tbu,core_area_um2,20297
+tbu,die_area_um2,20934.3
 tbu,excepted_endpoints,936
 tbu,exceptions,19
 tbu,flush_lane_cycles,1024
-tbu,hold_slack_ns,-0.075863
+tbu,hold_slack_ns,0.005339
 tbu,max_delays_ns,0.909
 tbu,period_ns,0.909
-tbu,power_mw,80.9609
-tbu,setup_slack_ns,0.010635
-tbu,synth_cells,45724
-tbu,timed_endpoints,49292
-tbu,wire_length_um,371009
+tbu,power_mw,80.09
+tbu,setup_slack_ns,0.01891
+tbu,synth_cells,46748
+tbu,timed_endpoints,49653
+tbu,wire_length_um,370849

@@ -8,26 +8,24 @@ as single samples, or as its compressed samples. It is one flat ASAP7 block at
 and the extension memories sit on a switched rail, VDD_MSAA, which the PMIC
 turns off when the GPU renders without MSAA.
 
-<img src="runs/second_pass_grt.png" alt="The placed block of the second pass, switched region in orange" width="240">
+<img src="runs/routed_block.png" alt="The routed block of the second pass, switched region in orange" width="240">
 
-The picture is the block of the second full pass after global routing (flow
-run `base`, see the [run record](runs/second_pass.rst)): the four color and
-four meta macros in their bank bands, the lane columns between them, the
-switched region in the north-east corner with the two extension macros, and
-the write-out below it.
+The picture is the routed block of the second full pass after its ECO (flow
+runs `base` and `eco`, see the [run record](runs/second_pass.rst)), without
+fill and decap cells: the four color and four meta macros in their bank
+bands, the lane columns between them, the switched region in the north-east
+corner with the two extension macros, and the write-out below it.
 
 ## State
 
-The block is **not signed off**. The RTL changed after the first full pass
-(the changes of the architecture's section "Changes after the first full
-pass"), and the second full pass on that RTL has reached detailed routing.
-Its routed block, its ECO, the whole `signoff run` and the own checks on the
-final database have not run yet, so the targets that depend on them keep the
-figures of the first pass, marked as such, in the table below. The second
-pass's tree stage ran four times; the third broke equivalence through the
-scan chain reorder and was found by an idle-power run and sign-off's
-equivalence check before detailed routing had finished
-(runs/second_pass.rst).
+The block is **not signed off**. The second full pass, on the RTL of
+`4513b7e`, is routed with its ECO, and the whole `signoff run --record` on it
+(commit `b6aabb3`) passes every check but one: its die is 20,934 um2 against
+the die-area goal of at most 20,713 um2, because its floorplan sized the core
+at 54% of the new RTL instead of keeping the outline of RTL freeze. The flow
+now keeps that outline (commit `e004755`), and a third pass on it has started
+but has not been signed off, so signoff/pending lists the die area. The own
+checks pass on the second pass's final database.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -35,31 +33,32 @@ or a failing test.
 
 ## Targets and results
 
-Figures marked *first pass* come from flow run `base_first` (RTL of `58e9f2c`,
-flow of `5cab47b`) and its ECO, and from the whole `signoff run --record` on
-that ECO's database (runs/signoff.csv). The other figures come from the
-second pass (RTL of `4513b7e`, flow of `b638226` from the tree on) and from
-`signoff run --only lock,design,bench,coverage,mutants` on commit `2efa515`.
-SRAM timing and power rest on the macros' typical views and are estimates.
+The figures come from the second pass (RTL of `4513b7e`, flow of `b638226`
+from the tree on, ECO of `b6aabb3`): the whole `signoff run --record` on
+`eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
+and `signoff run --only lock,design,bench,coverage,mutants` on commit
+`2efa515`. SRAM timing and power rest on the macros' typical views and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, FF and TT | *first pass*: +10.6 ps SS after the VT-swap ECO. Second pass: +25.2 ps at SS after the repair at global routing (estimate; -21.2 ps before it) | `signoff` slack; flow log `5_1_grt` |
-| Hold, func and msaa_off | >= 0 at every corner | *first pass*: +0.06 ps FF. Second pass: +13.2 ps after the repair at global routing (estimate, 15 ps margin) | `signoff` slack; flow log `5_1_grt` |
-| Hold and removal, shift | >= 0 | *first pass*: **-75.9 ps SS** at the reset synchronizer. The second pass adds two HB4 delay cells on `grst_n` into it after the tree; not yet measured | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | *first pass*: 39.9 ps. Second pass: 38.9 ps after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
-| Clock slew | at most 60 ps at TT | *first pass*: **101.3 ps**. Second pass: 49.4 ps worst at SS after the tree (estimate) | `signoff` clocks; scripts/clock_report.tcl |
-| Data slew | at most 320 ps | *first pass*: **413 ps** SS. The second pass repairs slew after global routing with a 20% margin; not yet measured | `signoff` electrical |
-| Routing, DRC, LVS | clean | *first pass*: clean. Second pass: detailed routing started and stopped in its first pass | `signoff` routing, drc, lvs |
-| Placed cells | about 48,000 | Second pass: 49,339 plus 5,579 taps and 10 macros after the tree, 1,488 of them hold buffers, and 49,519 after global routing (first pass: 54,944, 6,576 hold buffers) | flow run `base`, `4_1_cts.odb` and `5_1_grt.odb` |
-| Starting utilization, outline | 54%, 1.6:1; die area at most 20,713 um2 | 54.0%, die 114.156 x 181.440 um (20,712.5 um2) in both passes | flow run `base` |
-| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | *first pass*: 1.49% VDD, 1.03% VDD_MSAA, 1.89% VSS at 101.01 mW (the script now counts the macros as sign-off does, runs/ir_drop_model.rst) | scripts/ir_drop.tcl |
-| Static IR drop at peak (sign-off) | 3% | *first pass*: 1.18% VDD, 0.82% VDD_MSAA, 1.50% VSS at 80.96 mW | `signoff` ir |
-| SLVT share | at most 28% | *first pass*: 16.65%. Second pass: 18.97% (9,395 of 49,519 cells) after global routing | scripts/slvt_share.tcl on `5_1_grt.odb` |
-| Idle standard-cell power | at most 15% of full load | *first pass*: **17.65%**. Second pass, with the domain clock gated by work: 10.16% (1.399 of 13.778 mW) on the globally routed database; its final database is not yet measured | scripts/idle_power.sh on `5_1_grt.odb` |
-| Domain-off simulation | no always-on output or flop unknown while clamped | *first pass*: passes | scripts/domain_off_sim.sh |
-| Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree: 7 `u_gate_merge`, 4 `u_gate_flush`, 2 ungated gclk, 2 gclk/VDD_MSAA, 1 hclk; 18 of 18 pass (16 chains and two bad-input cases) on the second pass's globally routed database | scripts/scan_shift_sim.sh on `5_1_grt.odb` |
-| Four-state reset | no control output unknown after reset | *first pass*: 2 of 2 pass | scripts/reset_xsim.sh |
+| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +18.9 ps SS, +141.1 TT, +213.2 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | >= 0 at every corner | +24.9 ps SS, +13.5 TT, +5.3 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +632.1 ps SS; removal at the reset synchronizer +135.1 SS, +70.6 TT, +38.1 FF (first pass -75.9 SS) | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | 43.3 ps SS, 39.8 TT, 36.7 FF | `signoff` clocks |
+| Clock slew | at most 60 ps at TT | 45.9 ps (first pass 101.3) | `signoff` clocks |
+| Data slew | at most 320 ps | 298 ps SS, 263 TT, 276 FF (first pass 413 SS) | `signoff` electrical |
+| Routing, DRC, LVS | clean | clean; detailed routing converged in 2 h 13 min | `signoff` routing, drc, lvs |
+| Die area | at most 20,713 um2 | **20,934 um2** (114.696 x 182.520 um); the flow now keeps 114.156 x 181.440 um | `signoff` goals |
+| Starting utilization, outline | 54%, 1.6:1 | 53.9% and 1.603:1 in the second pass; 54.5% and 1.601:1 in the frozen outline | scripts/check_floorplan.tcl |
+| Placed cells | about 48,000 | 49,519 plus 5,579 taps and 10 macros, 1,488 of them hold buffers (first pass 54,944 with 6,576) | flow run `base`, `scripts/slvt_share.tcl` |
+| Static IR drop at peak (sign-off) | 3% | 1.171% VDD, 0.695% VDD_MSAA, 1.804% VSS at 80.09 mW | `signoff` ir |
+| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.48% VDD, 0.89% VDD_MSAA, 2.28% VSS at 100.6 mW | scripts/ir_drop.tcl |
+| SLVT share | at most 28% | 18.98% (9,397 of 49,519 cells) | scripts/slvt_share.tcl |
+| Idle standard-cell power | at most 15% of full load | 10.71% (1.278 of 11.928 mW; first pass 17.65%) | scripts/idle_power.sh |
+| Domain-off simulation | no always-on output or flop unknown while clamped | 3 of 3 pass | scripts/domain_off_sim.sh |
+| Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh |
+| Four-state reset | no control output unknown after reset | 2 of 2 pass | scripts/reset_xsim.sh |
 | Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
 | Acceptance to write | at most 8 cycles without contention | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024, and 256 cycles for a resolved tile with all 256 extension entries in use | testbench `+test=workload`, `+test=overflow` |
@@ -87,34 +86,40 @@ first:
 - Each clamp group has its own copy of the clamp-enable register, since the
   first pass's worst path ran from the single register through the clamps.
 
-Closed in the flow: scan chains by clock branch and then by clock leaf after
-the tree (hold buffers from 6,576 to 1,488); copies of the clock driver for
-registers with a slow clock and for each SRAM clock pin; HB delay cells for
-hold repair; repair after global routing, with the switched region kept; a
-placement wire estimate fitted to extraction (runs/wire_estimate.rst);
-less M2 and M3 capacity for global routing; the IR-drop script, which now
-matches sign-off at 1.0 x load; the cause of the routed ECO's DRT-1231
+Closed in the flow, each shown by the second pass's sign-off: scan chains by
+clock branch and then by clock leaf after the tree (hold buffers from 6,576
+to 1,488); copies of the clock driver for registers with a slow clock and
+for each SRAM clock pin (clock slew from 101.3 to 45.9 ps); two HB4 delay
+cells on `grst_n` into the reset synchronizer (removal in shift from -75.9 to
++135.1 ps); repair after global routing, with the switched region kept (data
+slew from 413 to 298 ps); a placement wire estimate fitted to extraction
+(runs/wire_estimate.rst), so that the ECO needed only two threshold-voltage
+swaps; the IR-drop script (runs/ir_drop_model.rst); the cause of the routed
+ECO's DRT-1231 and a routed repair stage that unroutes those nets
 (runs/eco_route_stop.rst). The runs are in runs/closure_steps.rst and
 runs/second_pass.rst.
 
 Open:
 
-- The second pass's detailed routing, ECO, whole `signoff run` and own
-  checks on the final database. Detailed routing of the kept run started from
-  `5_1_grt.odb`, which is equivalent to the synthesized netlist, and was
-  stopped in its first pass; `make final` continues from that database. Until the routed block is signed
-  off, signoff/pending keeps the first pass's misses: removal in shift, clock
-  slew, data slew and idle power.
-- gclk skew after the tree is 81.7 ps (registers from 395 to 477 ps at the
-  slow corner), which misses the aim of a skew well inside the 45 ps port
-  window, though the port registers stay within 38.9 ps of the mean. The
-  tree builder balances each gated net on its own, and each branch keeps 34
-  to 65 ps of skew inside it. A balance by delay cells at the leaves took
-  1,214 cells and was dropped (runs/closure_steps.rst).
-- Detailed routing took 2 h 33 min in the first pass. The runs to global
-  routing moved demand from M2 and M3 to M4 and M5 and cut the hold buffers
-  in the lane columns; a trial of detailed routing on run exp2 still showed
-  7,217 violations at 60% of its first pass.
+- The die area. The second pass's die is 20,934 um2 against at most 20,713.
+  The third pass with the frozen outline (flow variant `base3`, commit
+  `e004755`) runs from the floorplan; its routed block, ECO, sign-off and own
+  checks are still to come, and the hand-off and release wait for them.
+- Detailed routing takes 2 h 13 min against an aim of about an hour. Three
+  attempts (layer adjustments with fewer hold buffers, cell padding, a
+  sparser M5 grid) cut it by 17% at best; the violations sit at the cells' M2
+  pins and on M3 in the bins with the most pins (runs/routing_runtime.rst).
+- Hold at the fast corner is +5.3 ps after sign-off's derate, where the flow
+  repairs to 15 ps before routing. A routed repair to 15 ps took 279 hold
+  buffers and a detailed route over the whole block, and was stopped; the
+  ECO now repairs only real misses.
+- gclk skew is 82.8 ps on the routed block (registers from 366 to 449 ps at
+  the slow corner), which misses the aim of a skew well inside the 45 ps port
+  window, though the port registers stay within 43.3 ps of the mean. The tree
+  builder balances each gated net on its own, and each branch keeps 30 to 61
+  ps of skew inside it. A balance by delay cells at the leaves took 1,214
+  cells and was dropped (runs/closure_steps.rst). Five clock leaf buffers of
+  `u_flush` drive nothing after the tree stage; their cause was not traced.
 - One mutant survives: an allocation clamp of `u_clamp_extension` held open
   (bit 75). It changes nothing that the ports show while the domain is on,
   and matters only at a power fault, where the interface leaves the lost
@@ -135,13 +140,14 @@ Open:
 - Each call of `make final`, and so of every target after it, merges the
   base GDS again (about a minute), because the stock flow's merged GDS
   depends on its phony `check-klayout` target.
-- The timing models of the hand-off carry no derate, because the model writer
-  ignores it, and hold one clock-to-output delay for the earliest and the
-  latest change. Against the block's own timing, the first pass's models match
-  the input checks and the clock latency exactly, read setup on the outputs up
-  to 12.6 ps worse and hold on the outputs up to 242 ps better, so hold on the
-  paths from the block's outputs is signed off flat (Integration, Timing
-  models).
+- The hand-off views have been written and checked only on the first pass's
+  block (runs/handoff_views.rst). The timing models carry no derate, because
+  the model writer ignores it, and hold one clock-to-output delay for the
+  earliest and the latest change. Against the block's own timing, the first
+  pass's models match the input checks and the clock latency exactly, read
+  setup on the outputs up to 12.6 ps worse and hold on the outputs up to
+  242 ps better, so hold on the paths from the block's outputs is signed off
+  flat (Integration, Timing models).
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
 - No locked limit was found to misstate the requirements.
@@ -173,9 +179,10 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
-fixed thread count. The first full pass took about four hours on 8 threads,
-2 h 40 min of it in detailed routing, and the ECO with its finish stage about
-20 minutes. The second pass reached detailed routing in 75 minutes.
+fixed thread count. The second pass took about 3 h 20 min on 8 threads from
+synthesis to the routed block, 2 h 13 min of it in detailed routing; the ECO
+with its finish stage took about 20 minutes and the whole `signoff run` 40
+minutes at 10 cores.
 
 ## Contents
 
