@@ -97,13 +97,22 @@ Every one of them was found to be harmless, so the check accepts exactly
 those cells and fails on any other difference between the UPF and
 ``tbu_pg.v``.
 
+Second pass
+-----------
+
+``make handoff`` ran on the second pass's block (``eco/6_final``, ECO of
+commit b6aabb3) with the parasitics of its whole sign-off run, in 7 min 44 s,
+and passed. Every view check passed: the abstract is 114.696 x 182.520 um with
+157 pins on the west edge (M4), 131 on the south (M5) and 166 on the east
+(M4), 12 supply sites on M9, and the netlist has 49,529 cells, 14,126 of them
+on VDD_MSAA. In each corner 0 of 18 rows of the model table fail, and the
+four output rows read hold better in the model than in the block, by up to
+278 ps at SS (``hrdata[6]``: block 125.9 ps, model 403.8 ps). That block
+misses the die-area goal, so its views are not the ones to release.
+
 What was not run
 ----------------
 
-``make handoff`` itself was not run, because it depends on ``make eco`` and
-so on the flow. The script ran directly on the first pass's database, and
-``make handoff-check`` then passed on its views in 85 s. The views of the
-second pass's block are still to be written. The views of an
-earlier stage (``--stage 4_cts --estimate``) were written once on the first
-pass's tree stage. No UPF tool read the hand-off UPF, and no GPU top has read
-the views.
+The views of an earlier stage (``--stage 4_cts --estimate``) were written
+once on the first pass's tree stage. No UPF tool read the hand-off UPF, and no
+GPU top has read the views.

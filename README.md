@@ -140,13 +140,14 @@ Open:
 - Each call of `make final`, and so of every target after it, merges the
   base GDS again (about a minute), because the stock flow's merged GDS
   depends on its phony `check-klayout` target.
-- The hand-off views have been written and checked only on the first pass's
-  block (runs/handoff_views.rst). The timing models carry no derate, because
+- `make handoff` passes on the second pass's block (runs/handoff_views.rst),
+  whose die misses the goal; the views of the block to release are still to
+  be written. The timing models carry no derate, because
   the model writer ignores it, and hold one clock-to-output delay for the
   earliest and the latest change. Against the block's own timing, the first
   pass's models match the input checks and the clock latency exactly, read
   setup on the outputs up to 12.6 ps worse and hold on the outputs up to
-  242 ps better, so hold on the paths from the block's outputs is signed off
+  242 ps better (278 ps on the second pass), so hold on the paths from the block's outputs is signed off
   flat (Integration, Timing models).
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
