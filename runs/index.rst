@@ -378,6 +378,18 @@ Table of runs
      -
      - 0 router violations; sign-off DRC and LVS pass
      -
+   * - :doc:`third_pass`, ``base3``
+     - 4513b7e
+     - 5_1_grt, detailed routing started
+     - 46,748
+     - -17.4
+     - -0.05
+     -
+     - -71.5 at 5_1_grt (estimate)
+     -
+     - 0 overflow at 5_1_grt
+     -
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -440,6 +452,7 @@ own.
    closure_steps
    second_pass
    routing_runtime
+   third_pass
    eco_route_stop
    power_grid
    ir_drop_model

@@ -1,0 +1,54 @@
+Third pass on the frozen outline
+================================
+
+The second pass's die came out at 20,934 um2, above the die-area goal of
+20,713 um2, because its floorplan sized the core at 54% of the new RTL. Flow
+run ``base3`` takes the same RTL (commit 4513b7e) and synthesized netlist
+with the outline of RTL freeze (commit e004755: 2,074 sites by 664 rows, die
+114.156 x 181.440 um), at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Floorplan
+     - 4 min
+     - Core 111.996 x 179.280 um, 54.5% starting utilization; switched region 31.158 x 134.460 um at 53.9%
+   * - Global placement and scan stitch
+     - 12 min
+     - 45,140 cells and 5,545 taps, 57.5% utilization, setup -17.4 ps at the slow corner; ``scripts/check_floorplan.tcl`` passes 32 of 32
+   * - Tree, scan reorder and repair
+     - 19 min
+     - Setup +9.75 ps, hold -71.96 ps (estimate)
+   * - Global routing and repair
+     - 22 min
+     - No overflow, M2 and M3 at 43.5% and 53.6%; setup -15.9 to +25.7 ps, hold -71.5 ps unchanged
+
+The hold misses are the paths from ``frag_quad`` to ``u_input/entry_address``
+at the fast corner. The port budgets refer to the clock pin at the mean
+arrival, here ``u_merge_lane2/m5_equal_low[1]`` at 237 ps, while the tree put
+``u_input``'s clock gate behind twelve delay buffers, so its port registers
+are clocked at 295 ps::
+
+    237.1  237.1   clock network delay (propagated)
+      0.0  237.1 ^ input external delay
+     14.9  253.6 v input276/Y (BUFx2_ASAP7_75t_L)
+    295.3  u_input/entry_address[17]$_DFFE_PP_/CLK
+    -54.1  slack (VIOLATED)
+
+The second pass had the same chain of delay buffers (13 cells under
+``u_input``), but its registers there met hold. A repair run on the third
+pass's ``5_1_grt.odb`` (``repair_timing -hold`` alone) mended
+``entry_address[17]`` with two HB4 cells (+38.0 ps) and then stopped at
+``entry_address[16]`` with -70.8 ps, adding no more cells. The inputs'
+buffers also feed setup-critical logic in ``u_input``, which is the likely
+reason, not yet confirmed. The next step is to mend the endpoints that the
+repair leaves with a delay cell at each D pin (``insert_buffer
+-load_pins``) after the tree and after global routing, and to check the port
+window of ``u_input`` after the tree.
+
+Detailed routing of ``base3`` was started from ``5_1_grt.odb`` with the hold miss in place,
+to measure its time on the smaller outline. Its result is not part of this
+record.

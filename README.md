@@ -23,8 +23,9 @@ The block is **not signed off**. The second full pass, on the RTL of
 (commit `b6aabb3`) passes every check but one: its die is 20,934 um2 against
 the die-area goal of at most 20,713 um2, because its floorplan sized the core
 at 54% of the new RTL instead of keeping the outline of RTL freeze. The flow
-now keeps that outline (commit `e004755`), and a third pass on it has started
-but has not been signed off, so signoff/pending lists the die area. The own
+now keeps that outline (commit `e004755`), and a third pass on it (flow
+variant `base3`) has reached detailed routing but misses hold from the
+fragment inputs (below), so signoff/pending lists the die area. The own
 checks pass on the second pass's final database.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
@@ -103,8 +104,14 @@ Open:
 
 - The die area. The second pass's die is 20,934 um2 against at most 20,713.
   The third pass with the frozen outline (flow variant `base3`, commit
-  `e004755`) runs from the floorplan; its routed block, ECO, sign-off and own
-  checks are still to come, and the hand-off and release wait for them.
+  `e004755`) starts at 54.5% utilization, places with setup at -17.4 ps and
+  reaches +25.7 ps at global routing, but misses hold by 71.5 ps at the fast
+  corner from `frag_quad` to `u_input/entry_address` (runs/third_pass.rst).
+  The tree put those port registers behind twelve delay buffers ahead of
+  their clock gate, about 58 ps after the register at the mean arrival to
+  which the port budgets refer, and hold repair left them. Its routed block,
+  ECO, sign-off and own checks are still to come, and the hand-off and
+  release wait for them.
 - Detailed routing takes 2 h 13 min against an aim of about an hour. Three
   attempts (layer adjustments with fewer hold buffers, cell padding, a
   sparser M5 grid) cut it by 17% at best; the violations sit at the cells' M2
