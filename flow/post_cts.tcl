@@ -290,6 +290,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(TBU_HOME)/flow/hold_mend.tcl
 source $::env(TBU_HOME)/flow/region_cells.tcl
 source $::env(TBU_HOME)/flow/region_chains.tcl
 source $::env(TBU_HOME)/flow/legalize.tcl

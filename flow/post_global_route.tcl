@@ -24,6 +24,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
+source $::env(TBU_HOME)/flow/hold_mend.tcl
 source $::env(TBU_HOME)/flow/region_cells.tcl
 source $::env(TBU_HOME)/flow/region_chains.tcl
 source $::env(TBU_HOME)/flow/legalize.tcl

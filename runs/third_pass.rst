@@ -44,10 +44,23 @@ pass's ``5_1_grt.odb`` (``repair_timing -hold`` alone) mended
 ``entry_address[17]`` with two HB4 cells (+38.0 ps) and then stopped at
 ``entry_address[16]`` with -70.8 ps, adding no more cells. The inputs'
 buffers also feed setup-critical logic in ``u_input``, which is the likely
-reason, not yet confirmed. The next step is to mend the endpoints that the
-repair leaves with a delay cell at each D pin (``insert_buffer
--load_pins``) after the tree and after global routing, and to check the port
-window of ``u_input`` after the tree.
+reason, not yet confirmed.
+
+The endpoints that the repair leaves now get delay cells of their own at the
+D pin (flow/hold_mend.tcl, after the repair at the tree stage and at global
+routing): HB4 where setup has 100 ps to spare beyond its margin, HB1 where
+it has 45. On the third pass's ``5_1_grt.odb`` in a scratch session, with
+the placement estimate, it added 76 cells and took hold from -71.96 to
+-12.94 ps with setup unchanged at +6.51 ps::
+
+    hold mend: 96 register inputs below 15 ps of hold
+    hold mend: 76 delay cells added
+    hold mend: 18 register inputs still miss hold: u_input/head_first_sample[2]$_DFFE_PP_/D (-2.6 ps), u_input/head_column[9]$_SDFFCE_PN0P_/D (-12.9 ps), ...
+
+The 18 left are ``u_input``'s head registers, whose setup has no room for a
+delay cell. They need the port registers of ``u_input`` clocked nearer the
+mean, which the tree stage does not yet do. The mend has not run inside a
+flow run.
 
 Detailed routing of ``base3`` was started from ``5_1_grt.odb`` with the hold miss in place,
 to measure its time on the smaller outline. Its result is not part of this
