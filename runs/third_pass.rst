@@ -59,9 +59,12 @@ the placement estimate, it added 76 cells and took hold from -71.96 to
 
 The 18 left are ``u_input``'s head registers, whose setup has no room for a
 delay cell. They need the port registers of ``u_input`` clocked nearer the
-mean, which the tree stage does not yet do. The mend has not run inside a
-flow run.
+mean, which the tree stage does not yet do. Inside the flow, the tree stage
+of run ``exp5`` (``base3``'s placement with the mend) gave the same result:
+65 cells, hold -12.93 ps and setup +9.75 ps, with the same 18 registers left.
+Global routing with the mend has not run.
 
-Detailed routing of ``base3`` was started from ``5_1_grt.odb`` with the hold miss in place,
-to measure its time on the smaller outline. Its result is not part of this
-record.
+Detailed routing of ``base3`` was started from ``5_1_grt.odb`` with the hold
+miss in place, to measure its time on the smaller outline. Its first pass
+left 18,420 violations after 37.1 minutes (the second pass: 18,286 after
+33.1 minutes); it ran beside other runs and was not followed further.

@@ -111,8 +111,8 @@ Open:
   their clock gate, about 58 ps after the register at the mean arrival to
   which the port budgets refer, and hold repair left them. A mend with delay
   cells at each D pin (flow/hold_mend.tcl, now in the tree and global-route
-  stages) took it to -12.9 ps in a scratch session; the rest needs that
-  branch clocked nearer the mean. Its routed block,
+  stages) took it to -12.9 ps after the tree; the rest needs that branch
+  clocked nearer the mean. Its routed block,
   ECO, sign-off and own checks are still to come, and the hand-off and
   release wait for them.
 - Detailed routing takes 2 h 13 min against an aim of about an hour. Three
