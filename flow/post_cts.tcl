@@ -219,6 +219,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $copies driver copies take $moved_registers registers with a slow clock"
 
+# Take the late branches of gclk back towards the mean
+source $::env(TBU_HOME)/flow/clock_trim.tcl
+
 # Order the chains by clock leaf
 source $::env(TBU_HOME)/flow/scan_restitch.tcl
 

@@ -68,3 +68,58 @@ Detailed routing of ``base3`` was started from ``5_1_grt.odb`` with the hold
 miss in place, to measure its time on the smaller outline. Its first pass
 left 18,420 violations after 37.1 minutes (the second pass: 18,286 after
 33.1 minutes); it ran beside other runs and was not followed further.
+
+Tree trim
+---------
+
+The late ``u_input`` branch came from the tree builder's delay chains. It
+balances every branch of gclk with a chain of ``delaybuf`` cells, and in run
+``exp5`` it put 13 of them (about 265 ps) ahead of ``u_input``'s clock gates
+and 16 ahead of the ungated registers. Those branches ended 45 ps and 14 ps
+after the mean register arrival.
+
+The tree stage now takes the last buffer of a chain out while its registers'
+mean arrival stays later than the mean of every gclk register by more than
+half that buffer's delay (flow/clock_trim.tcl, after the driver copies and
+before the scan reorder). In run ``base`` of the third pass (``base3``'s
+placement, commit of this record, 8 threads) it removed 15 buffers::
+
+    clock trim: removed u_input/delaybuf_22_gclk (19.5 ps), whose 48 registers were 37.2 ps after the mean of 472.7 ps
+    clock trim: removed delaybuf_89_gclk (19.8 ps), whose 182 registers were 23.6 ps after the mean of 472.5 ps
+    ...
+    clock trim: 15 delay buffers removed, gclk register mean now 464.1 ps
+    hold mend: 28 register inputs below 15 ps of hold
+    hold mend: 34 delay cells added
+    worst slack max 12.85
+    worst slack min 2.87
+
+``make clock-report``'s script on both tree databases (SS, placement
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - ``exp5``
+     - ``base`` (trim)
+   * - gclk registers, min / mean / max
+     - 388.6 / 438.0 / 492.8 ps
+     - 388.6 / 429.9 / 462.0 ps
+   * - gclk skew
+     - 104.2 ps
+     - 73.4 ps
+   * - Port registers' offset from the mean (window 45.4 ps)
+     - 51.7 ps (fails)
+     - 30.8 ps
+   * - Largest difference of branch means
+     - 27.0 ps
+     - 13.2 ps
+   * - Hold mend cells
+     - 65
+     - 34
+   * - Setup / hold after repair (flow, estimate)
+     - +9.75 / -12.93 ps
+     - +12.85 / +2.87 ps
+
+No endpoint is left below zero hold after the tree. The flush branch
+(mean 424.4 ps) stays early, since the trim only takes buffers out.
