@@ -67,9 +67,18 @@ proc slew_violators {} {
   set pins {}
   foreach line [split $text "\n"] {
     if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
-      set pin [get_pins -quiet $name]
+      # Instance pins come with their escapes, bus ports without
+      set pin {}
+      foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+        if { [llength $pin] == 0 } {
+          set pin [get_pins -quiet $pattern]
+        }
+        if { [llength $pin] == 0 } {
+          set pin [get_ports -quiet $pattern]
+        }
+      }
       if { [llength $pin] != 1 } {
-        error "eco: slew violator '$name' is not a pin"
+        error "eco: slew violator '$name' is not a pin or a port"
       }
       lappend pins $pin
     }
