@@ -9,9 +9,8 @@ south. It has two clocks (gclk and hclk), two supplies (VDD and the switched
 VDD_MSAA) and a common VSS, which you connect at the GPU top as this page
 describes. The ports themselves are defined on the Interface page.
 
-Figures marked *first pass* come from the block of the first full pass, which
-has the same ports, floorplan, macros and supplies as the final block. The
-views of the final block replace them.
+The figures on this page come from the released block (the release run of
+the run records, commit db1e6b3) and its views.
 
 Hand-off views
 --------------
@@ -91,8 +90,8 @@ with the bump map mirrored.
 Pins
 ----
 
-Positions are measured from the block's lower left corner in R0 (*first pass*
-abstract).
+Positions are measured from the block's lower left corner in R0, as the
+abstract gives them.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +104,7 @@ abstract).
    * - West
      - M4
      - ``frag_valid``, ``frag_ready``, ``frag_tile_end``, ``frag_quad[7:0]``, ``frag_coverage[15:0]``, ``frag_color[127:0]`` (155)
-     - y 25.4 to 153.0
+     - y 23.6 to 147.2
    * - West
      - M4
      - ``gclk``, ``grst_n``
@@ -116,20 +115,24 @@ abstract).
      - y 1.6 to 45.8, below the switched region
    * - South
      - M5
-     - ``hclk``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hready``, ``hreadyout``, ``hresp``, ``scan_en``, ``scan_mode``
-     - x 0.8 to 8.2
+     - The unused AHB-Lite inputs (``haddr[1:0]``, ``htrans[0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``), ``scan_en``, ``hreadyout``, ``hresp``
+     - x 0.8 to 11.4
    * - South
      - M5
-     - ``hwdata[31:0]``, ``hrdata[31:0]``, ``hresetn``
-     - x 34.2 to 42.4
+     - ``hclk``, ``hsel``, ``haddr[11:2]``, ``htrans[1]``, ``hwrite``, ``hready``, ``hwdata[31:0]``, ``hrdata[31:0]``, ``hresetn``
+     - x 31.5 to 39.2
+   * - South
+     - M5
+     - ``scan_mode``
+     - x 53.5
    * - South
      - M5
      - ``msaa_power_request``, ``msaa_power_good``
-     - x 82.1 and 82.2, under the switched region
+     - x 82.0 and 82.1, under the switched region
    * - South
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 1.6 to 112.0, each near its chain
+     - x 3.2 to 107.5, each near its chain
 
 Clocks and port budgets
 -----------------------
@@ -143,7 +146,7 @@ The block's tree delays each clock from its port to the registers. The timing
 views give that latency as the earliest and the latest arrival at a clock
 pin, which OpenSTA applies to a propagated clock.
 
-.. list-table:: Clock latency from the port, without derates (*first pass*)
+.. list-table:: Clock latency from the port, without derates
    :header-rows: 1
 
    * - Clock
@@ -151,16 +154,16 @@ pin, which OpenSTA applies to a propagated clock.
      - TT (ps)
      - FF (ps)
    * - gclk, earliest and latest
-     - 243 to 414
-     - 180 to 310
-     - 144 to 253
+     - 251 to 419
+     - 186 to 315
+     - 150 to 261
    * - hclk, earliest and latest
-     - 115 to 138
-     - 87 to 102
-     - 71 to 84
+     - 108 to 131
+     - 82 to 96
+     - 67 to 77
 
-The earliest gclk arrivals are at the SRAM clock pins, and the registers
-begin at about 336 ps at SS. The port budgets below count from the mean
+The earliest gclk arrivals are at the clock gates and the SRAM clock pins,
+and the registers begin at about 370 ps at SS (mean 408 ps). The port budgets below count from the mean
 clock arrival at the block's port registers, which stay within 45 ps of that
 mean. Clock the shader core's output register and the memory interface's
 register at that mean as well, so that the outside paths see the budgets'
@@ -249,10 +252,10 @@ The block's limit for static IR drop is 3% of the supply (21 mV at 0.7 V) on
 VDD and on VDD_MSAA, at 1.25 times peak load, measured from its M9 pins to the
 cells and macros. The drop that the package, the bumps and any top-level metal
 add before those pins comes on top of it, because drops across levels add.
-Plan the top's share as the chip's budget less the block's 3%. The *first
-pass* used about half of its limit on VDD and a third on VDD_MSAA.
+Plan the top's share as the chip's budget less the block's 3%. The block
+uses about half of its limit on VDD and a third on VDD_MSAA.
 
-.. list-table:: Static drop of the block (*first pass*)
+.. list-table:: Static drop of the block
    :header-rows: 1
 
    * - Load
@@ -261,11 +264,11 @@ pass* used about half of its limit on VDD and a third on VDD_MSAA.
      - VSS
    * - Peak, sign-off
      - 1.18%
-     - 0.82%
-     - 1.50%
+     - 0.80%
+     - 1.49%
    * - 1.25 x peak, the project's IR script
      - 1.49%
-     - 1.03%
+     - 1.02%
      - 1.89%
 
 The kit gives M8 and M9 no resistance. If your grid analysis reads the
@@ -320,7 +323,7 @@ and ``tbu_pg.v`` shows the supply that each cell has. Always-on buffers named
 under ``u_msaa`` feed only the domain's inputs, and cells in the switched
 region that are not named under it (the clock tree below ``u_gate_msaa`` and
 buffers of the domain's nets) feed only the domain and its clamps. The check
-confirms both for every such cell (*first pass*: 36 and 667 cells).
+confirms both for every such cell (30 and 480 cells).
 
 Resets
 ------
@@ -386,7 +389,7 @@ of ports and the clock latency, and fails if an input check or the latency of
 a view differs from the block by more than 5 ps. The worst differences were as
 follows.
 
-.. list-table:: Views against the block, worst case over the sampled paths (*first pass*)
+.. list-table:: Views against the block, worst case over the sampled paths
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -395,33 +398,33 @@ follows.
      - TT (ps)
      - FF (ps)
    * - Derates, setup slack at the inputs
-     - 48.7
-     - 35.2
-     - 27.8
+     - 52.7
+     - 39.0
+     - 31.5
    * - Derates, hold slack at the inputs
-     - 45.4
-     - 33.2
-     - 26.1
+     - 46.8
+     - 34.9
+     - 27.9
    * - Derates, setup slack at the outputs
-     - 21.6
-     - 14.8
-     - 12.3
+     - 21.7
+     - 15.1
+     - 11.3
    * - Derates, hold slack at the outputs
-     - 8.9
-     - 6.1
-     - 4.6
+     - 9.0
+     - 6.7
+     - 5.3
    * - View against block, input checks and latency
      - 0.0
      - 0.0
      - 0.0
    * - View against block, setup slack at the outputs
-     - 12.6 lower
-     - 8.1 lower
-     - 5.6 lower
+     - 11.4 lower
+     - 7.5 lower
+     - 5.3 lower
    * - View against block, hold slack at the outputs
-     - 242.2 higher
-     - 189.7 higher
-     - 161.2 higher
+     - 220.6 higher
+     - 157.4 higher
+     - 123.9 higher
 
 The derate rows give the slack that the derates take from the block's own
 paths and that the views leave out. Against the views, keep that much margin
@@ -442,13 +445,13 @@ their slashes, which OpenSTA matches from the netlist as the check does.
 
 The flow repairs hold with a margin of 15 ps after the tree and again after
 global routing, because flat timing at the top reads hold inside the block a
-few picoseconds worse than the block alone. The *first pass* kept only
-+0.06 ps at FF, on scan inputs and one macro input, so its flat timing can show
-small hold misses inside the block. The block is hard, so report any such
+few picoseconds worse than the block alone. The released block keeps +10.8
+ps at FF after sign-off's derate, on an SRAM data input of
+``u_color_ram2``, so flat timing at the top still has a few picoseconds in
+hand inside the block. The block is hard, so report any such
 miss to the block's owners and fix nothing inside it. Repair hold on the top's
-side of each port. In ``shift``, the *first pass* missed removal at its reset
-synchronizer by up to 76 ps. The current flow delays ``grst_n`` into the
-synchronizer, and the README gives the state.
+side of each port. In ``shift``, removal at the reset synchronizer has +63.3
+ps at FF, because the flow delays ``grst_n`` into the synchronizer.
 
 Views of an earlier stage (``scripts/handoff.sh --stage 4_1_cts --estimate``)
 let the top start before the block is routed. Their latency is estimated and

@@ -104,6 +104,12 @@ Project scripts
    * - ECO wire check
      - Threshold-voltage swaps made by the repair in the same session, which drops the wires of the nets it touches
      - ``Error: eco.tcl, 79 eco: 202 nets lost their wires``
+   * - ECO outline check
+     - The third pass's routed block, on which the repair's threshold-voltage move chose a buffer for a delay cell
+     - ``Error: eco.tcl, 57 eco: hold8880 from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL changes the outline or the pins``
+   * - ECO slew violators
+     - The report of the third pass's routed block with one added line that names no pin
+     - ``eco: slew violator 'no_such_cell/A' is not a pin or a port``
    * - Floorplan check, chains across clock branches
      - The placed database of the first full pass (flow run ``base_first``), whose chains were stitched by place alone
      - ``FAIL scan: chains: ... chain 0: clock tree branches {merge ungated}; ...``

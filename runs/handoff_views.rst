@@ -110,6 +110,23 @@ four output rows read hold better in the model than in the block, by up to
 278 ps at SS (``hrdata[6]``: block 125.9 ps, model 403.8 ps). That block
 misses the die-area goal, so its views are not the ones to release.
 
+Third pass
+----------
+
+``make handoff`` ran on the released block (``eco/6_final`` of the release
+run, commit db1e6b3) with the parasitics of its recorded sign-off run, in
+3 min 12 s, and passed 25 of 25 view checks. The abstract is 114.156 x
+181.440 um with 457 pins, and the netlist has 49,676 cells, 14,048 of them on
+VDD_MSAA. The UPF check found 30 always-on input buffers under ``u_msaa`` and
+480 region cells outside it, each on the supply that the layout allows. In
+each corner the input checks and both latencies match the block to 0.1 ps,
+setup on the outputs reads 5.1 to 11.4 ps lower in the model, and hold on the
+outputs up to 220.6 ps higher (SS, ``hrdata[1]``: block 123.7 ps, model 344.3
+ps)::
+
+   slow     register to hrdata[1]                          hold slack       117.1     123.7     344.3   +220.6  model optimistic
+   slow     gclk latency, latest clock pin                 arrival          439.6     418.7     418.7     -0.0  PASS
+
 What was not run
 ----------------
 

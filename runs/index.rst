@@ -390,6 +390,30 @@ Table of runs
      - 0 overflow at 5_1_grt
      -
      -
+   * - :doc:`release_1_0`, ``base`` (third pass)
+     - 4513b7e
+     - 6_final, GDS
+     - 46,748
+     - -17.4
+     - -0.05
+     -
+     - +4.26 at 5_1_grt (estimate)
+     -
+     - 0 overflow at 5_1_grt
+     - 0 router violations after 1 h 13 min
+     - 10,821
+   * - :doc:`release_1_0`, ``eco`` (third pass)
+     - 4513b7e
+     - 6_final, GDS, whole sign-off and release run (SIGNOFF PASS)
+     - 46,748
+     -
+     -
+     -
+     - +10.8 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off DRC and LVS pass
+     - 10,821
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -453,6 +477,7 @@ own.
    second_pass
    routing_runtime
    third_pass
+   release_1_0
    eco_route_stop
    power_grid
    ir_drop_model

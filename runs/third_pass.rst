@@ -123,3 +123,123 @@ estimate):
 
 No endpoint is left below zero hold after the tree. The flush branch
 (mean 424.4 ps) stays early, since the trim only takes buffers out.
+
+Routed block
+------------
+
+The third pass was rebuilt from a clean clone of commit 93f9d5d, through
+``make signoff`` at 8 threads on a new machine of the same kind, since the
+build folder of the earlier runs was lost with the old machine. Every stage
+to global routing repeated the earlier run's figures exactly (15 trims, 34
+mend cells, setup +12.85 and hold +2.87 ps after the tree; 7 + 14 repair
+buffers, 2 mend cells, setup +24.53 and hold +4.26 ps after global routing).
+The new machine runs the same work about 2.2 times faster (the router's
+first pass took 16.6 minutes against 35.9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis, floorplan and grid
+     - 2.0 and 2.3 min
+     -
+   * - Placement
+     - 8.5 min
+     - 50,701 instances with taps and macros, 57.5% utilization
+   * - Tree, trim, scan reorder and repair
+     - 12.3 min
+     - 51,992 instances before repair; setup +12.85, hold +2.87 ps (estimate)
+   * - Global routing and repair
+     - 9.8 min
+     - 54,771 instances; no overflow, 472,104 um; setup +24.53, hold +4.26 ps (estimate)
+   * - Detailed routing
+     - 73.2 min (69.1 in the router)
+     - Eight passes: 18,604, 2,764, 2,381, 84, 3, 2, 2 and 0 violations; 378,173 um
+   * - Fill and final report
+     - 5 min
+     - 55,221 instances
+
+Detailed routing converged in 1 h 13 min on this machine. The violations
+after each pass are about the same as the second pass's (18,286, 2,883,
+2,045, 101, 1, 0), so the routing work itself did not shrink. The shorter
+time comes from the faster machine, and the aim of about an hour on the old
+machine is still missed.
+
+Routed ECO
+----------
+
+The flow's extraction of the routed block read three misses::
+
+    worst slack max -2.15
+    worst slack min -2.23
+    input349/A    320.0  323.5   -3.5 (VIOLATED)
+    hold8880/Y    320.0  322.5   -2.5 (VIOLATED)
+    _39_/A        320.0  320.0   -0.0 (VIOLATED)
+
+The setup miss ran from ``scan_in[8]`` through the hold buffer ``hold8880``
+(HB4xp67 R, 234.7 ps with 322.5 ps of slew on a 13.7 fF wire) to
+``u_merge_lane1/m3_colors[61]/SI``. The hold misses were seven head
+registers of ``u_input`` from ``frag_quad`` at the fast corner, -2.2 to -0.2
+ps. ``_39_`` is driven by a NOR2x1 R in ``u_power_sequencer``.
+
+The first ECO stopped on its own outline check, because the repair's
+threshold-voltage move offered a buffer of another outline for the delay
+cell::
+
+    Error: eco.tcl, 57 eco: hold8880 from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL changes the outline or the pins
+
+flow/eco_swaps.tcl now keeps the delay cells out of that move, swaps the
+driver of each slew miss to a faster flavor of the same cell, and slows the
+data paths of the hold misses with slower flavors, the cell nearest the
+endpoint first, while setup keeps 10 ps. The swaps aim at 5 ps of hold
+because sign-off's extraction differs from the flow's. All nine swaps keep
+the outline and pins, so no wire changed and the routed repair stage found
+nothing to do::
+
+    eco: 2 slew drivers swapped to a faster threshold voltage, 0 slew misses left
+    eco: 7 cells swapped to a slower threshold voltage for hold
+    worst slack max 15.11
+    worst slack min 5.15
+    eco repair: nothing to repair, the swapped block is kept
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Before
+     - After
+     - Reason
+   * - ``hold8880``
+     - HB4xp67 R
+     - HB4xp67 L
+     - slew, and setup at ``m3_colors[61]/SI``
+   * - ``input349``
+     - BUFx2 L
+     - BUFx2 SL
+     - setup at ``m3_colors[61]/SI``
+   * - ``u_power_sequencer/_112_``
+     - NOR2x1 R
+     - NOR2x1 L
+     - slew at ``_39_/A``
+   * - ``u_input/_3037_``, ``_3123_``, ``_3129_``, ``_3199_``
+     - SL
+     - L
+     - hold at ``u_input/head_row``
+   * - ``u_input/_3038_``
+     - INVx4 SL
+     - INVx4 R
+     - hold at ``u_input/head_row``
+   * - ``input281``
+     - BUFx2 L
+     - BUFx2 R
+     - hold at ``u_input/head_row``
+
+Sign-off
+--------
+
+The whole ``signoff run --record`` on the ECO's database gave SIGNOFF PASS,
+with setup +15.1 ps at SS and hold +10.8 ps at FF, and so did the release
+run. The figures, the own checks and the clock report are in
+:doc:`release_1_0`.

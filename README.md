@@ -8,25 +8,28 @@ as single samples, or as its compressed samples. It is one flat ASAP7 block at
 and the extension memories sit on a switched rail, VDD_MSAA, which the PMIC
 turns off when the GPU renders without MSAA.
 
-<img src="runs/routed_block.png" alt="The routed block of the second pass, switched region in orange" width="240">
+<img src="runs/routed_block.png" alt="The routed block of the third pass, switched region in orange" width="240">
 
-The picture is the routed block of the second full pass after its ECO (flow
-runs `base` and `eco`, see the [run record](runs/second_pass.rst)), without
-fill and decap cells: the four color and four meta macros in their bank
-bands, the lane columns between them, the switched region in the north-east
-corner with the two extension macros, and the write-out below it.
+The picture is the routed block of the third full pass after its ECO (flow
+runs `base` and `eco` of the release run, see the
+[run record](runs/release_1_0.rst)), without fill and decap cells: the four
+color and four meta macros in their bank bands, the lane columns between
+them, the switched region in the north-east corner with the two extension
+macros, and the write-out below it.
 
 ## State
 
-The block is **not signed off**. The second full pass, on the RTL of
-`4513b7e`, is routed with its ECO, and the whole `signoff run --record` on it
-(commit `b6aabb3`) passes every check but one: its die is 20,934 um2 against
-the die-area goal of at most 20,713 um2, because its floorplan sized the core
-at 54% of the new RTL instead of keeping the outline of RTL freeze. The flow
-now keeps that outline (commit `e004755`), and a third pass on it (flow
-variant `base3`) has reached detailed routing but misses hold from the
-fragment inputs (below), so signoff/pending lists the die area. The own
-checks pass on the second pass's final database.
+The block is **signed off**. `make signoff` from a clean clone (the release
+run of [runs/release_1_0.rst](runs/release_1_0.rst), flow and ECO of commit
+`db1e6b3`, RTL of `4513b7e`) gave SIGNOFF PASS in its whole, recorded
+`signoff run`, and every own check passed on the same database. The
+release run (`signoff run --release`) also gave SIGNOFF PASS. signoff/pending is empty.
+
+The clean clone's first `make signoff` stopped in the ECO stage (commit
+`8ae498c`), whose threshold-voltage repair chose a buffer of another outline
+for a delay cell. The ECO was fixed (commits `1b5f2d4` and `db1e6b3`) and
+`make signoff` was called again in the same clone, which went on from the
+routed database. No flow stage before the ECO changed between those commits.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -34,29 +37,27 @@ or a failing test.
 
 ## Targets and results
 
-The figures come from the second pass (RTL of `4513b7e`, flow of `b638226`
-from the tree on, ECO of `b6aabb3`): the whole `signoff run --record` on
+The figures come from the release run: the recorded `signoff run` on
 `eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
-and `signoff run --only lock,design,bench,coverage,mutants` on commit
-`2efa515`. SRAM timing and power rest on the macros' typical views and are
-estimates.
+the clock report and the hand-off. SRAM timing and power rest on the
+macros' typical views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +18.9 ps SS, +141.1 TT, +213.2 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | >= 0 at every corner | +24.9 ps SS, +13.5 TT, +5.3 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | setup +632.1 ps SS; removal at the reset synchronizer +135.1 SS, +70.6 TT, +38.1 FF (first pass -75.9 SS) | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | 43.3 ps SS, 39.8 TT, 36.7 FF | `signoff` clocks |
-| Clock slew | at most 60 ps at TT | 45.9 ps (first pass 101.3) | `signoff` clocks |
-| Data slew | at most 320 ps | 298 ps SS, 263 TT, 276 FF (first pass 413 SS) | `signoff` electrical |
-| Routing, DRC, LVS | clean | clean; detailed routing converged in 2 h 13 min | `signoff` routing, drc, lvs |
-| Die area | at most 20,713 um2 | **20,934 um2** (114.696 x 182.520 um); the flow now keeps 114.156 x 181.440 um | `signoff` goals |
-| Starting utilization, outline | 54%, 1.6:1 | 53.9% and 1.603:1 in the second pass; 54.5% and 1.601:1 in the frozen outline | scripts/check_floorplan.tcl |
-| Placed cells | about 48,000 | 49,519 plus 5,579 taps and 10 macros, 1,488 of them hold buffers (first pass 54,944 with 6,576) | flow run `base`, `scripts/slvt_share.tcl` |
-| Static IR drop at peak (sign-off) | 3% | 1.171% VDD, 0.695% VDD_MSAA, 1.804% VSS at 80.09 mW | `signoff` ir |
-| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.48% VDD, 0.89% VDD_MSAA, 2.28% VSS at 100.6 mW | scripts/ir_drop.tcl |
-| SLVT share | at most 28% | 18.98% (9,397 of 49,519 cells) | scripts/slvt_share.tcl |
-| Idle standard-cell power | at most 15% of full load | 10.71% (1.278 of 11.928 mW; first pass 17.65%) | scripts/idle_power.sh |
+| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | >= 0 at every corner | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
+| Clock slew | at most 60 ps at TT | 36.5 ps | `signoff` clocks |
+| Data slew | at most 320 ps | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
+| Routing, DRC, LVS | clean | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
+| Die area | at most 20,713 um2 | 20,712 um2 (114.156 x 181.440 um) | `signoff` goals |
+| Starting utilization, outline | 54%, 1.6:1 | 54.5% and 1.601:1 | scripts/check_floorplan.tcl |
+| Placed cells | about 48,000 | 45,146 placed and 49,666 routed, plus 5,545 taps and 10 macros; 1,544 hold cells (first pass 54,944 with 6,576) | flow run `base`, scripts/slvt_share.tcl |
+| Static IR drop at peak (sign-off) | 3% | 1.179% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.95 mW | `signoff` ir |
+| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.3 mW, 1.25 times the command's load (1.26 to 1.28 times its drop) | scripts/ir_drop.tcl |
+| SLVT share | at most 28% | 18.97% (9,423 of 49,666 cells) | scripts/slvt_share.tcl |
+| Idle standard-cell power | at most 15% of full load | 10.39% (1.221 of 11.745 mW; first pass 17.65%) | scripts/idle_power.sh |
 | Domain-off simulation | no always-on output or flop unknown while clamped | 3 of 3 pass | scripts/domain_off_sim.sh |
 | Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh |
 | Four-state reset | no control output unknown after reset | 2 of 2 pass | scripts/reset_xsim.sh |
@@ -67,6 +68,28 @@ estimates.
 | Coverage | 90% lines and branches | 100% lines (1,000 of 1,000), 100% branches (424 of 424) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, one survivor (see Open) | `signoff` mutants |
 | Models | every model holds, every fault variant fails | 12 of 12 | `make model` |
+
+The recorded run judged the lock as not applicable, because the clean clone
+had no locked limits beside it. `signoff lock` in the working checkout at
+the same commit gave LOCK PASS.
+
+## Hand-off views
+
+`make handoff` writes the views of `eco/6_final` into build/handoff, from
+sign-off's parasitics of the same database, and `make handoff-check` checks
+them. The integration notes (doc/integration.rst) describe how the GPU top
+places, powers and times the block.
+
+| View | Contents |
+|---|---|
+| `tbu.gds` | The routed block with the cells and macros merged |
+| `tbu.lef` | The abstract, with pins on the plan's edges and layers, M1 to M7 obstructions and the M9 supply pins at the bump sites |
+| `tbu_slow.lib`, `tbu_typical.lib`, `tbu_fast.lib` | Timing models at SS, TT and FF, with the clock latency of gclk and hclk and the supply pins |
+| `tbu.v`, `tbu_pg.v` | The final netlist, and the same netlist with supply pins, as sign-off checks it by LVS |
+| `tbu_slow.spef`, `tbu_typical.spef`, `tbu_fast.spef` | Sign-off's extraction of the routed block |
+| `tbu_func.sdc`, `tbu_msaa_off.sdc`, `tbu_shift.sdc` | The constraints of each mode |
+| `tbu.upf` | The two power domains, the clamps, the power states and the supply ports |
+| `model_check.txt` | The timing models against the block's own timing at each corner |
 
 ## Status
 
@@ -87,49 +110,45 @@ first:
 - Each clamp group has its own copy of the clamp-enable register, since the
   first pass's worst path ran from the single register through the clamps.
 
-Closed in the flow, each shown by the second pass's sign-off: scan chains by
-clock branch and then by clock leaf after the tree (hold buffers from 6,576
-to 1,488); copies of the clock driver for registers with a slow clock and
-for each SRAM clock pin (clock slew from 101.3 to 45.9 ps); two HB4 delay
-cells on `grst_n` into the reset synchronizer (removal in shift from -75.9 to
-+135.1 ps); repair after global routing, with the switched region kept (data
-slew from 413 to 298 ps); a placement wire estimate fitted to extraction
-(runs/wire_estimate.rst), so that the ECO needed only two threshold-voltage
-swaps; the IR-drop script (runs/ir_drop_model.rst); the cause of the routed
-ECO's DRT-1231 and a routed repair stage that unroutes those nets
-(runs/eco_route_stop.rst). The runs are in runs/closure_steps.rst and
-runs/second_pass.rst.
+Closed in the flow: scan chains by clock branch and then by clock leaf after
+the tree (hold cells from 6,576 to 1,544); copies of the clock driver for
+registers with a slow clock and for each SRAM clock pin (clock slew from
+101.3 to 36.5 ps); two HB4 delay cells on `grst_n` into the reset
+synchronizer (removal in shift from -75.9 to +63.3 ps at FF); repair after
+global routing, with the switched region kept (data slew from 413 to 308
+ps); a placement wire estimate fitted to extraction
+(runs/wire_estimate.rst); the IR-drop script (runs/ir_drop_model.rst); the
+cause of the routed ECO's DRT-1231 and a routed repair stage that unroutes
+those nets (runs/eco_route_stop.rst); the outline of RTL freeze (die area
+from 20,934 to 20,712 um2); a trim of the tree builder's delay chains on late
+branches, which keeps the port registers within 29.3 ps of the mean; a hold
+mend with delay cells at the D pins that repair leaves; and an ECO of nine
+threshold-voltage swaps that closes the routed block without a new route
+(runs/third_pass.rst).
 
 Open:
 
-- The die area. The second pass's die is 20,934 um2 against at most 20,713.
-  The third pass with the frozen outline (flow variant `base3`, commit
-  `e004755`) starts at 54.5% utilization, places with setup at -17.4 ps and
-  reaches +25.7 ps at global routing, but misses hold by 71.5 ps at the fast
-  corner from `frag_quad` to `u_input/entry_address` (runs/third_pass.rst).
-  The tree put those port registers behind twelve delay buffers ahead of
-  their clock gate, about 58 ps after the register at the mean arrival to
-  which the port budgets refer, and hold repair left them. A mend with delay
-  cells at each D pin (flow/hold_mend.tcl, now in the tree and global-route
-  stages) took it to -12.9 ps after the tree; the rest needs that branch
-  clocked nearer the mean. Its routed block,
-  ECO, sign-off and own checks are still to come, and the hand-off and
-  release wait for them.
-- Detailed routing takes 2 h 13 min against an aim of about an hour. Three
-  attempts (layer adjustments with fewer hold buffers, cell padding, a
-  sparser M5 grid) cut it by 17% at best; the violations sit at the cells' M2
-  pins and on M3 in the bins with the most pins (runs/routing_runtime.rst).
-- Hold at the fast corner is +5.3 ps after sign-off's derate, where the flow
-  repairs to 15 ps before routing. A routed repair to 15 ps took 279 hold
-  buffers and a detailed route over the whole block, and was stopped; the
-  ECO now repairs only real misses.
-- gclk skew is 82.8 ps on the routed block (registers from 366 to 449 ps at
-  the slow corner), which misses the aim of a skew well inside the 45 ps port
-  window, though the port registers stay within 43.3 ps of the mean. The tree
-  builder balances each gated net on its own, and each branch keeps 30 to 61
-  ps of skew inside it. A balance by delay cells at the leaves took 1,214
-  cells and was dropped (runs/closure_steps.rst). Five clock leaf buffers of
-  `u_flush` drive nothing after the tree stage; their cause was not traced.
+- Detailed routing takes 1 h 13 min on the current machine, which runs the
+  same work about 2.2 times faster than the one on which the second pass
+  took 2 h 13 min. The router's passes leave about the same violations as
+  before (18,604 after the first), so the aim of about an hour on the older
+  machine is still missed. Three attempts (layer adjustments with fewer hold
+  buffers, cell padding, a sparser M5 grid) cut it by 17% at best; the
+  violations sit at the cells' M2 pins and on M3 in the bins with the most
+  pins (runs/routing_runtime.rst).
+- Hold at the fast corner is +10.8 ps after sign-off's derate, where the
+  flow repairs to 15 ps before routing, so flat timing at the top can read a
+  few picoseconds of that margin away (Integration, Flat timing and hold).
+- gclk skew is 68.8 ps (registers from 370 to 439 ps at the slow corner, second pass 82.8 ps) on the routed block, which misses the aim
+  of a skew well inside the 45 ps port window, though the port registers stay
+  within 29.3 ps of the mean. The tree builder balances each gated net on its
+  own, and the trim only takes delay buffers out, so the early branches stay
+  early.
+- Four clock leaf buffers of `u_flush` drive nothing after the tree stage.
+  The copies of the clock driver for registers with a slow clock
+  (flow/post_cts.tcl) take every register of those leaves, and the emptied
+  leaf buffer is left in place. The clock report lists them. They cost four
+  cells and a little clock power, and were left in the released block.
 - One mutant survives: an allocation clamp of `u_clamp_extension` held open
   (bit 75). It changes nothing that the ports show while the domain is on,
   and matters only at a power fault, where the interface leaves the lost
@@ -150,15 +169,10 @@ Open:
 - Each call of `make final`, and so of every target after it, merges the
   base GDS again (about a minute), because the stock flow's merged GDS
   depends on its phony `check-klayout` target.
-- `make handoff` passes on the second pass's block (runs/handoff_views.rst),
-  whose die misses the goal; the views of the block to release are still to
-  be written. The timing models carry no derate, because
-  the model writer ignores it, and hold one clock-to-output delay for the
-  earliest and the latest change. Against the block's own timing, the first
-  pass's models match the input checks and the clock latency exactly, read
-  setup on the outputs up to 12.6 ps worse and hold on the outputs up to
-  242 ps better (278 ps on the second pass), so hold on the paths from the block's outputs is signed off
-  flat (Integration, Timing models).
+- The timing models carry no derate, because the model writer ignores it,
+  and hold one clock-to-output delay for the earliest and the latest change.
+  Against the block's own timing, the models match the input checks and the clock latency exactly, read setup on the outputs up to 11.4 ps worse and read hold on the outputs up to 220.6 ps better (model_check.txt of the release run). Hold on the paths from the block's outputs is therefore signed
+  off flat (Integration, Timing models).
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
 - No locked limit was found to misstate the requirements.
@@ -186,14 +200,15 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's branch, after the tree and on the routed block |
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
 | `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and the table of the timing models against the block |
-| `make signoff` | The block from a clean checkout to GDS and its ECO, the whole `signoff run`, the own checks and the hand-off views; it fails while any of them fails |
+| `make signoff` | The block from a clean checkout to GDS and its ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and then `signoff run --release`; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
-fixed thread count. The second pass took about 3 h 20 min on 8 threads from
-synthesis to the routed block, 2 h 13 min of it in detailed routing; the ECO
-with its finish stage took about 20 minutes and the whole `signoff run` 40
-minutes at 10 cores.
+fixed thread count. The release run took 2 h 41 min on 8 threads in two
+calls of `make signoff`: about 1 h 50 min from synthesis to the routed block,
+1 h 13 min of it in detailed routing, then about 10 minutes for the ECO with
+its finish stage, 15 minutes for the recorded `signoff run` at 8 cores, and
+20 minutes for the release run at 6 cores beside the own checks and the hand-off.
 
 ## Contents
 
