@@ -114,7 +114,7 @@ Closed in the flow: scan chains by clock branch and then by clock leaf after
 the tree (hold cells from 6,576 to 1,544); copies of the clock driver for
 registers with a slow clock and for each SRAM clock pin (clock slew from
 101.3 to 36.5 ps); two HB4 delay cells on `grst_n` into the reset
-synchronizer (removal in shift from -75.9 to +63.3 ps at FF); repair after
+synchronizer (removal in shift at SS from -75.9 to +178.2 ps); repair after
 global routing, with the switched region kept (data slew from 413 to 308
 ps); a placement wire estimate fitted to extraction
 (runs/wire_estimate.rst); the IR-drop script (runs/ir_drop_model.rst); the
