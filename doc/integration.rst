@@ -163,9 +163,9 @@ pin, which OpenSTA applies to a propagated clock.
      - 67 to 77
 
 The earliest gclk arrivals are at the clock gates and the SRAM clock pins,
-and the registers begin at about 370 ps at SS (mean 408 ps). The port budgets below count from the mean
-clock arrival at the block's port registers, which stay within 45 ps of that
-mean. Clock the shader core's output register and the memory interface's
+and the registers begin at about 370 ps at SS (mean 408 ps). The port
+budgets below count from the mean clock arrival at the block's port
+registers, which stay within 45 ps of that mean. Clock the shader core's output register and the memory interface's
 register at that mean as well, so that the outside paths see the budgets'
 full windows.
 
