@@ -73,6 +73,21 @@ input of an earlier stage had changed::
      - 20 min, beside the own checks
      - SIGNOFF PASS, 28 checks passed, with the record check at 26 of 26 figures
 
+Single call
+-----------
+
+``make signoff`` was then run once more, as one call, in a clean clone of
+commit 81c1c57 beside the working checkout, so that the locked limits lay
+beside it. It passed all ten steps in 2 h 24 min (detailed routing 1 h 09
+min, in the same eight passes). The recorded run gave SIGNOFF PASS with 28
+checks passed, the lock among them, and the release run SIGNOFF PASS with 29.
+Every sign-off figure and the ECO's nine swaps equal those of the two calls
+above, and the record it wrote equals runs/signoff.csv::
+
+    signoff: PASS release
+    10 passed, 0 failed
+    make signoff exit 0 after 144 min
+
 Figures
 -------
 
@@ -176,9 +191,8 @@ integration notes (Timing models).
 What was not checked
 --------------------
 
-The clean clone had no locked limits beside it, so both sign-off runs judged
-the lock as not applicable. ``signoff lock`` in the working checkout at the
-same commit gave LOCK PASS. The release run was two calls of ``make
-signoff`` rather than one, as described above. No GPU top has read the
+The first clean clone had no locked limits beside it, so its two sign-off
+runs judged the lock as not applicable. The single call judged it and
+passed. No GPU top has read the
 views, and no UPF tool has read ``tbu.upf``. The SRAM timing and power views
 are typical only, so every figure that involves them is an estimate.

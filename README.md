@@ -29,7 +29,9 @@ The clean clone's first `make signoff` stopped in the ECO stage (commit
 `8ae498c`), whose threshold-voltage repair chose a buffer of another outline
 for a delay cell. The ECO was fixed (commits `1b5f2d4` and `db1e6b3`) and
 `make signoff` was called again in the same clone, which went on from the
-routed database. No flow stage before the ECO changed between those commits.
+routed database. A single call in a new clean clone of commit `81c1c57` then
+passed all ten steps in 2 h 24 min with the same figures, the lock check
+included.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -69,9 +71,9 @@ macros' typical views and are estimates.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, one survivor (see Open) | `signoff` mutants |
 | Models | every model holds, every fault variant fails | 12 of 12 | `make model` |
 
-The recorded run judged the lock as not applicable, because the clean clone
-had no locked limits beside it. `signoff lock` in the working checkout at
-the same commit gave LOCK PASS.
+The first clean clone had no locked limits beside it, so its runs judged
+the lock as not applicable. The single call, whose clone had them, passed
+it.
 
 ## Hand-off views
 
