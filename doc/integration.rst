@@ -31,8 +31,10 @@ names another database. No view is kept in the repository.
      - The routed block with the kit's cells and the SRAM macros merged. Every pin has a label on its own layer.
    * - ``tbu.lef``
      - Outline equal to the die, signal pins on M4 and M5, supply pins on M9 at the bump sites, obstructions over M1 to M7 and over the M8 and M9 straps outside the supply pins
-   * - ``tbu_slow.lib``, ``tbu_typical.lib``, ``tbu_fast.lib``
-     - Timing models at sign-off's SS, TT and FF corners, each written in a session of its own from the block and that corner's SPEF, with supply pins and the clock latency of gclk and hclk
+   * - ``tbu_slow_early.lib``, ``tbu_typical_early.lib``, ``tbu_fast_early.lib``
+     - Early timing views at sign-off's SS, TT and FF corners, read with ``-min``: the earliest clock-to-output delay and transition of every output, with the block's derates, and the same input checks and clock latency as the late view
+   * - ``tbu_slow_late.lib``, ``tbu_typical_late.lib``, ``tbu_fast_late.lib``
+     - Late timing views, read with ``-max``: the latest clock-to-output delay and transition. Each corner's pair is written in a session of its own from the block and that corner's SPEF, with supply pins
    * - ``tbu.v``
      - The flow's final netlist without physical-only cells
    * - ``tbu_pg.v``
@@ -44,7 +46,7 @@ names another database. No view is kept in the repository.
    * - ``tbu.upf``
      - The two power domains, their supply ports and nets, the power states ON and MSAA_OFF, and the clamps as the isolation of ``u_msaa``
    * - ``model_check.txt``
-     - The timing models against the block's own timing at each corner (see Timing models)
+     - Every port's setup and hold slack against the views and in the flat block, at each corner (see Timing models)
 
 ``tbu_pg.v`` is written from the same database as ``tbu.v`` by
 ``write_verilog -include_pwr_gnd`` without the tap, fill and decap cells. It
@@ -70,6 +72,8 @@ any difference in the items below.
   pins of every timing view, each with its latency.
 * Parasitics: OpenSTA reads ``tbu.v`` with each SPEF and finds every loaded
   net annotated.
+* Timing: at every corner, every port's setup and hold slack against the
+  views is no higher than in the flat block (see Timing models).
 
 Placement
 ---------
@@ -142,9 +146,12 @@ the south edge, runs at 2,500 ps and is asynchronous to gclk. gclk must be
 faster than hclk at every operating point, because the apply handshake relies
 on the core seeing a request that stays high or low for a single hclk cycle.
 
-The block's tree delays each clock from its port to the registers. The timing
-views give that latency as the earliest and the latest arrival at a clock
-pin, which OpenSTA applies to a propagated clock.
+The block's tree delays each clock from its port to the registers. The
+timing views hold that latency inside their checks and clock-to-output
+delays. They also give it, with the block's derates, as the earliest and the
+latest arrival at the registers in the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, which
+``report_clock_latency -include_internal_latency`` adds to the latency.
 
 .. list-table:: Clock latency from the port, without derates
    :header-rows: 1
@@ -374,74 +381,167 @@ Timing models
 ~~~~~~~~~~~~~
 
 The timing views are written in the ``func`` mode. Time the other modes flat.
-Propagate the clocks when you time against a view, because its arcs count from
-the clock pins inside the block, and the view adds the clock latency only to a
-propagated clock.
 
-The views are written from constraints without ``set_driving_cell``, because
-the model writer would count the clock port's driver into every arc. Time your
-own drivers at the top. The writer ignores ``set_timing_derate``, so
-the views carry none of the 5% on cells and nets, or the 10% on the
-typical-only SRAMs. ``make handoff`` times the block flat at each corner with
-and without its derates, and times each view under the same external delays.
-It writes ``model_check.txt``, with one setup and one hold path for each group
-of ports and the clock latency, and fails if an input check or the latency of
-a view differs from the block by more than 5 ps. The worst differences were as
-follows.
+Each corner has an early and a late view of the one cell ``tbu``. Read the
+late view with ``-max`` and the early view with ``-min``:
 
-.. list-table:: Views against the block, worst case over the sampled paths
+.. code-block:: tcl
+
+   read_liberty -max tbu_slow_late.lib
+   read_liberty -min tbu_slow_early.lib
+
+With several corners in one OpenSTA session, give each scene its own pair
+with ``define_scene -liberty_max`` and ``-liberty_min``. OpenSTA 3.1 takes
+each part of the timing from the library below, and the views are written
+so that every part is safe in either file.
+
+.. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
-   * - Figure
+   * - Use
+     - Library taken
+     - Contents of the views
+   * - Clock-to-output on a setup path
+     - ``-max``
+     - Latest delay and transition in the late view
+   * - Clock-to-output on a hold path
+     - ``-min``
+     - Earliest delay and transition in the early view
+   * - Setup check at an input
+     - ``-max``
+     - The same in both views
+   * - Hold check at an input
+     - ``-min``
+     - The same in both views
+   * - ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - The library read first, which the cell is linked to
+     - The same in both views
+
+Propagate the clocks at the top. The arcs count from the block's clock pins,
+so each copy's checks need the top's own clock arrival at its pins, and the
+block's internal latency is already inside them.
+
+The views hold the block's derates (5% on cells and nets, 10% on the
+typical-only SRAMs) and no clock uncertainty, which the top applies itself.
+Derate the top's own cells and nets as usual, and set the derate of the
+views' cell to 1.0, as the check does:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells tbu_*/tbu]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells tbu_*/tbu]
+
+A top that derates the views again only adds pessimism, because a cell
+derate moves the earliest delay earlier and the latest later, and leaves the
+checks as they are. Never give the views a ``-cell_check`` derate, since an
+early check derate below 1.0 lowers their hold constraints.
+
+``grst_n`` and ``msaa_power_good`` are asynchronous. Bound each from its
+driver with ``set_max_delay 909 -ignore_clock_latency`` and no hold check, as
+the block does. Their setup arcs then hold the block's own part of that
+bound, from the pin to the first register with its setup or recovery time.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes both views of a corner in one session that reads
+that corner alone, so that the fast views never take the slow delays. The
+constraints are read without ``set_driving_cell``, and ``write_timing_model``
+gives the pins, the arcs and the load index of each output. Every arc is
+then measured on the routed block with the corner's SPEF and the derates in
+place. The grid is 7 by 7, with an ideal transition at every input and a
+load on every output. One axis is the clock transition at the clock pin
+(5 to 320 ps, the kit's index), the other the data transition at an input
+(the same index) or the load on an output. The load index is the one that
+``write_timing_model`` chose for the output, 1.44 to 92.16 fF, or 11.52 to
+737.28 fF on ``scan_out[8]``. An output pin carries no capacitance, because
+its tables count from the load outside the block.
+
+Two guards move every value toward the safe side.
+
+* Interpolation. Each value is measured again in the middle of every square
+  of the grid, and the four corners of a square move by the amount by which
+  interpolation reads better than the block there. At SS this was at most
+  1.10 ps on setup, 0.65 ps on hold, 2.94 ps on the earliest and 2.01 ps on
+  the latest clock-to-output delay.
+* Port nets. A view takes the slew at its pins from a lumped capacitance,
+  where the flat block has the resistance of its port nets, so that with the
+  same driver the clock reaches a view's registers up to 6.1 ps later at SS
+  than the block's. Every port is therefore timed in the flat block and
+  against the views under eight drivers and loads (``BUFx16f_ASAP7_75t_R``
+  to ``BUFx2_ASAP7_75t_R``, 0 to 150 ps at the driver's input, 1.5 to 60 fF
+  on every output). Each check of the views moves by the most that it read
+  better than the block, rounded up to 0.1 ps, and by a margin of 1.0 ps
+  more. The margin was set after the check's second condition (below) had
+  read up to 0.72 ps better than the block without it. At SS the guard came
+  to at most 7.5 ps on an input's setup, 6.5 ps on its hold, 10.5 ps on an
+  output's setup and 8.7 ps on its hold, margin included.
+
+Outside the grid the timer extrapolates, which nothing checks. Keep the
+transitions at a view's pins within 5 to 320 ps and the loads on its outputs
+within their index.
+
+The check of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` times every port of the block at each corner, for
+setup and hold, for a rise and a fall at the port. The flat block is
+``tbu.v`` with the corner's SPEF and the clocks, exceptions and derates of
+``tbu_func.sdc``. The views are read as above, with the same clocks,
+exceptions and derates and a derate of 1.0 on the views' cell. Both take the budgets of ``tbu_func.sdc`` from the clock port,
+with the block's mean clock arrival added to an input delay and taken from
+an output delay, and both are timed under two conditions that the guard
+does not measure: the sign-off's ``BUFx4_ASAP7_75t_R`` at every input with 4 fF on
+every output, and a ``BUFx2_ASAP7_75t_R`` with 60 ps at its input and 30 fF.
+The check fails where a view's slack is more than 0.01 ps above the block's,
+and where the views report an earliest clock latency later, or a latest one
+earlier, than the block's registers see. ``model_check.txt`` gives every
+port. 21 ports are not timed: the unused AHB-Lite inputs, ``scan_en`` and
+``scan_mode`` under case analysis, and the constant outputs ``hreadyout``,
+``hresp`` and ``out_address[3:0]``.
+
+.. list-table:: Pessimism of the views at the sign-off condition, block slack less view slack, smallest and largest over the ports
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - Derates, setup slack at the inputs
-     - 52.7
-     - 39.0
-     - 31.5
-   * - Derates, hold slack at the inputs
-     - 46.8
-     - 34.9
-     - 27.9
-   * - Derates, setup slack at the outputs
-     - 21.7
-     - 15.1
-     - 11.3
-   * - Derates, hold slack at the outputs
-     - 9.0
-     - 6.7
-     - 5.3
-   * - View against block, input checks and latency
-     - 0.0
-     - 0.0
-     - 0.0
-   * - View against block, setup slack at the outputs
-     - 11.4 lower
-     - 7.5 lower
-     - 5.3 lower
-   * - View against block, hold slack at the outputs
-     - 220.6 higher
-     - 157.4 higher
-     - 123.9 higher
+   * - Setup at the inputs
+     - 1.07 to 3.40
+     - 1.05 to 4.48
+     - 1.04 to 3.13
+   * - Hold at the inputs
+     - 1.51 to 2.94
+     - 1.40 to 3.22
+     - 1.21 to 3.32
+   * - Setup at the outputs
+     - 1.40 to 8.07
+     - 1.41 to 5.31
+     - 1.41 to 3.73
+   * - Hold at the outputs
+     - 2.40 to 4.56
+     - 2.09 to 4.12
+     - 1.67 to 3.44
 
-The derate rows give the slack that the derates take from the block's own
-paths and that the views leave out. Against the views, keep that much margin
-on the paths into and out of each copy. The input checks and the latency of
-the views match the block exactly. A clock-to-output arc holds one delay for
-both the earliest and the latest change of an output, so setup on the outputs
-reads a little worse than the block, and hold on the outputs reads much better
-than it is. Never sign off hold on a path from the block's outputs against the
-views.
+Under the ``BUFx2_ASAP7_75t_R`` condition the smallest pessimism was 0.28 ps
+at SS, 0.30 ps at TT and 0.29 ps at FF, each on output hold at
+``hrdata[28]``. Drivers and loads other than the check's are covered by the
+guard but not checked. The figures of this section come from
+``scripts/handoff.sh`` and its check, run on the released block's database
+with its sign-off SPEF.
 
-Flat timing and hold
-~~~~~~~~~~~~~~~~~~~~
+Flat timing
+~~~~~~~~~~~
 
-Sign off the top flat, with each copy's ``tbu.v`` and its SPEF (in OpenSTA,
-``read_spef -path`` with the copy's instance name), and the block's derates
-on its cells, nets and SRAMs. The SPEF names the block's flat instances with
-their slashes, which OpenSTA matches from the netlist as the check does.
+Cross-check the top flat, with each copy's ``tbu.v`` and its SPEF (in
+OpenSTA, ``read_spef -path`` with the copy's instance name), and the block's
+derates on its cells, nets and SRAMs. The SPEF names the block's flat
+instances with their slashes, which OpenSTA matches from the netlist as the
+check does. Under the check's conditions, flat timing read every port of the
+block at least as well as the views, by the pessimism in the table above.
 
 The flow repairs hold with a margin of 15 ps after the tree and again after
 global routing, because flat timing at the top reads hold inside the block a

@@ -141,6 +141,7 @@ trap stop_sessions INT TERM
     echo "set manifest(corners) {${corners[*]}}"
     echo "set manifest(modes) {$(awk '{print $1}' <<< "$modes" | paste -sd ' ')}"
     echo "set manifest(flow_sdc) {$flow_sdc}"
+    echo "set manifest(database) {$database}"
 } > "$work/manifest.tcl"
 
 # Write the abstract, the netlists and the constraints of each mode
@@ -161,12 +162,13 @@ done <<< "$modes"
 finish_sessions || fail "a session failed"
 step "abstract and constraints written"
 
-# Write one timing view a session
+# Write the early and the late timing view of each corner in a session of its own
 step "timing sessions started, one a corner"
 for corner in "${corners[@]}"; do
     session "timing_$corner" env HANDOFF_CORNER="$corner" HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_DB="$database" \
         HANDOFF_SDC="$func_sdc" HANDOFF_PARASITICS="${parasitics[$corner]}" HANDOFF_CLOCK_TREE=$clock_tree \
-        HANDOFF_LIBERTY="$out/tbu_$corner.lib" HANDOFF_WORK="$work" HANDOFF_THREADS=1 \
+        HANDOFF_EARLY="$out/tbu_${corner}_early.lib" HANDOFF_LATE="$out/tbu_${corner}_late.lib" \
+        HANDOFF_WORK="$work" HANDOFF_THREADS=1 \
         openroad -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl
 done
 finish_sessions || fail "a session failed"
@@ -196,6 +198,19 @@ else
     step "copied the UPF, stage $stage has no GDS or SPEF"
 fi
 
+# Guard the timing views against the flat block
+# The views take the slews at their pins from lumped pin capacitances, where
+# the block has the parasitics of its port nets, so each view check that
+# reads better than the block under a set of drivers and loads is moved by
+# that amount.
+step "guard sessions started"
+rm -f "$work"/flat_guard_*.tcl "$work"/guard_*.tcl
+flat_sessions guard "$out" "$final" "$database"
+finish_sessions || fail "a session failed"
+view_sessions guard "$out" 0
+finish_sessions || fail "a session failed"
+step "timing views guarded"
+
 # Check the views against each other
 bash scripts/handoff_check.sh --views "$out" --threads "$threads" || fail "the views do not agree"
 
@@ -211,7 +226,7 @@ for view in $(cd "$out" && ls); do
         *.sdc) detail="$(grep -c '^create_clock' "$out/$view") clocks, $(grep -cE '^set_(input|output)_delay' "$out/$view") port delays" ;;
         *) detail="" ;;
     esac
-    printf 'handoff:   %-18s %8d kB  %s\n' "$view" "$size" "$detail"
+    printf 'handoff:   %-22s %8d kB  %s\n' "$view" "$size" "$detail"
 done
 if [ $final -eq 0 ]; then
     echo "handoff: stage $stage with estimated parasitics: these views are for trials, not for hand-off"

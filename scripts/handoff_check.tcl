@@ -433,17 +433,21 @@ foreach clock [dict get $mode_clocks func] {
 }
 set clock_ports [lsort -unique $clock_ports]
 
-# Read every corner's timing view
+# Read the early and the late timing view of every corner
+set views {}
 foreach corner $manifest(corners) {
-  read_liberty [file join $out tbu_$corner.lib]
+  foreach side {early late} {
+    lappend views ${corner}_$side
+    read_liberty [file join $out tbu_${corner}_$side.lib]
+  }
 }
 
 # Compare each view's ports with the abstract's signal pins
 set arc_sets [dict create]
-foreach corner $manifest(corners) {
-  set cell [get_lib_cells -quiet tbu_$corner/tbu]
+foreach view $views {
+  set cell [get_lib_cells -quiet tbu_$view/tbu]
   if {$cell == ""} {
-    result liberty_pins_$corner 0 "tbu_$corner.lib holds no cell tbu in library tbu_$corner"
+    result liberty_pins_$view 0 "tbu_$view.lib holds no cell tbu in library tbu_$view"
     continue
   }
   set liberty_ports [dict create]
@@ -489,10 +493,10 @@ foreach corner $manifest(corners) {
   if {$supplies != [dict size $lef_supplies]} {
     lappend wrong "$supplies supply pins for [dict size $lef_supplies]"
   }
-  result liberty_pins_$corner 1 \
+  result liberty_pins_$view 1 \
     "[expr {[dict size $liberty_ports] - $supplies}] signal and $supplies supply pins" $wrong
 
-  lassign [liberty_facts [file join $out tbu_$corner.lib]] pins pg_pins voltages
+  lassign [liberty_facts [file join $out tbu_$view.lib]] pins pg_pins voltages
 
   # Compare the clock pins with the clocks of the constraints
   # Every clock port of the func mode is a clock pin with its latency as
@@ -524,7 +528,7 @@ foreach corner $manifest(corners) {
       }
     }
   }
-  result liberty_clocks_$corner 1 "clock pins {$liberty_clocks}" $wrong
+  result liberty_clocks_$view 1 "clock pins {$liberty_clocks}" $wrong
 
   # Compare the supply pins with the block and its ports
   set wrong {}
@@ -559,7 +563,7 @@ foreach corner $manifest(corners) {
     }
     dict incr by_supply [dict get $pin power]
   }
-  result liberty_supplies_$corner 1 \
+  result liberty_supplies_$view 1 \
     "pg_pins [join [lmap {name type} $pg_pins {format "%s %s" $name $type}] {, }], signal pins related to [join [lmap {name count} $by_supply {format "%s %d" $name $count}] {, }]" \
     $wrong
 
@@ -569,12 +573,12 @@ foreach corner $manifest(corners) {
       lappend arcs "$name [join $arc { }]"
     }
   }
-  dict set arc_sets $corner [lsort $arcs]
+  dict set arc_sets $view [lsort $arcs]
 }
 
-# Compare the arcs of the corners
-# Every corner must time the same ports with the same kinds of arc.
-set first [lindex $manifest(corners) 0]
+# Compare the arcs of the views
+# Every view must time the same ports with the same kinds of arc.
+set first [lindex $views 0]
 set wrong {}
 set without {}
 dict for {name pin} [lindex [liberty_facts [file join $out tbu_$first.lib]] 0] {
@@ -582,10 +586,10 @@ dict for {name pin} [lindex [liberty_facts [file join $out tbu_$first.lib]] 0] {
     lappend without $name
   }
 }
-foreach corner [lrange $manifest(corners) 1 end] {
-  if {[dict exists $arc_sets $corner] && [dict exists $arc_sets $first] \
-      && [dict get $arc_sets $corner] != [dict get $arc_sets $first]} {
-    lappend wrong "tbu_$corner.lib has other arcs than tbu_$first.lib"
+foreach view [lrange $views 1 end] {
+  if {[dict exists $arc_sets $view] && [dict exists $arc_sets $first] \
+      && [dict get $arc_sets $view] != [dict get $arc_sets $first]} {
+    lappend wrong "tbu_$view.lib has other arcs than tbu_$first.lib"
   }
 }
 set kinds [dict create]
@@ -593,7 +597,7 @@ foreach arc [dict get $arc_sets $first] {
   dict incr kinds [lindex $arc 1]
 }
 result liberty_arcs 1 \
-  "[join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }] in each corner, no arc on [llength $without] pins: [lsort $without]" \
+  "[join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }] in each view, no arc on [llength $without] pins: [lsort $without]" \
   $wrong
 
 # Read the kit's slow cells for the netlist

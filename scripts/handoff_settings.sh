@@ -77,3 +77,30 @@ stop_sessions() {
     done
     exit 1
 }
+
+# Time the flat block and the timing views under one set of conditions
+# The final block is timed as the top's flat timing reads it, from tbu.v and
+# the SPEF of each corner. A block before routing has neither, so it is timed
+# from its database with parasitics estimated from the placement.
+flat_sessions() {
+    local purpose=$1 views=$2 final=$3 database=$4 corner
+    for corner in "${corners[@]}"; do
+        if [ "$final" = 1 ]; then
+            session "flat_${purpose}_$corner" env HANDOFF_OUT="$views" HANDOFF_CORNER="$corner" \
+                HANDOFF_CONDITIONS="$purpose" HANDOFF_LIBS="${libraries[$corner]}" \
+                sta -no_splash -threads 1 -exit scripts/handoff_flat.tcl
+        else
+            session "flat_${purpose}_$corner" env HANDOFF_OUT="$views" HANDOFF_CORNER="$corner" \
+                HANDOFF_CONDITIONS="$purpose" HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_DB="$database" \
+                HANDOFF_THREADS=1 openroad -no_init -no_splash -threads 1 -exit scripts/handoff_flat.tcl
+        fi
+    done
+}
+view_sessions() {
+    local purpose=$1 views=$2 tolerance=$3 corner
+    for corner in "${corners[@]}"; do
+        session "view_${purpose}_$corner" env HANDOFF_OUT="$views" HANDOFF_CORNER="$corner" \
+            HANDOFF_CONDITIONS="$purpose" HANDOFF_LIBS="${libraries[$corner]}" HANDOFF_TOLERANCE_PS="$tolerance" \
+            sta -no_splash -threads 1 -exit scripts/handoff_model.tcl
+    done
+}
