@@ -15,7 +15,9 @@ test or in a narrow case. Rows DR-12 to DR-15 were found in a later reading of
 the plan. Rows DR-16 to DR-19 were found by later work on the RTL, the
 testbench and the flow, and a row without a fix gives the reason instead.
 Rows DR-20 to DR-23 were found in the review of the changes after the first
-full pass, and DR-24 is a flush case that the testbench checks.
+full pass, and DR-24 is a flush case that the testbench checks. DR-28 is
+the one mutant of the sign-off draw that no test catches, worked through a
+power fault.
 Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13, DR-15 and
 DR-22, ``make model`` also checks each Murphi model with the fix switched off
 and expects the fault to come back.
@@ -149,3 +151,8 @@ and expects the fault to come back.
      - Medium
      - None needed. Each quad's entry is read ahead as the quad enters the staging register, and a resolved quad whose entries were all read ahead takes one cycle, so the flush takes 1,024/R cycles. The testbench measures 256 cycles at R = 4.
      - ``+test=overflow`` (``full_extension_flush_cycles``, which fails above 1,024/R)
+   * - DR-28
+     - After a power fault, a quad of the lost tile with a partial mask reads the entry of a three-color pixel on extension macro 1 while the clamps are closed. With clamp gate 75 of ``u_clamp_extension`` held open (the surviving mutant), bit 11 of color 2 takes the level that the unpowered macro leaves instead of 0. For a pixel with colors (clear, A, B) and sample indices (1, 2, 0, 0), a quad of color ``32'h0`` with mask ``4'b1100`` matches color 2, which reads 0 through the closed clamp, and color 0 keeps the clear color. With the bit at 1, color 2 reads ``32'h800``, nothing matches, and the quad's color takes the free slot 0.
+     - Medium
+     - None in the design. The bit is read data of extension macro 1 and carries no allocation, since grants and pointers cross through ``u_clamp_lane0`` to ``u_clamp_lane3``. The interface leaves a lost tile's data undefined, because its colors 2 and 3 are lost with the rail. Entry requests come only from pixels with two colors, so ``OVERFLOW_COUNT`` is unchanged, and so are the beat count, addresses, ``out_last``, ``STATUS`` and the tile after power-up. No test written from the interface can tell the mutant apart, so it stays the one survivor.
+     - ``+test=power`` for the lost tiles' beats and the tile after power-up, and ``scripts/domain_off_sim.sh`` for a known value at every clamp gate while clamped, on the final netlist

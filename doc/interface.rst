@@ -414,7 +414,9 @@ leave ``REQUEST`` at 0 such a tile never starts.
 After a power fault, a tile with MSAA on that had loaded at least one quad, or
 was flushing, is lost. Its remaining quads are still accepted and written out,
 one beat a quad with ``out_kind`` 0 and undefined data, so that the write-out
-never hangs. If the fault drops the tile's last quad inside the switched
+never hangs. A quad of a lost tile in which a pixel needs an extension entry
+counts as an overflow, because no entry is granted while the clamps are
+closed. If the fault drops the tile's last quad inside the switched
 domain, one such beat with ``out_last`` set closes the tile, and the next tile
 starts at its own base. A tile with MSAA on that is queued but has loaded no
 quad is not lost and waits for ON, and a tile with MSAA off is never lost.
