@@ -164,3 +164,6 @@ gives the first line that it printed.
    * - View check, supplies
      - ``tbu_pg.v`` with the VDD pin of ``u_msaa/u_extension_ram0.u_macro`` on VDD
      - ``handoff_check: FAIL netlist_supplies: ... u_msaa/u_extension_ram0.u_macro has VDD on VDD, the layout on VDD_MSAA`` (and ``upf_domains`` on the same macro)
+   * - View check, timing at every port
+     - ``tbu_fast_early.lib`` replaced by the late view of the same corner, renamed, in a copy of the release views (run of release 1.0.1)
+     - ``handoff_model: fast: FAIL signoff hrdata[22] hold: block 61.21 ps, view 227.95 ps``, then ``handoff_model: fast: 422 of 1728 rows fail`` and ``handoff_check: FAIL the views do not agree``; the slow and typical corners passed

@@ -478,6 +478,7 @@ own.
    routing_runtime
    third_pass
    release_1_0
+   release_1_0_1
    eco_route_stop
    power_grid
    ir_drop_model

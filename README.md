@@ -33,6 +33,15 @@ routed database. A single call in a new clean clone of commit `81c1c57` then
 passed all ten steps in 2 h 24 min with the same figures, the lock check
 included.
 
+Release 1.0.1 keeps that block and replaces its timing views by an early and
+a late view a corner, with the block's derates, which a top can sign off
+against at every port ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+`make handoff-check` times every port flat and against the views: at the
+sign-off condition the views read setup and hold at least 1.07 ps (SS),
+1.05 ps (TT) and 1.04 ps (FF) worse than the block, and at most 8.07 ps
+worse. `signoff run --release` on the released database gave SIGNOFF PASS
+again (29 checks), and `make handoff` and `make handoff-check` passed on it.
+
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
 or a failing test.
@@ -86,12 +95,13 @@ places, powers and times the block.
 |---|---|
 | `tbu.gds` | The routed block with the cells and macros merged |
 | `tbu.lef` | The abstract, with pins on the plan's edges and layers, M1 to M7 obstructions and the M9 supply pins at the bump sites |
-| `tbu_slow.lib`, `tbu_typical.lib`, `tbu_fast.lib` | Timing models at SS, TT and FF, with the clock latency of gclk and hclk and the supply pins |
+| `tbu_slow_early.lib`, `tbu_typical_early.lib`, `tbu_fast_early.lib` | Early timing views at SS, TT and FF, read with `read_liberty -min`: the earliest clock-to-output of every output, with the block's derates |
+| `tbu_slow_late.lib`, `tbu_typical_late.lib`, `tbu_fast_late.lib` | Late timing views, read with `read_liberty -max`: the latest clock-to-output. A corner's two views carry the same input checks and clock latency |
 | `tbu.v`, `tbu_pg.v` | The final netlist, and the same netlist with supply pins, as sign-off checks it by LVS |
 | `tbu_slow.spef`, `tbu_typical.spef`, `tbu_fast.spef` | Sign-off's extraction of the routed block |
 | `tbu_func.sdc`, `tbu_msaa_off.sdc`, `tbu_shift.sdc` | The constraints of each mode |
 | `tbu.upf` | The two power domains, the clamps, the power states and the supply ports |
-| `model_check.txt` | The timing models against the block's own timing at each corner |
+| `model_check.txt` | Every port's setup and hold slack against the views and in the flat block, at each corner |
 
 ## Status
 
@@ -151,10 +161,21 @@ Open:
   (flow/post_cts.tcl) take every register of those leaves, and the emptied
   leaf buffer is left in place. The clock report lists them. They cost four
   cells and a little clock power, and were left in the released block.
-- One mutant survives: an allocation clamp of `u_clamp_extension` held open
-  (bit 75). It changes nothing that the ports show while the domain is on,
-  and matters only at a power fault, where the interface leaves the lost
-  tile's data undefined.
+- One mutant survives: clamp gate 75 of `u_clamp_extension` held open. The
+  bit is bit 11 of the read data of extension macro 1, which a lane takes as
+  bit 11 of color 2 of a pixel whose entry is on that macro, and it carries
+  no allocation. The clamps are open in ON, DOWN and scan mode, and no lane
+  reads an entry while they are closed in a normal power-down, in UP or after
+  `grst_n`. After a power fault a later quad of the lost tile can read an
+  entry with the clamps closed and see the level that the unpowered macro
+  leaves instead of 0, which can change the slot that the quad's color takes.
+  The interface leaves a lost tile's data undefined, and the beat count,
+  addresses, `out_last`, `OVERFLOW_COUNT`, `STATUS` and the tile after
+  power-up are the same with and without the mutant, so no test written from
+  the interface can catch it. The cases are worked in the review table
+  (DR-28). The bench also never reads an extension entry with the clamps
+  closed, and a two-state bench cannot show an unknown from an off domain,
+  which only the domain-off simulation on the netlist can.
 - A stream in which most pixels keep three or four colors runs slower than
   one quad every two cycles, because four lanes share two extension macros
   (2.095 cycles a quad on same-pixel bursts, 2.091 with concurrent flushes).
@@ -171,10 +192,14 @@ Open:
 - Each call of `make final`, and so of every target after it, merges the
   base GDS again (about a minute), because the stock flow's merged GDS
   depends on its phony `check-klayout` target.
-- The timing models carry no derate, because the model writer ignores it,
-  and hold one clock-to-output delay for the earliest and the latest change.
-  Against the block's own timing, the models match the input checks and the clock latency exactly, read setup on the outputs up to 11.4 ps worse and read hold on the outputs up to 220.6 ps better (model_check.txt of the release run). Hold on the paths from the block's outputs is therefore signed
-  off flat (Integration, Timing models).
+- The timing views are checked at every port under two drivers and loads
+  only: sign-off's `BUFx4_ASAP7_75t_R` with 4 fF, and a `BUFx2_ASAP7_75t_R`
+  with 60 ps at its input and 30 fF. Other drivers and loads rest on the
+  views' guard, and outside the tables' range the timer extrapolates, which
+  nothing checks. The guard's margin of 1.0 ps was set after the second
+  condition had read up to 0.72 ps better than the block without it, so it
+  is not independent of the check. Output transitions carry only the
+  interpolation guard. Only OpenSTA 3.1 was used to read the views.
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
 - No locked limit was found to misstate the requirements.
@@ -201,7 +226,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make own-checks` | Scan shift, four-state reset, domain-off, SLVT share, idle power and IR drop on `eco/6_final.odb` |
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's branch, after the tree and on the routed block |
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
-| `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and the table of the timing models against the block |
+| `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and that at every port and corner the timing views read setup and hold no better than the flat block (model_check.txt) |
 | `make signoff` | The block from a clean checkout to GDS and its ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and then `signoff run --release`; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
