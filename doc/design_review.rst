@@ -15,7 +15,11 @@ test or in a narrow case. Rows DR-12 to DR-15 were found in a later reading of
 the plan. Rows DR-16 to DR-19 were found by later work on the RTL, the
 testbench and the flow, and a row without a fix gives the reason instead.
 Rows DR-20 to DR-23 were found in the review of the changes after the first
-full pass, and DR-24 is a flush case that the testbench checks. DR-28 is
+full pass, and DR-24 is a flush case that the testbench checks. DR-25 to
+DR-27 were found in the review of ECO 1 (release 1.1, the clear of
+``OVERFLOW_COUNT``), DR-29 by the work on its RTL and control model, and
+DR-30 to DR-32 in a second review of that change. Their tests are part of the
+ECO's patch (``eco/release_1_1.patch``) and run on the patched copy. DR-28 is
 the one mutant of the sign-off draw that no test catches, worked through a
 power fault.
 Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13, DR-15 and
@@ -151,8 +155,43 @@ and expects the fault to come back.
      - Medium
      - None needed. Each quad's entry is read ahead as the quad enters the staging register, and a resolved quad whose entries were all read ahead takes one cycle, so the flush takes 1,024/R cycles. The testbench measures 256 cycles at R = 4.
      - ``+test=overflow`` (``full_extension_flush_cycles``, which fails above 1,024/R)
+   * - DR-25
+     - A clear request that toggles, and that ``hresetn`` resets to the synchronized acknowledge, makes clears that nobody wrote. The core clears and acknowledges, and ``hresetn`` is held for three hclk cycles. At its first edge the request copies the acknowledge, still 0, so the core sees a toggle and clears again, and the acknowledge that follows is copied back, giving a third clear. Overflows counted between the clears are lost.
+     - High
+     - A four-phase level handshake, as the apply handshake uses. ``hresetn`` sets the request to 0 and ``grst_n`` the acknowledge to 0. The core clears only on a high synchronized request with a low acknowledge, and hclk raises the request only while the handshake is idle.
+     - ``make model`` (``control_clear`` with a reset of either side at every step, and its toggle variant), ``+test=reset_fabric`` and ``+test=reset_core`` (each reset alone in mid-clear, a read in the first cycle after it and a count of later overflows), seen failing with ``tests/cases/eco1_faults/toggle_request_reset.patch``
+   * - DR-26
+     - A clear never reaches a saturated count if the request synchronizer and the acknowledge hang on the count's gated clock. With nothing counted the leaf has no edge, so the acknowledge never returns, the count reads zero from then on and every later overflow is hidden until ``grst_n``. Below saturation the clear lands only with a later overflow.
+     - High
+     - The request synchronizer runs on the ungated gclk. The acknowledge stays on the count's clock, and the clear term joins the count's enable and, through ``overflow_clear_clock_enable``, the enable of ``u_gate_merge``.
+     - ``+test=overflow`` (65,551 overflowed quads to 0xFFFF, then a clear and seven more), seen failing with ``tests/cases/eco1_faults/request_sync_on_count_leaf.patch``, and the ECO's equivalence and gate-level simulation on its final netlist
+   * - DR-27
+     - A clear of 0x5555 (Gray 0x7FFF) drops 15 bits on one edge. Within the 909 ps bound one hclk edge can take the new acknowledge with a mixed code such as Gray 0x4000, which reads as 0x7FFF, and only the refill cycles hide it. Without wire delays the acknowledge and the count arrive together, so a window that ends at the acknowledge shows no mixed code in simulation.
+     - Medium
+     - The count's crossing states the clear and its zero window in its reason. The read path hides the count until the acknowledge has returned and the synchronizer has been refilled.
+     - ``scripts/test_clear_window.sh``, with a synchronizer model that takes each changing bit one cycle late at random, seen failing with ``tests/cases/eco1_faults/window_at_acknowledge.patch``. That fault also fails ``+test=overflow`` and ``+test=reset_core``, whose reads while overflows stream in check the shortest window.
    * - DR-28
      - After a power fault, a quad of the lost tile with a partial mask reads the entry of a three-color pixel on extension macro 1 while the clamps are closed. With clamp gate 75 of ``u_clamp_extension`` held open (the surviving mutant), bit 11 of color 2 takes the level that the unpowered macro leaves instead of 0. For a pixel with colors (clear, A, B) and sample indices (1, 2, 0, 0), a quad of color ``32'h0`` with mask ``4'b1100`` matches color 2, which reads 0 through the closed clamp, and color 0 keeps the clear color. With the bit at 1, color 2 reads ``32'h800``, nothing matches, and the quad's color takes the free slot 0.
      - Medium
      - None in the design. The bit is read data of extension macro 1 and carries no allocation, since grants and pointers cross through ``u_clamp_lane0`` to ``u_clamp_lane3``. The interface leaves a lost tile's data undefined, because its colors 2 and 3 are lost with the rail. Entry requests come only from pixels with two colors, so ``OVERFLOW_COUNT`` is unchanged, and so are the beat count, addresses, ``out_last``, ``STATUS`` and the tile after power-up. No test written from the interface can tell the mutant apart, so it stays the one survivor.
      - ``+test=power`` for the lost tiles' beats and the tile after power-up, and ``scripts/domain_off_sim.sh`` for a known value at every clamp gate while clamped, on the final netlist
+   * - DR-29
+     - With the handshake busy only while the request or the synchronized acknowledge is 1, ``hresetn`` cuts a request that the core has already sampled. The core still clears and acknowledges after the reset, a new write raises the request at once, and the late acknowledge ends it before the core has seen it, so the window closes before the clear and the old count is shown.
+     - High
+     - The synchronized request returns to hclk as an echo, which keeps the handshake busy, and a cut request starts a settle time of four hclk cycles that keeps the count hidden and the handshake busy until a late clear has crossed.
+     - ``make model`` (the variants without the echo and without the settle time), ``+test=reset_fabric`` (``hresetn`` one edge after a write, followed by a write in the first cycle after the release)
+   * - DR-30
+     - The settle time after a cut request is derived at the 909 ps gclk period. At 500 MHz a cut request can still be served 6.9 ns after the cut, and its count reaches the first stage by 7.8 ns, after the third hclk edge, so the value shown from the fourth edge can be a mixed code.
+     - Medium
+     - None in the RTL. The specification derives the range, one hclk cycle of margin up to a gclk period of 1,060 ps and none up to 1,894 ps, and the integration notes give it.
+     - The derivation in the specification (Overflow count clear). The random-delay test runs at 909 ps only.
+   * - DR-31
+     - The specification said that synthesis gives the count a fine clock gate. It has none, because its reset overrides its enable, so the count has an edge whenever ``u_gate_merge`` is open and none while the lanes are idle.
+     - Medium
+     - The specification is corrected. The design needs no change, because the clear term opens ``u_gate_merge``.
+     - ``+test=overflow`` (the clear of a saturated count)
+   * - DR-32
+     - The control model catches bits launched on one edge on one hclk edge. In the RTL the echo and the acknowledge cross in separate synchronizers. If ``grst_n`` ends exactly as the synchronized request falls, the echo can fall one hclk edge before the repeated acknowledge rises, and a held write is then ended by that stale acknowledge before the core has served it.
+     - Medium
+     - None. The count shows zero, which is correct, because ``grst_n`` has just cleared it and no quad can be counted within about 10 ns of the reset. The models page states what the model leaves out.
+     - None beyond the models page (Busy without the echo)

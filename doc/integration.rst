@@ -145,6 +145,11 @@ gclk enters at the middle of the west edge and runs at 909 ps. hclk enters on
 the south edge, runs at 2,500 ps and is asynchronous to gclk. gclk must be
 faster than hclk at every operating point, because the apply handshake relies
 on the core seeing a request that stays high or low for a single hclk cycle.
+In release 1.1 the clear of ``OVERFLOW_COUNT`` also bounds gclk from below.
+Its zero window after an ``hresetn`` keeps one hclk cycle of margin for gclk
+periods up to 1,060 ps (943 MHz) and holds without margin up to 1,894 ps
+(528 MHz). At a slower gclk, a read just after ``hresetn`` has cut a clear can
+return a mixed count.
 
 The block's tree delays each clock from its port to the registers. The
 timing views hold that latency inside their checks and clock-to-output

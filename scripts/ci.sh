@@ -36,6 +36,16 @@ echo "ci: function checks (lock, design, bench, coverage, mutants) started"
     > build/ci/function.log 2>&1 && verdict build/ci/function.log ) &
 function_pid=$!
 
+# Check release 1.1 on the patched copy of the sources
+# Its bench holds the new cases of the overflow count clear, and the
+# zero-window test runs with the random-delay synchronizer model.
+echo "ci: release 1.1 function checks (lock, design, bench, coverage, mutants) and zero-window test started"
+( make --no-print-directory eco1-source > build/ci/eco1_function.log 2>&1 \
+    && signoff run signoff/tbu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function \
+        >> build/ci/eco1_function.log 2>&1 && verdict build/ci/eco1_function.log \
+    && make --no-print-directory test-clear-window >> build/ci/eco1_function.log 2>&1 ) &
+eco1_pid=$!
+
 # Time acceptance to write, which the bench cannot probe
 echo "ci: acceptance-to-write run started"
 bash scripts/test_latency.sh > build/ci/latency.log 2>&1 &
@@ -62,7 +72,10 @@ record latency $?
 wait "$function_pid"
 record function $?
 
-for log in function flow floorplan early latency; do
+wait "$eco1_pid"
+record eco1_function $?
+
+for log in function eco1_function flow floorplan early latency; do
     echo "---- tail of build/ci/$log.log"
     tail -n 25 "build/ci/$log.log" || true
 done
