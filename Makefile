@@ -39,6 +39,8 @@ mutants:
 
 model:
 	bash model/run.sh
+	$(MAKE) --no-print-directory eco1-source
+	bash $(ECO1_SOURCE)/model/run.sh
 
 test-memory:
 	bash scripts/test_memory.sh
@@ -248,10 +250,11 @@ eco1-idle-power: $(ECO1_RESULTS)/6_final.gds
 	bash scripts/idle_power.sh -o build/sims/eco1_idle_power $(ECO1_RESULTS)/6_final.odb
 
 # Clock tree of the routed ECO, on the slow-corner extraction of its sign-off run
+# The new flops have no place before repair, so no register displacement is
+# reported. Sign-off's frozen check holds every released register in place.
 eco1-clock-report: $(ECO1_RESULTS)/6_final.gds
 	mkdir -p build/clock
 	CLOCK_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_SPEF=build/signoff/tbu_eco1/parasitics/SS.spef \
-		CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb \
 		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/eco1_routed.log
 
 # Hand-off views of release 1.1, from its own sign-off run
