@@ -21,6 +21,14 @@ that same database, so sign-off must have run first. The script stops if the
 SPEF of a corner is missing, or if the sign-off report beside the SPEF files
 names another database. No view is kept in the repository.
 
+Release 1.1 adds the clear of ``OVERFLOW_COUNT`` by an ECO on the released
+block. ``make eco1-handoff`` writes its views into build/handoff_eco1/ in the
+same way, from the ECO's database and the parasitics of its own sign-off run,
+and ``make eco1-handoff-check`` checks them. The ECO keeps the ports, pins,
+outline and every cell of release 1.0 in its place, so the abstract and the
+pins below hold for both releases, and a top can take the release 1.1 views
+in place of those of 1.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74

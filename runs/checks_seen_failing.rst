@@ -167,3 +167,43 @@ gives the first line that it printed.
    * - View check, timing at every port
      - ``tbu_fast_early.lib`` replaced by the late view of the same corner, renamed, in a copy of the release views (run of release 1.0.1)
      - ``handoff_model: fast: FAIL signoff hrdata[22] hold: block 61.21 ps, view 227.95 ps``, then ``handoff_model: fast: 422 of 1728 rows fail`` and ``handoff_check: FAIL the views do not agree``; the slow and typical corners passed
+
+Release 1.1
+-----------
+
+The new cases of the patched testbench and the zero-window test were run on
+a copy of the patched sources with a deliberate fault planted
+(``tests/cases/eco1_faults/*.patch`` in the patch, applied with
+``patch -p1``), or with the RTL of release 1.0 in place of the patched RTL.
+Each run below failed, and each passes on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Bad input
+     - Line printed
+   * - ``+test=overflow``, ``+test=registers``, ``+test=reset_fabric``, ``+test=reset_core``
+     - The RTL of release 1.0, in which a write does not clear the count
+     - ``ERROR [overflow] 7621.370 ns: OVERFLOW_COUNT reads 166 inside the zero window of a clear`` (and the same error in the other three runs)
+   * - ``+test=reset_fabric``
+     - ``toggle_request_reset.patch``, a toggle request that ``hresetn`` resets to the synchronized acknowledge (DR-25)
+     - ``ERROR [reset_fabric] 5646.370 ns: OVERFLOW_COUNT reads 154 where the count is from 157 to 161``
+   * - ``+test=overflow``
+     - ``request_sync_on_count_leaf.patch``, the request synchronizer on the count's clock and the clear term left out of the gate enables (DR-26)
+     - ``count again after the saturated clear: register 0x014 reads 0x0000010a, expected 0x0000011a``, then ``ERROR [overflow] 128151.370 ns: OVERFLOW_COUNT reads 0 where the count is from 7 to 7``
+   * - ``+test=registers``, ``+test=reset_fabric``
+     - ``held_write_dropped.patch``, a write that finds the handshake busy is dropped
+     - ``ERROR [registers] 5601.370 ns: STATUS.OVERFLOW reads 1 inside the zero window of a clear``
+   * - ``+test=overflow``, ``+test=reset_core``
+     - ``write_served_twice.patch``, a write that starts a clear is served a second time
+     - ``ERROR [overflow] 7641.370 ns: OVERFLOW_COUNT reads 0 where the count is from 4 to 13``
+   * - ``scripts/test_clear_window.sh`` (8 seeds)
+     - ``window_at_acknowledge.patch``, a zero window that ends when the synchronized acknowledge rises (DR-27)
+     - ``ERROR seed 2 ...: clear 1 read 4 at 60740.568 ns: OVERFLOW_COUNT reads 0x00001442 inside the window, expected 0, Gray 0x1e63, a mix of Gray 0x3fff and zero``; 20 of 48 clears wrong
+   * - ``scripts/test_clear_window.sh --plain-sync``
+     - The same fault, with the plain synchronizer
+     - No mixed code in the 32 clears without overflows streaming in, which is the blind spot of DR-27; the 16 clears with overflows streaming in fail on the shortest window (``clear 2 read 4: OVERFLOW_COUNT reads 0x00000001 inside the window, expected 0``)
+   * - ``make model``, ``control_clear``
+     - Variants with the toggle request, without the echo, without the settle time, and with any clock ratio
+     - ``clear that no write asked for``, ``clear request ends before the core has cleared``, ``clear cut by hresetn lands after the count is shown`` (the last for both of the last two variants)

@@ -414,6 +414,18 @@ Table of runs
      -
      - 0 router violations; sign-off DRC and LVS pass
      - 10,821
+   * - :doc:`release_1_1`, ``eco1`` (ECO 1 on the released block)
+     - patched 4513b7e (eco/release_1_1.patch)
+     - 6_final, GDS, whole sign-off run (SIGNOFF FAIL: drc, goals open)
+     - 47,514
+     -
+     -
+     -
+     - +3.1 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off DRC 11 well-width markers; LVS passes
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -479,6 +491,7 @@ own.
    third_pass
    release_1_0
    release_1_0_1
+   release_1_1
    eco_route_stop
    power_grid
    ir_drop_model

@@ -1,0 +1,255 @@
+Release 1.1: ECO 1
+==================
+
+Release 1.1 makes a write of any value to ``OVERFLOW_COUNT`` clear the
+overflow count (Specification, Overflow count clear). It is an ECO on the
+released routed block of release 1.0 (``eco/6_final.odb``, flow and ECO of
+``db1e6b3``). The RTL, testbench, specification and control model of the
+change are ``eco/release_1_1.patch``, which ``make eco1-source`` applies to a
+copy of the sources, and ``make eco1`` runs the ECO stage on that database.
+
+The stage
+---------
+
+The patched RTL is synthesized with the flow's own settings (flow variant
+``eco1_synth``). ``eco/eco1.tcl`` compares every endpoint of the two
+syntheses by simulating random words through the cells' functions, and finds
+61 endpoints new or changed: the 16 D pins of the Gray count, the enable of
+``u_gate_merge``, ``hrdata[15:0]`` and the 14 new flops. It copies their
+fan-in cones from the patched synthesis into the routed block, reusing a
+released gate only where its structure matches exactly, and sweeps the gates
+that drive nothing afterwards. New cells go into free sites next to the cells
+that they connect to, with the released cells locked, and fill and decap
+cells are taken out only under a new cell. The request synchronizer hangs on
+an ungated gclk leaf, the acknowledge on the leaf of count bit 10, and the
+hclk flops on the hclk leaf of ``u_registers``. The new scan flops go into
+chains of their own clock and domain, just ahead of a flop on the same leaf,
+and the four ``u_flush`` clock leaf buffers that drove nothing are removed.
+The nets whose pins changed are rerouted by an incremental global route and a
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - Goal in signoff/tbu_eco1.toml
+   * - Cells added
+     - 292 (278 gates, 8 scan flops, 6 synchronizer stages)
+     - at most 312
+   * - Cells removed
+     - 218 (214 swept gates, 4 ``u_flush`` clock buffers)
+     - at most 218
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 915
+     - at most 700, missed
+   * - Fill and decap cells
+     - 268 removed under new cells, 257 added beside them
+     - not counted
+   * - Stage time
+     - 46 min, 50.5 min with fill, final report and GDS (4 threads, 6 for detailed routing)
+     -
+
+Detailed routing left 1,153, 438, 426, 2 and 0 violations after its passes.
+The goals were set from the stage's plan before the final run: 292 copied
+cells and up to 20 delay cells, 218 removals, and 640 nets with changed pins
+and 35 nets cut for pin access. The plan left out the nets of the removed
+cells and the neighbours that the detailed router rips up, so 915 nets were
+rerouted. The miss stands in signoff/pending, and release 1.1 is not signed
+off while it does.
+
+The run
+-------
+
+Release 1.1 was recorded in a clean clone of the project with the locked
+limits beside it. Its first call of ``make signoff``, at commit ``55ef07e``,
+rebuilt release 1.0 from an empty build folder in 123 minutes and passed all
+ten steps, as in runs/release_1_0.rst. The second call, at commit
+``4b9f9b8``, started at 03:16 and went on from the routed database of release
+1.0, since no input of a flow stage had changed. It started ECO 1 beside the
+sign-off of release 1.0::
+
+    signoff: PASS command
+    signoff: PASS scan-shift
+    signoff: PASS reset-sim
+    signoff: PASS domain-off
+    signoff: PASS slvt
+    signoff: PASS idle-power
+    signoff: PASS ir-drop
+    signoff: PASS clock-report
+    signoff: PASS handoff
+    signoff: PASS release
+    signoff: PASS eco1
+    signoff: FAIL eco1-command (exit 1, log build/signoff/logs/eco1-command.log)
+    signoff: FAIL eco1-release (not run, since the recorded run did not pass)
+    signoff: PASS eco1-scan-shift
+    signoff: PASS eco1-reset-sim
+    signoff: PASS eco1-domain-off
+    signoff: PASS eco1-slvt
+    signoff: PASS eco1-idle-power
+    signoff: PASS eco1-ir-drop
+    signoff: FAIL eco1-clock-report (exit 2, log build/signoff/logs/eco1-clock-report.log)
+    signoff: PASS eco1-handoff
+    signoff: PASS test-clear-window
+    19 passed, 3 failed
+    make signoff exit 2 after 119 min
+
+The release 1.0 part repeated every figure of runs/release_1_0.rst, and its
+recorded run gave SIGNOFF PASS with 28 checks and the lock. The clock report
+of release 1.1 stopped on ``clock_report: FAIL 14 register(s) are not in
+build/flow/results/asap7/tbu/base/4_1_pre_repair_hold_setup.odb``, because it
+measured register displacement against the placement before repair, where
+the new flops do not exist. The Makefile target was changed to leave that
+comparison out (commit ``bb14813``; sign-off's frozen check holds every
+released register in place), and ``make eco1-clock-report`` was run again in
+the same clone after the call. It passed: no clock net is unloaded, so the
+four ``u_flush`` leaf buffers are gone, gclk skew is 76.6 ps (366 to 442 ps
+at SS, against 68.8 ps in release 1.0) and hclk skew 16.3 ps.
+
+.. list-table:: Own checks and views of release 1.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, 16 chains with the new flops, and two bad-input cases
+     - 18 of 18 pass
+   * - Four-state reset
+     - 2 of 2 pass
+   * - Domain-off, on the final netlist
+     - 3 of 3 pass
+   * - SLVT share
+     - 19.03% (9,467 of 49,740 cells)
+   * - Idle standard-cell power
+     - 10.48% (1.232 of 11.758 mW)
+   * - IR drop at 1.25 times peak (100.35 mW)
+     - 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS
+   * - Zero-window test, 8 seeds
+     - 48 clears, 1,920 reads, no wrong read
+   * - Hand-off views and their check
+     - pass; pessimism at the sign-off condition 1.04 to 8.10 ps, and 0.28 ps at least under ``BUFx2_ASAP7_75t_R`` with 30 fF; the LEF's pins equal those of release 1.0
+
+The recorded ``signoff run signoff/tbu_eco1.toml`` ended::
+
+    FAIL  drc          3 of 5 items passed, 1241 s
+            fail rule/FIN.W.2: 10 of 'Min. horizontal width of WELL : 108nm' at (38.48, 3.55) in tbu, (38.48, 3.52) in tbu, (38.48, 3.58) in tbu and 7 more; stock blocks have none
+            fail rule/WELL.W.1: 1 of 'Min. horizontal width of WELL : 108nm' at (38.48, 3.58) in tbu; stock blocks have none
+    OPEN  goals        8 of 9 items passed, 0 s
+    SIGNOFF FAIL tbu_eco1 (not signed off): 27 passed; failed: drc; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence with the synthesis of the patched RTL, the frozen design (ports,
+pins, pin order, outline and placement), the crossings with the three new
+synchronizers, LVS, routing, the grid, IR drop, timing in every mode and
+corner, the bench, gate-level simulation, coverage and mutants passed.
+
+Timing
+------
+
+Worst slack of sign-off's timing, with its extraction and 5% OCV. func and
+msaa_off give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0, SS / TT / FF (ps)
+     - Release 1.1, SS / TT / FF (ps)
+   * - Setup, func and msaa_off
+     - +15.1 / +162.2 / +223.8
+     - +16.1 / +158.8 / +223.2
+   * - Hold, every mode
+     - +24.2 / +20.1 / +10.8
+     - +22.7 / +12.9 / +3.1
+   * - Setup, shift
+     - +637.7 / +724.8 / +769.6
+     - +637.8 / +724.7 / +769.5
+   * - Removal, shift
+     - +178.2 / +102.5 / +63.3
+     - +166.7 / +93.8 / +57.2
+   * - TNS
+     - 0
+     - 0
+
+The worst hold at FF is now the new path from
+``u_merge_control.overflow_clear_acknowledge`` to
+``overflow_clear_clock_enable``, two flops beside ``u_gate_merge``. The stage
+mends only register inputs with a negative hold slack, so this path keeps
++3.1 ps where the flow repairs to a margin of 15 ps.
+
+Well width in the sites of swept gates
+--------------------------------------
+
+The DRC markers lie at (38.48, 3.55), between the new gates of
+``u_registers`` near the south edge. The stage takes fill and decap cells out
+only under new cells and fills the spans that they leave, but the sites of
+the 214 swept gates stay empty. The routed block of ECO 1 has 166 more empty
+row spans (1,062 sites) than the released block, and a narrow well between
+two of them breaks FIN.W.2 and WELL.W.1. The deck ran on 46 of the die's 228
+windows, so other sites of swept gates can break the rule too. The fix is to
+fill the swept gates' sites in the stage, which has not been run yet. Both
+rules stand in signoff/pending.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock and domain
+     - Flops in 1.0
+     - Flops in 1.1
+     - New flops
+   * - 5
+     - gclk, VDD, merge branch
+     - 507
+     - 508
+     - ``u_merge_control.overflow_clear_acknowledge``
+   * - 12
+     - gclk, VDD, ungated
+     - 573
+     - 574
+     - ``overflow_clear_clock_enable``
+   * - 15
+     - hclk, VDD
+     - 142
+     - 148
+     - ``u_registers.overflow_clear_request``, ``overflow_clear_pending``, ``overflow_clear_settle[3:0]``
+
+The six synchronizer stages are not scan flops, and no chain ends on one.
+
+What stopped the stage
+----------------------
+
+Each of these stopped a run of the stage while it was written, and the fix
+is in the committed scripts.
+
+* Equivalence of an early version, which matched released gates by their
+  simulated words: ``4 of 7913 registers' next states differ`` (count bits 9,
+  10, 12 and 14) and ``hrdata[0]``. A carry is set too rarely for random
+  words to tell two gates apart, so only exact structural matches are reused.
+* Placement: ``check_placement: overlap (1211) ... FILLER_100_609 overlaps
+  ECO1_FILL_100_609``. ``filler_placement`` took the restored fill for free
+  space, so the stage fills the spans left beside new cells itself.
+* Routing: ``Min_Area/M2: 12751 ... Corner_Spacing/M3: 3276``, with the note
+  that no wire had a patch. ``extract_parasitics`` in the same session drops
+  the router's patches, and counted 32,518 nets as rerouted. The block is now
+  written before any extraction and timed in a session of its own.
+
+Not run or not checked
+----------------------
+
+* ``signoff run signoff/tbu_eco1.toml --release``, which ``make signoff``
+  runs only after a passing recorded run, and which cannot pass while rows
+  stand in signoff/pending.
+* One uninterrupted call of ``make signoff`` at the release 1.1 commit. The
+  record rests on a second call in a clone whose first call built release
+  1.0 at an earlier commit that changed no input of a flow stage.
+* The DRC deck ran on 46 of the die's 228 windows, as it always does here,
+  so the count of well-width markers is a sample.
+* The acceptance-to-write run (``make test-latency``) on the patched RTL.
+  The clear does not touch the merge pipeline.
+* The stage's path that mends a hold miss with a delay cell ran only on an
+  unrouted copy. No routed path missed hold, so it added no cell.

@@ -19,19 +19,19 @@ macros, and the write-out below it.
 
 ## State
 
-The block is **signed off**. `make signoff` from a clean clone (the release
-run of [runs/release_1_0.rst](runs/release_1_0.rst), flow and ECO of commit
-`db1e6b3`, RTL of `4513b7e`) gave SIGNOFF PASS in its whole, recorded
-`signoff run`, and every own check passed on the same database. The
-release run (`signoff run --release`) also gave SIGNOFF PASS. signoff/pending is empty.
+| Release | Commit | Change | Sign-off |
+|---|---|---|---|
+| 1.0 | `81c1c57` (flow and ECO `db1e6b3`, RTL `4513b7e`) | The block | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run` and in `signoff run --release` of `make signoff` from a clean clone, every own check passing |
+| 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
+| 1.1 | `4b9f9b8` (the commit of its run; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: DRC finds 11 well-width markers in the sites of swept gates, and ECO 1 rerouted 915 nets against at most 700 (signoff/pending) |
 
-The clean clone's first `make signoff` stopped in the ECO stage (commit
-`8ae498c`), whose threshold-voltage repair chose a buffer of another outline
-for a delay cell. The ECO was fixed (commits `1b5f2d4` and `db1e6b3`) and
-`make signoff` was called again in the same clone, which went on from the
-routed database. A single call in a new clean clone of commit `81c1c57` then
-passed all ten steps in 2 h 24 min with the same figures, the lock check
-included.
+Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
+run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
+stopped in the ECO stage (commit `8ae498c`), whose threshold-voltage repair
+chose a buffer of another outline for a delay cell, and the second call, after
+the fix (commits `1b5f2d4` and `db1e6b3`), went on from the routed database.
+A single call in a new clean clone of commit `81c1c57` then passed all ten
+steps in 2 h 24 min with the same figures, the lock check included.
 
 Release 1.0.1 keeps that block and replaces its timing views by an early and
 a late view a corner, with the block's derates, which a top can sign off
@@ -39,8 +39,28 @@ against at every port ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
 `make handoff-check` times every port flat and against the views: at the
 sign-off condition the views read setup and hold at least 1.07 ps (SS),
 1.05 ps (TT) and 1.04 ps (FF) worse than the block, and at most 8.07 ps
-worse. `signoff run --release` on the released database gave SIGNOFF PASS
-again (29 checks), and `make handoff` and `make handoff-check` passed on it.
+worse.
+
+Release 1.1 is an ECO on the released routed block
+([runs/release_1_1.rst](runs/release_1_1.rst)). The RTL, testbench,
+specification and control-model changes are eco/release_1_1.patch, which
+make applies to a copy of the sources, so that this checkout still builds
+release 1.0. It was recorded by a second call of `make signoff` in a clean
+clone whose first call, at commit `55ef07e`, had rebuilt release 1.0. The
+second call, at commit `4b9f9b8`, signed off release 1.0 again (SIGNOFF PASS
+in the recorded run and in `--release`, every own check passing, views of
+1.0.1 written and checked) and built ECO 1 in 51 minutes. Its recorded
+`signoff run signoff/tbu_eco1.toml` gave SIGNOFF FAIL with 27 checks passed:
+DRC failed on 11 markers of the well's minimum width, and the goal on
+rerouted nets was missed and is open. Equivalence with the patched
+synthesis, the frozen design, crossings, timing in every mode and corner,
+IR drop, the bench, coverage and mutants passed, and so did every own check
+of release 1.1 (scan shift through all 16 chains with the new flops, four-state reset, domain-off on its final netlist, SLVT 19.03%, idle power 10.48%, IR drop at 1.25 times peak at most 1.89%). `signoff run --release` was not run on it, since
+the recorded run did not pass. The clock report of release 1.1 failed in
+the call, because it compared the registers with the placement before
+repair, which has none of the 14 new flops. It was fixed (commit `bb14813`)
+and run again in the same clone: it passed, with no unloaded clock net, since
+ECO 1 removed the four `u_flush` leaf buffers.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -48,47 +68,58 @@ or a failing test.
 
 ## Targets and results
 
-The figures come from the release run: the recorded `signoff run` on
-`eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
-the clock report and the hand-off. SRAM timing and power rest on the
-macros' typical views and are estimates.
+Release 1.0's figures come from its release run: the recorded `signoff run`
+on `eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
+the clock report and the hand-off. Release 1.1's come from the second call of
+`make signoff` in a clean clone (runs/release_1_1.rst): the recorded
+`signoff run signoff/tbu_eco1.toml` on `eco1/6_final.odb` and the own checks
+on that database. SRAM timing and power rest on the macros' typical views and
+are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | >= 0 at every corner | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
-| Clock slew | at most 60 ps at TT | 36.5 ps | `signoff` clocks |
-| Data slew | at most 320 ps | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
-| Routing, DRC, LVS | clean | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
-| Die area | at most 20,713 um2 | 20,712 um2 (114.156 x 181.440 um) | `signoff` goals |
-| Starting utilization, outline | 54%, 1.6:1 | 54.5% and 1.601:1 | scripts/check_floorplan.tcl |
-| Placed cells | about 48,000 | 45,146 placed and 49,666 routed, plus 5,545 taps and 10 macros; 1,544 hold cells (first pass 54,944 with 6,576) | flow run `base`, scripts/slvt_share.tcl |
-| Static IR drop at peak (sign-off) | 3% | 1.179% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.95 mW | `signoff` ir |
-| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.3 mW, 1.25 times the command's load (1.26 to 1.28 times its drop) | scripts/ir_drop.tcl |
-| SLVT share | at most 28% | 18.97% (9,423 of 49,666 cells) | scripts/slvt_share.tcl |
-| Idle standard-cell power | at most 15% of full load | 10.39% (1.221 of 11.745 mW; first pass 17.65%) | scripts/idle_power.sh |
-| Domain-off simulation | no always-on output or flop unknown while clamped | 3 of 3 pass | scripts/domain_off_sim.sh |
-| Scan | 16 chains, one clock and one domain each | 16 chains, each on one clock, one domain and one branch of the clock tree; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh |
-| Four-state reset | no control output unknown after reset | 2 of 2 pass | scripts/reset_xsim.sh |
-| Quad interval | at most 2.0 cycles | 1.993 | testbench `+test=workload` |
-| Acceptance to write | at most 8 cycles without contention | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
-| Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024, and 256 cycles for a resolved tile with all 256 extension entries in use | testbench `+test=workload`, `+test=overflow` |
-| Resolve lanes R | 2 to 4 | 4 | `CONFIG.RESOLVE_LANES` |
-| Coverage | 90% lines and branches | 100% lines (1,000 of 1,000), 100% branches (424 of 424) | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, one survivor (see Open) | `signoff` mutants |
-| Models | every model holds, every fault variant fails | 12 of 12 | `make model` |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +16.1 ps SS, +158.8 TT, +223.2 FF; TNS 0 | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | >= 0 at every corner | +22.7 ps SS, +12.9 TT, +3.1 FF | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +637.8 ps SS, +724.7 TT, +769.5 FF; removal +166.7 SS, +93.8 TT, +57.2 FF | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | 32.8 ps SS, 31.9 TT, 31.6 FF | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
+| Clock slew | at most 60 ps at TT | 36.2 ps | 36.5 ps | `signoff` clocks |
+| Data slew | at most 320 ps | 308 ps SS, 275 TT, 288 FF | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
+| Routing, DRC, LVS | clean | routing and LVS clean; **DRC fails**: 11 markers of the well's minimum width in empty sites of swept gates (see Open) | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
+| ECO 1 goals | cells added at most 312, removed at most 218, moved 0, nets rerouted at most 700 | 292 added, 218 removed, 0 moved, **915 nets rerouted** | | `signoff` goals |
+| Frozen design | ports, pins, pin order, outline and placement of release 1.0 | kept, with the removed cells named | | `signoff` frozen |
+| Die area | at most 20,713 um2 | 20,712 um2 | 20,712 um2 (114.156 x 181.440 um) | `signoff` goals |
+| Starting utilization, outline | 54%, 1.6:1 | as release 1.0 | 54.5% and 1.601:1 | scripts/check_floorplan.tcl |
+| Placed cells | about 48,000 | 49,740 routed (292 added, 218 removed) | 45,146 placed and 49,666 routed, plus 5,545 taps and 10 macros; 1,544 hold cells (first pass 54,944 with 6,576) | flow runs `base` and `eco1`, scripts/slvt_share.tcl |
+| Static IR drop at peak (sign-off) | 3% | 1.180% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.97 mW | 1.179% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.95 mW | `signoff` ir |
+| Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.35 mW | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.3 mW, 1.25 times the command's load (1.26 to 1.28 times its drop) | scripts/ir_drop.tcl |
+| SLVT share | at most 28% | 19.03% (9,467 of 49,740 cells) | 18.97% (9,423 of 49,666 cells) | scripts/slvt_share.tcl |
+| Idle standard-cell power | at most 15% of full load | 10.48% (1.232 of 11.758 mW) | 10.39% (1.221 of 11.745 mW; first pass 17.65%) | scripts/idle_power.sh |
+| Domain-off simulation | no always-on output or flop unknown while clamped | 3 of 3 pass | 3 of 3 pass | scripts/domain_off_sim.sh |
+| Scan | 16 chains, one clock and one domain each | 16 chains, the eight new scan flops in chains 5, 12 and 15 of their own clock and domain; 18 of 18 pass | 16 chains, each on one clock, one domain and one branch of the clock tree; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh |
+| Four-state reset | no control output unknown after reset | 2 of 2 pass | 2 of 2 pass | scripts/reset_xsim.sh |
+| Quad interval | at most 2.0 cycles | 1.993 | 1.993 | testbench `+test=workload` |
+| Acceptance to write | at most 8 cycles without contention | not run on the patched RTL | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
+| Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | 256 x 4 = 1,024, and 256 cycles for a resolved tile with all 256 extension entries in use | testbench `+test=workload`, `+test=overflow` |
+| Resolve lanes R | 2 to 4 | 4 | 4 | `CONFIG.RESOLVE_LANES` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines (1,000 of 1,000), 100% branches (424 of 424) | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, the same survivor | 29 of 30 and 20 of 20, one survivor (see Open) | `signoff` mutants |
+| Zero window of the clear | no mixed count read | 48 of 48 clears over 8 seeds | | scripts/test_clear_window.sh |
+| Models | every model holds, every fault variant fails | 17 of 17 | 12 of 12 | `make model` |
 
-The first clean clone had no locked limits beside it, so its runs judged
-the lock as not applicable. The single call, whose clone had them, passed
-it.
+The first clean clone of release 1.0 had no locked limits beside it, so its
+runs judged the lock as not applicable. The single call, whose clone had
+them, passed it, and so did both calls of release 1.1's clone.
 
 ## Hand-off views
 
 `make handoff` writes the views of `eco/6_final` into build/handoff, from
 sign-off's parasitics of the same database, and `make handoff-check` checks
-them. The integration notes (doc/integration.rst) describe how the GPU top
+them. `make eco1-handoff` writes those of release 1.1 into
+build/handoff_eco1 from `eco1/6_final` in the same way, and the LEF keeps
+the pins of release 1.0 (its pin section equals that of 1.0). In the
+release 1.1 run, its views passed the check at every port and corner, with a
+pessimism at the sign-off condition of 1.04 to 8.10 ps, and at least 0.28 ps
+under a `BUFx2_ASAP7_75t_R` with 30 fF. The integration notes (doc/integration.rst) describe how the GPU top
 places, powers and times the block.
 
 | View | Contents |
@@ -105,8 +136,15 @@ places, powers and times the block.
 
 ## Status
 
+Closed for release 1.1, on the patched sources: the clear of
+`OVERFLOW_COUNT` in the specification and the interface, the review rows
+DR-25 to DR-27 and DR-29 to DR-32 with their tests, the control model with
+the clear handshake and a reset of either side at every step (its four fault
+variants fail), the new bench cases in four of the twelve runs, each seen
+failing first (runs/checks_seen_failing.rst), and the zero-window test.
+
 Closed on the RTL of `4513b7e`: the specification, the interface and the
-review table (rows up to DR-24); the two Murphi models; the testbench (12
+review table (rows up to DR-24, and DR-28 for the surviving mutant); the two Murphi models; the testbench (12
 runs) and the latency run; coverage and mutants. The four RTL changes after
 the first full pass are in, each with the test that failed on `58e9f2c`
 first:
@@ -151,16 +189,16 @@ Open:
 - Hold at the fast corner is +10.8 ps after sign-off's derate, where the
   flow repairs to 15 ps before routing, so flat timing at the top can read a
   few picoseconds of that margin away (Integration, Flat timing and hold).
-- gclk skew is 68.8 ps (registers from 370 to 439 ps at the slow corner, second pass 82.8 ps) on the routed block, which misses the aim
+- gclk skew is 68.8 ps in release 1.0 and 76.6 ps in release 1.1 (registers from 370 to 439 ps, and from 366 to 442 ps, at the slow corner; second pass 82.8 ps) on the routed block, which misses the aim
   of a skew well inside the 45 ps port window, though the port registers stay
   within 29.3 ps of the mean. The tree builder balances each gated net on its
   own, and the trim only takes delay buffers out, so the early branches stay
   early.
-- Four clock leaf buffers of `u_flush` drive nothing after the tree stage.
-  The copies of the clock driver for registers with a slow clock
-  (flow/post_cts.tcl) take every register of those leaves, and the emptied
-  leaf buffer is left in place. The clock report lists them. They cost four
-  cells and a little clock power, and were left in the released block.
+- In release 1.0, four clock leaf buffers of `u_flush` drive nothing after
+  the tree stage. The copies of the clock driver for registers with a slow
+  clock (flow/post_cts.tcl) take every register of those leaves, and the
+  emptied leaf buffer is left in place. ECO 1 removes them in release 1.1;
+  the flow of release 1.0 still leaves them.
 - One mutant survives: clamp gate 75 of `u_clamp_extension` held open. The
   bit is bit 11 of the read data of extension macro 1, which a lane takes as
   bit 11 of color 2 of a pixel whose entry is on that macro, and it carries
@@ -202,6 +240,39 @@ Open:
   interpolation guard. Only OpenSTA 3.1 was used to read the views.
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
+- Release 1.1 is not signed off. ECO 1 rerouted 915 nets against the goal of
+  at most 700 that its plan set, because the plan left out the nets of the
+  218 removed cells and the neighbours that the detailed router rips up
+  (signoff/pending). The stage copies whole synthesized cones, 278 new gates
+  for 214 swept ones, where a patch sized by hand to the count, the gate
+  enable and the read multiplexer would touch far fewer nets. One attempt was
+  made.
+- Release 1.1 was recorded in a second call of `make signoff` in a clean
+  clone whose first call, at commit `55ef07e`, had rebuilt and signed off
+  release 1.0 (runs/release_1_1.rst). One uninterrupted call of the release
+  1.1 commit was not run.
+- The worst hold of release 1.1 at FF is +3.1 ps, on the new path from
+  `u_merge_control.overflow_clear_acknowledge` to
+  `overflow_clear_clock_enable`, against +10.8 ps in release 1.0. The ECO
+  mends only a negative hold slack, not to the flow's 15 ps margin, so flat
+  timing at the top, which reads hold inside the block 4 to 6 ps worse, can
+  take this path below zero.
+- The zero window after a clear is derived at the 909 ps gclk period. After a
+  clear cut by `hresetn` it keeps one hclk cycle of margin up to a gclk period
+  of 1,060 ps and none beyond 1,894 ps (DR-30). The random-delay test runs at
+  909 ps only, delays a bit by at most one cycle, and so does not show the
+  need for the second refill cycle. A single clear catches the short-window
+  fault in about 40% of its runs; the test runs 48.
+- The control model catches bits launched on one edge on one hclk edge, so it
+  does not cover the echo and the acknowledge crossing on different edges
+  after `grst_n` (DR-32), which is harmless only because `grst_n` has just
+  cleared the count.
+- In the release 1.1 testbench, the bound on a held clear (20 hclk cycles)
+  lets an extra clear inside it pass, so the write served twice is caught by
+  the single-write cases only, and the `grst_n` cases check only the first
+  reads and later writes, since no overflow can be counted soon after the
+  reset. The count bounds in mid-stream rest on quads being counted 7 to 9
+  gclk edges after acceptance.
 - No locked limit was found to misstate the requirements.
 
 ## Tools
@@ -216,9 +287,9 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
+| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of release 1.1, the zero-window test of 1.1, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
-| `make model` | The two Murphi models (outside CI) |
+| `make model` | The two Murphi models of release 1.0, then those of the patched sources of release 1.1 with the clear handshake (outside CI) |
 | `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | Flow stages into build/flow (flow variant `base`) |
 | `make eco` | The timing ECO on the routed block, its finish stage and GDS (flow variant `eco`) |
@@ -227,7 +298,11 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's branch, after the tree and on the routed block |
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
 | `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and that at every port and corner the timing views read setup and hold no better than the flat block (model_check.txt) |
-| `make signoff` | The block from a clean checkout to GDS and its ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and then `signoff run --release`; it fails while any of them fails |
+| `make eco1-source`, `make eco1-synth` | The sources of release 1.0 copied to build/eco1/src with eco/release_1_1.patch applied, and their synthesis with the flow's settings (flow variant `eco1_synth`) |
+| `make eco1` | ECO 1 on the released routed block, with fill, final report and GDS (flow variant `eco1`) |
+| `make eco1-own-checks`, `make eco1-clock-report`, `make eco1-handoff`, `make eco1-handoff-check` | The own checks, the clock report and the hand-off views of release 1.1 on `eco1/6_final.odb` (views in build/handoff_eco1) |
+| `make test-clear-window` | The zero-window test of release 1.1, with a synchronizer model that takes each changing bit one cycle late at random |
+| `make signoff` | Both releases from a clean checkout: the block to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and `signoff run --release` of release 1.0, and ECO 1 with the same steps on `signoff/tbu_eco1.toml`; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
@@ -249,5 +324,6 @@ its finish stage, 15 minutes for the recorded `signoff run` at 8 cores, and
 | constraints/, upf/ | SDC of the three modes, and the power intent |
 | flow/ | ORFS settings and the project's floorplan, power grid, scan, placement, clock tree, finishing and ECO scripts |
 | scripts/, tests/ | the project's own checks, the hand-off and sign-off scripts, and their test inputs |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| eco/ | ECO 1 of release 1.1: the patch of the sources and the scripts of the ECO stage |
+| signoff/ | the sign-off configurations of both releases, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout picture |
