@@ -227,7 +227,7 @@ eco1-signoff: $(ECO1_RESULTS)/6_final.gds
 # RTL, since the clear changes no workload.
 ECO1_OWN_CHECKS = eco1-scan-shift eco1-reset-sim eco1-domain-off eco1-slvt eco1-idle-power eco1-ir-drop
 .PHONY: eco1-own-checks eco1-reset-sim eco1-domain-off eco1-slvt eco1-idle-power eco1-ir-drop \
-	eco1-clock-report eco1-handoff eco1-handoff-check test-clear-window
+	eco1-clock-report eco1-handoff eco1-handoff-check eco1-test-latency test-clear-window
 
 eco1-own-checks: $(ECO1_OWN_CHECKS)
 
@@ -266,5 +266,11 @@ eco1-handoff-check:
 	bash scripts/handoff_check.sh --views build/handoff_eco1
 
 # Zero window of the clear, with the random-delay synchronizer model
+# Acceptance to write on the patched RTL: the same run as test-latency, from a
+# copy of its script in the patched sources, so that it builds them
+eco1-test-latency: eco1-source
+	cp scripts/test_latency.sh $(ECO1_SOURCE)/scripts/test_latency.sh
+	bash $(ECO1_SOURCE)/scripts/test_latency.sh
+
 test-clear-window: eco1-source
 	bash $(ECO1_SOURCE)/scripts/test_clear_window.sh --out $(CURDIR)/build/clear_window $(CURDIR)/$(ECO1_SOURCE)/rtl

@@ -536,6 +536,8 @@ proc copy_net { net } {
 }
 
 # Remove logic that drives nothing
+# Each entry gives the swept gate's name, cell, box and orientation, so that
+# its sites can be filled again once the new cells are placed.
 proc sweep {} {
   set removed {}
   while { [llength $::sweep_nets] > 0 } {
@@ -575,7 +577,9 @@ proc sweep {} {
     if { $loaded } {
       continue
     }
-    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    set box [$inst getBBox]
+    lappend removed [list [$inst getName] [[$inst getMaster] getName] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$inst getOrient]]
     odb::dbInst_destroy $inst
     foreach other $outputs {
       odb::dbNet_destroy $other

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   dict set release_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 puts "eco1: released block has [dict size $release_cells] cells and [llength [$block getNets]] nets"
+set released_spans [empty_row_spans]
+puts "eco1: released block has [llength $released_spans] empty row spans"
 
 # Start the incremental router before the first edit
 global_route -start_incremental
@@ -144,6 +146,7 @@ puts "eco1: [llength $added_cells] cells added, [llength $new_flops] of them flo
 # Remove the clock buffers that drive nothing
 # Four leaf buffers of u_flush have had no load since the tree stage.
 set removed_buffers {}
+set removed_buffer_sites {}
 foreach inst [$block getInsts] {
   if { ![string match clkbuf* [$inst getName]] } {
     continue
@@ -154,6 +157,9 @@ foreach inst [$block getInsts] {
   }
   set input [[$inst findITerm A] getNet]
   lappend removed_buffers [$inst getName]
+  set box [$inst getBBox]
+  lappend removed_buffer_sites [list [$inst getName] [[$inst getMaster] getName] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$inst getOrient]]
   puts "eco1: clock buffer [$inst getName] drives nothing and is removed"
   odb::dbInst_destroy $inst
   if { $output != "NULL" } {
@@ -203,6 +209,8 @@ write_chain_report
 
 # Legalize the new cells in freed sites
 legalize_new_cells $added_cells $targets
+set swept_fill [fill_swept_sites [concat $swept $removed_buffer_sites]]
+check_empty_spans $released_spans "placed block"
 source $::env(TBU_HOME)/flow/supply_connect.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_7_eco1_placed.odb
 

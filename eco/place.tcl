@@ -427,3 +427,144 @@ proc fill_span { from to y orient vt } {
   }
   return $count
 }
+
+# Fill the sites of the swept gates and removed clock buffers
+# A swept gate leaves its sites empty, and an empty span between cells breaks
+# the well's minimum width in the layout (FIN.W.2 and WELL.W.1, found by
+# sign-off on the first build of this stage). Every part of a swept gate's
+# box that no cell covers once the new cells are placed gets two-site and
+# one-site fill of the swept gate's own flavor, so the implant layers there
+# are those of the released block.
+proc fill_swept_sites { swept } {
+  set rows [dict create]
+  foreach entry $swept {
+    lassign [lindex $entry 2] x0 y0 x1 y1
+    dict set rows $y0 1
+  }
+  set covers [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y [dict keys $rows] {
+      if { [$box yMin] <= $y && [$box yMax] > $y } {
+        dict lappend covers $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set added 0
+  set spans 0
+  foreach entry $swept {
+    lassign $entry name cell box orient
+    lassign $box x0 y0 x1 y1
+    if { ![regexp {_ASAP7_75t_(R|L|SL)$} $cell -> vt] } {
+      error "eco1: swept gate $name has cell $cell of no known flavor"
+    }
+    set inside {}
+    if { [dict exists $covers $y0] } {
+      foreach cover [dict get $covers $y0] {
+        lassign $cover left right
+        if { $right > $x0 && $left < $x1 } {
+          lappend inside $cover
+        }
+      }
+    }
+    set x $x0
+    foreach cover [lsort -integer -index 0 $inside] {
+      lassign $cover left right
+      if { min($left, $x1) > $x } {
+        incr added [fill_span $x [expr { min($left, $x1) }] $y0 $orient $vt]
+        incr spans
+      }
+      set x [expr { max($x, $right) }]
+    }
+    if { $x1 > $x } {
+      incr added [fill_span $x $x1 $y0 $orient $vt]
+      incr spans
+    }
+  }
+  puts "eco1: $added fill cells added in $spans empty spans of [llength $swept] swept gates"
+  return $added
+}
+
+# Find the empty spans of the rows
+# Every row is walked from end to end, and each span that no placed cell
+# covers is listed as {y x0 x1} in database units. The stage compares the
+# list with that of the released block, which has empty spans only at the
+# edges of macros' halos and blockages, and stops on any new one.
+proc empty_row_spans {} {
+  set row_height 0
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+    set row_height [expr { [$box yMax] - [$box yMin] }]
+  }
+  set by_row [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMax] - [$box yMin] == $row_height } {
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+      continue
+    }
+    foreach row $rows {
+      set y [lindex $row 0]
+      if { [$box yMin] <= $y && [$box yMax] > $y } {
+        dict lappend by_row $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set found {}
+  foreach row $rows {
+    lassign $row y x0 x1
+    set inside {}
+    if { [dict exists $by_row $y] } {
+      foreach cover [dict get $by_row $y] {
+        lassign $cover left right
+        if { $right > $x0 && $left < $x1 } {
+          lappend inside $cover
+        }
+      }
+    }
+    set x $x0
+    foreach cover [lsort -integer -index 0 $inside] {
+      lassign $cover left right
+      if { $left > $x } {
+        lappend found [list $y $x $left]
+      }
+      set x [expr { max($x, $right) }]
+    }
+    if { $x1 > $x } {
+      lappend found [list $y $x $x1]
+    }
+  }
+  return $found
+}
+
+# Stop on empty spans that the released block did not have
+proc check_empty_spans { released label } {
+  set known [dict create]
+  foreach span $released {
+    dict set known $span 1
+  }
+  set new {}
+  foreach span [empty_row_spans] {
+    if { ![dict exists $known $span] } {
+      lappend new $span
+    }
+  }
+  set micron [$::block getDbUnitsPerMicron]
+  foreach span [lrange $new 0 19] {
+    lassign $span y x0 x1
+    puts [format "eco1: empty span at y %.3f from x %.3f to %.3f um" \
+      [expr { double($y) / $micron }] [expr { double($x0) / $micron }] [expr { double($x1) / $micron }]]
+  }
+  if { [llength $new] > 0 } {
+    error "eco1: $label: [llength $new] empty row spans that the released block does not have"
+  }
+  puts "eco1: $label: no empty row span beyond the released block's [llength $released]"
+}

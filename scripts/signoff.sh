@@ -110,7 +110,7 @@ if [ "${results[-1]}" = "PASS eco1" ]; then
         echo "signoff: ${results[-1]}"
     fi
     for check in eco1-scan-shift eco1-reset-sim eco1-domain-off eco1-slvt eco1-idle-power eco1-ir-drop \
-            eco1-clock-report eco1-handoff test-clear-window; do
+            eco1-clock-report eco1-handoff eco1-test-latency test-clear-window; do
         step "$check" make --no-print-directory "$check"
     done
     if [ -n "$eco1_release_pid" ]; then

@@ -164,7 +164,7 @@ except = [
   "u_registers._0966_", "u_registers._0967_", "u_registers._0968_", "u_registers._0969_", "u_registers._0970_",
   "u_registers._0971_", "u_registers._0972_", "u_registers._0973_", "u_registers._0974_",
 ]
-reason = "The four u_flush clock leaf buffers have driven nothing since the tree stage, and the ECO removes them. The other names are released gates and repair buffers of the old next state of the overflow count and of the old read multiplexer. They drive nothing once their endpoints take the patched logic, and the ECO sweeps them (eco1_removed.txt in the stage's reports lists each). Fill and decap cells removed under new cells are not compared by this check."
+reason = "The four u_flush clock leaf buffers have driven nothing since the tree stage, and the ECO removes them. The other names are released gates and repair buffers of the old next state of the overflow count and of the old read multiplexer. They drive nothing once their endpoints take the patched logic, and the ECO sweeps them (eco1_removed.txt in the stage's reports lists each). Fill and decap cells removed under new cells, and the fill that the stage puts in the sites of the swept gates and removed buffers so that no row is left with an empty span, are not compared by this check."
 
 # Targets of the ECO
 # The stage copies 292 cells from the patched synthesis (278 gates and 14
@@ -172,7 +172,8 @@ reason = "The four u_flush clock leaf buffers have driven nothing since the tree
 # allowed. It sweeps 214 released gates and removes four clock buffers, and
 # it moves no released cell. It changes the pins of 640 nets, and the check
 # for wires cut over their own pins unroutes 35 more, so at most 700 nets
-# may be routed again.
+# may be routed again. The stage holds every other routed net as fixed
+# shapes while the router runs, so the router rips up no neighbour.
 [[goal]]
 figure = "cells_added"
 max = 312
