@@ -38,12 +38,14 @@ function_pid=$!
 
 # Check release 1.1 on the patched copy of the sources
 # Its bench holds the new cases of the overflow count clear, and the
-# zero-window test runs with the random-delay synchronizer model.
-echo "ci: release 1.1 function checks (lock, design, bench, coverage, mutants) and zero-window test started"
+# zero-window test runs with the random-delay synchronizer model, and the
+# acceptance-to-write run is built from the patched sources.
+echo "ci: release 1.1 function checks (lock, design, bench, coverage, mutants), zero-window test and acceptance-to-write run started"
 ( make --no-print-directory eco1-source > build/ci/eco1_function.log 2>&1 \
     && signoff run signoff/tbu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function \
         >> build/ci/eco1_function.log 2>&1 && verdict build/ci/eco1_function.log \
-    && make --no-print-directory test-clear-window >> build/ci/eco1_function.log 2>&1 ) &
+    && make --no-print-directory test-clear-window >> build/ci/eco1_function.log 2>&1 \
+    && make --no-print-directory eco1-test-latency >> build/ci/eco1_function.log 2>&1 ) &
 eco1_pid=$!
 
 # Time acceptance to write, which the bench cannot probe

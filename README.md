@@ -287,7 +287,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of release 1.1, the zero-window test of 1.1, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
+| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of release 1.1, the zero-window test of 1.1, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run on both releases |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
 | `make model` | The two Murphi models of release 1.0, then those of the patched sources of release 1.1 with the clear handshake (outside CI) |
 | `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
