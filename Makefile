@@ -265,12 +265,19 @@ eco1-handoff: $(ECO1_RESULTS)/6_final.gds
 eco1-handoff-check:
 	bash scripts/handoff_check.sh --views build/handoff_eco1
 
-# Zero window of the clear, with the random-delay synchronizer model
+# Picture of the ECO 1 block with its new cells marked, from the new-cell list
+# of the stage's last timing round
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_RESULTS)/6_final.gds
+	bash scripts/layout_picture.sh $(ECO1_RESULTS)/6_final.odb build/eco1/eco1_block.png 720 \
+		"$$(ls -v $(ECO1_RESULTS)/5_7_eco1_new_*.txt | tail -n 1)"
+
 # Acceptance to write on the patched RTL: the same run as test-latency, from a
 # copy of its script in the patched sources, so that it builds them
 eco1-test-latency: eco1-source
 	cp scripts/test_latency.sh $(ECO1_SOURCE)/scripts/test_latency.sh
 	bash $(ECO1_SOURCE)/scripts/test_latency.sh
 
+# Zero window of the clear, with the random-delay synchronizer model
 test-clear-window: eco1-source
 	bash $(ECO1_SOURCE)/scripts/test_clear_window.sh --out $(CURDIR)/build/clear_window $(CURDIR)/$(ECO1_SOURCE)/rtl

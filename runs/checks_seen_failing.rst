@@ -207,3 +207,22 @@ Each run below failed, and each passes on the patched RTL.
    * - ``make model``, ``control_clear``
      - Variants with the toggle request, without the echo, without the settle time, and with any clock ratio
      - ``clear that no write asked for``, ``clear request ends before the core has cleared``, ``clear cut by hresetn lands after the count is shown`` (the last for both of the last two variants)
+
+The ECO stage's check for empty row spans (``check_empty_spans`` in
+eco/place.tcl) was run on the routed block of the earlier ECO 1 run (make
+eco1 of ``4b9f9b8``), whose swept gates left their sites empty, against the
+empty spans of the released block. It failed, and it passes on the block of
+the stage that fills those sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``check_empty_spans``, ECO 1 stage
+     - The routed ECO 1 block of ``4b9f9b8``, with the sites of 214 swept gates and four removed clock buffers empty
+     - 86 lines ``eco1: empty span at y ... from x ... to ... um``, among them the span at y 3.510 um from x 37.584 to 38.448 um (the site of that run's well-width markers), then the error ``... 86 empty row spans that the released block does not have`` (the label before it was not kept)
+   * - ``scripts/layout_picture.sh`` with a list of cells to mark
+     - ECO 1's new-cell list of the release run with one name added that is not in the block, ``u_registers/no_such_cell``
+     - ``layout picture: FAIL 1 marked cell(s) not in the placement, first u_registers/no_such_cell``

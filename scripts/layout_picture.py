@@ -19,6 +19,7 @@ def_file = globals().get("def_file")
 lef_files = globals().get("lef_files", "").split()
 picture_file = globals().get("picture_file")
 height = int(globals().get("height", "720"))
+marks_file = globals().get("marks_file", "")
 if not def_file or not picture_file or not lef_files:
     fail("def_file, lef_files and picture_file must be given with -rd")
 
@@ -39,12 +40,24 @@ placement.read(def_file, options)
 top = placement.top_cell()
 dbu = placement.dbu
 
+# Read the names of the instances to mark
+marked_names = set()
+if marks_file:
+    with open(marks_file) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 2 and words[0] == "cell":
+                marked_names.add(words[1].strip("{}").replace("\\", ""))
+    if not marked_names:
+        fail(f"{marks_file} names no cell")
+
 # Sort the instances by their LEF outlines
 outline_layer = next((index for index in placement.layer_indexes()
                       if placement.get_info(index).name == "OUTLINE"), None)
 if outline_layer is None:
     fail("the LEF and DEF gave no OUTLINE layer")
-classes = {"cells": [], "msaa": [], "taps": [], "macros": []}
+classes = {"cells": [], "msaa": [], "taps": [], "macros": [], "marked": []}
+found = set()
 empty = []
 fill = 0
 for inst in top.each_inst():
@@ -54,6 +67,11 @@ for inst in top.each_inst():
     box = inst.cell.bbox(outline_layer).transformed(inst.trans)
     if box.empty():
         empty.append(inst.cell.name)
+        continue
+    plain = name.replace("\\", "")
+    if plain in marked_names:
+        found.add(plain)
+        classes["marked"].append(box)
         continue
     # Leave out fill and decaps, which would cover the routed rows
     if inst.cell.name.startswith(("FILLER", "DECAP")):
@@ -72,6 +90,9 @@ if empty:
     fail(f"{len(empty)} instance(s) without a LEF macro, first {empty[0]}")
 if not classes["macros"] or not classes["msaa"] or not classes["cells"]:
     fail("no macros, no u_msaa cells or no other cells in the placement")
+if marked_names - found:
+    fail(f"{len(marked_names - found)} marked cell(s) not in the placement, "
+         f"first {sorted(marked_names - found)[0]}")
 say(f"{len(classes['cells'])} always-on cells, {len(classes['msaa'])} u_msaa cells, "
     f"{len(classes['taps'])} taps, {len(classes['macros'])} macros, {fill} fill and decap cells left out")
 
@@ -117,6 +138,12 @@ layer(classes["cells"], 0x4e79a7, 0x4e79a7, 0, 0)
 layer(classes["msaa"], 0xf28e2b, 0xf28e2b, 0, 0)
 layer(classes["macros"], 0x505050, 0x202020, 0, 1)
 layer([outline], 0xffffff, 0x000000, 1, 1)
+
+# Mark each marked cell with a square, since most are smaller than a pixel
+mark = int(0.7 / dbu)
+layer([pya.Box(box.center().x - mark, box.center().y - mark,
+               box.center().x + mark, box.center().y + mark) for box in classes["marked"]],
+      0xe00000, 0xe00000, 0, 0)
 layer(regions, 0xffffff, 0xc00000, 1, 3)
 
 # Mark each pin with a square, since a pin is far smaller than a pixel
@@ -134,6 +161,8 @@ entries = [
     ("taps", 0xd0d0d0, 0xb0b0b0, 0),
     ("signal pins", 0x000000, 0x000000, 0),
 ]
+if marked_names:
+    entries.append((f"ECO 1's {len(found)} new cells", 0xe00000, 0xe00000, 0))
 swatch = int(4 / dbu)
 column = int(50 / dbu)
 step = int(7 / dbu)
@@ -144,7 +173,7 @@ for number, (label, fill, frame, pattern) in enumerate(entries):
     y = legend_top - (number // 2) * step - swatch
     layer([pya.Box(x, y, x + swatch, y + swatch)], fill, frame, pattern, 2 if pattern else 1)
     sheet.shapes(text_layer).insert(pya.Text(label, pya.Trans(x + swatch + int(2 / dbu), y + swatch // 2)))
-legend_bottom = legend_top - 3 * step
+legend_bottom = legend_top - ((len(entries) + 1) // 2) * step
 
 # Render the picture
 view = pya.LayoutView()

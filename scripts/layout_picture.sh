@@ -4,13 +4,19 @@
 set -euo pipefail
 
 # Read the arguments
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-    echo "usage: scripts/layout_picture.sh DATABASE.odb PICTURE.png [HEIGHT]" >&2
+# MARKS is a file whose lines "cell NAME" name the instances drawn in red
+# (ECO 1's new-cell list); its other lines are skipped.
+if [ $# -lt 2 ] || [ $# -gt 4 ]; then
+    echo "usage: scripts/layout_picture.sh DATABASE.odb PICTURE.png [HEIGHT [MARKS]]" >&2
     exit 2
 fi
 database=$(realpath -ms "$1")
 picture=$(realpath -ms "$2")
 height=${3:-720}
+marks=""
+if [ $# -eq 4 ]; then
+    marks=$(realpath -ms "$4")
+fi
 cd "$(dirname "$0")/.."
 
 fail() {
@@ -25,6 +31,7 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 lef_dir=$FLOW_HOME/platforms/asap7/lef
 [ -s "$database" ] || fail "$database is missing or empty"
+[ -z "$marks" ] || [ -s "$marks" ] || fail "$marks is missing or empty"
 mkdir -p "$(dirname "$picture")"
 
 # Export the DEF
@@ -54,7 +61,8 @@ done
 # KLayout warns about every routing layer that the picture leaves out, so its
 # messages go to a log and only the script's own lines are shown.
 if ! klayout -zz -r scripts/layout_picture.py -rd "def_file=$def" -rd "lef_files=$lef_files" \
-        -rd "picture_file=$picture" -rd "height=$height" > "$work/$name.klayout.log" 2>&1; then
+        -rd "picture_file=$picture" -rd "height=$height" -rd "marks_file=$marks" \
+        > "$work/$name.klayout.log" 2>&1; then
     grep "^layout picture:\|ERROR" "$work/$name.klayout.log" || tail -5 "$work/$name.klayout.log"
     fail "KLayout could not draw $def"
 fi
