@@ -8,6 +8,65 @@ released routed block of release 1.0 (``eco/6_final.odb``, flow and ECO of
 change are ``eco/release_1_1.patch``, which ``make eco1-source`` applies to a
 copy of the sources, and ``make eco1`` runs the ECO stage on that database.
 
+Second run: held routing and filled sites (commit ``85710fa``)
+-------------------------------------------------------------
+
+The second release run was one uninterrupted ``make signoff`` in a new clean
+clone of commit ``85710fa``, with the locked limits beside it, from an empty
+build folder. It started at 09:36 and ended after 210 minutes with exit 2::
+
+    signoff: PASS command, release, scan-shift, reset-sim, domain-off, slvt,
+             idle-power, ir-drop, clock-report, handoff        (release 1.0)
+    signoff: PASS eco1
+    signoff: FAIL eco1-command (exit 1)
+    signoff: FAIL eco1-release (not run, since the recorded run did not pass)
+    signoff: PASS eco1-scan-shift, eco1-reset-sim, eco1-domain-off, eco1-slvt,
+             eco1-idle-power, eco1-ir-drop, eco1-clock-report, eco1-handoff,
+             eco1-test-latency, test-clear-window
+
+Release 1.0 was signed off again with the same figures (SIGNOFF PASS, 28
+passed, and ``--release`` passed). The ECO stage of this commit holds every
+released routed net as fixed shapes while the detailed router runs, fills
+the sites of the swept gates and removed clock buffers (295 fill cells in
+101 spans; the stage's empty-span check found none beyond the released
+block), and holds new paths to the 15 ps hold margin (three delay cells).
+The stage took 25 minutes; detailed routing of its 461 nets left 424, 98,
+57, 2, 2 and 0 violations, and the hold round routed 6 nets with 1 and 0.
+
+The recorded ``signoff run signoff/tbu_eco1.toml`` ended::
+
+    SIGNOFF FAIL tbu_eco1 (not signed off): 26 passed; failed: routing, drc, lvs
+
+* Goals: 295 cells added (at most 312), 218 removed (at most 218), 0 moved,
+  667 nets rerouted (at most 700): all nine goals pass.
+* LVS: ``fail shorts: 7 shorts``, for example ``u_merge_control/eco1_net32
+  to u_merge_lane3/net4281 on V2 at 41.301 33.363 um`` and
+  ``eco1_hold1_net9328 and head_address[0]`` on M2.
+* Routing: 10 rules fail (Short/M2 15, Corner_Spacing M2 8, M3 27, M4 3,
+  end-of-line and spacing rules on M2 and M4), at new cells of
+  ``u_registers`` and ``u_merge_control`` and on the input nets of the
+  removed ``u_flush`` clock buffers.
+* DRC: M2.S.6 (4), M3.S.6 (9), M4.S.2 (2) in the sampled windows. The
+  well-width markers of the first run are gone.
+
+Cause: a held released wire that crosses the pins of a new cell placed in
+its site, or a released wire beside a changed net, is fixed to the router,
+which reports no violation against it, so the router can neither rip it up
+nor mend it. The next attempt releases and reroutes each held net whose
+wires overlap a new cell or the pins of a changed net; it has not been run.
+
+Timing of the recorded run (ps), func and msaa_off equal: setup +15.6 SS,
++159.7 TT, +223.1 FF; hold +24.8 SS, +12.0 TT, +3.1 FF, now on the released
+path ``u_flush/entry_msaa[1]`` to ``u_flush/entry_quad[852]/SI``; shift
+setup +637.7 / +724.7 / +769.6, removal +165.2 / +93.2 / +56.4; TNS 0. The
+own checks of release 1.1 passed, acceptance to write on the patched RTL
+among them (8 cycles), and the clock report passed with the four buffers
+gone. The picture runs/eco1_block.png (``make eco1-picture``) shows the
+block of this run with ECO 1's 295 new cells in red.
+
+First run
+=========
+
 The stage
 ---------
 

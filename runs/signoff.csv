@@ -33,17 +33,17 @@ tbu_eco1,bench_peak_start_ns,131.6
 tbu_eco1,bench_quad_interval,1.993
 tbu_eco1,bench_resolve_lanes,4
 tbu_eco1,bench_same_pixel_quad_interval,2.095
-tbu_eco1,cell_area_um2,7185.05
+tbu_eco1,cell_area_um2,7185.24
 tbu_eco1,core_area_um2,20078.6
 tbu_eco1,die_area_um2,20712.5
 tbu_eco1,excepted_endpoints,954
 tbu_eco1,exceptions,19
 tbu_eco1,flush_lane_cycles,1024
-tbu_eco1,hold_slack_ns,0.003069
+tbu_eco1,hold_slack_ns,0.003128
 tbu_eco1,max_delays_ns,0.909
 tbu_eco1,period_ns,0.909
-tbu_eco1,power_mw,79.9724
-tbu_eco1,setup_slack_ns,0.016055
+tbu_eco1,power_mw,79.9716
+tbu_eco1,setup_slack_ns,0.01558
 tbu_eco1,synth_cells,47514
 tbu_eco1,timed_endpoints,49719
-tbu_eco1,wire_length_um,379111
+tbu_eco1,wire_length_um,379108

@@ -23,7 +23,7 @@ macros, and the write-out below it.
 |---|---|---|---|
 | 1.0 | `81c1c57` (flow and ECO `db1e6b3`, RTL `4513b7e`) | The block | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run` and in `signoff run --release` of `make signoff` from a clean clone, every own check passing |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
-| 1.1 | `4b9f9b8` (the commit of its run; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: DRC finds 11 well-width markers in the sites of swept gates, and ECO 1 rerouted 915 nets against at most 700 (signoff/pending) |
+| 1.1 | `85710fa` (the commit of its second run; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending) |
 
 Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
 run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
@@ -42,7 +42,13 @@ sign-off condition the views read setup and hold at least 1.07 ps (SS),
 worse.
 
 Release 1.1 is an ECO on the released routed block
-([runs/release_1_1.rst](runs/release_1_1.rst)). The RTL, testbench,
+([runs/release_1_1.rst](runs/release_1_1.rst)). Its second run, one
+uninterrupted `make signoff` of commit `85710fa` in a clean clone (210 min),
+signed off release 1.0 again and gave SIGNOFF FAIL for release 1.1 with 26
+checks passed: all goals met (295 cells added, 218 removed, 0 moved, 667
+nets rerouted), every own check passed, but routing, DRC and LVS fail on 7
+shorts and spacing faults where held released wires meet new cells. The
+paragraph below describes the first run. The RTL, testbench,
 specification and control-model changes are eco/release_1_1.patch, which
 make applies to a copy of the sources, so that this checkout still builds
 release 1.0. It was recorded by a second call of `make signoff` in a clean
@@ -240,7 +246,13 @@ Open:
   interpolation guard. Only OpenSTA 3.1 was used to read the views.
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
-- Release 1.1 is not signed off. ECO 1 rerouted 915 nets against the goal of
+- Release 1.1 is not signed off. Second run (commit `85710fa`): the stage
+  holds released wires fixed while the router runs, which met the goal on
+  rerouted nets (667 of at most 700) but leaves 7 shorts and 15 spacing
+  faults where a held wire crosses a new cell's pins (signoff/pending). The
+  fix, releasing the held nets that overlap new cells, has not been run.
+  Hold at FF stays +3.1 ps, now on a released `u_flush` scan path. First
+  run: ECO 1 rerouted 915 nets against the goal of
   at most 700 that its plan set, because the plan left out the nets of the
   218 removed cells and the neighbours that the detailed router rips up
   (signoff/pending). The stage copies whole synthesized cones, 278 new gates
