@@ -204,12 +204,19 @@ $(ECO1_HOME)/netlist_patched.txt: $(ECO1_SYNTH_RESULTS)/1_synth.odb eco/netlist.
 	NETLIST_DB=$< NETLIST_FILE=$@ openroad -no_init -no_splash -threads 1 -exit eco/netlist.tcl
 
 # ECO stage on the released routed block
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_START) $(ECO1_HOME)/netlist_release.txt $(ECO1_HOME)/netlist_patched.txt \
-		$(ECO1_HOME)/logic.sha256 $(wildcard eco/*.tcl) flow/legalize.tcl flow/supply_connect.tcl \
-		flow/eco_pin_cuts.tcl
+ECO1_MARKER_SCRIPTS = eco/markers.tcl eco/marker_pass.tcl eco/check_routing.tcl
+$(ECO1_RESULTS)/5_7_eco1.odb: $(ECO1_START) $(ECO1_HOME)/netlist_release.txt $(ECO1_HOME)/netlist_patched.txt \
+		$(ECO1_HOME)/logic.sha256 $(filter-out $(ECO1_MARKER_SCRIPTS),$(wildcard eco/*.tcl)) flow/legalize.tcl \
+		flow/supply_connect.tcl flow/eco_pin_cuts.tcl
 	$(ECO1_ORFS) FLOW_VARIANT=eco1 ECO1_HOME=$(CURDIR)/$(ECO1_HOME) ECO1_ROUTE_CORES=$(ECO1_ROUTE_CORES) \
 		ECO1_SDC=$(CURDIR)/$(ECO1_SOURCE)/constraints/tbu.sdc \
 		run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_7_eco1
+	cp $(ECO1_RESULTS)/5_route.odb $@
+
+# Rule check with every net released, and repair of its markers
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_7_eco1.odb $(ECO1_MARKER_SCRIPTS) eco/hold.tcl
+	$(ECO1_ORFS) FLOW_VARIANT=eco1 ECO1_ROUTE_CORES=$(ECO1_ROUTE_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/eco/markers.tcl RUN_LOG_NAME_STEM=5_8_eco1_markers
 
 # Fill, final report and GDS of the ECO
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
