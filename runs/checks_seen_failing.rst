@@ -226,3 +226,20 @@ the stage that fills those sites.
    * - ``scripts/layout_picture.sh`` with a list of cells to mark
      - ECO 1's new-cell list of the release run with one name added that is not in the block, ``u_registers/no_such_cell``
      - ``layout picture: FAIL 1 marked cell(s) not in the placement, first u_registers/no_such_cell``
+
+The ECO stage's routing check with every net released (``check_released``
+in eco/hold.tcl, run by eco/marker_pass.tcl) was run on a routed ECO 1 block
+of the held route alone (the stage of ``d1f8edb`` up to its first detailed
+route, in a development build of release 1.0 from a clean clone of
+``f8fb480``). It found the markers that sign-off had reported on the second
+release run, among them the shorts at the new synchronizer stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``check_released``, ECO 1 marker stage
+     - The ECO 1 block after its held route, before any repair
+     - ``eco1: route_1: Short on M2 at (39.6310 31.6980) (40.0550 31.7160): u_merge_lane3/net4281``, and ``eco1: route_1: 68 new routing markers with every net released, on 76 signal nets; 532 markers also in the same tiles of the released block left out``
