@@ -229,10 +229,11 @@ the stage that fills those sites.
 
 The ECO stage's routing check with every net released (``check_released``
 in eco/hold.tcl, run by eco/marker_pass.tcl) was run on a routed ECO 1 block
-of the held route alone (the stage of ``d1f8edb`` up to its first detailed
-route, in a development build of release 1.0 from a clean clone of
-``f8fb480``). It found the markers that sign-off had reported on the second
-release run, among them the shorts at the new synchronizer stages.
+of the held route alone: the stage of ``d1f8edb``, which ran the check after
+its first detailed route, in a ``make signoff`` call of a clean clone (the
+stage then stopped on DRT-0218 in its second route). It found the markers
+that sign-off had reported on the second release run, among them the shorts
+at the new synchronizer stages.
 
 .. list-table::
    :header-rows: 1
