@@ -6,7 +6,11 @@
 # markers that the released block has in the same tiles. If new markers are
 # left, the nets of each stay loose, those whose pins changed are unrouted
 # (or the first by name where a marker names no changed net), every other
-# routed net is held, and the router runs. A net held in one route and loose
+# routed net is held, and the router runs. Leaving every routed net in the
+# gcells of the unrouted nets' guides loose as well was run once (make
+# signoff of 29b17cb): its first pass left 65 markers and its second 110,
+# among them corner spacings between two nets that the router had routed
+# again and reported clean, so it was taken out. A net held in one route and loose
 # in the next in the same session stops the router (DRT-0218, "Guide is not
 # connected to design"), so each pass has a session of its own.
 #
@@ -84,66 +88,6 @@ foreach signal $markers {
     }
   }
 }
-# Released nets beside the routes to come stay loose as well
-# The router checks no rule of its own wires against a held net's shapes,
-# so a net routed again beside held wires met new corner and end-of-line
-# markers in the next pass (a trial on the second build of the stage: 68
-# markers, then 25). Every routed net with a shape in a gcell of an unrouted
-# net's guides (widened by 0.1 um) is therefore loose: the router
-# sees it and routes around it, and rips it up only where a violation is left
-# in its window.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set step_x [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
-set step_y [expr { [lindex $grid_y 1] - [lindex $grid_y 0] }]
-set near [dict create]
-foreach name $unrouted {
-  foreach guide [[$block findNet $name] getGuides] {
-    set box [$guide getBox]
-    for { set gx [expr { ([$box xMin] - 100) / $step_x }] } { $gx <= ([$box xMax] + 100) / $step_x } { incr gx } {
-      for { set gy [expr { ([$box yMin] - 100) / $step_y }] } { $gy <= ([$box yMax] + 100) / $step_y } { incr gy } {
-        dict set near "$gx $gy" 1
-      }
-    }
-  }
-}
-set neighbours 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set iterator [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $loose [$net getName]] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    continue
-  }
-  set found 0
-  $iterator begin $wire
-  while { !$found && [$iterator getNextPath $path] } {
-    while { [$iterator getNextShape $path_shape] } {
-      set box [[$path_shape cget -shape] getBox]
-      for { set gx [expr { [$box xMin] / $step_x }] } { !$found && $gx <= [$box xMax] / $step_x } { incr gx } {
-        for { set gy [expr { [$box yMin] / $step_y }] } { $gy <= [$box yMax] / $step_y } { incr gy } {
-          if { [dict exists $near "$gx $gy"] } {
-            set found 1
-            break
-          }
-        }
-      }
-      if { $found } {
-        break
-      }
-    }
-  }
-  if { $found } {
-    dict set loose [$net getName] 1
-    incr neighbours
-  }
-}
-puts "eco1: $label: $neighbours routed nets beside the guides of the unrouted nets left loose"
 set freed [lsort -unique $freed]
 puts "eco1: $label: [llength $unrouted] nets of the markers unrouted, [dict size $loose] left loose,\
  [llength $freed] of them released nets without changed pins: $freed"
