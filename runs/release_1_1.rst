@@ -8,6 +8,68 @@ released routed block of release 1.0 (``eco/6_final.odb``, flow and ECO of
 change are ``eco/release_1_1.patch``, which ``make eco1-source`` applies to a
 copy of the sources, and ``make eco1`` runs the ECO stage on that database.
 
+Third attempt: rule check with every net released (commits ``d1f8edb`` to ``4611b1e``)
+---------------------------------------------------------------------------------------
+
+No sign-off of ECO 1 was recorded in this attempt, so the figures of the
+second run below stay the release's last recorded ones. The attempt ran in
+a clean clone with an empty build folder: ``make eco`` at ``f8fb480`` built
+release 1.0 to its timing-ECO'd block (17:58 to 19:31), then two calls of
+``make signoff``, at ``d1f8edb`` and at ``29b17cb``. Each call signed off
+release 1.0 again: the recorded run, ``--release``, the six own checks, the
+clock report and the hand-off all passed (10 steps).
+
+The cause found in the second run is that the detailed router takes a held
+wire as a fixed shape of a special net and reports none of its spacing,
+end-of-line or corner rules against its own wires. The stage therefore got a
+rule check with every net released: the router's own check
+(``drt::check_drc``), in a session of its own on the written block, in the
+20 um tiles that hold a wire of a net routed in the pass, with the markers
+that the released block has in the same tiles left out (the check finds
+some hundreds there, which sign-off passed). A check of the whole block in
+one window took 35 GB beside the stage and was killed; a tile takes about
+10 s and 3 GB.
+
+* ``d1f8edb``, check and repair inside the stage: after the held route of
+  the 461 changed nets (424, 98, 57, 2, 2, 0 violations), the check found
+  68 new markers on 76 signal nets (532 markers of the released block left
+  out), the same kinds and places as sign-off's list of the second run, for
+  example ``Short on M2 at (39.6310 31.6980) (40.0550 31.7160):
+  u_merge_lane3/net4281`` and the corner spacings on the input nets of the
+  removed ``u_flush`` clock buffers. The second route in the same session
+  stopped with DRT-0218 (``Guide is not connected to design``) on 34 nets
+  that had been held in the first route and were loose in the second.
+* A one-pass trial in a session of its own, on that block with an
+  approximate list of changed nets (development build, not a release run):
+  the nets of each marker loose and the others held, the changed ones (or
+  one net of each marker that names none) unrouted. The router left 0
+  violations (243, 63, 34, 3, 3, 0), and the next check found 25 new
+  markers on 30 nets, among them a single-net spacing on
+  ``u_merge_control/eco1_net173`` on M4 at (12.881, 23.952) that came back
+  unchanged after its net was routed again.
+* ``29b17cb``, the check and repair as a stage of its own
+  (``eco/markers.tcl``, a session a pass, ``eco/marker_pass.tcl``), which
+  also left loose every routed net in the gcells of the unrouted nets'
+  guides. The ECO stage took 21 minutes (292 cells added, 3 delay cells, no
+  hold miss in round 2). The first pass found 65 new markers on 66 nets
+  (196 of the released block left out), unrouted 32 nets (7 released nets
+  among them) and left 7,755 loose; the router went 742, 474, ..., 11, 0.
+  The second pass found 110 new markers on 165 nets (501 left out), most of
+  them corner spacings between two nets that the router had just routed
+  again and reported clean, for example ``hwdata[19]`` and ``hwdata[8]`` on
+  M4 at (34.726, 1.272). Its repair left 21,656 nets loose and unrouted 84,
+  81 of them released nets, which would break the goal of at most 700
+  rerouted nets. The call was stopped in that pass, before fill, GDS and
+  sign-off of ECO 1.
+
+Reading: the router's route-time check and ``drt::check_drc`` on the
+written block disagree on corner and end-of-line spacing, also between two
+plain routed nets, so a repair that trusts the router's count of zero need
+not converge. Which of these markers sign-off reports was not measured: the
+released block has hundreds of the router check's markers and passes
+sign-off. Commit ``4611b1e`` takes the loose neighbours out again; the
+stage with passes of the markers' nets alone has not had a full run.
+
 Second run: held routing and filled sites (commit ``85710fa``)
 -------------------------------------------------------------
 

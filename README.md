@@ -23,7 +23,7 @@ macros, and the write-out below it.
 |---|---|---|---|
 | 1.0 | `81c1c57` (flow and ECO `db1e6b3`, RTL `4513b7e`) | The block | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run` and in `signoff run --release` of `make signoff` from a clean clone, every own check passing |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
-| 1.1 | `85710fa` (the commit of its second run; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending) |
+| 1.1 | `85710fa` (the commit of its last recorded run, the second; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending). A third attempt (`d1f8edb` to `4611b1e`) added a rule check with every net released and repair passes; it recorded no sign-off |
 
 Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
 run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
@@ -47,7 +47,12 @@ uninterrupted `make signoff` of commit `85710fa` in a clean clone (210 min),
 signed off release 1.0 again and gave SIGNOFF FAIL for release 1.1 with 26
 checks passed: all goals met (295 cells added, 218 removed, 0 moved, 667
 nets rerouted), every own check passed, but routing, DRC and LVS fail on 7
-shorts and spacing faults where held released wires meet new cells. The
+shorts and spacing faults where held released wires meet new cells. A
+third attempt (commits `d1f8edb` to `4611b1e`, runs/release_1_1.rst) added a
+check of the routed block with every net released and passes that route the
+nets of its markers again; in its one full trial the markers went from 65 to
+110 in the second pass, and the call was stopped before ECO 1's sign-off.
+Both of its `make signoff` calls signed off release 1.0 again. The
 paragraph below describes the first run. The RTL, testbench,
 specification and control-model changes are eco/release_1_1.patch, which
 make applies to a copy of the sources, so that this checkout still builds
@@ -76,22 +81,25 @@ or a failing test.
 
 Release 1.0's figures come from its release run: the recorded `signoff run`
 on `eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
-the clock report and the hand-off. Release 1.1's come from the second call of
-`make signoff` in a clean clone (runs/release_1_1.rst): the recorded
+the clock report and the hand-off. Release 1.1's come from its recorded
 `signoff run signoff/tbu_eco1.toml` on `eco1/6_final.odb` and the own checks
-on that database. SRAM timing and power rest on the macros' typical views and
+on that database (runs/release_1_1.rst): setup, hold, shift timing, routing,
+DRC, LVS and the goals from the second run (`make signoff` of `85710fa` in a
+clean clone), the other rows from the first run (the second call of `make
+signoff` in a clean clone at `4b9f9b8`), since the second run's figures of
+those rows were not kept. SRAM timing and power rest on the macros' typical views and
 are estimates.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +16.1 ps SS, +158.8 TT, +223.2 FF; TNS 0 | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | >= 0 at every corner | +22.7 ps SS, +12.9 TT, +3.1 FF | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | setup +637.8 ps SS, +724.7 TT, +769.5 FF; removal +166.7 SS, +93.8 TT, +57.2 FF | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
+| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +15.6 ps SS, +159.7 TT, +223.1 FF; TNS 0 | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | >= 0 at every corner | +24.8 ps SS, +12.0 TT, +3.1 FF | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +637.7 ps SS, +724.7 TT, +769.6 FF; removal +165.2 SS, +93.2 TT, +56.4 FF | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
 | Port skew | within 45.45 ps of the mean (gclk) | 32.8 ps SS, 31.9 TT, 31.6 FF | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
 | Clock slew | at most 60 ps at TT | 36.2 ps | 36.5 ps | `signoff` clocks |
 | Data slew | at most 320 ps | 308 ps SS, 275 TT, 288 FF | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
-| Routing, DRC, LVS | clean | routing and LVS clean; **DRC fails**: 11 markers of the well's minimum width in empty sites of swept gates (see Open) | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
-| ECO 1 goals | cells added at most 312, removed at most 218, moved 0, nets rerouted at most 700 | 292 added, 218 removed, 0 moved, **915 nets rerouted** | | `signoff` goals |
+| Routing, DRC, LVS | clean | **routing, DRC and LVS fail**: 7 shorts, 66 routing markers (15 M2 shorts; corner, end-of-line and metal spacing on M2 to M4) and 15 DRC markers (M2.S.6, M3.S.6, M4.S.2) where held released wires meet new cells (signoff/pending) | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
+| ECO 1 goals | cells added at most 312, removed at most 218, moved 0, nets rerouted at most 700 | 295 added, 218 removed, 0 moved, 667 nets rerouted: all goals met | | `signoff` goals |
 | Frozen design | ports, pins, pin order, outline and placement of release 1.0 | kept, with the removed cells named | | `signoff` frozen |
 | Die area | at most 20,713 um2 | 20,712 um2 | 20,712 um2 (114.156 x 181.440 um) | `signoff` goals |
 | Starting utilization, outline | 54%, 1.6:1 | as release 1.0 | 54.5% and 1.601:1 | scripts/check_floorplan.tcl |
@@ -250,7 +258,17 @@ Open:
   holds released wires fixed while the router runs, which met the goal on
   rerouted nets (667 of at most 700) but leaves 7 shorts and 15 spacing
   faults where a held wire crosses a new cell's pins (signoff/pending). The
-  fix, releasing the held nets that overlap new cells, has not been run.
+  router reports no rule of its own wires against held shapes. Third
+  attempt (runs/release_1_1.rst): the stage now checks the routed block with
+  every net released (the router's `check_drc` in 20 um tiles, markers of
+  the released block left out) and routes the nets of each new marker again
+  in a session of its own (eco/markers.tcl). With the nets around the
+  routes loose as well, the markers went from 65 to 110, since the router's
+  route-time check and `check_drc` disagree on corner and end-of-line
+  spacing even between plain nets; a trial pass with only the markers'
+  nets loose went from 68 to 25. The committed stage (`4611b1e`) has had no
+  full run, and which of the check's markers sign-off reports was not
+  measured.
   Hold at FF stays +3.1 ps, now on a released `u_flush` scan path. First
   run: ECO 1 rerouted 915 nets against the goal of
   at most 700 that its plan set, because the plan left out the nets of the
@@ -263,12 +281,12 @@ Open:
   clone whose first call, at commit `55ef07e`, had rebuilt and signed off
   release 1.0 (runs/release_1_1.rst). One uninterrupted call of the release
   1.1 commit was not run.
-- The worst hold of release 1.1 at FF is +3.1 ps, on the new path from
-  `u_merge_control.overflow_clear_acknowledge` to
-  `overflow_clear_clock_enable`, against +10.8 ps in release 1.0. The ECO
-  mends only a negative hold slack, not to the flow's 15 ps margin, so flat
-  timing at the top, which reads hold inside the block 4 to 6 ps worse, can
-  take this path below zero.
+- The worst hold of release 1.1 at FF is +3.1 ps in the second run, on the
+  released scan path from `u_flush/entry_msaa[1]` to
+  `u_flush/entry_quad[852]/SI`, against +10.8 ps in release 1.0. The ECO
+  holds its new paths to the flow's 15 ps margin but not the released paths
+  beside them, so flat timing at the top, which reads hold inside the block
+  4 to 6 ps worse, can take this path below zero.
 - The zero window after a clear is derived at the 909 ps gclk period. After a
   clear cut by `hresetn` it keeps one hclk cycle of margin up to a gclk period
   of 1,060 ps and none beyond 1,894 ps (DR-30). The random-delay test runs at
@@ -311,7 +329,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
 | `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and that at every port and corner the timing views read setup and hold no better than the flat block (model_check.txt) |
 | `make eco1-source`, `make eco1-synth` | The sources of release 1.0 copied to build/eco1/src with eco/release_1_1.patch applied, and their synthesis with the flow's settings (flow variant `eco1_synth`) |
-| `make eco1` | ECO 1 on the released routed block, with fill, final report and GDS (flow variant `eco1`) |
+| `make eco1` | ECO 1 on the released routed block (eco/eco1.tcl), its rule check with every net released and repair passes (eco/markers.tcl), then fill, final report and GDS (flow variant `eco1`) |
 | `make eco1-own-checks`, `make eco1-clock-report`, `make eco1-handoff`, `make eco1-handoff-check` | The own checks, the clock report and the hand-off views of release 1.1 on `eco1/6_final.odb` (views in build/handoff_eco1) |
 | `make test-clear-window` | The zero-window test of release 1.1, with a synchronizer model that takes each changing bit one cycle late at random |
 | `make signoff` | Both releases from a clean checkout: the block to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and `signoff run --release` of release 1.0, and ECO 1 with the same steps on `signoff/tbu_eco1.toml`; it fails while any of them fails |
