@@ -67,8 +67,22 @@ written block disagree on corner and end-of-line spacing, also between two
 plain routed nets, so a repair that trusts the router's count of zero need
 not converge. Which of these markers sign-off reports was not measured: the
 released block has hundreds of the router check's markers and passes
-sign-off. Commit ``4611b1e`` takes the loose neighbours out again; the
-stage with passes of the markers' nets alone has not had a full run.
+sign-off. Commit ``4611b1e`` takes the loose neighbours out again.
+
+* ``4611b1e``, development trial of the marker stage alone (``make``'s
+  ``run`` of eco/markers.tcl in a development build, on the ECO stage's
+  block of the ``29b17cb`` call copied from the clone, after the release
+  run was stopped): the checks found 65, 30, 22, 16 and 18 new markers (50 minutes),
+  and the passes between them unrouted 32, 23, 15 and 12 nets, of which 7,
+  4, 2 and 0 were released nets without changed pins (13 in all); the
+  router reported 0 violations after each pass. Markers that came back in
+  the same place pass after pass include the single-net spacing of
+  ``u_merge_control/eco1_net173`` on M4 at (12.881, 23.952) and corner
+  spacings at pins of ``u_registers`` (``register_clear[9]`` beside
+  ``u_registers/_0011_`` on M2 at (38.831, 13.428)), and some new ones lie
+  between two new nets that the router had just routed, such as
+  ``u_registers/eco1_net88`` and ``eco1_net124`` on M3. This block was not
+  filled, streamed or signed off.
 
 Second run: held routing and filled sites (commit ``85710fa``)
 -------------------------------------------------------------

@@ -50,8 +50,11 @@ nets rerouted), every own check passed, but routing, DRC and LVS fail on 7
 shorts and spacing faults where held released wires meet new cells. A
 third attempt (commits `d1f8edb` to `4611b1e`, runs/release_1_1.rst) added a
 check of the routed block with every net released and passes that route the
-nets of its markers again; in its one full trial the markers went from 65 to
-110 in the second pass, and the call was stopped before ECO 1's sign-off.
+nets of its markers again; in its one release trial, with the nets around
+the routes loose as well, the markers went from 65 to 110 in the second pass
+and the call was stopped before ECO 1's sign-off. With only the markers'
+nets loose (`4611b1e`), a development trial went from 65 to 18 in four
+passes.
 Both of its `make signoff` calls signed off release 1.0 again. The
 paragraph below describes the first run. The RTL, testbench,
 specification and control-model changes are eco/release_1_1.patch, which
@@ -265,10 +268,11 @@ Open:
   in a session of its own (eco/markers.tcl). With the nets around the
   routes loose as well, the markers went from 65 to 110, since the router's
   route-time check and `check_drc` disagree on corner and end-of-line
-  spacing even between plain nets; a trial pass with only the markers'
-  nets loose went from 68 to 25. The committed stage (`4611b1e`) has had no
-  full run, and which of the check's markers sign-off reports was not
-  measured.
+  spacing even between plain nets. The committed stage (`4611b1e`), with
+  only the markers' nets loose, went from 65 to 30, 22, 16 and 18 markers
+  in a development trial, with 13 released nets routed again; it has had
+  no release run, and which of the check's markers sign-off reports was
+  not measured.
   Hold at FF stays +3.1 ps, now on a released `u_flush` scan path. First
   run: ECO 1 rerouted 915 nets against the goal of
   at most 700 that its plan set, because the plan left out the nets of the
