@@ -204,7 +204,7 @@ $(ECO1_HOME)/netlist_patched.txt: $(ECO1_SYNTH_RESULTS)/1_synth.odb eco/netlist.
 	NETLIST_DB=$< NETLIST_FILE=$@ openroad -no_init -no_splash -threads 1 -exit eco/netlist.tcl
 
 # ECO stage on the released routed block
-ECO1_MARKER_SCRIPTS = eco/markers.tcl eco/marker_pass.tcl eco/check_routing.tcl
+ECO1_MARKER_SCRIPTS = eco/markers.tcl eco/marker_pass.tcl eco/check_routing.tcl eco/keepout.tcl eco/wire_digest.tcl
 $(ECO1_RESULTS)/5_7_eco1.odb: $(ECO1_START) $(ECO1_HOME)/netlist_release.txt $(ECO1_HOME)/netlist_patched.txt \
 		$(ECO1_HOME)/logic.sha256 $(filter-out $(ECO1_MARKER_SCRIPTS),$(wildcard eco/*.tcl)) flow/legalize.tcl \
 		flow/supply_connect.tcl flow/eco_pin_cuts.tcl

@@ -20,8 +20,15 @@ while { [gets $boxes line] >= 0 } {
     error "check routing: no report for the tile $line"
   }
   set input [open $tile_report]
-  puts -nonewline $output [read $input]
+  set text [read $input]
   close $input
+  puts -nonewline $output $text
+  # A tile's own report, kept by the caller for later checks of the same block
+  if { [info exists ::env(ECO1_CHECK_TILE_DIR)] } {
+    set kept [open $::env(ECO1_CHECK_TILE_DIR)/[join $line _].rpt w]
+    puts -nonewline $kept $text
+    close $kept
+  }
   file delete -force $tile_report
   incr count
 }

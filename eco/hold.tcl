@@ -122,6 +122,8 @@ proc unrouted_nets { label } {
 }
 
 # Check the routing with every net released
+# Returns the signal nets of each new marker; ::marker_keys gets the type,
+# layer, box and nets of each, in the same order.
 # The router takes a held wire as a fixed shape of a special net, and it does
 # not report such a shape's spacing, end-of-line or corner rules against the
 # wires that it routes. The second build of this stage, whose held wires
@@ -193,18 +195,52 @@ proc check_released { label routed } {
   # The router's check finds markers in the released block as well (for
   # example end-of-line keep-outs of single nets), which sign-off passed, so
   # the same tiles of the released block are checked and its markers left out.
-  set ::env(ECO1_CHECK_DB) $::env(RESULTS_DIR)/../eco/6_final.odb
-  set ::env(ECO1_CHECK_REPORT) $::env(REPORTS_DIR)/5_eco1_${label}_check_released.rpt
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(ECO1_ROUTE_CORES) -exit \
-    $::env(TBU_HOME)/eco/check_routing.tcl >@ stdout 2>@ stderr
+  # The released block does not change within the stage, so each of its
+  # tiles is checked once and its report kept for the later passes.
+  set cache $::env(RESULTS_DIR)/5_8_eco1_released_tiles
+  file mkdir $cache
+  set stream [open $box_file]
+  set boxes [split [string trim [read $stream]] "\n"]
+  close $stream
+  set missing {}
+  foreach line $boxes {
+    if { ![file exists $cache/[join $line _].rpt] } {
+      lappend missing $line
+    }
+  }
+  set released_report $::env(REPORTS_DIR)/5_eco1_${label}_check_released.rpt
+  if { [llength $missing] > 0 } {
+    set missing_file $::env(RESULTS_DIR)/5_7_eco1_check_tiles_released.txt
+    set stream [open $missing_file w]
+    puts $stream [join $missing "\n"]
+    close $stream
+    set ::env(ECO1_CHECK_DB) $::env(RESULTS_DIR)/../eco/6_final.odb
+    set ::env(ECO1_CHECK_REPORT) $released_report.new
+    set ::env(ECO1_CHECK_BOXES) $missing_file
+    set ::env(ECO1_CHECK_TILE_DIR) $cache
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(ECO1_ROUTE_CORES) -exit \
+      $::env(TBU_HOME)/eco/check_routing.tcl >@ stdout 2>@ stderr
+    unset ::env(ECO1_CHECK_TILE_DIR)
+    file delete -force $released_report.new
+  }
+  puts "eco1: $label: [expr { [llength $boxes] - [llength $missing] }] tiles of the released block\
+ from earlier checks, [llength $missing] checked now"
+  set output [open $released_report w]
+  foreach line $boxes {
+    set input [open $cache/[join $line _].rpt]
+    puts -nonewline $output [read $input]
+    close $input
+  }
+  close $output
   set released [dict create]
-  foreach marker [read_markers $::env(ECO1_CHECK_REPORT) $label] {
+  foreach marker [read_markers $released_report $label] {
     dict set released [lindex $marker 0] 1
   }
   set nets [dict create]
   set markers 0
   set old 0
   set marker_signals {}
+  set ::marker_keys {}
   foreach marker [read_markers $report $label] {
     lassign $marker key marker_nets
     if { [dict exists $released $key] } {
@@ -233,6 +269,7 @@ proc check_released { label routed } {
       dict set nets $name 1
     }
     lappend marker_signals [lsort $signal]
+    lappend ::marker_keys $key
   }
   puts "eco1: $label: $markers new routing markers with every net released, on [dict size $nets] signal nets;\
  $old markers also in the same tiles of the released block left out"

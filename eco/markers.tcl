@@ -1,14 +1,23 @@
 # ECO 1: rule check with every net released, and repair of its markers
 # Runs after eco/eco1.tcl, which writes 5_7_eco1.odb. Each pass is a session
 # of its own (eco/marker_pass.tcl); the first checks the tiles of every net
-# whose pins changed in the stage, each later one the tiles of the nets that
-# the pass before routed or left loose. The checked block becomes
-# 5_route.odb once a pass finds no new marker. Markers that a fifth pass still
-# finds are printed, and the block is written with them for sign-off to judge.
+# routed otherwise than in the released block, each later one the tiles of
+# the nets that the pass before routed. The checked block becomes
+# 5_route.odb once a pass finds no new marker. Markers that a seventh pass
+# still finds are printed, and the block is written with them for sign-off
+# to judge.
 
 set results $::env(RESULTS_DIR)
 set start_time [clock seconds]
-file delete -force $results/5_route.odb $results/5_8_eco1_markers.odb
+file delete -force $results/5_route.odb $results/5_8_eco1_markers.odb $results/5_8_eco1_keepouts.txt \
+  $results/5_8_eco1_released_tiles
+
+# Wires of the released block, against which each pass finds the nets that
+# are already routed otherwise
+set ::env(ECO1_DIGEST_DB) $results/../eco/6_final.odb
+set ::env(ECO1_DIGEST_FILE) $results/5_8_eco1_released_wires.txt
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+  $::env(TBU_HOME)/eco/wire_digest.tcl >@ stdout 2>@ stderr
 
 # Nets whose pins changed, from the stage's last list of new cells and nets
 set lists [lsort -dictionary [glob -nocomplain $results/5_7_eco1_new_*.txt]]
@@ -46,6 +55,8 @@ for { set pass 1 } { 1 } { incr pass } {
   set ::env(ECO1_CHANGED) $results/5_8_eco1_changed.txt
   set ::env(ECO1_FREED) $results/5_8_eco1_freed.txt
   set ::env(ECO1_PASS_STATE) $results/5_8_eco1_state.txt
+  set ::env(ECO1_RELEASED_WIRES) $results/5_8_eco1_released_wires.txt
+  set ::env(ECO1_KEEPOUTS) $results/5_8_eco1_keepouts.txt
   file delete -force $::env(ECO1_PASS_STATE)
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(TBU_HOME)/eco/marker_pass.tcl >@ stdout 2>@ stderr
@@ -56,7 +67,7 @@ for { set pass 1 } { 1 } { incr pass } {
     break
   }
   if { [lindex [lindex $state 0] 0] == "left" } {
-    puts "eco1: markers: [lindex [lindex $state 0] 1] new routing markers left after four repair passes,\
+    puts "eco1: markers: [lindex [lindex $state 0] 1] new routing markers left after six repair passes,\
  written as they are for sign-off to judge"
     break
   }
@@ -73,7 +84,7 @@ set stream [open $results/5_8_eco1_freed.txt]
 set freed [lsort -unique [split [string trim [read $stream]] "\n"]]
 close $stream
 puts "eco1: markers: [expr { $pass - 1 }] repair passes;\
- [llength [lsearch -all -inline -not $freed {}]] released nets without changed pins routed again"
+ [llength [lsearch -all -inline -not $freed {}]] released nets routed again that were routed as before"
 file copy -force $block_file $results/5_route.odb
 file copy -force $block_file $results/5_8_eco1_markers.odb
 puts "eco1: markers: took [expr { ([clock seconds] - $start_time) / 60 }] minutes"
