@@ -12,7 +12,8 @@
 #
 # If new markers are left, the nets of each that are already routed
 # otherwise than in the released block (or have changed pins) are unrouted;
-# where a marker has none, the first of its nets by name is. Every other
+# where a marker has none, the first of its nets by name is, and where its
+# nets met in a marker of an earlier pass, all of them are. Every other
 # routed net is held, and the held wires at each marker of this pass and of
 # the passes before get keep-outs while the router runs (eco/keepout.tcl),
 # except those of held nets that are now routed again. Leaving every routed
@@ -28,7 +29,8 @@
 # (the nets routed before, a name a line), ECO1_CHANGED (the nets whose pins
 # changed), ECO1_FREED (released nets routed again for a marker, appended),
 # ECO1_RELEASED_WIRES (the released block's wire strings, eco/wire_digest.tcl),
-# ECO1_KEEPOUTS (keep-outs of the passes before, appended), ECO1_PASS_STATE
+# ECO1_KEEPOUTS (keep-outs of the passes before, appended), ECO1_SEEN (the
+# nets of the markers of the passes before, appended), ECO1_PASS_STATE
 # (written: "clean", "left N", or "routed" and the nets of this pass).
 
 read_db $::env(ECO1_PASS_IN)
@@ -92,17 +94,46 @@ if { $pass > 6 } {
   exit
 }
 
+# Markers of the passes before, by their nets
+# The router repeats itself: the 4611b1e trial and the first keep-out trial
+# met several markers between the same two nets in pass after pass. A
+# marker whose nets met in a marker of an earlier pass has all its nets
+# routed again, so that the router takes both as its own wires.
+set seen [dict create]
+if { [file exists $::env(ECO1_SEEN)] } {
+  set stream [open $::env(ECO1_SEEN)]
+  while { [gets $stream line] >= 0 } {
+    dict set seen $line 1
+  }
+  close $stream
+}
+set stream [open $::env(ECO1_SEEN) a]
+foreach signal $markers {
+  puts $stream [list {*}[lsort $signal]]
+}
+close $stream
+
 # Unrouted nets, and the held nets of each marker
 set loose [dict create]
 set freed {}
 set unrouted {}
 set marker_held {}
+set repeated 0
 foreach signal $markers {
   set again {}
   foreach name $signal {
     set net [$block findNet $name]
     if { [dict exists $changed_nets $name] || [is_rerouted $net] } {
       lappend again $name
+    }
+  }
+  if { [dict exists $seen [list {*}[lsort $signal]]] } {
+    incr repeated
+    foreach name $signal {
+      if { $name ni $again } {
+        lappend again $name
+        lappend freed $name
+      }
     }
   }
   if { [llength $again] == 0 } {
@@ -129,7 +160,8 @@ foreach signal $markers {
   lappend marker_held $held_names
 }
 set freed [lsort -unique $freed]
-puts "eco1: $label: [llength $unrouted] nets of the markers unrouted,\
+puts "eco1: $label: $repeated markers between nets that met in an earlier pass;\
+ [llength $unrouted] nets of the markers unrouted,\
  [llength $freed] of them released nets routed as before: $freed"
 set stream [open $::env(ECO1_FREED) a]
 foreach name $freed {
@@ -152,15 +184,50 @@ if { [file exists $::env(ECO1_KEEPOUTS)] } {
   }
   close $stream
 }
+# A keep-out over a pin of a net to be routed would take away its access
+# (the first trial of keep-outs ended with shorts against them at the pins
+# of net4966 and u_registers/_0011_ on M2). Such a keep-out is left out, and
+# the held nets of its marker stay loose instead, as plain routed nets that
+# the router checks its wires against and rips up only for a violation.
+set pins {}
+dict for {name value} $loose {
+  set net [$block findNet $name]
+  foreach terminal [concat [$net getITerms] [$net getBTerms]] {
+    set box [$terminal getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set stream [open $::env(ECO1_KEEPOUTS) a]
+set skipped 0
+set visible {}
 foreach key $::marker_keys held_names $marker_held {
   lassign $key marker_type layer_name x0 y0 x1 y1
+  set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
   foreach keepout [marker_keepouts $layer_name $x0 $y0 $x1 $y1 $held_names] {
+    lassign $keepout layer_name kx0 ky0 kx1 ky1 name
+    set over_pin 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if { $kx0 < $px1 + $pitch && $px0 - $pitch < $kx1 && $ky0 < $py1 + $pitch && $py0 - $pitch < $ky1 } {
+        set over_pin 1
+        break
+      }
+    }
+    if { $over_pin } {
+      incr skipped
+      lappend visible $name
+      continue
+    }
     puts $stream $keepout
     lappend keepouts $keepout
   }
 }
 close $stream
+foreach name [lsort -unique $visible] {
+  dict set loose $name 1
+}
+puts "eco1: $label: $skipped keep-outs over pins of the nets to route left out;\
+ [llength [lsort -unique $visible]] held nets of their markers left loose: [lsort -unique $visible]"
 
 # Route them with every other routed net held
 set routed [unrouted_nets $label]
@@ -174,13 +241,20 @@ foreach point [$block getAccessPoints] {
 puts "eco1: $label: $access_points stored access points removed"
 set_thread_count $::env(ECO1_ROUTE_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_${label}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco1.log -droute_end_iter 64 -verbose 1
+  -output_maze $::env(RESULTS_DIR)/maze_eco1.log -droute_end_iter 24 -verbose 1
 set left [detailed_route_num_drvs]
 destroy_keepouts $made
 release_held_nets $held
 puts "eco1: $label: $left violations left with the other routed nets held"
+# The router stops after 24 iterations rather than 64: in the keep-out
+# trials a violation left after the first few (a short at the pin of
+# net4966, boxed in by held wires) stayed to the end, and the iterations took
+# ten minutes. A violation that the router leaves is not final: those
+# against keep-outs go with them, and the rule check of the next pass lists
+# any other, whose nets that pass routes again (a seventh pass leaves it for
+# sign-off).
 if { $left > 0 } {
-  error "eco1: $label: $left routing violations left"
+  puts "eco1: $label: $left routing violations left for the next pass to check"
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco1_$label.log]
 if { $violations > 0 } {

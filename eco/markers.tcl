@@ -10,6 +10,7 @@
 set results $::env(RESULTS_DIR)
 set start_time [clock seconds]
 file delete -force $results/5_route.odb $results/5_8_eco1_markers.odb $results/5_8_eco1_keepouts.txt \
+  $results/5_8_eco1_seen.txt \
   $results/5_8_eco1_released_tiles
 
 # Wires of the released block, against which each pass finds the nets that
@@ -57,6 +58,7 @@ for { set pass 1 } { 1 } { incr pass } {
   set ::env(ECO1_PASS_STATE) $results/5_8_eco1_state.txt
   set ::env(ECO1_RELEASED_WIRES) $results/5_8_eco1_released_wires.txt
   set ::env(ECO1_KEEPOUTS) $results/5_8_eco1_keepouts.txt
+  set ::env(ECO1_SEEN) $results/5_8_eco1_seen.txt
   file delete -force $::env(ECO1_PASS_STATE)
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(TBU_HOME)/eco/marker_pass.tcl >@ stdout 2>@ stderr
