@@ -13,7 +13,8 @@
 # If new markers are left, the nets of each that are already routed
 # otherwise than in the released block (or have changed pins) are unrouted;
 # where a marker has none, the first of its nets by name is, and where its
-# nets met in a marker of an earlier pass, all of them are. Every other
+# nets met in a marker of an earlier pass, all of them that span at most
+# 20 um are. Every other
 # routed net is held, and the held wires at each marker of this pass and of
 # the passes before get keep-outs while the router runs (eco/keepout.tcl),
 # except those of held nets that are now routed again. Leaving every routed
@@ -31,7 +32,8 @@
 # ECO1_RELEASED_WIRES (the released block's wire strings, eco/wire_digest.tcl),
 # ECO1_KEEPOUTS (keep-outs of the passes before, appended), ECO1_SEEN (the
 # nets of the markers of the passes before, appended), ECO1_PASS_STATE
-# (written: "clean", "left N", or "routed" and the nets of this pass).
+# (written: "clean", "left N", or "routed N" and the nets of this pass,
+# where N is the number of markers found on the block read).
 
 read_db $::env(ECO1_PASS_IN)
 set block [ord::get_db_block]
@@ -113,6 +115,41 @@ foreach signal $markers {
 }
 close $stream
 
+# A net routed again meets held wires along its whole length, and the
+# router does not see their corners: in a trial, routing the released net
+# u_merge_lane1/net4289 again for a repeated marker gave 13 new markers
+# along it. So a released net is routed again for a repeated marker only if
+# its wires span at most 20 um (width plus height of their bounding box).
+set span_limit [expr { 20 * [$block getDbUnitsPerMicron] }]
+proc net_span { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set x0 ""
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set box [[$path_shape cget -shape] getBox]
+      if { $x0 == "" } {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr { min($x0, [$box xMin]) }]
+        set y0 [expr { min($y0, [$box yMin]) }]
+        set x1 [expr { max($x1, [$box xMax]) }]
+        set y1 [expr { max($y1, [$box yMax]) }]
+      }
+    }
+  }
+  if { $x0 == "" } {
+    return 0
+  }
+  return [expr { $x1 - $x0 + $y1 - $y0 }]
+}
+
 # Unrouted nets, and the held nets of each marker
 set loose [dict create]
 set freed {}
@@ -130,7 +167,7 @@ foreach signal $markers {
   if { [dict exists $seen [list {*}[lsort $signal]]] } {
     incr repeated
     foreach name $signal {
-      if { $name ni $again } {
+      if { $name ni $again && [net_span [$block findNet $name]] <= $span_limit } {
         lappend again $name
         lappend freed $name
       }
@@ -268,7 +305,7 @@ foreach net [$block getNets] {
 }
 write_db $::env(ECO1_PASS_OUT)
 set stream [open $::env(ECO1_PASS_STATE) w]
-puts $stream routed
+puts $stream [list routed [llength $markers]]
 foreach name [lsort -unique $routed] {
   puts $stream [list $name]
 }

@@ -3,9 +3,9 @@
 # of its own (eco/marker_pass.tcl); the first checks the tiles of every net
 # routed otherwise than in the released block, each later one the tiles of
 # the nets that the pass before routed. The checked block becomes
-# 5_route.odb once a pass finds no new marker. Markers that a seventh pass
-# still finds are printed, and the block is written with them for sign-off
-# to judge.
+# 5_route.odb once a pass finds no new marker. Otherwise, after six passes,
+# the block with the fewest markers is written with them, for sign-off to
+# judge.
 
 set results $::env(RESULTS_DIR)
 set start_time [clock seconds]
@@ -48,6 +48,7 @@ close $stream
 puts "eco1: markers: [llength $changed] nets changed in the stage"
 
 set block_file $results/5_7_eco1.odb
+set found [dict create]
 for { set pass 1 } { 1 } { incr pass } {
   set ::env(ECO1_PASS) $pass
   set ::env(ECO1_PASS_IN) $block_file
@@ -69,13 +70,14 @@ for { set pass 1 } { 1 } { incr pass } {
     break
   }
   if { [lindex [lindex $state 0] 0] == "left" } {
-    puts "eco1: markers: [lindex [lindex $state 0] 1] new routing markers left after six repair passes,\
- written as they are for sign-off to judge"
+    dict set found $block_file [lindex [lindex $state 0] 1]
+    puts "eco1: markers: [lindex [lindex $state 0] 1] new routing markers left after six repair passes"
     break
   }
-  if { [lindex $state 0] != "routed" } {
+  if { [lindex [lindex $state 0] 0] != "routed" || [llength [lindex $state 0]] != 2 } {
     error "eco1: markers: unparsed state of pass $pass: [lindex $state 0]"
   }
+  dict set found $block_file [lindex [lindex $state 0] 1]
   set stream [open $results/5_8_eco1_routed.txt w]
   puts -nonewline $stream [join [lrange $state 1 end] "\n"]
   puts $stream ""
@@ -87,6 +89,21 @@ set freed [lsort -unique [split [string trim [read $stream]] "\n"]]
 close $stream
 puts "eco1: markers: [expr { $pass - 1 }] repair passes;\
  [llength [lsearch -all -inline -not $freed {}]] released nets routed again that were routed as before"
+# A pass can leave more markers than it found (in a trial, routing a long
+# released net again beside held wires gave 13 new markers along it), so
+# unless the last block is clean, the block with the fewest markers, the
+# earliest of equals, is the one written for sign-off to judge.
+if { [dict size $found] > 0 && [lindex $state 0] != "clean" } {
+  set best ""
+  dict for {file count} $found {
+    puts "eco1: markers: [file tail $file]: $count new routing markers"
+    if { $best == "" || $count < [dict get $found $best] } {
+      set best $file
+    }
+  }
+  set block_file $best
+  puts "eco1: markers: [file tail $block_file] written, with [dict get $found $block_file] new routing markers"
+}
 file copy -force $block_file $results/5_route.odb
 file copy -force $block_file $results/5_8_eco1_markers.odb
 puts "eco1: markers: took [expr { ([clock seconds] - $start_time) / 60 }] minutes"
