@@ -8,6 +8,85 @@ released routed block of release 1.0 (``eco/6_final.odb``, flow and ECO of
 change are ``eco/release_1_1.patch``, which ``make eco1-source`` applies to a
 copy of the sources, and ``make eco1`` runs the ECO stage on that database.
 
+Fourth attempt: keep-outs, and a check of every changed net (commits ``8317df4`` to ``3bfefb1``)
+------------------------------------------------------------------------------------------------
+
+No sign-off of ECO 1 was recorded in this attempt either. Its inputs were
+the stage's block of the ``29b17cb`` call and the development trial of
+``4611b1e`` above.
+
+The trial block of ``4611b1e`` (four passes) was filled and streamed in the
+development build and judged by ``signoff run signoff/tbu_eco1.toml --only
+routing,drc,lvs,goals,frozen`` (development run, not recorded): ``frozen``
+passed; LVS found no short (its only failure was a pending row that no
+longer held); the goals read 295 cells added, 218 removed, 0 moved and 696
+nets rerouted (at most 700); routing failed on 16 markers (corner spacing 5
+on M2, 5 on M3 and 2 on M4; end-of-line keep-out 3 and end-of-line spacing
+1 on M4, the latter between ``eco1_net3`` and ``net5978`` at (43.795,
+46.140)); DRC failed on 3 M2.S.6 and 3 M3.S.6 markers in its 46 sampled
+windows, at the same places. Compared with the stage's last check of that
+block (18 markers):
+
+* 13 of sign-off's 16 routing markers were among the stage's.
+* The stage's other 5 are single-net markers of
+  ``u_merge_control/eco1_net173`` on M4 at (12.881, 23.952), 12 nm above the
+  edge of a global-routing cell (y = 23.940 um, 42 cells of 0.57 um), which
+  sign-off does not report. They came back in every pass.
+* Sign-off's other 3 lie on released nets whose wires cross the pins of a
+  new cell (``net4966``, ``domain_extension_data[86]`` and
+  ``u_valid_map2/_0204_``), which the first pass did not check, since it
+  checked only the tiles of the nets that the ECO stage had routed.
+
+A comparison of the wires of both blocks (``eco/wire_digest.tcl``, a digest
+of each net's path shapes) found 185 released nets routed otherwise and the
+295 new nets; 39 of the 185 had neither changed pins nor been freed by the
+stage, so the router had moved them as neighbours.
+
+The changes:
+
+* ``8317df4``: the first pass checks the tiles of every net whose wires
+  differ from the released block, with the released block's markers of
+  those tiles checked once and kept; the nets of a marker are routed again
+  with keep-outs (routing blockages on the marker's layer) over the held
+  wires beside the marker, so that the router, which does not apply spacing
+  rules against held shapes, keeps its own wires out of their reach. In a
+  development trial, keep-outs over the M2 pins of ``net4966`` and
+  ``u_registers/_0011_`` left 2 shorts that 64 iterations did not remove,
+  and the stage stopped.
+* ``8dfd185``: no keep-out within a pitch of a pin of a net to route (that
+  marker's held nets are routed plainly instead); a marker that comes back
+  with the same nets has all its nets routed again; a violation left by the
+  router no longer stops the stage, since the next pass checks the block;
+  24 router iterations at most and up to six passes. A development trial
+  found 16, 9, 5 and 16 markers of sign-off's kinds: the third pass freed
+  the long net ``u_merge_lane1/net4289`` (55 um of wire), and its new route
+  brought 13 corner spacings along it.
+* ``3bfefb1``: a released net is routed again for a repeated marker only if
+  its wires span at most 20 um (the sum of the width and height of the box
+  of its path shapes), and the stage writes the block of the pass with the
+  fewest markers unless a check is clean. A development trial of this rule
+  found 21, 15, 14 and 12 markers (the 5 of ``eco1_net173`` each time); the
+  net ``u_merge_lane0/net4097``, loose beside a marker, was routed anew with
+  4 markers along it.
+
+Two other ways of keeping the released wires were tried and dropped: nets
+held by ``setDoNotTouch``, and a plain ``detailed_route`` with no net held.
+In both the router assigns tracks to every net again (DRT-0184 reported
+244,135 vertical wires, against 243,102 in the full route of release 1.0
+and 1,249 with the nets held), so the whole block would be rerouted.
+
+A clean clone of ``8317df4``, brought to ``3bfefb1`` while release 1.0 was
+in detailed routing (only the marker scripts and signoff/pending changed,
+which release 1.0 does not read), ran ``make signoff``. Release 1.0 was
+signed off again: all ten steps passed. The ECO stage took 27 minutes and
+routed 462 nets otherwise than the released block. The marker stage was
+killed by a stop command meant for a development job, not by an error of
+its own, and was started again by hand on the same block (the ORFS ``run``
+of eco/markers.tcl). Its checks found 72, 27, 19, 15 and 10 markers, each
+count with the 5 of ``eco1_net173``, and its passes freed 6, 0, 2, 1 and 0
+released nets (a leaf clock net ``clknet_3_4`` among them). The machine was
+shut down in its fifth pass, and nothing of that build was kept.
+
 Third attempt: rule check with every net released (commits ``d1f8edb`` to ``4611b1e``)
 ---------------------------------------------------------------------------------------
 

@@ -23,7 +23,7 @@ macros, and the write-out below it.
 |---|---|---|---|
 | 1.0 | `81c1c57` (flow and ECO `db1e6b3`, RTL `4513b7e`) | The block | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run` and in `signoff run --release` of `make signoff` from a clean clone, every own check passing |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
-| 1.1 | `85710fa` (the commit of its last recorded run, the second; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending). A third attempt (`d1f8edb` to `4611b1e`) added a rule check with every net released and repair passes; it recorded no sign-off |
+| 1.1 | `85710fa` (the commit of its last recorded run, the second; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending). A third attempt (`d1f8edb` to `4611b1e`) added a rule check with every net released and repair passes, and a fourth (`8317df4` to `3bfefb1`) keep-outs and a check of every changed net; neither recorded a sign-off |
 
 Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
 run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
@@ -54,7 +54,15 @@ nets of its markers again; in its one release trial, with the nets around
 the routes loose as well, the markers went from 65 to 110 in the second pass
 and the call was stopped before ECO 1's sign-off. With only the markers'
 nets loose (`4611b1e`), a development trial went from 65 to 18 in four
-passes.
+passes; sign-off's routing check of that block, not recorded, found 16
+markers, its DRC 6 and LVS no short, with 696 nets rerouted. A fourth attempt
+(commits `8317df4` to `3bfefb1`) checks every net routed otherwise than in
+the released block, keeps the router's wires off held wires beside each
+marker, and writes the pass with the fewest markers. Its clean clone signed
+off release 1.0 again; its marker stage, started again by hand after it was
+killed by a stop command meant for another job, went from 72 to 10 markers
+in four passes before the machine was shut down, and nothing of that build
+was kept (runs/release_1_1.rst).
 Both of its `make signoff` calls signed off release 1.0 again. The
 paragraph below describes the first run. The RTL, testbench,
 specification and control-model changes are eco/release_1_1.patch, which
@@ -270,9 +278,18 @@ Open:
   route-time check and `check_drc` disagree on corner and end-of-line
   spacing even between plain nets. The committed stage (`4611b1e`), with
   only the markers' nets loose, went from 65 to 30, 22, 16 and 18 markers
-  in a development trial, with 13 released nets routed again; it has had
-  no release run, and which of the check's markers sign-off reports was
-  not measured.
+  in a development trial, with 13 released nets routed again; sign-off
+  reported 13 of its 18 last markers and 3 on released nets that the check
+  had left out, and did not report 5 single-net markers of
+  `u_merge_control/eco1_net173` at a global-routing cell's edge, which the
+  stage keeps finding. Fourth attempt (`8317df4` to `3bfefb1`): every net
+  routed otherwise is checked, held wires beside a marker get keep-outs, a
+  released net is routed again only if it spans at most 20 um, and the
+  fewest-marker pass is written; its only release trial was lost with the
+  machine at 10 markers after four passes (5 of them those of
+  `eco1_net173`). The router applies no spacing rule against held wires,
+  and releasing them makes it route every net again, so each pass trades
+  old markers for a few new ones.
   Hold at FF stays +3.1 ps, now on a released `u_flush` scan path. First
   run: ECO 1 rerouted 915 nets against the goal of
   at most 700 that its plan set, because the plan left out the nets of the
