@@ -191,7 +191,6 @@ proc check_released { label routed } {
   set ::env(ECO1_CHECK_BOXES) $box_file
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(ECO1_ROUTE_CORES) -exit \
     $::env(TBU_HOME)/eco/check_routing.tcl >@ stdout 2>@ stderr
-  file delete -force $db_file
   # The router's check finds markers in the released block as well (for
   # example end-of-line keep-outs of single nets), which sign-off passed, so
   # the same tiles of the released block are checked and its markers left out.
@@ -273,7 +272,78 @@ proc check_released { label routed } {
   }
   puts "eco1: $label: $markers new routing markers with every net released, on [dict size $nets] signal nets;\
  $old markers also in the same tiles of the released block left out"
-  return $marker_signals
+  set confirmed [confirm_markers $label $db_file $marker_signals]
+  file delete -force $db_file
+  return $confirmed
+}
+
+# Check each new marker again in a window of its own
+# A bare drt::check_drc reports false markers at the edges of the tiles into
+# which it cuts its box (7 routing cells from the box's lower corner). The
+# stage's 20 um tiles start on multiples of 20 um, and in every pass of the
+# 4611b1e trial and of the 3bfefb1 release trial the check found the same 5
+# single-net markers of u_merge_control/eco1_net173 on M4 at (12.881,
+# 23.952), 12 nm above such an edge (y = 23.940 um), which sign-off's
+# routing check did not report. So each new marker is checked again in its
+# own box, widened by 2 um on each side, whose inner tile edges lie
+# elsewhere, and is kept if that check reports a marker of the same type,
+# layer and nets that touches it. Returns the signal nets of each kept
+# marker, and leaves ::marker_keys with the kept markers' keys.
+proc confirm_markers { label db_file marker_signals } {
+  if { [llength $marker_signals] == 0 } {
+    return {}
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set die [$::block getDieArea]
+  set reach [expr { 2 * $dbu }]
+  set box_file $::env(RESULTS_DIR)/5_7_eco1_confirm_boxes.txt
+  set tile_dir $::env(RESULTS_DIR)/5_7_eco1_confirm_tiles
+  file delete -force $tile_dir
+  file mkdir $tile_dir
+  set windows {}
+  foreach key $::marker_keys {
+    lassign $key type layer x0 y0 x1 y1
+    lappend windows [list \
+      [expr { max([$die xMin], round($x0 * $dbu) - $reach) }] \
+      [expr { max([$die yMin], round($y0 * $dbu) - $reach) }] \
+      [expr { min([$die xMax], round($x1 * $dbu) + $reach) }] \
+      [expr { min([$die yMax], round($y1 * $dbu) + $reach) }]]
+  }
+  set stream [open $box_file w]
+  puts $stream [join [lsort -unique $windows] "\n"]
+  close $stream
+  set ::env(ECO1_CHECK_DB) $db_file
+  set ::env(ECO1_CHECK_REPORT) $::env(REPORTS_DIR)/5_eco1_${label}_check_confirm.rpt
+  set ::env(ECO1_CHECK_BOXES) $box_file
+  set ::env(ECO1_CHECK_TILE_DIR) $tile_dir
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(ECO1_ROUTE_CORES) -exit \
+    $::env(TBU_HOME)/eco/check_routing.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO1_CHECK_TILE_DIR)
+  set kept_signals {}
+  set kept_keys {}
+  set dropped 0
+  foreach key $::marker_keys signal $marker_signals window $windows {
+    lassign $key type layer x0 y0 x1 y1 nets
+    set found 0
+    foreach marker [read_markers $tile_dir/[join $window _].rpt $label] {
+      lassign [lindex $marker 0] other_type other_layer a0 b0 a1 b1 other_nets
+      if { $other_type == $type && $other_layer == $layer && $other_nets == $nets
+           && $a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0 } {
+        set found 1
+        break
+      }
+    }
+    if { $found } {
+      lappend kept_signals $signal
+      lappend kept_keys $key
+    } else {
+      incr dropped
+      puts "eco1: $label: not found again in a box of its own, left out: $type on $layer at ($x0 $y0) ($x1 $y1): $nets"
+    }
+  }
+  set ::marker_keys $kept_keys
+  puts "eco1: $label: [llength $kept_keys] new routing markers found again in a box of their own, $dropped left out"
+  return $kept_signals
 }
 
 # Read the markers of a rule check report

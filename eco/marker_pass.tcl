@@ -3,8 +3,10 @@
 # shapes, which the router does not check against its own wires for corner
 # and end-of-line spacing. This pass reads the routed block, checks it with
 # every net released in the tiles of the nets routed before (eco/hold.tcl,
-# check_released), and leaves out the markers that the released block has in
-# the same tiles. The first pass checks the tiles of every net whose wires
+# check_released), leaves out the markers that the released block has in
+# the same tiles, and keeps a new marker only if a check in a box of its own
+# finds it again (confirm_markers: the check's false markers at its inner
+# tile edges, which sign-off does not report, are not found again there). The first pass checks the tiles of every net whose wires
 # differ from the released block's, since the stage also routes again nets
 # cut over new pins (sign-off of the 4611b1e trial found three markers on
 # such nets that the pass, which checked only the nets with changed pins,
