@@ -244,3 +244,21 @@ at the new synchronizer stages.
    * - ``check_released``, ECO 1 marker stage
      - The ECO 1 block after its held route, before any repair
      - ``eco1: route_1: Short on M2 at (39.6310 31.6980) (40.0550 31.7160): u_merge_lane3/net4281``, and ``eco1: route_1: 68 new routing markers with every net released, on 76 signal nets; 532 markers also in the same tiles of the released block left out``
+
+The confirmation that follows the check (``confirm_markers`` in
+eco/hold.tcl, commit ``8bbaae3``), which keeps a marker only if the router's
+check finds it again in a box of its own, was run on the released block in
+a development build, in four 20 um tiles, by a probe that calls both
+procedures: of its 49 markers on signal nets, which sign-off does not
+report, none was kept. The bad input is the same block with one routed
+cell, ``u_registers/_0823_``, moved by two sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``confirm_markers``, ECO 1 marker stage
+     - The released block with ``u_registers/_0823_`` moved by 0.108 um
+     - ``eco1: probe: 3 new routing markers found again in a box of their own, 0 left out`` (Min Area on M1 at the pins of ``u_registers/_0321_``, ``_0049_`` and ``_0375_``), against ``eco1: probe: 0 new routing markers found again in a box of their own, 49 left out`` on the unmoved block

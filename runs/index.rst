@@ -426,6 +426,18 @@ Table of runs
      -
      - 0 router violations; sign-off DRC 11 well-width markers; LVS passes
      -
+   * - :doc:`release_1_1`, ``eco1``, release run (make signoff of 8bbaae3)
+     - patched 4513b7e (eco/release_1_1.patch)
+     - 6_final, GDS, whole sign-off and release run (SIGNOFF PASS)
+     - 47,514
+     -
+     -
+     -
+     - +3.1 (FF, sign-off)
+     -
+     -
+     - 0 new markers after six repair passes; sign-off routing, DRC and LVS pass
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten

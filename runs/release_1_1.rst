@@ -8,10 +8,134 @@ released routed block of release 1.0 (``eco/6_final.odb``, flow and ECO of
 change are ``eco/release_1_1.patch``, which ``make eco1-source`` applies to a
 copy of the sources, and ``make eco1`` runs the ECO stage on that database.
 
+Release run: ``make signoff`` in a clean clone, ECO 1 signed off (commit ``8bbaae3``)
+-------------------------------------------------------------------------------------
+
+Release 1.1 is signed off by this run. A new clean clone of ``3bfefb1``,
+with the locked limits beside it and an empty build folder, ran one call of
+``make signoff`` from 04:50 to 08:54 (4 h 4 min) and exited 0. At 06:27, while the ECO stage ran, the
+clone was brought to ``8bbaae3``, which changes ``eco/hold.tcl`` (the marker
+check's confirmation, a procedure that only the marker stage calls, and the
+stage had not yet read the file), a comment of ``eco/marker_pass.tcl``, and
+files that no step reads (README, this record, and ``signoff/pending``,
+which is empty in both commits). The marker stage, fill, GDS and every
+release 1.1 step ran at ``8bbaae3``; release 1.0's steps read no changed
+file. The call's outcomes, with the time at which each step ended::
+
+    release 1.0 to its timing-ECO'd block and GDS    04:50 to 06:23 (detailed route 56 min)
+    PASS command       06:37   SIGNOFF PASS tbu: 28 passed
+    PASS scan-shift    06:39   PASS reset-sim   06:40   PASS domain-off  06:41
+    PASS slvt          06:41   PASS idle-power  06:48   PASS ir-drop     06:55
+    PASS release       06:55   SIGNOFF PASS tbu: 29 passed (--release, beside the own checks)
+    PASS clock-report  06:56   PASS handoff     07:18
+    PASS eco1          06:23 to 07:57   patched synthesis, ECO stage 25 min, marker stage 63 min, fill and GDS
+    PASS eco1-command  08:16   SIGNOFF PASS tbu_eco1: 29 passed
+    PASS eco1-scan-shift 08:17 PASS eco1-reset-sim 08:17 PASS eco1-domain-off 08:18
+    PASS eco1-slvt     08:18   PASS eco1-idle-power 08:23 PASS eco1-ir-drop 08:29
+    PASS eco1-clock-report 08:29
+    PASS eco1-handoff  08:49   PASS eco1-test-latency 08:52 PASS test-clear-window 08:52
+    PASS eco1-release  08:39   SIGNOFF PASS tbu_eco1: 30 passed (--release, beside the own checks)
+    23 passed, 0 failed
+
+Release 1.0 was signed off again with the figures of its record
+(runs/signoff.csv kept its release 1.0 rows unchanged).
+
+The ECO stage (``eco/eco1.tcl``) added 292 cells, 14 of them flops, reused
+28 released gates, rewired 33 endpoints, changed 640 nets and held the new
+paths to the 15 ps hold margin with three delay cells (round 1: 3 register
+inputs missed hold; round 2: none). Its held route left 0 violations.
+
+The marker stage (``eco/markers.tcl``) compared the wires with the released
+block and found 462 nets routed otherwise; its first check covered 676 nets
+in 42 of the 60 tiles of 20 um. Each pass's check, the markers found again
+in a box of their own, and the pass's repair:
+
+====  ======  ==========  ====================  =============  ==================
+Pass  Tiles   Markers     Found again           Nets routed    Released nets
+                                                again          routed again
+====  ======  ==========  ====================  =============  ==================
+1     42      72          67 (5 left out)       36             6
+2     29      28          23 (5 left out)       20             0
+3     18      20          15 (5 left out)       15             2
+4     9       10          10                    6              1
+5     7       5           5                     4              0
+6     8       4           4                     4              1
+7     7       0           0                     (clean)
+====  ======  ==========  ====================  =============  ==================
+
+The five markers left out in the first three passes were the single-net
+markers of ``u_merge_control/eco1_net173`` on M4 at (12.881, 23.952); with
+that net no longer routed again, its tile left the check. The router ended
+its passes with 2, 5, 0, 3, 0 and 0 violations of its own, which the next
+check judged. The stage took 63 minutes and wrote the clean block of the
+seventh check; 10 released nets without changed pins were routed again in
+all.
+
+The recorded ``signoff run signoff/tbu_eco1.toml --record`` ended::
+
+    SIGNOFF PASS tbu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* Goals: ``cells_added`` 295 (at most 312), ``cells_removed`` 218 (at most
+  218), ``cells_moved`` 0 (at most 0), ``nets_rerouted`` 696 (at most 700).
+* Frozen: ports, pins, pin order, outline and placement unchanged, with
+  the 218 removed cells named under ``except``.
+* Routing: 0 violations, 0 shorts, 0 of 50,124 signal nets open, 379,115 um
+  of wire; DRC: 0 markers in the deck's 46 sampled windows; LVS: 0 shorts,
+  0 of 50,127 nets open.
+* Equivalence with the patched synthesis, crossings, the bench, coverage
+  and mutants passed.
+
+``signoff run signoff/tbu_eco1.toml --release`` then gave ``SIGNOFF PASS
+tbu_eco1: 30 passed``, its record comparison among them (26 of 26 figures).
+
+Timing of the recorded run (ps), before the ECO (release 1.0's record) and
+after it; func and msaa_off are equal:
+
+=============================  ===============  ===============  ===============
+Check                          SS               TT               FF
+=============================  ===============  ===============  ===============
+Setup, func and msaa_off       +15.1 / +15.6    +162.2 / +160.3  +223.8 / +223.0
+Hold, every mode               +24.2 / +24.9    +20.1 / +11.9    +10.8 / +3.1
+Setup, shift                   +637.7 / +637.7  +724.8 / +724.7  +769.6 / +769.5
+Removal, shift                 +178.2 / +165.4  +102.5 / +93.8   +63.3 / +56.3
+=============================  ===============  ===============  ===============
+
+TNS is 0 at every corner in every mode. The worst hold at TT and FF is the
+released scan path from ``u_flush/entry_msaa[1]`` to
+``u_flush/entry_quad[852]/SI``, as in the second run; the worst setup at SS
+ends at ``u_msaa/u_extension_ram1.u_macro/wd_in[32]``.
+
+Own checks of release 1.1 on ``eco1/6_final.odb``: scan shift through all
+16 chains with the new flops and the broken-chain case (18 of 18), four-state
+reset (2 of 2), domain-off on its final netlist (3 of 3), SLVT 19.03% (9,467
+of 49,743 cells), idle power 10.48% (1.232 of 11.758 mW), IR drop at 1.25
+times peak 1.49% on VDD, 1.02% on VDD_MSAA and 1.89% on VSS, and the clock
+report with the four ``u_flush`` leaf buffers gone (gclk register skew
+78.1 ps at SS, the port registers 33.9 ps from their mean), acceptance to
+write on the patched RTL and the zero-window test. The hand-off views of
+release 1.1 (``make eco1-handoff``, build/handoff_eco1) passed their check at
+every port and corner: at the sign-off condition the views read setup and
+hold 1.04 to 8.07 ps worse than the flat block (the largest, 8.07 ps, at
+the output setup of ``scan_out[13]`` at SS), and at least 0.28 ps worse under
+a ``BUFx2_ASAP7_75t_R`` with 30 fF.
+
+The confirmation of the marker check was tried first on the released block
+(development run, not recorded): in four 20 um tiles of ``eco/6_final.odb``,
+which sign-off passes, the router's check found 49 markers on signal nets,
+and none of them was found again in a box of its own; with one cell of that
+block moved by two sites (``u_registers/_0823_``), the 3 markers at its
+pins were all found again (runs/checks_seen_failing.rst).
+
+The picture runs/eco1_block.png (``make eco1-picture``) shows the block of
+this run with ECO 1's 295 new cells in red; the cells sit where they sat in
+the second run, so the file is unchanged.
+
 Fourth attempt: keep-outs, and a check of every changed net (commits ``8317df4`` to ``3bfefb1``)
 ------------------------------------------------------------------------------------------------
 
-No sign-off of ECO 1 was recorded in this attempt either. Its inputs were
+No sign-off of ECO 1 was recorded in this attempt either; its stage, with
+the marker confirmation of ``8bbaae3``, is the one that the release run
+above signed off. Its inputs were
 the stage's block of the ``29b17cb`` call and the development trial of
 ``4611b1e`` above.
 
@@ -91,7 +215,8 @@ Third attempt: rule check with every net released (commits ``d1f8edb`` to ``4611
 ---------------------------------------------------------------------------------------
 
 No sign-off of ECO 1 was recorded in this attempt, so the figures of the
-second run below stay the release's last recorded ones. The attempt ran in
+second run below stayed the release's last recorded ones until the release
+run above. The attempt ran in
 a clean clone with an empty build folder: ``make eco`` at ``f8fb480`` built
 release 1.0 to its timing-ECO'd block (17:58 to 19:31), then two calls of
 ``make signoff``, at ``d1f8edb`` and at ``29b17cb``. Each call signed off
@@ -164,7 +289,7 @@ sign-off. Commit ``4611b1e`` takes the loose neighbours out again.
   filled, streamed or signed off.
 
 Second run: held routing and filled sites (commit ``85710fa``)
--------------------------------------------------------------
+--------------------------------------------------------------
 
 The second release run was one uninterrupted ``make signoff`` in a new clean
 clone of commit ``85710fa``, with the locked limits beside it, from an empty

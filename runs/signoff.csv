@@ -39,11 +39,11 @@ tbu_eco1,die_area_um2,20712.5
 tbu_eco1,excepted_endpoints,954
 tbu_eco1,exceptions,19
 tbu_eco1,flush_lane_cycles,1024
-tbu_eco1,hold_slack_ns,0.003128
+tbu_eco1,hold_slack_ns,0.003126
 tbu_eco1,max_delays_ns,0.909
 tbu_eco1,period_ns,0.909
-tbu_eco1,power_mw,79.9716
+tbu_eco1,power_mw,79.9715
 tbu_eco1,setup_slack_ns,0.01558
 tbu_eco1,synth_cells,47514
 tbu_eco1,timed_endpoints,49719
-tbu_eco1,wire_length_um,379108
+tbu_eco1,wire_length_um,379115

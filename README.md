@@ -23,7 +23,7 @@ macros, and the write-out below it.
 |---|---|---|---|
 | 1.0 | `81c1c57` (flow and ECO `db1e6b3`, RTL `4513b7e`) | The block | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run` and in `signoff run --release` of `make signoff` from a clean clone, every own check passing |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
-| 1.1 | `85710fa` (the commit of its last recorded run, the second; record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Not signed off**: the second run meets every ECO goal (667 nets rerouted, at most 700) and clears the well-width DRC, but its held routing leaves 7 shorts and spacing faults beside new cells (routing, DRC and LVS fail; signoff/pending). A third attempt (`d1f8edb` to `4611b1e`) added a rule check with every net released and repair passes, and a fourth (`8317df4` to `3bfefb1`) keep-outs and a check of every changed net; neither recorded a sign-off |
+| 1.1 | `8bbaae3` (record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run signoff/tbu_eco1.toml` and in its `--release` run, in one `make signoff` from a clean clone, every own check passing; 295 cells added, 218 removed, 0 moved, 696 nets rerouted (goals 312, 218, 0 and 700) |
 
 Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
 run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
@@ -42,47 +42,32 @@ sign-off condition the views read setup and hold at least 1.07 ps (SS),
 worse.
 
 Release 1.1 is an ECO on the released routed block
-([runs/release_1_1.rst](runs/release_1_1.rst)). Its second run, one
-uninterrupted `make signoff` of commit `85710fa` in a clean clone (210 min),
-signed off release 1.0 again and gave SIGNOFF FAIL for release 1.1 with 26
-checks passed: all goals met (295 cells added, 218 removed, 0 moved, 667
-nets rerouted), every own check passed, but routing, DRC and LVS fail on 7
-shorts and spacing faults where held released wires meet new cells. A
-third attempt (commits `d1f8edb` to `4611b1e`, runs/release_1_1.rst) added a
-check of the routed block with every net released and passes that route the
-nets of its markers again; in its one release trial, with the nets around
-the routes loose as well, the markers went from 65 to 110 in the second pass
-and the call was stopped before ECO 1's sign-off. With only the markers'
-nets loose (`4611b1e`), a development trial went from 65 to 18 in four
-passes; sign-off's routing check of that block, not recorded, found 16
-markers, its DRC 6 and LVS no short, with 696 nets rerouted. A fourth attempt
-(commits `8317df4` to `3bfefb1`) checks every net routed otherwise than in
-the released block, keeps the router's wires off held wires beside each
-marker, and writes the pass with the fewest markers. Its clean clone signed
-off release 1.0 again; its marker stage, started again by hand after it was
-killed by a stop command meant for another job, went from 72 to 10 markers
-in four passes before the machine was shut down, and nothing of that build
-was kept (runs/release_1_1.rst).
-Both of its `make signoff` calls signed off release 1.0 again. The
-paragraph below describes the first run. The RTL, testbench,
+([runs/release_1_1.rst](runs/release_1_1.rst)). The RTL, testbench,
 specification and control-model changes are eco/release_1_1.patch, which
 make applies to a copy of the sources, so that this checkout still builds
-release 1.0. It was recorded by a second call of `make signoff` in a clean
-clone whose first call, at commit `55ef07e`, had rebuilt release 1.0. The
-second call, at commit `4b9f9b8`, signed off release 1.0 again (SIGNOFF PASS
-in the recorded run and in `--release`, every own check passing, views of
-1.0.1 written and checked) and built ECO 1 in 51 minutes. Its recorded
-`signoff run signoff/tbu_eco1.toml` gave SIGNOFF FAIL with 27 checks passed:
-DRC failed on 11 markers of the well's minimum width, and the goal on
-rerouted nets was missed and is open. Equivalence with the patched
-synthesis, the frozen design, crossings, timing in every mode and corner,
-IR drop, the bench, coverage and mutants passed, and so did every own check
-of release 1.1 (scan shift through all 16 chains with the new flops, four-state reset, domain-off on its final netlist, SLVT 19.03%, idle power 10.48%, IR drop at 1.25 times peak at most 1.89%). `signoff run --release` was not run on it, since
-the recorded run did not pass. The clock report of release 1.1 failed in
-the call, because it compared the registers with the placement before
-repair, which has none of the 14 new flops. It was fixed (commit `bb14813`)
-and run again in the same clone: it passed, with no unloaded clock net, since
-ECO 1 removed the four `u_flush` leaf buffers.
+release 1.0. Its release run was one call of `make signoff` in a new clean
+clone of `3bfefb1`, brought to `8bbaae3` while the ECO stage ran (the
+changed files are the marker check's confirmation, which only the later
+marker stage calls, a comment and files that no step reads). It passed all
+23 steps in 4 h 4 min: release 1.0 was signed off again with the figures of
+its record, and for release 1.1 the recorded `signoff run
+signoff/tbu_eco1.toml` gave SIGNOFF PASS (29 passed), `--release` gave
+SIGNOFF PASS (30 passed), and every own check, the clock report, the
+hand-off views, acceptance to write and the zero-window test passed. The
+ECO stage took 25 minutes; its rule check with every net released and its
+repair passes (eco/markers.tcl, 63 minutes) took the new markers from 67 to
+23, 15, 10, 5, 4 and 0, each marker kept only if the router's check found it
+again in a box of its own.
+
+Four attempts came before it (runs/release_1_1.rst). The first run missed
+the goal on rerouted nets (915 against 700) and failed DRC on well-width
+markers; the second (`85710fa`) held every released wire while the router
+ran and met the goals, but left 7 shorts and spacing faults beside new
+cells; the third (`d1f8edb` to `4611b1e`) added the rule check with every
+net released and its repair passes; the fourth (`8317df4` to `3bfefb1`)
+checked every net routed otherwise, kept the router off held wires beside
+each marker and routed long released nets again only for short spans. Its
+one release trial was lost when the machine was shut down.
 
 RTL freeze holds for the RTL of commit `4513b7e`, the last commit that changed
 rtl/ or memory/. Any later RTL change needs a reason from a report, a review
@@ -92,41 +77,39 @@ or a failing test.
 
 Release 1.0's figures come from its release run: the recorded `signoff run`
 on `eco/6_final.odb` (runs/signoff.csv), the own checks on the same database,
-the clock report and the hand-off. Release 1.1's come from its recorded
-`signoff run signoff/tbu_eco1.toml` on `eco1/6_final.odb` and the own checks
-on that database (runs/release_1_1.rst): setup, hold, shift timing, routing,
-DRC, LVS and the goals from the second run (`make signoff` of `85710fa` in a
-clean clone), the other rows from the first run (the second call of `make
-signoff` in a clean clone at `4b9f9b8`), since the second run's figures of
-those rows were not kept. SRAM timing and power rest on the macros' typical views and
+the clock report and the hand-off. Release 1.1's come from its release run
+(`make signoff` of `8bbaae3` in a clean clone): the recorded `signoff run
+signoff/tbu_eco1.toml` on `eco1/6_final.odb` (runs/signoff.csv), the own
+checks, the clock report and the hand-off on that database, and `make model`
+on the patched sources (outside `make signoff`). SRAM timing and power rest on the macros' typical views and
 are estimates.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
-| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +15.6 ps SS, +159.7 TT, +223.1 FF; TNS 0 | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | >= 0 at every corner | +24.8 ps SS, +12.0 TT, +3.1 FF | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | setup +637.7 ps SS, +724.7 TT, +769.6 FF; removal +165.2 SS, +93.2 TT, +56.4 FF | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | 32.8 ps SS, 31.9 TT, 31.6 FF | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
-| Clock slew | at most 60 ps at TT | 36.2 ps | 36.5 ps | `signoff` clocks |
+| Setup, func and msaa_off | WNS >= 0 at SS, TT and FF | +15.6 ps SS, +160.3 TT, +223.0 FF; TNS 0 | +15.1 ps SS, +162.2 TT, +223.8 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | >= 0 at every corner | +24.9 ps SS, +11.9 TT, +3.1 FF | +24.2 ps SS, +20.1 TT, +10.8 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +637.7 ps SS, +724.7 TT, +769.5 FF; removal +165.4 SS, +93.8 TT, +56.3 FF | setup +637.7 ps SS, +724.8 TT, +769.6 FF; removal at the reset synchronizer +178.2 SS, +102.5 TT, +63.3 FF | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | 33.9 ps SS, 32.7 TT, 31.9 FF | 29.3 ps SS, 31.3 TT, 31.4 FF | `signoff` clocks |
+| Clock slew | at most 60 ps at TT | 37.5 ps | 36.5 ps | `signoff` clocks |
 | Data slew | at most 320 ps | 308 ps SS, 275 TT, 288 FF | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
-| Routing, DRC, LVS | clean | **routing, DRC and LVS fail**: 7 shorts, 66 routing markers (15 M2 shorts; corner, end-of-line and metal spacing on M2 to M4) and 15 DRC markers (M2.S.6, M3.S.6, M4.S.2) where held released wires meet new cells (signoff/pending) | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
-| ECO 1 goals | cells added at most 312, removed at most 218, moved 0, nets rerouted at most 700 | 295 added, 218 removed, 0 moved, 667 nets rerouted: all goals met | | `signoff` goals |
+| Routing, DRC, LVS | clean | clean: 0 routing violations, 0 shorts, 0 opens; 0 DRC markers in the 46 sampled windows; LVS clean. The marker stage took its new markers from 67 to 0 in six passes | clean; detailed routing converged in 1 h 13 min in eight passes | `signoff` routing, drc, lvs |
+| ECO 1 goals | cells added at most 312, removed at most 218, moved 0, nets rerouted at most 700 | 295 added, 218 removed, 0 moved, 696 nets rerouted: all goals met | | `signoff` goals |
 | Frozen design | ports, pins, pin order, outline and placement of release 1.0 | kept, with the removed cells named | | `signoff` frozen |
 | Die area | at most 20,713 um2 | 20,712 um2 | 20,712 um2 (114.156 x 181.440 um) | `signoff` goals |
 | Starting utilization, outline | 54%, 1.6:1 | as release 1.0 | 54.5% and 1.601:1 | scripts/check_floorplan.tcl |
-| Placed cells | about 48,000 | 49,740 routed (292 added, 218 removed) | 45,146 placed and 49,666 routed, plus 5,545 taps and 10 macros; 1,544 hold cells (first pass 54,944 with 6,576) | flow runs `base` and `eco1`, scripts/slvt_share.tcl |
+| Placed cells | about 48,000 | 49,743 routed (295 added, 218 removed) | 45,146 placed and 49,666 routed, plus 5,545 taps and 10 macros; 1,544 hold cells (first pass 54,944 with 6,576) | flow runs `base` and `eco1`, scripts/slvt_share.tcl |
 | Static IR drop at peak (sign-off) | 3% | 1.180% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.97 mW | 1.179% VDD, 0.797% VDD_MSAA, 1.489% VSS at 79.95 mW | `signoff` ir |
 | Static IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.35 mW | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS at 100.3 mW, 1.25 times the command's load (1.26 to 1.28 times its drop) | scripts/ir_drop.tcl |
-| SLVT share | at most 28% | 19.03% (9,467 of 49,740 cells) | 18.97% (9,423 of 49,666 cells) | scripts/slvt_share.tcl |
+| SLVT share | at most 28% | 19.03% (9,467 of 49,743 cells) | 18.97% (9,423 of 49,666 cells) | scripts/slvt_share.tcl |
 | Idle standard-cell power | at most 15% of full load | 10.48% (1.232 of 11.758 mW) | 10.39% (1.221 of 11.745 mW; first pass 17.65%) | scripts/idle_power.sh |
 | Domain-off simulation | no always-on output or flop unknown while clamped | 3 of 3 pass | 3 of 3 pass | scripts/domain_off_sim.sh |
 | Scan | 16 chains, one clock and one domain each | 16 chains, the eight new scan flops in chains 5, 12 and 15 of their own clock and domain; 18 of 18 pass | 16 chains, each on one clock, one domain and one branch of the clock tree; 18 of 18 pass (16 chains and two bad-input cases) | scripts/scan_shift_sim.sh |
 | Four-state reset | no control output unknown after reset | 2 of 2 pass | 2 of 2 pass | scripts/reset_xsim.sh |
 | Quad interval | at most 2.0 cycles | 1.993 | 1.993 | testbench `+test=workload` |
-| Acceptance to write | at most 8 cycles without contention | not run on the patched RTL | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
+| Acceptance to write | at most 8 cycles without contention | 8 (the same run on the patched RTL) | 8 (isolated quads, streams at spacings of 1 to 4 cycles, with a running flush) | `make test-latency` (`+test=latency`) |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | 256 x 4 = 1,024, and 256 cycles for a resolved tile with all 256 extension entries in use | testbench `+test=workload`, `+test=overflow` |
 | Resolve lanes R | 2 to 4 | 4 | 4 | `CONFIG.RESOLVE_LANES` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines (1,000 of 1,000), 100% branches (424 of 424) | `signoff` coverage |
+| Coverage | 90% lines and branches | 100% lines (1,029 of 1,029), 100% branches (439 of 439) | 100% lines (1,000 of 1,000), 100% branches (424 of 424) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, the same survivor | 29 of 30 and 20 of 20, one survivor (see Open) | `signoff` mutants |
 | Zero window of the clear | no mixed count read | 48 of 48 clears over 8 seeds | | scripts/test_clear_window.sh |
 | Models | every model holds, every fault variant fails | 17 of 17 | 12 of 12 | `make model` |
@@ -142,9 +125,10 @@ sign-off's parasitics of the same database, and `make handoff-check` checks
 them. `make eco1-handoff` writes those of release 1.1 into
 build/handoff_eco1 from `eco1/6_final` in the same way, and the LEF keeps
 the pins of release 1.0 (its pin section equals that of 1.0). In the
-release 1.1 run, its views passed the check at every port and corner, with a
-pessimism at the sign-off condition of 1.04 to 8.10 ps, and at least 0.28 ps
-under a `BUFx2_ASAP7_75t_R` with 30 fF. The integration notes (doc/integration.rst) describe how the GPU top
+release run of release 1.1 (`8bbaae3`), its views passed the check at every
+port and corner, with a pessimism at the sign-off condition of 1.04 to
+8.07 ps (the largest at the output setup of `scan_out[13]` at SS), and at
+least 0.28 ps under a `BUFx2_ASAP7_75t_R` with 30 fF. The integration notes (doc/integration.rst) describe how the GPU top
 places, powers and times the block.
 
 | View | Contents |
@@ -167,6 +151,11 @@ DR-25 to DR-27 and DR-29 to DR-32 with their tests, the control model with
 the clear handshake and a reset of either side at every step (its four fault
 variants fail), the new bench cases in four of the twelve runs, each seen
 failing first (runs/checks_seen_failing.rst), and the zero-window test.
+On the ECO's block: SIGNOFF PASS in the recorded `signoff run
+signoff/tbu_eco1.toml` and in its `--release` run, all four ECO goals, the
+frozen design, every own check, the clock report with the four `u_flush`
+leaf buffers gone, and the hand-off views with their check (release run of
+`8bbaae3`).
 
 Closed on the RTL of `4513b7e`: the specification, the interface and the
 review table (rows up to DR-24, and DR-28 for the surviving mutant); the two Murphi models; the testbench (12
@@ -214,7 +203,7 @@ Open:
 - Hold at the fast corner is +10.8 ps after sign-off's derate, where the
   flow repairs to 15 ps before routing, so flat timing at the top can read a
   few picoseconds of that margin away (Integration, Flat timing and hold).
-- gclk skew is 68.8 ps in release 1.0 and 76.6 ps in release 1.1 (registers from 370 to 439 ps, and from 366 to 442 ps, at the slow corner; second pass 82.8 ps) on the routed block, which misses the aim
+- gclk skew is 68.8 ps in release 1.0 and 78.1 ps in release 1.1 (registers from 370 to 439 ps, and from 364.8 to 442.8 ps, at the slow corner; second pass 82.8 ps) on the routed block, which misses the aim
   of a skew well inside the 45 ps port window, though the port registers stay
   within 29.3 ps of the mean. The tree builder balances each gated net on its
   own, and the trim only takes delay buffers out, so the early branches stay
@@ -265,44 +254,27 @@ Open:
   interpolation guard. Only OpenSTA 3.1 was used to read the views.
 - The SRAM views are typical only, so every figure that involves them is an
   estimate.
-- Release 1.1 is not signed off. Second run (commit `85710fa`): the stage
-  holds released wires fixed while the router runs, which met the goal on
-  rerouted nets (667 of at most 700) but leaves 7 shorts and 15 spacing
-  faults where a held wire crosses a new cell's pins (signoff/pending). The
-  router reports no rule of its own wires against held shapes. Third
-  attempt (runs/release_1_1.rst): the stage now checks the routed block with
-  every net released (the router's `check_drc` in 20 um tiles, markers of
-  the released block left out) and routes the nets of each new marker again
-  in a session of its own (eco/markers.tcl). With the nets around the
-  routes loose as well, the markers went from 65 to 110, since the router's
-  route-time check and `check_drc` disagree on corner and end-of-line
-  spacing even between plain nets. The committed stage (`4611b1e`), with
-  only the markers' nets loose, went from 65 to 30, 22, 16 and 18 markers
-  in a development trial, with 13 released nets routed again; sign-off
-  reported 13 of its 18 last markers and 3 on released nets that the check
-  had left out, and did not report 5 single-net markers of
-  `u_merge_control/eco1_net173` at a global-routing cell's edge, which the
-  stage keeps finding. Fourth attempt (`8317df4` to `3bfefb1`): every net
-  routed otherwise is checked, held wires beside a marker get keep-outs, a
-  released net is routed again only if it spans at most 20 um, and the
-  fewest-marker pass is written; its only release trial was lost with the
-  machine at 10 markers after four passes (5 of them those of
-  `eco1_net173`). The router applies no spacing rule against held wires,
-  and releasing them makes it route every net again, so each pass trades
-  old markers for a few new ones.
-  Hold at FF stays +3.1 ps, now on a released `u_flush` scan path. First
-  run: ECO 1 rerouted 915 nets against the goal of
-  at most 700 that its plan set, because the plan left out the nets of the
-  218 removed cells and the neighbours that the detailed router rips up
-  (signoff/pending). The stage copies whole synthesized cones, 278 new gates
-  for 214 swept ones, where a patch sized by hand to the count, the gate
-  enable and the read multiplexer would touch far fewer nets. One attempt was
-  made.
-- Release 1.1 was recorded in a second call of `make signoff` in a clean
-  clone whose first call, at commit `55ef07e`, had rebuilt and signed off
-  release 1.0 (runs/release_1_1.rst). One uninterrupted call of the release
-  1.1 commit was not run.
-- The worst hold of release 1.1 at FF is +3.1 ps in the second run, on the
+- Release 1.1's release run began in a clean clone of `3bfefb1`, which
+  was brought to `8bbaae3` while ECO 1's stage ran, before any step read a
+  changed file (runs/release_1_1.rst). A second, uninterrupted call of
+  `8bbaae3` in a clean clone was started after it; its outcome is not in
+  this README.
+- ECO 1's held route leaves spacing faults where held released wires meet
+  new wires, because the detailed router applies no corner or end-of-line
+  rule against held shapes, and releasing the wires makes it route every
+  net again. The marker stage mends them by routing the nets of each marker
+  again, pass by pass (six passes and 63 minutes in the release run); it
+  converged there, but nothing bounds the number of passes it needs, and a
+  block with more markers left after six passes would go to sign-off with
+  them. The stage's check uses the router's `check_drc` in tiles, whose
+  false markers at its inner tile edges are left out only because a check
+  in a box of the marker's own does not find them again.
+- ECO 1 rerouted 696 nets against the goal of at most 700. The stage copies
+  whole synthesized cones, 278 new gates for 214 swept ones, where a patch
+  sized by hand to the count, the gate enable and the read multiplexer would
+  touch far fewer nets; a later ECO on this block has little room under
+  such a goal.
+- The worst hold of release 1.1 at FF is +3.1 ps in its release run, on the
   released scan path from `u_flush/entry_msaa[1]` to
   `u_flush/entry_quad[852]/SI`, against +10.8 ps in release 1.0. The ECO
   holds its new paths to the flow's 15 ps margin but not the released paths
@@ -362,6 +334,11 @@ calls of `make signoff`: about 1 h 50 min from synthesis to the routed block,
 1 h 13 min of it in detailed routing, then about 10 minutes for the ECO with
 its finish stage, 15 minutes for the recorded `signoff run` at 8 cores, and
 20 minutes for the release run at 6 cores beside the own checks and the hand-off.
+One call of `make signoff` that builds and signs off both releases took
+4 h 4 min on 8 threads (release run of `8bbaae3`): 1 h 33 min to release
+1.0's GDS (56 minutes of detailed routing), then ECO 1 beside release 1.0's
+sign-off (its stage 25 minutes, its marker stage 63), 19 minutes for its
+recorded `signoff run`, and 38 minutes for its own checks and views.
 
 ## Contents
 
