@@ -339,6 +339,8 @@ One call of `make signoff` that builds and signs off both releases took
 1.0's GDS (56 minutes of detailed routing), then ECO 1 beside release 1.0's
 sign-off (its stage 25 minutes, its marker stage 63), 19 minutes for its
 recorded `signoff run`, and 38 minutes for its own checks and views.
+`.ci/run`, which installs what it needs and calls `make test`, passed in
+11 min 28 s with an empty HOME in a clean clone of commit `41d32b7`.
 
 ## Contents
 
