@@ -257,8 +257,9 @@ Open:
 - Release 1.1's release run began in a clean clone of `3bfefb1`, which
   was brought to `8bbaae3` while ECO 1's stage ran, before any step read a
   changed file (runs/release_1_1.rst). A second, uninterrupted call of
-  `8bbaae3` in a clean clone was started after it; its outcome is not in
-  this README.
+  `8bbaae3` in a clean clone was started after it and stopped in release
+  1.0's detailed routing, since it could not end within the session (about
+  four hours), so no uninterrupted call of the release commit has run.
 - ECO 1's held route leaves spacing faults where held released wires meet
   new wires, because the detailed router applies no corner or end-of-line
   rule against held shapes, and releasing the wires makes it route every
