@@ -20,7 +20,10 @@ stage had not yet read the file), a comment of ``eco/marker_pass.tcl``, and
 files that no step reads (README, this record, and ``signoff/pending``,
 which is empty in both commits). The marker stage, fill, GDS and every
 release 1.1 step ran at ``8bbaae3``; release 1.0's steps read no changed
-file. The call's outcomes, with the time at which each step ended::
+file. A second, uninterrupted call of ``8bbaae3`` in another clean clone,
+started at 08:30 as a confirmation, was stopped in release 1.0's detailed
+routing at 09:10, since it could not end within the session. The first
+call's outcomes, with the time at which each step ended::
 
     release 1.0 to its timing-ECO'd block and GDS    04:50 to 06:23 (detailed route 56 min)
     PASS command       06:37   SIGNOFF PASS tbu: 28 passed
