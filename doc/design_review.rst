@@ -18,8 +18,9 @@ Rows DR-20 to DR-23 were found in the review of the changes after the first
 full pass, and DR-24 is a flush case that the testbench checks. DR-25 to
 DR-27 were found in the review of ECO 1 (release 1.1, the clear of
 ``OVERFLOW_COUNT``), DR-29 by the work on its RTL and control model, and
-DR-30 to DR-32 in a second review of that change. Their tests are part of the
-ECO's patch (``eco/release_1_1.patch``) and run on the patched copy. DR-28 is
+DR-30 to DR-32 in a second review of that change. Their tests came with the
+ECO's patch, and since release 2.0, whose sources hold ECO 1, they run on the
+sources of the checkout. DR-28 is
 the one mutant of the sign-off draw that no test catches, worked through a
 power fault.
 Testbench runs are named by their plusargs. For DR-4, DR-12, DR-13, DR-15 and

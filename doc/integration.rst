@@ -21,13 +21,12 @@ that same database, so sign-off must have run first. The script stops if the
 SPEF of a corner is missing, or if the sign-off report beside the SPEF files
 names another database. No view is kept in the repository.
 
-Release 1.1 adds the clear of ``OVERFLOW_COUNT`` by an ECO on the released
-block. ``make eco1-handoff`` writes its views into build/handoff_eco1/ in the
-same way, from the ECO's database and the parasitics of its own sign-off run,
-and ``make eco1-handoff-check`` checks them. The ECO keeps the ports, pins,
-outline and every cell of release 1.0 in its place, so the abstract and the
-pins below hold for both releases, and a top can take the release 1.1 views
-in place of those of 1.0.
+Release 1.1 added the clear of ``OVERFLOW_COUNT`` by an ECO on the released
+block of release 1.0; releases 1.0 and 1.1 rebuild by ``make signoff`` at
+their own commits. Release 2.0 is a new build of every layer from sources
+that hold the clear. It keeps the ports, pins, outline, macro places, bump
+sites and supply pins of release 1.1, so the abstract and the pins below hold
+for it as well.
 
 .. list-table::
    :header-rows: 1

@@ -338,9 +338,9 @@ writes.
      - bits 2:0 ``POWER_STATE``; bit 3 ``GOOD``, ``msaa_power_good`` as synchronized; bit 4 ``OVERFLOW``; bit 5 ``POWER_FAULT``; bits 9:8 ``SETS_QUEUED``, 0 to 2
    * - 0x018
      - ``OVERFLOW_COUNT``
-     - RO
+     - RW
      - 0
-     - bits 15:0: quads with an overflowed pixel since ``grst_n``, saturating at 0xFFFF
+     - bits 15:0: quads with an overflowed pixel since ``grst_n`` or the last clear, saturating at 0xFFFF; a write of any value clears it
    * - 0x01C
      - ``CONFIG``
      - RO
@@ -352,6 +352,49 @@ fields and ``OVERFLOW_COUNT`` lag the core by up to three ``hclk`` cycles.
 ``POWER_STATE`` and ``SETS_QUEUED`` are taken only when two successive samples
 agree, so they lag by up to five and never show a mixed code. ``OVERFLOW`` is 1
 when ``OVERFLOW_COUNT`` is not zero.
+
+Clearing the overflow count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of any value to ``OVERFLOW_COUNT`` clears the count. The core then
+counts from zero again and saturates at 0xFFFF as before. To measure the
+overflows of one frame, you write ``OVERFLOW_COUNT`` before the frame and read
+it after the frame.
+
+The clear crosses to the core clock and its acknowledge crosses back. From the
+hclk cycle after the write's data phase until the clear has completed,
+``OVERFLOW_COUNT`` and ``STATUS.OVERFLOW`` read zero. The clear completes one
+hclk cycle after its request has fallen on the returned acknowledge, between
+four and seven hclk cycles after the write. A read in any later cycle shows the
+count again, with the lag given above. The count is hidden in this window
+because its copy may hold a mix of the old and the cleared value.
+
+The core takes the clear between 1.8 ns and 5.5 ns after the hclk edge that
+ends the write's data phase. Which overflowed quads remain in the count follows
+from the gclk edge at which the core counts each quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quad counted
+     - In the count after the clear
+   * - at or before the edge that ends the write's data phase
+     - never
+   * - within 5.5 ns after that edge
+     - free: it may or may not be counted
+   * - later
+     - always, up to saturation
+
+A write that arrives while an earlier clear is still in flight (from its write
+until its handshake is idle, at most six hclk cycles after its request has
+fallen) is held, and one more clear starts as soon as the handshake is idle. Further writes before
+that clear starts are merged into it. Every write is therefore served by
+exactly one clear that starts after it, and the count after the last window
+never holds a quad that the core counted before the last write. The registers
+read zero until the held clear has completed. Its own window lasts four to
+seven hclk cycles from its start, as above, and ends at most 20 hclk cycles
+after the write whose clear was in flight. A write needs no check of the window, since you can write
+``OVERFLOW_COUNT`` at any time.
 
 Power states
 ~~~~~~~~~~~~
@@ -437,13 +480,13 @@ Resets
    * - Event
      - Outcome
    * - ``grst_n`` asserted
-     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, and ``APPLY_BUSY`` clears.
+     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, and ``APPLY_BUSY`` clears. The overflow count is cleared. A clear of the count in flight, and a write to ``OVERFLOW_COUNT`` while ``grst_n`` is low, are completed, not dropped: the core takes the clear when it leaves reset, and ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero until the clear has completed.
    * - ``grst_n`` released
-     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high.
+     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high. A read in the first ``hclk`` cycle after the release returns 0 in ``OVERFLOW_COUNT`` and ``OVERFLOW`` if ``grst_n`` was low for at least three ``hclk`` cycles. A clear still in flight is taken at the first ``gclk`` edge after the core leaves reset, before any quad can be counted. This holds also for a clear that the core had already taken before the reset, so the reset never adds a clear that changes the count.
    * - ``hresetn`` asserted
-     - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts. ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken, ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free. ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing.
+     - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts. ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken, ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free. ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing, and the overflow count keeps its value. A clear whose write ended its data phase two or more ``hclk`` edges before the first edge with ``hresetn`` low is completed. A clear whose write ended one edge before is completed or dropped, and the order is free. A held write is dropped, and a write whose data phase ends at an edge with ``hresetn`` low is not taken. No clear is added.
    * - ``hresetn`` released
-     - A transfer in the first ``hclk`` cycle after the release is served.
+     - A transfer in the first ``hclk`` cycle after the release is served. If ``hresetn`` cut a clear, ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero up to the fourth ``hclk`` edge after the first edge with ``hresetn`` low, and then show the count, cleared or not. A write to ``OVERFLOW_COUNT`` in the first cycles after the release, while the cut clear could still be taken, is held and served as described in Clearing the overflow count. Without a cut clear, the first read returns the count as before the reset.
 
 Throughput
 ----------

@@ -129,6 +129,20 @@ Every side names the edges it expects. An acknowledge edge that the sending
 state does not wait for, a request edge that the receiving state does not wait
 for, and power good rising in ON, DOWN or SAFE are errors.
 
+With ``CLEAR_HANDSHAKE`` set, the model also holds the overflow count clear.
+On hclk these are the write to ``OVERFLOW_COUNT``, the request, the pending
+bit, the settle time and the synchronizers of the acknowledge and of the echo.
+On gclk they are the request synchronizer, the acknowledge and the registered
+gate enable. The count's clock has an edge when other work opens the merge
+gate, which is a free choice at every gclk edge, when the registered clear
+term opens it, and at the first edge after reset. The clear shares only the
+clocks and the resets with the rest of the model, so run.sh checks it in runs
+of its own (``control_clear``) with ``APPLY_AND_POWER`` off, and the runs of
+the apply handshake and the sequencer leave it out. In the clear runs at least
+two gclk edges fall between two hclk edges (``GCLK_FASTER``), as at 1.1 GHz
+and 400 MHz. ``hresetn`` takes effect at hclk edges there, and a write ends
+its data phase one edge after an address phase out of reset.
+
 The model checks that:
 
 * the clamps are closed and the domain is in reset whenever the rail may be
@@ -140,11 +154,19 @@ The model checks that:
 * an ``APPLY`` is never duplicated, never lost unless a reset allows it, never
   queued after a ``grst_n`` that must drop it, and its set is never taken while
   it may change
+* a clear request is raised only after the last one has been served or cut,
+  and it never falls before the core has cleared for it
+* the core clears only for a raised request, for one that ``hresetn`` has cut,
+  or at its first edge after ``grst_n``, where the count is still zero, so no
+  reset adds a clear, and a cut request is never served once the count is
+  shown again
 * from every reachable state, with the resets released, ``REQUEST`` held, a
   prompt PMIC and tiles that run as soon as they may, the handshake returns to
   idle and the sequencer reaches ON (``REQUEST`` set) or OFF with the rail off
   (``REQUEST`` clear). A step is three gclk edges, one hclk edge and one PMIC
-  move, and the limit is 12 steps, the longest found. A queued set with MSAA
+  move, and the limit is 12 steps, the longest found. The clear handshake,
+  with the merge gate opened only by the clear, also returns to idle with no
+  pending write, within 14 steps. A queued set with MSAA
   on may hold the sequencer in DOWN while ``REQUEST`` is clear, as the
   interface states.
 
@@ -174,6 +196,10 @@ Decisions
      - UP completes, and the power-down starts from ON.
    * - PMIC drop
      - The PMIC keeps the rail off after a drop until it sees the request pin low, and any low level at the pin clears the drop.
+   * - Count clear and ``hresetn``
+     - ``hresetn`` cuts the request at an hclk edge, drops a held write and starts the settle time. The settle time keeps the count hidden and the handshake busy.
+   * - Count clear and ``grst_n``
+     - The acknowledge is 0 in reset. A request that is still 1 is served at the first core edge after the reset, which the gate always passes, and a clear at that edge may repeat one already served.
    * - Lost tiles
      - A fault marks the merging tile with MSAA on and the flushing tile with MSAA on as lost. A queued tile that has not started is not marked. OFF starts a power-up only when no lost tile is queued or flushing. The model raises the request at the move to UP, while the RTL's pin already follows ``REQUEST`` in OFF. UP accepts good that is already high in both.
 
@@ -186,6 +212,14 @@ three events, so merge and flush timing are not modeled. A lost tile is a flag
 on its set, and its bypass beats, its closing beat and the allocator's entries
 are not modeled. Both resets are
 never asserted together except at power-on.
+
+The clear runs hold no count value and no overflowed quads. A clear is an
+event at the acknowledge's edge, so the quads counted around it and the mixed
+code of the copy are not modeled. Synchronizers sample without metastability
+or wire delay, and under these rules one settle cycle after a cut is enough
+(the variant fails only at zero), while the RTL waits four for the timing in
+the specification (Overflow count clear). The zero window after a normal clear
+is not checked by the model.
 
 Results
 -------
@@ -262,6 +296,31 @@ column.
      - 368
      - 0
      - power sequencer does not settle
+   * - ``control_clear``
+     - every fix, clear only
+     - 2,928
+     - 0
+     - no error
+   * - ``control_clear_toggle_request``
+     - ``CLEAR_LEVEL_HANDSHAKE=false``
+     - 358
+     - 0
+     - clear that no write asked for
+   * - ``control_clear_without_echo``
+     - ``CLEAR_WAITS_FOR_ECHO=false``
+     - 2,346
+     - 0
+     - clear request ends before the core has cleared
+   * - ``control_clear_without_settle``
+     - ``CLEAR_SETTLE=0``
+     - 145
+     - 0
+     - clear cut by hresetn lands after the count is shown
+   * - ``control_clear_any_clock_ratio``
+     - ``GCLK_FASTER=false``
+     - 1,080
+     - 0
+     - clear cut by hresetn lands after the count is shown
 
 The bank pipeline verifier uses about 1 GB, and its time was 146 s to 166 s
 over three runs with the same state count. Those figures are from before the
@@ -280,7 +339,11 @@ drain and settle checks off, so that their traces stay cycle by cycle, except
 are found only by the settle check. ``control_good_as_level`` also runs without
 resets and PMIC drops, ``control_safe_passes_request`` without PMIC drops, and
 ``control_queued_tile_lost`` without resets, so that each finds the plain case. State counts of the variants vary from run to run, because the
-four threads reach the first error in a different order.
+four threads reach the first error in a different order. The clear rows come
+from one run of the whole script with three threads (``MODEL_THREADS=3``), in
+which every run passed and the other rows gave their earlier state counts
+(``bank_pipeline`` 10,988,087 states in 186 s, ``control`` 446,187 in 4 s).
+The clear variants run without the settle check.
 
 Counterexamples as tests
 ------------------------
@@ -381,3 +444,48 @@ Acknowledge without release
 A receiving side that goes back to idle right after it acknowledges sees the
 request still high and queues the same set again. The test writes one
 ``APPLY`` and expects ``STATUS.SETS_QUEUED`` to read 1.
+
+Toggle request reset to the synchronized acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is review case DR-25. A write toggles the request, and the core clears
+and toggles its acknowledge. ``hresetn`` then sets the request to the
+synchronized acknowledge, which has not yet changed, so the core sees a
+second toggle and clears again. Overflows counted between the two clears are
+lost. The test counts overflowed quads, writes ``OVERFLOW_COUNT``, asserts
+``hresetn`` for three hclk cycles a few cycles later, counts more overflowed
+quads after the window, and checks that ``OVERFLOW_COUNT`` holds all of them.
+
+Busy without the echo
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset cuts or repeats a clear while its acknowledge is still on its way to
+hclk. A busy state made only of the request and the synchronized acknowledge
+lets a new write raise the request at once, and the late acknowledge then ends
+it before the core has seen it, so the window closes before the clear. The
+test writes ``OVERFLOW_COUNT``, asserts ``hresetn`` (and in a second case
+``grst_n``) within two hclk cycles, writes again in the first cycle after the
+release, and checks that every read after the second write's window returns
+zero until the next overflowed quad, and that every later one is counted.
+
+The model's synchronizers take a bit on the first hclk edge after it is
+launched, so the echo and the acknowledge, launched by gclk edges a fraction
+of a cycle apart, are always caught in step. In the RTL they are separate
+synchronizers, each bounded only to 909 ps. When ``grst_n`` ends exactly as
+the synchronized request falls, the echo can fall one hclk edge before the
+repeated acknowledge rises, and a held write then starts and is ended by that
+stale acknowledge before the core has served it. The count then shows zero,
+which is correct only because ``grst_n`` has just cleared it and no quad can
+be counted that soon after the reset. The model does not cover this case.
+
+Cut request without the settle time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` cuts a request that the core has sampled but not yet served. The
+core clears after the reset has ended, and without the settle time the count
+is already shown then, so a read can return the old count and a later read
+zero. The test writes ``OVERFLOW_COUNT`` with a count above zero, asserts
+``hresetn`` for one hclk cycle at the first edge after the write, and reads
+the count in every cycle after the release with no quads running. The reads
+return zero up to the fourth hclk edge after the cut, and then one value, the
+old count or zero, that does not change afterwards.

@@ -53,7 +53,7 @@ Units
    * - Merge control
      - ``tbu_merge_control``
      - VDD
-     - Read and write slots, stage moves and holds, bank requests one cycle ahead, forwarding selects, extension read picks, overflow count
+     - Read and write slots, stage moves and holds, bank requests one cycle ahead, forwarding selects, extension read picks, overflow count and its clear
    * - Bank arbiter (one a bank)
      - ``tbu_bank_arbiter``
      - VDD
@@ -69,7 +69,7 @@ Units
    * - Registers
      - ``tbu_registers``, ``tbu_apply_sync``
      - VDD
-     - AHB-Lite slave and register file on hclk, apply handshake, status copies
+     - AHB-Lite slave and register file on hclk, apply handshake, status copies, sending half of the count clear
    * - Power sequencer and clamps
      - ``tbu_power_sequencer``, ``tbu_clamp``
      - VDD
@@ -720,16 +720,168 @@ edge that changes a value, a single bit therefore shows within three hclk
 cycles and ``POWER_STATE`` or ``SETS_QUEUED`` within five. A mixed code of the
 multi-bit fields is never read. The Gray count is safe because it changes at
 most once every two gclk cycles (1,818 ps), while the crossing is bounded to
-909 ps, so at most one bit is in flight at a sample.
+909 ps, so at most one bit is in flight at a sample. A clear is the one
+exception, and the read path hides the count while it crosses (see Overflow
+count clear).
 
 The overflow count is kept only in Gray code, in 16 flops on gclk. It counts
 a quad with at least one overflowed pixel one cycle after the quad commits at
 M5, which keeps the allocator's grant off the counter's path. It saturates at
-0xFFFF and is cleared by ``grst_n``.
+0xFFFF and is cleared by ``grst_n`` and by a write to ``OVERFLOW_COUNT``.
 
 The status synchronizers and copies are not reset by ``hresetn``, so the first
 read after an ``hresetn`` is correct. After power-on they are unknown for about
 four hclk cycles, until the core has been reset and the values have crossed.
+
+Overflow count clear
+~~~~~~~~~~~~~~~~~~~~
+
+A write of any value to ``OVERFLOW_COUNT`` clears the count, as the Interface
+page describes (Clearing the overflow count). The clear crosses by a
+four-phase level handshake, built like the apply handshake. The request is a
+register on hclk in ``tbu_registers``. A two-flop synchronizer takes it into
+gclk beside the count in ``tbu_merge_control``, and the acknowledge and the
+synchronized request return to hclk through two more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``u_registers.overflow_clear_request``
+     - hclk
+     - ``hresetn``, 0
+     - Raised when a write finds the handshake idle, lowered when the synchronized acknowledge is 1
+   * - ``u_registers.overflow_clear_pending``
+     - hclk
+     - ``hresetn``, 0
+     - Set by a write while the handshake is busy, cleared when it raises the request
+   * - ``u_registers.overflow_clear_settle[3:0]``
+     - hclk
+     - none
+     - Shift register that holds the count hidden and the handshake busy after the request falls, for one cycle after a normal fall and four after a cut by ``hresetn``
+   * - ``u_registers.u_overflow_clear_acknowledge_sync``, ``u_overflow_clear_echo_sync``
+     - hclk
+     - none
+     - Synchronizers of the acknowledge and of the core's synchronized request (the echo)
+   * - ``u_merge_control.u_overflow_clear_request_sync``
+     - gclk, ungated
+     - none
+     - Synchronizer of the request
+   * - ``u_merge_control.overflow_clear_acknowledge``
+     - ``merge_clock``
+     - ``grst_n``, 0
+     - Takes the synchronized request under the count's enable
+   * - ``overflow_clear_clock_enable``
+     - gclk
+     - ``grst_n``, 0
+     - The clear term, registered beside ``u_gate_merge`` to open it
+
+The handshake is busy while the request, the synchronized acknowledge, the echo
+or the settle register is 1. A write to ``OVERFLOW_COUNT`` while it is idle
+raises the request at the edge that ends the data phase. A write while it is
+busy sets the pending bit, which raises the request at the first edge at which
+the handshake is idle, so every write is served by one clear that starts after
+it. On gclk the clear term is 1 while the synchronized request and the
+acknowledge differ. With the request at 1 and the acknowledge at 0, the count
+is set to zero and the acknowledge rises on the same edge. A quad that would be
+counted at that edge is not counted. With the request at 0 and the acknowledge
+at 1, the acknowledge falls and the count is unchanged.
+
+The count runs on ``merge_clock``, which ``u_gate_merge`` stops while the
+lanes are idle. Synthesis gives the count no fine clock gate of its own,
+because its reset overrides its enable, so the count keeps its enable as a
+multiplexer at each flop and has an edge only while ``u_gate_merge`` is open.
+With the lanes idle, and so at a saturated count with no quads, it has none.
+For this reason the request synchronizer runs on the ungated gclk, as the
+other crossings do, and the clear term joins the enable of every gate above
+the count. It is part of the count's own enable, and
+``overflow_clear_clock_enable`` opens ``u_gate_merge`` one cycle after the term
+rises. That register is separate from ``merge_clock_enable``, which also feeds
+the domain clock enable and keeps its release 1.0 terms. The acknowledge takes
+the synchronized request whenever the count's enable is 1, so it changes on the
+count's edge. The core clears at most four gclk edges after the request reaches
+the first stage: two synchronizer stages, the gate enable, and the clearing
+edge.
+
+Zero window
+^^^^^^^^^^^
+
+A clear can change all 16 Gray bits on one edge, so ``u_overflow_sync`` can
+take a mix of the old and the cleared code. The read path therefore returns
+zero in ``OVERFLOW_COUNT`` and ``STATUS.OVERFLOW`` while the request, the
+pending bit or the settle register is 1. The window is sized as follows, with
+every crossing bounded to 909 ps and a first stage that may resolve one edge
+late.
+
+#. The request leaves its register at hclk edge w, which ends the write's data
+   phase. The core clears between 1.8 ns and 5.5 ns later (909 ps of path, one
+   gclk cycle to the first sampling edge, one more for a late first stage, and
+   the four edges above).
+#. The acknowledge rises with the cleared count. The first stage takes it at
+   edge h1, one of w+1 to w+4, and it is synchronized at h1+1. The request falls
+   at h1+2, and the settle register hides the count for one more cycle.
+#. The count's bits reach the first stage within 909 ps of the clear, so the
+   sample at h1+1, 2,500 ps after h1, is clean. From h1+2 on, both stages hold
+   samples taken at h1+1 or later, and the count is shown from h1+3. That leaves
+   one hclk cycle of margin, and the window lasts four to seven hclk cycles.
+#. After the fall, the acknowledge falls within 5.5 ns and its synchronized
+   value within five hclk cycles, so a held write raises its request at most six
+   cycles after the fall, and its window closes at most 20 hclk cycles after the
+   first write.
+
+The timing above is derived at the gclk period of 909 ps, and only the cut
+by ``hresetn`` depends on it. There the last clear can land 909 ps plus three
+gclk periods after the cut, and its count reaches the first stage 909 ps later.
+The count is shown once the fourth hclk edge after the cut has passed, so the settle time
+keeps one hclk cycle of margin for gclk periods up to 1,060 ps (943 MHz) and
+holds without margin up to 1,894 ps (528 MHz). At a slower gclk, a read just
+after a cut clear could take a mixed code. The Integration notes give this
+range.
+
+Simulation without wire delays cannot show a window that is too short, because
+the acknowledge and the count reach hclk on the same edge. A test of the
+project's own builds the design with a synchronizer model that takes each
+changing bit one cycle late at random.
+
+Clear under resets
+^^^^^^^^^^^^^^^^^^
+
+``hresetn`` sets the request and the pending bit to 0 and leaves the
+synchronizers and the settle register running. A request raised two or more
+hclk edges before the cut is always served, because the core still sees it for
+at least two gclk edges after the cut, and by then more than 5.5 ns have passed
+since the write. One cut at the first edge after its write may still be served, and may
+also be missed. A request cut by ``hresetn`` can still be served until its
+synchronized value has fallen, at most 3.6 ns after the cut, and that clear
+reaches the first stage of the count synchronizer within another 909 ps. The
+cut therefore shifts a 1 into the settle register, which hides the count and
+keeps the handshake busy for four hclk cycles. The sample at the second edge
+after the cut is clean, and the count is shown once the fourth edge has passed. A late
+acknowledge of the cut request, which would otherwise end a new request before
+the core has seen it, has passed the synchronizer by the time the settle
+register and the echo have fallen. A held write is dropped, and ``hresetn``
+never raises the request, so it adds no clear.
+
+``grst_n`` sets the count, the acknowledge and ``overflow_clear_clock_enable``
+to 0 and leaves the hclk side alone. A request that is 1 during the reset is
+served at the first gclk edge after the core leaves reset. That edge always
+reaches the count, because ``merge_clock_enable`` resets to 1, and no quad can
+be counted at it, because ``overflow_seen`` is also reset. A clear in flight at
+``grst_n`` is therefore completed, and so is a write made while ``grst_n`` is
+low. If the core had already served the request before the reset, it serves it
+once more at that first edge, on the zeroed count, so the repeat changes
+nothing. A read returns zero while the request is 1, and after a reset of three
+hclk cycles or more the first read after the release returns 0.
+
+In a four-state simulation, hold ``hresetn`` low for at least five hclk edges,
+and release ``grst_n`` only after hclk has had an edge with ``hresetn`` low.
+Until then the settle register, the request and with it the enable of
+``u_gate_merge`` are unknown. In silicon this can at most add a clear of a
+count that is already zero.
 
 Power sequencer
 ---------------
@@ -868,7 +1020,8 @@ request and nothing is pushed. An ``APPLY`` in flight is therefore acknowledged
 and dropped, and ``APPLY_BUSY`` clears even while ``grst_n`` is held low. The
 queue is empty after the reset. An ``APPLY`` written after ``grst_n`` rises is
 always queued. One written while ``grst_n`` is low is dropped, except in about
-the last two gclk cycles of the reset, where it may be queued.
+the last two gclk cycles of the reset, where it may be queued. A clear of the
+overflow count in flight is completed instead (see Overflow count clear).
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -889,7 +1042,9 @@ can clear the second request. The second set is still queued if a slot is free,
 and lost if the first set filled the queue. ``STATUS.SETS_QUEUED`` tells which.
 
 The synchronizers of the handshake and the status fields have no reset, so that
-``hresetn`` cannot hide a handshake in flight.
+``hresetn`` cannot hide a handshake in flight. The overflow count clear closes
+the narrow case above with a settle time after a cut request (see Overflow
+count clear).
 
 Switched domain
 ~~~~~~~~~~~~~~~
@@ -911,7 +1066,7 @@ enable stand within about 10 um of the root.
      - Enabled while
    * - ``u_gate_merge``
      - Merge control, merge lanes, bank arbiters, valid maps, and the flush's scheduling and bank requests
-     - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading
+     - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading (``merge_clock_enable``), or the overflow count clear is changing its acknowledge (``overflow_clear_clock_enable``)
    * - ``u_gate_flush``
      - Flush sequencer and staging, and the write-out's base queue and beat count
      - the flush or its staging is busy, ``u_msaa`` is busy, or a tile end is at the head of the input queue
@@ -921,7 +1076,10 @@ enable stand within about 10 um of the root.
 
 The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
 ``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
-source, so that it has a full cycle to cross the block to the root.
+source, so that it has a full cycle to cross the block to the root. The second
+enable of ``u_gate_merge``, ``overflow_clear_clock_enable``, is registered
+beside the gate from the clear term of ``tbu_merge_control``, and the two are
+OR'ed at the gate's enable pin.
 
 The enable of ``u_gate_msaa`` is the register ``msaa_clock_enable`` in the top,
 placed beside the gate, which resets to 0. Its terms come from registers up to
@@ -1014,6 +1172,12 @@ stable under a synchronized handshake.
    * - ``msaa_power_good``
      - to both
      - ``tbu_power_sequencer.u_good_sync``, ``tbu_registers.u_good_sync``
+   * - Overflow count clear request
+     - hclk to gclk
+     - ``tbu_merge_control.u_overflow_clear_request_sync``
+   * - Overflow count clear acknowledge, and its echo of the request
+     - gclk to hclk
+     - ``tbu_registers.u_overflow_clear_acknowledge_sync``, ``u_overflow_clear_echo_sync``
 
 Every crossing is bounded by ``set_max_delay 909 -ignore_clock_latency`` with
 ``set_false_path -hold``.
@@ -1391,7 +1555,10 @@ that each counterexample became. Both pass with every fix in place. With a fix
 switched off, each brings its fault back: the valid bit set at the write, a
 tile end that is not held, a quad that skips I1 without the clear of its own
 cycle, power good read as a level, SAFE passing ``REQUEST`` to the PMIC, a stale ``APPLY`` queued after ``grst_n``, ``hresetn``
-clearing the apply handshake, and an acknowledge without release.
+clearing the apply handshake, and an acknowledge without release. The
+overflow count clear is checked in its own run of the control model, and its
+variants bring back a toggle request reset to the synchronized acknowledge, a
+busy state without the echo, and a cut request without the settle time.
 
 The RTL was written beside the models and does not follow them everywhere. In
 the rows below the model's result does not cover the RTL's rule, and only the
@@ -1437,6 +1604,9 @@ testbench checks it.
    * - Power request path
      - A gclk register, carried to the pin by two hclk flops, which changes only after the pin has shown its last change.
      - ``request_register`` on hclk, fed by ``keep_power``, ``safe`` and ``REQUEST`` (see Power sequencer).
+   * - Overflow count clear
+     - Synchronizers sample without metastability, bits launched on one edge are caught on one edge, and at least two gclk edges fall between two hclk edges. Under these rules one settle cycle after a cut is enough, and the echo and the acknowledge always fall and rise in step.
+     - The settle register waits four hclk cycles after a cut, and the count stays hidden for one cycle after the request falls, from the timing above. Only the random-delay test checks the window.
    * - Power-up after ``grst_n``
      - A request that is still high is reused only when ``REQUEST`` is set and power good is high. Otherwise the request is held low until the pin and power good are both seen low.
      - The sequencer restarts in OFF and powers up on ``REQUEST`` with whatever power good it sees. A ``REQUEST`` set while the rail still falls after a ``grst_n`` opens the clamps on a falling rail, until the loss of power is detected.

@@ -4,7 +4,7 @@ const
   QUEUE: 2;
   RESET_CYCLES: 4;
 
-  -- Longest settle found is 12 steps
+  -- Longest settle found is 12 steps, and 14 for the clear handshake alone
   SETTLE_LIMIT: 12;
   SETTLE_CHECK: true;
 
@@ -15,10 +15,25 @@ const
   HANDSHAKE_KEEPS_HRESETN: true;
   ACK_WAITS_FOR_RELEASE: true;
   LOST_ONLY_STARTED: true;
+  CLEAR_LEVEL_HANDSHAKE: true;
+  CLEAR_WAITS_FOR_ECHO: true;
+
+  -- hclk cycles for which a clear request cut by hresetn keeps the count
+  -- hidden and the handshake busy
+  CLEAR_SETTLE: 4;
+
+  -- When true, at least two gclk edges fall between two hclk edges, as at
+  -- 1.1 GHz against 400 MHz. The clear handshake relies on it.
+  GCLK_FASTER: false;
 
   -- Set false to keep the PMIC from dropping power good, or the resets off
   PMIC_DROPS: true;
   RESETS: true;
+
+  -- Parts of the model. The clear handshake shares only the clocks and the
+  -- resets with the rest, so it is checked on its own to keep the states few.
+  APPLY_AND_POWER: true;
+  CLEAR_HANDSHAKE: false;
 
 type
   slot_t: 0..QUEUE-1;
@@ -26,7 +41,7 @@ type
   pmic_t: enum { RAIL_OFF, RAMP_UP, RAIL_ON, RAMP_DOWN, RAIL_FAULT };
   send_t: enum { SEND_IDLE, SEND_REQUEST, SEND_RELEASE };
   take_t: enum { TAKE_IDLE, TAKE_ACK, TAKE_STALE };
-  software_t: enum { NOTHING, APPLY_OFF, APPLY_ON, REQUEST_SET, REQUEST_CLEAR };
+  software_t: enum { NOTHING, APPLY_OFF, APPLY_ON, REQUEST_SET, REQUEST_CLEAR, CLEAR_COUNT };
   tile_event_t: enum { NO_TILE, TILE_START, TILE_END, FLUSH_DONE };
   outcome_t: enum { MUST_QUEUE, MUST_DROP, EITHER };
 
@@ -40,6 +55,14 @@ var
   ack_sync: array [0..1] of boolean;
   power_request: array [0..1] of boolean;
 
+  -- hclk domain: overflow count clear
+  address_phase: boolean;
+  clear_request: boolean;
+  clear_pending: boolean;
+  clear_settle: 0..CLEAR_SETTLE;
+  clear_ack_sync: array [0..1] of boolean;
+  clear_echo: array [0..1] of boolean;
+
   -- gclk domain: reset synchronizer and input synchronizers
   greset: boolean;
   release_count: 0..2;
@@ -47,6 +70,12 @@ var
   request_sync: array [0..1] of boolean;
   good_sync: array [0..1] of boolean;
   pin_sync: array [0..1] of boolean;
+  clear_req_sync: array [0..1] of boolean;
+  gclk_edges: 0..2;
+
+  -- gclk domain: overflow count clear, with the registered gate enable
+  clear_ack: boolean;
+  clear_gate: boolean;
 
   -- gclk domain: apply handshake, set queue and tiles
   take: take_t;
@@ -79,9 +108,150 @@ var
   pushed: boolean;
   drop_undetected: boolean;
 
+  -- Reference state of the clear: a raised request not yet served, a request
+  -- cut by hresetn that the core may still serve, and the first core edge
+  -- after grst_n, before which no quad can be counted
+  round_open: boolean;
+  round_cut: boolean;
+  core_fresh: boolean;
+
 function in_reset(): boolean;
 begin
   return greset | release_count > 0;
+end;
+
+-- OVERFLOW_COUNT and STATUS.OVERFLOW read zero
+function count_hidden(): boolean;
+begin
+  return clear_request | clear_pending | clear_settle > 0;
+end;
+
+function clear_idle(): boolean;
+begin
+  return !clear_request & !clear_pending & clear_settle = 0 & !clear_ack
+    & !clear_ack_sync[0] & !clear_ack_sync[1] & !clear_echo[0] & !clear_echo[1]
+    & !clear_req_sync[0] & !clear_req_sync[1] & !round_open;
+end;
+
+-- hclk edge of the clear handshake, from the values before the edge
+procedure clear_hclk_edge(write: boolean);
+var
+  ack_synced: boolean;
+  echo: boolean;
+  busy: boolean;
+  start: boolean;
+  done: boolean;
+begin
+  ack_synced := clear_ack_sync[1];
+  echo := clear_echo[1];
+  clear_ack_sync[1] := clear_ack_sync[0];
+  clear_ack_sync[0] := clear_ack;
+  clear_echo[1] := clear_echo[0];
+  clear_echo[0] := clear_req_sync[1];
+
+  if clear_settle > 0 then
+    clear_settle := clear_settle - 1;
+  endif;
+
+  -- hresetn cuts the request and drops a held write
+  if hreset then
+    if round_open then
+      round_open := false;
+      round_cut := true;
+    endif;
+    if clear_request != (ack_synced & !CLEAR_LEVEL_HANDSHAKE) then
+      clear_settle := CLEAR_SETTLE;
+    endif;
+    if CLEAR_LEVEL_HANDSHAKE then
+      clear_request := false;
+    else
+      clear_request := ack_synced;
+    endif;
+    clear_pending := false;
+    return;
+  endif;
+
+  if CLEAR_LEVEL_HANDSHAKE then
+    busy := clear_request | ack_synced | (echo & CLEAR_WAITS_FOR_ECHO) | clear_settle > 0;
+    done := clear_request & ack_synced;
+  else
+    busy := clear_request != ack_synced;
+    done := false;
+    if !busy & round_open then
+      error "clear request ends before the core has cleared";
+    endif;
+  endif;
+  start := (write | clear_pending) & !busy;
+
+  if done then
+    if round_open then
+      error "clear request ends before the core has cleared";
+    endif;
+    if clear_settle = 0 then
+      clear_settle := 1;
+    endif;
+  endif;
+
+  if start then
+    if round_open then
+      error "clear raised while the last one is open";
+    endif;
+    clear_request := !clear_request | CLEAR_LEVEL_HANDSHAKE;
+    round_open := true;
+    round_cut := false;
+  elsif done then
+    clear_request := false;
+  endif;
+
+  if write & busy then
+    clear_pending := true;
+  elsif start then
+    clear_pending := false;
+  endif;
+end;
+
+-- gclk edge of the clear handshake. The count's clock has an edge when other
+-- work opens the merge gate, when the registered clear term opens it, and at
+-- the first edge after reset, since the gate enable resets to on.
+procedure clear_gclk_edge(merge: boolean);
+var
+  synced: boolean;
+  clearing: boolean;
+begin
+  synced := clear_req_sync[1];
+  clear_req_sync[1] := clear_req_sync[0];
+  clear_req_sync[0] := clear_request;
+
+  if in_reset() then
+    clear_ack := false;
+    clear_gate := false;
+    core_fresh := true;
+    return;
+  endif;
+
+  clearing := synced != clear_ack;
+  if clearing & (merge | clear_gate | core_fresh) then
+    if synced | !CLEAR_LEVEL_HANDSHAKE then
+      if round_open then
+        round_open := false;
+      elsif round_cut then
+        round_cut := false;
+        if !count_hidden() then
+          error "clear cut by hresetn lands after the count is shown";
+        endif;
+      elsif !core_fresh then
+        error "clear that no write asked for";
+      endif;
+    endif;
+    clear_ack := synced;
+  endif;
+  clear_gate := clearing;
+  core_fresh := false;
+
+  -- A cut request that has left the synchronizer can no longer be served
+  if !clear_request & !clear_req_sync[0] & !clear_req_sync[1] then
+    round_cut := false;
+  endif;
 end;
 
 function msaa_in_use(): boolean;
@@ -171,6 +341,15 @@ begin
   ack_seen := ack_sync[0];
   ack_sync[1] := ack_sync[0];
   ack_sync[0] := ack;
+
+  -- A write ends its data phase one edge after an address phase out of reset
+  if CLEAR_HANDSHAKE then
+    clear_hclk_edge(action = CLEAR_COUNT & address_phase);
+    address_phase := !hreset;
+  endif;
+  if GCLK_FASTER then
+    gclk_edges := 0;
+  endif;
   power_request[1] := power_request[0];
   power_request[0] := request_out;
 
@@ -229,7 +408,7 @@ begin
 end;
 
 -- gclk edge: receiving half of the handshake, queue, tiles, sequencer
-procedure gclk_edge(event: tile_event_t);
+procedure gclk_edge(event: tile_event_t; merge: boolean);
 var
   req_seen: boolean;
   req_before: boolean;
@@ -253,6 +432,12 @@ begin
   pin_seen := pin_sync[0];
   pin_sync[1] := pin_sync[0];
   pin_sync[0] := power_request[1];
+  if CLEAR_HANDSHAKE then
+    clear_gclk_edge(merge);
+  endif;
+  if GCLK_FASTER & gclk_edges < 2 then
+    gclk_edges := gclk_edges + 1;
+  endif;
 
   -- Hold the core in reset until two edges after grst_n is released
   if in_reset() then
@@ -480,7 +665,20 @@ begin
     request_sync[stage] := false;
     good_sync[stage] := false;
     pin_sync[stage] := false;
+    clear_ack_sync[stage] := false;
+    clear_echo[stage] := false;
+    clear_req_sync[stage] := false;
   endfor;
+  address_phase := true;
+  clear_request := false;
+  clear_pending := false;
+  clear_settle := 0;
+  clear_ack := false;
+  clear_gate := false;
+  gclk_edges := 2;
+  round_open := false;
+  round_cut := false;
+  core_fresh := false;
   request_out := false;
   seen_low := true;
   clear_core();
@@ -492,24 +690,38 @@ begin
   drop_undetected := false;
 end;
 
+function offered(action: software_t): boolean;
+begin
+  switch action
+  case NOTHING:
+    return true;
+  case CLEAR_COUNT:
+    return CLEAR_HANDSHAKE;
+  else
+    return APPLY_AND_POWER;
+  endswitch;
+end;
+
 ruleset action: software_t do
   rule "hclk edge"
-    !hreset | action = NOTHING
+    offered(action) & (!hreset | action = NOTHING) & (!GCLK_FASTER | gclk_edges = 2)
   ==>
   begin
     hclk_edge(action);
   end;
 end;
 
-ruleset event: tile_event_t do
+ruleset event: tile_event_t; merge: boolean do
   rule "gclk edge"
+    (APPLY_AND_POWER | event = NO_TILE) & (CLEAR_HANDSHAKE | !merge)
+  ==>
   begin
-    gclk_edge(event);
+    gclk_edge(event, merge);
   end;
 end;
 
 rule "PMIC follows the request"
-  pmic_can_follow()
+  APPLY_AND_POWER & pmic_can_follow()
 ==>
 begin
   pmic_follow();
@@ -517,7 +729,7 @@ end;
 
 -- After a drop the rail stays off until the request falls
 rule "PMIC drops the rail"
-  PMIC_DROPS & pmic = RAIL_ON & power_request[1] & !dropped & state = ON & !in_reset()
+  APPLY_AND_POWER & PMIC_DROPS & pmic = RAIL_ON & power_request[1] & !dropped & state = ON & !in_reset()
 ==>
 begin
   pmic := RAIL_FAULT;
@@ -589,6 +801,8 @@ begin
   quiet := (send = SEND_IDLE & take = TAKE_IDLE & !ack)
     | (blocked & queued = QUEUE & send = SEND_REQUEST & take = TAKE_IDLE & !ack);
 
+  quiet := quiet & clear_idle();
+
   if request_bit then
     return quiet & state = ON & pmic = RAIL_ON & clamps_open;
   endif;
@@ -605,16 +819,16 @@ var steps: 0..SETTLE_LIMIT;
 begin
   steps := 0;
   while !settled() & steps < SETTLE_LIMIT do
-    gclk_edge(TILE_START);
-    gclk_edge(TILE_END);
-    gclk_edge(FLUSH_DONE);
+    gclk_edge(TILE_START, false);
+    gclk_edge(TILE_END, false);
+    gclk_edge(FLUSH_DONE, false);
     hclk_edge(NOTHING);
     if pmic_can_follow() then
       pmic_follow();
     endif;
     steps := steps + 1;
   endwhile;
-  assert settled() "power sequencer or apply handshake does not settle";
+  assert settled() "power sequencer, apply or clear handshake does not settle";
 end;
 
 invariant "clamps closed while the rail may be off"
@@ -629,26 +843,36 @@ invariant "MSAA tile runs only with the domain up"
 invariant "lost tile meets a domain that is coming up"
   !lost_tiles() | state = OFF | state = SAFE;
 
+-- A cover of a part that the run leaves out counts as hit
 cover "REQUEST set again in SAFE with good high"
-  state = SAFE & good & request_bit & !in_reset();
+  !APPLY_AND_POWER | (state = SAFE & good & request_bit & !in_reset());
 
 cover "REQUEST set again in DOWN"
-  state = DOWN & request_sync[0];
+  !APPLY_AND_POWER | (state = DOWN & request_sync[0]);
 
 cover "power good dropped while ON and detected"
-  power_fault & dropped & state = SAFE;
+  !APPLY_AND_POWER | (power_fault & dropped & state = SAFE);
 
 cover "stale APPLY dropped after grst_n"
-  take = TAKE_STALE & send = SEND_REQUEST & outcome = MUST_DROP;
+  !APPLY_AND_POWER | (take = TAKE_STALE & send = SEND_REQUEST & outcome = MUST_DROP);
 
 cover "APPLY in flight across hresetn is queued"
-  hreset & send != SEND_IDLE & pushed;
+  !APPLY_AND_POWER | (hreset & send != SEND_IDLE & pushed);
 
 cover "APPLY waits for a free slot"
-  req_sync[1] & take = TAKE_IDLE & queued = QUEUE;
+  !APPLY_AND_POWER | (req_sync[1] & take = TAKE_IDLE & queued = QUEUE);
 
 cover "power-up waits for a lost tile"
-  state = OFF & request_sync[1] & lost_tiles();
+  !APPLY_AND_POWER | (state = OFF & request_sync[1] & lost_tiles());
 
 cover "power-down waits for an MSAA tile"
-  state = DOWN & !request_sync[1] & msaa_in_use();
+  !APPLY_AND_POWER | (state = DOWN & !request_sync[1] & msaa_in_use());
+
+cover "clear cut by hresetn is still served"
+  !CLEAR_HANDSHAKE | (round_cut & clear_req_sync[1] & !clear_ack & !in_reset());
+
+cover "write held while a clear is in flight"
+  !CLEAR_HANDSHAKE | (clear_pending & clear_request);
+
+cover "clear in flight across grst_n"
+  !CLEAR_HANDSHAKE | (in_reset() & clear_request & round_open);

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 output=build/model
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 passed=0
 failed=0
@@ -122,6 +122,22 @@ check control_ack_without_release model/control.m \
 check control_queued_tile_lost model/control.m \
   "does not settle" \
   LOST_ONLY_STARTED=false RESETS=false
+
+# Overflow count clear on its own: every fix, one fix removed, and any clock ratio
+clear="CLEAR_HANDSHAKE=true APPLY_AND_POWER=false SETTLE_LIMIT=14"
+check control_clear model/control.m pass $clear GCLK_FASTER=true
+check control_clear_toggle_request model/control.m \
+  "clear that no write asked for" \
+  $clear GCLK_FASTER=true CLEAR_LEVEL_HANDSHAKE=false SETTLE_CHECK=false
+check control_clear_without_echo model/control.m \
+  "clear request ends before the core has cleared" \
+  $clear GCLK_FASTER=true CLEAR_WAITS_FOR_ECHO=false SETTLE_CHECK=false
+check control_clear_without_settle model/control.m \
+  "lands after the count is shown" \
+  $clear GCLK_FASTER=true CLEAR_SETTLE=0 SETTLE_CHECK=false
+check control_clear_any_clock_ratio model/control.m \
+  "lands after the count is shown|ends before the core has cleared" \
+  $clear SETTLE_CHECK=false
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -64,10 +64,22 @@ module tbu #(
     logic merge_clock;
     logic flush_clock;
     logic msaa_clock;
+    logic overflow_clearing;
+    logic overflow_clear_clock_enable;
+
+    // Open the merge clock for a count clear
+    // The clear term has a register of its own beside the gate, because merge_clock_enable also feeds the domain clock enable, which a clear must not open.
+    always_ff @(posedge gclk) begin
+        if (!core_reset_n) begin
+            overflow_clear_clock_enable <= 1'b0;
+        end else begin
+            overflow_clear_clock_enable <= overflow_clearing;
+        end
+    end
 
     tbu_clock_gate u_gate_merge (
         .clock       (gclk),
-        .enable      (merge_clock_enable),
+        .enable      (merge_clock_enable | overflow_clear_clock_enable),
         .test_enable (scan_en),
         .gated_clock (merge_clock)
     );
@@ -99,6 +111,9 @@ module tbu #(
     logic        keep_power;
     logic        power_safe;
     logic [15:0] overflow_count_gray;
+    logic        overflow_clear_request;
+    logic        overflow_clear_request_synced;
+    logic        overflow_clear_acknowledge;
 
     logic        set_valid;
     logic        set_msaa;
@@ -141,6 +156,9 @@ module tbu #(
         .power_good          (msaa_power_good),
         .sets_queued         (set_count),
         .overflow_count_gray (overflow_count_gray),
+        .overflow_clear_request        (overflow_clear_request),
+        .overflow_clear_request_synced (overflow_clear_request_synced),
+        .overflow_clear_acknowledge    (overflow_clear_acknowledge),
         .keep_power          (keep_power),
         .safe                (power_safe),
         .scan_mode           (scan_mode),
@@ -328,6 +346,7 @@ module tbu #(
     tbu_merge_control u_merge_control (
         .clock                   (merge_clock),
         .reset_n                 (core_reset_n),
+        .gclk                    (gclk),
         .head_quad_valid         (head_quad_valid),
         .head_load               (head_load),
         .head_address            (head_address),
@@ -376,7 +395,11 @@ module tbu #(
         .allocation_hold         (allocation_hold),
         .overflow                (overflow),
         .pipeline_empty          (pipeline_empty),
-        .overflow_count_gray     (overflow_count_gray)
+        .overflow_count_gray     (overflow_count_gray),
+        .overflow_clear_request        (overflow_clear_request),
+        .overflow_clear_request_synced (overflow_clear_request_synced),
+        .overflow_clear_acknowledge    (overflow_clear_acknowledge),
+        .overflow_clearing             (overflow_clearing)
     );
 
     // Banks

@@ -3,6 +3,7 @@
 module tbu_merge_control (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             gclk,
 
     // head of the input queue
     input  logic             head_quad_valid,
@@ -67,7 +68,13 @@ module tbu_merge_control (
 
     // status
     output logic             pipeline_empty,
-    output logic [15:0]      overflow_count_gray
+    output logic [15:0]      overflow_count_gray,
+
+    // count clear handshake
+    input  logic             overflow_clear_request,
+    output logic             overflow_clear_request_synced,
+    output logic             overflow_clear_acknowledge,
+    output logic             overflow_clearing
 );
 
     logic       read_slot;
@@ -384,11 +391,25 @@ module tbu_merge_control (
         end
     end
 
+    // Synchronize the clear request
+    // The stages run on the ungated clock, because the count's clock has no edge while nothing is counted.
+    tbu_sync u_overflow_clear_request_sync (
+        .clock    (gclk),
+        .reset_n  (1'b1),
+        .data_in  (overflow_clear_request),
+        .data_out (overflow_clear_request_synced)
+    );
+
     // Count quads with an overflowed pixel
     // The count is kept in Gray code for the hclk side. A quad commits at most once every two cycles, so the code changes no faster. The count follows the commit by one cycle, which keeps the allocator's grant off the counter's path.
+    // A clear sets the count to zero and raises the acknowledge on the same edge, and it wins over an overflow counted in that cycle. The acknowledge takes the synchronized request under the count's enable, so that it changes on the count's edge, and the clear term also opens u_gate_merge.
     logic        overflow_seen;
     logic [15:0] overflow_count;
     logic [15:0] overflow_count_next;
+    logic        overflow_clear;
+    logic        overflow_step;
+    logic        overflow_count_enable;
+    logic [15:0] overflow_count_gray_next;
 
     always_comb begin
         for (int bit_index = 0; bit_index < 16; bit_index++) begin
@@ -397,14 +418,31 @@ module tbu_merge_control (
         overflow_count_next = overflow_count + 16'd1;
     end
 
+    assign overflow_clearing = overflow_clear_request_synced ^ overflow_clear_acknowledge;
+    assign overflow_clear = overflow_clear_request_synced & ~overflow_clear_acknowledge;
+    assign overflow_step = overflow_seen & ~(&overflow_count);
+    assign overflow_count_enable = overflow_clearing | overflow_step;
+
+    always_comb begin
+        if (overflow_clear) begin
+            overflow_count_gray_next = 16'b0;
+        end else if (overflow_step) begin
+            overflow_count_gray_next = overflow_count_next ^ (overflow_count_next >> 1);
+        end else begin
+            overflow_count_gray_next = overflow_count_gray;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             overflow_seen <= 1'b0;
             overflow_count_gray <= 16'b0;
+            overflow_clear_acknowledge <= 1'b0;
         end else begin
             overflow_seen <= commit & (|overflow);
-            if (overflow_seen && !(&overflow_count)) begin
-                overflow_count_gray <= overflow_count_next ^ (overflow_count_next >> 1);
+            if (overflow_count_enable) begin
+                overflow_count_gray <= overflow_count_gray_next;
+                overflow_clear_acknowledge <= overflow_clear_request_synced;
             end
         end
     end

@@ -33,6 +33,9 @@ module tbu_registers #(
     input  logic        power_good,
     input  logic [1:0]  sets_queued,
     input  logic [15:0] overflow_count_gray,
+    output logic        overflow_clear_request,
+    input  logic        overflow_clear_request_synced,
+    input  logic        overflow_clear_acknowledge,
     input  logic        keep_power,
     input  logic        safe,
     input  logic        scan_mode,
@@ -60,6 +63,7 @@ module tbu_registers #(
     logic [1:0]  sets_queued_copy;
     logic [15:0] overflow_gray_synced;
     logic [15:0] overflow_count;
+    logic        overflow_hidden;
     logic        fault_synced;
     logic        good_synced;
     logic        keep_power_synced;
@@ -152,6 +156,66 @@ module tbu_registers #(
         end
     end
 
+    // Clear the count by a four-phase handshake
+    // A write that finds the handshake busy sets the pending bit, which raises the request once the handshake is idle. After hresetn has cut a request, the core can still acknowledge it, and that late acknowledge would end a new request unserved. The echo and the settle time therefore keep the handshake busy until the cut request can no longer be answered.
+    logic       overflow_clear_write;
+    logic       overflow_clear_pending;
+    logic       overflow_clear_acknowledge_synced;
+    logic       overflow_clear_echo;
+    logic       overflow_clear_busy;
+    logic       overflow_clear_start;
+    logic       overflow_clear_done;
+    logic       overflow_clear_dropped;
+    logic [3:0] overflow_clear_settle;
+
+    assign overflow_clear_write = write_phase & (word == OVERFLOW_COUNT);
+
+    tbu_sync u_overflow_clear_acknowledge_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (overflow_clear_acknowledge),
+        .data_out (overflow_clear_acknowledge_synced)
+    );
+
+    tbu_sync u_overflow_clear_echo_sync (
+        .clock    (hclk),
+        .reset_n  (1'b1),
+        .data_in  (overflow_clear_request_synced),
+        .data_out (overflow_clear_echo)
+    );
+
+    assign overflow_clear_busy = overflow_clear_request | overflow_clear_acknowledge_synced | overflow_clear_echo | (|overflow_clear_settle);
+    assign overflow_clear_start = (overflow_clear_write | overflow_clear_pending) & ~overflow_clear_busy;
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn) begin
+            overflow_clear_request <= 1'b0;
+            overflow_clear_pending <= 1'b0;
+        end else begin
+            if (overflow_clear_start) begin
+                overflow_clear_request <= 1'b1;
+            end else if (overflow_clear_acknowledge_synced) begin
+                overflow_clear_request <= 1'b0;
+            end
+            if (overflow_clear_write && overflow_clear_busy) begin
+                overflow_clear_pending <= 1'b1;
+            end else if (overflow_clear_start) begin
+                overflow_clear_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Hide the count until its synchronizer holds the cleared value
+    // A clear changes many Gray bits on one edge, so the synchronizer can catch a mixed code. The count reads zero while a clear is requested or pending and for one cycle after the request falls. A request cut by hresetn can still be served about four gclk cycles later, so it waits four hclk cycles. The shift register has no reset, so that hresetn cannot cut a wait short.
+    assign overflow_clear_done = overflow_clear_request & overflow_clear_acknowledge_synced & hresetn;
+    assign overflow_clear_dropped = overflow_clear_request & ~hresetn;
+
+    always_ff @(posedge hclk) begin
+        overflow_clear_settle <= {overflow_clear_settle[2:0], overflow_clear_dropped} | {overflow_clear_done, 3'b000};
+    end
+
+    assign overflow_hidden = overflow_clear_request | overflow_clear_pending | (|overflow_clear_settle);
+
     // Synchronize single status bits
     tbu_sync u_fault_sync (
         .clock    (hclk),
@@ -177,8 +241,8 @@ module tbu_registers #(
                 BASE: hrdata[31:4] = set_base;
                 CLEAR: hrdata = set_clear;
                 POWER: hrdata[0] = power_request;
-                STATUS: hrdata[9:0] = {sets_queued_copy, 2'b00, fault_synced, |overflow_gray_synced, good_synced, power_state_copy};
-                OVERFLOW_COUNT: hrdata[15:0] = overflow_count;
+                STATUS: hrdata[9:0] = {sets_queued_copy, 2'b00, fault_synced, (|overflow_gray_synced) & ~overflow_hidden, good_synced, power_state_copy};
+                OVERFLOW_COUNT: hrdata[15:0] = overflow_hidden ? 16'b0 : overflow_count;
                 CONFIG: hrdata[2:0] = 3'(RESOLVE_LANES);
             endcase
         end

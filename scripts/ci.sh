@@ -36,17 +36,12 @@ echo "ci: function checks (lock, design, bench, coverage, mutants) started"
     > build/ci/function.log 2>&1 && verdict build/ci/function.log ) &
 function_pid=$!
 
-# Check release 1.1 on the patched copy of the sources
-# Its bench holds the new cases of the overflow count clear, and the
-# zero-window test runs with the random-delay synchronizer model, and the
-# acceptance-to-write run is built from the patched sources.
-echo "ci: release 1.1 function checks (lock, design, bench, coverage, mutants), zero-window test and acceptance-to-write run started"
-( make --no-print-directory eco1-source > build/ci/eco1_function.log 2>&1 \
-    && signoff run signoff/tbu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function \
-        >> build/ci/eco1_function.log 2>&1 && verdict build/ci/eco1_function.log \
-    && make --no-print-directory test-clear-window >> build/ci/eco1_function.log 2>&1 \
-    && make --no-print-directory eco1-test-latency >> build/ci/eco1_function.log 2>&1 ) &
-eco1_pid=$!
+# Test the zero window after an OVERFLOW_COUNT clear
+# The bench cannot take a synchronizer that delays a changing bit at random,
+# so this test runs its own build.
+echo "ci: zero-window test started"
+make --no-print-directory test-clear-window > build/ci/clear_window.log 2>&1 &
+clear_window_pid=$!
 
 # Time acceptance to write, which the bench cannot probe
 echo "ci: acceptance-to-write run started"
@@ -74,10 +69,10 @@ record latency $?
 wait "$function_pid"
 record function $?
 
-wait "$eco1_pid"
-record eco1_function $?
+wait "$clear_window_pid"
+record clear_window $?
 
-for log in function eco1_function flow floorplan early latency; do
+for log in function clear_window flow floorplan early latency; do
     echo "---- tail of build/ci/$log.log"
     tail -n 25 "build/ci/$log.log" || true
 done

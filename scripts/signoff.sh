@@ -26,13 +26,6 @@ step() {
     tail -n 3 "build/signoff/logs/$name.log"
 }
 
-# Start ECO 1 beside the release 1.0 checks
-# It reads only the released routed block, which make signoff has built by
-# now, so it can route while release 1.0 is signed off.
-echo "signoff: eco1 started"
-make --no-print-directory eco1 > build/signoff/logs/eco1.log 2>&1 &
-eco1_pid=$!
-
 # Run the command on the whole block and record its figures
 # SIGNOFF OPEN also exits 0, so the verdict line is read as well. A run
 # without --record compares its figures with runs/signoff.csv, which holds
@@ -66,6 +59,10 @@ step clock-report make --no-print-directory clock-report
 # Write the hand-off views
 step handoff make --no-print-directory handoff
 
+# Time acceptance to write and the zero window of the clear
+step test-latency make --no-print-directory test-latency
+step test-clear-window make --no-print-directory test-clear-window
+
 # Wait for the release run
 if [ -n "$release_pid" ]; then
     wait "$release_pid"
@@ -79,57 +76,6 @@ if [ -n "$release_pid" ]; then
     fi
     echo "signoff: ${results[-1]}"
     tail -n 3 build/signoff/logs/release.log
-fi
-
-# Wait for ECO 1
-wait "$eco1_pid"
-status=$?
-if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    results+=("PASS eco1")
-else
-    failed=$((failed + 1))
-    results+=("FAIL eco1 (exit $status, log build/signoff/logs/eco1.log)")
-fi
-echo "signoff: ${results[-1]}"
-tail -n 3 build/signoff/logs/eco1.log
-
-# Sign off release 1.1 in the same way
-if [ "${results[-1]}" = "PASS eco1" ]; then
-    step eco1-command bash -c 'signoff run signoff/tbu_eco1.toml --record -j 8 --out build/signoff/tbu_eco1 | tee build/signoff/logs/eco1-verdict.log; tail -n 1 build/signoff/logs/eco1-verdict.log | grep -q "^SIGNOFF PASS"'
-    eco1_release_pid=
-    if [ "${results[-1]}" = "PASS eco1-command" ]; then
-        echo "signoff: eco1-release started"
-        ( signoff run signoff/tbu_eco1.toml --release -j 6 --out build/signoff/release_eco1 \
-            > build/signoff/logs/eco1-release.log 2>&1
-          tail -n 1 build/signoff/logs/eco1-release.log | grep -q "^SIGNOFF PASS" ) &
-        eco1_release_pid=$!
-    else
-        failed=$((failed + 1))
-        results+=("FAIL eco1-release (not run, since the recorded run did not pass)")
-        echo "signoff: ${results[-1]}"
-    fi
-    for check in eco1-scan-shift eco1-reset-sim eco1-domain-off eco1-slvt eco1-idle-power eco1-ir-drop \
-            eco1-clock-report eco1-handoff eco1-test-latency test-clear-window; do
-        step "$check" make --no-print-directory "$check"
-    done
-    if [ -n "$eco1_release_pid" ]; then
-        wait "$eco1_release_pid"
-        status=$?
-        if [ "$status" -eq 0 ]; then
-            passed=$((passed + 1))
-            results+=("PASS eco1-release")
-        else
-            failed=$((failed + 1))
-            results+=("FAIL eco1-release (exit $status, log build/signoff/logs/eco1-release.log)")
-        fi
-        echo "signoff: ${results[-1]}"
-        tail -n 3 build/signoff/logs/eco1-release.log
-    fi
-else
-    failed=$((failed + 1))
-    results+=("FAIL release 1.1 (not signed off, since ECO 1 did not build)")
-    echo "signoff: ${results[-1]}"
 fi
 
 printf '%s\n' "${results[@]}"

@@ -105,3 +105,8 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 20713
+
+# hold margin for flat timing at the GPU top, from release 2.0 on
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -69,6 +69,39 @@ package tbu_reference_pkg;
     endcase
   endfunction
 
+  // Clear timing in ns, counted from the hclk edge that ends the write's data phase
+  // The interface gives the idle time only as a few cycles after the window, so ten are
+  // allowed. It does not bound the window after grst_n, where the count reads zero anyway.
+  localparam realtime HCLK_PERIOD = 2.5;
+  localparam realtime CLEAR_LANDS_BY = 5.5;
+  localparam realtime HELD_DONE_BY = 20 * HCLK_PERIOD;
+  localparam realtime WINDOW_ZERO_TO = 4 * HCLK_PERIOD;
+  localparam realtime WINDOW_DONE_BY = 7 * HCLK_PERIOD;
+  localparam realtime HELD_ZERO_TO = 8 * HCLK_PERIOD;
+  localparam realtime RESET_ZERO_TO = 4 * HCLK_PERIOD;
+  localparam realtime IDLE_AFTER_WINDOW = 10 * HCLK_PERIOD;
+  localparam realtime CORE_RESET_DONE_BY = 10 * HCLK_PERIOD;
+  localparam realtime COUNT_LAG = 3 * HCLK_PERIOD;
+  localparam realtime NEVER = 1.0e15;
+
+  // gclk edges from the acceptance of an overflowed quad to its count, the last one for a
+  // quad that met an empty input stage and no hold
+  localparam int COUNT_FIRST = 7;
+  localparam int COUNT_LAST = 9;
+  localparam int COUNT_LAST_HELD = 64;
+
+  typedef struct {
+    realtime first;
+    realtime last;
+    bit droppable;
+    bit held;
+  } clear_window_t;
+
+  typedef struct {
+    realtime first;
+    realtime last;
+  } overflow_time_t;
+
   class tbu_reference;
 
     // Open tile
@@ -90,11 +123,27 @@ package tbu_reference_pkg;
     int beats_generated;
 
     // Merge statistics
-    int unsigned overflow_count;
+    int overflow_quads;
     int overflowed_pixels;
     int extension_allocations;
     int guarded_pixels;
     int ambiguous_merges;
+
+    // Overflow count as last settled, with the overflowed quads and clears since then
+    int unsigned overflow_count;
+    overflow_time_t overflow_counted[$];
+    clear_window_t clears[$];
+
+    // Clear handshake as the port sees it
+    // Reads give zero up to zero_to and the count from count_from. A write before busy_to
+    // may be held behind the clear written at busy_write.
+    realtime zero_to;
+    realtime count_from;
+    realtime busy_to;
+    realtime busy_write;
+    int held_clear;
+    int clear_writes;
+    bit core_held;
 
     // Configuration sets applied and not yet ended
     int sets_applied;
@@ -118,6 +167,15 @@ package tbu_reference_pkg;
       ambiguous_merges = 0;
       resolve_lanes = 3'd0;
       lost_tiles_marked = 0;
+      overflow_quads = 0;
+      overflow_count = 0;
+      clear_writes = 0;
+      zero_to = -1.0;
+      count_from = -1.0;
+      busy_to = -1.0;
+      busy_write = -1.0;
+      held_clear = -1;
+      core_held = 1'b0;
       fabric_reset();
       core_reset();
     endfunction
@@ -130,7 +188,6 @@ package tbu_reference_pkg;
       own_entries = 0;
       closed_entries.delete();
       expected.delete();
-      overflow_count = 0;
       overflowed_pixels = 0;
       extension_allocations = 0;
       sets_applied = 0;
@@ -262,6 +319,22 @@ package tbu_reference_pkg;
       return 1'b0;
     endfunction
 
+    // Tell whether a quad may wait in the lanes for an extension slot or an entry
+    // A pixel that asks for an entry while none is free overflows with no extension access.
+    function bit may_hold(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
+      if (!tile_set.msaa)
+        return 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        pixel_t state = pixel[4 * quad + p];
+        bit [3:0] mask = coverage[4 * p +: 4];
+        if (mask != 4'h0 && mask != 4'hF && state.count >= 3'd3)
+          return 1'b1;
+        if (needs_entry(state, colors[32 * p +: 32], mask) && own_entries + held_by_closed_tiles() < EXTENSION_ENTRIES)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // Merge one pixel and report an overflow
     function bit merge_pixel(int address, bit [31:0] color, bit [3:0] mask);
       pixel_t state = pixel[address];
@@ -313,15 +386,16 @@ package tbu_reference_pkg;
       return overflowed;
     endfunction
 
-    // Merge a quad in acceptance order
-    function void merge(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
+    // Merge a quad in acceptance order and tell whether it overflowed
+    // The count itself follows acceptance, since a clear may land while the quad is on its way.
+    function bit merge(bit [7:0] quad, bit [127:0] colors, bit [15:0] coverage);
       bit overflowed = 1'b0;
       bit [3:0] touch;
       bit [3:0] reads;
 
       // A lost tile's state is not defined after the fault
       if (tile_lost)
-        return;
+        return 1'b0;
       quad_access(quad, coverage, touch, reads);
       for (int p = 0; p < 4; p++)
         if (touch[p])
@@ -331,8 +405,198 @@ package tbu_reference_pkg;
           overflowed = 1'b1;
           overflowed_pixels++;
         end
-      if (overflowed && overflow_count != 32'hFFFF)
-        overflow_count++;
+      if (overflowed)
+        overflow_quads++;
+      return overflowed;
+    endfunction
+
+    // Overflow count
+
+    // Note an overflowed quad accepted at a gclk edge
+    function void overflow_taken(realtime accepted, realtime period, bit may_wait);
+      overflow_time_t counted;
+      counted.first = accepted + COUNT_FIRST * period;
+      counted.last = accepted + (may_wait ? COUNT_LAST_HELD : COUNT_LAST) * period;
+      overflow_counted.push_back(counted);
+    endfunction
+
+    // Take a write to OVERFLOW_COUNT whose data phase ends at an hclk edge
+    // A write while a clear may be in flight may be held. The held clear then completes
+    // within 20 hclk cycles of the write in flight, and later writes merge into it until it
+    // starts, which is not before the clear in flight has completed.
+    function void clear_written(realtime at);
+      clear_window_t window;
+      clear_writes++;
+      if (at >= busy_to) begin
+        window.first = at;
+        window.last = at + CLEAR_LANDS_BY;
+        window.droppable = 1'b0;
+        window.held = 1'b0;
+        clears.push_back(window);
+        held_clear = -1;
+        busy_write = at;
+        busy_to = at + WINDOW_DONE_BY + IDLE_AFTER_WINDOW;
+        if (at + WINDOW_ZERO_TO > zero_to)
+          zero_to = at + WINDOW_ZERO_TO;
+        if (at + WINDOW_DONE_BY + HCLK_PERIOD > count_from)
+          count_from = at + WINDOW_DONE_BY + HCLK_PERIOD;
+        if (core_held)
+          count_from = NEVER;
+        return;
+      end
+      if (held_clear >= 0 && at < busy_write + WINDOW_ZERO_TO) begin
+        clears[held_clear].first = at;
+      end else begin
+        // Hold it behind the clear in flight, which may be the held one that has started
+        window.first = at;
+        window.last = held_clear >= 0 ? clears[held_clear].last + HELD_DONE_BY : busy_write + HELD_DONE_BY;
+        if (at + CLEAR_LANDS_BY > window.last)
+          window.last = at + CLEAR_LANDS_BY;
+        window.droppable = 1'b0;
+        window.held = 1'b1;
+        clears.push_back(window);
+        held_clear = clears.size() - 1;
+      end
+      if (at + WINDOW_ZERO_TO > zero_to)
+        zero_to = at + WINDOW_ZERO_TO;
+      if (at < busy_write + WINDOW_ZERO_TO && busy_write + HELD_ZERO_TO > zero_to)
+        zero_to = busy_write + HELD_ZERO_TO;
+      if (clears[held_clear].last + HCLK_PERIOD > count_from)
+        count_from = clears[held_clear].last + HCLK_PERIOD;
+      if (at + WINDOW_DONE_BY + HCLK_PERIOD > count_from)
+        count_from = at + WINDOW_DONE_BY + HCLK_PERIOD;
+      if (count_from + IDLE_AFTER_WINDOW > busy_to)
+        busy_to = count_from + IDLE_AFTER_WINDOW;
+      if (core_held)
+        count_from = NEVER;
+    endfunction
+
+    // Take the first hclk edge with hresetn low
+    // A clear written two or more edges before it completes, one written at the edge before
+    // is free, and a held write that cannot have started is dropped. A cut clear keeps the
+    // count hidden up to the fourth edge and then shows it.
+    function void fabric_reset_edge(realtime at);
+      bit in_flight = at < count_from;
+      bit surely_in_flight = at <= zero_to;
+      foreach (clears[i]) begin
+        if (clears[i].first > at - 1.5 * HCLK_PERIOD && !clears[i].held)
+          clears[i].droppable = 1'b1;
+      end
+      if (held_clear >= 0) begin
+        if (at < busy_write + WINDOW_ZERO_TO)
+          clears.delete(held_clear);
+        else
+          clears[held_clear].droppable = 1'b1;
+      end
+      held_clear = -1;
+      if (surely_in_flight)
+        zero_to = at + RESET_ZERO_TO;
+      if (in_flight)
+        count_from = at + RESET_ZERO_TO + HCLK_PERIOD;
+    endfunction
+
+    // Clear the count at a core reset, which a read sees only after the synchronizer lag
+    // A clear in flight, or one written during the reset, completes once the core leaves
+    // reset, so the count stays hidden for a while after the release.
+    function void core_reset_edge(realtime at);
+      clear_window_t window;
+      core_held = 1'b1;
+      overflow_counted.delete();
+      clears.delete();
+      held_clear = -1;
+      window.first = at;
+      window.last = at;
+      window.droppable = 1'b0;
+      window.held = 1'b0;
+      clears.push_back(window);
+      if (at < count_from)
+        count_from = NEVER;
+    endfunction
+
+    function void core_release_edge(realtime at);
+      core_held = 1'b0;
+      if (count_from == NEVER) begin
+        count_from = at + CORE_RESET_DONE_BY;
+        busy_to = count_from + IDLE_AFTER_WINDOW;
+      end
+    endfunction
+
+    // Tell whether a read at an hclk edge must give zero, may give zero, or gives the count
+    function bit read_hidden(realtime at);
+      return at <= zero_to + 0.01;
+    endfunction
+
+    function bit read_shows_count(realtime at);
+      return at >= count_from - 0.01;
+    endfunction
+
+    function bit clear_idle(realtime now);
+      return now >= busy_to && now >= count_from;
+    endfunction
+
+    // Bound the core's count at any time from one instant to another
+    // A quad counted at or before the write's edge never stays, one counted after the
+    // latest landing of its clear always does, and one in between may or may not.
+    function void count_bounds(realtime from, realtime to, output int unsigned low, output int unsigned high);
+      realtime latest = -1.0;
+      realtime earliest = -1.0;
+      bit maybe_landed = 1'b0;
+      bit surely_landed = 1'b0;
+      foreach (clears[j]) begin
+        if (clears[j].first < to) begin
+          maybe_landed = 1'b1;
+          if ((clears[j].last < to ? clears[j].last : to) > latest)
+            latest = clears[j].last < to ? clears[j].last : to;
+        end
+        if (!clears[j].droppable && clears[j].last <= from) begin
+          surely_landed = 1'b1;
+          if (clears[j].first > earliest)
+            earliest = clears[j].first;
+        end
+      end
+      low = maybe_landed ? 0 : overflow_count;
+      high = surely_landed ? 0 : overflow_count;
+      foreach (overflow_counted[i]) begin
+        if (overflow_counted[i].last <= from && (!maybe_landed || overflow_counted[i].first > latest))
+          low++;
+        if (overflow_counted[i].first <= to && (!surely_landed || overflow_counted[i].last > earliest))
+          high++;
+      end
+      if (low > 32'hFFFF)
+        low = 32'hFFFF;
+      if (high > 32'hFFFF)
+        high = 32'hFFFF;
+    endfunction
+
+    // Take the count as settled once it is exact and nothing is in flight
+    function bit settle_count(realtime now);
+      int unsigned low;
+      int unsigned high;
+      if (!clear_idle(now))
+        return 1'b0;
+      foreach (overflow_counted[i])
+        if (overflow_counted[i].last > now)
+          return 1'b0;
+      count_bounds(now, now, low, high);
+      if (low != high)
+        return 1'b0;
+      overflow_count = low;
+      overflow_counted.delete();
+      clears.delete();
+      return 1'b1;
+    endfunction
+
+    // Take a count read at a quiet point where the outcome was free, if it is one of the outcomes
+    function bit resolve_count(realtime now, int unsigned value);
+      int unsigned low;
+      int unsigned high;
+      count_bounds(now, now, low, high);
+      if (value < low || value > high)
+        return 1'b0;
+      overflow_count = value;
+      overflow_counted.delete();
+      clears.delete();
+      return 1'b1;
     endfunction
 
     function bit [31:0] resolve(pixel_t state);

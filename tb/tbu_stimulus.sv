@@ -22,11 +22,13 @@ package tbu_stimulus_pkg;
 
     bit [31:0] palette[8];
     request_t requests[$];
+    int overflow_next;
 
     function new();
       palette = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h01FE_7F80, 32'h8001_7FFE,
                   32'h3C3C_3C3C, 32'hC0A0_8060, 32'h0203_0405, 32'hFDFC_FBFA};
       requests.delete();
+      overflow_next = 0;
     endfunction
 
     // Sets
@@ -147,6 +149,23 @@ package tbu_stimulus_pkg;
         quad(8'(q), layer_colors(q, layer_number), 16'h1 << (4 * (q % 4)), tag);
       for (int q = 0; q < QUADS; q++)
         quad(8'(q), layer_colors(q, layer_number + 1), 16'h2 << (4 * (q % 4)), tag);
+    endfunction
+
+    // Give pixel (q + 1) % 4 of every quad a second color on samples 0 and 1, so that a
+    // new color on sample 2 alone must grow it to three colors
+    function void overflow_ready(int layer_number, int tag = 0);
+      for (int q = 0; q < QUADS; q++)
+        quad(8'(q), layer_colors(q, layer_number), 16'h3 << (4 * ((q + 1) % 4)), tag);
+      overflow_next = 0;
+    endfunction
+
+    // Give that pixel a new color on sample 2 in raster order, which overflows while every
+    // entry is held. Two layers take turns, so that the new color never matches.
+    function void overflow_quads(int count, int layer_number, int tag = 0);
+      for (int k = 0; k < count; k++) begin
+        int n = overflow_next++;
+        quad(8'(n % QUADS), layer_colors(n % QUADS, layer_number + n / QUADS % 2), 16'h4 << (4 * ((n + 1) % 4)), tag);
+      end
     endfunction
 
   endclass

@@ -114,6 +114,8 @@ module tbu_tb;
     bit [3:0] touch;
     bit [3:0] reads;
     bit extension;
+    bit overflow;
+    bit may_hold;
   } transfer_t;
 
   typedef struct {
@@ -205,8 +207,13 @@ module tbu_tb;
   bit ahb_go;
   bit release_fabric_reset;
   bit assert_fabric_reset;
+  bit release_core_at_go;
   tile_set_t apply_backlog[$];
   bit apply_worker_busy;
+
+  // Overflow count reads checked in and after the zero window of a clear
+  int window_reads;
+  int count_reads;
 
   // Reporting
 
@@ -294,6 +301,9 @@ module tbu_tb;
         last_accept_cycle = gclk_cycle;
         if (!offered.tile_end && latency_trace)
           record_acceptance(offered);
+        // Time the count from the acceptance, which is exact only for a paced quad that cannot hold
+        if (!offered.tile_end && offered.overflow)
+          model.overflow_taken($realtime, gclk_period, offered.may_hold || offer_spacing < 2);
         if (!offered.tile_end) begin
           quads_accepted++;
           if (offered.tag != 0) begin
@@ -380,7 +390,8 @@ module tbu_tb;
             transfer.tile = 16'(model.tile_number);
             model.quad_access(transfer.quad, transfer.coverage, transfer.touch, transfer.reads);
             transfer.extension = model.uses_extension(transfer.quad, transfer.color, transfer.coverage);
-            model.merge(transfer.quad, transfer.color, transfer.coverage);
+            transfer.may_hold = model.may_hold(transfer.quad, transfer.color, transfer.coverage);
+            transfer.overflow = model.merge(transfer.quad, transfer.color, transfer.coverage);
             pending.push_back(transfer);
             quads_sent++;
           end
@@ -585,6 +596,102 @@ module tbu_tb;
     end
   endtask
 
+  // Overflow count clear
+
+  // Check a read of OVERFLOW_COUNT or STATUS.OVERFLOW at the edge that ends its data phase
+  // Inside the zero window of a clear the read gives zero. Where the window may have
+  // closed it gives zero or the count, and after it the count, which lags the core by
+  // up to three hclk cycles.
+  function automatic void check_count_read(bit [11:0] address, bit [31:0] data);
+    int unsigned low;
+    int unsigned high;
+    int unsigned value;
+    string field;
+    if (address == REG_OVERFLOW_COUNT) begin
+      field = "OVERFLOW_COUNT";
+      value = data;
+    end else if (address == REG_STATUS) begin
+      field = "STATUS.OVERFLOW";
+      value = data[4];
+    end else begin
+      return;
+    end
+    if (model.read_hidden($realtime)) begin
+      window_reads++;
+      if (value != 0)
+        fail($sformatf("%s reads %0d inside the zero window of a clear", field, value));
+      return;
+    end
+    model.count_bounds($realtime - COUNT_LAG, $realtime, low, high);
+    if (address == REG_STATUS) begin
+      low = low != 0;
+      high = high != 0;
+    end
+    if (!model.read_shows_count($realtime) && value == 0)
+      return;
+    count_reads++;
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d where the count is from %0d to %0d", field, value, low, high));
+  endfunction
+
+  // Take the port's writes to OVERFLOW_COUNT and the resets, and check every count read
+  task automatic run_clear_monitor();
+    bit write_phase;
+    bit read_phase;
+    bit [11:0] phase_address;
+    bit fabric_in_reset;
+    bit core_was_reset;
+    write_phase = 1'b0;
+    read_phase = 1'b0;
+    phase_address = 12'h0;
+    fabric_in_reset = 1'b0;
+    core_was_reset = 1'b0;
+    forever begin
+      @(posedge hclk);
+
+      // End the data phase
+      if (read_phase)
+        check_count_read(phase_address, hrdata);
+      if (write_phase && phase_address == REG_OVERFLOW_COUNT && hresetn === 1'b1)
+        model.clear_written($realtime);
+
+      // Note the first edge of each reset and the release of the core
+      if (hresetn !== 1'b1 && !fabric_in_reset)
+        model.fabric_reset_edge($realtime);
+      fabric_in_reset = hresetn !== 1'b1;
+      if (grst_n !== 1'b1)
+        core_was_reset = 1'b1;
+      else if (core_was_reset) begin
+        model.core_release_edge($realtime);
+        core_was_reset = 1'b0;
+      end
+
+      // Take the address phase
+      write_phase = hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1 && hwrite === 1'b1;
+      read_phase = hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1 && hwrite === 1'b0;
+      phase_address = {haddr[11:2], 2'b00};
+    end
+  endtask
+
+  // Settle the overflow count before a register check
+  // Wait until no clear can be in flight. Where a clear met overflows on their way, read
+  // the count once and take it if it is one of the free outcomes.
+  task automatic settle_overflow(string what);
+    bit [31:0] count;
+    int unsigned low;
+    int unsigned high;
+    while (!model.clear_idle($realtime))
+      @(posedge hclk);
+    if (model.settle_count($realtime))
+      return;
+    ahb_read(REG_OVERFLOW_COUNT, count);
+    model.count_bounds($realtime, $realtime, low, high);
+    if (model.resolve_count($realtime, count))
+      note($sformatf("%s: OVERFLOW_COUNT %0d, where the clears leave %0d to %0d", what, count, low, high));
+    else
+      fail($sformatf("%s: OVERFLOW_COUNT reads %0d, where the clears leave %0d to %0d", what, count, low, high));
+  endtask
+
   // AHB-Lite master
 
   task automatic ahb_idle();
@@ -627,6 +734,10 @@ module tbu_tb;
         if (release_fabric_reset) begin
           hresetn = 1'b1;
           release_fabric_reset = 1'b0;
+        end
+        if (release_core_at_go) begin
+          grst_n = 1'b1;
+          release_core_at_go = 1'b0;
         end
         while (ahb_ops.size() > 0 || previous_valid) begin
           current_valid = ahb_ops.size() > 0;
@@ -710,6 +821,7 @@ module tbu_tb;
   // Compare every register at a quiet point
   task automatic check_registers(string what);
     bit [11:0] address;
+    settle_overflow(what);
     model.power_settle(model.request_register, msaa_power_good, msaa_busy());
     for (int r = 0; r < 8; r++) begin
       address = 12'(4 * r);
@@ -722,6 +834,7 @@ module tbu_tb;
   endtask
 
   task automatic check_status(string what);
+    settle_overflow(what);
     model.power_settle(model.request_register, msaa_power_good, msaa_busy());
     expect_register(REG_STATUS, model.status_word(msaa_power_good), what);
     note($sformatf("%s: STATUS 0x%08h matches the model, power %s", what, model.status_word(msaa_power_good),
@@ -899,6 +1012,7 @@ module tbu_tb;
       fail($sformatf("frag_ready %b and out_valid %b did not fall with grst_n", frag_ready, out_valid));
     beats_discarded += model.expected.size();
     model.core_reset();
+    model.core_reset_edge($realtime);
     stimulus.requests.delete();
     sender_epoch++;
     pending.delete();
@@ -1016,7 +1130,7 @@ module tbu_tb;
     stimulus.layer(0, 96, 1, {4{4'b0001}}, 1);
     stimulus.layer(0, 96, 2, {4{4'b0010}}, 1);
     wait_sent();
-    note($sformatf("after the second pass: %0d entries held, %0d overflow quads", model.own_entries, model.overflow_count));
+    note($sformatf("after the second pass: %0d entries held, %0d overflow quads", model.own_entries, model.overflow_quads));
 
     // Add fourth colors and overflow again
     stimulus.layer(0, 32, 3, {4{4'b0100}});
@@ -1028,7 +1142,7 @@ module tbu_tb;
     stimulus.layer(80, 4, 5, {4{4'b0100}});
     wait_sent();
     note($sformatf("compressed tile: %0d entries held, %0d overflow quads, %0d pixels guarded",
-                   model.own_entries, model.overflow_count, model.guarded_pixels));
+                   model.own_entries, model.overflow_quads, model.guarded_pixels));
     stimulus.close();
     wait_idle("compressed overflow tile");
     note($sformatf("quad interval on the extension-heavy passes %0.3f", tag_interval(1)));
@@ -1040,11 +1154,11 @@ module tbu_tb;
     set = stimulus.random_set(1'b1, 1'b0);
     apply_set(set);
     stimulus.open(set);
-    overflow_before = model.overflow_count;
+    overflow_before = model.overflow_quads;
     stimulus.layer(100, 96, 6, {4{4'b1000}});
     stimulus.layer(100, 96, 7, {4{4'b0100}});
     wait_sent();
-    note($sformatf("resolved tile: %0d entries held, %0d new overflow quads", model.own_entries, model.overflow_count - overflow_before));
+    note($sformatf("resolved tile: %0d entries held, %0d new overflow quads", model.own_entries, model.overflow_quads - overflow_before));
     stimulus.close();
     wait_idle("resolved overflow tile");
     $display("FIGURE extension_flush_cycles %0d", last_flush_cycles());
@@ -1106,6 +1220,7 @@ module tbu_tb;
     if (last_flush_cycles() > 256)
       fail($sformatf("single-sample flush takes %0d cycles, above 256", last_flush_cycles()));
     check_registers("after the single-sample tile");
+    test_overflow_clear();
   endtask
 
   task automatic test_concurrent_flush();
@@ -1728,6 +1843,7 @@ module tbu_tb;
     wait_idle("tile after the core reset");
     wait_power_state(POWER_ON, "after the core reset");
     check_registers("after the core reset");
+    test_clear_core_reset();
   endtask
 
   task automatic test_reset_fabric();
@@ -1873,6 +1989,7 @@ module tbu_tb;
     stimulus.close();
     wait_idle("tile after the fabric reset");
     check_registers("at the end");
+    test_clear_fabric_reset();
   endtask
 
   task automatic test_registers();
@@ -2067,6 +2184,7 @@ module tbu_tb;
     stimulus.close();
     wait_idle("last register tile");
     check_registers("at the end");
+    test_clear_writes();
   endtask
 
   task automatic test_workload();
@@ -2106,6 +2224,304 @@ module tbu_tb;
     if (flush > 1024 / int'(model.resolve_lanes))
       fail($sformatf("resolved flush takes %0d cycles, above %0d", flush, 1024 / int'(model.resolve_lanes)));
     check_registers("after the workload");
+  endtask
+
+  // Overflow count clears
+
+  // Open an MSAA tile that holds every extension entry, with pixel (q + 1) % 4 of every
+  // quad ready to overflow
+  task automatic open_overflow_tile(string what);
+    tile_set_t set;
+    set = stimulus.make_set(1'b1, 1'b0, $urandom, stimulus.palette[0]);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.extension_layers(10);
+    stimulus.overflow_ready(12);
+    wait_idle(what);
+    if (model.own_entries != EXTENSION_ENTRIES)
+      fail($sformatf("%s: the tile holds %0d extension entries where all %0d were meant", what, model.own_entries, EXTENSION_ENTRIES));
+  endtask
+
+  // Send overflowing quads a fixed number of cycles apart, or back to back at 0
+  task automatic send_overflows(int count, int spacing);
+    offer_spacing = spacing;
+    stimulus.overflow_quads(count, 13);
+  endtask
+
+  task automatic wait_overflows(string what);
+    wait_idle(what);
+    offer_spacing = 0;
+  endtask
+
+  task automatic push_idle_cycles(int cycles);
+    ahb_op_t op;
+    for (int c = 0; c < cycles; c++) begin
+      op = ahb_op(1'b0, REG_MODE, 32'h0);
+      op.select = 1'b0;
+      ahb_ops.push_back(op);
+    end
+  endtask
+
+  // Write OVERFLOW_COUNT, gap idle cycles between writes, then read OVERFLOW_COUNT and
+  // STATUS in turn every cycle, which the clear monitor checks read by read
+  task automatic clear_and_read(int writes, int gap, int reads);
+    ahb_acquire();
+    for (int w = 0; w < writes; w++) begin
+      if (w > 0)
+        push_idle_cycles(gap);
+      ahb_ops.push_back(ahb_op(1'b1, REG_OVERFLOW_COUNT, $urandom));
+    end
+    for (int r = 0; r < reads; r++)
+      ahb_ops.push_back(ahb_op(1'b0, r % 2 == 0 ? REG_OVERFLOW_COUNT : REG_STATUS, 32'h0));
+    ahb_run();
+  endtask
+
+  // Write OVERFLOW_COUNT, start hresetn a few cycles later and hold it for three cycles,
+  // then read the count and STATUS in the first cycle after the release, or write the
+  // count there first
+  task automatic clear_then_fabric_reset(int writes, int delay, bit write_after, string what);
+    ahb_acquire();
+    for (int w = 0; w < writes; w++)
+      ahb_ops.push_back(ahb_op(1'b1, REG_OVERFLOW_COUNT, $urandom));
+    push_idle_cycles(delay);
+    assert_fabric_reset = 1'b1;
+    ahb_run();
+    model.fabric_reset();
+    repeat (2) @(posedge hclk);
+    ahb_acquire();
+    release_fabric_reset = 1'b1;
+    if (write_after)
+      ahb_ops.push_back(ahb_op(1'b1, REG_OVERFLOW_COUNT, $urandom));
+    ahb_ops.push_back(ahb_op(1'b0, REG_OVERFLOW_COUNT, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h1));
+    ahb_run();
+    model.write_register(REG_POWER, 32'h1);
+    note($sformatf("%s: first reads after hresetn give OVERFLOW_COUNT %0d and STATUS 0x%08h", what,
+                   ahb_read_data[0], ahb_read_data[1]));
+  endtask
+
+  // Write OVERFLOW_COUNT, assert grst_n a few cycles later for eight hclk cycles, or write
+  // again while it is low, then release it with a read of the count and STATUS in the
+  // first hclk cycle after
+  task automatic clear_then_core_reset(int delay, bit write_in_reset, string what);
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_OVERFLOW_COUNT, $urandom));
+    push_idle_cycles(delay);
+    ahb_run();
+    assert_core_reset();
+    repeat (3) @(posedge hclk);
+    if (write_in_reset)
+      ahb_write(REG_OVERFLOW_COUNT, $urandom);
+    repeat (5) @(posedge hclk);
+    ahb_acquire();
+    release_core_at_go = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_OVERFLOW_COUNT, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
+    ahb_run();
+    note($sformatf("%s: grst_n released, first reads give OVERFLOW_COUNT %0d and STATUS 0x%08h", what,
+                   ahb_read_data[0], ahb_read_data[1]));
+    if (ahb_read_data[0] !== 32'h0 || ahb_read_data[1][4] !== 1'b0)
+      fail($sformatf("%s: the count reads %0d and STATUS.OVERFLOW %b after grst_n, expected 0", what,
+                     ahb_read_data[0], ahb_read_data[1][4]));
+  endtask
+
+  // Clear in mid-stream, with nothing in flight, and at a saturated count
+  task automatic test_overflow_clear();
+    int start;
+    note("phase: overflow count cleared while overflows stream in");
+    open_overflow_tile("tile with every entry held");
+    send_overflows(24, 2);
+    wait_overflows("overflows before the clears");
+    check_registers("before the clears");
+
+    // Clear twice in mid-stream, reading every cycle after each write
+    start = quads_accepted;
+    send_overflows(240, 2);
+    wait_accepted(start + 60, "overflows before the first clear");
+    clear_and_read(1, 0, 24);
+    wait_accepted(start + 150, "overflows before the second clear");
+    clear_and_read(1, 0, 8);
+    wait_overflows("overflows across two clears");
+    check_registers("after two clears in mid-stream");
+
+    // Clear with nothing in flight, then count single overflows
+    note("phase: clear with no overflow in flight");
+    clear_and_read(1, 0, 8);
+    check_registers("after a quiet clear");
+    send_overflows(5, 40);
+    wait_overflows("five single overflows");
+    check_registers("five overflows after the quiet clear");
+
+    // Saturate at the lanes' full rate, one overflowed quad every two cycles
+    note("phase: count saturated at 0xFFFF, then cleared");
+    send_overflows(32'hFFFF - int'(model.overflow_count) + 16, 0);
+    wait_overflows("overflows up to saturation");
+    check_registers("count saturated");
+    clear_and_read(1, 0, 16);
+    check_registers("saturated count cleared");
+    send_overflows(7, 40);
+    wait_overflows("overflows after the saturated clear");
+    check_registers("count again after the saturated clear");
+    note($sformatf("%0d writes to OVERFLOW_COUNT, %0d count reads checked inside a zero window and %0d against the count",
+                   model.clear_writes, window_reads, count_reads));
+    stimulus.close();
+    wait_idle("tile with every entry held");
+    check_registers("after the clear tile");
+  endtask
+
+  // Check accesses that must not clear, writes while a clear is in flight, and a byte write
+  task automatic test_clear_writes();
+    ahb_op_t op;
+    int start;
+    int gaps[5];
+    gaps = '{0, 1, 2, 4, 6};
+    note("phase: OVERFLOW_COUNT accesses that must not clear it");
+    open_overflow_tile("register tile with every entry held");
+    send_overflows(30, 2);
+    wait_overflows("overflows for the register checks");
+    check_registers("thirty overflows");
+
+    // Send unselected and idle writes, then reads held in their address phase by another slave's wait states
+    ahb_acquire();
+    op = ahb_op(1'b1, REG_OVERFLOW_COUNT, 32'hFFFF_FFFF);
+    op.select = 1'b0;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b1, REG_OVERFLOW_COUNT, 32'h0);
+    op.trans = TRANS_IDLE;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b1, REG_OVERFLOW_COUNT, 32'h1);
+    op.select = 1'b0;
+    op.waits = 2'd2;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(ahb_op(1'b0, REG_OVERFLOW_COUNT, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
+    ahb_run();
+    if (ahb_read_data[0] !== model.overflow_count || ahb_read_data[1][4] !== 1'b1)
+      fail($sformatf("OVERFLOW_COUNT %0d and STATUS.OVERFLOW %b after writes that are not taken, expected %0d and 1",
+                     ahb_read_data[0], ahb_read_data[1][4], model.overflow_count));
+    check_registers("after writes that are not taken");
+
+    // Write again while the clear is in flight, at several spacings
+    note("phase: writes to OVERFLOW_COUNT while a clear is in flight");
+    foreach (gaps[i]) begin
+      start = quads_accepted;
+      send_overflows(200, 2);
+      wait_accepted(start + 40, "overflows before the writes");
+      clear_and_read(2, gaps[i], 20);
+      wait_overflows("overflows across two writes");
+      check_registers($sformatf("two writes %0d cycles apart", gaps[i] + 1));
+    end
+    start = quads_accepted;
+    send_overflows(200, 2);
+    wait_accepted(start + 40, "overflows before three writes");
+    clear_and_read(3, 0, 20);
+    wait_overflows("overflows across three writes");
+    check_registers("three writes back to back");
+
+    // Write one byte at an odd address, which clears like a word write
+    note("phase: byte write to OVERFLOW_COUNT");
+    ahb_acquire();
+    op = ahb_op(1'b1, REG_OVERFLOW_COUNT + 12'h3, 32'h0);
+    op.size = 3'd0;
+    ahb_ops.push_back(op);
+    op = ahb_op(1'b0, REG_OVERFLOW_COUNT + 12'h2, 32'h0);
+    op.size = 3'd1;
+    ahb_ops.push_back(op);
+    ahb_run();
+    if (ahb_read_data[0] !== 32'h0)
+      fail($sformatf("OVERFLOW_COUNT reads %0d right after a byte write", ahb_read_data[0]));
+    check_registers("after a byte write to OVERFLOW_COUNT");
+    note($sformatf("%0d writes to OVERFLOW_COUNT, %0d count reads checked inside a zero window and %0d against the count",
+                   model.clear_writes, window_reads, count_reads));
+    stimulus.close();
+    wait_idle("register tile with every entry held");
+    check_registers("after the register clear tile");
+  endtask
+
+  // Reset the fabric alone in mid-clear, with reads in the first cycle after each reset and overflows after it
+  task automatic test_clear_fabric_reset();
+    int start;
+    note("phase: hresetn alone in mid-clear");
+    open_overflow_tile("tile for the fabric resets");
+    send_overflows(20, 2);
+    wait_overflows("overflows before the fabric resets");
+    check_registers("before the fabric resets");
+
+    // Reset the fabric once the core has cleared, with the acknowledge on its way
+    start = quads_accepted;
+    send_overflows(200, 2);
+    wait_accepted(start + 40, "overflows before the first fabric reset");
+    clear_then_fabric_reset(1, 1, 1'b0, "acknowledge on its way");
+    wait_overflows("overflows across the first fabric reset");
+    check_registers("after hresetn with the acknowledge on its way");
+
+    // Reset the fabric with a second write pending
+    start = quads_accepted;
+    send_overflows(200, 2);
+    wait_accepted(start + 40, "overflows before the second fabric reset");
+    clear_then_fabric_reset(2, 1, 1'b0, "second write pending");
+    wait_overflows("overflows across the second fabric reset");
+    check_registers("after hresetn with a write pending");
+
+    // Cut a request in the cycle after its write and write again in the first cycle after the release
+    start = quads_accepted;
+    send_overflows(200, 2);
+    wait_accepted(start + 40, "overflows before the third fabric reset");
+    clear_then_fabric_reset(1, 0, 1'b1, "write in the first cycle after the release");
+    wait_overflows("overflows across the third fabric reset");
+    check_registers("after a write in the first cycle after hresetn");
+
+    // Reset the fabric in the cycle after a write, with no overflow in flight
+    clear_then_fabric_reset(1, 0, 1'b0, "reset in the cycle after the write");
+    check_registers("after hresetn in the cycle after a write");
+
+    // Count later overflows, then clear once more
+    send_overflows(6, 40);
+    wait_overflows("overflows after the fabric resets");
+    check_registers("six overflows after the fabric resets");
+    clear_and_read(1, 0, 8);
+    check_registers("clear after the fabric resets");
+    stimulus.close();
+    wait_idle("tile for the fabric resets");
+    check_registers("after the fabric reset clear tile");
+  endtask
+
+  // Reset the core alone in mid-clear, with reads in the first hclk cycle after each reset and overflows after it
+  task automatic test_clear_core_reset();
+    int start;
+    note("phase: grst_n alone in mid-clear");
+    open_overflow_tile("tile for the core resets");
+    send_overflows(20, 2);
+    wait_overflows("overflows before the core resets");
+    check_registers("before the core resets");
+
+    // Reset the core in the cycle after a write, before the clear can land
+    clear_then_core_reset(0, 1'b0, "request on its way");
+    wait_power_state(POWER_ON, "after grst_n with the request on its way");
+    check_registers("after grst_n with the request on its way");
+
+    // Reset the core three cycles after a write, with the acknowledge on its way, and write during the reset
+    clear_then_core_reset(2, 1'b1, "acknowledge on its way");
+    wait_power_state(POWER_ON, "after grst_n with the acknowledge on its way");
+    check_registers("after grst_n with the acknowledge on its way");
+
+    // Count later overflows, clear in mid-stream and clear with nothing in flight
+    open_overflow_tile("tile after the core resets");
+    send_overflows(6, 40);
+    wait_overflows("overflows after the core resets");
+    check_registers("six overflows after the core resets");
+    start = quads_accepted;
+    send_overflows(160, 2);
+    wait_accepted(start + 40, "overflows before the clear");
+    clear_and_read(1, 0, 16);
+    wait_overflows("overflows across the clear");
+    check_registers("clear in mid-stream after the core resets");
+    clear_and_read(1, 0, 8);
+    check_registers("quiet clear after the core resets");
+    stimulus.close();
+    wait_idle("tile after the core resets");
+    check_registers("after the core reset clear tile");
   endtask
 
   // Acceptance to write
@@ -2477,6 +2893,9 @@ module tbu_tb;
     ahb_go = 1'b0;
     release_fabric_reset = 1'b0;
     assert_fabric_reset = 1'b0;
+    release_core_at_go = 1'b0;
+    window_reads = 0;
+    count_reads = 0;
     apply_backlog.delete();
     apply_worker_busy = 1'b0;
 
@@ -2507,6 +2926,7 @@ module tbu_tb;
     stimulus = new();
     case (test_name)
       "power": watchdog_ns = 60000;
+      "overflow": watchdog_ns = 200000;
       "backpressure": watchdog_ns = 30000;
       default: watchdog_ns = 20000;
     endcase
@@ -2523,6 +2943,7 @@ module tbu_tb;
       run_power_monitor();
       run_ahb_master();
       run_apply_worker();
+      run_clear_monitor();
     join_none
 
     start_run();

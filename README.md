@@ -25,6 +25,10 @@ macros, and the write-out below it.
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner with the block's derates, checked at every port; the block unchanged | **Signed off**: `signoff run --release` passes again on the released database, and `make handoff` and `make handoff-check` pass |
 | 1.1 | `8bbaae3` (record and README in later commits) | ECO 1: a write to `OVERFLOW_COUNT` clears the count | **Signed off**: SIGNOFF PASS in the whole recorded `signoff run signoff/tbu_eco1.toml` and in its `--release` run, in one `make signoff` from a clean clone, every own check passing; 295 cells added, 218 removed, 0 moved, 696 nets rerouted (goals 312, 218, 0 and 700) |
 
+Release 2.0, a new build of every layer, is in progress on main (see Status).
+Its sources hold ECO 1, so this checkout no longer builds releases 1.0 and
+1.1: they rebuild by `make signoff` at `81c1c57` and `8bbaae3`.
+
 Release 1.0 was rebuilt by `make signoff` from a clean clone (the release
 run of [runs/release_1_0.rst](runs/release_1_0.rst)). The clone's first call
 stopped in the ECO stage (commit `8ae498c`), whose threshold-voltage repair
@@ -122,9 +126,8 @@ them, passed it, and so did both calls of release 1.1's clone.
 
 `make handoff` writes the views of `eco/6_final` into build/handoff, from
 sign-off's parasitics of the same database, and `make handoff-check` checks
-them. `make eco1-handoff` writes those of release 1.1 into
-build/handoff_eco1 from `eco1/6_final` in the same way, and the LEF keeps
-the pins of release 1.0 (its pin section equals that of 1.0). In the
+them. At `8bbaae3`, `make eco1-handoff` wrote those of release 1.1 in the
+same way, and its LEF kept the pins of release 1.0. In the
 release run of release 1.1 (`8bbaae3`), its views passed the check at every
 port and corner, with a pessimism at the sign-off condition of 1.04 to
 8.07 ps (the largest at the output setup of `scan_out[13]` at SS), and at
@@ -311,9 +314,10 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on the patched sources of release 1.1, the zero-window test of 1.1, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run on both releases |
+| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the zero-window test, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
-| `make model` | The two Murphi models of release 1.0, then those of the patched sources of release 1.1 with the clear handshake (outside CI) |
+| `make model` | The Murphi models, the control model with the clear handshake among them (outside CI) |
+| `make test-clear-window` | The zero-window test of the `OVERFLOW_COUNT` clear, with a synchronizer model that takes each changing bit one cycle late at random |
 | `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | Flow stages into build/flow (flow variant `base`) |
 | `make eco` | The timing ECO on the routed block, its finish stage and GDS (flow variant `eco`) |
@@ -322,11 +326,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's branch, after the tree and on the routed block |
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
 | `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, and that at every port and corner the timing views read setup and hold no better than the flat block (model_check.txt) |
-| `make eco1-source`, `make eco1-synth` | The sources of release 1.0 copied to build/eco1/src with eco/release_1_1.patch applied, and their synthesis with the flow's settings (flow variant `eco1_synth`) |
-| `make eco1` | ECO 1 on the released routed block (eco/eco1.tcl), its rule check with every net released and repair passes (eco/markers.tcl), then fill, final report and GDS (flow variant `eco1`) |
-| `make eco1-own-checks`, `make eco1-clock-report`, `make eco1-handoff`, `make eco1-handoff-check` | The own checks, the clock report and the hand-off views of release 1.1 on `eco1/6_final.odb` (views in build/handoff_eco1) |
-| `make test-clear-window` | The zero-window test of release 1.1, with a synchronizer model that takes each changing bit one cycle late at random |
-| `make signoff` | Both releases from a clean checkout: the block to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views and `signoff run --release` of release 1.0, and ECO 1 with the same steps on `signoff/tbu_eco1.toml`; it fails while any of them fails |
+| `make signoff` | The block from a clean checkout: to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views, the acceptance-to-write run, the zero-window test and `signoff run --release`; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
@@ -355,6 +355,5 @@ recorded `signoff run`, and 38 minutes for its own checks and views.
 | constraints/, upf/ | SDC of the three modes, and the power intent |
 | flow/ | ORFS settings and the project's floorplan, power grid, scan, placement, clock tree, finishing and ECO scripts |
 | scripts/, tests/ | the project's own checks, the hand-off and sign-off scripts, and their test inputs |
-| eco/ | ECO 1 of release 1.1: the patch of the sources and the scripts of the ECO stage |
-| signoff/ | the sign-off configurations of both releases, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits (open items in tb/pending) |
 | runs/ | the table of runs, their records and the layout picture |
