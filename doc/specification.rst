@@ -775,10 +775,10 @@ synchronized request return to hclk through two more.
      - ``merge_clock``
      - ``grst_n``, 0
      - Takes the synchronized request under the count's enable
-   * - ``overflow_clear_clock_enable``
+   * - ``merge_gate_enable[3:0]``
      - gclk
-     - ``grst_n``, 0
-     - The clear term, registered beside ``u_gate_merge`` to open it
+     - ``grst_n``, 1
+     - Enables of the four merge gates, which take the clear term beside the merge term (see Clocks)
 
 The handshake is busy while the request, the synchronized acknowledge, the echo
 or the settle register is 1. A write to ``OVERFLOW_COUNT`` while it is idle
@@ -791,17 +791,17 @@ is set to zero and the acknowledge rises on the same edge. A quad that would be
 counted at that edge is not counted. With the request at 0 and the acknowledge
 at 1, the acknowledge falls and the count is unchanged.
 
-The count runs on ``merge_clock``, which ``u_gate_merge`` stops while the
+The count runs on ``merge_clock[2]``, which ``u_gate_merge2`` stops while the
 lanes are idle. Synthesis gives the count no fine clock gate of its own,
 because its reset overrides its enable, so the count keeps its enable as a
-multiplexer at each flop and has an edge only while ``u_gate_merge`` is open.
+multiplexer at each flop and has an edge only while ``u_gate_merge2`` is open.
 With the lanes idle, and so at a saturated count with no quads, it has none.
 For this reason the request synchronizer runs on the ungated gclk, as the
 other crossings do, and the clear term joins the enable of every gate above
-the count. It is part of the count's own enable, and
-``overflow_clear_clock_enable`` opens ``u_gate_merge`` one cycle after the term
-rises. That register is separate from ``merge_clock_enable``, which also feeds
-the domain clock enable and keeps its release 1.0 terms. The acknowledge takes
+the count. It is part of the count's own enable, and it opens the merge gates
+one cycle after it rises, through ``merge_gate_enable``. It stays out of
+``merge_clock_enable`` in ``tbu_input``, which also feeds the domain clock
+enable and keeps its release 1.0 terms. The acknowledge takes
 the synchronized request whenever the count's enable is 1, so it changes on the
 count's edge. The core clears at most four gclk edges after the request reaches
 the first stage: two synchronizer stages, the gate enable, and the clearing
@@ -866,10 +866,10 @@ the core has seen it, has passed the synchronizer by the time the settle
 register and the echo have fallen. A held write is dropped, and ``hresetn``
 never raises the request, so it adds no clear.
 
-``grst_n`` sets the count, the acknowledge and ``overflow_clear_clock_enable``
-to 0 and leaves the hclk side alone. A request that is 1 during the reset is
-served at the first gclk edge after the core leaves reset. That edge always
-reaches the count, because ``merge_clock_enable`` resets to 1, and no quad can
+``grst_n`` sets the count and the acknowledge to 0 and leaves the hclk side
+alone. A request that is 1 during the reset is served at the first gclk edge
+after the core leaves reset. That edge always reaches the count, because
+``merge_gate_enable`` resets to 1, and no quad can
 be counted at it, because ``overflow_seen`` is also reset. A clear in flight at
 ``grst_n`` is therefore completed, and so is a write made while ``grst_n`` is
 low. If the core had already served the request before the reset, it serves it
@@ -879,8 +879,8 @@ hclk cycles or more the first read after the release returns 0.
 
 In a four-state simulation, hold ``hresetn`` low for at least five hclk edges,
 and release ``grst_n`` only after hclk has had an edge with ``hresetn`` low.
-Until then the settle register, the request and with it the enable of
-``u_gate_merge`` are unknown. In silicon this can at most add a clear of a
+Until then the settle register, the request and with it the enables of the
+merge gates are unknown. In silicon this can at most add a clear of a
 count that is already zero.
 
 Power sequencer
@@ -1055,31 +1055,47 @@ power-up, and again from SAFE.
 Clocks
 ------
 
-gclk enters at the middle of the west edge. Three root clock gates with a test
-enable stand within about 10 um of the root.
+gclk enters at the middle of the west edge and is distributed to the regions
+before it is gated. Each region's root clock gate stands at the region's tap,
+with its enable register beside it. There are seven root gates, each a
+``tbu_clock_gate`` with a test enable: four for the merge (one for each bank
+band), two for the flush (the flush column and the write-out) and one for the
+switched domain.
 
 .. list-table::
    :header-rows: 1
 
    * - Root gate
+     - Enable register
      - Clocks
      - Enabled while
-   * - ``u_gate_merge``
-     - Merge control, merge lanes, bank arbiters, valid maps, and the flush's scheduling and bank requests
-     - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading (``merge_clock_enable``), or the overflow count clear is changing its acknowledge (``overflow_clear_clock_enable``)
+   * - ``u_gate_merge0`` to ``u_gate_merge3``
+     - ``merge_gate_enable[3:0]``
+     - Bank band b (``merge_clock[b]``): merge lane, valid map, bank arbiter, color and meta SRAM of bank b. ``u_gate_merge2`` also clocks the merge control, with the flush's scheduling and bank requests and the overflow count
+     - a quad is pushed, the input queue is not empty, the merge pipeline is busy, or the flush is reading, or the overflow count clear is changing its acknowledge
    * - ``u_gate_flush``
-     - Flush sequencer and staging, and the write-out's base queue and beat count
+     - ``flush_gate_enable[0]``
+     - Flush sequencer and staging (``flush_clock``)
      - the flush or its staging is busy, ``u_msaa`` is busy, or a tile end is at the head of the input queue
+   * - ``u_gate_writeout``
+     - ``flush_gate_enable[1]``
+     - The write-out's base queue and beat count (``writeout_clock``)
+     - as ``u_gate_flush``
    * - ``u_gate_msaa``
+     - ``msaa_clock_enable``
      - Everything in ``u_msaa``. The tree below the gate lies inside the region
      - ``domain_clock_enable`` of the sequencer is 1 and one of these: the state is UP or DOWN, the merge enable is 1 under a head set with MSAA on, the flushing tile has MSAA on, or ``u_msaa`` reports its stream busy or an allocation pending
 
-The enables of ``u_gate_merge`` and ``u_gate_flush`` are registers in
-``tbu_input`` that reset to 1. Each enable is registered one cycle ahead at its
-source, so that it has a full cycle to cross the block to the root. The second
-enable of ``u_gate_merge``, ``overflow_clear_clock_enable``, is registered
-beside the gate from the clear term of ``tbu_merge_control``, and the two are
-OR'ed at the gate's enable pin.
+The enable registers of the merge and flush gates are in the top and reset to
+1, so that the gated registers see their synchronous reset. ``tbu_input`` forms
+their terms, which leave registers at their sources, so each enable has a full
+cycle to cross the block to its gate. It also registers the same terms in
+``merge_clock_enable`` and ``flush_clock_enable``, which ``msaa_clock_enable``
+and the tile end read. Every merge copy also takes the clear term of
+``tbu_merge_control``, although only ``u_gate_merge2`` clocks the count, so
+that every register sees the same edges as behind a single merge gate. The
+copies of an enable are equal registers, which synthesis is told to keep apart
+(``keep``) so that each can be placed beside its own gate.
 
 The enable of ``u_gate_msaa`` is the register ``msaa_clock_enable`` in the top,
 placed beside the gate, which resets to 0. Its terms come from registers up to

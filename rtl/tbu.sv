@@ -58,39 +58,88 @@ module tbu #(
     );
 
     // Root clock gates
-    logic merge_clock_enable;
-    logic flush_clock_enable;
-    logic msaa_clock_enable;
-    logic merge_clock;
-    logic flush_clock;
-    logic msaa_clock;
-    logic overflow_clearing;
-    logic overflow_clear_clock_enable;
+    logic       merge_clock_enable;
+    logic       merge_clock_enable_next;
+    logic       flush_clock_enable_next;
+    logic       msaa_clock_enable;
+    logic       overflow_clearing;
+    logic [3:0] merge_gate_enable;
+    logic [1:0] flush_gate_enable;
+    logic [3:0] merge_clock;
+    logic       flush_clock;
+    logic       writeout_clock;
+    logic       msaa_clock;
 
-    // Open the merge clock for a count clear
-    // The clear term has a register of its own beside the gate, because merge_clock_enable also feeds the domain clock enable, which a clear must not open.
-    always_ff @(posedge gclk) begin
-        if (!core_reset_n) begin
-            overflow_clear_clock_enable <= 1'b0;
-        end else begin
-            overflow_clear_clock_enable <= overflow_clearing;
+    // Register the merge enables beside their gates
+    // The enables reset to on, so that the gated registers see their synchronous reset. Every copy takes the clear term, although only bank band 2 holds the count, so that each register keeps the edges that it had behind one merge gate. The keep attribute stops synthesis from merging the equal registers, which stand at different taps.
+    for (genvar band = 0; band < 4; band++) begin : merge_gate_register
+        (* keep *)
+        always_ff @(posedge gclk) begin
+            if (!core_reset_n) begin
+                merge_gate_enable[band] <= 1'b1;
+            end else begin
+                merge_gate_enable[band] <= merge_clock_enable_next | overflow_clearing;
+            end
         end
     end
 
-    tbu_clock_gate u_gate_merge (
+    // Register the flush enables beside their gates
+    for (genvar copy = 0; copy < 2; copy++) begin : flush_gate_register
+        (* keep *)
+        always_ff @(posedge gclk) begin
+            if (!core_reset_n) begin
+                flush_gate_enable[copy] <= 1'b1;
+            end else begin
+                flush_gate_enable[copy] <= flush_clock_enable_next;
+            end
+        end
+    end
+
+    // Gate the merge clock of each bank band
+    tbu_clock_gate u_gate_merge0 (
         .clock       (gclk),
-        .enable      (merge_clock_enable | overflow_clear_clock_enable),
+        .enable      (merge_gate_enable[0]),
         .test_enable (scan_en),
-        .gated_clock (merge_clock)
+        .gated_clock (merge_clock[0])
     );
 
+    tbu_clock_gate u_gate_merge1 (
+        .clock       (gclk),
+        .enable      (merge_gate_enable[1]),
+        .test_enable (scan_en),
+        .gated_clock (merge_clock[1])
+    );
+
+    tbu_clock_gate u_gate_merge2 (
+        .clock       (gclk),
+        .enable      (merge_gate_enable[2]),
+        .test_enable (scan_en),
+        .gated_clock (merge_clock[2])
+    );
+
+    tbu_clock_gate u_gate_merge3 (
+        .clock       (gclk),
+        .enable      (merge_gate_enable[3]),
+        .test_enable (scan_en),
+        .gated_clock (merge_clock[3])
+    );
+
+    // Gate the flush column and the write-out
     tbu_clock_gate u_gate_flush (
         .clock       (gclk),
-        .enable      (flush_clock_enable),
+        .enable      (flush_gate_enable[0]),
         .test_enable (scan_en),
         .gated_clock (flush_clock)
     );
 
+    tbu_clock_gate u_gate_writeout (
+        .clock       (gclk),
+        .enable      (flush_gate_enable[1]),
+        .test_enable (scan_en),
+        .gated_clock (writeout_clock)
+    );
+
+    // Gate the switched domain
     tbu_clock_gate u_gate_msaa (
         .clock       (gclk),
         .enable      (msaa_clock_enable),
@@ -264,33 +313,34 @@ module tbu #(
     assign flush_busy = stream_busy | domain_busy;
 
     tbu_input u_input (
-        .clock              (gclk),
-        .reset_n            (core_reset_n),
-        .frag_valid         (frag_valid),
-        .frag_ready         (frag_ready),
-        .frag_quad          (frag_quad),
-        .frag_color         (frag_color),
-        .frag_coverage      (frag_coverage),
-        .frag_tile_end      (frag_tile_end),
-        .head_address       (head_address),
-        .head_row           (head_row),
-        .head_column        (head_column),
-        .head_any_sample    (head_any_sample),
-        .head_first_sample  (head_first_sample),
-        .head_color         (head_color),
-        .head_coverage      (head_coverage),
-        .head_quad_valid    (head_quad_valid),
-        .head_load          (head_load),
-        .i1_ready           (i1_ready),
-        .set_valid          (set_valid),
-        .set_msaa           (set_msaa),
-        .power_on           (power_on),
-        .pipeline_empty     (pipeline_empty),
-        .flush_reading      (flush_reading),
-        .tile_end_taken     (tile_end_taken),
-        .flush_busy         (flush_busy),
-        .merge_clock_enable (merge_clock_enable),
-        .flush_clock_enable (flush_clock_enable)
+        .clock                   (gclk),
+        .reset_n                 (core_reset_n),
+        .frag_valid              (frag_valid),
+        .frag_ready              (frag_ready),
+        .frag_quad               (frag_quad),
+        .frag_color              (frag_color),
+        .frag_coverage           (frag_coverage),
+        .frag_tile_end           (frag_tile_end),
+        .head_address            (head_address),
+        .head_row                (head_row),
+        .head_column             (head_column),
+        .head_any_sample         (head_any_sample),
+        .head_first_sample       (head_first_sample),
+        .head_color              (head_color),
+        .head_coverage           (head_coverage),
+        .head_quad_valid         (head_quad_valid),
+        .head_load               (head_load),
+        .i1_ready                (i1_ready),
+        .set_valid               (set_valid),
+        .set_msaa                (set_msaa),
+        .power_on                (power_on),
+        .pipeline_empty          (pipeline_empty),
+        .flush_reading           (flush_reading),
+        .tile_end_taken          (tile_end_taken),
+        .flush_busy              (flush_busy),
+        .merge_clock_enable      (merge_clock_enable),
+        .merge_clock_enable_next (merge_clock_enable_next),
+        .flush_clock_enable_next (flush_clock_enable_next)
     );
 
     // Merge pipeline control
@@ -344,7 +394,7 @@ module tbu #(
     end
 
     tbu_merge_control u_merge_control (
-        .clock                   (merge_clock),
+        .clock                   (merge_clock[2]),
         .reset_n                 (core_reset_n),
         .gclk                    (gclk),
         .head_quad_valid         (head_quad_valid),
@@ -427,7 +477,7 @@ module tbu #(
     logic [3:0][63:0] extension_write_data;
 
     tbu_merge_lane u_merge_lane0 (
-        .clock                   (merge_clock),
+        .clock                   (merge_clock[0]),
         .i1_load                 (head_load),
         .quad_color              (head_color[31:0]),
         .quad_mask               (head_coverage[3:0]),
@@ -469,7 +519,7 @@ module tbu #(
     );
 
     tbu_merge_lane u_merge_lane1 (
-        .clock                   (merge_clock),
+        .clock                   (merge_clock[1]),
         .i1_load                 (head_load),
         .quad_color              (head_color[63:32]),
         .quad_mask               (head_coverage[7:4]),
@@ -511,7 +561,7 @@ module tbu #(
     );
 
     tbu_merge_lane u_merge_lane2 (
-        .clock                   (merge_clock),
+        .clock                   (merge_clock[2]),
         .i1_load                 (head_load),
         .quad_color              (head_color[95:64]),
         .quad_mask               (head_coverage[11:8]),
@@ -553,7 +603,7 @@ module tbu #(
     );
 
     tbu_merge_lane u_merge_lane3 (
-        .clock                   (merge_clock),
+        .clock                   (merge_clock[3]),
         .i1_load                 (head_load),
         .quad_color              (head_color[127:96]),
         .quad_mask               (head_coverage[15:12]),
@@ -603,7 +653,7 @@ module tbu #(
     end
 
     tbu_valid_map u_valid_map0 (
-        .clock         (merge_clock),
+        .clock         (merge_clock[0]),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[0]),
         .set_address   (m1_address),
@@ -617,7 +667,7 @@ module tbu #(
     );
 
     tbu_bank_arbiter u_bank_arbiter0 (
-        .clock              (merge_clock),
+        .clock              (merge_clock[0]),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[0]),
         .skip_read_next     (skip_read_next[0]),
@@ -632,7 +682,7 @@ module tbu #(
     );
 
     tbu_sram_256x64 u_color_ram0 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[0]),
         .enable       (macro_enable[0]),
         .write_enable (macro_write_enable[0]),
         .address      (macro_address[0]),
@@ -641,7 +691,7 @@ module tbu #(
     );
 
     tbu_sram_256x32 u_meta_ram0 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[0]),
         .enable       (macro_enable[0]),
         .write_enable (macro_write_enable[0]),
         .address      (macro_address[0]),
@@ -650,7 +700,7 @@ module tbu #(
     );
 
     tbu_valid_map u_valid_map1 (
-        .clock         (merge_clock),
+        .clock         (merge_clock[1]),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[1]),
         .set_address   (m1_address),
@@ -664,7 +714,7 @@ module tbu #(
     );
 
     tbu_bank_arbiter u_bank_arbiter1 (
-        .clock              (merge_clock),
+        .clock              (merge_clock[1]),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[1]),
         .skip_read_next     (skip_read_next[1]),
@@ -679,7 +729,7 @@ module tbu #(
     );
 
     tbu_sram_256x64 u_color_ram1 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[1]),
         .enable       (macro_enable[1]),
         .write_enable (macro_write_enable[1]),
         .address      (macro_address[1]),
@@ -688,7 +738,7 @@ module tbu #(
     );
 
     tbu_sram_256x32 u_meta_ram1 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[1]),
         .enable       (macro_enable[1]),
         .write_enable (macro_write_enable[1]),
         .address      (macro_address[1]),
@@ -697,7 +747,7 @@ module tbu #(
     );
 
     tbu_valid_map u_valid_map2 (
-        .clock         (merge_clock),
+        .clock         (merge_clock[2]),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[2]),
         .set_address   (m1_address),
@@ -711,7 +761,7 @@ module tbu #(
     );
 
     tbu_bank_arbiter u_bank_arbiter2 (
-        .clock              (merge_clock),
+        .clock              (merge_clock[2]),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[2]),
         .skip_read_next     (skip_read_next[2]),
@@ -726,7 +776,7 @@ module tbu #(
     );
 
     tbu_sram_256x64 u_color_ram2 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[2]),
         .enable       (macro_enable[2]),
         .write_enable (macro_write_enable[2]),
         .address      (macro_address[2]),
@@ -735,7 +785,7 @@ module tbu #(
     );
 
     tbu_sram_256x32 u_meta_ram2 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[2]),
         .enable       (macro_enable[2]),
         .write_enable (macro_write_enable[2]),
         .address      (macro_address[2]),
@@ -744,7 +794,7 @@ module tbu #(
     );
 
     tbu_valid_map u_valid_map3 (
-        .clock         (merge_clock),
+        .clock         (merge_clock[3]),
         .reset_n       (core_reset_n),
         .set_enable    (valid_set[3]),
         .set_address   (m1_address),
@@ -758,7 +808,7 @@ module tbu #(
     );
 
     tbu_bank_arbiter u_bank_arbiter3 (
-        .clock              (merge_clock),
+        .clock              (merge_clock[3]),
         .reset_n            (core_reset_n),
         .merge_read_next    (merge_read_next[3]),
         .skip_read_next     (skip_read_next[3]),
@@ -773,7 +823,7 @@ module tbu #(
     );
 
     tbu_sram_256x64 u_color_ram3 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[3]),
         .enable       (macro_enable[3]),
         .write_enable (macro_write_enable[3]),
         .address      (macro_address[3]),
@@ -782,7 +832,7 @@ module tbu #(
     );
 
     tbu_sram_256x32 u_meta_ram3 (
-        .clock        (merge_clock),
+        .clock        (merge_clock[3]),
         .enable       (macro_enable[3]),
         .write_enable (macro_write_enable[3]),
         .address      (macro_address[3]),
@@ -995,7 +1045,7 @@ module tbu #(
     // Write-out
     tbu_writeout u_writeout (
         .clock           (gclk),
-        .flush_clock     (flush_clock),
+        .flush_clock     (writeout_clock),
         .reset_n         (core_reset_n),
         .tile_start      (tile_end_taken),
         .tile_base       (set_base),

@@ -32,10 +32,11 @@ module tbu_input (
     input  logic         flush_reading,
     output logic         tile_end_taken,
 
-    // root clock gate enables
+    // clock enables
     input  logic         flush_busy,
     output logic         merge_clock_enable,
-    output logic         flush_clock_enable
+    output logic         merge_clock_enable_next,
+    output logic         flush_clock_enable_next
 );
 
     logic [3:0][7:0]   entry_address;
@@ -49,6 +50,7 @@ module tbu_input (
     logic              push;
     logic              pop;
     logic [2:0]        count_next;
+    logic              flush_clock_enable;
 
     // Capture transfers at the pins
     assign push = frag_valid & frag_ready;
@@ -153,15 +155,18 @@ module tbu_input (
     // Drop ready at once in reset
     assign frag_ready = ready & reset_n;
 
-    // Register the root clock gate enables
-    // Both reset to on, so that the gated registers see their synchronous reset.
+    // Register the clock enables
+    // Both reset to on, as their copies beside the root clock gates in the top do. The copies take the next values.
+    assign merge_clock_enable_next = push | head_valid | ~pipeline_empty | flush_reading;
+    assign flush_clock_enable_next = flush_busy | (head_valid & head_tile_end);
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             merge_clock_enable <= 1'b1;
             flush_clock_enable <= 1'b1;
         end else begin
-            merge_clock_enable <= push | head_valid | ~pipeline_empty | flush_reading;
-            flush_clock_enable <= flush_busy | (head_valid & head_tile_end);
+            merge_clock_enable <= merge_clock_enable_next;
+            flush_clock_enable <= flush_clock_enable_next;
         end
     end
 

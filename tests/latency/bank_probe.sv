@@ -27,7 +27,7 @@ module tbu_bank_probe (
 endmodule
 
 bind tbu tbu_bank_probe u_bank_probe (
-    .clock        (merge_clock),
+    .clock        (merge_clock[0]),
     .enable       (macro_enable),
     .write_enable (macro_write_enable),
     .address      (macro_address)
