@@ -119,14 +119,23 @@ idle-power: eco
 	bash scripts/idle_power.sh $(ECO_RESULTS)/6_final.odb
 
 # Clock tree after the tree stage and on the routed block
-# The routed report reads the slow-corner extraction of the last sign-off run.
+# The routed reports read the extraction of the last sign-off run, one corner
+# a session, and compare with release 1.1.
 clock-report: eco
 	mkdir -p build/clock
 	CLOCK_DB=$(FLOW_RESULTS)/4_1_cts.odb CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb \
 		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/tree.log
 	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=build/signoff/tbu/parasitics/SS.spef \
-		CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb \
+		CLOCK_COMPARE_DB=$(FLOW_RESULTS)/4_1_pre_repair_hold_setup.odb CLOCK_REFERENCE=runs/clock_tree_1_1.txt \
 		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/routed.log
+	CLOCK_CORNER=TT CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=build/signoff/tbu/parasitics/TT.spef \
+		CLOCK_REFERENCE=runs/clock_tree_1_1.txt \
+		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/routed_tt.log
+	CLOCK_CORNER=FF CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=build/signoff/tbu/parasitics/FF.spef \
+		CLOCK_REFERENCE=runs/clock_tree_1_1.txt \
+		openroad -exit -no_splash -threads 4 scripts/clock_report.tcl | tee build/clock/routed_ff.log
+	grep -h '^FIGURE clock_gclk_port_register_mean_' build/clock/routed.log build/clock/routed_tt.log \
+		build/clock/routed_ff.log > build/clock/port_register_mean.txt
 
 # Hand-off views
 # The views take sign-off's parasitics, so sign-off must have run on the ECO's

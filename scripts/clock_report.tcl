@@ -13,9 +13,6 @@ proc fail {message} {
   puts "clock_report: FAIL $message"
   exit 1
 }
-proc figure {name value} {
-  puts "FIGURE $name $value"
-}
 proc limit {name} {
   set value [setting $name ""]
   if {$value != "" && (![string is double -strict $value] || $value < 0)} {
@@ -29,6 +26,8 @@ proc limit {name} {
 # the environment.
 set database [setting CLOCK_DB [file join $root build/flow/results/asap7/tbu/base/4_1_cts.odb]]
 set spef [setting CLOCK_SPEF ""]
+set corner [string toupper [setting CLOCK_CORNER SS]]
+set reference [setting CLOCK_REFERENCE ""]
 set sdc [setting CLOCK_SDC [file join $root constraints tbu.sdc]]
 set compare_database [setting CLOCK_COMPARE_DB ""]
 set leaf_radius_um [setting CLOCK_LEAF_RADIUS_UM 20]
@@ -38,12 +37,18 @@ set branch_limit_ps [limit CLOCK_BRANCH_LIMIT_PS]
 set slew_limit_ps [limit CLOCK_SLEW_LIMIT_PS]
 set leaf_limit_um [limit CLOCK_LEAF_LIMIT_UM]
 set displacement_limit_um [limit CLOCK_DISPLACEMENT_LIMIT_UM]
+set insertion_limit_ps [limit CLOCK_INSERTION_LIMIT_PS]
+set port_limit_ps [limit CLOCK_PORT_LIMIT_PS]
+set chain_limit [limit CLOCK_CHAIN_LIMIT]
+if {$corner ni {SS TT FF}} {
+  fail "CLOCK_CORNER '$corner' is not SS, TT or FF"
+}
 foreach {name value} [list CLOCK_LEAF_RADIUS_UM $leaf_radius_um CLOCK_PORT_WINDOW_PCT $window_pct] {
   if {![string is double -strict $value] || $value < 0} {
     fail "$name '$value' is not a positive number"
   }
 }
-foreach file [list $database $sdc $spef $compare_database] {
+foreach file [list $database $sdc $spef $compare_database $reference] {
   if {$file != "" && ![file isfile $file]} {
     fail "no file $file"
   }
@@ -52,14 +57,21 @@ if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set, so the platform's Liberty cannot be found"
 }
 
-# Read the slow corner
+# Read one corner
+# Corners are timed in sessions of their own, because a second corner in the
+# same session mixes its delays into the arrivals. The kit holds two fast
+# SIMPLE RVT views, so each group is taken at the release that the platform
+# itself reads.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries {}
 foreach flavor {RVT LVT SLVT} {
-  lappend libraries {*}[lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_2*.lib*]]
-}
-if {[llength $libraries] != 15} {
-  fail "expected 15 slow standard-cell Liberty files in $platform/lib/NLDM, found [llength $libraries]"
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${release}.lib*]
+    if {[llength $files] != 1} {
+      fail "expected one $corner Liberty file for $group $flavor in $platform/lib/NLDM, found [llength $files]"
+    }
+    lappend libraries [lindex $files 0]
+  }
 }
 suppress_message STA 1212
 foreach file $libraries {
@@ -78,7 +90,7 @@ if {$block == "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the SRAM views
-# The fakeram masters have a typical view only, which the slow corner uses too.
+# The fakeram masters have a typical view only, which every corner uses.
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -109,7 +121,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unlinked > 0} {
-  fail "$unlinked instance(s) have no slow Liberty view"
+  fail "$unlinked instance(s) have no $corner Liberty view"
 }
 
 # Check that the tree is built
@@ -245,6 +257,7 @@ set registers [dict create]
 set macros [dict create]
 set sta_pins [dict create]
 set db_pins [dict create]
+set macro_pins [dict create]
 foreach name {gclk hclk} {
   dict set registers $name {}
   dict set macros $name {}
@@ -253,10 +266,15 @@ foreach name {gclk hclk} {
   }
   dict for {pin corners} [dict get $latencies $name] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set picoseconds [expr {[lindex $corners 1] * 1e12}]
     set pin_name [sta::get_full_name $pin]
+    set seconds [lindex $corners 1]
+    if {![string is double -strict $seconds] || abs($seconds) > 1e-6} {
+      fail "$name pin $pin_name has no arrival"
+    }
+    set picoseconds [expr {$seconds * 1e12}]
     if {[[$inst getMaster] isBlock]} {
       dict set macros $name $pin_name $picoseconds
+      dict set macro_pins $pin_name $pin
     } else {
       dict set registers $name $pin_name $picoseconds
       dict set sta_pins $pin_name $pin
@@ -343,48 +361,102 @@ foreach name {gclk hclk} {
   }
 }
 
-# Assign each gclk register to its root gate
-# The walk goes up from the register through buffers, inverters and fine
-# clock gates, and stops at a root gate or at the port. Registers that reach
-# the port without a root gate form the ungated branch.
-set root_gates {u_gate_merge.u_cell u_gate_flush.u_cell u_gate_msaa.u_cell}
-foreach gate $root_gates {
-  if {[$block findInst $gate] == "NULL"} {
-    fail "no root gate $gate"
+# Find the delay cells
+# A delay cell is a hold or delay buffer by master or name, or a buffer whose
+# only load is another buffer, which adds a stage without adding fan-out.
+proc delay_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] || [string match -nocase *delay* [$inst getName]]} {
+    return 1
   }
+  if {![string match BUF* $master]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  if {$output == "NULL" || [$output getNet] == "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getMaster]
+    }
+  }
+  return [expr {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[lindex $loads 0] getName]]}]
 }
-proc branch_of {net} {
-  set name [$net getName]
-  if {[info exists ::branch_of_net($name)]} {
-    return $::branch_of_net($name)
+
+# Walk the gclk tree from the port
+# The walk passes buffers and inverters, and enters a clock gate by its clock
+# pin. The first gate on each path is a root gate. Synthesis names its fine
+# gates synth_clock_gate_*, and where one of them comes first (the ungated
+# branch of release 1.1) the walk passes it, so that its registers count with
+# the ungated branch.
+set root_gates {}
+set gate_of_sink [dict create]
+set tree_cells 0
+set delay_cells 0
+set chain_longest 0
+set long_chains 0
+set chain_where -
+set visited [dict create]
+set stack [list [list [$block findNet gclk] ungated 0 -]]
+while {[llength $stack] > 0} {
+  lassign [lindex $stack end] net gate chain chain_start
+  set stack [lrange $stack 0 end-1]
+  if {[dict exists $visited [$net getName]]} {
+    fail "the gclk tree reaches net [$net getName] twice"
   }
-  set driver [$net getFirstOutput]
-  if {$driver == "NULL"} {
-    set branch [expr {[llength [$net getBTerms]] > 0 ? "ungated" : "undriven"}]
-  } else {
-    set inst [$driver getInst]
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set input NULL
-    if {[lsearch -exact $::root_gates [$inst getName]] >= 0} {
-      set branch [$inst getName]
-    } elseif {[string match ICG* $master]} {
-      set input [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input $iterm
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set output [$inst getFirstOutput]
+    if {[string match ICG* $master] || [regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] != "CLK"} {
+        fail "gclk reaches $pin_name, which is not the clock pin of the gate"
+      }
+      incr tree_cells
+      set below $gate
+      set length 0
+      set start -
+      if {[string match ICG* $master]} {
+        if {$gate == "ungated" && ![string match *synth_clock_gate_* [$inst getName]]} {
+          set below [$inst getName]
+          lappend root_gates $below
+        }
+      } elseif {[delay_cell $inst]} {
+        incr delay_cells
+        set length [expr {$chain + 1}]
+        set start [expr {$chain == 0 ? [$inst getName] : $chain_start}]
+        if {$length == 3} {
+          incr long_chains
+        }
+        if {$length > $chain_longest} {
+          set chain_longest $length
+          set chain_where "$start to [$inst getName]"
         }
       }
+      if {$output != "NULL" && [$output getNet] != "NULL"} {
+        lappend stack [list [$output getNet] $below $length $start]
+      }
     } else {
-      set branch "other"
-    }
-    if {$input != "NULL"} {
-      set branch [expr {[$input getNet] == "NULL" ? "undriven" : [branch_of [$input getNet]]}]
+      dict set gate_of_sink $pin_name $gate
     }
   }
-  set ::branch_of_net($name) $branch
-  return $branch
 }
+if {[llength $root_gates] == 0} {
+  fail "gclk reaches no root clock gate"
+}
+set root_gates [lsort $root_gates]
+puts "clock_report: gclk tree of $tree_cells cells, root gates [join $root_gates {, }]"
+
+# Check the arrivals against the walk
+# Every register and SRAM clock pin that the walk reaches must have an
+# arrival, and every pin with a gclk arrival must lie on the walked tree.
 proc db_pin {name} {
   set iterm [dict get $::db_pins $name]
   if {[$iterm getNet] == "NULL"} {
@@ -392,27 +464,56 @@ proc db_pin {name} {
   }
   return $iterm
 }
+proc db_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set timed [dict create]
+dict for {pin arrival} [dict merge [dict get $registers gclk] [dict get $macros gclk]] {
+  if {[dict exists $db_pins $pin]} {
+    set key [db_name [db_pin $pin]]
+  } else {
+    set key [db_name [sta::sta_to_db_pin [dict get $macro_pins $pin]]]
+  }
+  if {![dict exists $gate_of_sink $key]} {
+    fail "gclk pin $pin has an arrival but is not on the gclk tree from the port"
+  }
+  dict set timed $key 1
+}
+set untimed {}
+dict for {key gate} $gate_of_sink {
+  if {![dict exists $timed $key]} {
+    lappend untimed $key
+  }
+}
+if {[llength $untimed] > 0} {
+  fail "[llength $untimed] pin(s) on the gclk tree have no arrival, such as [lindex $untimed 0]"
+}
+
+# Group the gclk registers by root gate
 set branches [dict create]
 foreach branch [concat $root_gates ungated] {
   dict set branches $branch {}
 }
 dict for {pin arrival} [dict get $registers gclk] {
-  set branch [branch_of [[db_pin $pin] getNet]]
-  if {![dict exists $branches $branch]} {
-    fail "$pin is clocked through a cell that is no buffer, inverter or clock gate ($branch)"
-  }
-  dict set branches $branch $pin $arrival
+  dict set branches [dict get $gate_of_sink [db_name [db_pin $pin]]] $pin $arrival
 }
-set branch_label [dict create u_gate_merge.u_cell merge u_gate_flush.u_cell flush \
-  u_gate_msaa.u_cell msaa ungated ungated]
+proc label {name} {
+  return [regsub -all {[^A-Za-z0-9]+} $name _]
+}
 
 # Time each root gate output
 set gate_arrival [dict create]
 foreach gate $root_gates {
-  set pin [get_pins $gate/GCLK]
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  dict set gate_arrival $gate [expr {([sta::time_ui_sta $early] + [sta::time_ui_sta $late]) / 2 * 1e12}]
+  set pin [get_pins -quiet $gate/GCLK]
+  if {$pin == ""} {
+    fail "no pin $gate/GCLK"
+  }
+  set early [sta::time_ui_sta [get_property $pin arrival_min_rise]]
+  set late [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e-6 || abs($early) > 1e-6} {
+    fail "root gate output $gate/GCLK has no arrival"
+  }
+  dict set gate_arrival $gate [expr {($early + $late) / 2 * 1e12}]
 }
 
 # Measure the distance to each leaf driver
@@ -495,7 +596,7 @@ set slew_worst [expr {$slew_worst * 1e12}]
 
 # Print the insertion table
 puts ""
-puts "Clock tree at SS, wires $wire_model"
+puts "Clock tree at $corner, wires $wire_model"
 puts "Database: $database"
 puts ""
 puts [format "%-28s %6s %8s %8s %8s %8s" "Insertion (ps)" Pins Min Mean Max Skew]
@@ -509,53 +610,69 @@ foreach name {gclk hclk} {
   puts [row "$name port registers" [dict get $results $name ports]]
 }
 
-# Print the port window
+# Print the port registers
 # Port budgets count from the mean arrival of all registers of the clock, so
-# each port register is held within a share of the period of that mean.
+# sign-off holds each port register within a share of the period of that
+# mean (offset). The spread about the port registers' own mean is the
+# window.
 puts ""
-puts [format "%-28s %6s %8s %8s  %s" "Port registers (ps)" Pins Offset Window "Worst register"]
+puts [format "%-28s %6s %8s %8s %8s %8s  %s" "Port registers (ps)" Pins Mean Offset Limit Window "Worst register"]
 set port_failed {}
 foreach name {gclk hclk} {
   set mean [lindex [dict get $results $name registers] 2]
-  set window [expr {$window_pct / 100.0 * [sta::time_ui_sta [get_property [get_clocks $name] period]] * 1e12}]
+  set port_mean [lindex [dict get $results $name ports] 2]
+  if {$port_mean == ""} {
+    fail "no $name port register found"
+  }
+  set allowed [expr {$window_pct / 100.0 * [sta::time_ui_sta [get_property [get_clocks $name] period]] * 1e12}]
   set offset 0.0
+  set window 0.0
   set where -
   dict for {pin arrival} [dict get $port_registers $name] {
     if {abs($arrival - $mean) > $offset} {
       set offset [expr {abs($arrival - $mean)}]
       set where $pin
     }
+    set window [expr {max($window, abs($arrival - $port_mean))}]
   }
   dict set results $name offset $offset
   dict set results $name window $window
-  puts [format "%-28s %6d %8.1f %8.1f  %s" $name [dict size [dict get $port_registers $name]] $offset $window $where]
-  if {$offset > $window} {
-    lappend port_failed [format "%s port register %s is %.1f ps from the mean, beyond %.1f ps" $name $where $offset $window]
+  puts [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f  %s" $name [dict size [dict get $port_registers $name]] \
+    $port_mean $offset $allowed $window $where]
+  if {$offset > $allowed} {
+    lappend port_failed [format "%s port register %s is %.1f ps from the mean, beyond %.1f ps" $name $where $offset $allowed]
   }
 }
 
-# Print the branch table
+# Print the root gate table
 puts ""
-puts [format "%-28s %8s %6s %8s %8s %8s %8s" "Branch (ps)" "Gate out" Regs Min Mean Max Skew]
+puts [format "%-28s %8s %6s %8s %8s %8s %8s" "Root gate (ps)" "Gate out" Regs Min Mean Max Skew]
 set branch_means {}
+set branch_skew 0.0
+set branch_skew_where -
 dict for {branch arrivals} $branches {
   set numbers [spread $arrivals]
   dict set results branch $branch $numbers
   set gate [expr {[dict exists $gate_arrival $branch] ? [format %.1f [dict get $gate_arrival $branch]] : "-"}]
   if {[llength $numbers] == 0} {
-    puts [format "%-28s %8s %6d %8s %8s %8s %8s" "gclk $branch" $gate 0 - - - -]
+    puts [format "%-28s %8s %6d %8s %8s %8s %8s" $branch $gate 0 - - - -]
     continue
   }
   lassign $numbers count low mean high skew
   lappend branch_means [list $mean $branch]
-  puts [format "%-28s %8s %6d %8.1f %8.1f %8.1f %8.1f" "gclk $branch" $gate $count $low $mean $high $skew]
+  if {$skew > $branch_skew} {
+    set branch_skew $skew
+    set branch_skew_where $branch
+  }
+  puts [format "%-28s %8s %6d %8.1f %8.1f %8.1f %8.1f" $branch $gate $count $low $mean $high $skew]
 }
-lassign [dict get $results hclk registers] count low mean high skew
-puts [format "%-28s %8s %6d %8.1f %8.1f %8.1f %8.1f" hclk - $count $low $mean $high $skew]
 set branch_means [lsort -real -index 0 $branch_means]
 set branch_difference [expr {[lindex $branch_means end 0] - [lindex $branch_means 0 0]}]
-puts [format "Largest difference of branch means: %.1f ps (%s against %s)" $branch_difference \
+puts [format "Spread of the root gates' means: %.1f ps (%s against %s)" $branch_difference \
   [lindex $branch_means end 1] [lindex $branch_means 0 1]]
+puts [format "Largest skew below one root gate: %.1f ps (%s)" $branch_skew $branch_skew_where]
+puts [format "Delay cells in the gclk tree: %d, longest chain %d (%s), %d chain(s) of more than two" \
+  $delay_cells $chain_longest $chain_where $long_chains]
 
 # Print the placement and slew lines
 puts ""
@@ -571,19 +688,33 @@ puts [format "Clock slew at register clock pins: worst %.1f ps at %s" $slew_wors
 puts ""
 
 # Write the figures
+set figures [dict create]
+proc figure {name value} {
+  dict set ::figures $name $value
+  puts "FIGURE $name $value"
+}
+figure clock_corner $corner
 foreach name {gclk hclk} {
   report_figures clock_${name}_register [dict get $results $name registers]
   report_figures clock_${name}_sram [dict get $results $name macros]
   report_figures clock_${name}_port_register [dict get $results $name ports]
   figure clock_${name}_port_offset_ps [format %.1f [dict get $results $name offset]]
+  figure clock_${name}_port_window_ps [format %.1f [dict get $results $name window]]
 }
+figure clock_gclk_port_register_mean_${corner}_ps [format %.1f [lindex [dict get $results gclk ports] 2]]
+figure clock_gclk_root_gates [llength $root_gates]
 foreach gate $root_gates {
-  figure clock_gclk_[dict get $branch_label $gate]_gate_arrival_ps [format %.1f [dict get $gate_arrival $gate]]
+  figure clock_gclk_gate_[label $gate]_arrival_ps [format %.1f [dict get $gate_arrival $gate]]
 }
 dict for {branch numbers} [dict get $results branch] {
-  report_figures clock_gclk_[dict get $branch_label $branch]_branch $numbers
+  report_figures clock_gclk_gate_[label $branch] $numbers
 }
-figure clock_gclk_branch_mean_difference_ps [format %.1f $branch_difference]
+figure clock_gclk_gate_mean_spread_ps [format %.1f $branch_difference]
+figure clock_gclk_gate_skew_max_ps [format %.1f $branch_skew]
+figure clock_gclk_tree_cells $tree_cells
+figure clock_gclk_delay_cells $delay_cells
+figure clock_gclk_delay_chain_max $chain_longest
+figure clock_gclk_delay_chains_over_two $long_chains
 figure clock_leaf_distance_max_um [format %.2f $leaf_worst]
 figure clock_leaf_far_registers $leaf_far
 if {$displacement_worst != ""} {
@@ -591,12 +722,57 @@ if {$displacement_worst != ""} {
 }
 figure clock_slew_max_ps [format %.1f $slew_worst]
 
+# Compare with the reference table
+# Each row of the table holds a corner, a figure name and its value. Every
+# row of this corner must find its figure in this run.
+if {$reference != ""} {
+  puts ""
+  puts "Against [file tail $reference] at $corner"
+  puts [format "%-44s %9s %9s %9s" Figure Now Reference Change]
+  set handle [open $reference]
+  set compared 0
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      fail "cannot read line $number of $reference: '$line'"
+    }
+    lassign $line row_corner name value
+    if {$row_corner != $corner} {
+      continue
+    }
+    if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
+      fail "figure $name of $reference was not measured"
+    }
+    set now [dict get $figures $name]
+    puts [format "%-44s %9s %9s %+9.1f" $name $now $value [expr {$now - $value}]]
+    lappend changes $name [format %.1f [expr {$now - $value}]]
+    incr compared
+  }
+  close $handle
+  if {$compared == 0} {
+    fail "$reference holds no row for corner $corner"
+  }
+  foreach {name change} $changes {
+    figure ${name}_change $change
+  }
+}
+
 # Check the limits
+# The port limit holds both the offset and the window.
 set failures $port_failed
 set gclk_skew [lindex [dict get $results gclk registers] 4]
+set gclk_insertion [lindex [dict get $results gclk registers] 3]
+set port_window [expr {max([dict get $results gclk window], [dict get $results gclk offset])}]
 foreach {value limit text} [list \
     $gclk_skew $skew_limit_ps "gclk register skew %.1f ps is above %s ps (CLOCK_SKEW_LIMIT_PS)" \
-    $branch_difference $branch_limit_ps "gclk branch means differ by %.1f ps, above %s ps (CLOCK_BRANCH_LIMIT_PS)" \
+    $gclk_insertion $insertion_limit_ps "gclk insertion %.1f ps is above %s ps (CLOCK_INSERTION_LIMIT_PS)" \
+    $port_window $port_limit_ps "a gclk port register lies %.1f ps from the mean of all gclk registers or of the port registers, above %s ps (CLOCK_PORT_LIMIT_PS)" \
+    $chain_longest $chain_limit "the gclk tree holds a chain of %d delay cells, above %s (CLOCK_CHAIN_LIMIT)" \
+    $branch_difference $branch_limit_ps "gclk root gate means differ by %.1f ps, above %s ps (CLOCK_BRANCH_LIMIT_PS)" \
     $slew_worst $slew_limit_ps "clock slew %.1f ps is above %s ps (CLOCK_SLEW_LIMIT_PS)" \
     $leaf_worst $leaf_limit_um "a register lies %.2f um from its leaf driver, above %s um (CLOCK_LEAF_LIMIT_UM)" \
     $displacement_worst $displacement_limit_um "a register moved %.2f um, above %s um (CLOCK_DISPLACEMENT_LIMIT_UM)"] {

@@ -184,12 +184,32 @@ power() {
         return 1
     fi
     echo "$value" > "$work/$label.mw"
+    value=$(awk -v label="$label" '$1 == "CLOCK_POWER" && $2 == label {print $3}' "$work/$label.log")
+    if [ -z "$value" ]; then
+        echo "idle_power: $label: no Clock group power, see $work/$label.log"
+        return 1
+    fi
+    echo "$value" > "$work/$label.clock.mw"
 }
 echo "idle_power: computing power at the typical corner"
 power peak || stop "no peak power"
 power idle || stop "no idle power"
 peak_mw=$(cat "$work/peak.mw")
 idle_mw=$(cat "$work/idle.mw")
+clock_peak_mw=$(cat "$work/peak.clock.mw")
+clock_idle_mw=$(cat "$work/idle.clock.mw")
+
+# Write the figures
+awk -v idle="$idle_mw" -v peak="$peak_mw" -v clock_idle="$clock_idle_mw" -v clock_peak="$clock_peak_mw" 'BEGIN {
+    printf "FIGURE power_peak_mw %.3f\n", peak
+    printf "FIGURE power_idle_mw %.3f\n", idle
+    printf "FIGURE power_clock_peak_mw %.3f\n", clock_peak
+    printf "FIGURE power_clock_idle_mw %.3f\n", clock_idle
+    if (peak > 0) printf "FIGURE power_idle_ratio_pct %.2f\n", 100 * idle / peak
+    if (clock_peak > 0) printf "FIGURE power_clock_idle_ratio_pct %.2f\n", 100 * clock_idle / clock_peak
+    if (peak > 0) printf "FIGURE power_clock_peak_share_pct %.2f\n", 100 * clock_peak / peak
+    if (idle > 0) printf "FIGURE power_clock_idle_share_pct %.2f\n", 100 * clock_idle / idle
+}'
 
 # Judge the ratio
 echo "idle_power: estimate at the typical corner with zero-delay activity"

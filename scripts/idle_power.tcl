@@ -218,9 +218,28 @@ foreach inst [get_cells *] {
 if {$cells == 0} {
   fail "no standard cell found"
 }
-report_power
+
+# Read the clock network group
+# The Clock group of the power report holds the cells of the clock network
+# (tree buffers, inverters and clock gates). Register clock pins count with
+# the Sequential group.
+sta::with_output_to_variable power_report {
+  report_power -digits 6
+}
+puts $power_report
+set clock_rows [regexp -all -inline -line {^Clock\s.*$} $power_report]
+if {[llength $clock_rows] != 1} {
+  fail "the power report has no Clock group"
+}
+set clock_row [lindex $clock_rows 0]
+if {[llength $clock_row] < 5 || ![string is double -strict [lindex $clock_row 4]]} {
+  fail "cannot read the Clock group '$clock_row'"
+}
+puts [format "idle_power: %s: Clock group internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+  $label [expr {[lindex $clock_row 1] * 1e3}] [expr {[lindex $clock_row 2] * 1e3}] [expr {[lindex $clock_row 3] * 1e3}]]
 puts [format "idle_power: %s: %d standard cells, internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
   $label $cells [expr {[dict get $totals internal] * 1e3}] [expr {[dict get $totals switching] * 1e3}] \
   [expr {[dict get $totals leakage] * 1e3}]]
 puts [format "idle_power: %s: macros %.4f mW left out" $label [expr {$macro_total * 1e3}]]
 puts [format "POWER %s %.6f" $label [expr {[dict get $totals total] * 1e3}]]
+puts [format "CLOCK_POWER %s %.6f" $label [expr {[lindex $clock_row 4] * 1e3}]]
