@@ -158,3 +158,12 @@ clean:
 .PHONY: test-clear-window
 test-clear-window:
 	bash scripts/test_clear_window.sh --out $(CURDIR)/build/clear_window $(CURDIR)/rtl
+
+# LEF pin comparison with release 1.1, on its good and bad test inputs
+.PHONY: test-lef-pins test-spares
+test-lef-pins:
+	python3 tests/lef/test_lef_pins.py
+
+# Floorplan check on placed databases with the spares of one region taken out
+test-spares: global-place
+	bash tests/spares/run.sh $(FLOW_RESULTS)

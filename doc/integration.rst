@@ -9,8 +9,9 @@ south. It has two clocks (gclk and hclk), two supplies (VDD and the switched
 VDD_MSAA) and a common VSS, which you connect at the GPU top as this page
 describes. The ports themselves are defined on the Interface page.
 
-The figures on this page come from the released block (the release run of
-the run records, commit db1e6b3) and its views.
+Unless another release is named, the figures on this page come from
+the released block of release 1.0 (the release run of the run records,
+commit db1e6b3) and its views. Release 2.0's figures are not yet measured.
 
 Hand-off views
 --------------
@@ -22,11 +23,13 @@ SPEF of a corner is missing, or if the sign-off report beside the SPEF files
 names another database. No view is kept in the repository.
 
 Release 1.1 added the clear of ``OVERFLOW_COUNT`` by an ECO on the released
-block of release 1.0; releases 1.0 and 1.1 rebuild by ``make signoff`` at
-their own commits. Release 2.0 is a new build of every layer from sources
-that hold the clear. It keeps the ports, pins, outline, macro places, bump
-sites and supply pins of release 1.1, so the abstract and the pins below hold
-for it as well.
+block of release 1.0. Release 2.0 is a new build of every layer from sources
+that hold the clear, and it takes the place of release 1.1 in the GPU top's
+floorplan. Its die and core, ports, pin shapes, edges and order, bump sites
+and M9 supply pins are those of release 1.1, so the abstract and the tables
+of pins and bumps below hold for it unchanged. Its clock tree is new and is
+built to reach the port registers at least 100 ps sooner at SS (see Clock
+delay of release 2.0). Releases 1.0 and 1.1 rebuild by ``make signoff`` at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +72,12 @@ any difference in the items below.
 * Pins: the abstract, every timing view and the netlist name the block's
   ports with their directions, and the GDS labels and every SPEF name the
   same ports. Each signal pin lies on the edge and layer of the plan.
+* Drop-in: the abstract's MACRO header, its pins in file order with their
+  direction, use, layers and shapes, and the supply pins with their M9
+  shapes equal those of release 1.1. ``scripts/check_lef_pins.py`` compares
+  them with ``tests/lef/release_1_1_pins.lef``, which it wrote from release
+  1.1's hand-off LEF (8bbaae3), and lists every difference. Obstructions are
+  not compared.
 * Size: the abstract and the GDS both measure the die.
 * Supplies: the abstract, the UPF and the timing views name VDD, VDD_MSAA and
   VSS. Each cell of ``tbu_pg.v`` is on the net that the layout gives it, and
@@ -94,9 +103,10 @@ M1 to M7 and its own power on M8 and M9, so the top routes nothing over it.
 
 Its supply pins are the footprints of its bumps on a 50 um grid. Place every
 copy at the offset to the chip's bump grid that the block was built with, so
-that its M9 pins lie under the chip's bumps. The bump columns and rows are
-placed symmetrically in the die, so a copy in MX keeps its sites on the grid
-with the bump map mirrored.
+that its M9 pins lie under the chip's bumps. Release 2.0 goes where release
+1.1 was, in the same orientation and at the same offset. The bump columns
+and rows are placed symmetrically in the die, so a copy in MX keeps its
+sites on the grid with the bump map mirrored.
 
 Pins
 ----
@@ -152,7 +162,7 @@ gclk enters at the middle of the west edge and runs at 909 ps. hclk enters on
 the south edge, runs at 2,500 ps and is asynchronous to gclk. gclk must be
 faster than hclk at every operating point, because the apply handshake relies
 on the core seeing a request that stays high or low for a single hclk cycle.
-In release 1.1 the clear of ``OVERFLOW_COUNT`` also bounds gclk from below.
+From release 1.1 on, the clear of ``OVERFLOW_COUNT`` also bounds gclk from below.
 Its zero window after an ``hresetn`` keeps one hclk cycle of margin for gclk
 periods up to 1,060 ps (943 MHz) and holds without margin up to 1,894 ps
 (528 MHz). At a slower gclk, a read just after ``hresetn`` has cut a clear can
@@ -228,6 +238,52 @@ Every budget also assumes:
   uncertainty on both,
 * a minimum delay of 0 ps outside the block, so hold is met when the outside
   path is no faster than that.
+
+Clock delay of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 gates gclk at the root and pads its shallow branches with delay
+buffers to match its deepest gated tree, so its gclk registers are clocked
+365 to 443 ps after the gclk pin at SS. Release 2.0 carries gclk to each
+region of the block on a balanced trunk and gates it there. It is built so
+that the delay from the gclk pin to the port registers falls by 100 ps or
+more at SS against release 1.1. The pins and the port budgets stay as they
+are, and the hclk tree is built as in release 1.1.
+
+At SS, a top that was balanced for release 1.1 would clock the TBU's port
+registers 100 ps or more ahead of the shader core's output register and the
+memory interface's register. Every hold path from a TBU output would lose
+that margin, far more than flat timing leaves inside the block. You must
+therefore balance the top's gclk tree again at each TBU gclk pin, so that
+the mean clock arrival at the port registers lines up with those registers
+as before. Take the delays from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of gclk in release 2.0's timing views and from
+the table below. The block's tree and the top's buffers do not scale alike
+between corners, so balance at SS, TT and FF and not at one corner alone.
+
+.. list-table:: Mean gclk delay from the gclk pin to the port registers
+   :header-rows: 1
+
+   * - Release
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 1.1
+     - 415.3
+     - 307.6
+     - 248.0
+   * - 2.0
+     - to be measured
+     - to be measured
+     - to be measured
+
+Release 2.0's figures are not yet measured. Each figure is the mean over the
+port registers (1,024 in release 1.1) of the midpoint of their early and
+late clock arrival, with the block's derates. Release 1.1's SS figure is
+that of the project's clock report on its routed block. Its TT and FF
+figures were measured the same way on release 1.1's hand-off views, from
+``tbu.v`` with the corner's SPEF and ``tbu_func.sdc``, and the same
+measurement at SS gives the clock report's 415.3 ps.
 
 Power
 -----

@@ -42,7 +42,7 @@ step() {
 source scripts/handoff_settings.sh
 
 # Check the tools and what the views were written with
-for tool in openroad sta make klayout; do
+for tool in openroad sta make klayout python3; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] && [ -f "$FLOW_HOME/Makefile" ] || fail "FLOW_HOME does not point at OpenROAD-flow-scripts"
@@ -57,8 +57,21 @@ step "checking $views, $threads sessions at a time"
 trap stop_sessions INT TERM
 rm -f "$work"/model_check_*.tsv "$work"/model_summary_*.tsv "$work"/flat_check_*.tcl "$work/gds_facts.tcl"
 
-# Read the GDS, time the flat block at each corner and annotate the netlist with each SPEF
+# Compare the abstract's header, pins and supply pins with release 1.1's
+# Release 2.0 takes the place of release 1.1 at the top, so these sections
+# must be equal to the committed reference. A difference fails the check at
+# the end, after the other checks have run.
 status=0
+pins_differ=0
+if python3 scripts/check_lef_pins.py "$views/tbu.lef" --reference tests/lef/release_1_1_pins.lef; then
+    step "the abstract's pins equal release 1.1's"
+else
+    echo "$script_name: FAIL tbu.lef differs from release 1.1's pins and supply pins, or could not be read" >&2
+    pins_differ=1
+    status=1
+fi
+
+# Read the GDS, time the flat block at each corner and annotate the netlist with each SPEF
 if [ "$final" = 1 ]; then
     session gds klayout -b -rd gds="$views/tbu.gds" -rd tech="$layer_map" -rd facts="$work/gds_facts.tcl" \
         -r scripts/handoff_gds.py
@@ -118,6 +131,9 @@ table=$views/model_check.txt
 } > "$table"
 step "wrote $table"
 
+if [ $pins_differ -ne 0 ]; then
+    fail "the abstract is not a drop-in for release 1.1, see the differences above"
+fi
 if [ $status -ne 0 ]; then
     fail "the views do not agree"
 fi
