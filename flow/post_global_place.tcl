@@ -9,3 +9,4 @@ source $::env(TBU_HOME)/flow/wire_rc.tcl
 estimate_parasitics -placement
 
 source $::env(TBU_HOME)/flow/place_report.tcl
+source $::env(TBU_HOME)/flow/spares.tcl

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
     if { [string match ICG* $driver_master] } {
-      if { [regexp {^u_gate_(merge|flush|msaa)[/.]u_cell$} [$driver_inst getName] -> gate] } {
+      if { [regexp {^u_gate_([a-z]+[0-9]*)[/.]u_cell$} [$driver_inst getName] -> gate] } {
         set branch $gate
       }
       set net [[$driver_inst findITerm CLK] getNet]

@@ -323,6 +323,10 @@ set off_enable 0
 set chained 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Leave the spare flops, tied and outside the chains, to the spare check
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [string match SDF* $master] } {
     incr scan
     if { [[$inst findITerm SE] getNet] != $scan_enable } {
@@ -364,7 +368,7 @@ proc clock_branch { net } {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if { [string match ICG* $master] } {
-      if { [regexp {^u_gate_(merge|flush|msaa)[/.]u_cell$} [$inst getName] -> gate] } {
+      if { [regexp {^u_gate_([a-z]+[0-9]*)[/.]u_cell$} [$inst getName] -> gate] } {
         return $gate
       }
       set net [[$inst findITerm CLK] getNet]
@@ -537,6 +541,175 @@ if { $chained == 0 } {
   result "scan: chains" [expr { [llength $problems] == 0 }] \
     "16 chains, $in_chain flops, groups [lsort [array names groups]]; [join $problems {; }]"
 }
+
+# Check the spare cells
+# Spares are named spare_REGION_GROUP_KIND, with a copy number on gates and
+# flops. A region without a group would force a base-layer change there.
+source $root/flow/regions.tcl
+set regions [tbu_regions $block]
+set spare_groups [dict create]
+set spare_kinds [dict create]
+set spare_count 0
+set unnamed {}
+set kind_patterns {
+  two_input {^(NAND2|NOR2|AND2|OR2)x} inverter {^INVx} buffer {^BUFx} aoi {^AOI} oai {^OAI}
+  xor {^XOR2x} flop {^SDFH} tiehigh {^TIEHI} tielow {^TIELO}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] } {
+    continue
+  }
+  incr spare_count
+  set kind ""
+  foreach {candidate pattern} $kind_patterns {
+    if { [regexp $pattern [[$inst getMaster] getName]] } {
+      set kind $candidate
+    }
+  }
+  if { ![regexp {^spare_([a-z]+[0-9]*)_([0-9]+)_} $name -> region_name group_index]
+       || ![dict exists $regions $region_name] || $kind == "" } {
+    lappend unnamed $name
+    continue
+  }
+  dict lappend spare_groups "$region_name $group_index" $inst
+  dict incr spare_kinds "$region_name $kind"
+}
+
+# Report the spares by region and kind
+set empty_regions {}
+set incomplete {}
+set misplaced {}
+foreach region_name [dict keys $regions] {
+  set region_groups 0
+  set line {}
+  set region_cells 0
+  foreach {kind pattern} $kind_patterns {
+    set count [expr { [dict exists $spare_kinds "$region_name $kind"] ? [dict get $spare_kinds "$region_name $kind"] : 0 }]
+    incr region_cells $count
+    lappend line "$count $kind"
+  }
+  lassign [dict get $regions $region_name] x0 y0 x1 y1
+  dict for {key members} $spare_groups {
+    if { [lindex $key 0] != $region_name } {
+      continue
+    }
+    incr region_groups
+
+    # Check that the group is whole and centred in its region
+    set kinds {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      foreach {kind pattern} $kind_patterns {
+        if { [regexp $pattern [[$inst getMaster] getName]] } {
+          lappend kinds $kind
+        }
+      }
+      set box [$inst getBBox]
+      incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    foreach {kind pattern} $kind_patterns {
+      if { $kind ni $kinds } {
+        lappend incomplete "spare_[join $key _] has no $kind"
+      }
+    }
+    set x [expr { $sum_x / [llength $members] }]
+    set y [expr { $sum_y / [llength $members] }]
+    if { $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
+      lappend misplaced "spare_[join $key _]"
+    }
+  }
+  if { $region_groups == 0 } {
+    lappend empty_regions $region_name
+  }
+  puts [format "check_floorplan: spares %-8s %2d groups, %3d cells (%s)" $region_name $region_groups $region_cells [join $line {, }]]
+}
+result "spares: regions" [expr { [llength $empty_regions] == 0 && [llength $unnamed] == 0 }] \
+  "[dict size $spare_groups] groups in [dict size $regions] regions, no group in {$empty_regions},\
+  [llength $unnamed] spare cells of no region or kind [lrange $unnamed 0 9]"
+result "spares: groups" [expr { [llength $incomplete] == 0 && [llength $misplaced] == 0 }] \
+  "[llength $incomplete] kinds missing [lrange $incomplete 0 9],\
+  [llength $misplaced] groups centred outside their region [lrange $misplaced 0 9]"
+
+# Check the switched region's spares
+# They belong to group MSAA and take VDD_MSAA, and no other spare does.
+set msaa_group [$block findGroup MSAA]
+set wrong_domain {}
+dict for {key members} $spare_groups {
+  set switched [expr { [lindex $key 0] == "switched" }]
+  foreach inst $members {
+    set power ""
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "POWER" && [$iterm getNet] != "NULL" } {
+        set power [[$iterm getNet] getName]
+      }
+    }
+    set expected [expr { $switched ? "VDD_MSAA" : "VDD" }]
+    if { ([$inst getGroup] == $msaa_group) != $switched || $power != $expected } {
+      lappend wrong_domain "[$inst getName] (power [expr { $power == "" ? "none" : $power }])"
+    }
+  }
+}
+result "spares: switched region" [expr { [llength $wrong_domain] == 0 }] \
+  "[llength $wrong_domain] spares off their group or supply [lrange $wrong_domain 0 9]"
+
+# Check the inputs, clocks and dont_touch
+# Every input but a flop's clock takes a tie cell of its own group. Flops
+# hang on gclk, those of the switched region below u_gate_msaa. Gates and
+# ties are dont_touch, and flops are not, since the tree builder must move
+# their clock pins.
+set untied {}
+set unclocked {}
+set touch {}
+dict for {key members} $spare_groups {
+  set prefix "spare_[join $key _]_"
+  foreach inst $members {
+    set flop [string match SDF* [[$inst getMaster] getName]]
+    if { [$inst isDoNotTouch] == $flop } {
+      lappend touch [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if { $flop && [[$iterm getMTerm] getName] == "CLK" } {
+        if { $net == "NULL" || [clock_source $net] != "gclk"
+             || ([lindex $key 0] == "switched") != ([clock_branch $net] == "msaa") } {
+          lappend unclocked $pin
+        }
+        continue
+      }
+      set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+      if { $driver == "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]
+           || [string first $prefix [[$driver getInst] getName]] != 0 } {
+        lappend untied $pin
+      }
+    }
+  }
+}
+result "spares: inputs tied" [expr { $spare_count > 0 && [llength $untied] == 0 }] \
+  "[llength $untied] spare inputs not on a tie cell of their group [lrange $untied 0 9]"
+result "spares: flop clocks" [expr { [llength $unclocked] == 0 }] \
+  "[llength $unclocked] spare flop clocks off gclk or off their region's branch [lrange $unclocked 0 9]"
+result "spares: dont_touch" [expr { [llength $touch] == 0 }] \
+  "[llength $touch] gates or ties without dont_touch, or flops with it [lrange $touch 0 9]"
+
+# Report the spare share of the cells
+# The plan asks about 1 % of the cells. Taps and macros are not counted.
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![string match TAPCELL* [$master getName]] } {
+    incr cells
+  }
+}
+set share [expr { $cells > 0 ? 100.0 * $spare_count / $cells : 0.0 }]
+result "spares: share" [expr { $share >= 0.5 && $share <= 2.0 }] \
+  [format "%d spare cells, %.2f %% of %d cells, 0.5 to 2 %%" $spare_count $share $cells]
 
 puts "check_floorplan: $passed passed, $failed failed"
 if { $failed > 0 } {
