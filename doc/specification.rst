@@ -1126,8 +1126,18 @@ Clock tree
 The tree is built in the flow's clock tree stage, between two project scripts.
 Before the tree is built, ``flow/clock_tree.tcl`` does the following:
 
-#. It places the three root gates in a column 2 um inside the west core edge,
-   beside the gclk pin. Each ends up 3.5 um from the pin after legalization.
+#. It finds the clock regions from the floorplan (west strip, four bank bands,
+   flush column, write-out, switched region and south area) and moves each
+   root gate, with its enable register, to its region's tap. The switched
+   region's tap lies on the always-on side of its west edge.
+#. It heads the ungated loads nearest each tap with a clock gate of the same
+   cell type whose enable is tied on, so that every register passes one gate
+   stage. The enable stays open while the block is timed and repaired,
+   because OpenSTA passes no rising edge through a gate whose enable is a
+   constant, and is tied before detailed routing.
+#. It builds the trunk: a buffer at the gclk pin, one at the middle of the
+   core, and one a tap, each tap buffer half the longest tap distance from the
+   middle and from its tap, on nets with a double width and spacing rule.
 #. It takes the ten SRAM clock pins off their nets. The tree builder would
    otherwise put the macros on a tree of their own, clocked well ahead of the
    registers around them.
@@ -1137,8 +1147,9 @@ Before the tree is built, ``flow/clock_tree.tcl`` does the following:
    to the region, and the legalizer that follows it cannot move a buffer out of
    the region's middle.
 
-The tree builder then buffers gclk, hclk and every gated net with BUFx12 (LVT)
-and balances the gated branches against the ungated ones. After that,
+Each root gate's output is then a clock of its own, and the tree builder
+buffers each of them and hclk with BUFx4 to BUFx12 (LVT), balancing the fine
+gates below each root gate. After that,
 ``flow/post_cts.tcl`` does the following:
 
 #. It connects each SRAM clock pin to the leaf buffer of its own clock that lies
@@ -1147,14 +1158,17 @@ and balances the gated branches against the ungated ones. After that,
    ``u_gate_msaa`` joins the region's group, so the switched tree lies in the
    region and is supplied from VDD_MSAA. Each side of the region edge is then
    legalized in its own pass.
+#. It pads each root gate whose registers are early against the latest
+   region's mean with at most two delay cells.
 #. It reads the constraints again, so that port delays count from the mean
    clock arrival of the built tree. ``scan_en`` and ``scan_mode`` are left free
    in the flow, so that the shift paths get hold repair with the functional
    ones. Sign-off times each mode with its own case analysis.
 #. It buffers the test controls, which were constants until then, and repairs
    setup at the slow corner and hold at the fast corner with a hold margin of
-   15 ps. The margin covers the few picoseconds by which the GPU top's flat
-   timing can read hold inside the block worse than the block alone.
+   20 ps. Sign-off holds hold to at least 10 ps, which covers the few
+   picoseconds by which the GPU top's flat timing can read hold inside the
+   block worse than the block alone.
 
 Crossings
 ~~~~~~~~~

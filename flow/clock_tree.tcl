@@ -1,9 +1,15 @@
 # Afton-TBU clock tree preparation
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source $::env(TBU_HOME)/flow/regions.tcl
 
-# Find the gclk root
+# Find the regions and the gclk root
+set regions [tbu_regions $block]
+tbu_report_regions $regions $dbu
 set root [$block findBTerm gclk]
 if { $root == "NULL" } {
   error "clock tree: port gclk not found"
@@ -11,55 +17,250 @@ if { $root == "NULL" } {
 set root_box [[lindex [$root getBPins] 0] getBBox]
 set root_x [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }]
 set root_y [expr { ([$root_box yMin] + [$root_box yMax]) / 2 }]
-puts [format "clock tree: gclk root at (%.2f, %.2f) um" \
-  [expr { double($root_x) / $dbu }] [expr { double($root_y) / $dbu }]]
+set gclk_net [$root getNet]
 
-# Place the root clock gates beside the root
-# The gates stand in a column just inside the core, one row apart, so that
-# every gated branch starts within a few microns of the root. Detailed
-# placement below legalizes them and the cells that they push aside.
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_x [expr { [$core xMin] + round(2.0 * $dbu) }]
-set offset -1
-foreach name {u_gate_merge u_gate_flush u_gate_msaa} {
-  set gate [$block findInst $name.u_cell]
-  if { $gate == "NULL" } {
-    error "clock tree: root gate $name.u_cell not found"
+proc tap_distance { x y region } {
+  lassign $region x0 y0 x1 y1 tap_x tap_y
+  return [expr { abs($x - $tap_x) + abs($y - $tap_y) }]
+}
+
+proc new_instance { block master name x y } {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if { $inst == "NULL" } {
+    error "clock tree: cannot make $name of $master"
   }
-  set gate_y [expr { $root_y + $offset * $row_height - $row_height / 2 }]
-  set gate_y [expr { [$core yMin] + (($gate_y - [$core yMin]) / $row_height) * $row_height }]
-  $gate setLocation $gate_x $gate_y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Sort the loads of gclk
+# The RTL's root gates go to the taps that their names give. Every other
+# load (ungated registers, the fine gates of ungated banks) goes to the
+# nearest tap, under a gate of its own, and a spare flop to its own region's.
+set gate_regions [dict create u_gate_merge0 band0 u_gate_merge1 band1 u_gate_merge2 band2 \
+  u_gate_merge3 band3 u_gate_flush flush u_gate_writeout writeout u_gate_msaa switched]
+set root_gates [dict create]
+set ungated [dict create]
+foreach iterm [$gclk_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(u_gate_[a-z]+[0-9]*)\.u_cell$} [$inst getName] -> gate] && [dict exists $gate_regions $gate] } {
+    dict set root_gates [dict get $gate_regions $gate] $inst
+    continue
+  }
+  if { ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] } {
+    error "clock tree: gclk reaches [$inst getName] ($master), which is neither a register nor a clock gate"
+  }
+  if { [regexp {^spare_([a-z0-9]+)_} [$inst getName] -> spare_region] && [dict exists $regions $spare_region] } {
+    dict lappend ungated $spare_region $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {name region} $regions {
+    if { $name == "switched" } {
+      continue
+    }
+    set distance [tap_distance $x $y $region]
+    if { $best == "" || $distance < $best_distance } {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict lappend ungated $best $iterm
+}
+if { [dict size $root_gates] != [dict size $gate_regions] } {
+  error "clock tree: found root gates for [lsort [dict keys $root_gates]] only"
+}
+
+# Move each root gate and its enable register to its tap
+# The enable register and the inverter at its output stand beside the gate,
+# because their terms have a whole cycle and the gate's enable pin has only
+# the early clock of the tap.
+dict for {name gate} $root_gates {
+  lassign [dict get $regions $name] x0 y0 x1 y1 tap_x tap_y
+  $gate setLocation $tap_x $tap_y
   $gate setPlacementStatus PLACED
-  incr offset
+  set enable_net [[$gate findITerm ENA] getNet]
+  set driver [[$enable_net getFirstOutput] getInst]
+  set beside [list $driver]
+  if { [regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
+    set input [[$driver findITerm A] getNet]
+    lappend beside [[$input getFirstOutput] getInst]
+  }
+  set offset [[$gate getMaster] getWidth]
+  foreach inst $beside {
+    $inst setLocation [expr { $tap_x + $offset }] $tap_y
+    $inst setPlacementStatus PLACED
+    set offset [expr { $offset + [[$inst getMaster] getWidth] }]
+  }
+  puts "clock tree: [$gate getName] at the $name tap, enable from [join [lmap inst $beside { $inst getName }] {, }]"
 }
-# Put the domain clock enable register beside its gate
-# Its terms come from registers up to 110 um away and have a whole cycle to
-# arrive, while the gate's enable input has only the early clock of the
-# root.
-set enable_register ""
+
+# Head each group of ungated loads with a gate whose enable is tied on
+# The gate is the RTL's cell type, so that every register passes one gate
+# stage. OpenSTA passes no rising edge through a gate whose enable is a
+# constant 1, so the enable stays open through the tree and the repairs, and
+# flow/post_global_route.tcl ties it before detailed routing.
+set ::tied_gates {}
+dict for {name loads} $ungated {
+  lassign [dict get $regions $name] x0 y0 x1 y1 tap_x tap_y
+  set gate_name clock_tap_$name
+  set gate [new_instance $block ICGx1_ASAP7_75t_R $gate_name $tap_x [expr { $tap_y + $row_height }]]
+  set low [new_instance $block TIELOx1_ASAP7_75t_R ${gate_name}_tie_low \
+    [expr { $tap_x - 2 * [[$gate getMaster] getWidth] }] [expr { $tap_y + $row_height }]]
+  set high [new_instance $block TIEHIx1_ASAP7_75t_R ${gate_name}_tie_high \
+    [expr { $tap_x - 2 * [[$gate getMaster] getWidth] }] [expr { $tap_y + 2 * $row_height }]]
+  set low_net [odb::dbNet_create $block ${gate_name}_test_enable]
+  [$low findITerm L] connect $low_net
+  [$gate findITerm SE] connect $low_net
+  set high_net [odb::dbNet_create $block ${gate_name}_enable]
+  [$high findITerm H] connect $high_net
+  set clock_net [new_clock_net $block ${gate_name}_clock]
+  [$gate findITerm GCLK] connect $clock_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  [$gate findITerm CLK] connect $gclk_net
+  dict set root_gates tied_$name $gate
+  lappend ::tied_gates $gate_name
+  puts "clock tree: $gate_name heads [llength $loads] ungated loads at the $name tap"
+}
+
+# Place the trunk
+# gclk runs from a root buffer at the pin to a buffer at the middle of the
+# core, and from there through one buffer a tap. Each tap buffer lies half
+# the longest tap distance from the middle and from its tap, so that every
+# tap sees the same two stages and the same wire length.
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set middle_x [expr { ($core_x0 + $core_x1) / 2 }]
+set middle_y [expr { ($core_y0 + $core_y1) / 2 }]
+set longest 0
+foreach name [dict keys $regions] {
+  set longest [expr { max($longest, [tap_distance $middle_x $middle_y [dict get $regions $name]]) }]
+}
+set half [expr { $longest / 2 }]
+puts [format "clock tree: longest tap distance %.2f um from the middle" [expr { double($longest) / $dbu }]]
+
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set root_buffer [new_instance $block $trunk_buffer clock_trunk_root \
+  [expr { $core_x0 + round(1.0 * $dbu) }] $root_y]
+set middle_buffer [new_instance $block $trunk_buffer clock_trunk_middle $middle_x $middle_y]
+foreach iterm [$gclk_net getITerms] {
+  $iterm disconnect
+}
+[$root_buffer findITerm A] connect $gclk_net
+set root_net [new_clock_net $block clock_trunk_root_net]
+[$root_buffer findITerm Y] connect $root_net
+[$middle_buffer findITerm A] connect $root_net
+set middle_net [new_clock_net $block clock_trunk_middle_net]
+[$middle_buffer findITerm Y] connect $middle_net
+set ::trunk_nets [list gclk clock_trunk_root_net clock_trunk_middle_net]
+
+# Find a point half the longest distance from the middle and from a tap
+# The points of the diamond around the middle are tried in turn, and the
+# best one outside the macros and the switched region is taken.
+proc tap_point { block from_x from_y to_x to_y half keepouts } {
+  set core [$block getCoreArea]
+  set best {}
+  for { set step 0 } { $step <= 800 } { incr step } {
+    set u [expr { -1.0 + $step / 400.0 }]
+    foreach side {1 -1} {
+      set x [expr { round($from_x + $half * $u) }]
+      set y [expr { round($from_y + $side * $half * (1.0 - abs($u))) }]
+      if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
+        continue
+      }
+      set blocked 0
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+          set blocked 1
+        }
+      }
+      if { $blocked } {
+        continue
+      }
+      set error [expr { abs(abs($x - $to_x) + abs($y - $to_y) - $half) }]
+      if { $best == {} || $error < [lindex $best 2] } {
+        set best [list $x $y $error]
+      }
+    }
+  }
+  if { $best == {} } {
+    error "clock tree: no free point for the tap buffer of ($to_x, $to_y)"
+  }
+  return $best
+}
+
+# Keep the tap buffers off the macros and out of the switched region
+set halo [expr { round(2.5 * $dbu) }]
+set keepouts [list [lrange [dict get $regions switched] 0 3]]
 foreach inst [$block getInsts] {
-  if { [string match msaa_clock_enable* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
-    set enable_register $inst
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+      [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
   }
 }
-if { $enable_register == "" } {
-  error "clock tree: register msaa_clock_enable not found"
+
+foreach name [dict keys $regions] {
+  set gates {}
+  dict for {key gate} $root_gates {
+    if { $key == $name || $key == "tied_$name" } {
+      lappend gates $gate
+    }
+  }
+  if { [llength $gates] == 0 } {
+    puts "clock tree: no gate at the $name tap"
+    continue
+  }
+  lassign [dict get $regions $name] x0 y0 x1 y1 tap_x tap_y
+  lassign [tap_point $block $middle_x $middle_y $tap_x $tap_y $half $keepouts] x y mismatch
+  set buffer [new_instance $block $tap_buffer clock_trunk_$name $x $y]
+  [$buffer findITerm A] connect $middle_net
+  set tap_net [new_clock_net $block clock_trunk_${name}_net]
+  [$buffer findITerm Y] connect $tap_net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $tap_net
+  }
+  lappend ::trunk_nets clock_trunk_${name}_net
+  puts [format "clock tree: %s tap buffer at (%.2f, %.2f) um, %.2f + %.2f um of trunk (%.2f um off), %d gates" $name \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+    [expr { double(abs($x - $middle_x) + abs($y - $middle_y)) / $dbu }] \
+    [expr { double(abs($x - $tap_x) + abs($y - $tap_y)) / $dbu }] [expr { double($mismatch) / $dbu }] [llength $gates]]
 }
-set gate_box [[$block findInst u_gate_msaa.u_cell] getBBox]
-$enable_register setLocation [$gate_box xMax] [$gate_box yMin]
-$enable_register setPlacementStatus PLACED
+
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -spacing 2* -width 2*
+foreach name $::trunk_nets {
+  [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
+
+# Legalize the trunk, the gates and their enable registers
 detailed_placement
-set box [$enable_register getBBox]
-puts [format "clock tree: %s %.2f um from u_gate_msaa" [$enable_register getName] \
-  [expr { (abs([$box xMin] - [$gate_box xMax]) + abs([$box yMin] - [$gate_box yMin])) / double($dbu) }]]
-foreach name {u_gate_merge u_gate_flush u_gate_msaa} {
-  set box [[$block findInst $name.u_cell] getBBox]
-  set distance [expr { hypot(([$box xMin] + [$box xMax]) / 2 - $root_x,
-    ([$box yMin] + [$box yMax]) / 2 - $root_y) / $dbu }]
-  puts [format "clock tree: %s %.2f um from the root" $name $distance]
-  if { $distance > 10.0 } {
-    error "clock tree: $name is more than 10 um from the gclk root"
+foreach name [concat [lmap gate [dict values $root_gates] { $gate getName }] clock_trunk_root clock_trunk_middle] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+foreach name [dict keys $regions] {
+  set buffer [$block findInst clock_trunk_$name]
+  if { $buffer != "NULL" } {
+    $buffer setPlacementStatus FIRM
   }
 }
 
@@ -103,3 +304,17 @@ foreach inst $::msaa_members {
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 puts "clock tree: region MSAA lifted, [llength $::msaa_members] members kept aside"
+
+# Root the tree builder at the gates
+# With gclk as its clock, the builder would buffer the trunk again. Each
+# gate's output becomes a clock of its own, so that each region's tree is
+# built and balanced below its gate, fine gates included. flow/post_cts.tcl
+# reads the constraints again.
+delete_clock [get_clocks gclk]
+set ::tap_clocks {}
+dict for {key gate} $root_gates {
+  set clock tap_[string map {. _} [$gate getName]]
+  create_clock -name $clock -period 909 [get_pins [$gate getName]/GCLK]
+  lappend ::tap_clocks $clock
+}
+puts "clock tree: [llength $::tap_clocks] tap clocks for the tree builder"

@@ -98,9 +98,11 @@ export PRE_DETAIL_PLACE_TCL = $(TBU_HOME)/flow/detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 30}
 
 # Timing repair
-# The hold margin covers the few picoseconds by which the top's flat timing
-# reads hold inside a block worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Sign-off holds hold to 10 ps after its derate, so that the top's flat
+# timing, which reads hold inside a block 4 to 6 ps worse, keeps margin. The
+# flow repairs to 20 ps, since the first routed block kept about 4 ps less
+# than the flow's margin at the fast corner.
+export HOLD_SLACK_MARGIN = 20
 # The fitted wire estimate (flow/wire_rc.tcl) still reads the worst routed
 # paths about 24 ps optimistic, so setup is repaired with that margin.
 export SETUP_SLACK_MARGIN = 25
@@ -139,7 +141,7 @@ export CAP_MARGIN = 10
 # The routed repair (flow/eco_repair.tcl) acts only on a hold miss or a broken
 # slew or capacitance limit at the flow's extraction. Its detailed route
 # covers the whole block, which costs about as long as the first routing.
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 12
 
 # Finishing
 # The final report's drop analysis covers both supplies.

@@ -8,6 +8,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_results [file normalize $::env(RESULTS_DIR)/../base]
 load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
+
+# Open the tied-on gates for timing
+source $::env(TBU_HOME)/flow/tied_gates.tcl
+tied_gates open
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -92,5 +96,6 @@ report_worst_slack -min
 report_tns
 
 # Write the block
+tied_gates tie
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_swapped.odb
 file copy -force $base_results/6_1_fill.sdc $::env(RESULTS_DIR)/5_2_eco_swapped.sdc

@@ -9,6 +9,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_results [file normalize $::env(RESULTS_DIR)/../base]
 load_design 5_2_eco_swapped.odb 5_2_eco_swapped.sdc
+
+# Open the tied-on gates for timing
+source $::env(TBU_HOME)/flow/tied_gates.tcl
+tied_gates open
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN) }]
@@ -34,6 +38,7 @@ lassign [report_misses "before repair"] hold slew capacitance
 # Write the block unchanged when nothing is missed
 if { $hold * 1e12 >= $hold_margin && $slew == 0 && $capacitance == 0 } {
   puts "eco repair: nothing to repair, the swapped block is kept"
+  tied_gates tie
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_2_eco_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -94,6 +99,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco repair: $changed cells new, resized or moved, [dict size $unrouted] nets unrouted"
 
+# Tie the tied-on gates again for routing
+tied_gates tie
+
 # Unroute the nets cut over their own pins
 source $::env(TBU_HOME)/flow/eco_pin_cuts.tcl
 
@@ -116,5 +124,6 @@ if { $open > 0 } {
 }
 
 # Write the block
+tied_gates tie
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_2_eco_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc

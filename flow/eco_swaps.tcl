@@ -7,6 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_results [file normalize $::env(RESULTS_DIR)/../base]
 load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
+
+# Open the tied-on gates for timing
+source $::env(TBU_HOME)/flow/tied_gates.tcl
+tied_gates open
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Read the constraints again in place of the tap clocks
+foreach clock $::tap_clocks {
+  delete_clock [get_clocks $clock]
+}
+set ::clock_tree_built 1
+source $::env(TBU_SDC)
+
 # Walk a clock net down through the tree's buffers and inverters
 # Clock gates end the walk, so a leaf found here is clocked like the net
 # itself. The result lists each buffer with a flag that says whether it
@@ -219,8 +226,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $copies driver copies take $moved_registers registers with a slow clock"
 
-# Take the late branches of gclk back towards the mean
-source $::env(TBU_HOME)/flow/clock_trim.tcl
+# Bring every region's registers to one mean delay
+source $::env(TBU_HOME)/flow/clock_balance.tcl
 
 # Order the chains by clock leaf
 source $::env(TBU_HOME)/flow/scan_restitch.tcl

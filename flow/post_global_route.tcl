@@ -41,5 +41,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# Tie the enables of the tied-on gates for routing
+source $::env(TBU_HOME)/flow/tied_gates.tcl
+global_route -start_incremental
+if { [tied_gates tie] < 8 } {
+  error "post grt: fewer tied-on clock gates than regions without a gate of their own"
+}
+global_route -end_incremental
+
 # Connect the supplies of the new cells
 source $::env(TBU_HOME)/flow/supply_connect.tcl

@@ -1,0 +1,183 @@
+Release 2.0: the next base layers
+=================================
+
+Release 2.0 rebuilds every layer of the block from sources that hold ECO 1,
+with gclk distributed to the regions before it is gated, 10 ps of hold margin
+and spare cells. It is in progress and not signed off. This record gives the
+state of each part and the trials of the gclk tree.
+
+Sources
+-------
+
+Commit ``306be4d`` applied release 1.1's patch to the RTL, testbench,
+specification, interface, control model and tests, copied the lock again
+(``tb/`` locked, the ``hold_slack_ns`` goal of 10 ps) and removed ECO 1's
+stage. ``signoff run --only lock,design,bench`` passed (3 of 3). Commit
+``eee4949`` copied the root clock gates to the region taps (table below). On
+that RTL ``signoff run --only lock,design,bench,coverage,mutants`` passed:
+1,036 of 1,036 lines, 441 of 441 branches, mutants 29 of 30 and 20 of 20,
+with release 1.1's survivor (clamp gate 75 of ``u_clamp_extension``) the only
+one. Acceptance to write stayed 8 cycles, the zero-window test cleared 48 of
+48 times, and ``make model`` passed 17 of 17. Commit ``eee4949`` also removed
+``flow/clock_trim.tcl``, which its own flow still sourced, so the flow of that
+commit stops after the tree; the next commit replaces the call.
+
+.. list-table:: Root clock gates of release 2.0
+   :header-rows: 1
+
+   * - Gate
+     - Enable register
+     - Clocks
+   * - ``u_gate_merge0`` to ``u_gate_merge3``
+     - ``merge_gate_enable[3:0]``
+     - bank b's merge lane, valid map, arbiter and SRAMs; ``u_merge_control`` on band 2's gate
+   * - ``u_gate_flush``
+     - ``flush_gate_enable[0]``
+     - ``u_flush``
+   * - ``u_gate_writeout``
+     - ``flush_gate_enable[1]``
+     - ``u_writeout``'s flush clock
+   * - ``u_gate_msaa``
+     - ``msaa_clock_enable``
+     - ``u_msaa``
+   * - ``clock_tap_<region>`` (flow)
+     - enable tied on
+     - the ungated loads nearest that tap, and the region's spare flops
+
+Synthesis of that RTL (flow run ``rtl_gates``) kept the seven enable
+registers apart: 7,916 flops and 57 clock gates against 7,911 and 53 for
+release 1.1's sources.
+
+Cause of the long tree in release 1.1
+-------------------------------------
+
+The clock report of release 1.1 (runs/clock_tree_1_1.txt, on its routed block
+with sign-off's extraction) reads the gclk registers at 364.8 to 442.8 ps at
+SS, 78.1 ps of skew, and the port registers' mean at 415.3 ps SS, 307.6 ps TT
+and 248.0 ps FF. The three root gates stood beside the pin, the merge gate's
+tree spanned all four bands, and the tree builder padded the shallower
+branches with 80 delay cells, 9 chains of more than two and one of 15.
+
+Trial 1 (flow run ``tree1``)
+----------------------------
+
+The tree stage (flow/clock_tree.tcl) finds the regions from the floorplan
+(flow/regions.tcl), moves each RTL gate and its enable register to its tap,
+heads the ungated loads nearest each tap with a tied-on gate, and builds the
+trunk: a root buffer at the pin, a buffer at the middle of the core, and one
+tap buffer a region, placed half the longest tap distance (107.5 um) from the
+middle and from its tap. The trunk nets get a double width and spacing rule.
+Each gate's output is made a clock of its own for the tree builder, so that
+each region's tree is built and balanced below its gate. After the tree,
+flow/clock_balance.tcl pads each early gate with at most two delay cells
+towards the latest region's mean. The run started from the placed database
+of run ``spares`` (the same RTL, with the spare cells).
+
+Arrivals at SS on the database after the tree, with the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival
+   * - Middle buffer output (slew 59.5 ps)
+     - 80.0 ps
+   * - Tap buffer inputs
+     - 102.8 to 122.7 ps
+   * - Root gate clock pins
+     - 147.0 to 159.4 ps
+   * - Root gate outputs (ICGx1)
+     - 195.1 to 246.3 ps
+   * - Region means before the balance
+     - 247.2 ps (``clock_tap_band0``, 4 registers) to 523.4 ps (``u_gate_flush``, 1,769 registers)
+   * - Region means after the balance (27 delay cells)
+     - 438.4 to 520.9 ps, spread 82.5 ps
+
+The clock report on the database after the tree's repair (``make
+clock-report``'s script on ``tree1/4_1_cts.odb``, placement estimate at SS,
+against runs/clock_tree_1_1.txt):
+
+.. code-block:: text
+
+   FIGURE clock_gclk_register_insertion_min_ps 406.7
+   FIGURE clock_gclk_register_insertion_mean_ps 475.4
+   FIGURE clock_gclk_register_insertion_max_ps 515.8
+   FIGURE clock_gclk_register_skew_ps 109.0
+   FIGURE clock_gclk_port_register_insertion_mean_ps 462.2
+   FIGURE clock_gclk_port_offset_ps 40.4
+   FIGURE clock_gclk_gate_mean_spread_ps 85.4
+   FIGURE clock_gclk_gate_skew_max_ps 54.8
+   FIGURE clock_gclk_delay_cells 97
+   FIGURE clock_gclk_delay_chain_max 9
+   FIGURE clock_gclk_sram_skew_ps 168.6
+
+.. list-table:: Trial 1 after the tree against release 1.1 (SS)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (routed)
+     - Trial 1 (after the tree)
+   * - Insertion to every gclk register
+     - at most 300 ps
+     - 364.8 to 442.8 ps
+     - 406.7 to 515.8 ps
+   * - Skew over all gclk registers
+     - at most 40 ps
+     - 78.1 ps
+     - 109.0 ps
+   * - Port registers from the mean
+     - within 30 ps
+     - 33.9 ps
+     - 40.4 ps
+   * - Port registers' mean
+     - 100 ps below 1.1
+     - 415.3 ps
+     - 462.2 ps
+   * - Longest delay-cell chain
+     - at most 2
+     - 15
+     - 9
+
+Setup after the tree's repair was -0.24 ps and hold +19.1 ps on the
+placement estimate (flow log ``4_1_cts``); the stage took 501 s at 8 threads.
+
+The trial misses every target of the tree. The insertion is about 100 ps
+longer than release 1.1's, for three causes:
+
+- The trunk takes 147 to 159 ps to the gates. The middle buffer drives nine
+  branches of 54 um each with a 59.5 ps slew, and the tap buffers see it 20
+  ps apart, since the router's Steiner tree from the middle does not keep the
+  matched lengths of the placement.
+- The ICGx1 root gates add 45 to 100 ps, the most where they drive a long
+  first net.
+- ``u_flush``'s 1,769 registers spread over 158 um of height and 58 um of
+  width, around the flush column and into the lane columns, so its tree
+  below the gate needs four levels and 277 ps. The merge gates' trees, whose
+  registers also spread over two or three bands, take 230 to 260 ps.
+
+The small tied-on groups (4 to 14 loads at the band taps) are 200 to 276 ps
+early, more than two delay cells can take up, so the spread after the balance
+stays at 82.5 ps.
+
+Next trial
+----------
+
+Trial 2 follows from these causes: upsize every root gate (the RTL copies and
+the tied-on gates alike) before the tree; put each gated region's tap at the
+centroid of its registers, not at the middle of its box; drive the trunk's
+middle from two buffers or a stronger one, with the tap distance taken from
+the taps' own centre; join the tied-on groups of fewer than about 50 loads to
+the nearest larger tap; and tighten the builder's clusters in the large
+regions. Release 2.0's routing, hold, sign-off and hand-off wait on it.
+
+What was not run
+----------------
+
+The tree stage of trial 1 ran to its repair; global routing, detailed
+routing, sign-off, the own checks and the hand-off views of release 2.0 were
+not run. The spare cells, the tied-on gates' enable tie before routing
+(flow/post_global_route.tcl and the ECO stages, flow/tied_gates.tcl) and the
+LEF pin comparison in ``make handoff-check`` have not run on a routed block.
+The clock report counts trunk buffers whose only load is another buffer as
+delay cells, which the trunk of trial 1 has in a chain of three.
