@@ -509,3 +509,4 @@ own.
    ir_drop_model
    handoff_views
    checks_seen_failing
+   history
