@@ -43,6 +43,11 @@ echo "ci: zero-window test started"
 make --no-print-directory test-clear-window > build/ci/clear_window.log 2>&1 &
 clear_window_pid=$!
 
+# Compare the LEF pin check's good and bad inputs
+echo "ci: LEF pin check on its test inputs"
+make --no-print-directory test-lef-pins > build/ci/lef_pins.log 2>&1
+record lef_pins $?
+
 # Time acceptance to write, which the bench cannot probe
 echo "ci: acceptance-to-write run started"
 bash scripts/test_latency.sh > build/ci/latency.log 2>&1 &
@@ -72,7 +77,7 @@ record function $?
 wait "$clear_window_pid"
 record clear_window $?
 
-for log in function clear_window flow floorplan early latency; do
+for log in function clear_window lef_pins flow floorplan early latency; do
     echo "---- tail of build/ci/$log.log"
     tail -n 25 "build/ci/$log.log" || true
 done

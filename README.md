@@ -104,7 +104,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the zero-window test, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
+| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the zero-window test, the LEF pin check's test inputs, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
 | `make model` | The Murphi models, the control model with the clear handshake among them (outside CI) |
 | `make test-clear-window` | The zero-window test of the `OVERFLOW_COUNT` clear, with a synchronizer model that takes each changing bit one cycle late at random |
@@ -122,5 +122,5 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
 fixed thread count. `.ci/run`, which installs what it needs and calls
-`make test`, passed in 11 min 28 s with an empty HOME in a clean clone of
-commit `41d32b7`.
+`make test`, passed in 9 min 7 s with an empty HOME in a clean clone of
+commit `e5b0203`.
