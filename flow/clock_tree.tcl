@@ -83,6 +83,115 @@ if { [dict size $root_gates] != [dict size $gate_regions] } {
   error "clock tree: found root gates for [lsort [dict keys $root_gates]] only"
 }
 
+# Find the registers below a clock net
+proc gate_loads { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      set found [concat $found [gate_loads [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+# Join the small ungated groups to a larger one
+# A group of a few registers gets a tree of one level and comes out far earlier
+# than the others, more than two delay cells can take up (run tree1).
+proc register_count { loads } {
+  set count 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      incr count [llength [gate_loads [[$inst findITerm GCLK] getNet]]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+set large [dict create]
+dict for {name loads} $ungated {
+  if { [register_count $loads] >= 30 } {
+    dict set large $name 1
+  }
+}
+dict for {name loads} $ungated {
+  if { [dict exists $large $name] || [dict size $large] == 0 } {
+    continue
+  }
+  lassign [dict get $regions $name] x0 y0 x1 y1 tap_x tap_y
+  set best ""
+  foreach other [dict keys $large] {
+    set distance [tap_distance $tap_x $tap_y [dict get $regions $other]]
+    if { $best == "" || $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  foreach iterm $loads {
+    dict lappend ungated $best $iterm
+  }
+  dict unset ungated $name
+  puts "clock tree: [llength $loads] ungated loads of the $name tap join the $best tap"
+}
+
+# Move the taps to the registers
+# Each tap goes to the centroid of the registers that its gates clock, found
+# through the fine gates below them, since a gate's registers spread beyond
+# its region's box. The switched region keeps its tap on the always-on side
+# of its edge.
+foreach name [dict keys $regions] {
+  if { $name == "switched" } {
+    continue
+  }
+  set insts {}
+  if { [dict exists $root_gates $name] } {
+    set insts [gate_loads [[[dict get $root_gates $name] findITerm GCLK] getNet]]
+  }
+  if { [dict exists $ungated $name] } {
+    foreach iterm [dict get $ungated $name] {
+      set inst [$iterm getInst]
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set insts [concat $insts [gate_loads [[$inst findITerm GCLK] getNet]]]
+      } else {
+        lappend insts $inst
+      }
+    }
+  }
+  if { [llength $insts] == 0 } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set region [dict get $regions $name]
+  lset region 4 [expr { round($sum_x / [llength $insts]) }]
+  lset region 5 [expr { round($sum_y / [llength $insts]) }]
+  dict set regions $name $region
+  puts [format "clock tree: %s tap at the centroid of %d registers, (%.2f, %.2f) um" $name [llength $insts] \
+    [expr { [lindex $region 4] / double($dbu) }] [expr { [lindex $region 5] / double($dbu) }]]
+}
+
+# Size the root gates
+# ICGx1 added 45 to 100 ps at the slow corner where it drove a long first net
+# (run tree1), so every root gate takes the same stronger cell.
+set gate_master ICGx4_ASAP7_75t_L
+dict for {name gate} $root_gates {
+  $gate swapMaster [$db findMaster $gate_master]
+}
+
 # Move each root gate and its enable register to its tap
 # The enable register and the inverter at its output stand beside the gate,
 # because their terms have a whole cycle and the gate's enable pin has only
@@ -108,15 +217,15 @@ dict for {name gate} $root_gates {
 }
 
 # Head each group of ungated loads with a gate whose enable is tied on
-# The gate is the RTL's cell type, so that every register passes one gate
-# stage. OpenSTA passes no rising edge through a gate whose enable is a
+# The gate is the root gates' cell type, so that every register passes one
+# gate stage. OpenSTA passes no rising edge through a gate whose enable is a
 # constant 1, so the enable stays open through the tree and the repairs, and
 # flow/post_global_route.tcl ties it before detailed routing.
 set ::tied_gates {}
 dict for {name loads} $ungated {
   lassign [dict get $regions $name] x0 y0 x1 y1 tap_x tap_y
   set gate_name clock_tap_$name
-  set gate [new_instance $block ICGx1_ASAP7_75t_R $gate_name $tap_x [expr { $tap_y + $row_height }]]
+  set gate [new_instance $block $gate_master $gate_name $tap_x [expr { $tap_y + $row_height }]]
   set low [new_instance $block TIELOx1_ASAP7_75t_R ${gate_name}_tie_low \
     [expr { $tap_x - 2 * [[$gate getMaster] getWidth] }] [expr { $tap_y + $row_height }]]
   set high [new_instance $block TIEHIx1_ASAP7_75t_R ${gate_name}_tie_high \
@@ -160,7 +269,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set root_buffer [new_instance $block $trunk_buffer clock_trunk_root \
   [expr { $core_x0 + round(1.0 * $dbu) }] $root_y]
-set middle_buffer [new_instance $block $trunk_buffer clock_trunk_middle $middle_x $middle_y]
+
+# Drive the middle from the strongest buffer
+# In run tree1 a BUFx16f there left a 59.5 ps slew on its nine branches.
+set middle_buffer [new_instance $block BUFx24_ASAP7_75t_L clock_trunk_middle $middle_x $middle_y]
 foreach iterm [$gclk_net getITerms] {
   $iterm disconnect
 }

@@ -160,21 +160,100 @@ The small tied-on groups (4 to 14 loads at the band taps) are 200 to 276 ps
 early, more than two delay cells can take up, so the spread after the balance
 stays at 82.5 ps.
 
+Trial 2 (flow run ``tree2``)
+----------------------------
+
+Trial 2 takes four of trial 1's causes in turn. Every root gate, the RTL's
+copies and the tied-on gates alike, is an ICGx4 (LVT). Each tap stands at the
+centroid of the registers that its gates clock, found through the fine gates
+below them, except the switched region's, which stays on the always-on side
+of its edge. The middle of the trunk is a BUFx24. An ungated group of fewer
+than 30 registers joins the nearest larger one: the band 0, band 1 and flush
+groups joined the west strip's, and band 2's joined band 3's. A first start of
+this trial counted a fine gate as one load and moved the 676 registers of the
+west strip to band 3's gate; it was stopped in the tree stage and started
+again with the registers counted.
+
+.. code-block:: text
+
+   clock balance: clock_tap_south           75 registers, mean 265.4 ps, 164.5 ps before the latest
+   clock balance: u_gate_flush.u_cell     1769 registers, mean 429.9 ps, 0.0 ps before the latest
+   clock balance: 15 delay cells, region means from 405.5 to 429.9 ps (spread 24.4 ps)
+
+.. list-table:: The tree after its repair, at SS on the placement estimate
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (routed)
+     - Trial 1
+     - Trial 2
+   * - Insertion to every gclk register
+     - at most 300 ps
+     - 364.8 to 442.8 ps
+     - 406.7 to 515.8 ps
+     - 364.8 to 430.0 ps
+   * - Skew over all gclk registers
+     - at most 40 ps
+     - 78.1 ps
+     - 109.0 ps
+     - 65.2 ps
+   * - Spread of the root gates' means
+     -
+     - 13.5 ps (3 gates)
+     - 85.4 ps
+     - 33.0 ps
+   * - Largest skew below one gate
+     -
+     - 57.5 ps
+     - 54.8 ps
+     - 54.8 ps
+   * - Port registers from the mean
+     - within 30 ps
+     - 33.9 ps
+     - 40.4 ps
+     - 29.8 ps
+   * - Port registers' mean
+     - 100 ps below 1.1
+     - 415.3 ps
+     - 462.2 ps
+     - 392.1 ps
+   * - Longest delay-cell chain
+     - at most 2
+     - 15
+     - 9
+     - 10
+   * - SRAM clock pins' spread
+     -
+     -
+     - 168.6 ps
+     - 167.5 ps
+
+Setup after the tree's repair was +13.4 ps and hold +19.7 ps on the placement
+estimate; the stage took 456 s at 6 threads. Trial 2 keeps the port
+registers within 30 ps and cuts the skew by 13 ps against release 1.1, but
+the insertion is still about 130 ps over its target and the skew 25 ps over.
+The latest region is ``u_gate_flush``'s, whose 1,769 registers spread around
+the flush column and into the lane columns; its tree has four levels. The
+trunk still takes about 150 ps to the gates, and the tree builder's own delay
+buffers inside the regions form chains of up to 10 cells, which the two-cell
+rule forbids.
+
 Next trial
 ----------
 
-Trial 2 follows from these causes: upsize every root gate (the RTL copies and
-the tied-on gates alike) before the tree; put each gated region's tap at the
-centroid of its registers, not at the middle of its box; drive the trunk's
-middle from two buffers or a stronger one, with the tap distance taken from
-the taps' own centre; join the tied-on groups of fewer than about 50 loads to
-the nearest larger tap; and tighten the builder's clusters in the large
-regions. Release 2.0's routing, hold, sign-off and hand-off wait on it.
+Trial 3 should shorten the trunk (a tap distance taken from the taps' own
+centre, or a real H of two levels in place of nine matched branches), keep
+``u_flush``'s registers nearer the flush column or split its tree into two
+taps, hang the SRAM clock pins nearer their band's mean, and stop the tree
+builder's balancing chains below the gates (its delay buffers come from
+balancing the fine gates against the direct sinks). Release 2.0's routing,
+hold, sign-off and hand-off wait on the tree.
 
 What was not run
 ----------------
 
-The tree stage of trial 1 ran to its repair; global routing, detailed
+The tree stages of trials 1 and 2 ran to their repair; global routing, detailed
 routing, sign-off, the own checks and the hand-off views of release 2.0 were
 not run. The spare cells, the tied-on gates' enable tie before routing
 (flow/post_global_route.tcl and the ECO stages, flow/tied_gates.tcl) and the

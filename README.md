@@ -38,7 +38,7 @@ are estimates from typical views.
 | Hold, every mode | at least +10 ps (0 in 1.1) | not yet measured | +24.9 ps SS, +11.9 TT, +3.1 FF | `signoff` slack |
 | Setup and removal, shift | >= 0 | not yet measured | setup +637.7 ps SS, removal +56.3 ps FF | `signoff` slack |
 | Port skew | within 45.45 ps of the mean (gclk) | not yet measured | 33.9 ps SS, 32.7 TT, 31.9 FF | `signoff` clocks |
-| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | trial 1 after the tree: region means 438.4 to 520.9 ps, spread 82.5 ps (run `tree1`, placement estimate) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report`, flow/clock_balance.tcl |
+| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | trial 2 after the tree: 364.8 to 430.0 ps, skew 65.2 ps (run `tree2`, placement estimate) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report`, flow/clock_balance.tcl |
 | Clock slew | at most 60 ps at TT | not yet measured | 37.5 ps | `signoff` clocks |
 | Data slew | at most 320 ps | not yet measured | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
 | Routing, DRC, LVS | clean | not yet measured | clean | `signoff` routing, drc, lvs |
@@ -61,8 +61,8 @@ are estimates from typical views.
 ## Open items
 
 - Release 2.0 is not built or signed off: its flow has run through the tree stage only ([release_2_0.rst]).
-- The gclk tree of trial 1 misses its targets: region means 438 to 521 ps at SS after the tree, spread 82.5 ps, against at most 300 ps and 40 ps ([release_2_0.rst]).
-- Hold of at least +10 ps, the port register window of 30 ps and the clock network power of 2.0 are not measured yet ([release_2_0.rst]).
+- The gclk tree of trial 2 misses its targets: 364.8 to 430.0 ps at SS after the tree, skew 65.2 ps, balancing chains of up to 10 cells, against at most 300 ps, 40 ps and two cells ([release_2_0.rst]).
+- Hold of at least +10 ps and the clock network power of 2.0 are not measured on a routed block yet; the port registers lie 29.8 ps from the mean after the tree of trial 2 ([release_2_0.rst]).
 - The spare cells and the tied-on gates have not run through routing and sign-off, and sign-off's structure check has not yet judged the spares ([release_2_0.rst]).
 - Release 2.0's hand-off views, with the LEF's pins and supplies compared with 1.1's, are not written yet ([release_2_0.rst]).
 - No uninterrupted `make signoff` of a release commit has run ([release_1_1.rst]).
@@ -122,5 +122,5 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
 fixed thread count. `.ci/run`, which installs what it needs and calls
-`make test`, passed in 9 min 7 s with an empty HOME in a clean clone of
-commit `e5b0203`.
+`make test`, passed in 9 min 23 s with an empty HOME in a clean clone of
+commit `14dd379`.
