@@ -239,6 +239,15 @@ trunk still takes about 150 ps to the gates, and the tree builder's own delay
 buffers inside the regions form chains of up to 10 cells, which the two-cell
 rule forbids.
 
+Global routing of trial 2 (flow run ``tree2``, 8 threads, 379 s) left no
+overflow (28.7% of the resources used, M3 the fullest at 53.9%). On the
+routed estimate, setup read +1.8 ps and hold -8.4 ps before the repair, and
++24.5 ps and +19.2 ps after it (TNS 0). The tied-on gates' four enables were
+tied before the stage ended. The tree stage inserted 1,515 hold buffers and
+the repair after global routing 144, against 121 at trial 1's tree stage; the
+cause has not been read yet, and the ungated loads that trial 2 joins to the
+west strip's gate are the first suspect. Detailed routing was not run.
+
 Next trial
 ----------
 

@@ -60,7 +60,7 @@ are estimates from typical views.
 
 ## Open items
 
-- Release 2.0 is not built or signed off: its flow has run through the tree stage only ([release_2_0.rst]).
+- Release 2.0 is not built or signed off: trial 2 has run through global routing only ([release_2_0.rst]).
 - The gclk tree of trial 2 misses its targets: 364.8 to 430.0 ps at SS after the tree, skew 65.2 ps, balancing chains of up to 10 cells, against at most 300 ps, 40 ps and two cells ([release_2_0.rst]).
 - Hold of at least +10 ps and the clock network power of 2.0 are not measured on a routed block yet; the port registers lie 29.8 ps from the mean after the tree of trial 2 ([release_2_0.rst]).
 - The spare cells and the tied-on gates have not run through routing and sign-off, and sign-off's structure check has not yet judged the spares ([release_2_0.rst]).
