@@ -145,6 +145,9 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
 
 Both ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
 
+A transfer is taken at a gclk edge with ``frag_valid`` and ``frag_ready`` both
+1. Hold ``frag_valid`` and the transfer until then.
+
 Tile data
 ---------
 
@@ -235,7 +238,11 @@ so a closed tile is written with its own set while the next tile merges with
 the next set. Every tile therefore needs one ``APPLY``.
 
 ``CONTROL.APPLY_BUSY`` is 1 from the ``APPLY`` write until the set is in the
-queue and the handshake has returned to idle, a few cycles later. While the
+queue and the handshake has returned to idle. After an ``APPLY`` that finds a
+slot free it stays 1 for 5 to 9 hclk cycles at a gclk period of 909 ps, and for
+7 to 13 hclk cycles at 1,894 ps. The spread comes from the phase of the two
+clocks and from each of the four synchronizers, which can take a change one
+cycle late. While the
 queue holds two sets, a further ``APPLY`` stays busy until a tile end frees a
 slot. An ``APPLY`` written while ``APPLY_BUSY`` is 1 is ignored.
 
@@ -249,7 +256,8 @@ beat of tile N is sent before any beat of tile N+1. A beat is taken when
 ``out_valid`` and ``out_ready`` are both 1. ``out_valid`` stays 1 and the beat
 stays unchanged until it is taken.
 
-Beat b of a tile (b = 0 for the first) has ``out_address`` = BASE + 16b, and
+Beat b of a tile (b = 0 for the first) has ``out_address`` = (BASE + 16b)
+modulo 2^32, and
 ``out_last`` = 1 on the tile's last beat. Word p of a beat is
 ``out_data[32p+31:32p]``.
 
@@ -296,7 +304,7 @@ Registers
 The registers are on ``hclk``. Accesses are 32-bit, at word addresses, and
 ``haddr[1:0]`` and ``hsize`` are ignored. Every transfer completes with no wait
 state and an OKAY response. Addresses not listed read as zero and ignore
-writes.
+writes. Bits that the table does not list read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +488,9 @@ Resets
    * - Event
      - Outcome
    * - ``grst_n`` asserted
-     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, and ``APPLY_BUSY`` clears. The overflow count is cleared. A clear of the count in flight, and a write to ``OVERFLOW_COUNT`` while ``grst_n`` is low, are completed, not dropped: the core takes the clear when it leaves reset, and ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero until the clear has completed.
+     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, unless its data phase ended within two gclk cycles before ``grst_n`` rises, when it may be queued. ``STATUS.SETS_QUEUED`` tells which. ``APPLY_BUSY`` clears. The overflow count is cleared. A clear of the count in flight, and a write to ``OVERFLOW_COUNT`` while ``grst_n`` is low, are completed, not dropped: the core takes the clear when it leaves reset, and ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero until the clear has completed.
    * - ``grst_n`` released
-     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high. A read in the first ``hclk`` cycle after the release returns 0 in ``OVERFLOW_COUNT`` and ``OVERFLOW`` if ``grst_n`` was low for at least three ``hclk`` cycles. A clear still in flight is taken at the first ``gclk`` edge after the core leaves reset, before any quad can be counted. This holds also for a clear that the core had already taken before the reset, so the reset never adds a clear that changes the count.
+     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again, apart from such an ``APPLY``. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high. A read in the first ``hclk`` cycle after the release returns 0 in ``OVERFLOW_COUNT`` and ``OVERFLOW`` if ``grst_n`` was low for at least three ``hclk`` cycles. A clear still in flight is taken at the first ``gclk`` edge after the core leaves reset, before any quad can be counted. This holds also for a clear that the core had already taken before the reset, so the reset never adds a clear that changes the count.
    * - ``hresetn`` asserted
      - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts. ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken, ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free. ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing, and the overflow count keeps its value. A clear whose write ended its data phase two or more ``hclk`` edges before the first edge with ``hresetn`` low is completed. A clear whose write ended one edge before is completed or dropped, and the order is free. A held write is dropped, and a write whose data phase ends at an edge with ``hresetn`` low is not taken. No clear is added.
    * - ``hresetn`` released
@@ -498,8 +506,10 @@ cycles when nothing competes.
 
 A resolved tile flush with no quads sends a beat every 4/R cycles on average,
 so 256 cycles at R = 4 and 512 at R = 2. A single-sample flush takes 256
-cycles. A compressed flush sends 3 to 5 beats a quad. Each quad whose extended
-pixels share one extension macro adds one cycle.
+cycles. A compressed flush sends 3 to 5 beats a quad. A quad whose extended
+pixels share one extension macro, or meet a lane access, adds one cycle for
+each extra entry read, and at R = 2 each quad with an extended pixel adds up to
+one more cycle.
 
 The benchmark figures are measured by the testbench:
 
@@ -509,7 +519,7 @@ The benchmark figures are measured by the testbench:
    * - Figure
      - Definition
    * - ``quad_interval``
-     - (cycle of the last acceptance - cycle of the first) / (quads - 1), over 1,024 quads sent back to back with no flush pending: each quad address four times in raster order, with the shading mix below
+     - (cycle of the last acceptance - cycle of the first) / (quads - 1), over 1,024 quads sent back to back with no flush pending: four passes over the tile, each in raster order, with the shading mix below
    * - ``flush_cycles``
      - cycles from the first to the last beat of a resolved tile flush with no quads, plus one, with ``out_ready`` held at 1
    * - ``resolve_lanes``

@@ -1033,8 +1033,8 @@ way in the cycle in which ``hresetn`` falls still returns its data. A transfer
 in the first hclk cycle after the release is served.
 
 ``hresetn`` clears ``request``, so a set in flight is queued if the core has
-already seen the request, and is lost otherwise. ``APPLY_BUSY`` can stay 1 for
-a few cycles after the release, until the acknowledge and the echo of the cut
+already pushed it, and is lost otherwise, also while it waits for a free slot.
+``APPLY_BUSY`` can stay 1 for a few cycles after the release, until the acknowledge and the echo of the cut
 handshake have returned. One narrow case remains. If ``hresetn`` cuts a request
 within about two hclk cycles of its ``APPLY``, and a new ``APPLY`` follows
 within about five hclk cycles of the release, the late acknowledge of the first
