@@ -146,16 +146,18 @@ module tbu_merge_lane (
 
     assign extension_word = extension_data[m3_pointer[7]];
 
-    // Forwarded colors 2 and 3 can be unknown when the older quad skipped its read. This quad then read the entry itself.
+    // Forwarded colors 2 and 3 can be unknown when the older quad skipped its read, which it does only when it leaves them unchanged. This quad then keeps its own colors 2 and 3 if it holds them, from its read in this or an earlier read slot, its capture or an earlier forward.
     always_comb begin
         if (m4_forward) begin
             state_samples = m6_samples;
             state_count = m6_count;
             state_pointer = m6_entry;
             state_colors = m6_colors;
-            state_known = m6_known | m4_extension_served;
-            if (m4_extension_served && !m6_known) begin
+            state_known = m6_known | m3_known | m4_extension_served;
+            if (!m6_known && m4_extension_served) begin
                 state_colors[3:2] = extension_word;
+            end else if (!m6_known && m3_known) begin
+                state_colors[3:2] = m3_colors[3:2];
             end
         end else begin
             state_samples = m3_samples;
