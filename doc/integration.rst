@@ -358,7 +358,8 @@ rail is up by ``msaa_power_good``. The two form a four-phase handshake. The PMIC
 must follow these rules:
 
 #. After ``msaa_power_request`` rises, switch the rail on and raise
-   ``msaa_power_good`` once the rail is within its operating range.
+   ``msaa_power_good`` once the rail is within its operating range. If the
+   request falls before you have raised good, leave good low.
 #. After ``msaa_power_request`` falls, switch the rail off and lower
    ``msaa_power_good``. Good must fall after every fall of the request, even
    when the PMIC keeps the rail on, because the block holds the request low
@@ -370,14 +371,21 @@ must follow these rules:
    ``POWER.REQUEST`` and set it again.
 
 The block closes its clamps and resets the domain before it drops the request,
-so you can switch the rail off at any time after the fall. Any delay of the
-PMIC in either direction is allowed.
+so you can switch the rail off at any time after the fall. It raises the
+request again only once good is low after the last fall, and it drops a
+request before good has risen only when ``grst_n`` is asserted during a
+power-up. Any delay of the PMIC in either direction is allowed.
 
-``msaa_power_request`` leaves an ``hclk`` register through one OR gate with
-``scan_mode``, and is glitch-free while ``scan_mode`` is steady. That register
-has no reset. After power-on the request is valid only once both resets have
-been applied and about three hclk cycles have passed, so the PMIC must not act
-on it before then.
+``msaa_power_request`` leaves an ``hclk`` synchronizer of the power
+sequencer's request register through one OR gate with ``scan_mode``, and is
+glitch-free while ``scan_mode`` is steady. Each level of the request lasts at
+least one hclk cycle. ``grst_n`` keeps the request, so that a core reset does
+not switch the rail off, and after the reset the block uses it only while
+``POWER.REQUEST`` is 1 and good is high. ``hresetn`` alone acts on it only
+through ``POWER.REQUEST``. Both resets together, as at power-on, clear it. After
+power-on the request is valid only once both resets have been applied and
+about three hclk cycles have passed, so the PMIC must not act on it before
+then.
 
 ``msaa_power_good`` is asynchronous and is synchronized inside the block in
 both clock domains. Drive it from a register, free of glitches.
@@ -647,7 +655,7 @@ clock, domain, branch and length of each chain are in the flow's chain report
    * - Port
      - Use in test
    * - ``scan_mode``
-     - 1 for the whole test. It bypasses the reset synchronizer, so the tester drives ``grst_n`` directly, opens the clamps and forces ``msaa_power_request`` high.
+     - 1 for the whole test. It bypasses the reset synchronizers, so the tester drives ``grst_n`` directly, opens the clamps and forces ``msaa_power_request`` high.
    * - ``scan_en``
      - 1 to shift, 0 to capture. It also opens the three root clock gates.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``

@@ -131,7 +131,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
      - in
      - 1
      -
-     - Test mode: bypasses the reset synchronizer, opens the clamps and holds ``msaa_power_request`` high
+     - Test mode: bypasses the reset synchronizers, opens the clamps and holds ``msaa_power_request`` high
    * - ``scan_in``
      - in
      - 16
@@ -419,7 +419,7 @@ Power states
      - OFF
      - closed
      - in reset, clock stopped
-     - ``POWER.REQUEST``
+     - 0
    * - 1
      - UP
      - closed
@@ -441,16 +441,23 @@ Power states
      - in reset, clock stopped
      - 0
 
-Power follows ``POWER.REQUEST`` alone. From OFF, a request moves to UP. In UP,
-once the synchronized ``msaa_power_good`` rises, having been seen low since the
-last power-down, the domain clock runs with its reset held for four cycles,
-then the reset is released, the clamps open and the state is ON. Clearing
+The table gives ``msaa_power_request`` as the sequencer drives it. The pin
+follows on hclk one to three hclk cycles later. In OFF the request can be 1
+only while ``grst_n`` holds the sequencer in reset and for a few cycles after
+it (see Resets).
+
+Power follows ``POWER.REQUEST`` alone. From OFF, a request moves to UP and
+raises ``msaa_power_request``, once ``msaa_power_request`` and the
+synchronized ``msaa_power_good`` are both seen low. In UP, once good is seen
+high, the domain clock runs with its reset held for four cycles, then the
+reset is released, the clamps open and the state is ON. Clearing
 ``REQUEST`` moves ON to DOWN. DOWN waits until no queued, merging or flushing
 tile has MSAA on, then closes the clamps, asserts the domain reset, stops the
 domain clock and enters SAFE. Setting ``REQUEST`` again while in DOWN returns
-to ON. SAFE drops ``msaa_power_request`` and holds it low, whatever ``REQUEST``
-says, until ``msaa_power_good`` is seen low, and then enters OFF. A request
-during SAFE is acted on from OFF.
+to ON. SAFE drops ``msaa_power_request`` and holds it low, whatever
+``REQUEST`` says, until the pin and ``msaa_power_good`` are both seen low, and
+then enters OFF. A request during SAFE is acted on from OFF. The request
+therefore rises only once good is low after its last fall.
 
 If ``msaa_power_good`` falls while the state is ON or DOWN, or in UP after it
 was seen high, the clamps close and the domain reset is asserted at once,
@@ -474,7 +481,8 @@ quad is not lost and waits for ON, and a tile with MSAA off is never lost.
 
 A power-up starts from OFF only when no lost tile remains, so a lost tile that
 is still open must receive its ``frag_tile_end`` before the state can reach
-UP. Until then the state stays OFF with ``REQUEST`` at 1.
+UP. Until then the state stays OFF with ``REQUEST`` at 1 and
+``msaa_power_request`` at 0.
 
 While ``scan_mode`` is 1, ``msaa_power_request`` is held at 1 and the clamps
 are open.
@@ -488,9 +496,9 @@ Resets
    * - Event
      - Outcome
    * - ``grst_n`` asserted
-     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, unless its data phase ended within two gclk cycles before ``grst_n`` rises, when it may be queued. ``STATUS.SETS_QUEUED`` tells which. ``APPLY_BUSY`` clears. The overflow count is cleared. A clear of the count in flight, and a write to ``OVERFLOW_COUNT`` while ``grst_n`` is low, are completed, not dropped: the core takes the clear when it leaves reset, and ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero until the clear has completed.
+     - ``frag_ready`` and ``out_valid`` fall at once, without a clock edge. Every core-clock register, the input queue, the set queue, the tile state and a flush in progress are cleared. The tile in progress is lost and no further beat of it is sent. The power sequencer goes to OFF with the clamps closed and the domain in reset. ``msaa_power_request`` keeps its level. The ``hclk`` registers keep their values. An ``APPLY`` in flight is dropped, unless its data phase ended within two gclk cycles before ``grst_n`` rises, when it may be queued. ``STATUS.SETS_QUEUED`` tells which. ``APPLY_BUSY`` clears. The overflow count is cleared. A read of ``OVERFLOW_COUNT`` or ``OVERFLOW`` whose data phase ends at or before the second ``hclk`` edge after ``grst_n`` falls returns the count before the reset or zero, and later reads return zero. A clear of the count in flight, and a write to ``OVERFLOW_COUNT`` while ``grst_n`` is low, are completed, not dropped: the core takes the clear when it leaves reset, and ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero until the clear has completed.
    * - ``grst_n`` released
-     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again, apart from such an ``APPLY``. With ``REQUEST`` at 1 the sequencer powers up again, and may accept ``msaa_power_good`` that is already high. A read in the first ``hclk`` cycle after the release returns 0 in ``OVERFLOW_COUNT`` and ``OVERFLOW`` if ``grst_n`` was low for at least three ``hclk`` cycles. A clear still in flight is taken at the first ``gclk`` edge after the core leaves reset, before any quad can be counted. This holds also for a clear that the core had already taken before the reset, so the reset never adds a clear that changes the count.
+     - Two ``gclk`` edges later the core leaves reset, and ``frag_ready`` rises in the next cycle. A quad offered in that first cycle is taken once a set has been applied. The set queue is empty until you apply again, apart from such an ``APPLY``. If ``msaa_power_request`` stayed 1, the sequencer uses it while ``REQUEST`` is 1 and ``msaa_power_good`` is high, and goes to UP, where that good is accepted. Otherwise it drops the request, and raises it again from OFF as in any power-up, once the pin and good are both seen low. ``OVERFLOW_COUNT`` and ``OVERFLOW`` read zero up to the fourth ``hclk`` edge after the release, and show the count again from the seventh edge at the latest. A clear still in flight is taken at the first ``gclk`` edge after the core leaves reset, before any quad can be counted. This holds also for a clear that the core had already taken before the reset, so the reset never adds a clear that changes the count.
    * - ``hresetn`` asserted
      - The registers return to their reset values, so ``REQUEST`` is 0 and power-down starts. ``msaa_power_request`` stays 1 until the state is SAFE. No AHB transfer is taken, ``hreadyout`` is 1 and ``hrdata`` is 0. An ``APPLY`` in flight is either queued or dropped, and the order is free. ``STATUS.SETS_QUEUED`` tells which. The core goes on merging and flushing, and the overflow count keeps its value. A clear whose write ended its data phase two or more ``hclk`` edges before the first edge with ``hresetn`` low is completed. A clear whose write ended one edge before is completed or dropped, and the order is free. A held write is dropped, and a write whose data phase ends at an edge with ``hresetn`` low is not taken. No clear is added.
    * - ``hresetn`` released

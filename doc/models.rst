@@ -201,7 +201,7 @@ Decisions
    * - Count clear and ``grst_n``
      - The acknowledge is 0 in reset. A request that is still 1 is served at the first core edge after the reset, which the gate always passes, and a clear at that edge may repeat one already served.
    * - Lost tiles
-     - A fault marks the merging tile with MSAA on and the flushing tile with MSAA on as lost. A queued tile that has not started is not marked. OFF starts a power-up only when no lost tile is queued or flushing. The model raises the request at the move to UP, while the RTL's pin already follows ``REQUEST`` in OFF. UP accepts good that is already high in both.
+     - A fault marks the merging tile with MSAA on and the flushing tile with MSAA on as lost. A queued tile that has not started is not marked. OFF starts a power-up only when no lost tile is queued or flushing. The request rises at the move to UP, so the pin is low while OFF waits. UP accepts good that is already high.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~

@@ -329,7 +329,10 @@ The loop from one quad's merge result to the next quad's merge spans two
 cycles, the lane's cadence, so it needs no further pipelining.
 
 A forwarded state carries a flag that tells whether colors 2 and 3 are in it.
-They are absent when the older quad skipped its extension read.
+They are absent when the older quad skipped its extension read, which it does
+only when its color matched color 0 or 1 and colors 2 and 3 are unchanged. A
+younger quad that already holds colors 2 and 3, from a read in this or an
+earlier read slot or from an earlier forward, then keeps its own copy.
 
 Valid bit
 ~~~~~~~~~
@@ -720,9 +723,9 @@ edge that changes a value, a single bit therefore shows within three hclk
 cycles and ``POWER_STATE`` or ``SETS_QUEUED`` within five. A mixed code of the
 multi-bit fields is never read. The Gray count is safe because it changes at
 most once every two gclk cycles (1,818 ps), while the crossing is bounded to
-909 ps, so at most one bit is in flight at a sample. A clear is the one
-exception, and the read path hides the count while it crosses (see Overflow
-count clear).
+909 ps, so at most one bit is in flight at a sample. A clear and ``grst_n``
+are the exceptions, since each sets many bits to zero on one edge, and the read
+path hides the count while the zero crosses (see Overflow count clear).
 
 The overflow count is kept only in Gray code, in 16 flops on gclk. It counts
 a quad with at least one overflowed pixel one cycle after the quad commits at
@@ -866,22 +869,72 @@ the core has seen it, has passed the synchronizer by the time the settle
 register and the echo have fallen. A held write is dropped, and ``hresetn``
 never raises the request, so it adds no clear.
 
-``grst_n`` sets the count and the acknowledge to 0 and leaves the hclk side
-alone. A request that is 1 during the reset is served at the first gclk edge
-after the core leaves reset. That edge always reaches the count, because
+``grst_n`` sets the count and the acknowledge to 0 and leaves the handshake
+on hclk alone. A request that is 1 during the reset is served at the first gclk
+edge after the core leaves reset. That edge always reaches the count, because
 ``merge_gate_enable`` resets to 1, and no quad can
 be counted at it, because ``overflow_seen`` is also reset. A clear in flight at
 ``grst_n`` is therefore completed, and so is a write made while ``grst_n`` is
 low. If the core had already served the request before the reset, it serves it
 once more at that first edge, on the zeroed count, so the repeat changes
-nothing. A read returns zero while the request is 1, and after a reset of three
-hclk cycles or more the first read after the release returns 0.
+nothing. A read returns zero while the request is 1.
 
 In a four-state simulation, hold ``hresetn`` low for at least five hclk edges,
 and release ``grst_n`` only after hclk has had an edge with ``hresetn`` low.
 Until then the settle register, the request and with it the enables of the
 merge gates are unknown. In silicon this can at most add a clear of a
 count that is already zero.
+
+Count across ``grst_n``
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The reset of the count changes many Gray bits on one gclk edge, like a clear,
+but hclk learns of it only through the reset itself. The count can change as
+early as the first gclk edge after ``grst_n`` falls, and ``grst_n`` and the
+count each reach hclk within 909 ps, so the count can reach
+``u_overflow_sync`` up to 909 ps before hclk sees the reset. A copy of the
+reset that passed a two-flop synchronizer would come one hclk edge too late.
+``tbu_registers`` therefore holds a second reset synchronizer,
+``u_core_reset_sync``, on hclk. Its output falls at once with ``grst_n`` and
+rises after the second hclk edge of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``u_registers.u_core_reset_sync``
+     - hclk
+     - ``grst_n``, asynchronous
+     - Two DFFASRHQNx1 stages built as ``u_reset_sync``, bypassed by ``scan_mode``
+   * - ``u_registers.core_reset_settle[2:0]``
+     - hclk
+     - none
+     - Shift register that takes the inverted output of ``u_core_reset_sync`` at bit 0 and hides the count while any bit is 1
+
+Bit 0 takes the reset at the first hclk edge after the synchronizer's output
+falls, as every gclk register takes ``core_reset_n`` as a synchronous reset.
+The first sample that ``u_overflow_sync`` can take after the change is at an
+hclk edge h, and it is read through the second stage from edge h+1 on. If
+``grst_n`` reached hclk before h, bit 0 is set at h, or at h+1 if it resolves
+late. Otherwise ``grst_n`` arrived less than 909 ps after h, so bit 0 is set
+cleanly at h+1. In both cases the read path returns zero before it can show a
+mixed code. A read whose data phase ends at or before the second hclk edge
+after ``grst_n`` falls shows the old count or zero, and every later read
+returns zero until the window below ends.
+
+After the release, the last change of the count lands at most 909 ps plus two
+gclk periods after the release, and reaches the first stage 909 ps later. The
+synchronizer releases at the second hclk edge r2 or later, so bit 2 clears at
+r2+3, and the second stage then holds the sample taken at r2+2, at least
+7,500 ps after the release. The window keeps one hclk cycle of margin for gclk
+periods up to 1,591 ps and holds for any gclk that is faster than hclk. The
+register has no reset, so that ``hresetn`` cannot cut the window short. Under
+Verilator the synchronizer releases one edge early, as noted under Core reset,
+and the window is one cycle shorter.
 
 Power sequencer
 ---------------
@@ -891,19 +944,21 @@ sequencer in ``tbu_power_sequencer`` runs on gclk. Its register ``state`` holds
 the ``STATUS.POWER_STATE`` code of the Interface page (Power states) directly,
 and codes 5 to 7, which cannot be reached, act as SAFE. It drives the clamp
 enables (one register for each clamp group, see Power domains),
-``domain_reset_n`` and ``domain_clock_enable``, which permits the domain's root
-clock gate to open (see Clocks).
+``domain_reset_n``, ``domain_clock_enable``, which permits the domain's root
+clock gate to open (see Clocks), and the request register ``rail_request``
+behind ``msaa_power_request`` (see Power request pin).
 
 Power-up
 ~~~~~~~~
 
-From OFF, a synchronized ``REQUEST`` of 1 moves the state to UP, sets
-``keep_power`` and clears ``POWER_FAULT``, provided that no tile lost at a
-power fault remains (see Tiles lost at a power fault). UP takes the synchronized
-``msaa_power_good`` as soon as it is high. It needs no flag of its own for good
-having been low, because SAFE is left only once good has been seen low. The
-only power-up that can start with good already high is the first one after
-``grst_n``, when the domain has just been reset.
+From OFF, a synchronized ``REQUEST`` of 1 moves the state to UP, raises
+``rail_request`` and clears ``POWER_FAULT``, provided that the rail is at rest
+and no tile lost at a power fault remains (see Tiles lost at a power fault).
+UP takes the synchronized good as soon as it is high. It needs no flag of its
+own for good having been low, because the request rises only with good seen
+low. The only power-up that can start with good already high uses a request
+that ``grst_n`` has kept (see Core reset), when the domain has just been
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -940,12 +995,11 @@ that enters SAFE the clamps close, the domain reset is asserted and
 so the domain gets one more edge, with its reset asserted, before the rail
 falls.
 
-SAFE holds ``msaa_power_request`` low, whatever ``REQUEST`` says, until the
-synchronized ``msaa_power_good`` is seen low, and then moves to OFF, where a
-pending request starts the next power-up. A request that simply followed
-``REQUEST`` in SAFE could rise again before the PMIC had dropped the rail. The
-PMIC would then keep good high, and the sequencer would wait in SAFE for good to
-fall and never leave.
+SAFE drops ``rail_request`` and holds it low, whatever ``REQUEST`` says, until
+the rail is at rest, and then moves to OFF, where a pending request starts the
+next power-up. A request that simply followed ``REQUEST`` in SAFE could rise
+again before the PMIC had dropped the rail. The PMIC would then keep good high,
+and the sequencer would wait in SAFE for good to fall and never leave.
 
 A set with MSAA on that is already queued keeps DOWN waiting, while its tile
 waits for ON. Setting ``REQUEST`` again ends the wait.
@@ -970,19 +1024,48 @@ power-up starts, or until ``grst_n``.
 Power request pin
 ~~~~~~~~~~~~~~~~~
 
-``msaa_power_request`` comes from ``request_register`` on hclk in
-``tbu_registers``. Its next value is 1 when the synchronized ``keep_power`` is
-1, else 0 when the synchronized ``safe`` is 1, else ``POWER.REQUEST``.
-``keep_power`` is a register of its own, set on the move from OFF to UP and
-cleared on entering SAFE, so that it crosses without glitches, and ``safe`` is
-``state[2]``. In OFF the pin follows ``REQUEST`` one hclk cycle late. The
-register has no reset, because its next value under ``hresetn`` is already
-right. ``REQUEST`` resets to 0, and ``keep_power`` holds the pin high until
-SAFE.
+``rail_request`` is a gclk register of the sequencer. It is carried to the pin
+by ``u_registers.u_power_request_sync``, a two-flop synchronizer on hclk, so
+that the pin leaves an hclk register, and the pin is brought back into gclk by
+``u_power_sequencer.u_pin_sync``. Apart from a clear by both resets, the
+sequencer changes ``rail_request`` only once the returned pin shows its last
+level, so every level reaches the pin and lasts at least one hclk cycle there.
+The rail is at rest when ``rail_request``, the returned pin and the
+synchronized ``msaa_power_good`` are all 0, which after a fall means that the
+PMIC has seen the fall and answered it.
 
-The pin is ``request_register | scan_mode``. The register is on a scan chain
-and takes arbitrary values during shift. Without the OR gate after it, a shift
-could drop the request and switch off the rail of the domain's own scan chains.
+``rail_request`` rises only on the move from OFF to UP, which needs the rail
+at rest, and SAFE drops it once the pin shows it high. The pin is therefore 1
+in UP, ON and DOWN and falls in SAFE, each one to three hclk cycles after the
+sequencer, and it never asks for the rail while the sequencer cannot use it. In
+OFF a request waits for the rail at rest and for the last lost tile, with the
+pin low. The synchronizers have no reset, and ``hresetn`` alone reaches the pin
+only through ``REQUEST``.
+
+``rail_request`` has no reset either, so it keeps its level through
+``grst_n`` and a core reset does not switch the rail off. A reset that dropped
+it could also cut a rise that has not yet reached the pin. The pin would then
+pulse after the sequencer had seen the rail at rest, and the next power-up
+would take the good of that pulse while the PMIC switches the rail off, which
+is the control model's counterexample for this rule. In OFF, a request
+that is still high after the reset moves to UP if ``REQUEST`` is 1, good is
+high and no lost tile remains. Otherwise OFF drops it once the pin shows it,
+and waits for the rail at rest as after SAFE. A request that good has not
+answered is dropped only in this case, when ``grst_n`` falls during a
+power-up. A register copy of ``hresetn`` (``fabric_reset_n``) enters gclk
+through ``u_fabric_reset_sync``, and only both
+resets together, as at power-on, clear ``rail_request`` at once. That also
+gives it a known value in a four-state simulation, once the core has had an
+edge in reset with the synchronized ``hresetn`` low. If a rise has not yet
+reached the pin at that clear, the pin can still show it as a short pulse. The
+next request needs a new write of ``REQUEST``, which ``hresetn`` has cleared,
+and for gclk periods below 1,250 ps the pulse has come back through
+``u_pin_sync`` before that write can take effect.
+
+The pin is the output of ``u_power_request_sync`` ORed with ``scan_mode``.
+``rail_request`` is on a scan chain and takes arbitrary values during shift.
+Without the OR gate, a shift could drop the request and switch off the rail of
+the domain's own scan chains.
 
 Resets
 ------
@@ -1010,10 +1093,12 @@ edge under Verilator, so a Verilator run shows the release one edge early.
 Icarus with the same models, and the cell's Liberty function, give two edges.
 
 The sequencer restarts in OFF with the clamps closed, the domain in reset, its
-clock stopped and ``POWER_FAULT`` clear. With ``REQUEST`` still 1 it goes to UP
-and takes good that is already high. After the release ``msaa_power_request``
-follows ``REQUEST`` again once ``keep_power`` and ``safe`` have crossed, about
-three hclk cycles later.
+clock stopped and ``POWER_FAULT`` clear. ``rail_request`` keeps its level
+through the reset, and OFF uses a kept request only while ``REQUEST`` is 1 and
+good answers it (see Power request pin). Any other request rises only
+with the rail at rest, so a reset in SAFE, or one that drops the request while
+good is still high, cannot start a power-up on the good of an earlier
+request.
 
 While the core is in reset, its acknowledge follows the synchronized apply
 request and nothing is pushed. An ``APPLY`` in flight is therefore acknowledged
@@ -1117,8 +1202,8 @@ with their head copies, and the AHB flops. They sit on branches of equal depth,
 because sign-off holds each within 45 ps (5% of 909 ps) of their mean clock
 arrival at every corner.
 
-hclk enters on the south edge and clocks the AHB-Lite slave, the register file
-and the power request register.
+hclk enters on the south edge and clocks the AHB-Lite slave and the register
+file.
 
 Clock tree
 ~~~~~~~~~~
@@ -1175,7 +1260,8 @@ Crossings
 
 gclk and hclk are asynchronous. Every signal that crosses between them, and
 ``msaa_power_good`` into either, passes a two-flop synchronizer or is held
-stable under a synchronized handshake.
+stable under a synchronized handshake. ``grst_n`` enters each clock domain
+through a reset synchronizer of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1193,15 +1279,24 @@ stable under a synchronized handshake.
    * - ``POWER.REQUEST``
      - hclk to gclk
      - ``tbu_power_sequencer.u_request_sync``
-   * - ``keep_power``, ``safe``
+   * - ``rail_request``, to ``msaa_power_request``
      - gclk to hclk
-     - ``tbu_registers.u_keep_power_sync``, ``u_safe_sync``
+     - ``tbu_registers.u_power_request_sync``
+   * - ``msaa_power_request``, back to the sequencer
+     - hclk to gclk
+     - ``tbu_power_sequencer.u_pin_sync``
+   * - ``fabric_reset_n``, the register copy of ``hresetn``
+     - hclk to gclk
+     - ``tbu_power_sequencer.u_fabric_reset_sync``, which acts only while the core is in reset
    * - Status fields
      - gclk to hclk
      - ``tbu_registers.u_state_sync``, ``u_queued_sync``, ``u_overflow_sync``, ``u_fault_sync``
    * - ``msaa_power_good``
      - to both
      - ``tbu_power_sequencer.u_good_sync``, ``tbu_registers.u_good_sync``
+   * - ``grst_n``
+     - to both
+     - ``u_reset_sync`` for gclk, ``tbu_registers.u_core_reset_sync`` for hclk, which only hides the overflow count
    * - Overflow count clear request
      - hclk to gclk
      - ``tbu_merge_control.u_overflow_clear_request_sync``
@@ -1308,7 +1403,7 @@ nets, and 10% on the macros, whose views are typical only.
 Scan
 ----
 
-Every flop except the two stages of the reset synchronizer and the stages of
+Every flop except the stages of the two reset synchronizers and the stages of
 the crossing synchronizers is replaced by an SDFH cell. The replacement is done by script,
 because the flow's own scan replacement fails on ASAP7. SDFH has only an
 inverted output, so each chain inverts. The 16 chains each stay within one
@@ -1585,7 +1680,8 @@ that each counterexample became. Both pass with every fix in place. With a fix
 switched off, each brings its fault back: the valid bit set at the write, a
 tile end that is not held, a quad that skips I1 without the clear of its own
 cycle, power good read as a level, SAFE passing ``REQUEST`` to the PMIC, a stale ``APPLY`` queued after ``grst_n``, ``hresetn``
-clearing the apply handshake, and an acknowledge without release. The
+clearing the apply handshake, an acknowledge without release, and a core reset
+that drops the power request before the pin has shown it. The
 overflow count clear is checked in its own run of the control model, and its
 variants bring back a toggle request reset to the synchronized acknowledge, a
 busy state without the echo, and a cut request without the settle time.
@@ -1631,12 +1727,6 @@ testbench checks it.
    * - ``hresetn`` and the apply handshake
      - ``hresetn`` keeps the request, the held set and the sending state, so an ``APPLY`` in flight is always queued. The variant that clears them reports a fault.
      - ``hresetn`` clears ``request``. An ``APPLY`` in flight may be lost, and one written soon after the release can be lost too (see Resets, Fabric reset).
-   * - Power request path
-     - A gclk register, carried to the pin by two hclk flops, which changes only after the pin has shown its last change.
-     - ``request_register`` on hclk, fed by ``keep_power``, ``safe`` and ``REQUEST`` (see Power sequencer).
    * - Overflow count clear
      - Synchronizers sample without metastability, bits launched on one edge are caught on one edge, and at least two gclk edges fall between two hclk edges. Under these rules one settle cycle after a cut is enough, and the echo and the acknowledge always fall and rise in step.
      - The settle register waits four hclk cycles after a cut, and the count stays hidden for one cycle after the request falls, from the timing above. Only the random-delay test checks the window.
-   * - Power-up after ``grst_n``
-     - A request that is still high is reused only when ``REQUEST`` is set and power good is high. Otherwise the request is held low until the pin and power good are both seen low.
-     - The sequencer restarts in OFF and powers up on ``REQUEST`` with whatever power good it sees. A ``REQUEST`` set while the rail still falls after a ``grst_n`` opens the clamps on a falling rail, until the loss of power is detected.

@@ -15,6 +15,7 @@ const
   HANDSHAKE_KEEPS_HRESETN: true;
   ACK_WAITS_FOR_RELEASE: true;
   LOST_ONLY_STARTED: true;
+  RESET_KEEPS_REQUEST: true;
   CLEAR_LEVEL_HANDSHAKE: true;
   CLEAR_WAITS_FOR_ECHO: true;
 
@@ -94,7 +95,6 @@ var
   domain_reset: boolean;
   domain_clock: boolean;
   count: 0..RESET_CYCLES;
-  seen_low: boolean;
   power_fault: boolean;
   request_out: boolean;
 
@@ -303,7 +303,6 @@ end;
 procedure drop_request();
 begin
   request_out := false;
-  seen_low := false;
 end;
 
 -- The acknowledge keeps its level through grst_n, so the receiving state
@@ -417,6 +416,7 @@ var
   good_before: boolean;
   pin_seen: boolean;
   pin_followed: boolean;
+  rested: boolean;
 begin
   req_before := req_sync[1];
   req_seen := req_sync[0];
@@ -443,6 +443,9 @@ begin
   if in_reset() then
     if !greset then
       release_count := release_count - 1;
+    endif;
+    if !RESET_KEEPS_REQUEST then
+      request_out := request_out & request_seen;
     endif;
     if !DROP_STALE_APPLY then
       req_sync[0] := false;
@@ -534,10 +537,8 @@ begin
   -- Change msaa_power_request only after the pin has followed its last change
   pin_followed := pin_seen = request_out;
 
-  -- A power-down is complete once the low request and power good are both seen
-  if !request_out & !pin_seen & !good_seen then
-    seen_low := true;
-  endif;
+  -- The rail is at rest once the low request and power good are both seen
+  rested := !request_out & !pin_seen & !good_seen;
 
   -- Close the clamps at once when power good falls while the domain is up
   if !good_seen & (state = ON | state = DOWN | (state = UP & domain_clock)) then
@@ -556,17 +557,17 @@ begin
       if request_seen & good_seen & !lost_tiles() then
         power_fault := false;
         state := UP;
-      elsif pin_followed & !(request_seen & good_seen) then
+      elsif pin_followed then
         drop_request();
       endif;
-    elsif (seen_low | !GOOD_HANDSHAKE) & request_seen & pin_followed & !lost_tiles() then
+    elsif (rested | !GOOD_HANDSHAKE) & request_seen & pin_followed & !lost_tiles() then
       request_out := true;
       power_fault := false;
       state := UP;
     endif;
   case UP:
     if !domain_clock then
-      if good_seen & (seen_low | !GOOD_HANDSHAKE) then
+      if good_seen then
         domain_clock := true;
         count := RESET_CYCLES;
       endif;
@@ -600,7 +601,7 @@ begin
         request_out := true;
       endif;
     endif;
-    if !request_out & (seen_low | !GOOD_HANDSHAKE) then
+    if !request_out & (rested | !GOOD_HANDSHAKE) then
       state := OFF;
     endif;
   endswitch;
@@ -680,7 +681,6 @@ begin
   round_cut := false;
   core_fresh := false;
   request_out := false;
-  seen_low := true;
   clear_core();
   pmic := RAIL_OFF;
   good := false;
@@ -849,6 +849,12 @@ cover "REQUEST set again in SAFE with good high"
 
 cover "REQUEST set again in DOWN"
   !APPLY_AND_POWER | (state = DOWN & request_sync[0]);
+
+cover "request kept through grst_n with good high"
+  !APPLY_AND_POWER | (greset & request_out & good);
+
+cover "REQUEST set after grst_n while good still falls"
+  !APPLY_AND_POWER | (state = OFF & !request_out & good & request_bit & !in_reset());
 
 cover "power good dropped while ON and detected"
   !APPLY_AND_POWER | (power_fault & dropped & state = SAFE);

@@ -122,6 +122,9 @@ check control_ack_without_release model/control.m \
 check control_queued_tile_lost model/control.m \
   "does not settle" \
   LOST_ONLY_STARTED=false RESETS=false
+check control_reset_drops_request model/control.m \
+  "while the rail may be off|power good rises outside a power-up" \
+  RESET_KEEPS_REQUEST=false SETTLE_CHECK=false
 
 # Overflow count clear on its own: every fix, one fix removed, and any clock ratio
 clear="CLEAR_HANDSHAKE=true APPLY_AND_POWER=false SETTLE_LIMIT=14"

@@ -157,8 +157,9 @@ module tbu #(
     logic        power_request;
     logic [2:0]  power_state;
     logic        power_fault;
-    logic        keep_power;
-    logic        power_safe;
+    logic        rail_request;
+    logic        request_pin;
+    logic        fabric_reset_n;
     logic [15:0] overflow_count_gray;
     logic        overflow_clear_request;
     logic        overflow_clear_request_synced;
@@ -208,9 +209,11 @@ module tbu #(
         .overflow_clear_request        (overflow_clear_request),
         .overflow_clear_request_synced (overflow_clear_request_synced),
         .overflow_clear_acknowledge    (overflow_clear_acknowledge),
-        .keep_power          (keep_power),
-        .safe                (power_safe),
+        .grst_n              (grst_n),
+        .rail_request        (rail_request),
         .scan_mode           (scan_mode),
+        .request_pin         (request_pin),
+        .fabric_reset_n      (fabric_reset_n),
         .msaa_power_request  (msaa_power_request)
     );
 
@@ -260,7 +263,9 @@ module tbu #(
     tbu_power_sequencer u_power_sequencer (
         .gclk                   (gclk),
         .reset_n                (core_reset_n),
+        .fabric_reset_n         (fabric_reset_n),
         .request                (power_request),
+        .request_pin            (request_pin),
         .power_good             (msaa_power_good),
         .msaa_busy              (msaa_busy),
         .lost_tiles             (lost_tiles),
@@ -277,8 +282,7 @@ module tbu #(
         .power_on               (power_on),
         .state                  (power_state),
         .fault                  (power_fault),
-        .keep_power             (keep_power),
-        .safe                   (power_safe)
+        .rail_request           (rail_request)
     );
 
     // Run the domain clock only for work

@@ -3,7 +3,9 @@
 module tbu_power_sequencer (
     input  logic       gclk,
     input  logic       reset_n,
+    input  logic       fabric_reset_n,
     input  logic       request,
+    input  logic       request_pin,
     input  logic       power_good,
     input  logic       msaa_busy,
     input  logic       lost_tiles,
@@ -20,8 +22,7 @@ module tbu_power_sequencer (
     output logic       power_on,
     output logic [2:0] state,
     output logic       fault,
-    output logic       keep_power,
-    output logic       safe
+    output logic       rail_request
 );
 
     localparam logic [2:0] OFF = 3'd0;
@@ -32,6 +33,10 @@ module tbu_power_sequencer (
 
     logic       request_synced;
     logic       good_synced;
+    logic       fabric_reset_synced_n;
+    logic       pin_synced;
+    logic       pin_followed;
+    logic       rail_rested;
     logic [1:0] reset_count;
 
     // Synchronize request and power good
@@ -49,31 +54,60 @@ module tbu_power_sequencer (
         .data_out (good_synced)
     );
 
+    // Follow the request pin
+    // rail_request reaches msaa_power_request through a synchronizer on hclk, and the pin comes back through this one. The register changes only once the pin shows its last level, so that the PMIC sees every level for at least one hclk cycle. The rail is at rest once the pin and good are both seen low.
+    tbu_sync u_pin_sync (
+        .clock    (gclk),
+        .reset_n  (1'b1),
+        .data_in  (request_pin),
+        .data_out (pin_synced)
+    );
+
+    assign pin_followed = (pin_synced == rail_request);
+    assign rail_rested = ~rail_request & ~pin_synced & ~good_synced;
+
+    // See both resets together
+    // Neither reset alone changes the request. Both together, as at power-on, clear it, which also gives the register a known value in a four-state simulation.
+    tbu_sync u_fabric_reset_sync (
+        .clock    (gclk),
+        .reset_n  (1'b1),
+        .data_in  (fabric_reset_n),
+        .data_out (fabric_reset_synced_n)
+    );
+
     // Detect a loss of power
     // The domain clock is enabled only in UP after good was seen, in ON and in DOWN, so good low with the clock enabled is a loss of power.
     assign power_lost = domain_clock_enable & ~good_synced;
 
     // Step through the power states
     // OFF starts a power-up only once no tile lost at a fault remains, because such a tile still holds pointers that the new allocator does not know.
+    // rail_request keeps its level through grst_n, so that a core reset does not switch the rail off. OFF then uses a kept request while REQUEST is 1 and good answers it, and drops it otherwise.
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
             state <= OFF;
-            keep_power <= 1'b0;
+            if (!fabric_reset_synced_n) begin
+                rail_request <= 1'b0;
+            end
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b0;
         end else if (power_lost) begin
             state <= SAFE;
-            keep_power <= 1'b0;
             domain_reset_n <= 1'b0;
             domain_clock_enable <= 1'b0;
             fault <= 1'b1;
         end else begin
             case (state)
                 OFF: begin
-                    if (request_synced && !lost_tiles) begin
+                    if (rail_request) begin
+                        if (request_synced && good_synced && !lost_tiles) begin
+                            state <= UP;
+                        end else if (pin_followed) begin
+                            rail_request <= 1'b0;
+                        end
+                    end else if (request_synced && rail_rested && !lost_tiles) begin
                         state <= UP;
-                        keep_power <= 1'b1;
+                        rail_request <= 1'b1;
                         fault <= 1'b0;
                     end
                 end
@@ -96,15 +130,18 @@ module tbu_power_sequencer (
                         state <= ON;
                     end else if (!msaa_busy) begin
                         state <= SAFE;
-                        keep_power <= 1'b0;
                         domain_reset_n <= 1'b0;
                         domain_clock_enable <= 1'b0;
                     end
                 end
                 // SAFE, and any unused code
-                // After a fault, SAFE also waits for REQUEST to fall. Otherwise the next power-up would start at once and clear the fault before software can read it.
+                // SAFE drops the request once the pin shows it high, and holds it low until the rail is at rest. After a fault, SAFE also waits for REQUEST to fall. Otherwise the next power-up would start at once and clear the fault before software can read it.
                 default: begin
-                    if (!good_synced && !(fault && request_synced)) begin
+                    if (rail_request) begin
+                        if (pin_followed) begin
+                            rail_request <= 1'b0;
+                        end
+                    end else if (rail_rested && !(fault && request_synced)) begin
                         state <= OFF;
                     end
                 end
@@ -188,7 +225,6 @@ module tbu_power_sequencer (
     // Decode outputs
     assign power_on = (state == ON);
     assign power_changing = (state == UP) | (state == DOWN);
-    assign safe = state[2];
 
     // Open the clamps in test mode
     assign clamp_enable_lane = clamp_register_lane & ~{4{scan_mode}};

@@ -36,9 +36,11 @@ module tbu_registers #(
     output logic        overflow_clear_request,
     input  logic        overflow_clear_request_synced,
     input  logic        overflow_clear_acknowledge,
-    input  logic        keep_power,
-    input  logic        safe,
+    input  logic        grst_n,
+    input  logic        rail_request,
     input  logic        scan_mode,
+    output logic        request_pin,
+    output logic        fabric_reset_n,
     output logic        msaa_power_request
 );
 
@@ -66,9 +68,6 @@ module tbu_registers #(
     logic        overflow_hidden;
     logic        fault_synced;
     logic        good_synced;
-    logic        keep_power_synced;
-    logic        safe_synced;
-    logic        request_register;
 
     // Answer every transfer at once
     assign hreadyout = 1'b1;
@@ -214,7 +213,23 @@ module tbu_registers #(
         overflow_clear_settle <= {overflow_clear_settle[2:0], overflow_clear_dropped} | {overflow_clear_done, 3'b000};
     end
 
-    assign overflow_hidden = overflow_clear_request | overflow_clear_pending | (|overflow_clear_settle);
+    // Hide the count across a core reset
+    // grst_n sets the Gray count to zero on one gclk edge, and the synchronizer can show a mixed code before a synchronized copy of the reset would arrive. The settle register therefore takes the hclk copy of the core reset at the next edge, and hides the count until three cycles after its release. It has no reset, so that hresetn cannot cut the wait short.
+    logic       core_reset_seen_n;
+    logic [2:0] core_reset_settle;
+
+    tbu_reset_sync u_core_reset_sync (
+        .clock       (hclk),
+        .reset_n_in  (grst_n),
+        .scan_mode   (scan_mode),
+        .reset_n_out (core_reset_seen_n)
+    );
+
+    always_ff @(posedge hclk) begin
+        core_reset_settle <= {core_reset_settle[1:0], ~core_reset_seen_n};
+    end
+
+    assign overflow_hidden = overflow_clear_request | overflow_clear_pending | (|overflow_clear_settle) | (|core_reset_settle);
 
     // Synchronize single status bits
     tbu_sync u_fault_sync (
@@ -249,32 +264,22 @@ module tbu_registers #(
     end
 
     // Drive the power request pin
-    // The state copies have no reset, because hresetn must not drop the request while the domain is up.
-    tbu_sync u_keep_power_sync (
+    // The sequencer's request crosses as a level, and the synchronizer has no reset, because hresetn must not drop the request while the domain is up.
+    tbu_sync u_power_request_sync (
         .clock    (hclk),
         .reset_n  (1'b1),
-        .data_in  (keep_power),
-        .data_out (keep_power_synced)
+        .data_in  (rail_request),
+        .data_out (request_pin)
     );
 
-    tbu_sync u_safe_sync (
-        .clock    (hclk),
-        .reset_n  (1'b1),
-        .data_in  (safe),
-        .data_out (safe_synced)
-    );
-
+    // Copy hresetn for the power sequencer
+    // The core takes the copy through a synchronizer. hresetn itself arrives late in the hclk cycle, so the crossing starts from this register.
     always_ff @(posedge hclk) begin
-        if (keep_power_synced) begin
-            request_register <= 1'b1;
-        end else if (safe_synced) begin
-            request_register <= 1'b0;
-        end else begin
-            request_register <= power_request;
-        end
+        fabric_reset_n <= hresetn;
     end
 
     // Hold the request high in test mode
-    assign msaa_power_request = request_register | scan_mode;
+    // The sequencer's register is on a scan chain. Without the OR gate a shift could drop the request and switch off the rail under the domain's own chains.
+    assign msaa_power_request = request_pin | scan_mode;
 
 endmodule
