@@ -104,13 +104,15 @@ clears=0
 quads=0
 reads=0
 wrong=0
+resets=0
+resets_wrong=0
 for ((seed = first_seed; seed < first_seed + seed_count; seed++)); do
     log=$output/seed_$seed.log
     echo "clear window: running seed $seed"
     timeout 60 "$output/obj/bench" +seed=$seed > "$log" 2>&1
     status=$?
     grep -h "^seed $seed: gclk" "$log" | sed 's/^/  /'
-    grep -h '^seed .* clear \|^ERROR\|^%Error\|^\[.*\] %Error' "$log" | head -n 20 | sed 's/^/  /'
+    grep -h '^seed .* clear \|^seed .* reset:\|^ERROR\|^%Error\|^\[.*\] %Error' "$log" | head -n 20 | sed 's/^/  /'
     grep -h '^sync model .*u_overflow_sync' "$log" | sed 's/^/  /'
     summary=$(grep -h "^seed $seed: [0-9]* clears" "$log")
     if [ -n "$summary" ]; then
@@ -119,17 +121,28 @@ for ((seed = first_seed; seed < first_seed + seed_count; seed++)); do
         reads=$((reads + $(echo "$summary" | awk '{print $8}')))
         wrong=$((wrong + $(echo "$summary" | awk '{print $15}')))
     fi
-    if [ $status -eq 0 ] && grep -q "^CLEAR WINDOW PASS seed $seed\$" "$log" && ! grep -q '^ERROR\|%Error' "$log"; then
+    reset_summary=$(grep -h "^seed $seed reset:" "$log")
+    if [ -n "$reset_summary" ]; then
+        resets=$((resets + 1))
+        [ "$(echo "$reset_summary" | awk '{print $(NF - 1)}')" = 0 ] || resets_wrong=$((resets_wrong + 1))
+    fi
+
+    # Pass a seed only when both cases ran and passed
+    clear_case=$(grep -h "^seed $seed: clear cases " "$log" | awk '{print $NF}')
+    reset_case=$(grep -h "^seed $seed: grst_n case " "$log" | awk '{print $NF}')
+    if [ $status -eq 0 ] && grep -q "^CLEAR WINDOW PASS seed $seed\$" "$log" && ! grep -q '^ERROR\|%Error' "$log" \
+            && [ "$clear_case" = PASS ] && [ "$reset_case" = PASS ]; then
         echo "clear window: seed $seed PASS"
         passed=$((passed + 1))
     else
-        echo "clear window: seed $seed FAIL (exit $status), see $log"
+        echo "clear window: seed $seed FAIL (exit $status, clear cases ${clear_case:-not run}, grst_n case ${reset_case:-not run}), see $log"
         failed=$((failed + 1))
     fi
 done
 
 # Report the totals
 echo "clear window: $passed seeds passed, $failed failed; $clears clears, $wrong of them with a wrong read; $quads overflow quads, $reads reads checked in $((SECONDS - start)) s"
+echo "clear window: $resets grst_n cases, $resets_wrong of them with a wrong read"
 if [ $failed -eq 0 ]; then
     echo "clear window: PASS"
     exit 0

@@ -156,9 +156,14 @@ package tbu_reference_pkg;
     bit [2:0] resolve_lanes;
 
     // Power sequencer
+    // rail_request is the request as the sequencer drives it, which the pin shows a few
+    // hclk cycles later. good_low_awaited marks a fall of the request that good has not
+    // yet answered.
     bit [2:0] power_state;
     bit power_fault;
     bit request_seen_low;
+    bit rail_request;
+    bit good_low_awaited;
 
     function new();
       tile_number = 0;
@@ -176,11 +181,14 @@ package tbu_reference_pkg;
       busy_write = -1.0;
       held_clear = -1;
       core_held = 1'b0;
+      rail_request = 1'b0;
+      good_low_awaited = 1'b0;
       fabric_reset();
       core_reset();
     endfunction
 
     // Return every core-clock state to its reset value
+    // The request keeps its level, and OFF decides on it at the next settle.
     function void core_reset();
       tile_open = 1'b0;
       tile_lost = 1'b0;
@@ -738,6 +746,19 @@ package tbu_reference_pkg;
       power_state = POWER_SAFE;
       power_fault = 1'b1;
       request_seen_low = 1'b0;
+      rail_request = 1'b0;
+    endfunction
+
+    // Note power good seen low, which lets OFF raise the request again
+    function void good_seen_low();
+      good_low_awaited = 1'b0;
+    endfunction
+
+    // Drop the request, and wait for good to fall if it is still high
+    function void drop_rail_request(bit good);
+      if (rail_request && good)
+        good_low_awaited = 1'b1;
+      rail_request = 1'b0;
     endfunction
 
     // A power-up waits while a lost tile is in the lanes or the flush
@@ -799,14 +820,24 @@ package tbu_reference_pkg;
 
     // Settle the power sequencer on steady inputs
     // Take good as high in ON and DOWN unless a supply fault is modeled, because a
-    // normal power-down lets it fall only after SAFE.
+    // normal power-down lets it fall only after SAFE. A request kept through grst_n is
+    // used in OFF only with REQUEST at 1 and good high, and dropped otherwise. A new
+    // request rises only once good has been seen low after the last fall.
     function void power_settle(bit request, bit good, bit msaa_busy, bit fault_allowed = 1'b0);
-      for (int step = 0; step < 8; step++)
+      for (int step = 0; step < 8; step++) begin
+        if (!good)
+          good_low_awaited = 1'b0;
         case (power_state)
           POWER_OFF:
-            if (request && !lost_pending()) begin
+            if (rail_request) begin
+              if (request && good && !lost_pending())
+                power_state = POWER_UP;
+              else
+                drop_rail_request(good);
+            end else if (request && !good_low_awaited && !lost_pending()) begin
               power_state = POWER_UP;
               power_fault = 1'b0;
+              rail_request = 1'b1;
             end
           POWER_UP:
             if (good)
@@ -816,6 +847,7 @@ package tbu_reference_pkg;
               power_state = POWER_SAFE;
               power_fault = 1'b1;
               request_seen_low = 1'b0;
+              drop_rail_request(good);
             end else if (!request) begin
               power_state = POWER_DOWN;
             end
@@ -824,10 +856,12 @@ package tbu_reference_pkg;
               power_state = POWER_SAFE;
               power_fault = 1'b1;
               request_seen_low = 1'b0;
+              drop_rail_request(good);
             end else if (request) begin
               power_state = POWER_ON;
             end else if (!msaa_busy) begin
               power_state = POWER_SAFE;
+              drop_rail_request(good);
             end
           POWER_SAFE: begin
             // After a fault, SAFE also waits for REQUEST to be seen at 0
@@ -838,14 +872,14 @@ package tbu_reference_pkg;
           end
           default: ;
         endcase
+      end
     endfunction
 
-    function bit power_request_output(bit request);
-      if (power_state == POWER_SAFE)
-        return 1'b0;
-      if (power_state == POWER_OFF)
-        return request;
-      return 1'b1;
+    // Give msaa_power_request at a settled point
+    // The pin is 1 in UP, ON and DOWN, 0 in SAFE, and 0 in OFF apart from a request
+    // kept through grst_n that OFF has not yet used or dropped.
+    function bit power_request_output();
+      return rail_request;
     endfunction
 
   endclass

@@ -57,6 +57,7 @@ module tbu_tb;
   int unsigned pmic_fall_ps;
   logic pmic_dropout;
   logic pmic_force_good;
+  logic pmic_handshake;
 
   tbu dut (
       .gclk(gclk),
@@ -101,6 +102,7 @@ module tbu_tb;
       .fall_delay_ps(pmic_fall_ps),
       .dropout(pmic_dropout),
       .force_good(pmic_force_good),
+      .handshake(pmic_handshake),
       .good(msaa_power_good)
   );
 
@@ -148,8 +150,10 @@ module tbu_tb;
   tbu_reference model;
   tbu_stimulus stimulus;
   string test_name;
+  string then_name;
   int errors;
   longint watchdog_ns;
+  realtime watchdog_end;
 
   // Check enables
   bit core_checks;
@@ -266,8 +270,10 @@ module tbu_tb;
     end
   endtask
 
+  // Wait again when a second test has moved the deadline
   task automatic run_watchdog();
-    #(watchdog_ns * 1.0);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     abort($sformatf("watchdog expired after %0d ns", watchdog_ns));
   endtask
 
@@ -578,6 +584,8 @@ module tbu_tb;
       @(posedge gclk);
       if (grst_n !== 1'b1)
         awaiting_good_low = 1'b0;
+      if (msaa_power_good === 1'b0)
+        model.good_seen_low();
       if (power_checks) begin
         if ($isunknown(msaa_power_request))
           fail("msaa_power_request is unknown");
@@ -827,7 +835,7 @@ module tbu_tb;
       address = 12'(4 * r);
       expect_register(address, model.read_register(address, msaa_power_good), what);
     end
-    if (msaa_power_request !== model.power_request_output(model.request_register))
+    if (msaa_power_request !== model.power_request_output())
       fail($sformatf("%s: msaa_power_request is %b in state %s", what, msaa_power_request, power_state_name(model.power_state)));
     note($sformatf("%s: registers match, power %s, %0d sets queued, %0d overflow quads", what,
                    power_state_name(model.power_state), model.sets_queued(), model.overflow_count));
@@ -1115,6 +1123,210 @@ module tbu_tb;
     $display("FIGURE same_pixel_quad_interval %0.3f", tag_interval(1));
     wait_applied();
     check_registers("after same-pixel tiles");
+  endtask
+
+  // Forwarded colors 2 and 3
+
+  // Nine quads that make an older quad on pixel 2 of quad 0x11 forward a state without colors 2 and 3
+  // Colors are given from pixel 3 down to pixel 0.
+  localparam bit [7:0] FORWARD_QUAD [9] = '{8'h11, 8'h13, 8'h11, 8'h11, 8'h11, 8'h1D, 8'h13, 8'h11, 8'h11};
+  localparam bit [15:0] FORWARD_COVERAGE [9] = '{16'h2200, 16'h1120, 16'h0400, 16'h8002, 16'h0201,
+                                                 16'h4000, 16'h2480, 16'h0201, 16'h0400};
+  localparam bit [127:0] FORWARD_COLOR [9] = '{
+      {32'h8080_8080, 32'h8080_8080, 32'h0000_0000, 32'h00FF_00FF},
+      {32'h00FF_00FF, 32'h01FF_7F3C, 32'hFFFF_FFFF, 32'h0000_0000},
+      {32'h01FF_7F3C, 32'h01FF_7F3C, 32'hFFFF_FFFF, 32'hDEAD_BEEF},
+      {32'h01FF_7F3C, 32'h01FF_7F3C, 32'hDEAD_BEEF, 32'h00FF_00FF},
+      {32'h0000_0000, 32'hDEAD_BEEF, 32'h7F7F_7F7F, 32'h1122_3344},
+      {32'h1122_3344, 32'h8080_8080, 32'h00FF_00FF, 32'hDEAD_BEEF},
+      {32'h8080_8080, 32'h0000_0000, 32'h1122_3344, 32'h01FF_7F3C},
+      {32'h0000_0000, 32'hDEAD_BEEF, 32'hFFFF_FFFF, 32'h1122_3344},
+      {32'h7F7F_7F7F, 32'h0000_0000, 32'h1122_3344, 32'h8080_8080}};
+
+  // Nine quads that do the same to pixel 3 of quad 0x1D when two idle cycles precede each quad
+  localparam bit [7:0] SPACED_QUAD [9] = '{8'h1D, 8'h13, 8'h13, 8'h1D, 8'h13, 8'h1D, 8'h13, 8'h1D, 8'h1D};
+  localparam bit [15:0] SPACED_COVERAGE [9] = '{16'h1202, 16'h4013, 16'hC811, 16'h202D, 16'h2D20,
+                                                16'h0251, 16'h70A1, 16'h4814, 16'h71F3};
+  localparam bit [127:0] SPACED_COLOR [9] = '{
+      {32'h8080_8080, 32'hFFFF_FFFF, 32'h8080_8080, 32'h01FF_7F3C},
+      {32'hFFFF_FFFF, 32'h0000_0000, 32'h00FF_00FF, 32'h01FF_7F3C},
+      {32'h00FF_00FF, 32'h00FF_00FF, 32'h01FF_7F3C, 32'h0000_0000},
+      {32'h00FF_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hDEAD_BEEF},
+      {32'hDEAD_BEEF, 32'h0000_0000, 32'hFFFF_FFFF, 32'h01FF_7F3C},
+      {32'h00FF_00FF, 32'h0000_0000, 32'h8080_8080, 32'hDEAD_BEEF},
+      {32'hDEAD_BEEF, 32'h00FF_00FF, 32'hDEAD_BEEF, 32'hFFFF_FFFF},
+      {32'h8080_8080, 32'hDEAD_BEEF, 32'h8080_8080, 32'h0000_0000},
+      {32'h00FF_00FF, 32'h00FF_00FF, 32'hFFFF_FFFF, 32'h0000_0000}};
+
+  localparam bit [31:0] FORWARD_CLEAR = 32'h1234_5678;
+
+  // Beats of the watched quad as the write-out port takes them
+  bit beat_watch;
+  bit [31:0] watched_addresses[$];
+  bit [127:0] watched_data[bit [31:0]];
+
+  task automatic watch_beats();
+    while (beat_watch) begin
+      @(posedge gclk);
+      if (beat_watch && out_valid === 1'b1 && out_ready === 1'b1)
+        foreach (watched_addresses[n])
+          if (out_address === watched_addresses[n])
+            watched_data[out_address] = out_data;
+    end
+  endtask
+
+  function automatic string pixel_text(pixel_t state);
+    return $sformatf("n = %0d, s = {%0d, %0d, %0d, %0d}, c = {%08h, %08h, %08h, %08h}", state.count,
+                     state.index[0], state.index[1], state.index[2], state.index[3],
+                     state.color[0], state.color[1], state.color[2], state.color[3]);
+  endfunction
+
+  // Send one case as a tile and check the state of its watched pixel
+  // Case 0 is the nine quads as given, and case 1 gives the pixel a fourth color with quad 4,
+  // which quad 9 brings back. Case 2 is the spaced sequence.
+  task automatic forward_tile(tile_set_t set, int spacing, int case_number, string what);
+    bit [7:0] quad;
+    bit [15:0] coverage;
+    bit [127:0] colors;
+    int watched_quad;
+    int pixel;
+    pixel_t want;
+    pixel_t state;
+    pixel_t sent;
+    beat_t quad_beats[$];
+    bit [127:0] data;
+    int position;
+    int extension_index;
+    bit complete;
+
+    // Give the outcome of the merge rule
+    want = '0;
+    if (case_number == 2) begin
+      watched_quad = 8'h1D;
+      pixel = 3;
+      want.count = 3'd3;
+      want.color[0] = FORWARD_CLEAR;
+      want.color[1] = 32'h8080_8080;
+      want.color[2] = 32'h00FF_00FF;
+      want.index = {2'd0, 2'd2, 2'd2, 2'd2};
+    end else begin
+      watched_quad = 8'h11;
+      pixel = 2;
+      want.count = case_number == 1 ? 3'd4 : 3'd3;
+      want.color[0] = FORWARD_CLEAR;
+      want.color[1] = 32'hDEAD_BEEF;
+      want.color[2] = case_number == 1 ? 32'h01FF_7F3C : 32'h0000_0000;
+      want.color[3] = case_number == 1 ? 32'h7F7F_7F7F : 32'h0000_0000;
+      want.index = case_number == 1 ? {2'd3, 2'd3, 2'd1, 2'd0} : {2'd0, 2'd2, 2'd1, 2'd0};
+    end
+
+    // Queue the tile
+    note($sformatf("phase: %s", what));
+    apply_set(set);
+    offer_spacing = spacing;
+    stimulus.open(set);
+    for (int n = 0; n < 9; n++) begin
+      if (case_number == 2) begin
+        quad = SPACED_QUAD[n];
+        coverage = SPACED_COVERAGE[n];
+        colors = SPACED_COLOR[n];
+      end else begin
+        quad = FORWARD_QUAD[n];
+        coverage = FORWARD_COVERAGE[n];
+        colors = FORWARD_COLOR[n];
+      end
+      if (case_number == 1 && n == 3) begin
+        coverage[11:8] = 4'b1000;
+        colors[95:64] = 32'h7F7F_7F7F;
+      end
+      if (case_number == 1 && n == 8)
+        colors[95:64] = 32'h7F7F_7F7F;
+      stimulus.quad(quad, colors, coverage);
+    end
+    stimulus.close();
+    wait_sent();
+
+    // Check that the model follows the merge rule
+    state = model.pixel[4 * watched_quad + pixel];
+    if (state != want)
+      fail($sformatf("%s: the model gives pixel %0d of quad 0x%02h %s, expected %s", what, pixel, watched_quad,
+                     pixel_text(state), pixel_text(want)));
+
+    // Watch the quad's compressed beats
+    quad_beats.delete();
+    watched_addresses.delete();
+    watched_data.delete();
+    if (set.msaa && set.compressed) begin
+      foreach (model.expected[b])
+        if (int'(model.expected[b].tile) == model.tile_number && int'(model.expected[b].quad) == watched_quad) begin
+          quad_beats.push_back(model.expected[b]);
+          watched_addresses.push_back(model.expected[b].address);
+        end
+      position = 0;
+      for (int p = 0; p < pixel; p++)
+        if (model.pixel[4 * watched_quad + p].count >= 3'd3)
+          position++;
+      beat_watch = 1'b1;
+      fork
+        watch_beats();
+      join_none
+    end
+
+    wait_idle(what);
+    offer_spacing = 0;
+    if (!beat_watch)
+      return;
+    beat_watch = 1'b0;
+
+    // Rebuild the pixel from the beats it was sent in
+    sent = '0;
+    complete = 1'b1;
+    extension_index = 0;
+    foreach (quad_beats[b]) begin
+      if (!watched_data.exists(quad_beats[b].address)) begin
+        complete = 1'b0;
+        continue;
+      end
+      data = watched_data[quad_beats[b].address];
+      case (quad_beats[b].kind)
+        KIND_COLOR0: sent.color[0] = data[32 * pixel +: 32];
+        KIND_COLOR1: sent.color[1] = data[32 * pixel +: 32];
+        KIND_META: begin
+          sent.count = data[32 * pixel + 8 +: 3];
+          sent.index = data[32 * pixel +: 8];
+        end
+        KIND_EXTENSION: begin
+          if (extension_index == position / 2 && want.count >= 3'd3)
+            {sent.color[3], sent.color[2]} = data[64 * (position % 2) +: 64];
+          extension_index++;
+        end
+        default: ;
+      endcase
+    end
+    if (!complete)
+      fail($sformatf("%s: not every beat of quad 0x%02h was taken", what, watched_quad));
+    else if (sent != want)
+      fail($sformatf("%s: pixel %0d of quad 0x%02h was sent as %s, expected %s", what, pixel, watched_quad,
+                     pixel_text(sent), pixel_text(want)));
+    else
+      note($sformatf("%s: pixel %0d of quad 0x%02h was sent as %s", what, pixel, watched_quad, pixel_text(sent)));
+  endtask
+
+  task automatic test_forward_colors();
+    tile_set_t compressed_set;
+    tile_set_t resolved_set;
+    compressed_set = stimulus.make_set(1'b1, 1'b1, 32'h0008_0000, FORWARD_CLEAR);
+    resolved_set = stimulus.make_set(1'b1, 1'b0, 32'h0008_0000, FORWARD_CLEAR);
+    power_up();
+    forward_tile(compressed_set, 0, 0, "nine quads back to back, a new color on pixel 2");
+    forward_tile(compressed_set, 0, 1, "quad 9 brings back c[3]");
+    forward_tile(compressed_set, 3, 2, "two idle cycles before each quad");
+    forward_tile(compressed_set, 3, 0, "the first nine quads with two idle cycles before each");
+    forward_tile(resolved_set, 0, 0, "resolved, nine quads back to back");
+    forward_tile(resolved_set, 0, 1, "resolved, quad 9 brings back c[3]");
+    forward_tile(resolved_set, 3, 2, "resolved, two idle cycles before each quad");
+    wait_applied();
+    check_registers("after the forwarding tiles");
   endtask
 
   task automatic test_overflow();
@@ -1745,6 +1957,349 @@ module tbu_tb;
     wait_power_state(POWER_OFF, "power-down after the stalled flush");
     power_up();
     full_entry_tile(1'b0, "resolved tile after the power-downs");
+  endtask
+
+  // Power request handshake
+
+  // A pin change must show in STATUS.POWER_STATE within this time, which covers the lag
+  // of the pin and of the state copy behind the sequencer, a few hclk cycles each.
+  localparam real REQUEST_SETTLE_NS = 30.0;
+
+  bit request_checks;
+  bit status_polling;
+  bit fault_allowed;
+  bit fault_reported;
+  bit good_low_awaited;
+  bit good_answered;
+  bit core_reset_seen;
+  int request_rises;
+  realtime request_changed_at;
+  realtime request_rose_at;
+  realtime request_fell_at;
+  realtime core_reset_at;
+  bit [2:0] status_run_state;
+  realtime status_run_start;
+  realtime status_reported_since;
+  int status_samples;
+
+  // Check every edge of the request against power good, across both resets
+  // Only grst_n may drop a request that good has not yet answered.
+  task automatic run_request_monitor();
+    logic last_request;
+    last_request = msaa_power_request;
+    forever begin
+      @(msaa_power_request or msaa_power_good or grst_n);
+      if (!request_checks) begin
+        last_request = msaa_power_request;
+        continue;
+      end
+      if ($isunknown(msaa_power_request))
+        fail("msaa_power_request is unknown");
+      if (msaa_power_good === 1'b0)
+        good_low_awaited = 1'b0;
+      if (msaa_power_good === 1'b1)
+        good_answered = 1'b1;
+      if (grst_n !== 1'b1)
+        core_reset_seen = 1'b1;
+      if (last_request === 1'b1 && msaa_power_request === 1'b0) begin
+        request_fell_at = $realtime;
+        good_low_awaited = msaa_power_good !== 1'b0;
+        if (!good_answered && !core_reset_seen && scan_mode === 1'b0)
+          fail($sformatf("msaa_power_request fell before msaa_power_good answered its rise at %0.3f ns", request_rose_at));
+      end
+      if (last_request !== 1'b1 && msaa_power_request === 1'b1) begin
+        request_rises++;
+        request_rose_at = $realtime;
+        good_answered = 1'b0;
+        core_reset_seen = grst_n !== 1'b1;
+        if (good_low_awaited && scan_mode === 1'b0)
+          fail($sformatf("msaa_power_request rose again before msaa_power_good fell after the request's fall at %0.3f ns",
+                         request_fell_at));
+      end
+      if (msaa_power_request !== last_request)
+        request_changed_at = $realtime;
+      last_request = msaa_power_request;
+    end
+  endtask
+
+  // Check the pin and POWER_FAULT at every STATUS read on the port
+  // The pin must be 1 exactly in UP, ON and DOWN. A mismatch counts once it has lasted
+  // REQUEST_SETTLE_NS since the pin last changed and since the state was first read.
+  // In OFF the pin may keep its level through grst_n, so the time counts from the release.
+  task automatic run_status_monitor();
+    bit read_phase;
+    bit [2:0] state;
+    bit want;
+    realtime since;
+    read_phase = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (grst_n !== 1'b1)
+        core_reset_at = $realtime;
+      if (read_phase && hresetn === 1'b1 && request_checks) begin
+        state = hrdata[2:0];
+        status_samples++;
+        if (state != status_run_state) begin
+          status_run_state = state;
+          status_run_start = $realtime;
+        end
+
+        // Check the fault bit
+        if (hrdata[5] === 1'b1 && !fault_allowed && !fault_reported) begin
+          fail($sformatf("STATUS reads POWER_FAULT 1 in state %s", power_state_name(state)));
+          fault_reported = 1'b1;
+        end
+
+        // Check the pin against the state
+        want = state == POWER_UP || state == POWER_ON || state == POWER_DOWN;
+        since = request_changed_at > status_run_start ? request_changed_at : status_run_start;
+        if (state == POWER_OFF && core_reset_at > since)
+          since = core_reset_at;
+        if (msaa_power_request !== want && scan_mode === 1'b0 && $realtime - since >= REQUEST_SETTLE_NS
+            && since != status_reported_since) begin
+          fail($sformatf("msaa_power_request has been %b since %0.3f ns while STATUS reads %s", msaa_power_request,
+                         since, power_state_name(state)));
+          status_reported_since = since;
+        end
+      end
+      read_phase = hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1 && hwrite === 1'b0
+                && {haddr[11:2], 2'b00} == REG_STATUS;
+    end
+  endtask
+
+  // Read STATUS whenever the bus is free
+  // Wait past an edge after each read, so that a queued transfer takes the bus first.
+  task automatic run_status_poller();
+    bit [31:0] status;
+    forever begin
+      @(posedge hclk);
+      #0.1;
+      if (status_polling)
+        ahb_read(REG_STATUS, status);
+    end
+  endtask
+
+  // Start the handshake supply model and the checks
+  task automatic start_request_checks();
+    pmic_rise_ps = 1;
+    pmic_fall_ps = 1;
+    pmic_handshake = 1'b1;
+    good_low_awaited = 1'b0;
+    good_answered = 1'b0;
+    core_reset_seen = 1'b0;
+    request_rises = 0;
+    request_changed_at = $realtime;
+    request_rose_at = 0.0;
+    request_fell_at = 0.0;
+    core_reset_at = 0.0;
+    status_run_state = 3'd7;
+    status_run_start = $realtime;
+    status_reported_since = -1.0;
+    status_samples = 0;
+    request_checks = 1'b1;
+    fork
+      run_request_monitor();
+      run_status_monitor();
+      run_status_poller();
+    join_none
+    status_polling = 1'b1;
+    note("PMIC answers each edge of the request, pin and STATUS checked at every read");
+  endtask
+
+  task automatic stop_request_checks();
+    status_polling = 1'b0;
+    note($sformatf("%0d STATUS reads checked, msaa_power_request rose %0d times", status_samples, request_rises));
+    if (status_samples < 100)
+      fail($sformatf("only %0d STATUS reads were checked", status_samples));
+  endtask
+
+  // Wait until the state is OFF, the request low and power good low
+  task automatic wait_request_rest(string what);
+    bit [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      ahb_read(REG_STATUS, status);
+      if (status[2:0] == POWER_OFF && msaa_power_request === 1'b0 && msaa_power_good === 1'b0)
+        break;
+      if ($realtime - start > 3000)
+        abort($sformatf("%s: OFF with the request and good low not reached in 3 us, STATUS 0x%08h, request %b, good %b",
+                        what, status, msaa_power_request, msaa_power_good));
+      repeat (4) @(posedge hclk);
+    end
+  endtask
+
+  // Write REQUEST 1 and 0 in consecutive transfers in OFF
+  // The pin may answer with one pulse, held from UP to SAFE and then low until good falls.
+  task automatic request_pulse(int unsigned rise_ps, int unsigned fall_ps, string what);
+    int rises;
+    realtime start;
+    note($sformatf("phase: %s, PMIC rise %0d ps and fall %0d ps", what, rise_ps, fall_ps));
+    pmic_rise_ps = rise_ps;
+    pmic_fall_ps = fall_ps;
+    rises = request_rises;
+    start = $realtime;
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h1));
+    ahb_ops.push_back(ahb_op(1'b1, REG_POWER, 32'h0));
+    ahb_run();
+    model.write_register(REG_POWER, 32'h1);
+    model.write_register(REG_POWER, 32'h0);
+
+    // Give the PMIC time for both answers
+    while ($realtime - start < real'(rise_ps + fall_ps) / 1000.0 + 200.0)
+      @(posedge hclk);
+    wait_request_rest(what);
+    if (request_rises - rises > 1)
+      fail($sformatf("%s: msaa_power_request rose %0d times for one pulse of REQUEST", what, request_rises - rises));
+    else
+      note($sformatf("%s: msaa_power_request rose %0d times", what, request_rises - rises));
+    check_status(what);
+  endtask
+
+  // Pulse REQUEST in OFF with a fast PMIC and with slow answers
+  task automatic request_case_off();
+    tile_set_t set;
+    fault_allowed = 1'b0;
+    fault_reported = 1'b0;
+    request_pulse(1, 1, "REQUEST 1 then 0 in OFF");
+    request_pulse(1, 400000, "REQUEST 1 then 0 in OFF, good falls late");
+    request_pulse(400000, 400000, "REQUEST 1 then 0 in OFF, slow PMIC");
+
+    // Merge an MSAA tile after the pulses
+    note("phase: MSAA tile after the pulses");
+    pmic_rise_ps = 1;
+    pmic_fall_ps = 1;
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the pulses");
+    check_registers("after the pulses");
+  endtask
+
+  // Assert grst_n in SAFE while good is still high, with REQUEST set again
+  task automatic request_case_reset();
+    tile_set_t set;
+    realtime start;
+    fault_allowed = 1'b0;
+    fault_reported = 1'b0;
+    pmic_rise_ps = 1;
+    pmic_fall_ps = 1;
+    power_up();
+
+    // Power down with a PMIC that answers each edge after 400 ns
+    note("phase: REQUEST cleared, then set again in SAFE");
+    pmic_rise_ps = 400000;
+    pmic_fall_ps = 400000;
+    ahb_write(REG_POWER, 32'h0);
+    start = $realtime;
+    while (msaa_power_request !== 1'b0) begin
+      @(posedge hclk);
+      if ($realtime - start > 300)
+        abort("msaa_power_request did not fall after REQUEST was cleared");
+    end
+    start = $realtime;
+    while ($realtime - start < 30.0)
+      @(posedge hclk);
+    model.power_settle(1'b0, msaa_power_good, msaa_busy());
+    ahb_write(REG_POWER, 32'h1);
+    start = $realtime;
+    while ($realtime - start < 25.0)
+      @(posedge hclk);
+    if (msaa_power_good !== 1'b1)
+      fail("msaa_power_good fell before grst_n, so the reset does not meet good high");
+
+    // Reset the core for 20 ns
+    note("phase: grst_n in SAFE with good still high");
+    assert_core_reset();
+    #20;
+    release_core_reset();
+
+    // Check OFF with the request low while good still answers the last fall
+    check_registers("after grst_n with good still high");
+    if (msaa_power_good !== 1'b1)
+      fail("msaa_power_good fell before the registers were read after grst_n");
+
+    // Merge an MSAA tile through the power-up
+    note("phase: MSAA tile through the power-up");
+    set = stimulus.make_set(1'b1, 1'b1, $urandom, $urandom);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(40, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("MSAA tile after grst_n");
+    wait_power_state(POWER_ON, "power-up after grst_n");
+    check_registers("after the tile behind grst_n");
+  endtask
+
+  // Fail the rail in OFF with REQUEST set while a lost tile is open
+  task automatic request_case_rail();
+    tile_set_t set;
+    int start;
+    fault_allowed = 1'b0;
+    fault_reported = 1'b0;
+    pmic_rise_ps = 1;
+    pmic_fall_ps = 1;
+    power_up();
+
+    // Lose an open MSAA tile at a rail failure
+    note("phase: rail failure with an MSAA tile open");
+    set = stimulus.make_set(1'b1, 1'b0, $urandom, $urandom);
+    apply_set(set);
+    stimulus.open(set);
+    start = quads_accepted;
+    stimulus.layer(0, 30, 1, 16'hFFFF);
+    wait_accepted(start + 30, "quads before the rail failure");
+    repeat (20) @(posedge gclk);
+    fault_allowed = 1'b1;
+    supply_fault("rail failure in ON", 1'b1);
+    clear_after_fault("REQUEST cleared after the rail failure");
+
+    // Set REQUEST with the lost tile open, then fail the rail again
+    note("phase: REQUEST set with the lost tile open, rail fails again");
+    ahb_write(REG_POWER, 32'h1);
+    settle_wait();
+    check_status("REQUEST set with the lost tile open");
+    repeat (100) @(posedge gclk);
+    pmic_dropout = 1'b1;
+    repeat (40) @(posedge hclk);
+    pmic_dropout = 1'b0;
+    note("power good dropped again");
+
+    // Close the lost tile, then clear REQUEST and set it again
+    note("phase: lost tile closed, REQUEST cleared and set again");
+    stimulus.close();
+    wait_idle("lost tile closed");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    ahb_write(REG_POWER, 32'h1);
+    wait_power_state(POWER_ON, "power-up after the second rail failure");
+    fault_allowed = 1'b0;
+    check_status("after the power-up");
+
+    // Merge an MSAA tile on the restored rail
+    note("phase: MSAA tile after the recovery");
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the recovery");
+    check_registers("after the recovery");
+  endtask
+
+  task automatic test_power_request(bit off_case, bit reset_case, bit rail_case);
+    start_request_checks();
+    if (off_case)
+      request_case_off();
+    if (reset_case)
+      request_case_reset();
+    if (rail_case)
+      request_case_rail();
+    stop_request_checks();
   endtask
 
   task automatic test_reset_core();
@@ -2843,14 +3398,8 @@ module tbu_tb;
 
   // Main sequence
 
-  initial begin
-    // Clear bench state
-    gclk = 1'b0;
-    hclk = 1'b0;
-    grst_n = 1'b0;
-    hresetn = 1'b0;
-    gclk_cycle = 0;
-    errors = 0;
+  // Return the bench and the model to their state at time zero, apart from the clocks and the error count
+  task automatic clear_bench_state();
     core_checks = 1'b0;
     fabric_checks = 1'b0;
     power_checks = 1'b0;
@@ -2867,6 +3416,9 @@ module tbu_tb;
     quads_sent = 0;
     progress = 0;
     release_edges = 0;
+    tag_first.delete();
+    tag_last.delete();
+    tag_count.delete();
     ready_percent = 100;
     ready_low = 1'b0;
     ready_shuffle = 1'b0;
@@ -2883,9 +3435,11 @@ module tbu_tb;
     tile_complete = 0;
     ready_stop_tile = 0;
     ready_stop_index = 0;
+    lost_bypassed.delete();
     offer_spacing = 0;
     last_accept_cycle = 0;
     latency_trace = 1'b0;
+    accepted_quads.delete();
     touching_quads = 0;
     ahb_ops.delete();
     ahb_read_data.delete();
@@ -2898,6 +3452,9 @@ module tbu_tb;
     count_reads = 0;
     apply_backlog.delete();
     apply_worker_busy = 1'b0;
+    beat_watch = 1'b0;
+    request_checks = 1'b0;
+    status_polling = 1'b0;
 
     // Rest the inputs
     frag_valid = 1'b0;
@@ -2915,21 +3472,111 @@ module tbu_tb;
     pmic_fall_ps = 40000;
     pmic_dropout = 1'b0;
     pmic_force_good = 1'b0;
+    pmic_handshake = 1'b0;
+
+    model = new();
+    stimulus = new();
+  endtask
+
+  function automatic longint watchdog_for(string name);
+    case (name)
+      "power": return 60000;
+      "power_request", "power_request_off", "power_request_reset", "power_request_rail": return 40000;
+      "overflow": return 200000;
+      "backpressure": return 30000;
+      default: return 20000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "merge": test_merge();
+      "same_pixel": test_same_pixel();
+      "forward_colors": test_forward_colors();
+      "overflow": test_overflow();
+      "concurrent_flush": test_concurrent_flush();
+      "backpressure": test_backpressure();
+      "modes": test_modes();
+      "power": test_power();
+      "power_request": test_power_request(1'b1, 1'b1, 1'b1);
+      "power_request_off": test_power_request(1'b1, 1'b0, 1'b0);
+      "power_request_reset": test_power_request(1'b0, 1'b1, 1'b0);
+      "power_request_rail": test_power_request(1'b0, 1'b0, 1'b1);
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "registers": test_registers();
+      "workload": test_workload();
+      "peak": test_peak();
+      "latency": test_latency();
+      default: abort($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  // Check that every beat came and was judged
+  task automatic check_totals();
+    repeat (100) @(posedge gclk);
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d beats never came", model.expected.size()));
+    if (beats_checked + beats_discarded != model.beats_generated)
+      fail($sformatf("%0d beats checked and %0d discarded, %0d generated", beats_checked, beats_discarded, model.beats_generated));
+    if (model.ambiguous_merges != 0)
+      fail($sformatf("%0d merges needed an entry whose outcome is free", model.ambiguous_merges));
+    note($sformatf("%0d quads and %0d transfers accepted, %0d beats checked in %0d tiles, %0d gclk cycles",
+                   quads_accepted, transfers_accepted, beats_checked, tiles_written, gclk_cycle));
+    if (beats_checked == 0)
+      fail("no beat was checked");
+  endtask
+
+  // Restart the block for a second test in the same run
+  // Both resets together clear the power request, as at power-on. The supply model gets
+  // its default delays back, and good must fall before the resets are released.
+  task automatic restart_run(string name);
+    realtime start;
+    wait_applied();
+    @(posedge gclk);
+    #0.2;
+    core_checks = 1'b0;
+    fabric_checks = 1'b0;
+    power_checks = 1'b0;
+    grst_n = 1'b0;
+    hresetn = 1'b0;
+    clear_bench_state();
+    test_name = name;
+    watchdog_ns = watchdog_for(name);
+    watchdog_end = $realtime + watchdog_ns;
+    note("both resets asserted for the next test");
+
+    // Wait for the supply to settle off
+    start = $realtime;
+    while (msaa_power_request !== 1'b0 || msaa_power_good !== 1'b0) begin
+      @(posedge hclk);
+      if ($realtime - start > 1000)
+        abort($sformatf("msaa_power_request %b and msaa_power_good %b 1 us into both resets", msaa_power_request,
+                        msaa_power_good));
+    end
+    start_run();
+  endtask
+
+  initial begin
+    // Clear the clocks, the resets and the error count
+    gclk = 1'b0;
+    hclk = 1'b0;
+    grst_n = 1'b0;
+    hresetn = 1'b0;
+    gclk_cycle = 0;
+    errors = 0;
+    clear_bench_state();
 
     // Read options
     gclk_period = 0.909;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     void'($value$plusargs("period_ns=%f", gclk_period));
     gclk_high = $floor(gclk_period * 500.0) / 1000.0;
-    model = new();
-    stimulus = new();
-    case (test_name)
-      "power": watchdog_ns = 60000;
-      "overflow": watchdog_ns = 200000;
-      "backpressure": watchdog_ns = 30000;
-      default: watchdog_ns = 20000;
-    endcase
+    watchdog_ns = watchdog_for(test_name);
+    watchdog_end = watchdog_ns;
     $display("[%s] gclk %0.3f ns, hclk 2.500 ns", test_name, gclk_period);
 
     fork
@@ -2947,35 +3594,19 @@ module tbu_tb;
     join_none
 
     start_run();
-    case (test_name)
-      "merge": test_merge();
-      "same_pixel": test_same_pixel();
-      "overflow": test_overflow();
-      "concurrent_flush": test_concurrent_flush();
-      "backpressure": test_backpressure();
-      "modes": test_modes();
-      "power": test_power();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "registers": test_registers();
-      "workload": test_workload();
-      "peak": test_peak();
-      "latency": test_latency();
-      default: abort($sformatf("unknown test '%s'", test_name));
-    endcase
+    run_test(test_name);
+    check_totals();
 
-    // Check the totals
-    repeat (100) @(posedge gclk);
-    if (model.expected.size() != 0)
-      fail($sformatf("%0d beats never came", model.expected.size()));
-    if (beats_checked + beats_discarded != model.beats_generated)
-      fail($sformatf("%0d beats checked and %0d discarded, %0d generated", beats_checked, beats_discarded, model.beats_generated));
-    if (model.ambiguous_merges != 0)
-      fail($sformatf("%0d merges needed an entry whose outcome is free", model.ambiguous_merges));
-    note($sformatf("%0d quads and %0d transfers accepted, %0d beats checked in %0d tiles, %0d gclk cycles",
-                   quads_accepted, transfers_accepted, beats_checked, tiles_written, gclk_cycle));
-    if (beats_checked == 0)
-      fail("no beat was checked");
+    // Run the second test only after the first has passed
+    if (then_name != "") begin
+      if (errors == 0) begin
+        restart_run(then_name);
+        run_test(then_name);
+        check_totals();
+      end else begin
+        note($sformatf("%s not run, since this test failed", then_name));
+      end
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

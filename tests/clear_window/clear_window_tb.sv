@@ -27,6 +27,15 @@ module clear_window_tb;
   // Quads accepted this long after the write are counted after the clear
   localparam real CLEAR_REACHED_NS = 30.0;
 
+  // Count that grst_n clears, whose Gray code has 15 bits set
+  localparam bit [15:0] RESET_COUNT = 16'h5555;
+
+  // Read every cycle for 60 cycles around grst_n
+  localparam int RESET_READS = 60;
+
+  // Reads that end at or before the second hclk edge after grst_n falls may still show the count
+  localparam int RESET_COUNT_EDGES = 2;
+
   // Clocks and resets
   logic gclk;
   logic hclk;
@@ -545,6 +554,87 @@ module clear_window_tb;
     clears_done++;
   endtask
 
+  // Core reset under reads
+
+  longint reset_fall_cycle;
+  realtime reset_fall_time;
+
+  // Assert grst_n after a number of reads and release it after some gclk cycles
+  task automatic pulse_core_reset(int reads_first, int start_done, real phase_ns, int low_cycles);
+    while (bus_done < start_done + reads_first)
+      @(posedge hclk);
+    #(phase_ns);
+    grst_n = 1'b0;
+    reset_fall_time = $realtime;
+    reset_fall_cycle = hclk_cycle;
+    repeat (low_cycles) @(posedge gclk);
+    #0.3;
+    grst_n = 1'b1;
+  endtask
+
+  // Read OVERFLOW_COUNT in every cycle while grst_n clears the count, and check each read
+  task automatic reset_and_check(bit [15:0] count_before);
+    bit [31:0] data;
+    bit [15:0] value;
+    int reads_first;
+    int low_cycles;
+    int start_done;
+    int edge_number;
+    int zero_count;
+    int count_shown;
+    int last_count_edge;
+    int wrong_reads;
+    real phase_ns;
+    string where;
+
+    // Draw the reset's place in the reads
+    reads_first = 6 + int'(next_random() % 8);
+    low_cycles = 8 + int'(next_random() % 16);
+    phase_ns = 0.1 + real'(next_random() % 2300) / 1000.0;
+
+    // Queue the reads and pulse grst_n beside them
+    bus_reads.delete();
+    start_done = bus_done;
+    for (int n = 0; n < RESET_READS; n++)
+      bus_push(1'b0, REG_OVERFLOW_COUNT, 32'h0);
+    pulse_core_reset(reads_first, start_done, phase_ns, low_cycles);
+    bus_wait();
+
+    // Check each read against the count before the reset and zero
+    zero_count = 0;
+    count_shown = 0;
+    last_count_edge = 0;
+    wrong_reads = 0;
+    foreach (bus_reads[n]) begin
+      edge_number = int'(bus_reads[n].cycle - reset_fall_cycle);
+      data = bus_reads[n].data;
+      value = data[15:0];
+      where = $sformatf("grst_n read %0d at %0.3f ns, hclk edge %0d after grst_n fell: OVERFLOW_COUNT reads 0x%08h",
+                        n, bus_reads[n].at, edge_number, data);
+      if (data[31:16] != 0 || (value != count_before && value != 0)) begin
+        fail($sformatf("%s, expected 0x%04h or 0%s", where, count_before, read_note(value, count_before)));
+        wrong_reads++;
+      end else if (value != 0 && edge_number > RESET_COUNT_EDGES) begin
+        fail($sformatf("%s, expected 0 after hclk edge %0d", where, RESET_COUNT_EDGES));
+        wrong_reads++;
+      end
+      if (value == 0)
+        zero_count++;
+      else if (value == count_before) begin
+        count_shown++;
+        last_count_edge = edge_number;
+      end
+    end
+    if (count_shown == 0)
+      fail($sformatf("no read before grst_n returned the count 0x%04h", count_before));
+    if (bus_reads.size() != RESET_READS || bus_reads[bus_reads.size() - 1].data != 0)
+      fail("OVERFLOW_COUNT does not read zero at the end of the grst_n reads");
+
+    $display("seed %0d reset: grst_n low from %0.3f ns for %0d gclk cycles, from 0x%04h (Gray 0x%04h, %0d bits fall), %0d reads, %0d of the count, last at edge %0d, %0d zero, %0d wrong",
+             seed, reset_fall_time, low_cycles, count_before, to_gray(count_before), $countones(to_gray(count_before)),
+             bus_reads.size(), count_shown, last_count_edge, zero_count, wrong_reads);
+  endtask
+
   // Main sequence
 
   clear_plan_t plans[$];
@@ -553,6 +643,7 @@ module clear_window_tb;
     bit [15:0] count;
     bit [15:0] settled_count;
     int accepted_before;
+    int clear_errors;
 
     // Read options
     seed = 1;
@@ -636,6 +727,13 @@ module clear_window_tb;
       end
       count = settled_count;
     end
+    clear_errors = errors;
+    $display("seed %0d: clear cases %s", seed, clear_errors == 0 ? "PASS" : "FAIL");
+
+    // Build the count again and clear it with grst_n
+    build_count(count, RESET_COUNT);
+    reset_and_check(RESET_COUNT);
+    $display("seed %0d: grst_n case %s", seed, errors == clear_errors ? "PASS" : "FAIL");
 
     $display("seed %0d: %0d clears, %0d overflow quads, %0d reads checked, %0d of them zero, %0d clears with a wrong read, %0d errors, %0.1f us simulated",
              seed, clears_done, overflow_quads, reads_checked, reads_zero, clears_wrong, errors, $realtime / 1000.0);
