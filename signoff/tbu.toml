@@ -41,13 +41,13 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["grst_n"]
 modes = ["func", "msaa_off"]
-reason = "grst_n asserts without a clock and reaches only the two stages of the reset synchronizer, which release it on gclk"
+reason = "grst_n asserts without a clock and reaches only two reset synchronizers, the core's on gclk and the one on hclk that hides OVERFLOW_COUNT across the reset, each of which releases it on its own clock"
 
 [[crossing]]
 scheme = "other"
 from = ["grst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer, so the tester drives the core reset directly and holds it steady while the chains shift"
+reason = "scan_mode bypasses both reset synchronizers, so the tester drives the resets directly and holds them steady while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,13 +76,33 @@ reason = "POWER_STATE and SETS_QUEUED are synchronized bit by bit, and hclk copi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_sequencer.fault", "u_power_sequencer.keep_power"]
-reason = "single status levels for STATUS and for the power request pin, each through a two-flop synchronizer"
+from = ["u_power_sequencer.fault"]
+reason = "POWER_FAULT is a single status level, which hclk takes through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_sequencer.rail_request"]
+reason = "the sequencer's request is a level, which two hclk flops carry to msaa_power_request, and it changes only once the pin, fed back, shows its last level, so every level reaches the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_power_request_sync.data_out"]
+reason = "the pin returns to gclk through a two-flop synchronizer, so the sequencer acts on the level that the PMIC sees"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.fabric_reset_n"]
+reason = "a register copy of hresetn, which the power sequencer takes through a two-flop synchronizer on gclk only to clear its request when both resets are asserted, as at power-on"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_merge_control.overflow_count_gray"]
-reason = "OVERFLOW_COUNT crosses in Gray code, so only one bit changes at a time, and each bit has a two-flop synchronizer"
+reason = "OVERFLOW_COUNT crosses in Gray code, and each bit has a two-flop synchronizer. A count step changes one bit, but a clear and grst_n each set all 16 bits to zero on one gclk edge, so the hclk copy can catch a mixed code then. The read path hides both. OVERFLOW_COUNT and STATUS.OVERFLOW read zero from a clear's write while the clear is requested or pending and for one more hclk cycle after its request falls, and a request cut by hresetn hides the count for four hclk cycles. From the first hclk edge after grst_n falls, the hclk copy of the core reset hides the count until three hclk cycles after that copy is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.overflow_clear_request", "u_merge_control.overflow_clear_acknowledge", "u_merge_control.u_overflow_clear_request_sync.data_out"]
+reason = "the clear of OVERFLOW_COUNT is a four-phase level handshake, so the request enters gclk on ungated stages, and the acknowledge and the synchronized request return to hclk, each through a two-flop synchronizer"
 
 # Ports that the interface fixes
 [[allow]]
