@@ -243,8 +243,8 @@ column.
      - no error
    * - ``control``
      - every fix
-     - 446,187
-     - 10
+     - 442,027
+     - 4
      - no error
    * - ``bank_pipeline_valid_at_write``
      - ``VALID_AT_M1=false``
@@ -296,6 +296,11 @@ column.
      - 368
      - 0
      - power sequencer does not settle
+   * - ``control_reset_drops_request``
+     - ``RESET_KEEPS_REQUEST=false``
+     - 96,954
+     - 1
+     - domain held in reset while the rail may be off
    * - ``control_clear``
      - every fix, clear only
      - 2,928
@@ -343,7 +348,11 @@ four threads reach the first error in a different order. The clear rows come
 from one run of the whole script with three threads (``MODEL_THREADS=3``), in
 which every run passed and the other rows gave their earlier state counts
 (``bank_pipeline`` 10,988,087 states in 186 s, ``control`` 446,187 in 4 s).
-The clear variants run without the settle check.
+The clear variants run without the settle check. The ``control`` and
+``control_reset_drops_request`` rows come from a run of the whole script with
+four threads on the model of the sequencer-driven request pin, in which all
+18 runs gave their expected outcome and ``bank_pipeline`` had 10,988,087 states
+in 150 s. ``control_reset_drops_request`` runs without the settle check.
 
 Counterexamples as tests
 ------------------------
