@@ -89,6 +89,12 @@ if {$block == "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# Open the tied-on gates
+# OpenSTA passes no rising edge through a clock gate whose enable is a
+# constant 1, so the session leaves their enables open, as the flow does.
+source [file join $root flow tied_gates.tcl]
+tied_gates open
+
 # Read the SRAM views
 # The fakeram masters have a typical view only, which every corner uses.
 set macro_masters {}

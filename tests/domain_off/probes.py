@@ -273,6 +273,13 @@ def main():
         else:
             always_on_flops.append(cell)
 
+    # Leave out the spare flops
+    # A spare cell has no RTL register and drives nothing until an ECO uses it.
+    spares = [flop for flop in domain_flops if flop["name"].startswith("spare_")]
+    domain_flops = [flop for flop in domain_flops if not flop["name"].startswith("spare_")]
+    if spares:
+        print(f"probes: {len(spares)} spare flops of the domain left out", file=sys.stderr)
+
     # Look up the reset value of each domain flop
     unmatched = []
     checked = 0
