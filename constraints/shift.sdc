@@ -96,9 +96,6 @@ set_false_path -hold -from [get_clocks gclk] -to [get_clocks hclk]
 # Hold is not checked from hclk to gclk either.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks gclk]
 
-# In test mode grst_n also bypasses the hclk reset synchronizer that hides the overflow count. The tester changes it at most once a shift cycle, so on hclk it is bounded by the shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports grst_n] -to [get_clocks hclk]
-
 # Asynchronous inputs
 # msaa_power_good comes from the PMIC without a clock and is synchronized in both domains, so it is bounded like a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports msaa_power_good]
