@@ -438,6 +438,42 @@ Table of runs
      -
      - 0 new markers after six repair passes; sign-off routing, DRC and LVS pass
      -
+   * - :doc:`mends_2_0`, ``dry`` (release 2.0 flow, trial 2's tree)
+     - 84541c2
+     - 6_final, GDS, sign-off layout and timing checks
+     - 53,703
+     -
+     -
+     -
+     - +12.4 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off DRC and LVS pass
+     -
+   * - :doc:`mends_2_0`, ``mends1``
+     - d9c16c9 before the register copy of hresetn
+     - 5_2, stopped in detailed routing (setup -545.7 ps after the tree)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`mends_2_0`, ``mends2``
+     - e71684e
+     - 6_final, GDS, whole sign-off run, own checks, clock report
+     - 54,460
+     -
+     -
+     -
+     - +12.4 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off routing and LVS pass, DRC not finished in the session
+     -
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten
@@ -504,6 +540,8 @@ own.
    release_1_0
    release_1_0_1
    release_1_1
+   release_2_0
+   mends_2_0
    eco_route_stop
    power_grid
    ir_drop_model

@@ -259,13 +259,15 @@ builder's balancing chains below the gates (its delay buffers come from
 balancing the fine gates against the direct sinks). Release 2.0's routing,
 hold, sign-off and hand-off wait on the tree.
 
-What was not run
-----------------
+Routed block
+------------
 
-The tree stages of trials 1 and 2 ran to their repair; global routing, detailed
-routing, sign-off, the own checks and the hand-off views of release 2.0 were
-not run. The spare cells, the tied-on gates' enable tie before routing
-(flow/post_global_route.tcl and the ECO stages, flow/tied_gates.tcl) and the
-LEF pin comparison in ``make handoff-check`` have not run on a routed block.
-The clock report counts trunk buffers whose only load is another buffer as
-delay cells, which the trunk of trial 1 has in a chain of three.
+Trial 2's tree was routed and signed off with the mended sources (runs
+``dry`` and ``mends2``, :doc:`mends_2_0`). On the routed block at SS with
+sign-off's extraction its registers lie at 349.4 to 441.8 ps, mean 400.1 ps,
+skew 92.4 ps, the root gates' means 42.4 ps apart, and the port registers'
+mean at 388.5 ps SS, 292.7 ps TT and 239.6 ps FF (1.1: 415.3, 307.6 and
+248.0). The tree holds 101 delay cells, 18 chains of more than two and the
+longest of 11. The tree targets stay missed, and trial 3 above is still the
+next step. The clock report counts trunk buffers whose only load is another
+buffer as delay cells.

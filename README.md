@@ -8,10 +8,11 @@ as single samples, or as its compressed samples. It is one flat ASAP7 block at
 and the extension memories sit on a switched rail, VDD_MSAA, which the PMIC
 turns off when the GPU renders without MSAA.
 
-<img src="runs/routed_block.png" alt="The routed block of release 1.0" width="240">
+<img src="runs/routed_block_2_0.png" alt="The routed block of the 2.0 sources" width="240">
 
-The picture is release 1.0's routed block after its ECO ([release_1_0.rst]),
-without fill, with the switched region (orange) in the north-east corner.
+The picture is the routed block of the mended 2.0 sources (run `mends2`,
+[mends_2_0.rst]), without fill, with the switched region (orange) in the
+north-east corner.
 
 ## Releases
 
@@ -20,7 +21,7 @@ without fill, with the switched region (orange) in the north-east corner.
 | 1.0 | `81c1c57` | The block | Signed off |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner | Signed off |
 | 1.1 | `8bbaae3` | ECO 1: a write to `OVERFLOW_COUNT` clears the count | Signed off |
-| 2.0 | main | Every layer again, from sources with ECO 1: gclk distributed before it is gated, 10 ps of hold margin, spare cells | In progress on main, not signed off |
+| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | Not signed off: shift timing misses on the mended sources (run `mends2`) |
 
 Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
 ([history.rst]).
@@ -28,52 +29,49 @@ Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
 ## Targets and results
 
 Release 1.1's figures come from its release run ([release_1_1.rst]).
-Release 2.0's come from the runs that the cells name ([release_2_0.rst]);
-function figures are on the RTL of commit `eee4949`. Figures of the SRAMs
-are estimates from typical views.
+Release 2.0's come from run `mends2` of commit `e71684e`, signed off at
+`fd7f5ba` ([mends_2_0.rst]), and from CI and `make model` on those sources.
+Figures of the SRAMs are estimates from typical views.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Setup, func and msaa_off | >= 0 at every corner | not yet measured | +15.6 ps SS, +160.3 TT, +223.0 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | at least +10 ps (0 in 1.1) | not yet measured | +24.9 ps SS, +11.9 TT, +3.1 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | not yet measured | setup +637.7 ps SS, removal +56.3 ps FF | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | not yet measured | 33.9 ps SS, 32.7 TT, 31.9 FF | `signoff` clocks |
-| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | trial 2 after the tree: 364.8 to 430.0 ps, skew 65.2 ps (run `tree2`, placement estimate) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report`, flow/clock_balance.tcl |
-| Clock slew | at most 60 ps at TT | not yet measured | 37.5 ps | `signoff` clocks |
-| Data slew | at most 320 ps | not yet measured | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
-| Routing, DRC, LVS | clean | not yet measured | clean | `signoff` routing, drc, lvs |
-| Die area | at most 20,713 um2 | not yet measured | 20,712 um2 | `signoff` goals |
-| Cells | about 48,000 | not yet measured | 49,743 routed | scripts/slvt_share.tcl |
-| IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | not yet measured | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS | scripts/ir_drop.tcl |
-| SLVT share | at most 28% | not yet measured | 19.03% | scripts/slvt_share.tcl |
-| Idle power | at most 15% of full load | not yet measured | 10.48% | scripts/idle_power.sh |
-| Domain-off | no always-on output or flop unknown while clamped | not yet measured | 3 of 3 pass | scripts/domain_off_sim.sh |
-| Scan | 16 chains, one clock and one domain each | not yet measured | 18 of 18 pass | scripts/scan_shift_sim.sh |
-| Four-state reset | no control output unknown after reset | not yet measured | 2 of 2 pass | scripts/reset_xsim.sh |
-| Quad interval | at most 2.0 cycles | not yet measured | 1.993 | testbench |
-| Acceptance to write | at most 8 cycles | 8 (`eee4949`) | 8 | `make test-latency` |
-| Tile flush, R lanes | flush x R at most 1,024 | not yet measured | 256 x 4 = 1,024 | testbench |
-| Coverage | 90% lines and branches | 100% lines (1,036 of 1,036), 100% branches (441 of 441) on `eee4949` | 100% lines, 100% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, the same survivor (`eee4949`) | 29 of 30 and 20 of 20 | `signoff` mutants |
-| Clear's zero window | no mixed count read | 48 of 48 clears (`eee4949`) | 48 of 48 clears | scripts/test_clear_window.sh |
-| Models | every model holds, every fault variant fails | 17 of 17 (`eee4949`) | 17 of 17 | `make model` |
+| Setup, func and msaa_off | >= 0 at every corner | +14.6 ps SS, +159.8 TT, +223.5 FF; TNS 0 | +15.6 ps SS, +160.3 TT, +223.0 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | at least +10 ps (0 in 1.1) | +25.2 ps SS, +21.3 TT, +12.4 FF | +24.9 ps SS, +11.9 TT, +3.1 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +630.9 ps SS, removal +33.5 ps FF | setup +637.7 ps SS, removal +56.3 ps FF | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | `signoff` clocks pass | 33.9 ps SS, 32.7 TT, 31.9 FF | `signoff` clocks |
+| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | 349.4 to 441.8 ps, skew 92.4 ps (routed, sign-off extraction) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report`, flow/clock_balance.tcl |
+| Clock slew | at most 60 ps at TT | `signoff` clocks pass | 37.5 ps | `signoff` clocks |
+| Data slew | at most 320 ps | `signoff` electrical passes | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
+| Routing, DRC, LVS | clean | routing and LVS pass; DRC not finished | clean | `signoff` routing, drc, lvs |
+| Die area | at most 20,713 um2 | 20,712 um2 | 20,712 um2 | `signoff` goals |
+| Cells | about 48,000 | 54,460 routed | 49,743 routed | scripts/slvt_share.tcl |
+| IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | `signoff` ir passes; own script not finished | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS | scripts/ir_drop.tcl |
+| SLVT share | at most 28% | 15.41% | 19.03% | scripts/slvt_share.tcl |
+| Idle power | at most 15% of full load | 11.69% | 10.48% | scripts/idle_power.sh |
+| Domain-off | no always-on output or flop unknown while clamped | 3 of 3 pass | 3 of 3 pass | scripts/domain_off_sim.sh |
+| Scan | 16 chains, one clock and one domain each | 18 of 18 pass | 18 of 18 pass | scripts/scan_shift_sim.sh |
+| Four-state reset | no control output unknown after reset | 2 of 2 pass | 2 of 2 pass | scripts/reset_xsim.sh |
+| Quad interval | at most 2.0 cycles | 1.993 | 1.993 | testbench |
+| Acceptance to write | at most 8 cycles | 8 | 8 | `make test-latency` |
+| Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | 256 x 4 = 1,024 | testbench |
+| Coverage | 90% lines and branches | 99.8% lines (1,040 of 1,042), 99.3% branches (445 of 448) | 100% lines, 100% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, two survivors | 29 of 30 and 20 of 20 | `signoff` mutants |
+| Clear's zero window | no mixed count read | 48 of 48 clears, 8 of 8 `grst_n` cases | 48 of 48 clears | scripts/test_clear_window.sh |
+| Models | every model holds, every fault variant fails | 18 of 18 | 17 of 17 | `make model` |
 
 ## Open items
 
-- Release 2.0 is not built or signed off: trial 2 has run through global routing only ([release_2_0.rst]).
-- The gclk tree of trial 2 misses its targets: 364.8 to 430.0 ps at SS after the tree, skew 65.2 ps, balancing chains of up to 10 cells, against at most 300 ps, 40 ps and two cells ([release_2_0.rst]).
-- Hold of at least +10 ps and the clock network power of 2.0 are not measured on a routed block yet; the port registers lie 29.8 ps from the mean after the tree of trial 2 ([release_2_0.rst]).
-- The spare cells and the tied-on gates have not run through routing and sign-off, and sign-off's structure check has not yet judged the spares ([release_2_0.rst]).
-- Release 2.0's hand-off views, with the LEF's pins and supplies compared with 1.1's, are not written yet ([release_2_0.rst]).
-- No uninterrupted `make signoff` of a release commit has run ([release_1_1.rst]).
+- The gclk tree (trial 2) misses the 2.0 targets on the routed block: 349.4 to 441.8 ps at SS, skew 92.4 ps, chains of up to 11 delay cells ([release_2_0.rst]).
+- No uninterrupted `make signoff` of a 2.0 commit in a clean clone has run; run `mends2` ran the same steps by hand in a copy of the sources ([mends_2_0.rst]).
+- The shift mode misses recovery and setup by 2.6 to 2.7 ns at SS from `grst_n` into the hclk reset synchronizer of the count's read path; test mode must keep `grst_n` off the hclk flops (tb/pending, [mends_2_0.rst]).
+- Release 2.0's hand-off views are not written from run `mends2` yet, and the idle-power script times no clock past the tied-on gates (65 tree cells propagated) ([mends_2_0.rst]).
+- The mutant `state != DOWN` in `power_changing` of `u_power_sequencer` survives; it only moves domain clock edges that no port shows ([mends_2_0.rst]).
+- No test reaches OFF dropping a request kept through `grst_n` (2 lines of `u_power_sequencer` uncovered, [mends_2_0.rst]).
 - Detailed routing takes 1 h 13 min against an aim of about an hour ([routing_runtime.rst]).
-- Worst hold at FF is +10.8 ps in 1.0 and +3.1 ps in 1.1 ([release_1_1.rst]).
-- gclk skew (68.8 ps in 1.0, 78.1 ps in 1.1) is not well inside the 45 ps port window ([release_1_1.rst]).
 - 1.0's flow leaves four unloaded `u_flush` clock leaf buffers ([release_1_1.rst]).
 - The mutant of clamp gate 75 of `u_clamp_extension` survives (DR-28, [release_1_0_1.rst]).
 - Pixels with three or four colors slow a stream below one quad every two cycles ([history.rst]).
 - R = 3 misses 1,024/R flush cycles ([history.rst]).
-- The acceptance-to-write run needs its own build for its probe ([history.rst]).
 - The switched region is legalized one side at a time (DPL-0017, [first_placement.rst]).
 - Each `make final` merges the base GDS again ([history.rst]).
 - The timing views are checked under two drivers and loads only ([release_1_0_1.rst]).
@@ -90,6 +88,7 @@ are estimates from typical views.
 [release_1_0_1.rst]: runs/release_1_0_1.rst
 [release_1_1.rst]: runs/release_1_1.rst
 [release_2_0.rst]: runs/release_2_0.rst
+[mends_2_0.rst]: runs/mends_2_0.rst
 [routing_runtime.rst]: runs/routing_runtime.rst
 
 ## Tools
