@@ -655,7 +655,7 @@ clock, domain, branch and length of each chain are in the flow's chain report
    * - Port
      - Use in test
    * - ``scan_mode``
-     - 1 for the whole test. It bypasses the reset synchronizers, so the tester drives ``grst_n`` directly, opens the clamps and forces ``msaa_power_request`` high.
+     - 1 for the whole test. It bypasses the core reset synchronizer, so the tester drives ``grst_n`` directly into the gclk logic, holds the hclk copy of ``grst_n`` released, opens the clamps and forces ``msaa_power_request`` high.
    * - ``scan_en``
      - 1 to shift, 0 to capture. It also opens the three root clock gates.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``

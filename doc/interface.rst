@@ -131,7 +131,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
      - in
      - 1
      -
-     - Test mode: bypasses the reset synchronizers, opens the clamps and holds ``msaa_power_request`` high
+     - Test mode: bypasses the core reset synchronizer, holds the hclk copy of ``grst_n`` released, opens the clamps and holds ``msaa_power_request`` high
    * - ``scan_in``
      - in
      - 16

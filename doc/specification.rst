@@ -908,8 +908,8 @@ rises after the second hclk edge of the release.
      - Function
    * - ``u_registers.u_core_reset_sync``
      - hclk
-     - ``grst_n``, asynchronous
-     - Two DFFASRHQNx1 stages built as ``u_reset_sync``, bypassed by ``scan_mode``
+     - ``grst_n`` ORed with ``scan_mode``, asynchronous
+     - Two DFFASRHQNx1 stages built as ``u_reset_sync``, bypassed by ``scan_mode``. Test mode holds the copy released, so that ``grst_n``, a gclk input for the tester, reaches no hclk flop
    * - ``u_registers.core_reset_settle[2:0]``
      - hclk
      - none

@@ -215,12 +215,16 @@ module tbu_registers #(
 
     // Hide the count across a core reset
     // grst_n sets the Gray count to zero on one gclk edge, and the synchronizer can show a mixed code before a synchronized copy of the reset would arrive. The settle register therefore takes the hclk copy of the core reset at the next edge, and hides the count until three cycles after its release. It has no reset, so that hresetn cannot cut the wait short.
+    // In test mode the tester drives grst_n as a gclk input, so scan_mode holds this copy released and keeps grst_n off the hclk flops.
     logic       core_reset_seen_n;
     logic [2:0] core_reset_settle;
+    logic       core_reset_in_n;
+
+    assign core_reset_in_n = grst_n | scan_mode;
 
     tbu_reset_sync u_core_reset_sync (
         .clock       (hclk),
-        .reset_n_in  (grst_n),
+        .reset_n_in  (core_reset_in_n),
         .scan_mode   (scan_mode),
         .reset_n_out (core_reset_seen_n)
     );

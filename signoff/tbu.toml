@@ -47,7 +47,7 @@ reason = "grst_n asserts without a clock and reaches only two reset synchronizer
 scheme = "other"
 from = ["grst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so the tester drives the resets directly and holds them steady while the chains shift"
+reason = "scan_mode bypasses the core reset synchronizer, so the tester drives grst_n directly into the gclk logic and holds it steady while the chains shift; the hclk copy that hides OVERFLOW_COUNT has its reset input held released by scan_mode, so grst_n reaches no hclk flop"
 
 [[crossing]]
 scheme = "synchroniser"
