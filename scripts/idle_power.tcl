@@ -75,6 +75,14 @@ if {$unlinked > 0} {
 }
 puts "idle_power: $label: $physical physical-only cells without power of their own ([lsort $physical_masters])"
 
+# Open the tied-on gates
+# OpenSTA passes no rising edge through a clock gate whose enable is a
+# constant 1, which would leave the branches below them out of the clock
+# network, so the session leaves their enables open, as the flow does.
+source [file join $root flow tied_gates.tcl]
+set tied [tied_gates open]
+puts "idle_power: $label: $tied tied-on clock gates opened"
+
 # Read the functional constraints
 set sdc [file join $root constraints tbu.sdc]
 if {[catch {read_sdc $sdc} message]} {
@@ -84,7 +92,8 @@ if {[catch {read_sdc $sdc} message]} {
 # Propagate the clocks through a built tree
 # Before the tree the clocks stay ideal, which leaves its buffers out of both
 # figures. A tree is taken as built when buffers or inverters hang below a
-# clock port.
+# clock port. The count walks through buffers, inverters, delay cells and
+# clock gates.
 set tree_cells 0
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -99,7 +108,7 @@ foreach clock [all_clocks] {
           set inst [$iterm getInst]
           set output [$inst getFirstOutput]
           if {[$iterm isInputSignal] && $output != "NULL"
-              && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+              && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
             incr tree_cells
             lappend next [$output getNet]
           }
