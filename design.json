@@ -9,7 +9,7 @@
   "reset": {"port": "grst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {"top": "tbu_tb", "files": ["tb/tbu_reference.sv", "tb/tbu_stimulus.sv", "tb/tbu_bank_trace.sv", "tb/tbu_pmic.sv", "tb/tbu_tb.sv"], "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=merge", "+test=same_pixel +then=forward_colors", "+test=overflow", "+test=concurrent_flush", "+test=backpressure", "+test=modes", "+test=power +then=power_request", "+test=reset_core", "+test=reset_fabric", "+test=registers", "+test=workload", "+test=peak"]},
+            "plusargs": ["+test=merge", "+test=same_pixel +then=forward_colors", "+test=overflow", "+test=concurrent_flush", "+test=backpressure", "+test=modes", "+test=power +then=power_request", "+test=reset_core +then=kept_request", "+test=reset_fabric", "+test=registers", "+test=workload", "+test=peak"]},
   "spec": "doc/specification.rst",
   "model": "tb/tbu_reference.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],

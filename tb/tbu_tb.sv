@@ -2302,6 +2302,92 @@ module tbu_tb;
     stop_request_checks();
   endtask
 
+  // Requests kept through grst_n
+
+  // Expect OFF to drop the kept request within the pin's settle time after the release
+  task automatic expect_kept_request_drop(string what);
+    realtime start;
+    start = $realtime;
+    while (msaa_power_request !== 1'b0) begin
+      @(posedge hclk);
+      if ($realtime - start > REQUEST_SETTLE_NS) begin
+        fail($sformatf("%s: msaa_power_request still high %0.1f ns after grst_n rose", what, REQUEST_SETTLE_NS));
+        return;
+      end
+    end
+    note($sformatf("%s: msaa_power_request fell %0.1f ns after grst_n rose", what, $realtime - start));
+  endtask
+
+  task automatic test_kept_request();
+    tile_set_t set;
+    realtime start;
+    start_request_checks();
+    fault_allowed = 1'b0;
+    fault_reported = 1'b0;
+    pmic_rise_ps = 1;
+    pmic_fall_ps = 1;
+    power_up();
+
+    // Clear REQUEST while grst_n holds the core in ON
+    note("phase: REQUEST cleared during grst_n from ON");
+    assert_core_reset();
+    ahb_write(REG_POWER, 32'h0);
+    for (int n = 0; n < 8; n++) begin
+      @(posedge hclk);
+      if (msaa_power_request !== 1'b1)
+        fail("msaa_power_request fell during grst_n");
+    end
+    release_core_reset();
+    expect_kept_request_drop("REQUEST at 0 after grst_n");
+    wait_request_rest("request dropped after grst_n");
+    check_registers("kept request dropped with REQUEST at 0");
+
+    // Power up again and merge an MSAA tile
+    note("phase: MSAA tile after the dropped request");
+    power_up();
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the dropped request");
+    check_registers("after the tile behind the dropped request");
+    power_down();
+
+    // Reset the core in UP before good answers the request
+    note("phase: grst_n in UP before good rises");
+    pmic_rise_ps = 400000;
+    ahb_write(REG_POWER, 32'h1);
+    start = $realtime;
+    while (msaa_power_request !== 1'b1) begin
+      @(posedge hclk);
+      if ($realtime - start > 300)
+        abort("msaa_power_request did not rise after REQUEST was set");
+    end
+    settle_wait();
+    check_status("UP waiting for good");
+    if (msaa_power_good !== 1'b0)
+      fail("msaa_power_good rose before grst_n, so the reset does not meet an unanswered request");
+    assert_core_reset();
+    #20;
+    release_core_reset();
+    expect_kept_request_drop("good low after grst_n");
+
+    // Let the new request reach ON and merge an MSAA tile
+    note("phase: MSAA tile after the second power-up");
+    wait_power_state(POWER_ON, "power-up after the unanswered request");
+    check_status("after the power-up behind grst_n");
+    pmic_rise_ps = 1;
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(32, 32, 4, 10, 10);
+    stimulus.close();
+    wait_idle("tile after the second power-up");
+    check_registers("after the tile behind the second power-up");
+    stop_request_checks();
+  endtask
+
   task automatic test_reset_core();
     tile_set_t set;
     tile_set_t next;
@@ -3502,6 +3588,7 @@ module tbu_tb;
       "power_request_off": test_power_request(1'b1, 1'b0, 1'b0);
       "power_request_reset": test_power_request(1'b0, 1'b1, 1'b0);
       "power_request_rail": test_power_request(1'b0, 1'b0, 1'b1);
+      "kept_request": test_kept_request();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "registers": test_registers();
