@@ -24,7 +24,10 @@ north-east corner.
 | 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | Not signed off: shift timing misses on the mended sources (run `mends2`) |
 
 Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
-([history.rst]).
+([history.rst]). ECO 1's stage, patch and sign-off configuration, which the
+2.0 layout no longer needs, are kept in eco/, outside the build and CI. They
+run at `8bbaae3` (`make eco1`, with the configuration at
+signoff/tbu_eco1.toml).
 
 ## Targets and results
 
