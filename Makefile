@@ -19,7 +19,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_RESULTS = build/flow/results/asap7/tbu/eco
 SIGNOFF = signoff run signoff/tbu.toml
 
-.PHONY: all test ci bench mutants model test-memory test-lanes test-latency synth floorplan global-place \
+.PHONY: all test ci bench mutants model test-memory test-lanes test-latency test-domain-clock synth floorplan global-place \
 	place cts global-route route final eco signoff early check-floorplan own-checks scan-shift reset-sim \
 	domain-off slvt ir-drop idle-power clock-report handoff handoff-check clean
 
@@ -48,6 +48,9 @@ test-lanes:
 
 test-latency:
 	bash scripts/test_latency.sh
+
+test-domain-clock:
+	bash scripts/test_domain_clock.sh
 
 # Flow stages
 synth:

@@ -53,6 +53,11 @@ echo "ci: acceptance-to-write run started"
 bash scripts/test_latency.sh > build/ci/latency.log 2>&1 &
 latency_pid=$!
 
+# Count the domain clock edges, which the bench cannot probe either
+echo "ci: domain clock test started"
+bash scripts/test_domain_clock.sh > build/ci/domain_clock.log 2>&1 &
+domain_clock_pid=$!
+
 # Run the flow through global placement
 echo "ci: flow through global placement started ($NUM_CORES threads)"
 make --no-print-directory global-place > build/ci/flow.log 2>&1
@@ -71,13 +76,16 @@ record early $?
 wait "$latency_pid"
 record latency $?
 
+wait "$domain_clock_pid"
+record domain_clock $?
+
 wait "$function_pid"
 record function $?
 
 wait "$clear_window_pid"
 record clear_window $?
 
-for log in function clear_window lef_pins flow floorplan early latency; do
+for log in function clear_window lef_pins flow floorplan early latency domain_clock; do
     echo "---- tail of build/ci/$log.log"
     tail -n 25 "build/ci/$log.log" || true
 done

@@ -59,8 +59,9 @@ step clock-report make --no-print-directory clock-report
 # Write the hand-off views
 step handoff make --no-print-directory handoff
 
-# Time acceptance to write and the zero window of the clear
+# Time acceptance to write, count the domain clock edges and test the zero window of the clear
 step test-latency make --no-print-directory test-latency
+step test-domain-clock make --no-print-directory test-domain-clock
 step test-clear-window make --no-print-directory test-clear-window
 
 # Wait for the release run

@@ -1,5 +1,11 @@
 // Tile buffer testbench
 
+// Filled only in a build that binds tests/domain_clock/domain_clock_probe.sv into the design
+package tbu_domain_clock_pkg;
+  bit attached = 1'b0;
+  longint edges = 0;
+endpackage
+
 module tbu_tb;
   import tbu_reference_pkg::*;
   import tbu_stimulus_pkg::*;
@@ -3453,6 +3459,70 @@ module tbu_tb;
     check_registers("after the latency tiles");
   endtask
 
+  // Domain clock gating
+
+  // Count the domain clock edges over a number of gclk cycles
+  task automatic count_domain_edges(int cycles, output longint counted);
+    longint start;
+    start = tbu_domain_clock_pkg::edges;
+    repeat (cycles) @(posedge gclk);
+    counted = tbu_domain_clock_pkg::edges - start;
+  endtask
+
+  task automatic test_domain_clock();
+    tile_set_t set;
+    longint counted;
+    bit [31:0] status;
+    if (!tbu_domain_clock_pkg::attached)
+      abort("no domain clock probe is bound into the design (build with tests/domain_clock/domain_clock_probe.sv)");
+    power_up();
+
+    // Merge and flush an MSAA tile, then stay idle in ON
+    note("phase: ON and idle after an MSAA tile");
+    set = stimulus.random_set(1'b1, 1'b1);
+    apply_set(set);
+    stimulus.open(set);
+    stimulus.random_quads(48, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("MSAA tile");
+    repeat (50) @(posedge gclk);
+    count_domain_edges(400, counted);
+    $display("FIGURE domain_clock_edges_on_idle %0d", counted);
+    if (counted != 0)
+      fail($sformatf("the domain clock ran %0d edges in 400 gclk cycles of ON with nothing to do", counted));
+
+    // Queue an MSAA set without quads, which keeps the gate closed in ON
+    note("phase: ON with an MSAA set queued");
+    set = stimulus.random_set(1'b1, 1'b0);
+    apply_set(set);
+    count_domain_edges(200, counted);
+    $display("FIGURE domain_clock_edges_on_queued %0d", counted);
+    if (counted != 0)
+      fail($sformatf("the domain clock ran %0d edges in 200 gclk cycles of ON with only a set queued", counted));
+
+    // Clear REQUEST, so that the queued set holds the domain in DOWN with the gate open
+    note("phase: DOWN held by the queued set");
+    ahb_write(REG_POWER, 32'h0);
+    settle_wait();
+    ahb_read(REG_STATUS, status);
+    if (status[2:0] != POWER_DOWN)
+      fail($sformatf("STATUS reads 0x%08h with an MSAA set queued and REQUEST clear, expected DOWN", status));
+    count_domain_edges(200, counted);
+    $display("FIGURE domain_clock_edges_down %0d", counted);
+    if (counted < 199)
+      fail($sformatf("the domain clock ran %0d edges in 200 gclk cycles of DOWN, expected one every cycle", counted));
+
+    // Return to ON and merge the waiting tile
+    note("phase: MSAA tile after DOWN");
+    ahb_write(REG_POWER, 32'h1);
+    stimulus.open(set);
+    stimulus.random_quads(48, 64, 4, 10, 10);
+    stimulus.close();
+    wait_idle("MSAA tile after DOWN");
+    check_registers("after DOWN and back");
+    power_down();
+  endtask
+
   task automatic test_peak();
     tile_set_t set;
     bit [127:0] colors;
@@ -3595,6 +3665,7 @@ module tbu_tb;
       "workload": test_workload();
       "peak": test_peak();
       "latency": test_latency();
+      "domain_clock": test_domain_clock();
       default: abort($sformatf("unknown test '%s'", name));
     endcase
   endtask

@@ -106,11 +106,12 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the zero-window test, the LEF pin check's test inputs, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the acceptance-to-write run |
+| `make test` | The CI run: `signoff run --only lock,design,bench,coverage,mutants`, the zero-window test, the LEF pin check's test inputs, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the acceptance-to-write run and the domain clock test |
 | `make bench`, `make mutants` | The testbench, and the testbench with mutants, under `signoff` |
 | `make model` | The Murphi models, the control model with the clear handshake among them (outside CI) |
 | `make test-clear-window` | The zero-window test of the `OVERFLOW_COUNT` clear, with a synchronizer model that takes each changing bit one cycle late at random |
 | `make test-memory`, `make test-lanes`, `make test-latency` | The macro model test, the lane-count test and the acceptance-to-write run, which is built with a probe of the bank macros |
+| `make test-domain-clock` | The domain clock test, built with an edge counter on the output of the VDD_MSAA clock gate, which checks that the gate stays closed in ON while the domain is idle and open through DOWN |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | Flow stages into build/flow (flow variant `base`) |
 | `make eco` | The timing ECO on the routed block, its finish stage and GDS (flow variant `eco`) |
 | `make early`, `make check-floorplan` | The early sign-off and the floorplan, scan and spare-cell check on the placed database |
@@ -119,7 +120,7 @@ Verilog, KLayout and Python 3. `make model` also needs Rumur (Debian package
 | `make clock-report` | Insertion delay and skew of each clock and each root gate's registers, after the tree and on the routed block at SS, TT and FF, against release 1.1 |
 | `make handoff` | The hand-off views of `eco/6_final` in build/handoff, with sign-off's parasitics of that database, and their check |
 | `make handoff-check` | The check that the hand-off views in build/handoff agree with each other and with the layout, that the LEF's pins and supply pins equal release 1.1's, and that at every port and corner the timing views read setup and hold no better than the flat block (model_check.txt) |
-| `make signoff` | The block from a clean checkout: to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views, the acceptance-to-write run, the zero-window test and `signoff run --release`; it fails while any of them fails |
+| `make signoff` | The block from a clean checkout: to GDS and its timing ECO, the whole `signoff run --record`, the own checks, the clock report, the hand-off views, the acceptance-to-write run, the domain clock test, the zero-window test and `signoff run --release`; it fails while any of them fails |
 
 Make `build/` a link to a folder outside the checkout if you want the results
 kept there. The flow runs at `NUM_CORES=8`, and its results repeat only at a
