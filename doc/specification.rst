@@ -1610,6 +1610,13 @@ The repair drops the wires of every net that it touches, so
 block, checks that each swap keeps the cell's outline and pins and that every
 net keeps its wires, and writes the database for the finish stage.
 
+The tree can leave a register on a leaf buffer far from the leaf's other
+sinks, where the long wire breaks the clock slew limit.
+``flow/eco_clock_sinks.tcl`` moves every clock sink that lies more than 80 um
+from its leaf driver onto the nearest leaf of the same root and polarity,
+and routes the changed nets again. Elsewhere the leaves reach their sinks
+within 66 um.
+
 An ECO that adds cells (hold or delay buffers, slew repair, a split clock
 leaf) needs detailed routing again. On this block such a run stopped after 75
 minutes with DRT-1231, a pin with no access point, on a net that the ECO had

@@ -1,14 +1,14 @@
 # Afton-TBU routed repair of slew and hold
 
-# This stage follows the threshold-voltage swaps (flow/eco.tcl). It repairs
-# what the swaps cannot: slew and capacitance misses and hold at the fast
+# This stage follows the threshold-voltage swaps (flow/eco.tcl) and the move
+# of far clock sinks (flow/eco_clock_sinks.tcl). It repairs what they cannot: slew and capacitance misses and hold at the fast
 # corner, with the extracted parasitics of the routed block. When nothing is
 # missed it writes the swapped block unchanged, so the stage costs one timing
 # update.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set base_results [file normalize $::env(RESULTS_DIR)/../base]
-load_design 5_2_eco_swapped.odb 5_2_eco_swapped.sdc
+load_design 5_3_eco_clock_sinks.odb 5_3_eco_clock_sinks.sdc
 
 # Open the tied-on gates for timing
 source $::env(TBU_HOME)/flow/tied_gates.tcl
@@ -40,7 +40,7 @@ if { $hold * 1e12 >= $hold_margin && $slew == 0 && $capacitance == 0 } {
   puts "eco repair: nothing to repair, the swapped block is kept"
   tied_gates tie
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_2_eco_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
@@ -126,4 +126,4 @@ if { $open > 0 } {
 # Write the block
 tied_gates tie
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_2_eco_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_route.sdc
