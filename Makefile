@@ -82,11 +82,12 @@ eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb flow/eco_swaps.tcl flow/eco.tcl flow/eco_clock_sinks.tcl \
-		flow/eco_repair.tcl flow/eco_pin_cuts.tcl
+		flow/eco_repair.tcl flow/eco_fill.tcl flow/eco_pin_cuts.tcl
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_sinks.tcl RUN_LOG_NAME_STEM=5_5_1_eco_clock_sinks
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill
 	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 early: global-place

@@ -39,8 +39,8 @@ lassign [report_misses "before repair"] hold slew capacitance
 if { $hold * 1e12 >= $hold_margin && $slew == 0 && $capacitance == 0 } {
   puts "eco repair: nothing to repair, the swapped block is kept"
   tied_gates tie
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_route.sdc
+  orfs_write_db $::env(RESULTS_DIR)/5_6_eco_repaired.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_6_eco_repaired.sdc
   exit
 }
 
@@ -125,5 +125,5 @@ if { $open > 0 } {
 
 # Write the block
 tied_gates tie
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_repaired.odb
+file copy -force $::env(RESULTS_DIR)/5_3_eco_clock_sinks.sdc $::env(RESULTS_DIR)/5_6_eco_repaired.sdc

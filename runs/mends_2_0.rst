@@ -103,7 +103,9 @@ That bound is withdrawn (``d5251de``), and the shift miss stays open in
 ``tb/pending`` with its figures. The mend is in the RTL (test mode must keep
 ``grst_n`` off the hclk flops), which needs a new layout.
 
-Every other check of the second call passed. Sign-off's timing, the worst of
+Every other check of the second call that finished passed. drc, gatesim,
+coverage, mutants, goals and record had not finished when the call was
+stopped at the end of the session. Sign-off's timing, the worst of
 func and msaa_off (the shift mode has setup +630.9 ps at SS and removal +33.5
 ps at FF)::
 
@@ -115,8 +117,79 @@ ps at FF)::
 Own checks on the same block: scan shift 18 of 18, four-state reset 2 of 2,
 domain-off 3 of 3, SLVT 15.41% of 54,460 cells, idle power 1.449 mW against
 12.396 mW at full load (11.69%). The ``Clock`` group reads 4.879 mW at full
-load and 0.894 mW idle (1.1: 4.392 and 0.732), but the idle-power script
-propagates the clocks through 65 tree cells only: it does not open the
-tied-on gates, so these figures leave out the clocks behind them.
+load and 0.894 mW idle (1.1: 4.392 and 0.732). The idle-power script then
+left the tied-on gates shut, and its tree walk stopped at the clock gates (65
+tree cells). With the gates opened (``c8bc1e4``) the walk finds 1,452 tree
+cells on the same database and activity, and the group reads 4.880 mW and
+0.895 mW, since the activity of every net below the gates was annotated
+already.
 
 The hand-off views were not written from this block in this session.
+
+Layout of the sources with the test-mode mend
+---------------------------------------------
+
+The shift miss needed an RTL mend (``065d9f3``): ``u_core_reset_sync`` now
+takes ``grst_n`` ORed with ``scan_mode``, so test mode holds the hclk copy of
+the core reset released and ``grst_n`` reaches no hclk flop. Functional
+logic is unchanged. The block was laid out once more from these sources
+(run ``mends3``, flow at ``065d9f3``, 8 threads) in a fresh build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - After the tree's repair
+     - +22.8
+     - -19.9
+     - 241 hold buffers; the misses left are ``u_flush/entry_quad`` inputs at the fast corner
+   * - After global routing and its repair
+     - +27.5
+     - +17.4
+     - 184 more hold buffers, 0 overflow, 32.2% of the resources
+   * - After detailed routing and the ECO swaps
+     - +18.3
+     - +12.9
+     - 0 violations in 1 h 3 min; the ECO found nothing to repair
+
+Synthesis to GDS took 1 h 41 min. Sign-off of that block (``4126eb1``, whole
+``signoff run --record -j 8``, 46 min) passed every check but one, shift
+timing included::
+
+    FAIL  clocks       21 of 24 items passed, 1779 s
+            fail slew/func/TT: 82.723 ps (at most 60), u_merge_lane3/entry_pointer[1]$_DFFE_PP_/CLK; 2 of 7977 pins over
+
+The tree had left ``u_merge_lane3/entry_pointer[1]`` and ``[6]`` on a leaf
+of ``u_merge_lane3``'s clock gate whose driver (a long-wire buffer) stands
+120 um away, beside that leaf's other sinks, while their six neighbouring
+bits sit on a leaf of the same gate less than 4 um away. No other clock sink
+of the block lies more than 66 um from its leaf driver. The ECO stage
+``flow/eco_clock_sinks.tcl`` (``cc7a009``) moves every sink more than 80 um
+from its driver onto the nearest leaf of the same root and polarity and
+routes the changed nets again. On this block it moved the two registers.
+The earlier clock on the new leaf cut hold on a scan path out of them to
++3.9 ps at the flow's extraction, so the routed repair then added one hold
+buffer, and its slew repair (on wire-load estimates, since the stage has no
+estimated parasitics) added 11 buffers on 10 nets, before routing again.
+Each of the two ECO routings went over the whole block, 43 min each at 8
+threads, and ended with 0 violations. The finished block reads +18.3 ps
+setup and +12.9 ps hold at the flow's extraction.
+
+The whole ``signoff run --record -j 8`` on that block (``cc7a009``, 53 min)
+passed every check but one. Clocks, slack (shift included: recovery +6.61 ns
+and setup +0.627 ns at SS), crossings, drc, gatesim, coverage, mutants and
+the rest passed; setup +17.9 ps and hold +10.5 ps. LVS failed::
+
+    FAIL  lvs          6 of 7 items passed, 148 s
+            fail wells: 10663 n-wells reach no tap (fill every row)
+
+The routed repair takes the fill out before it places its buffers, and the
+flow's own fill step comes before the ECO, so the repaired block had no fill.
+``flow/eco_fill.tcl``, a stage after the routed repair, fills the rows
+again (60,033 fill cells on this block). The filled block has not been
+signed off, and its own checks and hand-off views were not finished in
+this session.

@@ -10,7 +10,7 @@ turns off when the GPU renders without MSAA.
 
 <img src="runs/routed_block_2_0.png" alt="The routed block of the 2.0 sources" width="240">
 
-The picture is the routed block of the mended 2.0 sources (run `mends2`,
+The picture is the routed block of the mended 2.0 sources (run `mends3`,
 [mends_2_0.rst]), without fill, with the switched region (orange) in the
 north-east corner.
 
@@ -21,7 +21,7 @@ north-east corner.
 | 1.0 | `81c1c57` | The block | Signed off |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner | Signed off |
 | 1.1 | `8bbaae3` | ECO 1: a write to `OVERFLOW_COUNT` clears the count | Signed off |
-| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | Not signed off: shift timing misses on the mended sources (run `mends2`) |
+| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | Not signed off: the last whole sign-off (run `mends3`, `cc7a009`) failed LVS on a block whose ECO had left out the fill; the fill stage that mends it has not been signed off |
 
 Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
 ([history.rst]). ECO 1's stage, patch and sign-off configuration, which the
@@ -66,10 +66,10 @@ Figures of the SRAMs are estimates from typical views.
 
 - The gclk tree (trial 2) misses the 2.0 targets on the routed block: 349.4 to 441.8 ps at SS, skew 92.4 ps, chains of up to 11 delay cells ([release_2_0.rst]).
 - No uninterrupted `make signoff` of a 2.0 commit in a clean clone has run; run `mends2` ran the same steps by hand in a copy of the sources ([mends_2_0.rst]).
-- The shift mode misses recovery and setup by 2.6 to 2.7 ns at SS from `grst_n` into the hclk reset synchronizer of the count's read path; test mode must keep `grst_n` off the hclk flops (tb/pending, [mends_2_0.rst]).
-- Release 2.0's hand-off views are not written from run `mends2` yet, and the idle-power script times no clock past the tied-on gates (65 tree cells propagated) ([mends_2_0.rst]).
-- The mutant `state != DOWN` in `power_changing` of `u_power_sequencer` survives; it only moves domain clock edges that no port shows ([mends_2_0.rst]).
-- No test reaches OFF dropping a request kept through `grst_n` (2 lines of `u_power_sequencer` uncovered, [mends_2_0.rst]).
+- Run `mends3` (sources `065d9f3`, ECO stages `cc7a009`) passed every sign-off check but LVS, whose wells check found the ECO's block without fill; `flow/eco_fill.tcl` fills it again, and the filled block, its own checks and hand-off views are not signed off or finished ([mends_2_0.rst]). The figures in the table above are still those of run `mends2`.
+- Release 2.0's hand-off views are not written ([mends_2_0.rst]).
+- The mutant `state != DOWN` in `power_changing` of `u_power_sequencer` survives the bench; `make test-domain-clock`, built apart with a probe, fails on it.
+- Two implicit else arms of `u_power_sequencer` (lines 105 and 141, the pin not yet following the request) are uncovered.
 - Detailed routing takes 1 h 13 min against an aim of about an hour ([routing_runtime.rst]).
 - 1.0's flow leaves four unloaded `u_flush` clock leaf buffers ([release_1_1.rst]).
 - The mutant of clamp gate 75 of `u_clamp_extension` survives (DR-28, [release_1_0_1.rst]).
