@@ -11,7 +11,9 @@ describes. The ports themselves are defined on the Interface page.
 
 Unless another release is named, the figures on this page come from
 the released block of release 1.0 (the release run of the run records,
-commit db1e6b3) and its views. Release 2.0's figures are not yet measured.
+commit db1e6b3) and its views. Figures of release 2.0 come from its
+signed-off block (run ``mends3``, sign-off at ``299fe38``) and its views, and
+say so.
 
 Hand-off views
 --------------
@@ -25,11 +27,15 @@ names another database. No view is kept in the repository.
 Release 1.1 added the clear of ``OVERFLOW_COUNT`` by an ECO on the released
 block of release 1.0. Release 2.0 is a new build of every layer from sources
 that hold the clear, and it takes the place of release 1.1 in the GPU top's
-floorplan. Its die and core, ports, pin shapes, edges and order, bump sites
-and M9 supply pins are those of release 1.1, so the abstract and the tables
-of pins and bumps below hold for it unchanged. Its clock tree is new and is
-built to reach the port registers at least 100 ps sooner at SS (see Clock
-delay of release 2.0). Releases 1.0 and 1.1 rebuild by ``make signoff`` at their own commits.
+floorplan. Its die and core, ports, pin edges, layers and shapes, bump sites
+and M9 supply pins are those of release 1.1, and the table of bumps below
+holds for it unchanged. Its signal pins are not at release 1.1's places: the
+flow places them within their edges, so that 433 of the 454 signal pins lie
+elsewhere on their edge than in release 1.1 (up to 69.8 um away, half of them
+more than 3.5 um), and their order along each edge differs. Release 2.0's
+abstract is therefore not yet a drop-in for release 1.1, and ``make
+handoff-check`` fails on it for that reason alone (see Pins). Its clock tree
+is new (see Clock delay of release 2.0). Releases 1.0 and 1.1 rebuild by ``make signoff`` at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -112,48 +118,59 @@ Pins
 ----
 
 Positions are measured from the block's lower left corner in R0, as the
-abstract gives them.
+abstract gives them, at the middle of each pin. Release 2.0's come from its
+abstract (run ``mends3``); each pin's place within the ranges is the
+abstract's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 52 30
+   :widths: 10 8 46 18 18
 
    * - Edge
      - Layer
      - Pins
-     - Position (um)
+     - Position, 1.1 (um)
+     - Position, 2.0 (um)
    * - West
      - M4
      - ``frag_valid``, ``frag_ready``, ``frag_tile_end``, ``frag_quad[7:0]``, ``frag_coverage[15:0]``, ``frag_color[127:0]`` (155)
      - y 23.6 to 147.2
+     - y 20.2 to 178.5
    * - West
      - M4
      - ``gclk``, ``grst_n``
      - y 88.9 and 89.0, the middle of the edge
+     - y 88.9 and 89.0
    * - East
      - M4
      - ``out_valid``, ``out_ready``, ``out_last``, ``out_kind[2:0]``, ``out_address[31:0]``, ``out_data[127:0]`` (166)
      - y 1.6 to 45.8, below the switched region
+     - y 1.5 to 45.8
    * - South
      - M5
      - The unused AHB-Lite inputs (``haddr[1:0]``, ``htrans[0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``), ``scan_en``, ``hreadyout``, ``hresp``
      - x 0.8 to 11.4
+     - x 0.8 to 4.7
    * - South
      - M5
      - ``hclk``, ``hsel``, ``haddr[11:2]``, ``htrans[1]``, ``hwrite``, ``hready``, ``hwdata[31:0]``, ``hrdata[31:0]``, ``hresetn``
      - x 31.5 to 39.2
+     - x 32.7 to 41.0
    * - South
      - M5
      - ``scan_mode``
      - x 53.5
+     - x 38.6
    * - South
      - M5
      - ``msaa_power_request``, ``msaa_power_good``
      - x 82.0 and 82.1, under the switched region
+     - x 81.5 and 81.6
    * - South
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - x 3.2 to 107.5, each near its chain
+     - x 3.7 to 109.8
 
 Clocks and port budgets
 -----------------------
@@ -245,15 +262,16 @@ Clock delay of release 2.0
 Release 1.1 gates gclk at the root and pads its shallow branches with delay
 buffers to match its deepest gated tree, so its gclk registers are clocked
 365 to 443 ps after the gclk pin at SS. Release 2.0 carries gclk to each
-region of the block on a balanced trunk and gates it there. It is built so
-that the delay from the gclk pin to the port registers falls by 100 ps or
-more at SS against release 1.1. The pins and the port budgets stay as they
-are, and the hclk tree is built as in release 1.1.
+region of the block on a balanced trunk and gates it there. It was planned
+so that the delay from the gclk pin to the port registers falls by 100 ps or
+more at SS against release 1.1. On the signed-off block it falls by 19.8 ps
+at SS and 6.9 ps at TT and stays as it was at FF (table below). The port
+budgets stay as they are, and the hclk tree is built as in release 1.1.
 
 At SS, a top that was balanced for release 1.1 would clock the TBU's port
-registers 100 ps or more ahead of the shader core's output register and the
+registers 19.8 ps ahead of the shader core's output register and the
 memory interface's register. Every hold path from a TBU output would lose
-that margin, far more than flat timing leaves inside the block. You must
+that margin, more than flat timing leaves inside the block. You must
 therefore balance the top's gclk tree again at each TBU gclk pin, so that
 the mean clock arrival at the port registers lines up with those registers
 as before. Take the delays from the ``min_clock_tree_path`` and
@@ -273,17 +291,19 @@ between corners, so balance at SS, TT and FF and not at one corner alone.
      - 307.6
      - 248.0
    * - 2.0
-     - to be measured
-     - to be measured
-     - to be measured
+     - 395.5
+     - 300.7
+     - 248.1
 
-Release 2.0's figures are not yet measured. Each figure is the mean over the
+Each figure is the mean over the
 port registers (1,024 in release 1.1) of the midpoint of their early and
 late clock arrival, with the block's derates. Release 1.1's SS figure is
 that of the project's clock report on its routed block. Its TT and FF
 figures were measured the same way on release 1.1's hand-off views, from
 ``tbu.v`` with the corner's SPEF and ``tbu_func.sdc``, and the same
-measurement at SS gives the clock report's 415.3 ps.
+measurement at SS gives the clock report's 415.3 ps. Release 2.0's figures
+are the project's clock report at each corner on its signed-off block with
+sign-off's SPEF of that corner (1,028 port registers).
 
 Power
 -----
@@ -609,6 +629,13 @@ guard but not checked. The figures of this section come from
 ``scripts/handoff.sh`` and its check, run on the released block's database
 with its sign-off SPEF.
 
+On release 2.0's views (run ``mends3``, ``scripts/handoff.sh`` at
+``299fe38``) the timing check passed at every corner, 0 of 444 rows failing
+at each. At the sign-off condition the pessimism was 1.06 to 8.27 ps over
+all checks and corners, the largest on input setup at ``scan_in[3]`` at SS;
+under the ``BUFx2_ASAP7_75t_R`` condition the smallest was 0.52 ps, on output
+hold at ``scan_out[5]`` at TT.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -628,6 +655,10 @@ hand inside the block. The block is hard, so report any such
 miss to the block's owners and fix nothing inside it. Repair hold on the top's
 side of each port. In ``shift``, removal at the reset synchronizer has +63.3
 ps at FF, because the flow delays ``grst_n`` into the synchronizer.
+Release 2.0's block keeps +10.5 ps of hold at FF, from
+``u_merge_lane3/entry_pointer[6]`` to the extension allocator's
+``returned_pointer[30]``, against the goal of at least +10 ps, and +51.2 ps of
+removal at the reset synchronizer in ``shift`` at FF.
 
 Views of an earlier stage (``scripts/handoff.sh --stage 4_1_cts --estimate``)
 let the top start before the block is routed. Their latency is estimated and

@@ -474,6 +474,18 @@ Table of runs
      -
      - 0 router violations; sign-off routing and LVS pass, DRC not finished in the session
      -
+   * - :doc:`mends_2_0`, ``mends3``
+     - 065d9f3
+     - 6_final with the ECO stages of 299fe38, GDS, whole sign-off run (SIGNOFF PASS), own checks, clock report, hand-off views
+     - 54,762
+     -
+     -
+     -
+     - +10.5 (FF, sign-off)
+     -
+     -
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 12,839
 
 The figures are copied from each run's own reports and logs. An empty cell
 means that the run did not reach the stage or that its report was overwritten

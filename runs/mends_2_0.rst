@@ -3,9 +3,11 @@ Mends of the release 2.0 sources
 
 Four faults were found in the sources of release 2.0 (``84541c2``). The first
 three are also in the signed-off releases 1.0 and 1.1. Each was mended at its
-cause, each has a test in the project's own testbench that fails on
-``84541c2`` and passes after the mend, and the block was laid out once from
-the mended sources and signed off again.
+cause, and each has a test in the project's own testbench that fails on
+``84541c2`` and passes after the mend. The block was laid out from the
+mended sources (run ``mends2``), again after an RTL mend of the shift mode
+that its sign-off found (run ``mends3``), and the block of ``mends3``, with
+two ECO stages added on the way, passed the whole sign-off at ``299fe38``.
 
 Faults and mends
 ----------------
@@ -189,7 +191,93 @@ the rest passed; setup +17.9 ps and hold +10.5 ps. LVS failed::
 
 The routed repair takes the fill out before it places its buffers, and the
 flow's own fill step comes before the ECO, so the repaired block had no fill.
-``flow/eco_fill.tcl``, a stage after the routed repair, fills the rows
-again (60,033 fill cells on this block). The filled block has not been
-signed off, and its own checks and hand-off views were not finished in
-this session.
+``flow/eco_fill.tcl`` (``299fe38``), a stage after the routed repair,
+fills the rows again.
+
+Sign-off of the filled block
+----------------------------
+
+At ``299fe38`` the routed repair writes ``5_6_eco_repaired.odb`` in place of
+``5_route.odb`` and changes nothing else, so its database from the run at
+``cc7a009`` was taken under the new name, and the ECO's last steps ran by
+hand in the build of ``mends3``, as the Makefile's ``eco`` recipe gives them:
+``eco_fill.tcl``, then the finish steps and the GDS (4 min at 8 threads; the
+same steps in a scratch folder gave the same DEF, byte for byte). ``make eco``
+itself was not run, since the new checkout's file dates would have made it
+run the whole flow again. The fill stage placed 60,033 fill cells, and the
+supply connection put 43,748 of them on VDD and 16,285 on VDD_MSAA.
+
+The whole ``signoff run --record -j 8`` on that block (``299fe38``, 55 min)
+passed::
+
+    SIGNOFF PASS tbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's timing, the worst of func and msaa_off::
+
+    corner   setup (ps)   hold (ps)
+    SS       +17.9        +24.2
+    TT       +152.3       +18.2
+    FF       +210.6       +10.5
+
+The worst hold is ``u_merge_lane3/entry_pointer[6]`` to the extension
+allocator's ``returned_pointer[30]`` at FF, one of the two registers that the
+clock sink stage moved. In shift, setup is +626.9 ps at SS, recovery
++6.61 ns and removal +51.2 ps at FF. Port skew of gclk is 36.8 ps at SS
+(limit 45.45), clock slew 44.3 ps at TT, data slew 255 ps at SS. IR drop at
+1.25 times peak reads 1.21% on VDD, 0.80% on VDD_MSAA and 1.48% on VSS.
+Coverage is 100% of lines and 446 of 448 branches; 28 of 30 mutants and 20 of
+20 control mutants were caught, and the two survivors are those of the open
+items. ``runs/signoff.csv`` holds this run's record.
+
+The own checks and the tests built apart ran on the same block and sources,
+beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Scan shift (scripts/scan_shift_sim.sh)
+     - 18 of 18, the broken chain caught
+   * - Four-state reset (scripts/reset_xsim.sh)
+     - 2 of 2, the cut core reset caught
+   * - Domain-off (scripts/domain_off_sim.sh)
+     - 3 of 3, the missing clamp caught
+   * - SLVT share (scripts/slvt_share.tcl)
+     - 15.92% of 54,762 cells (RVT 32,139, LVT 13,904, SLVT 8,719)
+   * - Idle power (scripts/idle_power.sh)
+     - 1.533 mW idle against 12.527 mW at full load, 12.24%; ``Clock`` group 4.951 mW at full load and 0.974 mW idle
+   * - IR drop (scripts/ir_drop.tcl)
+     - 1.52% on VDD, 1.02% on VDD_MSAA, 1.87% on VSS
+   * - ``make test-latency``
+     - acceptance to write 8 cycles
+   * - ``make test-domain-clock``
+     - 0 edges in ON idle, 0 queued, 199 through DOWN
+   * - ``make test-clear-window``
+     - 8 seeds, 48 clears and 8 ``grst_n`` cases, 0 wrong reads
+   * - ``make model`` (on the sources of ``299fe38``)
+     - 18 of 18
+
+The clock report on the routed block is in :doc:`release_2_0` (Routed block),
+and runs/clock_tree_2_0.txt keeps its figures at SS, TT and FF.
+
+Hand-off views of the filled block
+----------------------------------
+
+``scripts/handoff.sh`` wrote the views from this block with sign-off's SPEF
+(27 min, each corner's timing views in a session of their own). Its check
+passed its 34 other items, and the timing views read no port better than the
+flat block at any corner (0 of 444 rows failing at each). It failed on the
+drop-in item::
+
+    check_lef_pins: FAIL 433 differences from tests/lef/release_1_1_pins.lef
+      pin frag_color[0]: port 1 item 1 is RECT 0 160.128 0.084 160.152 on M4, reference RECT 0 139.776 0.084 139.8 on M4
+    handoff_check: FAIL the abstract is not a drop-in for release 1.1, see the differences above
+
+The die, the supply pins, and each signal pin's edge, layer and direction
+equal release 1.1's, but the flow's pin placement (``flow/pins.tcl`` with
+the stock pin placer) sets each pin's place within its edge: 433 of the 454
+signal pins moved, by up to 69.8 um (median 3.5 um), and the order along
+every edge changed. Placing the pins at release 1.1's places needs a new
+layout or a pin ECO, which is release 2.0 work and was not done here.

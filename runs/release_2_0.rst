@@ -262,12 +262,14 @@ hold, sign-off and hand-off wait on the tree.
 Routed block
 ------------
 
-Trial 2's tree was routed and signed off with the mended sources (runs
-``dry`` and ``mends2``, :doc:`mends_2_0`). On the routed block at SS with
-sign-off's extraction its registers lie at 349.4 to 441.8 ps, mean 400.1 ps,
-skew 92.4 ps, the root gates' means 42.4 ps apart, and the port registers'
-mean at 388.5 ps SS, 292.7 ps TT and 239.6 ps FF (1.1: 415.3, 307.6 and
-248.0). The tree holds 101 delay cells, 18 chains of more than two and the
-longest of 11. The tree targets stay missed, and trial 3 above is still the
-next step. The clock report counts trunk buffers whose only load is another
+Trial 2's tree was routed with the mended sources (runs ``dry``, ``mends2``
+and ``mends3``, :doc:`mends_2_0`). On the signed-off block of ``mends3`` at SS
+with sign-off's extraction (``make clock-report``'s steps, run at ``299fe38``)
+its registers lie at 341.7 to 436.4 ps, mean 395.7 ps, skew 94.7 ps, the root
+gates' means 30.7 ps apart, the largest skew below one root gate 80.0 ps
+(``u_gate_flush``), and the port registers' mean at 395.5 ps SS, 300.7 ps TT
+and 248.1 ps FF (1.1: 415.3, 307.6 and 248.0). The tree holds 101 delay
+cells, 16 chains of more than two and the longest of 10. Four leaf nets of
+the tree have no load. The tree targets stay missed, and trial 3 above is
+still the next step. The clock report counts trunk buffers whose only load is another
 buffer as delay cells.

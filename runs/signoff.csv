@@ -9,20 +9,20 @@ tbu,bench_peak_start_ns,131.6
 tbu,bench_quad_interval,1.993
 tbu,bench_resolve_lanes,4
 tbu,bench_same_pixel_quad_interval,2.095
-tbu,cell_area_um2,7175.21
+tbu,cell_area_um2,7741.28
 tbu,core_area_um2,20078.6
 tbu,die_area_um2,20712.5
-tbu,excepted_endpoints,936
+tbu,excepted_endpoints,968
 tbu,exceptions,19
 tbu,flush_lane_cycles,1024
-tbu,hold_slack_ns,0.010821
+tbu,hold_slack_ns,0.010546
 tbu,max_delays_ns,0.909
 tbu,period_ns,0.909
-tbu,power_mw,79.9527
-tbu,setup_slack_ns,0.015107
-tbu,synth_cells,46748
-tbu,timed_endpoints,49653
-tbu,wire_length_um,378174
+tbu,power_mw,81.1172
+tbu,setup_slack_ns,0.017856
+tbu,synth_cells,47472
+tbu,timed_endpoints,49791
+tbu,wire_length_um,425228
 tbu_eco1,bench_compressed_flush_cycles,896
 tbu_eco1,bench_concurrent_quad_interval,2.091
 tbu_eco1,bench_extension_flush_cycles,320

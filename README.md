@@ -10,9 +10,9 @@ turns off when the GPU renders without MSAA.
 
 <img src="runs/routed_block_2_0.png" alt="The routed block of the 2.0 sources" width="240">
 
-The picture is the routed block of the mended 2.0 sources (run `mends3`,
-[mends_2_0.rst]), without fill, with the switched region (orange) in the
-north-east corner.
+The picture is the signed-off block of the mended 2.0 sources (run `mends3`,
+[mends_2_0.rst]), with its fill cells left out and the switched region
+(orange) in the north-east corner.
 
 ## Releases
 
@@ -21,7 +21,7 @@ north-east corner.
 | 1.0 | `81c1c57` | The block | Signed off |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner | Signed off |
 | 1.1 | `8bbaae3` | ECO 1: a write to `OVERFLOW_COUNT` clears the count | Signed off |
-| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | Not signed off: the last whole sign-off (run `mends3`, `cc7a009`) failed LVS on a block whose ECO had left out the fill; the fill stage that mends it has not been signed off |
+| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | `signoff run --record` passes (SIGNOFF PASS, run `mends3`, block of `299fe38`); not released: the signal pins are not 1.1's, and the gclk tree targets are missed |
 
 Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
 ([history.rst]). ECO 1's stage, patch and sign-off configuration, which the
@@ -32,45 +32,48 @@ signoff/tbu_eco1.toml).
 ## Targets and results
 
 Release 1.1's figures come from its release run ([release_1_1.rst]).
-Release 2.0's come from run `mends2` of commit `e71684e`, signed off at
-`fd7f5ba` ([mends_2_0.rst]), and from CI and `make model` on those sources.
-Figures of the SRAMs are estimates from typical views.
+Release 2.0's come from run `mends3`: the flow of `065d9f3` with the ECO
+stages of `299fe38`, signed off by `signoff run --record -j 8` at `299fe38`,
+with the own checks, the clock report and the tests built apart run on the
+same block and sources ([mends_2_0.rst]). Figures of the SRAMs are estimates
+from typical views.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Setup, func and msaa_off | >= 0 at every corner | +14.6 ps SS, +159.8 TT, +223.5 FF; TNS 0 | +15.6 ps SS, +160.3 TT, +223.0 FF; TNS 0 | `signoff` slack |
-| Hold, every mode | at least +10 ps (0 in 1.1) | +25.2 ps SS, +21.3 TT, +12.4 FF | +24.9 ps SS, +11.9 TT, +3.1 FF | `signoff` slack |
-| Setup and removal, shift | >= 0 | setup +630.9 ps SS, removal +33.5 ps FF | setup +637.7 ps SS, removal +56.3 ps FF | `signoff` slack |
-| Port skew | within 45.45 ps of the mean (gclk) | `signoff` clocks pass | 33.9 ps SS, 32.7 TT, 31.9 FF | `signoff` clocks |
-| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | 349.4 to 441.8 ps, skew 92.4 ps (routed, sign-off extraction) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report`, flow/clock_balance.tcl |
-| Clock slew | at most 60 ps at TT | `signoff` clocks pass | 37.5 ps | `signoff` clocks |
-| Data slew | at most 320 ps | `signoff` electrical passes | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
-| Routing, DRC, LVS | clean | routing and LVS pass; DRC not finished | clean | `signoff` routing, drc, lvs |
+| Setup, func and msaa_off | >= 0 at every corner | +17.9 ps SS, +152.3 TT, +210.6 FF; no endpoint below 0 | +15.6 ps SS, +160.3 TT, +223.0 FF; TNS 0 | `signoff` slack |
+| Hold, every mode | at least +10 ps (0 in 1.1) | +24.2 ps SS, +18.2 TT, +10.5 FF | +24.9 ps SS, +11.9 TT, +3.1 FF | `signoff` slack |
+| Setup and removal, shift | >= 0 | setup +626.9 ps SS, removal +51.2 ps FF | setup +637.7 ps SS, removal +56.3 ps FF | `signoff` slack |
+| Port skew | within 45.45 ps of the mean (gclk) | 36.8 ps SS, 29.3 TT, 25.1 FF | 33.9 ps SS, 32.7 TT, 31.9 FF | `signoff` clocks |
+| gclk tree at SS | insertion at most 300 ps, skew at most 40 ps (2.0) | 341.7 to 436.4 ps, skew 94.7 ps, 101 delay cells, chains up to 10 (routed, sign-off extraction) | 364.8 to 442.8 ps, skew 78.1 ps | `make clock-report` |
+| Clock slew | at most 60 ps at TT | 44.3 ps | 37.5 ps | `signoff` clocks |
+| Data slew | at most 320 ps | 255 ps SS, 241 TT, 245 FF | 308 ps SS, 275 TT, 288 FF | `signoff` electrical |
+| Routing, DRC, LVS | clean | clean | clean | `signoff` routing, drc, lvs |
 | Die area | at most 20,713 um2 | 20,712 um2 | 20,712 um2 | `signoff` goals |
-| Cells | about 48,000 | 54,460 routed | 49,743 routed | scripts/slvt_share.tcl |
-| IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | `signoff` ir passes; own script not finished | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS | scripts/ir_drop.tcl |
-| SLVT share | at most 28% | 15.41% | 19.03% | scripts/slvt_share.tcl |
-| Idle power | at most 15% of full load | 11.69% | 10.48% | scripts/idle_power.sh |
+| Cells | about 48,000 | 54,762 placed (43,270 logic cells) | 49,743 routed | scripts/slvt_share.tcl, `signoff` size |
+| IR drop at 1.25 x peak | 3% on VDD and on VDD_MSAA | 1.52% VDD, 1.02% VDD_MSAA, 1.87% VSS (`signoff` ir: 1.21%, 0.80%, 1.48%) | 1.49% VDD, 1.02% VDD_MSAA, 1.89% VSS | scripts/ir_drop.tcl |
+| SLVT share | at most 28% | 15.92% | 19.03% | scripts/slvt_share.tcl |
+| Idle power | at most 15% of full load | 12.24% (1.533 of 12.527 mW) | 10.48% | scripts/idle_power.sh |
 | Domain-off | no always-on output or flop unknown while clamped | 3 of 3 pass | 3 of 3 pass | scripts/domain_off_sim.sh |
 | Scan | 16 chains, one clock and one domain each | 18 of 18 pass | 18 of 18 pass | scripts/scan_shift_sim.sh |
 | Four-state reset | no control output unknown after reset | 2 of 2 pass | 2 of 2 pass | scripts/reset_xsim.sh |
 | Quad interval | at most 2.0 cycles | 1.993 | 1.993 | testbench |
 | Acceptance to write | at most 8 cycles | 8 | 8 | `make test-latency` |
 | Tile flush, R lanes | flush x R at most 1,024 | 256 x 4 = 1,024 | 256 x 4 = 1,024 | testbench |
-| Coverage | 90% lines and branches | 99.8% lines (1,040 of 1,042), 99.3% branches (445 of 448) | 100% lines, 100% branches | `signoff` coverage |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (446 of 448) | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, two survivors | 29 of 30 and 20 of 20 | `signoff` mutants |
 | Clear's zero window | no mixed count read | 48 of 48 clears, 8 of 8 `grst_n` cases | 48 of 48 clears | scripts/test_clear_window.sh |
 | Models | every model holds, every fault variant fails | 18 of 18 | 17 of 17 | `make model` |
 
 ## Open items
 
-- The gclk tree (trial 2) misses the 2.0 targets on the routed block: 349.4 to 441.8 ps at SS, skew 92.4 ps, chains of up to 11 delay cells ([release_2_0.rst]).
-- No uninterrupted `make signoff` of a 2.0 commit in a clean clone has run; run `mends2` ran the same steps by hand in a copy of the sources ([mends_2_0.rst]).
-- Run `mends3` (sources `065d9f3`, ECO stages `cc7a009`) passed every sign-off check but LVS, whose wells check found the ECO's block without fill; `flow/eco_fill.tcl` fills it again, and the filled block, its own checks and hand-off views are not signed off or finished ([mends_2_0.rst]). The figures in the table above are still those of run `mends2`.
-- Release 2.0's hand-off views are not written ([mends_2_0.rst]).
-- The mutant `state != DOWN` in `power_changing` of `u_power_sequencer` survives the bench; `make test-domain-clock`, built apart with a probe, fails on it.
+- Release 2.0's signal pins are not release 1.1's: the flow places them within 1.1's edges and layers, and 433 of 454 lie elsewhere on their edge (up to 69.8 um), so the abstract is not a drop-in and `make handoff-check` fails on that item alone; every other item of the check passes ([mends_2_0.rst]).
+- The gclk tree (trial 2) misses the 2.0 targets on the routed block: 341.7 to 436.4 ps at SS, skew 94.7 ps, 101 delay cells, chains of up to 10; the port registers' mean falls 19.8 ps at SS against 1.1, where 100 ps was planned ([release_2_0.rst]).
+- Four leaf nets of the 2.0 gclk tree have no load ([release_2_0.rst]).
+- The 2.0 block has 54,762 placed cells against about 48,000 ([mends_2_0.rst]).
+- No uninterrupted `make signoff` of a 2.0 commit in a clean clone has run; run `mends3`'s ECO tail and its sign-off ran the Makefile's steps by hand in a copy of the sources ([mends_2_0.rst]).
+- The mutant `state == DOWN` inverted in `power_changing` of `u_power_sequencer` survives the bench; `make test-domain-clock`, built apart with a probe, fails on it.
 - Two implicit else arms of `u_power_sequencer` (lines 105 and 141, the pin not yet following the request) are uncovered.
-- Detailed routing takes 1 h 13 min against an aim of about an hour ([routing_runtime.rst]).
+- Detailed routing takes about an hour and each ECO routing goes over the whole block (run `mends3`: 1 h 3 min, then 43 min twice) ([routing_runtime.rst], [mends_2_0.rst]).
 - 1.0's flow leaves four unloaded `u_flush` clock leaf buffers ([release_1_1.rst]).
 - The mutant of clamp gate 75 of `u_clamp_extension` survives (DR-28, [release_1_0_1.rst]).
 - Pixels with three or four colors slow a stream below one quad every two cycles ([history.rst]).
