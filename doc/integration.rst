@@ -646,7 +646,7 @@ instances with their slashes, which OpenSTA matches from the netlist as the
 check does. Under the check's conditions, flat timing read every port of the
 block at least as well as the views, by the pessimism in the table above.
 
-The flow repairs hold with a margin of 15 ps after the tree and again after
+The flow repairs hold with a margin of 15 ps (20 ps in release 2.0) after the tree and again after
 global routing, because flat timing at the top reads hold inside the block a
 few picoseconds worse than the block alone. The released block keeps +10.8
 ps at FF after sign-off's derate, on an SRAM data input of

@@ -69,9 +69,11 @@ input queue's head pointer, which cost that path its setup margin. The mend
 from a register like every other.
 
 ``mends2``, the sources of ``e71684e``, reached after the tree's repair
-+18.9 ps setup and +15.6 ps hold with 97 hold buffers, and after global
-routing (0 overflow, 29.2% of the resources) +23.5 ps and +17.6 ps with 309
-more. Detailed routing left 0 violations in 1 h 24 min. The ECO found no hold
++18.9 ps setup and +15.6 ps hold with 5,554 hold cells in its database, and
+after global routing (0 overflow, 29.2% of the resources) +23.5 ps and
++17.6 ps with 5,651. (The flow's log gives 97 and 309 in its RSZ-0032 lines,
+which count only the repair's last batch; the figures here are the cells
+named ``hold*`` in each stage's database.) Detailed routing left 0 violations in 1 h 24 min. The ECO found no hold
 miss to repair (worst 12.4 ps on the flow's extraction). Synthesis to GDS
 took 2 h 12 min.
 
@@ -148,15 +150,25 @@ logic is unchanged. The block was laid out once more from these sources
    * - After the tree's repair
      - +22.8
      - -19.9
-     - 241 hold buffers; the misses left are ``u_flush/entry_quad`` inputs at the fast corner
+     - 5,097 hold cells; the misses left are ``u_flush/entry_quad`` inputs at the fast corner
    * - After global routing and its repair
      - +27.5
      - +17.4
-     - 184 more hold buffers, 0 overflow, 32.2% of the resources
+     - 5,212 hold cells, 0 overflow, 32.2% of the resources
    * - After detailed routing and the ECO swaps
      - +18.3
      - +12.9
      - 0 violations in 1 h 3 min; the ECO found nothing to repair
+
+Hold cells are those named ``hold*`` in each stage's database; the flow's
+RSZ-0032 lines (241 and 184) count only the repair's last batch. The block
+ends with 5,213 hold cells against release 1.1's 1,544, and they are most of
+what its 54,762 placed cells have over about 48,000 (45,656 cells are the
+synthesized logic with its scan and tie cells, 1,399 the clock trees, 459
+spare cells, 1,024 the flow's placement buffers, 427 input and output
+buffers, 584 slew and wire buffers). Their cause has not been read; the
+flow's hold margin of 20 ps and the gclk tree's skew of 94.7 ps are the
+first suspects.
 
 Synthesis to GDS took 1 h 41 min. Sign-off of that block (``4126eb1``, whole
 ``signoff run --record -j 8``, 46 min) passed every check but one, shift

@@ -244,7 +244,10 @@ overflow (28.7% of the resources used, M3 the fullest at 53.9%). On the
 routed estimate, setup read +1.8 ps and hold -8.4 ps before the repair, and
 +24.5 ps and +19.2 ps after it (TNS 0). The tied-on gates' four enables were
 tied before the stage ended. The tree stage inserted 1,515 hold buffers and
-the repair after global routing 144, against 121 at trial 1's tree stage; the
+the repair after global routing 144, against 121 at trial 1's tree stage. It
+is not recorded whether these counts came from the databases or from the
+flow's RSZ-0032 lines, which in run ``mends3`` gave 241 where the database
+held 5,097 hold cells (:doc:`mends_2_0`). The
 cause has not been read yet, and the ungated loads that trial 2 joins to the
 west strip's gate are the first suspect. Detailed routing was not run.
 
