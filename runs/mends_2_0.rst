@@ -166,9 +166,18 @@ ends with 5,213 hold cells against release 1.1's 1,544, and they are most of
 what its 54,762 placed cells have over about 48,000 (45,656 cells are the
 synthesized logic with its scan and tie cells, 1,399 the clock trees, 459
 spare cells, 1,024 the flow's placement buffers, 427 input and output
-buffers, 584 slew and wire buffers). Their cause has not been read; the
-flow's hold margin of 20 ps and the gclk tree's skew of 94.7 ps are the
-first suspects.
+buffers, 584 slew and wire buffers). All but five are HB4xp67 delay cells.
+Of the 5,213, 4,653 drive a scan input (SI) directly, 525 a flop's D and the
+rest logic or SRAM inputs; by the module of the cell they feed, 1,975 serve
+``u_flush`` (whose root gate has the largest skew below it, 80.0 ps), 871
+``u_input`` and 429 to 572 each merge lane. So the count is set by the scan
+chains' Q-to-SI links, which carry no logic, against the tree's skew and the
+flow's hold margin (20 ps, against 15 ps in release 1.x), and not by
+functional paths. The chains are ordered by clock leaf after the tree
+(``flow/scan_restitch.tcl``: 36 to 78 leaf segments a chain in this run), as
+in release 1.1, so most of these links join flops of one leaf. Whether the
+higher margin alone tips such links below it, or the skew within the leaves,
+has not been read.
 
 Synthesis to GDS took 1 h 41 min. Sign-off of that block (``4126eb1``, whole
 ``signoff run --record -j 8``, 46 min) passed every check but one, shift
