@@ -248,7 +248,10 @@ clock sink stage moved. In shift, setup is +626.9 ps at SS, recovery
 1.25 times peak reads 1.21% on VDD, 0.80% on VDD_MSAA and 1.48% on VSS.
 Coverage is 100% of lines and 446 of 448 branches; 28 of 30 mutants and 20 of
 20 control mutants were caught, and the two survivors are those of the open
-items. ``runs/signoff.csv`` holds this run's record.
+items. ``runs/signoff.csv`` holds this run's record. ``signoff run
+--release -j 6`` then ran on the same block and record (1 h 9 min)::
+
+    SIGNOFF PASS tbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The own checks and the tests built apart ran on the same block and sources,
 beside the sign-off run:

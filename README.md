@@ -21,7 +21,7 @@ The picture is the signed-off block of the mended 2.0 sources (run `mends3`,
 | 1.0 | `81c1c57` | The block | Signed off |
 | 1.0.1 | `3dfeca4` | Early and late timing views a corner | Signed off |
 | 1.1 | `8bbaae3` | ECO 1: a write to `OVERFLOW_COUNT` clears the count | Signed off |
-| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | `signoff run --record` passes (SIGNOFF PASS, run `mends3`, block of `299fe38`); not released: the signal pins are not 1.1's, and the gclk tree targets are missed |
+| 2.0 | main | Every layer again, from sources with ECO 1 and four mends: gclk distributed before it is gated, 10 ps of hold margin, spare cells | `signoff run --record` and `--release` pass (SIGNOFF PASS, run `mends3`, block of `299fe38`); not released: the signal pins are not 1.1's, and the gclk tree targets are missed |
 
 Releases 1.0 and 1.1 rebuild by `make signoff` at `81c1c57` and `8bbaae3`
 ([history.rst]). ECO 1's stage, patch and sign-off configuration, which the
@@ -66,7 +66,7 @@ from typical views.
 
 ## Open items
 
-- Release 2.0's signal pins are not release 1.1's: the flow places them within 1.1's edges and layers, and 433 of 454 lie elsewhere on their edge (up to 69.8 um), so the abstract is not a drop-in and `make handoff-check` fails on that item alone; every other item of the check passes ([mends_2_0.rst]).
+- Release 2.0's signal pins are not release 1.1's: the flow places them within 1.1's edges and layers, and 433 of 454 lie elsewhere on their edge (up to 69.8 um), so the abstract is not a drop-in, and `make handoff-check`, and with it `make signoff`, fails on that item alone; every other item of the check passes ([mends_2_0.rst]).
 - The gclk tree (trial 2) misses the 2.0 targets on the routed block: 341.7 to 436.4 ps at SS, skew 94.7 ps, 101 delay cells, chains of up to 10; the port registers' mean falls 19.8 ps at SS against 1.1, where 100 ps was planned ([release_2_0.rst]).
 - Four leaf nets of the 2.0 gclk tree have no load ([release_2_0.rst]).
 - The 2.0 block has 5,213 hold cells against 1.1's 1,544, most of what its 54,762 placed cells have over about 48,000; 4,653 of them sit on scan inputs ([mends_2_0.rst]).
