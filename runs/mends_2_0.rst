@@ -175,9 +175,52 @@ chains' Q-to-SI links, which carry no logic, against the tree's skew and the
 flow's hold margin (20 ps, against 15 ps in release 1.x), and not by
 functional paths. The chains are ordered by clock leaf after the tree
 (``flow/scan_restitch.tcl``: 36 to 78 leaf segments a chain in this run), as
-in release 1.1, so most of these links join flops of one leaf. Whether the
-higher margin alone tips such links below it, or the skew within the leaves,
-has not been read.
+in release 1.1, so most of these links join flops of one leaf.
+
+The scan inputs' hold slack was then read at FF with the func constraints,
+one corner a session, the way ``scripts/clock_report.tcl`` loads a block (a
+copy of its loading steps with a slack count added, not kept in the
+repository). Counts of scan inputs by hold slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Database, parasitics
+     - below 0 ps
+     - 0 to 20 ps
+     - 20 to 50 ps
+     - 50 ps and more
+   * - Before the tree's repair, placement estimate
+     - 1,623
+     - 4,005
+     - 2,064
+     - 159
+   * - After the tree's repair, placement estimate
+     - 0
+     - 15
+     - 3,546
+     - 4,290
+   * - Final block, sign-off's FF SPEF, inputs behind a hold cell
+     - 0
+     - 0
+     - 282
+     - 4,371
+   * - Final block, sign-off's FF SPEF, other inputs
+     - 0
+     - 128
+     - 3,035
+     - 35
+
+Before repair 5,628 of the 7,851 timed scan inputs read under 20 ps at FF
+(54 more are not timed). On a link within one leaf the slack is only the
+flop's clock-to-output less its hold time and the 8 ps of hold uncertainty
+(reasoned from the constraints, not measured link by link), so the flow's
+margin of 20 ps sends a delay cell to most links. The delay cell it takes (HB4xp67, about 35 to 60 ps at FF) then
+overshoots: the inputs behind one read 50 to 70 ps at FF and 120 to 150 ps
+at SS on the final block, against the goal of 10 ps. A smaller delay cell on
+these links, or a margin for scan inputs of its own, would need far fewer
+and smaller cells; neither was tried, since it is release 2.0 work.
 
 Synthesis to GDS took 1 h 41 min. Sign-off of that block (``4126eb1``, whole
 ``signoff run --record -j 8``, 46 min) passed every check but one, shift

@@ -69,7 +69,7 @@ from typical views.
 - Release 2.0's signal pins are not release 1.1's: the flow places them within 1.1's edges and layers, and 433 of 454 lie elsewhere on their edge (up to 69.8 um), so the abstract is not a drop-in, and `make handoff-check`, and with it `make signoff`, fails on that item alone; every other item of the check passes ([mends_2_0.rst]).
 - The gclk tree (trial 2) misses the 2.0 targets on the routed block: 341.7 to 436.4 ps at SS, skew 94.7 ps, 101 delay cells, chains of up to 10; the port registers' mean falls 19.8 ps at SS against 1.1, where 100 ps was planned ([release_2_0.rst]).
 - Four leaf nets of the 2.0 gclk tree have no load ([release_2_0.rst]).
-- The 2.0 block has 5,213 hold cells against 1.1's 1,544, most of what its 54,762 placed cells have over about 48,000; 4,653 of them sit on scan inputs ([mends_2_0.rst]).
+- The 2.0 block has 5,213 hold cells against 1.1's 1,544, most of what its 54,762 placed cells have over about 48,000; 4,653 of them sit on scan inputs, whose links read under the flow's 20 ps hold margin before repair and 50 to 70 ps at FF after one delay cell ([mends_2_0.rst]).
 - No uninterrupted `make signoff` of a 2.0 commit in a clean clone has run; run `mends3`'s ECO tail and its sign-off ran the Makefile's steps by hand in a copy of the sources ([mends_2_0.rst]).
 - The mutant `state == DOWN` inverted in `power_changing` of `u_power_sequencer` survives the bench; `make test-domain-clock`, built apart with a probe, fails on it.
 - Two implicit else arms of `u_power_sequencer` (lines 105 and 141, the pin not yet following the request) are uncovered.
