@@ -112,7 +112,7 @@ and expects the fault to come back.
      - The tile end waits at the head of the input queue until the previous flush has read its last row, and the scoreboard restarts when the tile end is taken.
      - ``model/bank_pipeline.m``, ``+test=concurrent_flush``
    * - DR-16
-     - Two or more pixels of a quad need an extension access in one slot on one macro, so the lanes hold for two cycles. A stream in which most pixels keep three or four colors runs slower than one quad every two cycles. The testbench prints 2.222 cycles a quad in ``+test=same_pixel``, 2.091 in ``+test=concurrent_flush`` and 1.993 on the workload's shading mix.
+     - Two or more pixels of a quad need an extension access in one slot on one macro, so the lanes hold for two cycles. A stream in which most pixels keep three or four colors runs slower than one quad every two cycles. The testbench reports 2.095 cycles a quad in ``+test=same_pixel``, 2.091 in ``+test=concurrent_flush`` and 1.993 on the workload's shading mix (sign-off run of ``299fe38``).
      - Medium
      - None in this design. Four lanes share two single-port extension macros, and the allocator already alternates a quad's new entries between them. The Interface page states the slower rate under Throughput.
      - ``+test=workload`` (``quad_interval``), ``+test=same_pixel``
